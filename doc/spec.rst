@@ -1,0 +1,314 @@
+Descan resampler specification
+==============================
+
+The descan resampler corrects the diffraction pattern of one detector
+readout stream of a 4D-STEM acquisition processor for the beam's descan
+error. The processor carries four such slices. Each frame is a 256 x 256
+pattern of 16-bit pixels. For every output pixel (u, v) the block computes a
+source position (x, y) = A (u, v) + b, where the affine map A, b is
+interpolated from a 16 x 16 table of nodes at the frame's scan position, and
+returns the bilinear interpolation of the four source pixels around (x, y).
+
+The block is one flat level, ``descan_resampler``, in ASAP7 at 1.35 GHz,
+with 18 SRAM macros. What you see at its ports and registers is given in
+*Descan resampler interface*, and the signals between its units in *Units
+and their interfaces*. This document gives the architecture, the sizes and
+margins behind it, the clocking and the floorplan.
+
+Throughput
+----------
+
+The sizing parameter ``LANES`` (4 to 10) sets how many adjacent output
+pixels of one row are produced per cycle. The ideal frame time is
+65,536 / ``LANES`` cycles, which is 8,192 at eight lanes. The target is
+11,700 cycles at eight lanes, so 3,508 cycles are left for bank conflicts,
+row waits and the turnaround between frames. At 740.7 ps a cycle, 11,700
+cycles take 8.67 us, within the 10 us of the detector's 100 kHz frame rate.
+Four lanes take about twice as long and carry 50 kHz frames.
+
+Pipeline
+--------
+
+A group is up to ``LANES`` adjacent output pixels of one row. Groups end at
+the end of a row, so the last group of a row carries a lane-valid mask when
+256 is not a multiple of ``LANES`` (43 groups a row at six lanes, 26 at
+ten). Cycle 0 is the cycle in which the fetch scheduler grants a group's
+last request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Cycle
+     - Stage
+     - Placement
+   * - -3 to -2
+     - Coordinates, neighbors and word requests
+     - Center band
+   * - -1
+     - Conflict matrix, row and credit checks
+     - Center band
+   * - 0
+     - Grant and retire
+     - Center band
+   * - 1
+     - Bank request register
+     - Channel of each bank pair
+   * - 2
+     - SRAM access
+     - Macro
+   * - 3
+     - Read data register, clock-gated per bank
+     - Channel of each bank pair
+   * - 4, 5
+     - Crossbar, two registered stages, and capture
+     - Center band
+   * - 6 to 8
+     - Horizontal and vertical interpolation, rounding
+     - Lanes
+   * - 9
+     - Pixel buffer write
+     - East end of the center band
+
+Grant to output register takes 9 cycles, within the 10 that the row-release
+credit relies on. The pipeline from cycle 1 onward never stalls. The
+scheduler starts a group only when the output buffer's free pixel count
+covers the group's valid lanes. Credits are counted in pixels, because
+counting in groups or beats would stall at four lanes and overflow at ten.
+
+The conflict matrix between a group's requests is computed in cycle -1,
+because it does not change while the group retries. The grant-and-retire
+loop (pending mask, conflict mask, grant, new pending mask) then closes in
+cycle 0. It cannot be pipelined without changing the conflict schedule.
+
+Row window
+----------
+
+The row window holds 64 rows in 16 banks of 256 x 64 bits. Row r lives in
+slot r mod 64, and word w (pixels 4w to 4w+3) of that row lies in bank
+4 (r mod 4) + (w mod 4) at entry 16 ((r mod 64) div 4) + (w div 4). Any
+block of four rows by four words therefore falls into 16 different banks.
+At unit scale and rotations within 3 degrees, eight lanes read at most
+three rows by three words, so the reads of one group never conflict.
+Requests for the same word are granted together and read once.
+
+Conflicts come from row writes. Reads have priority, and pending writes
+take the banks that the group leaves free. Because the order of writes
+within a row does not matter, any word of the write buffer can take a free
+bank. A write that has waited 16 cycles, or a full buffer, takes priority
+over reads so that the input always advances.
+
+A group starts only when every row that it reads is complete or lies
+outside the frame. Slots are released by a low-water mark, the lowest row
+that any remaining group of the frame can read:
+
+.. code-block:: text
+
+   mark = max(previous mark, min(floor y(u0, v), floor y(255, v),
+                                 floor y(0, v+1), floor y(255, v+1)))
+
+Every row below the mark is released whether it was read or not, and all
+of a frame's rows are released when its last group has been granted. A rule
+that released a row only after its last reader would never free the rows
+that no group reads (rows 0 to 16 at a shift of +24 rows and 3 degrees),
+and the first frame would stop at input row 64. The term y(255, v) keeps the
+rows that the rest of the current output row still reads when y falls along
+the row. Reads and writes pass through one bank pipeline, so a write to a
+released slot always reaches the bank after the last read of the old row.
+
+Window margin
+^^^^^^^^^^^^^
+
+With a11 >= 0, the rows that the current group can wait for lie at most
+255 |a10| + 2 rows above the mark. The range check admits a map when this
+span is at most 64 rows (|a10| up to 0.243, a rotation of about 14
+degrees), so the row that the scheduler waits for always has a free slot,
+and no admitted map can deadlock the window. At 3 degrees the span is
+15.4 rows, which leaves 48 rows for the input to run ahead and for the next
+frame's first rows. A rotation of 15 degrees needs about 68 rows and a
+vertical flip needs row 255 first, so both are rejected and output as zero
+frames at full rate.
+
+Formats
+-------
+
+Matrix coefficients are s2.17 and offsets s9.10, each 20 bits. A map can
+reach |x| = 4 x 255 x 2 + 512 = 2552, so source coordinates carry 13
+integer bits (s12.17, 30 bits) and never wrap. The bilinear weights keep the
+top eight fraction bits. The arithmetic is exact and is given bit for bit
+in *Descan resampler interface*, section Normal operation.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Purpose
+     - Macro
+     - Count
+     - Use
+   * - Row window
+     - ``fakeram_256x64``
+     - 16
+     - 64 rows x 256 pixels x 16 bits
+   * - Coefficient table
+     - ``fakeram_256x64``
+     - 2
+     - 256 nodes of 120 bits (bits 63:0 and 119:64)
+
+The macro is 16.72 x 42.00 um, with every signal pin on its left edge in
+M4, and it blocks M1 to M4. It has a typical timing view only, so it is
+timed with a 10% derate, and every figure that rests on it is an estimate.
+Its clock-to-output in that view is 218 ps.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - 740.7 ps
+     - 10 ns
+     - Every SRAM and almost every register
+   * - ``pclk``
+     - 5 ns
+     - 10 ns
+     - APB registers, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Purpose
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - Scan shift at 100 MHz on both clocks
+
+Each reset input passes through ``reset_sync``, which asserts and releases
+the domain's synchronous reset on its own clock, so that no register sees
+its reset change between edges and the ports toward a running neighbor never
+go metastable. ASAP7 scan flops have no asynchronous reset. ``test_mode``
+bypasses the synchronizers. What each reset does alone and its minimum
+length are in *Descan resampler interface*, section Resets.
+
+The ``pclk`` to ``clk`` crossings are the enable level (a two-flop
+synchronizer), the node-table write, the ``STATUS`` clear and the counter
+snapshots (four-phase handshakes that carry a held word), and the status
+bits back to ``pclk`` (one synchronizer per quasi-static bit). A handshake
+recovers when either side alone is reset, because each side's half returns
+to idle and a request that is still raised is simply served again.
+
+Clock gating and scan
+^^^^^^^^^^^^^^^^^^^^^
+
+Every register group with an enable sits behind ``clock_gate``: the 1,024
+read data registers (one gate per bank), the crossbar and capture
+registers, the lane pipelines, the pixel buffer and output register, the
+coefficient registers and the APB registers. The gate's test enable is
+``scan_en``. The gate is forced open while its domain's reset is asserted,
+because a synchronous reset never reaches a register whose clock is stopped.
+
+Full scan uses 16 chains, stitched by location after global placement.
+The chains never mix the two clocks, at least one of them serves ``pclk``,
+and none ends on a synchronizer's first stage. Only the four flip-flops of
+the two reset synchronizers stay off the chains, because they must follow
+``rst_n`` and ``presetn`` in every mode.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - External delay
+     - Internal budget
+   * - Input stream data into its first register
+     - 296 ps (revision B 385 ps)
+     - 423 ps (revision B 334 ps)
+   * - ``s_axis_tready`` from its register
+     - 296 ps
+     - 423 ps
+   * - Output stream data from its register
+     - 296 ps (revision B 370 ps)
+     - 423 ps (revision B 349 ps)
+   * - ``m_axis_tready`` to the output register's load enable
+     - 296 ps
+     - 423 ps, about 300 ps to a clock gate's enable
+   * - APB, each way, on ``pclk``
+     - 2.25 ns
+     - 2.73 ns
+
+The internal budget is the period less the external delay and the 22 ps
+setup uncertainty, and it still loses 5% OCV and the registers' own
+delays. Every stream data and valid port is a register pin with only a
+buffer between it and the port, and ``s_axis_tready`` comes straight from a
+register. ``m_axis_tready`` is the exception: the output register must hold
+or advance at the edge at which a beat is taken, so the port drives the
+load enable of the 147 output registers directly through a buffer tree and
+their clock gate. Port delays count from the mean clock arrival at the
+registers, and the port registers must sit within 30 ps of that mean.
+
+Clock tree
+----------
+
+Insertion delay is at most 380 ps from the ``clk`` pin to every sink,
+SRAM clock pins included, at every corner, and skew at most 60 ps. The
+clock enters at the southwest corner, and the farthest sinks lie about
+400 um of wire away. Five buffered binary levels with the 5% derate already
+reach about 380 ps, so the tree is a planned trunk on M6 and M7 with a
+non-default rule from the pin to the center of the die, then an H-tree of
+large buffers with few levels, with the clock gates in the last level. The
+SRAM clock pins join the register tree.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.6:1, wide, sized for 56% starting
+utilization (synthesized cell area with scan flops, plus macro area, over
+core area). It is fixed at RTL freeze.
+
+The 16 banks stand in two rows of eight, flush with the north, south and
+east core edges. Within a row the banks pair up with their pin edges facing
+(MY | R0) across a 15 um channel, which holds that pair's request and read
+data registers, and pairs abut back to back. A row is four pairs,
+4 x (2 x 16.72 + 15) = 193.8 um wide. ASAP7 rows shorter than 14 um get no
+tap cells, so no gap between two macros, or between a macro and the core
+edge, is narrower than that unless it is blocked for placement. The west
+region holds the input port, the row writer, the coefficient interpolator
+and the two coefficient macros, which are read once a frame. The southwest
+corner is free of macros for the clock root, the APB logic and the reset
+synchronizers.
+
+The center band between the macro rows carries the data flow from west to
+east: the input port and row writer at its west end, the coordinate
+generator and scheduler in the middle, the crossbar and lanes to their
+east, and the output buffer at the east end. For revision B the output
+buffer sits in the northeast part of the band, and routing room is left on
+M5 to M7 over the northeast bank pairs and in their channels.
+
+Signals use M1 to M7. M8 and M9 belong to the top's power grid.
+
+Power grid
+^^^^^^^^^^
+
+The grid uses M1 and M2 rails, M5 straps across the whole core (over the
+macros they also reach the M4 supply pins), and M6 and M7 straps. M2 and M6
+both run horizontally, so without M5 straps over the standard cells the
+rails would be tapped only under the M7 straps, through stacks of single
+cuts. The block's supply pins are its M7 straps. The supply is fed where the
+M7 straps cross the top's M8 straps. Static IR drop is at most 3% per rail
+at the typical corner, with 2.0 mW for each SRAM macro.
