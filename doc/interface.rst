@@ -332,7 +332,13 @@ need the ``clk`` domain. They hold ``pready`` low while a request and
 acknowledge handshake crosses to ``clk`` and back, which takes up to 4
 ``pclk`` cycles plus 6 ``clk`` cycles. Such an access that starts, or is
 waiting, while the ``clk`` domain is in reset ends at once with
-``pslverr`` set and has no effect. No other access sets ``pslverr``.
+``pslverr`` set. The APB side learns of a ``clk`` reset through a
+synchronizer, so it sees the reset 2 to 3 ``pclk`` cycles late and its end
+equally late. An access that starts in that time after a reset ends also
+gets ``pslverr``. A ``NODE_WRITE`` that had already reached the ``clk``
+domain when ``rst_n`` was asserted may or may not have written its node,
+since the node table keeps its contents through the reset. Every other
+access that ends with ``pslverr`` has no effect. No other access sets ``pslverr``.
 
 A counter read returns the count at one ``clk`` edge that lies between the
 access's setup phase and its last cycle. The node table keeps its contents
@@ -361,8 +367,8 @@ Where requests meet
        cycles after that acceptance is not. Between the two the order is
        free, node by node.
    * - An APB access to a ``clk``-domain resource during ``rst_n``
-     - Ends with ``pslverr``, without effect. A ``STATUS`` read still
-       completes, with ``CLK_RESET`` set.
+     - Ends with ``pslverr`` (see Registers for the in-flight node write).
+       A ``STATUS`` read still completes, with ``CLK_RESET`` set.
    * - A counter read while the counter counts
      - Returns the count at one edge inside the access (see above).
    * - A ``STATUS`` write of 1 to a bit that an error sets in the same cycle
@@ -377,7 +383,9 @@ Resets
 ------
 
 Each reset input passes through a synchronizer, which asserts and releases
-the domain's reset on its own clock. ``test_mode`` bypasses it.
+the domain's reset on its own clock. With ``test_mode`` set, the reset input
+also asserts the domain's reset directly, and the release still takes two
+edges.
 
 .. list-table::
    :header-rows: 1
