@@ -1,0 +1,63 @@
+# Tool settings and rules
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+POPPY ?= poppy
+
+TOP ?= descan_resampler
+LANES ?= 8
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+FUNC_SDC ?= constraints/func.sdc
+
+# Slow corner, LVT ahead of SLVT, and the SRAM last because its library is in ns and pF
+SS_LIBS := $(foreach vt,LVT SLVT,\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Synthesis
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): SHELL := /bin/bash
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: LANES=$(LANES) into $(SYNTH_DIR), log in $(SYNTH_DIR)/synth.log"
+	set -o pipefail; $(GATESYN) tools/synth.tcl top $(TOP) lanes $(LANES) threads $(THREADS) \
+	    platform $(PLATFORM_DIR) sdc $(FUNC_SDC) out $(SYNTH_DIR) rtl "$(RTL_FILES)" \
+	    2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(GATESYN) counts $(addprefix --lib ,$(SS_LIBS)) --top $(TOP) -o $(SYNTH_DIR)/cells.txt $@
+	@awk '/ cells$$/ && !total { total = $$1 } \
+	     $$3 ~ /^DFF/ { flops += $$1 } $$3 ~ /^ICG/ { gates += $$1 } \
+	     $$3 ~ /^(BUF|HB)/ { buffers += $$1 } $$3 ~ /^INV/ { inverters += $$1 } \
+	     $$3 ~ /_SL$$/ { slvt += $$1 } $$3 ~ /^fakeram/ { macros += $$1 } \
+	     END { printf "synth: %d cells (%d macros), %d flops, %d clock gates, %d buffers, %d inverters, SLVT %.1f%% of cells\n", \
+	           total, macros, flops, gates, buffers, inverters, 100 * slvt / (total - macros) }' \
+	    $(SYNTH_DIR)/cells.txt | tee $(SYNTH_DIR)/summary.txt
+
+# Equivalence of a netlist with the RTL. eqcheck refuses a path through a link, so it
+# runs in the real folder behind build/.
+EQ_DIR ?= build/eq
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_BUDGET_S ?= 3600
+
+.PHONY: eq
+eq: $(EQ_NETLIST)
+	@mkdir -p $(EQ_DIR)
+	@echo "eq: $(EQ_NETLIST) against the RTL at LANES=$(LANES), in $(EQ_DIR)"
+	real=$$(realpath $(EQ_DIR)) && rm -rf $$real/in && mkdir -p $$real/in && \
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) -G LANES=$(LANES) --remove-port scan_out \
+	    -o $$real/in/ref.v --findings $$real/in/findings.txt $(RTL_FILES) && \
+	tclsh tools/eq_job.tcl $$real "$(EQ_NETLIST)" "$(EQ_STAGES)" $(EQ_BUDGET_S) $(THREADS) $(SS_LIBS) && \
+	cd $$real && $(EQCHECK) --config job.yaml
