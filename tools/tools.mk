@@ -22,6 +22,13 @@ SS_LIBS := $(foreach vt,LVT SLVT,\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# Layout and view commands. The layout scripts take OpenROAD's commands and
+# read their settings from the environment.
+PNR := $(LAYPNR) -exit
+
+# Four-state simulator, given the top module and then the source files
+FOUR_STATE_SIM := $(POPPY) sim --timescale 1ns/1ps --top
+
 # Synthesis
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -30,7 +37,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): SHELL := /bin/bash
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): build/stamps/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: LANES=$(LANES) into $(SYNTH_DIR), log in $(SYNTH_DIR)/synth.log"
 	set -o pipefail; $(GATESYN) tools/synth.tcl top $(TOP) lanes $(LANES) threads $(THREADS) \
