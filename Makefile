@@ -1,0 +1,125 @@
+# Descan resampler build
+
+LANES ?= 6
+THREADS ?= 8
+DESIGN := descan_resampler
+CONFIG := signoff/$(DESIGN).toml
+SDC := constraints/func.sdc
+
+include tools/tools.mk
+
+.PHONY: all ci test bench coverage lanes reset-x model stages floorplan pdn place cts route final views \
+        picture check-floorplan check-clocks check-targets check-slack early eq-final signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: final views picture
+
+# Content stamps. A stage reruns when the content of its inputs changes, not
+# their dates, so a build folder kept from an earlier checkout is reused.
+define stamp
+build/stamps/$(1).sha: $(3) FORCE
+	@mkdir -p build/stamps
+	@{ echo "$(4)"; cat $(2) $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC)
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC),,LANES=$(LANES)))
+$(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl,build/stamps/synth.sha,))
+$(eval $(call stamp,pdn,$(FLOW_COMMON) flow/pdn.tcl,build/stamps/floorplan.sha,))
+$(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl flow/scan.tcl,build/stamps/pdn.sha,))
+$(eval $(call stamp,cts,$(FLOW_COMMON) flow/cts.tcl,build/stamps/place.sha,))
+$(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl,build/stamps/cts.sha,))
+$(eval $(call stamp,final,$(FLOW_COMMON) flow/finish.tcl,build/stamps/route.sha,))
+$(eval $(call stamp,views,$(FLOW_COMMON) flow/views.tcl,build/stamps/final.sha,))
+
+# Layout stages, each from the database of the one before
+PNR_ENV := SDC_FILE=$(SDC) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(THREADS) BUILD_DIR=build DESIGN_NAME=$(DESIGN)
+
+define stage
+build/$(1)/$(DESIGN).odb: build/stamps/$(1).sha $(2)
+	@mkdir -p build/$(1) build/logs
+	@echo "$(1): running, log in build/logs/$(1).log"
+	@$(PNR_ENV) $(PNR) flow/$(3).tcl > build/logs/$(1).log 2>&1 || { tail -30 build/logs/$(1).log; echo "$(1): failed"; exit 1; }
+	@test -s build/$(1)/$(DESIGN).odb || { echo "$(1): no database written"; exit 1; }
+	@tail -4 build/logs/$(1).log
+$(1): build/$(1)/$(DESIGN).odb
+endef
+
+SHELL := /bin/bash
+$(eval $(call stage,floorplan,$(SYNTH_NETLIST),floorplan))
+$(eval $(call stage,pdn,build/floorplan/$(DESIGN).odb,pdn))
+$(eval $(call stage,place,build/pdn/$(DESIGN).odb,place))
+$(eval $(call stage,cts,build/place/$(DESIGN).odb,cts))
+$(eval $(call stage,route,build/cts/$(DESIGN).odb,route))
+$(eval $(call stage,final,build/route/$(DESIGN).odb,finish))
+
+# Hand-off views: the abstract first, then each corner's timing view in a session of its own
+views: build/final/views.done
+build/final/views.done: build/stamps/views.sha build/final/$(DESIGN).odb
+	@mkdir -p build/logs
+	@for view in abstract ss tt ff; do \
+	    echo "views: $$view"; \
+	    VIEW=$$view $(PNR_ENV) $(PNR) flow/views.tcl > build/logs/views_$$view.log 2>&1 || { tail -20 build/logs/views_$$view.log; exit 1; }; \
+	done
+	@touch $@
+
+# Layout picture, drawn by OpenROAD from the DEF
+picture: build/final/views.done
+	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=build openroad -no_splash -exit flow/image.tcl
+
+# Project checks on the layout
+check-floorplan: build/place/$(DESIGN).odb
+	@echo "check-floorplan: outline, macros, pins, layers and chains"
+	BUILD_DIR=build openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-clocks: build/final/views.done
+	@echo "check-clocks: insertion, skew and slew at every corner and mode"
+	BUILD_DIR=build $(PNR) scripts/clock_report.tcl
+
+check-targets: build/final/$(DESIGN).odb
+	@echo "check-targets: SLVT share and clock gating"
+	BUILD_DIR=build $(PNR) scripts/design_targets.tcl
+
+check-slack: build/final/$(DESIGN).odb
+	@echo "check-slack: routed slack and router violations against signoff/pending"
+	scripts/check_slack.sh build/logs/route.log signoff/pending
+
+# Sign-off command: constraints and taps on the placed design
+early: build/place/$(DESIGN).odb
+	@echo "early: constraints and taps on the placed DEF"
+	signoff run $(CONFIG) --early build/place/$(DESIGN).def
+
+# Equivalence of the routed netlist with the RTL
+eq-final: build/final/views.done
+	$(MAKE) eq EQ_NETLIST=build/final/$(DESIGN).v EQ_STAGES= EQ_DIR=build/eq_final
+
+# Sign-off bench, design rules and lock
+bench:
+	@echo "bench: lock, design and bench checks"
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Project tests outside the sign-off bench
+lanes:
+	@echo "lanes: bench at LANES 4, 6 and 10"
+	tests/lanes/run.sh
+
+reset-x:
+	@echo "reset-x: four-state reset simulation"
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/reset_x/run.sh
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/protocol all
+
+# The test command of CI
+test: bench final views check-floorplan check-targets check-slack early eq-final
+
+# Full sign-off of revision A
+signoff: final views check-floorplan check-clocks check-targets lanes reset-x
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf build/*
+
+FORCE:

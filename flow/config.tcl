@@ -1,0 +1,47 @@
+# Flow settings
+
+# Platform
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set place_site asap7sc7p5t
+set vt_tags {L SL R}
+set macro_master fakeram_256x64
+set tap_master TAPCELL_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICG*}
+
+# Floorplan
+set core_utilization 56.0
+set die_aspect 1.6
+set core_margin 2.16
+set bank_pattern {bank\W*(\d+)}
+set coef_pattern {u_coef_table}
+set bank_channel 15.0
+set min_row_gap 14.0
+set macro_halo {0.216 0.54}
+set tap_distance 25.0
+
+# Pins
+set pin_layer_hor M4
+set pin_layer_ver M5
+set pin_pitch 0.432
+set output_pin_pitch 0.288
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {0.12 5.4}
+set strap_m6 {0.288 10.8}
+set strap_m7 {0.544 10.8}
+set m67_cut_pitch 0.08
+set top_m8_pitch 21.6
+
+# Placement and routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set place_density 0.50
+
+# Scan
+set scan_chains 16
+set scan_clock_chains {pclk 15}
+set scan_exclude {u_reset_clk u_reset_pclk}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_bin 10.0

@@ -1,0 +1,171 @@
+# Clock tree
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+load_stage place
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Price clock wires on M5, where the tree's long wires run, not at the platform's average
+set_wire_rc -clock -layer M5
+
+# Clock cells: SLVT for clk, whose insertion delay is tight, and LVT for pclk
+set trunk_cell BUFx24_ASAP7_75t_SL
+set tree_cells {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set pclk_cells {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+proc port_center {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    error "no placed port $name"
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2} ] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Place a clock buffer by hand between two nets
+proc clock_buffer {name master_name x y input output} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no library cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# Trunk rule: double width and spacing on M6 and M7
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+
+# Drive the trunk from beside the clk pin, which lies on the south edge, to the root buffer at the
+# core center. Every sink moves from the port's net to the root's.
+set core [$block getCoreArea]
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
+lassign [port_center clk] pin_x pin_y
+set drive_x [expr {max($pin_x, [$core xMin] + 1000)}]
+set drive_y [$core yMin]
+set clk_net [[$block findBTerm clk] getNet]
+set trunk_net [odb::dbNet_create $block clk_trunk]
+set tree_net [odb::dbNet_create $block clk_tree]
+foreach iterm [$clk_net getITerms] {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+set drive [clock_buffer clk_trunk_drive $trunk_cell $drive_x $drive_y $clk_net $trunk_net]
+set root [clock_buffer clk_root $trunk_cell $center_x $center_y $trunk_net $tree_net]
+puts [format "Clock tree: trunk from the clk pin at (%.1f, %.1f) to the root at (%.1f, %.1f), %d sinks" \
+  [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}] \
+  [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}] [expr {[$tree_net getITermCount] - 1}]]
+
+# Keep the trunk on M6 and M7 under its rule
+assign_ndr -ndr clock_trunk -net clk_trunk
+set_net_routing -layers M6-M7 clk_trunk
+
+# Legalize the trunk cells and hold them where they stand
+detailed_placement
+foreach inst [list $drive $root] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "Clock tree: %s at (%.1f, %.1f)" [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+set_dont_touch {clk_trunk_drive clk_root}
+set_dont_touch clk_trunk
+
+# Collect the clock gates' outputs, which need trees of their own below the trunk
+set gated_nets {}
+foreach gate [get_cells -quiet -filter "is_clock_gate" *] {
+  set net [get_nets -quiet -of_objects [get_pins [get_full_name $gate]/GCLK]]
+  if {[llength $net]} {
+    lappend gated_nets [get_full_name $net]
+  }
+}
+puts "Clock tree: [llength $gated_nets] clock gates"
+
+# Swap the clock gates to SLVT, because the slowest gated branch sets the depth of the whole tree
+foreach gate [get_cells -quiet -filter "is_clock_gate" *] {
+  if {[regsub {_ASAP7_75t_L$} [get_property $gate ref_name] {_ASAP7_75t_SL} faster]} {
+    replace_cell $gate $faster
+  }
+}
+
+# Build the gates' trees first, so that the trees above them balance each gate by the delay behind it
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -max_skew 20
+
+# Build the H-tree below the root
+clock_tree_synthesis -clk_nets clk_tree -buf_list $tree_cells -root_buf $trunk_cell -max_skew 40
+report_cts
+
+# Move the trunk's root onto the builder's own root buffer, which it then replaces
+# The builder always puts a root buffer of its own below the net that it is given, so the two
+# would stand in series, a level apart for nothing.
+set tree_loads {}
+foreach iterm [$tree_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_loads $iterm
+  }
+}
+if {[llength $tree_loads] != 1} {
+  error "the tree below clk_root starts with [llength $tree_loads] cells, not one root buffer"
+}
+set builder_root [[lindex $tree_loads 0] getInst]
+set builder_net [[$builder_root findITerm Y] getNet]
+set location [$builder_root getLocation]
+set orient [$builder_root getOrient]
+set rule [$builder_net getNonDefaultRule]
+foreach iterm [$builder_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+}
+puts "Clock tree: clk_root takes the place of [$builder_root getName]"
+odb::dbInst_destroy $builder_root
+odb::dbNet_destroy $builder_net
+if {$rule ne "NULL"} {
+  $tree_net setNonDefaultRule $rule
+}
+$root setPlacementStatus PLACED
+$root setOrient $orient
+$root setLocation {*}$location
+$root setPlacementStatus FIRM
+puts [format "Clock tree: clk_root at (%.1f, %.1f)" [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+
+# Build pclk's own tree from its pin
+set pclk_net [[[$block findBTerm pclk] getNet] getName]
+clock_tree_synthesis -clk_nets $pclk_net -buf_list $pclk_cells -max_skew 40
+report_cts
+
+# Time the tree as sign-off does: constraints again, with the tree built
+# The port delays count from the registers' mean clock arrival, so the constraints are read once
+# the tree's wires are estimated.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+puts "Clock tree: [cts::measure -by_clock]"
+
+# Free scan_en, so that hold repair also covers the scan shift paths, which the functional mode's
+# case analysis turns off
+unset_case_analysis [get_ports scan_en]
+report_clock_latency -corner ss
+report_clock_latency -corner ff
+
+# Repair setup at the slow corner and hold at the fast corner, then legalize
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+save_stage cts

@@ -1,0 +1,39 @@
+# Placement
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/scan.tcl
+load_stage pdn
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains where the flops landed, and buffer the scan enable
+scan_stitch
+scan_enable_tree
+detailed_placement
+
+# Repair slew, load and setup at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Report the placed design, setup at the slow corner and hold before the clock tree
+estimate_parasitics -placement
+report_design_area
+report_wns -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+set block [ord::get_db_block]
+set counts {}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavor]} {
+    dict incr counts $flavor
+  }
+}
+puts "Placement: cells by threshold voltage $counts"
+save_stage place
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $build_dir/place/$design.setup.rpt
+report_checks -path_delay max -scenes ss -digits 1 -fields {fanout capacitance slew} >> $build_dir/place/$design.setup.rpt

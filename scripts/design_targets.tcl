@@ -1,0 +1,204 @@
+# Design targets
+
+set script [file normalize [info script]]
+set project [file dirname [file dirname $script]]
+source $project/flow/config.tcl
+set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "descan_resampler"}]
+set build_dir [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$project/build"}]]
+set layout [expr {[info exists ::env(TARGETS_DEF)] ? $::env(TARGETS_DEF) : "$build_dir/final/$design.def"}]
+set sdc [expr {[info exists ::env(TARGETS_SDC)] ? $::env(TARGETS_SDC) : "$project/constraints/func.sdc"}]
+
+# Limit of the specification
+set max_slvt_share 25.0
+
+foreach file [list $layout $sdc] {
+  if {![file readable $file]} {
+    error "design targets: cannot read $file"
+  }
+}
+
+# Read the layout at the typical corner
+foreach vt $vt_tags {
+  set flavor [dict get {L LVT SL SLVT R RVT} $vt]
+  foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % ${flavor}_TT_nldm] $group]
+  }
+}
+read_liberty $platform_dir/lib/NLDM/$macro_master.lib
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_tags {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/$macro_master.lef
+read_def $layout
+set ::clock_tree_built 1
+read_sdc $sdc
+
+set failures {}
+
+# Count the cells by threshold voltage
+# Fillers and tap cells have no logic and are left out.
+set counts {L 0 SL 0 R 0}
+set other 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavor]} {
+    dict incr counts $flavor
+  } else {
+    incr other
+  }
+}
+set cells [expr {[tcl::mathop::+ {*}[dict values $counts]] + $other}]
+if {$cells == 0} {
+  error "design targets: $layout holds no standard cell"
+}
+set slvt_share [expr {100.0 * [dict get $counts SL] / $cells}]
+puts [format "Design targets: %d cells, LVT %d, SLVT %d, RVT %d, other %d" \
+  $cells [dict get $counts L] [dict get $counts SL] [dict get $counts R] $other]
+puts [format "Design targets: SLVT share %.2f%% (limit %.0f%%)" $slvt_share $max_slvt_share]
+if {$slvt_share > $max_slvt_share} {
+  lappend failures [format "SLVT share %.2f%% is over %.0f%%" $slvt_share $max_slvt_share]
+}
+
+# Follow a net back through buffers and inverters to the pin that drives it
+proc source_pin {pin} {
+  while 1 {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      return ""
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $drivers]} {
+      return [get_ports -quiet -of_objects $net]
+    }
+    set driver [lindex $drivers 0]
+    set cell [get_cells -of_objects $driver]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      return $driver
+    }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  }
+}
+
+# Find the registers below a clock net, through the tree's buffers
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $pin is_register_clock]} {
+        lappend found $cell
+      } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  return $found
+}
+
+# Check every clock gate: a clock at its input, its test enable on scan_en, an enable from
+# logic, and registers behind it
+set gates [get_cells -quiet -filter "is_clock_gate" *]
+if {![llength $gates]} {
+  lappend failures "no clock gate found"
+}
+set gated {}
+set bad_gates 0
+foreach gate $gates {
+  set name [get_full_name $gate]
+  set problems {}
+  set clock_pin [get_pins -of_objects $gate -filter "is_clock"]
+  if {![llength [get_property $clock_pin clocks]]} {
+    lappend problems "no clock at its input"
+  }
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set from [source_pin $pin]
+    set pin_name [get_property $pin name]
+    if {$pin_name eq "SE"} {
+      if {$from eq "" || ![get_property $from is_port] || [get_full_name $from] ne "scan_en"} {
+        lappend problems "SE is not on scan_en"
+      }
+    } elseif {$from eq "" || (![get_property $from is_port] &&
+                              [string match TIE* [get_property [get_cells -of_objects $from] ref_name]])} {
+      lappend problems "$pin_name is tied or open"
+    }
+  }
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set below [registers_below [get_nets -quiet -of_objects $output]]
+  if {![llength $below]} {
+    lappend problems "clocks no register"
+  }
+  foreach cell $below {
+    dict set gated [get_full_name $cell] $name
+  }
+  if {[llength $problems]} {
+    incr bad_gates
+    lappend failures "gate $name: [join $problems {, }]"
+  }
+}
+
+# Every register that captures SRAM read data must be gated, by one gate for each SRAM
+set captures 0
+set capture_gates {}
+set ungated_captures {}
+set registers {}
+foreach cell [get_cells -quiet -filter "is_sequential" *] {
+  if {![get_property $cell is_clock_gate] && ![get_property $cell is_memory]} {
+    lappend registers $cell
+  }
+}
+foreach register $registers {
+  set data [get_pins -quiet -of_objects $register -filter "name == D"]
+  if {![llength $data]} {
+    continue
+  }
+  set from [source_pin $data]
+  if {$from eq "" || [get_property $from is_port]} {
+    continue
+  }
+  set cell [get_cells -of_objects $from]
+  if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+    incr captures
+    set name [get_full_name $register]
+    if {[dict exists $gated $name]} {
+      dict set capture_gates [get_full_name $cell] [dict get $gated $name] 1
+    } else {
+      lappend ungated_captures $name
+    }
+  }
+}
+if {$captures == 0} {
+  lappend failures "no register captures SRAM read data"
+}
+if {[llength $ungated_captures]} {
+  lappend failures "[llength $ungated_captures] registers capture SRAM read data ungated, such as [lindex $ungated_captures 0]"
+}
+dict for {memory gate_names} $capture_gates {
+  if {[dict size $gate_names] > 1} {
+    lappend failures "the read data of $memory pass [dict size $gate_names] gates, not one"
+  }
+}
+
+# Measure the share of registers behind a gate
+set coverage [expr {[llength $registers] ? 100.0 * [dict size $gated] / [llength $registers] : 0.0}]
+puts [format "Design targets: %d clock gates (%d faulty), %d of %d registers gated (%.1f%%)" \
+  [llength $gates] $bad_gates [dict size $gated] [llength $registers] $coverage]
+puts [format "Design targets: %d registers capture the read data of %d SRAMs, %d of them ungated" \
+  $captures [dict size $capture_gates] [llength $ungated_captures]]
+
+foreach failure $failures {
+  puts "Design targets: FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "Design targets: PASS"
