@@ -123,24 +123,50 @@ of that row is stored in bank 4 (r mod 4) + (w mod 4), at entry
 16 (s div 4) + (w div 4). A beat's two words therefore go to two different
 banks of the same row group.
 
-``row_writer`` owns a slot from the moment it writes the slot's first word
-until ``fetch_sched`` releases it. Each slot holds a busy bit, the frame
+``row_writer`` claims a slot when it accepts the first beat of the slot's
+row into its write buffer, and it accepts a beat only while the slot is free
+or already held by the same frame and row. Claiming at the first write
+instead would let a word of the previous owner, still queued, land in a slot
+that already belongs to the next row. Each slot holds a busy bit, the frame
 tag and the row number. A row is complete when the write of its last word
-has been granted, and only then does the context's row count rise.
+has been granted. The context's complete-row count rises in row order, so a
+row that completes before an older one is counted with it.
 
 ``fetch_sched`` releases slots by a low-water mark, which is the lowest
-source row that any remaining group of the frame can read. For a group that
-starts at column u0 of row v it is
+source row that any remaining group of the frame can read. It is taken from
+the oldest group that has not been fully granted: the group in cycle 0
+while it has pending requests, and otherwise the group waiting in cycle -1,
+even while that group waits for rows or credit. For a group that starts at
+column u0 of row v it is
 
 .. code-block:: text
 
    mark = max(previous mark, min(floor y(u0, v), floor y(255, v),
                                  floor y(0, v+1), floor y(255, v+1)))
 
-clamped to 0 to 256. Every busy slot of the frame whose row lies below the
-mark is released, and every slot of the frame is released when its last
-group has been granted. The term y(255, v) keeps the rows that the rest of
-the current row still reads when y falls along the row (a10 < 0).
+clamped to 0 to 256. Row v+1 = 256 of the last output row is extrapolated.
+The term y(255, v) keeps the rows that the rest of the current row still
+reads when y falls along the row (a10 < 0). Raising the mark only when a
+group enters cycle 0 would deadlock a map whose first rows lie past the
+window, such as a shift of +100 rows, because the first group would wait
+for a row whose slot only the mark can free.
+
+The mark is a register. In every cycle each busy slot of the frame being
+read whose row lies below both the mark and the frame's complete-row count
+is released, so a row that completes after the mark has passed it is still
+released. A row that is still being written is never released by the mark.
+At a frame's last grant all its slots are released, including the partial
+row of a short frame, and its words still in the write buffer are
+discarded, while a write granted in that same cycle still completes.
+``row_writer`` sees a release one cycle later, so a write to a released slot
+reaches the SRAM at least three cycles after the last read of the old row.
+
+An SOF is accepted while fewer than two frames have been accepted and not
+fully read. A frame context is freed when its frame has been fully read and
+its input has ended. At an early end, ``frame_rows`` counts the rows whose
+words have all been accepted. The scheduler waits for those rows and reads
+the rest as 0. The first group of the next frame enters cycle -1 in the
+cycle after the previous frame's last grant.
 
 Fetch scheduler
 ---------------
@@ -178,9 +204,11 @@ reads 0 and makes no request.
      - Bank request registers: ``bank_ce[15:0]``, ``bank_we[15:0]``,
        ``bank_addr``, ``bank_wdata``. Read metadata registers (below).
 
-A write that has waited 16 cycles, or a full write buffer, makes the write
-a priority write, which is decided in cycle -1 and holds its bank against
-reads in cycle 0. Credits are counted in pixels. ``fetch_sched`` starts
+The write buffer is four bank-column queues of four words. The head of
+each queue is the registered write candidate of its bank. A head that has
+waited 16 cycles, or a full queue, makes its write a priority write, which
+holds its bank against reads in cycle 0. Any other bank that no granted read
+uses takes its candidate. Credits are counted in pixels. ``fetch_sched`` starts
 with ``OUT_BEATS`` x 8 credits, spends a group's valid lanes when the
 group enters cycle 0, and gets 8 back for every ``credit_return`` from
 ``out_buffer``.
