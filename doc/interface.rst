@@ -330,15 +330,16 @@ The ``pclk`` registers (``ID``, ``PARAM``, ``CTRL``, ``NODE_ADDR``,
 Writes of ``STATUS`` and ``NODE_WRITE``, and reads of the two counters,
 need the ``clk`` domain. They hold ``pready`` low while a request and
 acknowledge handshake crosses to ``clk`` and back, which takes up to 4
-``pclk`` cycles plus 6 ``clk`` cycles. Such an access that starts, or is
-waiting, while the ``clk`` domain is in reset ends at once with
-``pslverr`` set. The APB side learns of a ``clk`` reset through a
-synchronizer, so it sees the reset 2 to 3 ``pclk`` cycles late and its end
-equally late. An access that starts in that time after a reset ends also
-gets ``pslverr``. A ``NODE_WRITE`` that had already reached the ``clk``
-domain when ``rst_n`` was asserted may or may not have written its node,
-since the node table keeps its contents through the reset. Every other
-access that ends with ``pslverr`` has no effect. No other access sets ``pslverr``.
+``pclk`` cycles plus 6 ``clk`` cycles. An access of this kind that starts while ``rst_n`` is low, with
+``rst_n`` still low 6 ``pclk`` cycles later, ends after 6 wait states with
+``pslverr`` set and no effect. One that starts after ``rst_n`` has risen
+is served normally, with up to 5 more wait states while the APB side sees
+the end of the reset through its synchronizer. If ``rst_n`` falls during an
+access, or less than 3 ``pclk`` cycles before it starts, the access ends
+either normally or with ``pslverr``. A ``NODE_WRITE`` that ends with
+``pslverr`` in that case may or may not have written its node, since the
+node table keeps its contents through the reset. No other access sets
+``pslverr``.
 
 A counter read returns the count at one ``clk`` edge that lies between the
 access's setup phase and its last cycle. The node table keeps its contents
@@ -407,8 +408,10 @@ edges.
      - Clears the ``pclk`` registers (``CTRL``, ``NODE_ADDR``,
        ``NODE_DATA*``) and abandons an access in progress, whose effect in
        the ``clk`` domain may or may not occur. ``pready`` is 0 while it is
-       asserted. Frames already accepted run to their end. Sticky bits and
-       counters are kept.
+       asserted and for the two ``pclk`` edges after ``presetn`` rises,
+       while the synchronizer releases the domain. An access that starts
+       in that time waits and is then served normally. Frames already
+       accepted run to their end. Sticky bits and counters are kept.
 
 Asserted together, the two resets clear the whole block. A reset shorter
 than its minimum length is not supported. An access or a beat in the first

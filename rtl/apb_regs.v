@@ -59,10 +59,16 @@ module apb_regs #(
 
   localparam WORD_WIDTH = 2 + 6 + 8 + 120;
 
+  // Wait this many pclk cycles for the clk domain to leave reset before
+  // refusing an access. The APB side sees the end of a clk reset 2 to 3
+  // pclk cycles late, and an access just after the reset must still be served.
+  localparam [2:0] HOLD_LIMIT = 3'd5;
+
   // pclk registers
 
   reg  [1:0]   state;
   reg          started;
+  reg  [2:0]   hold_count;
   reg          pready_reg;
   reg          pslverr_reg;
   reg  [31:0]  prdata_reg;
@@ -177,21 +183,20 @@ module apb_regs #(
             if (~needs_clk) begin
               state      <= STATE_DONE;
               pready_reg <= 1'b1;
-            end else if (clk_reset_seen) begin
-              state       <= STATE_DONE;
-              pready_reg  <= 1'b1;
-              pslverr_reg <= 1'b1;
             end else begin
-              state   <= STATE_WAIT;
-              started <= handshake_start;
+              state      <= STATE_WAIT;
+              started    <= handshake_start;
+              hold_count <= 3'd0;
             end
           end
         end
         STATE_WAIT: begin
-          if (clk_reset_seen) begin
+          if (clk_reset_seen & (started | (hold_count == HOLD_LIMIT))) begin
             state       <= STATE_DONE;
             pready_reg  <= 1'b1;
             pslverr_reg <= 1'b1;
+          end else if (clk_reset_seen) begin
+            hold_count <= hold_count + 3'd1;
           end else if (started & handshake_done) begin
             state      <= STATE_DONE;
             pready_reg <= 1'b1;

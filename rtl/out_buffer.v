@@ -230,6 +230,17 @@ module out_buffer #(
 
     // Check latency, lane order and buffer room
     reg [6:0] done_history;
+    /* verilator lint_off PROCASSINIT */
+    reg       reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    // Arm the checks only once a reset has been seen, since the state before
+    // the first reset is arbitrary
+    always @(posedge clk) begin
+        if (reset) begin
+            reset_seen <= 1'b1;
+        end
+    end
 
     always @(posedge clk) begin
         if (reset) begin
@@ -242,7 +253,7 @@ module out_buffer #(
     wire [BEAT_BITS+3:0] buffered_pixels = write_pointer - {read_pointer, 3'b000};
 
     always @(posedge clk) begin
-        if (!reset) begin
+        if (!reset && reset_seen === 1'b1) begin
             // Results reach the pixel buffer 8 cycles after the grant register
             assert ((|lane_valid) == done_history[6]);
             // Valid lanes start at lane 0
