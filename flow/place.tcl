@@ -11,6 +11,9 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains where the flops landed, and buffer the scan enable
 scan_stitch
 scan_enable_tree
+
+# Buffer every switching port, after stitching so that scan_out gets its buffer too
+buffer_ports -inputs -outputs
 detailed_placement
 
 # Repair slew, load and setup at the slow corner

@@ -355,8 +355,10 @@ proc scan_enable_tree {} {
     set inputs {}
     set count 0
     dict for {key members} $groups {
+      # Name the buffer and its net apart, since a netlist reader rejects a cell
+      # and a net of one name
       set name "scan_en_l${level}_$count"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
       set net [odb::dbNet_create $block $name]
       [$buffer findITerm Y] connect $net
       set sum_x 0
