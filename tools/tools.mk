@@ -27,7 +27,10 @@ SS_LIBS := $(foreach vt,LVT SLVT,\
 PNR := $(LAYPNR) -exit
 
 # Four-state simulator, given the top module and then the source files
-FOUR_STATE_SIM := $(POPPY) sim --timescale 1ns/1ps --top
+FOUR_STATE_SIM := $(POPPY) sim --timescale 1ns/1ps --threads 1 --top
+
+# Simulator that builds and runs a bench in one go, given the top module
+BENCH_SIM := $(POPPY) sim --timescale 1ns/1ps --threads 1 --top
 
 # Synthesis
 SYNTH_DIR ?= build/synth
