@@ -102,7 +102,7 @@ bench:
 # Project tests outside the sign-off bench
 lanes:
 	@echo "lanes: bench at LANES 4, 6 and 10"
-	tests/lanes/run.sh
+	BENCH_SIM="$(BENCH_SIM)" tests/lanes/run.sh
 
 reset-x:
 	@echo "reset-x: four-state reset simulation"

@@ -335,7 +335,8 @@ acknowledge handshake crosses to ``clk`` and back, which takes up to 4
 ``pslverr`` set and no effect. One that starts after ``rst_n`` has risen
 is served normally, with up to 5 more wait states while the APB side sees
 the end of the reset through its synchronizer. If ``rst_n`` falls during an
-access, or less than 3 ``pclk`` cycles before it starts, the access ends
+access, or less than 3 ``pclk`` cycles before it starts, or rises within 6
+``pclk`` cycles after an access started while it was low, the access ends
 either normally or with ``pslverr``. A ``NODE_WRITE`` that ends with
 ``pslverr`` in that case may or may not have written its node, since the
 node table keeps its contents through the reset. No other access sets

@@ -1,0 +1,296 @@
+# Scan chain list from a netlist
+#
+# tclsh chains.tcl NETLIST OUT_DIR PCLK_CHAINS MODEL_FILE...
+
+lassign $argv netlist out_dir pclk_chains
+set model_files [lrange $argv 3 end]
+set chain_count 16
+set errors {}
+
+proc fail {message} {
+  global errors
+  lappend errors $message
+  puts "chains: ERROR $message"
+}
+
+# Read the pins of every cell model, and tell buffers from inverters by their function
+set inputs {}
+set outputs {}
+set kinds {}
+foreach file $model_files {
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*module\s+(\w+)} $line -> module]} {
+      set ins {}
+      set outs {}
+      set inverting 0
+      set stateful 0
+    } elseif {[regexp {^\s*(input|output)\s+(?:wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?(\w+)} $line -> direction name]} {
+      lappend [expr {$direction eq "input" ? "ins" : "outs"}] $name
+    } elseif {[regexp {^\s*endmodule} $line]} {
+      dict set inputs $module $ins
+      dict set outputs $module $outs
+      if {[llength $ins] == 1 && [llength $outs] == 1 && !$stateful} {
+        dict set kinds $module [expr {$inverting ? "inverter" : "buffer"}]
+      }
+    } else {
+      if {[string first ~ $line] >= 0} {
+        set inverting 1
+      }
+      if {[regexp {\m(always|reg)\M} $line]} {
+        set stateful 1
+      }
+    }
+  }
+  close $handle
+}
+puts "chains: [dict size $inputs] cell models"
+
+# Read the netlist: ports, and the nets on every instance pin
+if {[catch {open $netlist} handle]} {
+  puts "chains: ERROR cannot read $netlist"
+  exit 2
+}
+set text [read $handle]
+close $handle
+if {![regexp {\mmodule\s+(\w+)} $text -> top]} {
+  puts "chains: ERROR no module in $netlist"
+  exit 2
+}
+
+set driver {}
+set pins {}
+set types {}
+set used {}
+set with_pins {}
+set ports {}
+set statement ""
+foreach line [split $text \n] {
+  append statement " " [string trim $line]
+  if {![string match {*;} $statement]} {
+    continue
+  }
+  set statement [string trim $statement]
+  if {[regexp {^(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(.+);$} $statement -> direction high low names]} {
+    foreach name [split $names ,] {
+      set name [string trim $name]
+      if {$high eq ""} {
+        dict set ports $name $direction
+      } else {
+        for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+          dict set ports "$name\[$bit\]" $direction
+        }
+      }
+    }
+  } elseif {[regexp {^assign\s+(\S+)\s*=\s*(\S+)\s*;$} $statement -> left right]} {
+    dict set driver $left [list assign $right]
+  } elseif {[regexp {^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;$} $statement -> type name connections]
+            && $type ni {module wire reg}} {
+    set name [string trimleft $name \\]
+    dict set types $name $type
+    dict incr used $type
+    set connected {}
+    foreach {- pin nets} [regexp -all -inline {\.(\w+)\s*\(\s*((?:\{[^\}]*\})|[^()]*?)\s*\)} $connections] {
+      set nets [lmap net [split [string trim $nets "{}"] ,] {string trim $net}]
+      if {[dict exists $outputs $type] && $pin in [dict get $outputs $type]} {
+        foreach net $nets {
+          if {$net ne ""} {
+            dict set driver $net [list $name $pin]
+          }
+        }
+      }
+      dict set connected $pin [lindex $nets 0]
+    }
+    dict set pins $name $connected
+    if {[dict size $connected]} {
+      dict set with_pins $type 1
+    }
+  }
+  set statement ""
+}
+unset text
+puts "chains: $top, [dict size $types] instances, [dict size $ports] ports"
+
+# Models still missing: tap and fill cells have no pins and need only an empty module
+set missing {}
+set handle [open [file join $out_dir pinless.v] w]
+dict for {type count} $used {
+  if {[dict exists $inputs $type]} {
+    continue
+  }
+  if {[dict exists $with_pins $type]} {
+    lappend missing $type
+  } else {
+    puts $handle "module $type;\nendmodule"
+  }
+}
+close $handle
+if {[llength $missing]} {
+  puts "chains: ERROR no model for [join $missing {, }]"
+  exit 2
+}
+
+# Follow a net back through buffers and inverters to the pin that drives it
+proc source_of {net} {
+  global driver kinds types pins
+  set inverted 0
+  set path {}
+  while {1} {
+    if {[lsearch -exact $path $net] >= 0} {
+      return [list loop $net $inverted]
+    }
+    lappend path $net
+    if {![dict exists $driver $net]} {
+      return [list none $net $inverted]
+    }
+    lassign [dict get $driver $net] name pin
+    if {$name eq "assign"} {
+      set net $pin
+      continue
+    }
+    set type [dict get $types $name]
+    if {![dict exists $kinds $type]} {
+      return [list cell $name $pin $inverted]
+    }
+    if {[dict get $kinds $type] eq "inverter"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [lindex [dict values [dict remove [dict get $pins $name] $pin]] 0]
+  }
+}
+
+# Find the clock port of a flop, through the clock tree and its gates
+proc clock_of {name} {
+  global types clock_cache
+  set net [dict get $::pins $name CLK]
+  set inverted 0
+  while {1} {
+    if {[info exists clock_cache($net)]} {
+      return $clock_cache($net)
+    }
+    set source [source_of $net]
+    switch [lindex $source 0] {
+      none {
+        set clock [expr {[dict exists $::ports [lindex $source 1]] ? [lindex $source 1] : "none"}]
+        set inverted [expr {$inverted ^ [lindex $source 2]}]
+        break
+      }
+      cell {
+        lassign $source - gate pin flip
+        set inverted [expr {$inverted ^ $flip}]
+        if {$pin ne "GCLK"} {
+          set clock "[dict get $types $gate]/$pin"
+          break
+        }
+        set net [dict get $::pins $gate CLK]
+      }
+      default {
+        set clock none
+        break
+      }
+    }
+  }
+  set clock_cache([dict get $::pins $name CLK]) [expr {$inverted ? "~$clock" : $clock}]
+  return $clock_cache([dict get $::pins $name CLK])
+}
+
+# Scan flops are the instances with a scan input
+set scan_flops {}
+dict for {name connected} $pins {
+  if {[dict exists $connected SI]} {
+    dict set scan_flops $name 1
+  }
+}
+puts "chains: [dict size $scan_flops] scan flops"
+
+# Trace each chain back from its scan output
+set chained {}
+set lengths {}
+set parities {}
+set list [open [file join $out_dir chains.txt] w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set expected_clock [expr {$chain in $pclk_chains ? "pclk" : "clk"}]
+  set order {}
+  set inverted 0
+  set net "scan_out\[$chain\]"
+  set broken ""
+  if {![dict exists $ports $net]} {
+    set broken "no port $net"
+  }
+  while {$broken eq ""} {
+    set source [source_of $net]
+    set inverted [expr {$inverted ^ [lindex $source end]}]
+    switch [lindex $source 0] {
+      loop {
+        set broken "loop at net [lindex $source 1]"
+      }
+      none {
+        set port [lindex $source 1]
+        if {$port ne "scan_in\[$chain\]"} {
+          set broken [expr {[dict exists $ports $port] ? "reaches $port" : "net $port has no driver"}]
+        }
+        break
+      }
+      cell {
+        lassign $source - name pin
+        if {![dict exists $scan_flops $name] || $pin ni {Q QN}} {
+          set broken "net $net is driven by [dict get $types $name] $name/$pin"
+        } elseif {[dict exists $chained $name]} {
+          set broken "$name is already on chain [dict get $chained $name]"
+        } else {
+          dict set chained $name $chain
+          lappend order $name
+          if {$pin eq "QN"} {
+            set inverted [expr {!$inverted}]
+          }
+          set net [dict get $pins $name SI]
+        }
+      }
+    }
+  }
+  set order [lreverse $order]
+
+  # Every flop of a chain on the chain's own clock, rising edge
+  set clocks {}
+  foreach name $order {
+    dict incr clocks [clock_of $name]
+  }
+  if {$broken ne ""} {
+    fail "chain $chain is broken after [llength $order] flops from scan_out: $broken"
+  }
+  if {[dict keys $clocks] ne [list $expected_clock] && [llength $order]} {
+    fail "chain $chain should shift on $expected_clock, its flops are on [dict keys $clocks]"
+  }
+  dict set lengths $chain [llength $order]
+  dict set parities $chain $inverted
+  puts [format "chains: chain %2d  %5d flops  %-5s %s" $chain [llength $order] [join [dict keys $clocks] ,] \
+      [expr {$inverted ? "inverting" : "non-inverting"}]]
+  puts $list "chain $chain length [llength $order] clock [join [dict keys $clocks] ,] inverted $inverted"
+  foreach name $order {
+    puts $list "  $name"
+  }
+}
+close $list
+
+# Every scan flop on exactly one chain
+set loose {}
+dict for {name -} $scan_flops {
+  if {![dict exists $chained $name]} {
+    lappend loose $name
+  }
+}
+if {[llength $loose]} {
+  fail "[llength $loose] scan flops are on no chain: [lrange $loose 0 4]"
+}
+
+# Expectation for the testbench
+set handle [open [file join $out_dir chains.svh] w]
+puts $handle "localparam int CHAIN_LENGTH \[$chain_count\] = '{[join [lmap chain [dict keys $lengths] {dict get $lengths $chain}] {, }]};"
+puts $handle "localparam bit CHAIN_INVERTED \[$chain_count\] = '{[join [lmap chain [dict keys $parities] {dict get $parities $chain}] {, }]};"
+close $handle
+
+if {[llength $errors]} {
+  puts "chains: [llength $errors] structural errors"
+  exit 1
+}
+puts "chains: 16 chains, every scan flop on one of them"
