@@ -312,3 +312,45 @@ rails would be tapped only under the M7 straps, through stacks of single
 cuts. The block's supply pins are its M7 straps. The supply is fed where the
 M7 straps cross the top's M8 straps. Static IR drop is at most 3% per rail
 at the typical corner, with 2.0 mW for each SRAM macro.
+
+The straps are sized from a power estimate made before layout. The 18
+SRAM macros take 18 x 2.0 = 36 mW. The logic at the typical corner and
+1.35 GHz, with an activity of 0.2 on every net of the placed netlist, takes
+about 74 mW, and the clock tree about 20 mW more (roughly 17,000 sinks at
+1.5 fF each), which gives about 130 mW, or 186 mA a rail at 0.7 V. The
+budget of 3% is 21 mV a rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch (each net)
+   * - M1, M2
+     - horizontal rails
+     - 0.018 um
+     - every row
+   * - M5
+     - vertical straps
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal straps
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - vertical straps, the block's supply pins
+     - 0.544 um
+     - 10.8 um
+
+The vias between M6 and M7 use a cut pitch of 0.08 um, because the default
+arrays break the via spacing rule. A hand estimate at average current
+density gives 0.8 mV in the rails, 1.2 mV in M5, 0.8 mV in M6 and 1.9 mV
+in M7, about 0.7% in all. The grid analysis of the placed design, with the
+top's M8 straps feeding the M7 straps every 21.6 um, gave 1.24% on VDD and
+1.04% on VSS at an activity of 0.2, and 1.82% and 1.51% at 0.4. An M5 pitch
+of 10.8 um gave 4.05%, over the limit, and an M6 pitch of 5.4 um lowered the
+drop to 0.64% but cost 40 ps of placed slack through congestion, so M6 stays
+at 10.8 um. The sign-off command's IR check with the workload's activity
+is the measurement that counts.

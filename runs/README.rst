@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is the router's
+own figure after detailed routing (setup at SS, hold at FF, both with 5%
+OCV and the SDC's uncertainty), unless the stage says otherwise. Overflow
+is global-route overflow. Area is standard-cell area without fill. The
+record of each run is the ``.rst`` file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Cells
+     - Area (um2)
+   * - `lane_count <lane_count.rst>`_
+     - commit 0fd87cc, LANES 4 to 10
+     - synthesis
+     - -74 to -264 ps (synthesis estimate)
+     - -57 ns at 8 lanes
+     - not timed
+     - n/a
+     - n/a
+     - 48,150 to 100,018
+     - n/a
+   * - `first_layout <first_layout.rst>`_, 8 lanes
+     - working tree before commit 9962669
+     - routed, GDS
+     - +14.1 ps
+     - 0
+     - +7.2 ps
+     - 0
+     - 0
+     - 102,180
+     - not recorded
+   * - `first_layout <first_layout.rst>`_, 6 lanes
+     - commit 9962669 with the scan-enable naming fix
+     - routed, GDS, partial sign-off
+     - +22.1 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 78,389
+     - 12,392
+   * - `port_buffers <port_buffers.rst>`_
+     - commit c6faa4b
+     - routed, GDS, partial sign-off
+     - +26.5 ps
+     - 0
+     - +5.2 ps
+     - 0
+     - 0
+     - 76,846
+     - see record
