@@ -92,12 +92,12 @@ early: build/place/$(DESIGN).odb
 
 # Equivalence of the routed netlist with the RTL
 eq-final: build/final/views.done
-	$(MAKE) eq EQ_NETLIST=build/final/$(DESIGN).v EQ_STAGES= EQ_DIR=build/eq_final
+	$(MAKE) eq EQ_NETLIST=build/final/$(DESIGN).v EQ_STAGES=$(SYNTH_DIR)/stages EQ_DIR=build/eq_final
 
 # Sign-off bench, design rules and lock
 bench:
 	@echo "bench: lock, design and bench checks"
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Project tests outside the sign-off bench
 lanes:
@@ -123,3 +123,68 @@ clean:
 	rm -rf build/*
 
 FORCE:
+
+# Revision B
+# An I/O ECO on revision A's routed database. Its constraints are made from revision A's on
+# every call, so that the two cannot drift, and are rewritten only where they differ.
+REVB_DIR := build/revb
+REVB_CONFIG := signoff/$(DESIGN)_revb.toml
+REVB_SDC := constraints/revb/func.sdc constraints/revb/shift.sdc
+REVB_ENV := NUM_CORES=$(THREADS) BUILD_DIR=$(REVB_DIR) DESIGN_NAME=$(DESIGN)
+
+.PHONY: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-signoff
+
+constraints/revb/%.sdc: constraints/%.sdc eco/revb_sdc.tcl FORCE
+	@tclsh eco/revb_sdc.tcl $< $@
+
+$(eval $(call stamp,revb,flow/config.tcl flow/setup.tcl eco/revb.tcl,build/stamps/final.sha $(REVB_SDC),))
+$(eval $(call stamp,revb_views,flow/config.tcl flow/views.tcl,build/stamps/revb.sha,))
+
+# Move the pins, repair their paths, route and fill
+$(REVB_DIR)/final/$(DESIGN).odb: build/stamps/revb.sha build/final/$(DESIGN).odb
+	@mkdir -p $(REVB_DIR)/logs
+	@echo "revb: running the ECO, log in $(REVB_DIR)/logs/eco.log"
+	@SDC_FILE=constraints/revb/func.sdc ECO_START=build/final/$(DESIGN).odb $(REVB_ENV) $(PNR) eco/revb.tcl \
+	    > $(REVB_DIR)/logs/eco.log 2>&1 || { tail -30 $(REVB_DIR)/logs/eco.log; echo "revb: failed"; exit 1; }
+	@grep "^ECO" $(REVB_DIR)/logs/eco.log
+
+# Time both modes on the routed layout, each in a session of its own
+$(REVB_DIR)/final/timing.done: $(REVB_DIR)/final/$(DESIGN).odb eco/revb_report.tcl $(REVB_SDC)
+	@for mode in func shift; do \
+	    echo "revb: timing in $$mode mode"; \
+	    SDC_FILE=constraints/revb/$$mode.sdc $(REVB_ENV) $(PNR) eco/revb_report.tcl > $(REVB_DIR)/logs/timing_$$mode.log 2>&1 \
+	        || { tail -20 $(REVB_DIR)/logs/timing_$$mode.log; echo "revb: $$mode timing failed"; exit 1; }; \
+	    grep "^Report" $(REVB_DIR)/logs/timing_$$mode.log; \
+	done
+	@touch $@
+
+revb: $(REVB_DIR)/final/timing.done
+
+# Hand-off views of revision B
+revb-views: $(REVB_DIR)/final/views.done
+$(REVB_DIR)/final/views.done: build/stamps/revb_views.sha $(REVB_DIR)/final/$(DESIGN).odb
+	@mkdir -p $(REVB_DIR)/logs
+	@for view in abstract ss tt ff; do \
+	    echo "revb-views: $$view"; \
+	    VIEW=$$view SDC_FILE=constraints/revb/func.sdc $(REVB_ENV) $(PNR) flow/views.tcl > $(REVB_DIR)/logs/views_$$view.log 2>&1 \
+	        || { tail -20 $(REVB_DIR)/logs/views_$$view.log; exit 1; }; \
+	done
+	@touch $@
+
+# Equivalence of the ECO's netlist with the unchanged RTL
+# The synthesis stages guide the search, since the ECO keeps every synthesized register.
+revb-eq: $(REVB_DIR)/final/$(DESIGN).odb
+	$(MAKE) eq EQ_NETLIST=$(REVB_DIR)/final/$(DESIGN).v EQ_DIR=$(REVB_DIR)/eq
+
+# Project checks on the revision B layout
+revb-check-clocks: $(REVB_DIR)/final/views.done
+	@echo "revb-check-clocks: insertion, skew and slew at every corner and mode"
+	BUILD_DIR=$(REVB_DIR) CLOCK_REPORT_SDC_DIR=constraints/revb $(PNR) scripts/clock_report.tcl
+
+revb-check-targets: $(REVB_DIR)/final/$(DESIGN).odb
+	@echo "revb-check-targets: SLVT share and clock gating"
+	BUILD_DIR=$(REVB_DIR) TARGETS_SDC=constraints/revb/func.sdc $(PNR) scripts/design_targets.tcl
+
+# Full sign-off of revision B
+revb-signoff: revb revb-views revb-eq revb-check-clocks revb-check-targets
+	signoff run $(REVB_CONFIG)

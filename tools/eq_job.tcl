@@ -48,6 +48,7 @@ if {$stages ne "" && [file isdirectory $stages]} {
 }
 
 # Write the job. Two asynchronous clocks need control_rule off, and scan shift is held off.
+# Both resets are named, so that a netlist without synthesis hints starts from the RTL's state.
 set quoted [join [lmap library $libraries { format '%s' [file normalize $library] }] ", "]
 set channel [open $folder/job.yaml w]
 puts $channel "input_paths:
@@ -61,7 +62,9 @@ golden_x: free
 coarse_cells: true
 clock: \['clk', 'pclk'\]
 control_rule: off
-constants: {scan_en: 0}$hints
+constants: {scan_en: 0, test_mode: 0}
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 8$hints
 budget_wall_s: $budget
 threads: $threads
 report_json: report.json

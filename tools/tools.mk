@@ -32,6 +32,15 @@ FOUR_STATE_SIM := $(POPPY) sim --timescale 1ns/1ps --threads 1 --top
 # Simulator that builds and runs a bench in one go, given the top module
 BENCH_SIM := $(POPPY) sim --timescale 1ns/1ps --threads 1 --top
 
+# Every flavor that the layout's repair may use, for equivalence of a routed netlist
+EQ_LIBS := $(foreach vt,LVT SLVT RVT,\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
 # Synthesis
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -69,5 +78,5 @@ eq: $(EQ_NETLIST)
 	real=$$(realpath $(EQ_DIR)) && rm -rf $$real/in && mkdir -p $$real/in && \
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) -G LANES=$(LANES) --remove-port scan_out \
 	    -o $$real/in/ref.v --findings $$real/in/findings.txt $(RTL_FILES) && \
-	tclsh tools/eq_job.tcl $$real "$(EQ_NETLIST)" "$(EQ_STAGES)" $(EQ_BUDGET_S) $(THREADS) $(SS_LIBS) && \
+	tclsh tools/eq_job.tcl $$real "$(EQ_NETLIST)" "$(EQ_STAGES)" $(EQ_BUDGET_S) $(THREADS) $(EQ_LIBS) && \
 	cd $$real && $(EQCHECK) --config job.yaml

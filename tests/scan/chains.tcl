@@ -285,12 +285,21 @@ if {[llength $loose]} {
 
 # Expectation for the testbench
 set handle [open [file join $out_dir chains.svh] w]
-puts $handle "localparam int CHAIN_LENGTH \[$chain_count\] = '{[join [lmap chain [dict keys $lengths] {dict get $lengths $chain}] {, }]};"
-puts $handle "localparam bit CHAIN_INVERTED \[$chain_count\] = '{[join [lmap chain [dict keys $parities] {dict get $parities $chain}] {, }]};"
+puts $handle "localparam int LONGEST_CHAIN = [tcl::mathfunc::max 1 {*}[dict values $lengths]];\n"
+foreach {function values} [list chain_length $lengths chain_inverted $parities] {
+  puts $handle "function automatic int ${function}(input int chain);"
+  puts $handle "  case (chain)"
+  dict for {chain value} $values {
+    puts $handle "    $chain: return $value;"
+  }
+  puts $handle "    default: return 0;"
+  puts $handle "  endcase"
+  puts $handle "endfunction\n"
+}
 close $handle
 
 if {[llength $errors]} {
   puts "chains: [llength $errors] structural errors"
   exit 1
 }
-puts "chains: 16 chains, every scan flop on one of them"
+puts "chains: $chain_count chains, every scan flop on one of them"

@@ -2,13 +2,16 @@
 # Scan shift simulation
 #
 # NETLIST is the stitched netlist, OUT_DIR the build folder, PCLK_CHAINS the
-# chains that shift on pclk (the others shift on clk).
+# chains that shift on pclk (the others shift on clk), SIMULATOR icarus or
+# verilator. STITCH_LOG, if set, is the placement log whose chain lines the
+# traced chains must match.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/scan
 netlist=${NETLIST:-$root/build/final/descan_resampler.v}
 out=${OUT_DIR:-$root/build/scan}
 pclk_chains=${PCLK_CHAINS:-15}
+simulator=${SIMULATOR:-icarus}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 start=$(date +%s)
 
@@ -19,29 +22,33 @@ give_up() {
 }
 
 # Check the tools and inputs
-for tool in yosys verilator tclsh timeout; do
+case $simulator in
+  icarus) tools="iverilog vvp" ;;
+  verilator) tools="verilator" ;;
+  *) give_up "unknown simulator $simulator" ;;
+esac
+for tool in tclsh gzip grep timeout $tools; do
   command -v $tool > /dev/null || give_up "$tool is not installed"
 done
 [ -r "$netlist" ] && [ -s "$netlist" ] || give_up "cannot read the netlist $netlist"
-grep -q "SI(" "$netlist" || give_up "$netlist has no scan flops"
+grep -q "\.SI(" "$netlist" || give_up "$netlist has no scan flops"
 mkdir -p "$out/models" || give_up "cannot make $out"
+rm -f "$out"/chains.* "$out"/pinless.v "$out"/sim.* "$out"/build.log
 echo "scan: netlist $netlist"
 
-# Build the cell models from the kit's Liberty, one corner, every threshold voltage
+# Write the cell models from the kit's Liberty, slow corner, every threshold voltage
 libs=()
 for vt in RVT LVT SLVT; do
   for file in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
               SEQ_${vt}_SS_nldm_220123.lib SIMPLE_${vt}_SS_nldm_211120.lib.gz; do
     lib=$platform/lib/NLDM/asap7sc7p5t_$file
     [ -r "$lib" ] || give_up "missing Liberty $lib"
-    libs+=("read_liberty -ignore_miss_func $lib;")
+    libs+=("$lib")
   done
 done
-echo "scan: cell models from ${#libs[@]} Liberty files"
-yosys -q -l "$out/models/yosys.log" -p "${libs[*]} opt_clean; write_verilog -noattr $out/models/cells.v" \
-  > /dev/null 2>&1 || give_up "Yosys could not build the cell models, log in $out/models/yosys.log"
+tclsh "$here/models.tcl" "$out/models/cells.v" "${libs[@]}" || give_up "could not write the cell models"
 
-# Yosys leaves the clock gates out, so model each one used
+# Model each clock gate, which the Liberty gives only as a state table
 for cell in $(grep -oE "^\s*ICG\w+" "$netlist" | sort -u); do
   sed "s/ICG_CELL/$cell/" "$here/clock_gate.v"
 done > "$out/models/clock_gates.v"
@@ -53,23 +60,51 @@ trace=${PIPESTATUS[0]}
 [ $trace -le 1 ] || give_up "could not trace the chains, log in $out/chains.log"
 [ -s "$out/chains.svh" ] || give_up "the trace wrote no expectation"
 
+# Compare the traced lengths and clocks with the stitching step's own record, when given one
+stitch=0
+if [ -n "${STITCH_LOG:-}" ]; then
+  [ -r "$STITCH_LOG" ] || give_up "cannot read the stitching log $STITCH_LOG"
+  grep -q "^Scan: chain" "$STITCH_LOG" || give_up "$STITCH_LOG lists no chains"
+  awk '
+    FNR == NR && /^chain / { traced[$2] = $6 " " $4 }
+    FNR != NR && /^Scan: chain/ {
+      chain = $3; clock = $5; sub(",", "", clock); listed[chain] = 1
+      if (traced[chain] != clock " " $6) {
+        print "scan: chain " chain " was stitched with " $6 " flops on " clock ", traced " traced[chain]
+        bad++
+      }
+    }
+    END { for (chain in traced) if (!(chain in listed)) { print "scan: chain " chain " is not in the stitching log"; bad++ }
+          exit bad > 0 }
+  ' "$out/chains.txt" "$STITCH_LOG" || stitch=1
+  [ $stitch -eq 0 ] && echo "scan: traced chains agree with $STITCH_LOG"
+fi
+
 # Build the simulation
 mask=0
 for chain in $pclk_chains; do
   mask=$((mask | (1 << chain)))
 done
-echo "scan: building the simulation"
+sources=("$here/scan_tb.sv" "$netlist" "${models[@]}" "$out/pinless.v")
+echo "scan: building the simulation in $simulator"
 build_start=$(date +%s)
-if ! timeout 1200 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    --x-assign unique --x-initial unique --timescale 1ns/1ps --top-module scan_tb -GPCLK_CHAINS=$mask \
-    --build-jobs 4 -CFLAGS -O1 -Mdir "$out/obj" -o sim +incdir+"$out" \
-    "$here/scan_tb.sv" "$netlist" "${models[@]}" "$out/pinless.v" > "$out/build.log" 2>&1; then
-  give_up "the simulation did not build, log in $out/build.log"
+if [ $simulator = icarus ]; then
+  timeout 900 iverilog -g2012 -s scan_tb -P scan_tb.PCLK_CHAINS=$mask -I "$out" -o "$out/sim.vvp" \
+    "${sources[@]}" > "$out/build.log" 2>&1
+  built=$?
+  run=(vvp -n "$out/sim.vvp")
+else
+  timeout 1800 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+    --timescale 1ns/1ps --top-module scan_tb -GPCLK_CHAINS=$mask --build-jobs 4 -CFLAGS -O1 \
+    -Mdir "$out/obj" -o sim +incdir+"$out" "${sources[@]}" > "$out/build.log" 2>&1
+  built=$?
+  run=("$out/obj/sim" +verilator+rand+reset+2 +verilator+seed+7)
 fi
+[ $built -eq 0 ] || give_up "the simulation did not build, log in $out/build.log"
 echo "scan: built in $(( $(date +%s) - build_start )) s"
 
-# Shift from a random state
-timeout 600 "$out/obj/sim" +verilator+rand+reset+2 +verilator+seed+7 > "$out/sim.log" 2>&1
+# Shift every chain
+timeout 1200 "${run[@]}" > "$out/sim.log" 2>&1
 status=$?
 grep "^scan:" "$out/sim.log"
 passed=$(grep -c "^scan: chain.*bits passed" "$out/sim.log")
@@ -83,6 +118,10 @@ if [ $((passed + failed)) -lt 16 ]; then
 fi
 if [ $trace -ne 0 ]; then
   echo "scan: the chain trace found structural errors, see $out/chains.log"
+  failed=$((failed + 1))
+fi
+if [ $stitch -ne 0 ]; then
+  echo "scan: the chains differ from the stitching log"
   failed=$((failed + 1))
 fi
 

@@ -11,7 +11,10 @@ module scan_tb;
   localparam int MARGIN = 16;
   localparam int MIN_COMPARED = 64;
 
+  // Lengths and inversions traced from the netlist
   `include "chains.svh"
+
+  localparam int SHIFTS_MAX = LONGEST_CHAIN + PATTERN_BITS + MARGIN + 1;
 
   logic         clk;
   logic         rst_n;
@@ -43,7 +46,8 @@ module scan_tb;
   logic [15:0]  clk_scan_in;
   logic [15:0]  pclk_scan_in;
   bit           pattern [CHAINS][PATTERN_BITS];
-  bit           observed [CHAINS][$];
+  logic         observed [CHAINS][SHIFTS_MAX];
+  int           recorded [CHAINS];
   int           failed_chains;
   bit           clk_done;
   bit           pclk_done;
@@ -113,8 +117,8 @@ module scan_tb;
   function automatic int longest(input bit on_pclk);
     int length = 0;
     for (int chain = 0; chain < CHAINS; chain++)
-      if (PCLK_CHAINS[chain] == on_pclk && CHAIN_LENGTH[chain] > length)
-        length = CHAIN_LENGTH[chain];
+      if (PCLK_CHAINS[chain] == on_pclk && chain_length(chain) > length)
+        length = chain_length(chain);
     return length;
   endfunction
 
@@ -123,76 +127,92 @@ module scan_tb;
     for (int step = 0; step <= shifts; step++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (PCLK_CHAINS[chain] == on_pclk) begin
-          observed[chain].push_back(scan_out[chain]);
+          observed[chain][step] = scan_out[chain];
+          recorded[chain] = step + 1;
           if (on_pclk)
             pclk_scan_in[chain] = step < PATTERN_BITS ? pattern[chain][step] : 1'b0;
           else
             clk_scan_in[chain] = step < PATTERN_BITS ? pattern[chain][step] : 1'b0;
         end
       end
-      if (step == shifts)
-        break;
-      if (on_pclk)
-        @(posedge pclk);
-      else
-        @(posedge clk);
-      #2;
-      if (step > 0 && step % 500 == 0)
-        $display("scan: %s chains, %0d of %0d shifts", on_pclk ? "pclk" : "clk", step, shifts);
+      if (step < shifts) begin
+        if (on_pclk)
+          @(posedge pclk);
+        else
+          @(posedge clk);
+        #2;
+      end
+      if (step > 0 && step % 500 == 0 && on_pclk)
+        $display("scan: pclk chains, %0d of %0d shifts", step, shifts);
+      else if (step > 0 && step % 500 == 0)
+        $display("scan: clk chains, %0d of %0d shifts", step, shifts);
     end
   endtask
 
   // Count the stream bits that leave a chain wrong, for a given length and polarity
-  function automatic int mismatches(input int chain, input int length, input bit inverted,
-                                    output int compared, output int first);
+  int           compared;
+  int           first_wrong;
+
+  function automatic int mismatches(input int chain, input int length, input bit inverted);
     int wrong = 0;
     compared = 0;
-    first = -1;
-    for (int index = 0; index < PATTERN_BITS; index++) begin
-      if (length + index >= observed[chain].size())
-        break;
+    first_wrong = -1;
+    for (int index = 0; index < PATTERN_BITS && length + index < recorded[chain]; index++) begin
       compared++;
-      if (observed[chain][length + index] != (pattern[chain][index] ^ inverted)) begin
-        if (first < 0)
-          first = index;
+      if (observed[chain][length + index] !== (pattern[chain][index] ^ inverted)) begin
+        if (first_wrong < 0)
+          first_wrong = index;
         wrong++;
       end
     end
     return wrong;
   endfunction
 
-  // Find the length and polarity that scan_out actually shows
+  // Find the length and polarity that scan_out actually shows. The loops end on
+  // a flag rather than a return, which Icarus mishandles inside a loop.
   function automatic string diagnose(input int chain);
-    int compared;
-    int first;
-    for (int length = 1; length < observed[chain].size(); length++) begin
-      for (int inverted = 0; inverted < 2; inverted++) begin
-        if (mismatches(chain, length, inverted[0], compared, first) == 0 && compared >= MIN_COMPARED)
-          return $sformatf("scan_out matches a %0d-flop %s chain", length, inverted ? "inverting" : "non-inverting");
+    string result;
+    bit found;
+    result = $sformatf("scan_out matches no chain of 1 to %0d flops", recorded[chain] - MIN_COMPARED);
+    found = 1'b0;
+    for (int length = 1; length < recorded[chain] && !found; length++) begin
+      for (int inverted = 0; inverted < 2 && !found; inverted++) begin
+        if (mismatches(chain, length, inverted[0]) == 0 && compared >= MIN_COMPARED) begin
+          if (inverted)
+            result = $sformatf("scan_out matches a %0d-flop inverting chain", length);
+          else
+            result = $sformatf("scan_out matches a %0d-flop non-inverting chain", length);
+          found = 1'b1;
+        end
       end
     end
-    return $sformatf("scan_out matches no chain of 1 to %0d flops", observed[chain].size() - MIN_COMPARED);
+    return result;
   endfunction
 
   function automatic void check(input int chain);
-    int compared;
-    int first;
     int wrong;
+    int first;
+    int checked;
     string clock;
+    string polarity;
     clock = PCLK_CHAINS[chain] ? "pclk" : "clk";
-    wrong = mismatches(chain, CHAIN_LENGTH[chain], CHAIN_INVERTED[chain], compared, first);
-    if (CHAIN_LENGTH[chain] > 0 && wrong == 0 && compared == PATTERN_BITS) begin
-      $display("scan: chain %2d on %-4s %5d flops, %s, %0d bits passed", chain, clock, CHAIN_LENGTH[chain],
-               CHAIN_INVERTED[chain] ? "inverting    " : "non-inverting", compared);
+    polarity = "non-inverting";
+    if (chain_inverted(chain))
+      polarity = "inverting";
+    wrong = mismatches(chain, chain_length(chain), chain_inverted(chain));
+    first = first_wrong;
+    checked = compared;
+    if (chain_length(chain) > 0 && wrong == 0 && checked == PATTERN_BITS) begin
+      $display("scan: chain %2d on %s, %0d flops, %s %0d bits passed", chain, clock, chain_length(chain),
+               {polarity, ","}, checked);
     end else begin
       failed_chains++;
       if (first >= 0)
-        $display("scan: chain %2d on %-4s %5d flops, %s, FAILED: %0d of %0d bits wrong, first at bit %0d; %s",
-                 chain, clock, CHAIN_LENGTH[chain], CHAIN_INVERTED[chain] ? "inverting" : "non-inverting",
-                 wrong, compared, first, diagnose(chain));
+        $display("scan: chain %2d on %s, %0d flops, %s, FAILED: %0d of %0d bits wrong, first at bit %0d; %s",
+                 chain, clock, chain_length(chain), polarity, wrong, checked, first, diagnose(chain));
       else
-        $display("scan: chain %2d on %-4s %5d flops, FAILED: %0d of %0d bits compared; %s",
-                 chain, clock, CHAIN_LENGTH[chain], compared, PATTERN_BITS, diagnose(chain));
+        $display("scan: chain %2d on %s, %0d flops, FAILED: %0d of %0d bits compared; %s",
+                 chain, clock, chain_length(chain), checked, PATTERN_BITS, diagnose(chain));
     end
   endfunction
 
