@@ -32,6 +32,10 @@ FOUR_STATE_SIM := $(POPPY) sim --timescale 1ns/1ps --threads 1 --top
 # Simulator that builds and runs a bench in one go, given the top module
 BENCH_SIM := $(POPPY) sim --timescale 1ns/1ps --threads 1 --top
 
+# Simulator for the scan shift through the stitched netlist, given the top
+# module, then a parameter, an include folder and the source files
+SCAN_SIM := $(POPPY) sim --timescale 1ns/1ps --threads 1 --top
+
 # Every flavor that the layout's repair may use, for equivalence of a routed netlist
 EQ_LIBS := $(foreach vt,LVT SLVT RVT,\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
