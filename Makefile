@@ -8,8 +8,8 @@ SDC := constraints/func.sdc
 
 include tools/tools.mk
 
-.PHONY: all ci test bench coverage lanes reset-x model stages floorplan pdn place cts route final views \
-        picture check-floorplan check-clocks check-targets check-slack early eq-final signoff clean FORCE
+.PHONY: all ci test bench coverage lanes reset-x scan-shift model stages floorplan pdn place cts route final views \
+        picture check-floorplan check-clocks scan-shift check-targets check-slack early eq-final signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -104,6 +104,10 @@ lanes:
 	@echo "lanes: bench at LANES 4, 6 and 10"
 	BENCH_SIM="$(BENCH_SIM)" tests/lanes/run.sh
 
+scan-shift: build/final/$(DESIGN).odb
+	@echo "scan-shift: shift through all 16 chains of the routed netlist"
+	SCAN_SIM="$(SCAN_SIM)" STITCH_LOG=build/logs/place.log tests/scan/run.sh
+
 reset-x:
 	@echo "reset-x: four-state reset simulation"
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/reset_x/run.sh
@@ -113,10 +117,10 @@ model:
 	$(MAKE) -C model/protocol all
 
 # The test command of CI
-test: bench final views check-floorplan check-targets check-slack early eq-final
+test: bench final views check-floorplan check-targets check-clocks check-slack scan-shift early eq-final reset-x lanes
 
 # Full sign-off of revision A
-signoff: final views check-floorplan check-clocks check-targets lanes reset-x
+signoff: final views check-floorplan check-clocks check-targets check-slack scan-shift early eq-final lanes reset-x
 	signoff run $(CONFIG)
 
 clean:

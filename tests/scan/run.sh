@@ -2,8 +2,10 @@
 # Scan shift simulation
 #
 # NETLIST is the stitched netlist, OUT_DIR the build folder, PCLK_CHAINS the
-# chains that shift on pclk (the others shift on clk), SIMULATOR icarus or
-# verilator. STITCH_LOG, if set, is the placement log whose chain lines the
+# chains that shift on pclk (the others shift on clk). SCAN_SIM is the
+# simulator command, given the top module, then a parameter, an include
+# folder and the source files; it builds and runs at once, and tools/ sets
+# it. STITCH_LOG, if set, is the placement log whose chain lines the
 # traced chains must match.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -11,7 +13,6 @@ here=$root/tests/scan
 netlist=${NETLIST:-$root/build/final/descan_resampler.v}
 out=${OUT_DIR:-$root/build/scan}
 pclk_chains=${PCLK_CHAINS:-15}
-simulator=${SIMULATOR:-icarus}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 start=$(date +%s)
 
@@ -22,12 +23,8 @@ give_up() {
 }
 
 # Check the tools and inputs
-case $simulator in
-  icarus) tools="iverilog vvp" ;;
-  verilator) tools="verilator" ;;
-  *) give_up "unknown simulator $simulator" ;;
-esac
-for tool in tclsh gzip grep timeout $tools; do
+[ -n "${SCAN_SIM:-}" ] || give_up "SCAN_SIM is not set"
+for tool in tclsh gzip grep timeout ${SCAN_SIM%% *}; do
   command -v $tool > /dev/null || give_up "$tool is not installed"
 done
 [ -r "$netlist" ] && [ -s "$netlist" ] || give_up "cannot read the netlist $netlist"
@@ -80,31 +77,16 @@ if [ -n "${STITCH_LOG:-}" ]; then
   [ $stitch -eq 0 ] && echo "scan: traced chains agree with $STITCH_LOG"
 fi
 
-# Build the simulation
+# Chains on pclk, as a mask
 mask=0
 for chain in $pclk_chains; do
   mask=$((mask | (1 << chain)))
 done
 sources=("$here/scan_tb.sv" "$netlist" "${models[@]}" "$out/pinless.v")
-echo "scan: building the simulation in $simulator"
-build_start=$(date +%s)
-if [ $simulator = icarus ]; then
-  timeout 900 iverilog -g2012 -s scan_tb -P scan_tb.PCLK_CHAINS=$mask -I "$out" -o "$out/sim.vvp" \
-    "${sources[@]}" > "$out/build.log" 2>&1
-  built=$?
-  run=(vvp -n "$out/sim.vvp")
-else
-  timeout 1800 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-    --timescale 1ns/1ps --top-module scan_tb -GPCLK_CHAINS=$mask --build-jobs 4 -CFLAGS -O1 \
-    -Mdir "$out/obj" -o sim +incdir+"$out" "${sources[@]}" > "$out/build.log" 2>&1
-  built=$?
-  run=("$out/obj/sim" +verilator+rand+reset+2 +verilator+seed+7)
-fi
-[ $built -eq 0 ] || give_up "the simulation did not build, log in $out/build.log"
-echo "scan: built in $(( $(date +%s) - build_start )) s"
 
-# Shift every chain
-timeout 1200 "${run[@]}" > "$out/sim.log" 2>&1
+# Build the simulation and shift every chain
+echo "scan: building and running the simulation"
+timeout 1800 $SCAN_SIM scan_tb -G PCLK_CHAINS=$mask +incdir+"$out" "${sources[@]}" > "$out/sim.log" 2>&1
 status=$?
 grep "^scan:" "$out/sim.log"
 passed=$(grep -c "^scan: chain.*bits passed" "$out/sim.log")

@@ -169,7 +169,7 @@ module scan_tb;
   endfunction
 
   // Find the length and polarity that scan_out actually shows. The loops end on
-  // a flag rather than a return, which Icarus mishandles inside a loop.
+  // a flag rather than a return, which some simulators mishandle inside a loop.
   function automatic string diagnose(input int chain);
     string result;
     bit found;
