@@ -141,14 +141,14 @@ REVB_ENV := NUM_CORES=$(THREADS) BUILD_DIR=$(REVB_DIR) DESIGN_NAME=$(DESIGN)
 constraints/revb/%.sdc: constraints/%.sdc eco/revb_sdc.tcl FORCE
 	@tclsh eco/revb_sdc.tcl $< $@
 
-$(eval $(call stamp,revb,flow/config.tcl flow/setup.tcl eco/revb.tcl,build/stamps/final.sha $(REVB_SDC),))
+$(eval $(call stamp,revb,flow/config.tcl flow/setup.tcl eco/revb.tcl $(REVB_CONFIG),build/stamps/final.sha $(REVB_SDC),))
 $(eval $(call stamp,revb_views,flow/config.tcl flow/views.tcl,build/stamps/revb.sha,))
 
 # Move the pins, repair their paths, route and fill
 $(REVB_DIR)/final/$(DESIGN).odb: build/stamps/revb.sha build/final/$(DESIGN).odb
 	@mkdir -p $(REVB_DIR)/logs
 	@echo "revb: running the ECO, log in $(REVB_DIR)/logs/eco.log"
-	@SDC_FILE=constraints/revb/func.sdc ECO_START=build/final/$(DESIGN).odb $(REVB_ENV) $(PNR) eco/revb.tcl \
+	@REVB_CONFIG=$(REVB_CONFIG) SDC_FILE=constraints/revb/func.sdc ECO_START=build/final/$(DESIGN).odb $(REVB_ENV) $(PNR) eco/revb.tcl \
 	    > $(REVB_DIR)/logs/eco.log 2>&1 || { tail -30 $(REVB_DIR)/logs/eco.log; echo "revb: failed"; exit 1; }
 	@grep "^ECO" $(REVB_DIR)/logs/eco.log
 

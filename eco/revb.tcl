@@ -226,6 +226,30 @@ if {[llength $strays] || [llength $removed]} {
   error "the ECO moved [llength $strays] cells besides the port buffers and removed [llength $removed]"
 }
 
+# Every moved cell must match a name that the sign-off configuration's frozen
+# exceptions list, since those names follow revision A's numbering of its buffers
+set config [expr {[info exists ::env(REVB_CONFIG)] ? $::env(REVB_CONFIG) : "signoff/descan_resampler_revb.toml"}]
+set file [open $config]
+set text [read $file]
+close $file
+if {![regexp {\nexcept = \[([^\]]*)\]} $text -> except_text]} {
+  error "no frozen exceptions in $config"
+}
+set patterns [regexp -all -inline {"[^"]*"} [regsub -all -line {#.*$} $except_text ""]]
+set patterns [lmap pattern $patterns {string trim $pattern \"}]
+set unlisted {}
+foreach name $moved {
+  set listed 0
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { set listed 1; break }
+  }
+  if {!$listed} { lappend unlisted $name }
+}
+if {[llength $unlisted]} {
+  error "[llength $unlisted] moved cells are not among the frozen exceptions of $config, such as [lrange $unlisted 0 4]"
+}
+puts "ECO: all [llength $moved] moved cells match the [llength $patterns] frozen exceptions of $config"
+
 # Take the wires off every net whose pins moved, so that the router draws them anew
 set nets {}
 foreach inst $touched {
