@@ -64,9 +64,10 @@ build/final/views.done: build/stamps/views.sha build/final/$(DESIGN).odb
 	done
 	@touch $@
 
-# Layout picture, drawn by OpenROAD from the DEF
+# Layout picture, drawn by OpenROAD from the DEF, and its small copy under runs/
 picture: build/final/views.done
 	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=build openroad -no_splash -exit flow/image.tcl
+	convert build/final/$(DESIGN).png -resize 700x -colors 256 runs/layout_rev_a.png
 
 # Project checks on the layout
 check-floorplan: build/place/$(DESIGN).odb
@@ -136,7 +137,7 @@ REVB_CONFIG := signoff/$(DESIGN)_revb.toml
 REVB_SDC := constraints/revb/func.sdc constraints/revb/shift.sdc
 REVB_ENV := NUM_CORES=$(THREADS) BUILD_DIR=$(REVB_DIR) DESIGN_NAME=$(DESIGN)
 
-.PHONY: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-signoff
+.PHONY: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-picture revb-signoff
 
 constraints/revb/%.sdc: constraints/%.sdc eco/revb_sdc.tcl FORCE
 	@tclsh eco/revb_sdc.tcl $< $@
@@ -188,6 +189,10 @@ revb-check-clocks: $(REVB_DIR)/final/views.done
 revb-check-targets: $(REVB_DIR)/final/$(DESIGN).odb
 	@echo "revb-check-targets: SLVT share and clock gating"
 	BUILD_DIR=$(REVB_DIR) TARGETS_SDC=constraints/revb/func.sdc $(PNR) scripts/design_targets.tcl
+
+revb-picture: $(REVB_DIR)/final/$(DESIGN).odb
+	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=$(REVB_DIR) openroad -no_splash -exit flow/image.tcl
+	convert $(REVB_DIR)/final/$(DESIGN).png -resize 700x -colors 256 runs/layout_rev_b.png
 
 # Full sign-off of revision B
 revb-signoff: revb revb-views revb-eq revb-check-clocks revb-check-targets
