@@ -101,6 +101,17 @@ lassign [rows_box $block] core_left core_bottom core_right core_top
 verdict {[$die xMin] == 0 && [$die yMin] == 0 && abs(double($die_width) / $die_height - 1.6) <= 0.002} \
   "outline [um $die_width] x [um $die_height] um, aspect [format %.4f [expr {double($die_width) / $die_height}]]:1"
 
+# Die and core are fixed at RTL freeze; FROZEN_OUTLINE gives die width and height, then core
+# width and height, in um
+set frozen [expr {[info exists ::env(FROZEN_OUTLINE)] ? $::env(FROZEN_OUTLINE) : "266.112 166.320 259.416 162.000"}]
+lassign [lmap value $frozen {format %.3f $value}] frozen_die_width frozen_die_height frozen_core_width frozen_core_height
+set core_width [um [expr {$core_right - $core_left}]]
+set core_height [um [expr {$core_top - $core_bottom}]]
+verdict {[um $die_width] eq $frozen_die_width && [um $die_height] eq $frozen_die_height} \
+  "die [um $die_width] x [um $die_height] um, fixed at RTL freeze as $frozen_die_width x $frozen_die_height"
+verdict {$core_width eq $frozen_core_width && $core_height eq $frozen_core_height} \
+  "core $core_width x $core_height um, fixed at RTL freeze as $frozen_core_width x $frozen_core_height"
+
 set banks {}
 set coefs {}
 set others {}
