@@ -2,6 +2,8 @@
 
 LANES ?= 6
 THREADS ?= 8
+# Extra arguments of the whole sign-off runs, such as --record
+SIGNOFF_ARGS ?=
 DESIGN := descan_resampler
 CONFIG := signoff/$(DESIGN).toml
 SDC := constraints/func.sdc
@@ -122,7 +124,7 @@ test: bench final views check-floorplan check-targets check-clocks check-slack s
 
 # Full sign-off of revision A
 signoff: final views check-floorplan check-clocks check-targets check-slack scan-shift early eq-final lanes reset-x
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/*
@@ -196,4 +198,4 @@ revb-picture: $(REVB_DIR)/final/$(DESIGN).odb
 
 # Full sign-off of revision B
 revb-signoff: revb revb-views revb-eq revb-check-clocks revb-check-targets
-	signoff run $(REVB_CONFIG)
+	signoff run $(REVB_CONFIG) $(SIGNOFF_ARGS)
