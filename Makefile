@@ -139,7 +139,7 @@ REVB_CONFIG := signoff/$(DESIGN)_revb.toml
 REVB_SDC := constraints/revb/func.sdc constraints/revb/shift.sdc
 REVB_ENV := NUM_CORES=$(THREADS) BUILD_DIR=$(REVB_DIR) DESIGN_NAME=$(DESIGN)
 
-.PHONY: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-picture revb-signoff
+.PHONY: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift revb-picture revb-signoff
 
 constraints/revb/%.sdc: constraints/%.sdc eco/revb_sdc.tcl FORCE
 	@tclsh eco/revb_sdc.tcl $< $@
@@ -192,10 +192,14 @@ revb-check-targets: $(REVB_DIR)/final/$(DESIGN).odb
 	@echo "revb-check-targets: SLVT share and clock gating"
 	BUILD_DIR=$(REVB_DIR) TARGETS_SDC=constraints/revb/func.sdc $(PNR) scripts/design_targets.tcl
 
+revb-scan-shift: $(REVB_DIR)/final/$(DESIGN).odb
+	@echo "revb-scan-shift: shift through all 16 chains of the revision B netlist"
+	SCAN_SIM="$(SCAN_SIM)" STITCH_LOG=build/logs/place.log NETLIST=$(REVB_DIR)/final/$(DESIGN).v OUT_DIR=$(REVB_DIR)/scan tests/scan/run.sh
+
 revb-picture: $(REVB_DIR)/final/$(DESIGN).odb
 	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=$(REVB_DIR) openroad -no_splash -exit flow/image.tcl
 	convert $(REVB_DIR)/final/$(DESIGN).png -resize 700x -colors 256 runs/layout_rev_b.png
 
 # Full sign-off of revision B
-revb-signoff: revb revb-views revb-eq revb-check-clocks revb-check-targets
+revb-signoff: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift
 	signoff run $(REVB_CONFIG) $(SIGNOFF_ARGS)
