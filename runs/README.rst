@@ -60,3 +60,23 @@ record of each run is the ``.rst`` file named in the first column.
      - 0
      - 76,846
      - see record
+   * - `signoff_rev_a <signoff_rev_a.rst>`_
+     - commit f73c756
+     - whole sign-off, SIGNOFF PASS
+     - +26.5 ps (sign-off +30.9 ps)
+     - 0
+     - +5.2 ps (sign-off +4.9 ps)
+     - 0
+     - 0
+     - 76,846
+     - 12,388
+   * - `revb <revb.rst>`_
+     - commit 62a427c, ECO on signoff_rev_a's layout
+     - whole sign-off, SIGNOFF PASS
+     - +26.5 ps (sign-off +30.9 ps)
+     - 0
+     - +5.2 ps (sign-off +5.3 ps)
+     - 0
+     - 0
+     - 76,894
+     - 12,392

@@ -153,13 +153,51 @@ synthesis stages as hints, the checker gave no answer within its budget
 ``make revb-eq`` passes them. ``make revb-check-clocks`` and
 ``make revb-check-targets`` passed (SLVT 17.46% of cells).
 
+Whole sign-off
+--------------
+
+The whole sign-off of revision B then ran as ``make revb-signoff
+SIGNOFF_ARGS=--record`` on the inputs of commit 62a427c (the ECO at
+8 threads, with the check of the frozen exceptions; figures as above), every
+check, both modes, every corner, in 27 minutes:
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 100 s
+   PASS  coverage     3 of 3 items passed, 262 s
+   PASS  equiv        6 of 6 items passed, 352 s
+   PASS  mutants      2 of 2 items passed, 373 s
+   PASS  crossings    9 of 9 items passed, 500 s
+   PASS  frozen       8 of 8 items passed, 528 s
+   PASS  slack        36 of 36 items passed, 790 s
+   PASS  lvs          7 of 7 items passed, 845 s
+   PASS  gatesim      18 of 18 items passed, 877 s
+   PASS  rtl          7 of 7 items passed, 1072 s
+   PASS  drc          3 of 3 items passed, 1127 s
+   PASS  power        4 of 4 items passed, 1222 s
+   PASS  clocks       16 of 16 items passed, 1567 s
+   PASS  sdc          21 of 21 items passed, 1568 s
+   PASS  ir           2 of 2 items passed, 1620 s
+   PASS  routing      6 of 6 items passed, 1638 s
+   figures: cell_area_um2=12392 wire_length_um=7.5876e+05 power_mw=167.8 period_ns=0.7407
+            setup_slack_ns=0.030899 hold_slack_ns=0.005277 frame_cycles_at_8_lanes=8264.2
+   SIGNOFF PASS descan_resampler_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The other checks (lock, size, structure, design, placement, grid, macros,
+parasitics, electrical, corners, constrained, exceptions, goals) passed as
+well; the full list is in the run's log. Its figures stand under
+``descan_resampler_revb`` in ``runs/signoff.csv``: 76,894 cells placed,
+IR drop 1.95%, clk arrival 259.2 ps and skew 29.5 ps at SS, 0 router
+violations and 0 DRC markers. The same run's notes list the gaps of
+revision A's run (22 compare points of the sign-off equivalence on random
+cycles, three surviving mutants, SRAM paths on the typical view).
+
+``make revb-scan-shift`` shifted all 16 chains of the revision B netlist
+(16 passed, 0 failed), and ``make revb-picture`` drew
+``runs/layout_rev_b.png``.
+
 Not checked
 -----------
 
-The whole sign-off of revision B was not run. Of its checks, the bench,
-gate-level simulation, coverage, mutants, equivalence and RTL comparison in
-the sign-off command, structure, crossings, macros, grid, IR drop, power, DRC,
-LVS, antennas, corners, parasitics, constraints and exceptions were not run
-here. The scan shift simulation was not run on the revision B netlist, and no
-layout picture was drawn. Paths through the SRAMs rest on their typical
-timing view and are estimates.
+Paths through the SRAMs rest on their typical timing view and are
+estimates, as in revision A.

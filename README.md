@@ -10,40 +10,71 @@ window and 2 for the node table. It is built with six lanes (`LANES = 6`).
 
 ![Routed layout of revision A](runs/layout_rev_a.png)
 
-**Status: not signed off.** The last whole sign-off run of revision A (commit a397334, runs/signoff.csv) ended SIGNOFF OPEN with every check passing but mutants (25 of 30); the added tests catch 27 of 30 in a partial run, and no clean whole run has confirmed it yet. Revision B passed a partial sign-off only.
+**Status: revision A signed off** (SIGNOFF PASS, whole run on commit f73c756,
+[runs/signoff_rev_a.rst](runs/signoff_rev_a.rst)). Revision B, the I/O ECO that moves the output stream to the north edge, is
+signed off too (SIGNOFF PASS, whole run on the inputs of commit 62a427c,
+[runs/revb.rst](runs/revb.rst)).
+
+![Routed layout of revision B](runs/layout_rev_b.png)
 
 ## Targets and results
 
-Figures come from commit a397334, run *port_buffers* (`runs/port_buffers.rst`),
-unless the row says otherwise.
+Figures come from the whole sign-off run of revision A on commit f73c756
+(`runs/signoff_rev_a.rst`, `runs/signoff.csv`) and from the project's checks
+on the same layout, unless the row says otherwise.
 
 | Target | Limit | Measured |
 | --- | --- | --- |
 | Clock | 740.7 ps at SS | setup slack +30.9 ps (sign-off) |
 | Hold at FF | 8 ps uncertainty | hold slack +4.9 ps (sign-off) |
-| Throughput, scaled to 8 lanes | 11,700 cycles | 8,264 (11,019 at 6 lanes) |
-| clk insertion, every corner | 380 ps | 292 ps at SS (clock report) |
-| clk skew | 60 ps | 34.4 ps at SS |
-| SLVT share | 25% | 17.4% |
+| Throughput, scaled to 8 lanes | 11,700 cycles | 8,264 (frame_cycles 11,019 at 6 lanes) |
+| clk insertion, every corner and mode | 380 ps | 292.2 ps at SS (clock report) |
+| clk skew, every corner and mode | 60 ps | 34.4 ps at SS (clock report) |
+| SLVT share | 25% of cells | 17.40% |
 | Starting utilization, outline | 56%, 1.6:1 | 56.00%, 266.112 x 166.320 um |
-| Static IR drop | 3% | 1.95% VDD, 1.75% VSS |
+| Static IR drop | 3% | 1.95% |
 | Power on the workload | none | 167.6 mW at TT |
 | DRC, LVS, router | no marker | pass, pass, 0 |
-| Mutants | 85% of 30 | 25 of 30 in the whole run; 27 of 30 after added tests (partial run) |
+| Coverage, lines and branches | 90% | 99.5%, 99.3% |
+| Mutants | 85% of 30 | 27 of 30 (90.0%); control logic 100% |
+
+## RTL freeze
+
+The RTL is frozen as of commit 80a2cde, the last that changed `rtl/`. The
+outline is fixed with it: die 266.112 x 166.320 um (1.6:1), core
+259.416 x 162.000 um, from a starting utilization of 56.00% (synthesized
+cells with scan flops, 10,894.5 um2, plus macros, 12,640.0 um2, over the
+core). `make check-floorplan` fails on any other die or core. A later RTL
+change needs its reason from a report, a review or a failing test, named
+in its commit.
 
 ## What is closed and what is open
 
-Closed for revision A: RTL at full size, bench (nine runs), coverage, protocol
-models, floorplan, grid, scan, clock tree, routing, GDS, views, and every
-sign-off check of the whole run except mutants. Project checks pass: floorplan,
-clock report, design targets, routed slack, scan shift through all 16 chains
-(tests/scan), four-state reset, LANES 4, 6 and 10.
+Closed for revision B: the ECO (148 pins and port buffers moved, 48 buffers
+added), its routing, equivalence, views, clock and target checks, scan
+shift and the whole sign-off run (SIGNOFF PASS, nothing pending).
 
-Open: a clean whole sign-off run for SIGNOFF PASS; equivalence of the routed
-netlist in CI now uses the synthesis hints and has not yet run in CI;
-revision B (eco/, runs/revb.rst) has passed only the frozen, slack, sdc,
-clocks, electrical, routing and placement checks, and needs its whole run.
-RTL freeze is not yet declared.
+Closed for revision A: RTL at full size and frozen, bench (nine runs),
+coverage, protocol models, floorplan, grid, scan (16 chains), clock tree,
+routing, GDS, views, and the whole sign-off run (SIGNOFF PASS, nothing
+pending). Project checks pass on the signed-off layout: floorplan and
+outline, clock report, design targets, routed slack, scan shift through all
+16 chains, equivalence of the routed netlist with the RTL, four-state
+reset, and the bench at LANES 4, 6 and 10. `make signoff` and CI run them.
+
+Open, or passed with a known gap:
+
+- Three mutants survive (a pixel clock gate's force-open term, the row
+  writer's dead-entry shift and its slot claim) and have no directed test
+  that catches them; the bar of 85% is met.
+- The sign-off command's equivalence rests 22 of 46,022 compare points on
+  random cycles; the project's own proof of the routed netlist is complete.
+- Paths through the SRAMs, their power and IR drop rest on the SRAM's typical
+  view and are estimates; DRC ran on 92 of 459 windows; crossings were not
+  searched in `shift` mode.
+- The revision B frozen exceptions name revision A's port buffers by
+  number; the ECO stops if a moved cell is not listed, so a revision A
+  rerun that renumbers them needs the list renewed.
 
 ## Using the repository
 
@@ -55,10 +86,11 @@ a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command of CI: sign-off bench, layout through routing and GDS, the project's layout checks, the early sign-off run, equivalence of the routed netlist with the RTL, and the project tests. `.ci/run` runs it step by step. |
+| `make test` | The test command of CI: sign-off bench (lock, design, bench, coverage, mutants), layout through routing and GDS, the project's layout checks (floorplan, targets, clocks, routed slack), the scan shift, the early sign-off run, equivalence of the routed netlist with the RTL, and the four-state reset and lane-count tests. `.ci/run` runs the same steps one by one. |
 | `make final views` | Synthesis, floorplan, power grid, placement with scan, clock tree, routing, fill, GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/final/`. |
-| `make signoff` | Everything above from a clean checkout, the project's checks and tests, then the whole sign-off run of revision A. |
-| `make bench`, `make lanes`, `make reset-x` | The sign-off bench; the bench at LANES 4, 6 and 10; the four-state reset simulation. |
+| `make signoff` | Everything above from a clean checkout, the project's checks and tests (floorplan, clocks, targets, slack, scan shift, early run, equivalence, reset, lanes), then the whole sign-off run of revision A. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make bench`, `make lanes`, `make reset-x`, `make scan-shift` | The sign-off bench; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains of the routed netlist. |
+| `make revb-signoff` | Revision B: the I/O ECO on revision A's routed layout, its views, equivalence, clock and target checks, and its whole sign-off run. |
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
 
 The design is flat, so there is one sign-off level and no flat-timing
