@@ -112,8 +112,25 @@ These passed, but the command says what it left out:
   run (``make eq-final``, after this run, 23 s) proved the routed netlist
   equal to the RTL with ``scan_en`` and ``test_mode`` held at 0, with the
   synthesis stages as hints.
-- Mutants: three survive, in a pixel clock gate's force-open term, in the
-  row writer's dead-entry flag and in its slot-claim logic.
+- Mutants: three survive, and no test was written that catches them.
+  The reasoning below was done on the RTL; it is not a proof.
+
+  - ``rtl/clock_gate.v`` line 13, a pixel gate's ``force_open`` (the
+    reset) stuck at 0: the pixel register is then not loaded during reset.
+    Every pixel is written before the beat that holds it is offered, so
+    the difference shows only on ``m_axis_tdata`` while ``m_axis_tvalid``
+    is low, which no check reads and the stream protocol leaves free.
+  - ``rtl/row_writer.v`` line 168, ``next_dead`` stuck at 0 in column 0,
+    entry 0: a killed word that shifts into the queue's head is written in
+    place of dropped. Each bank is written by one column queue in order,
+    so the next frame's write of the same row and half follows it and
+    rewrites it before that row can be read; the queue is only slower.
+  - ``rtl/row_writer.v`` line 88, ``~slot_taken`` stuck at 1 in
+    ``claim``: a beat into a slot that its frame already owns claims it
+    again with the same tag and row. It would differ only if the slot
+    were released in that cycle, and a slot is released only below the
+    reader's mark or when its frame has been read, neither of which
+    happens while the writer still accepts beats into it.
 - Crossings: the ``shift`` mode was not searched, and the reset and
   ``test_mode`` crossings stand on their written reasons only.
 - DRC: the deck ran on 92 of the die's 459 windows.

@@ -64,9 +64,16 @@ reset, and the bench at LANES 4, 6 and 10. `make signoff` and CI run them.
 
 Open, or passed with a known gap:
 
-- Three mutants survive (a pixel clock gate's force-open term, the row
-  writer's dead-entry shift and its slot claim) and have no directed test
-  that catches them; the bar of 85% is met.
+- Three mutants survive and have no directed test that catches them; the
+  bar of 85% is met. By reasoning, not by proof, none of them changes a
+  checked output: the pixel gate's force-open term only decides what a
+  pixel register holds between reset and its first write, which
+  `m_axis_tdata` shows only while `m_axis_tvalid` is low; a dead word that
+  the row writer's queue forgets to drop writes a row that the next frame
+  rewrites before any read, since each bank is written by one queue in
+  order, and only delays that queue; and a claim of a slot that the frame
+  already owns rewrites the same owner and row. See
+  [runs/signoff_rev_a.rst](runs/signoff_rev_a.rst).
 - The sign-off command's equivalence rests 22 of 46,022 compare points on
   random cycles; the project's own proof of the routed netlist is complete.
 - Paths through the SRAMs, their power and IR drop rest on the SRAM's typical
