@@ -10,7 +10,7 @@ SDC := constraints/func.sdc
 
 include tools/tools.mk
 
-.PHONY: all ci test bench coverage lanes reset-x scan-shift model stages floorplan pdn place cts route final views \
+.PHONY: all ci test bench coverage lanes reset-x scan-shift selftest model stages floorplan pdn place cts route final views \
         picture check-floorplan check-clocks scan-shift check-targets check-slack early eq-final signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -111,6 +111,12 @@ scan-shift: build/final/$(DESIGN).odb
 	@echo "scan-shift: shift through all 16 chains of the routed netlist"
 	SCAN_SIM="$(SCAN_SIM)" STITCH_LOG=build/logs/place.log tests/scan/run.sh
 
+# Each project check on a copy of the build with one deliberate fault, which it must catch
+selftest: build/final/views.done
+	@echo "selftest: every project check on a faulty copy of the build"
+	PNR="$(PNR)" OPENROAD="openroad -no_splash -exit" SCAN_SIM="$(SCAN_SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
+	    BENCH_SIM="$(BENCH_SIM)" tests/selftest/run.sh
+
 reset-x:
 	@echo "reset-x: four-state reset simulation"
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/reset_x/run.sh
@@ -120,10 +126,10 @@ model:
 	$(MAKE) -C model/protocol all
 
 # The test command of CI
-test: bench final views check-floorplan check-targets check-clocks check-slack scan-shift early eq-final reset-x lanes
+test: bench final views check-floorplan check-targets check-clocks check-slack scan-shift selftest early eq-final reset-x lanes
 
 # Full sign-off of revision A
-signoff: final views check-floorplan check-clocks check-targets check-slack scan-shift early eq-final lanes reset-x
+signoff: final views check-floorplan check-clocks check-targets check-slack scan-shift selftest early eq-final lanes reset-x
 	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 
 clean:

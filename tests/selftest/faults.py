@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Write a copy of a layout file with one deliberate fault, for the self-test
+of the project's checks. Each fault is a small, named edit of the DEF, the
+netlist or a log; the script fails if the edit finds nothing to change.
+
+  faults.py KIND INPUT OUTPUT
+
+Kinds:
+  slvt         every LVT cell of a DEF becomes its SLVT twin
+  gate_se      the first clock gate of a DEF loses its SE connection
+  weak_leaf    clock leaf buffer clkbuf_leaf_25__015990_ becomes a delay cell
+  weak_root    the clock root buffer clk_root becomes a delay cell
+  big_flops    every SDFHx1 of a DEF becomes an SDFHx4
+  scan_se      the scan enable of one flop of a netlist moves to its D net
+  scan_si      two scan inputs of a netlist swap nets, crossing two chains
+  setup_slack  the slow corner's routed setup slack in a route log becomes -3.0 ps
+  router_drc   the router's count in a route log becomes 7 violations
+  no_valid_reset  out_buffer.v no longer resets m_axis_tvalid
+  no_rounding  bilinear_lane.v drops the rounding constant of the result
+"""
+import re
+import sys
+
+
+def edit_lines(lines, pattern, replace, count=1):
+    """Apply replace to the first count lines that match pattern."""
+    done = 0
+    out = []
+    for line in lines:
+        if done < count and re.search(pattern, line):
+            line = replace(line)
+            done += 1
+        out.append(line)
+    if done < count:
+        sys.exit(f"faults: {count} lines matching {pattern!r} wanted, {done} found")
+    return out
+
+
+def swap_master(lines, instance, master):
+    pattern = r"^\s*- " + re.escape(instance) + r" \S+ "
+    return edit_lines(lines, pattern,
+                      lambda line: re.sub(r"^(\s*- \S+ )\S+ ", lambda m: m.group(1) + master + " ", line))
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit(__doc__)
+    kind, source, target = sys.argv[1:]
+    with open(source) as file:
+        lines = file.readlines()
+
+    if kind == "slvt":
+        count = 0
+        out = []
+        for line in lines:
+            new, n = re.subn(r"^(\s*- \S+ \w+_ASAP7_75t_)L ", r"\1SL ", line)
+            count += n
+            out.append(new)
+        if count == 0:
+            sys.exit("faults: no LVT cell found")
+        lines = out
+    elif kind == "gate_se":
+        gate = None
+        for line in lines:
+            match = re.match(r"^\s*- (\S+) ICG\w+ ", line)
+            if match:
+                gate = match.group(1)
+                break
+        if gate is None:
+            sys.exit("faults: no clock gate found")
+        pin = "( " + gate + " SE )"
+        lines = edit_lines(lines, re.escape(pin), lambda line: line.replace(pin, ""))
+        print(f"faults: {gate} SE disconnected")
+    elif kind == "weak_leaf":
+        lines = swap_master(lines, "clkbuf_leaf_25__015990_", "HB1xp67_ASAP7_75t_L")
+    elif kind == "weak_root":
+        lines = swap_master(lines, "clk_root", "HB1xp67_ASAP7_75t_L")
+    elif kind == "big_flops":
+        count = 0
+        out = []
+        for line in lines:
+            new, n = re.subn(r"^(\s*- \S+ )SDFHx1_ASAP7_75t_(\w+) ", r"\1SDFHx4_ASAP7_75t_\2 ", line)
+            count += n
+            out.append(new)
+        if count == 0:
+            sys.exit("faults: no SDFHx1 found")
+        lines = out
+    elif kind == "scan_se":
+        # The 1000th scan flop: its SE takes the net of its own D pin
+        text = "".join(lines)
+        cells = list(re.finditer(r"SDFHx\d_ASAP7_75t_\w+ \S+\s+\((.*?)\);", text, re.S))
+        if len(cells) < 1000:
+            sys.exit("faults: fewer than 1000 scan flops")
+        cell = cells[999]
+        body = cell.group(1)
+        data = re.search(r"\.D\(([^()]*)\)", body)
+        enable = re.search(r"\.SE\(([^()]*)\)", body)
+        if not data or not enable:
+            sys.exit("faults: the flop has no D or SE connection")
+        new_body = body.replace(enable.group(0), ".SE(" + data.group(1) + ")")
+        text = text[:cell.start(1)] + new_body + text[cell.end(1):]
+        lines = [text]
+        print(f"faults: SE of a scan flop moved from {enable.group(1)} to {data.group(1)}")
+    elif kind == "scan_si":
+        text = "".join(lines)
+        found = list(re.finditer(r"\.SI\(([^()]*)\)", text))
+        if len(found) < 5000:
+            sys.exit("faults: fewer than 5000 scan inputs")
+        first, second = found[999], found[4999]
+        a, b = first.group(1), second.group(1)
+        text = (text[:first.start(1)] + b + text[first.end(1):second.start(1)] + a + text[second.end(1):])
+        lines = [text]
+        print(f"faults: scan inputs {a} and {b} swapped")
+    elif kind == "setup_slack":
+        lines = edit_lines(lines, r"^Routed, ss corner: setup slack ",
+                           lambda line: re.sub(r"setup slack -?[0-9.]+ ps", "setup slack -3.0 ps", line))
+    elif kind == "router_drc":
+        lines = edit_lines(lines, r"^Detailed route: \d+ violations$",
+                           lambda line: "Detailed route: 7 violations\n")
+    elif kind == "no_valid_reset":
+        lines = edit_lines(lines, r"^\s*m_axis_tvalid <= 1'b0;", lambda line: "")
+    elif kind == "no_rounding":
+        lines = edit_lines(lines, r"\+ 32'd32768;", lambda line: line.replace("+ 32'd32768;", "+ 32'd0;"))
+    else:
+        sys.exit(f"faults: unknown kind {kind}")
+
+    with open(target, "w") as file:
+        file.writelines(lines)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,122 @@
+#!/bin/bash
+# Self-test of the project's checks: each check runs on a copy of the build
+# with one deliberate fault and must fail with the message that names it.
+# A check that passes, or fails without that message (a crash, say), is a
+# miss.
+#
+# PNR is the layout tool's command (it runs the Tcl checks), OPENROAD the
+# command that runs the floorplan check, SCAN_SIM, FOUR_STATE_SIM and
+# BENCH_SIM the simulator commands of tests/scan, tests/reset_x and
+# tests/lanes. BUILD_DIR holds the routed build, OUT_DIR the
+# faulty copies. CASES selects cases by name.
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/selftest
+build=$(cd "${BUILD_DIR:-$root/build}" && pwd)
+out=${OUT_DIR:-$build/selftest}
+design=descan_resampler
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes"}
+passed=0
+failed=0
+
+for variable in PNR OPENROAD SCAN_SIM FOUR_STATE_SIM BENCH_SIM; do
+  if [ -z "${!variable:-}" ]; then
+    echo "selftest: $variable is not set"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+for file in final/$design.def final/$design.v floorplan/$design.def place/$design.def logs/route.log logs/place.log; do
+  if [ ! -s "$build/$file" ]; then
+    echo "selftest: $build/$file is missing"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+rm -rf "$out"
+mkdir -p "$out"
+
+# fault KIND INPUT OUTPUT: write the faulty copy, or count a miss
+fault() {
+  python3 "$here/faults.py" "$@" >> "$out/faults.log" 2>&1
+}
+
+# expect CASE MESSAGE COMMAND...: the command must exit non-zero and print MESSAGE
+expect() {
+  local name=$1 message=$2
+  shift 2
+  local log=$out/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -q -- "$message" "$log"; then
+    echo "selftest: $name caught (exit $status): $(grep -m1 -- "$message" "$log")"
+    passed=$((passed + 1))
+  else
+    echo "selftest: $name MISSED (exit $status, no line with '$message'), log in $log"
+    failed=$((failed + 1))
+  fi
+}
+
+# miss CASE WHY: the fault could not be made
+miss() {
+  echo "selftest: $1 MISSED, $2; see $out/faults.log"
+  failed=$((failed + 1))
+}
+
+for case in $cases; do
+  case $case in
+    slack_setup)
+      fault setup_slack "$build/logs/route.log" "$out/setup.log" || { miss $case "no faulty log"; continue; }
+      expect $case "FAIL, ss setup slack -3.0 ps" "$root/scripts/check_slack.sh" "$out/setup.log" "$root/signoff/pending" ;;
+    slack_router)
+      fault router_drc "$build/logs/route.log" "$out/router.log" || { miss $case "no faulty log"; continue; }
+      expect $case "FAIL, 7 router violations" "$root/scripts/check_slack.sh" "$out/router.log" "$root/signoff/pending" ;;
+    targets_slvt)
+      fault slvt "$build/final/$design.def" "$out/slvt.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL SLVT share" env BUILD_DIR="$build" TARGETS_DEF="$out/slvt.def" $PNR "$root/scripts/design_targets.tcl" ;;
+    targets_gate)
+      fault gate_se "$build/final/$design.def" "$out/gate_se.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "SE is not on scan_en" env BUILD_DIR="$build" TARGETS_DEF="$out/gate_se.def" $PNR "$root/scripts/design_targets.tcl" ;;
+    clocks_skew)
+      fault weak_leaf "$build/final/$design.def" "$out/weak_leaf.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL clk skew" env BUILD_DIR="$build" CLOCK_REPORT_DEF="$out/weak_leaf.def" \
+        CLOCK_REPORT_MODE=func CLOCK_REPORT_CORNER=ss $PNR "$root/scripts/clock_report.tcl" ;;
+    clocks_insertion)
+      fault weak_root "$build/final/$design.def" "$out/weak_root.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL clk insertion" env BUILD_DIR="$build" CLOCK_REPORT_DEF="$out/weak_root.def" \
+        CLOCK_REPORT_MODE=func CLOCK_REPORT_CORNER=ss $PNR "$root/scripts/clock_report.tcl" ;;
+    floorplan_outline)
+      expect $case "FAIL  core 259.416 x 162.000 um, fixed at RTL freeze as 259.200" \
+        env BUILD_DIR="$build" FROZEN_OUTLINE="266.112 166.320 259.200 162.000" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
+    floorplan_utilization)
+      mkdir -p "$out/big_flops/floorplan"
+      ln -sfn "$build/place" "$out/big_flops/place"
+      fault big_flops "$build/floorplan/$design.def" "$out/big_flops/floorplan/$design.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL  starting utilization" env BUILD_DIR="$out/big_flops" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
+    scan_enable)
+      fault scan_se "$build/final/$design.v" "$out/scan_se.v" || { miss $case "no faulty netlist"; continue; }
+      expect $case "FAILED" env SCAN_SIM="$SCAN_SIM" NETLIST="$out/scan_se.v" OUT_DIR="$out/scan_se" "$root/tests/scan/run.sh" ;;
+    scan_crossed)
+      fault scan_si "$build/final/$design.v" "$out/scan_si.v" || { miss $case "no faulty netlist"; continue; }
+      expect $case "differ from the stitching log" env SCAN_SIM="$SCAN_SIM" NETLIST="$out/scan_si.v" OUT_DIR="$out/scan_si" \
+        STITCH_LOG="$build/logs/place.log" "$root/tests/scan/run.sh" ;;
+    reset_x)
+      mkdir -p "$out/rtl_reset"
+      cp "$root"/rtl/*.v "$out/rtl_reset/"
+      fault no_valid_reset "$root/rtl/out_buffer.v" "$out/rtl_reset/out_buffer.v" || { miss $case "no faulty RTL"; continue; }
+      expect $case "unknown at" env FOUR_STATE_SIM="$FOUR_STATE_SIM" RTL_DIR="$out/rtl_reset" OUT_DIR="$out/reset_x" \
+        "$root/tests/reset_x/run.sh" ;;
+    lanes)
+      mkdir -p "$out/rtl_round"
+      cp "$root"/rtl/*.v "$out/rtl_round/"
+      fault no_rounding "$root/rtl/bilinear_lane.v" "$out/rtl_round/bilinear_lane.v" || { miss $case "no faulty RTL"; continue; }
+      expect $case "workload FAILED" env BENCH_SIM="$BENCH_SIM" RTL_DIR="$out/rtl_round" OUT_DIR="$out/lanes" \
+        LANES_LIST=6 RUNS=workload "$root/tests/lanes/run.sh" ;;
+    *)
+      echo "selftest: unknown case $case"
+      failed=$((failed + 1)) ;;
+  esac
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

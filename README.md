@@ -60,7 +60,9 @@ routing, GDS, views, and the whole sign-off run (SIGNOFF PASS, nothing
 pending). Project checks pass on the signed-off layout: floorplan and
 outline, clock report, design targets, routed slack, scan shift through all
 16 chains, equivalence of the routed netlist with the RTL, four-state
-reset, and the bench at LANES 4, 6 and 10. `make signoff` and CI run them.
+reset, and the bench at LANES 4, 6 and 10; each of these checks catches
+the fault that `make selftest` plants for it. `make signoff` and CI run
+them.
 
 Open, or passed with a known gap:
 
@@ -93,10 +95,11 @@ a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command of CI: sign-off bench (lock, design, bench, coverage, mutants), layout through routing and GDS, the project's layout checks (floorplan, targets, clocks, routed slack), the scan shift, the early sign-off run, equivalence of the routed netlist with the RTL, and the four-state reset and lane-count tests. `.ci/run` runs the same steps one by one. |
+| `make test` | The test command of CI: sign-off bench (lock, design, bench, coverage, mutants), layout through routing and GDS, the project's layout checks (floorplan, targets, clocks, routed slack), the scan shift, the checks' self-test, the early sign-off run, equivalence of the routed netlist with the RTL, and the four-state reset and lane-count tests. `.ci/run` runs the same steps one by one. |
 | `make final views` | Synthesis, floorplan, power grid, placement with scan, clock tree, routing, fill, GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/final/`. |
-| `make signoff` | Everything above from a clean checkout, the project's checks and tests (floorplan, clocks, targets, slack, scan shift, early run, equivalence, reset, lanes), then the whole sign-off run of revision A. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Everything above from a clean checkout, the project's checks and tests (floorplan, clocks, targets, slack, scan shift, self-test, early run, equivalence, reset, lanes), then the whole sign-off run of revision A. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `make bench`, `make lanes`, `make reset-x`, `make scan-shift` | The sign-off bench; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains of the routed netlist. |
+| `make selftest` | Each project check on a copy of the build with one planted fault, which it must catch (12 cases). |
 | `make revb-signoff` | Revision B: the I/O ECO on revision A's routed layout, its views, equivalence, clock and target checks, and its whole sign-off run. |
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
 
@@ -110,5 +113,6 @@ script across a hierarchy.
 - [doc/units.rst](doc/units.rst): the units and the signals between them.
 - [doc/protocol.rst](doc/protocol.rst): the model-checked row-window protocol.
 - [doc/design_review.rst](doc/design_review.rst): the review table.
+- [doc/checks.rst](doc/checks.rst): the project's own checks and the fault that each is seen to fail on.
 - [runs/README.rst](runs/README.rst): the table of runs and their records.
 - [tools/README.rst](tools/README.rst): which tool runs each step, and their versions.
