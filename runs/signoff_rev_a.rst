@@ -9,8 +9,23 @@ and ``shift``), every corner. It took 26 minutes. The figures it wrote to
 ``runs/signoff.csv`` equal those of the first whole run on commit a397334,
 so that file did not change.
 
-Result
-------
+Repeated from a clean checkout
+------------------------------
+
+A fresh clone of commit 97b020f, with an empty build folder and an empty
+``HOME``, ran ``.ci/run`` (11 passed, 0 failed, 11 minutes 15 seconds,
+layout from synthesis to views included) and then ``make signoff`` (30.5
+minutes: the project's checks and tests, then the whole sign-off run). The
+layout came out the same, and the run compared its figures with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS descan_resampler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Result of the run on commit f73c756
+-----------------------------------
 
 .. code-block:: text
 

@@ -11,6 +11,8 @@ window and 2 for the node table. It is built with six lanes (`LANES = 6`).
 ![Routed layout of revision A](runs/layout_rev_a.png)
 
 **Status: revision A signed off** (SIGNOFF PASS, whole run on commit f73c756,
+and again by `make signoff` from a clean clone of commit 97b020f, whose
+figures matched `runs/signoff.csv`;
 [runs/signoff_rev_a.rst](runs/signoff_rev_a.rst)). Revision B, the I/O ECO that moves the output stream to the north edge, is
 signed off too (SIGNOFF PASS, whole run on the inputs of commit 62a427c,
 [runs/revb.rst](runs/revb.rst)).
