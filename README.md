@@ -27,15 +27,15 @@ on the same layout, unless the row says otherwise.
 
 | Target | Limit | Measured |
 | --- | --- | --- |
-| Clock | 740.7 ps at SS | setup slack +30.9 ps (sign-off) |
-| Hold at FF | 8 ps uncertainty | hold slack +4.9 ps (sign-off) |
+| Clock | 740.7 ps at SS | setup slack +30.9 ps (sign-off; paths through SRAMs are estimates) |
+| Hold at FF | 8 ps uncertainty | hold slack +4.9 ps (sign-off; paths through SRAMs are estimates) |
 | Throughput, scaled to 8 lanes | 11,700 cycles | 8,264 (frame_cycles 11,019 at 6 lanes) |
 | clk insertion, every corner and mode | 380 ps | 292.2 ps at SS (clock report) |
 | clk skew, every corner and mode | 60 ps | 34.4 ps at SS (clock report) |
 | SLVT share | 25% of cells | 17.40% |
 | Starting utilization, outline | 56%, 1.6:1 | 56.00%, 266.112 x 166.320 um |
-| Static IR drop | 3% | 1.95% |
-| Power on the workload | none | 167.6 mW at TT |
+| Static IR drop | 3% | 1.95% (estimate: SRAM power from its Liberty) |
+| Power on the workload | none | 167.6 mW at TT (estimate: SRAM power from its Liberty) |
 | DRC, LVS, router | no marker | pass, pass, 0 |
 | Coverage, lines and branches | 90% | 99.5%, 99.3% |
 | Mutants | 85% of 30 | 27 of 30 (90.0%); control logic 100% |
@@ -62,8 +62,9 @@ routing, GDS, views, and the whole sign-off run (SIGNOFF PASS, nothing
 pending). Project checks pass on the signed-off layout: floorplan and
 outline, clock report, design targets, routed slack, scan shift through all
 16 chains, equivalence of the routed netlist with the RTL, four-state
-reset, and the bench at LANES 4, 6 and 10; each of these checks catches
-the fault that `make selftest` plants for it. `make signoff` and CI run
+reset, and the bench at LANES 4, 6 and 10; each of these but the
+equivalence checker's verdict catches the fault that `make selftest`
+plants for it. `make signoff` and CI run
 them.
 
 Open, or passed with a known gap:
@@ -79,7 +80,9 @@ Open, or passed with a known gap:
   already owns rewrites the same owner and row. See
   [runs/signoff_rev_a.rst](runs/signoff_rev_a.rst).
 - The sign-off command's equivalence rests 22 of 46,022 compare points on
-  random cycles; the project's own proof of the routed netlist is complete.
+  random cycles; the project's own equivalence run proves the whole routed
+netlist equal to the RTL in functional mode (`scan_en` and `test_mode`
+held at 0), and does not look at glitches on clocks and resets.
 - Paths through the SRAMs, their power and IR drop rest on the SRAM's typical
   view and are estimates; DRC ran on 92 of 459 windows; crossings were not
   searched in `shift` mode.
