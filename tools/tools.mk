@@ -84,3 +84,12 @@ eq: $(EQ_NETLIST)
 	    -o $$real/in/ref.v --findings $$real/in/findings.txt $(RTL_FILES) && \
 	tclsh tools/eq_job.tcl $$real "$(EQ_NETLIST)" "$(EQ_STAGES)" $(EQ_BUDGET_S) $(THREADS) $(EQ_LIBS) && \
 	cd $$real && $(EQCHECK) --config job.yaml
+
+# Fail unless every tool named above is installed
+.PHONY: tools-check
+tools-check:
+	@missing=0; \
+	for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] && echo "tools: synthesis, layout, simulation and equivalence tools found"
