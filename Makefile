@@ -10,8 +10,8 @@ SDC := constraints/func.sdc
 
 include tools/tools.mk
 
-.PHONY: all ci test bench coverage lanes reset-x scan-shift selftest model stages floorplan pdn place cts route final views \
-        picture check-floorplan check-clocks scan-shift check-targets check-slack early eq-final signoff clean FORCE
+.PHONY: all ci test checks-rev-a checks-rev-b release bench coverage lanes reset-x scan-shift selftest model stages floorplan pdn place cts route final views \
+        picture check-floorplan check-commands check-clocks scan-shift check-targets check-slack early eq-final signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -30,13 +30,13 @@ $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC),,LANES=$(LANES)))
 $(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl,build/stamps/synth.sha,))
 $(eval $(call stamp,pdn,$(FLOW_COMMON) flow/pdn.tcl,build/stamps/floorplan.sha,))
 $(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl flow/scan.tcl,build/stamps/pdn.sha,))
-$(eval $(call stamp,cts,$(FLOW_COMMON) flow/cts.tcl,build/stamps/place.sha,))
-$(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl,build/stamps/cts.sha,))
+$(eval $(call stamp,cts,$(FLOW_COMMON) flow/cts.tcl $(PNR_HOOK_FILES),build/stamps/place.sha,))
+$(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl $(PNR_HOOK_FILES),build/stamps/cts.sha,))
 $(eval $(call stamp,final,$(FLOW_COMMON) flow/finish.tcl,build/stamps/route.sha,))
 $(eval $(call stamp,views,$(FLOW_COMMON) flow/views.tcl,build/stamps/final.sha,))
 
 # Layout stages, each from the database of the one before
-PNR_ENV := SDC_FILE=$(SDC) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(THREADS) BUILD_DIR=build DESIGN_NAME=$(DESIGN)
+PNR_ENV := SDC_FILE=$(SDC) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(THREADS) BUILD_DIR=build DESIGN_NAME=$(DESIGN) $(PNR_HOOKS)
 
 define stage
 build/$(1)/$(DESIGN).odb: build/stamps/$(1).sha $(2)
@@ -84,6 +84,10 @@ check-targets: build/final/$(DESIGN).odb
 	@echo "check-targets: SLVT share and clock gating"
 	BUILD_DIR=build $(PNR) scripts/design_targets.tcl
 
+check-commands:
+	@echo "check-commands: every command that a script outside tools/ calls is OpenROAD's"
+	openroad -no_splash -exit scripts/check_commands.tcl
+
 check-slack: build/final/$(DESIGN).odb
 	@echo "check-slack: routed slack and router violations against signoff/pending"
 	scripts/check_slack.sh build/logs/route.log signoff/pending
@@ -126,11 +130,39 @@ model:
 	$(MAKE) -C model/protocol all
 
 # The test command of CI
-test: bench final views check-floorplan check-targets check-clocks check-slack scan-shift selftest early eq-final reset-x lanes
+test: bench final views check-floorplan check-commands check-targets check-clocks check-slack scan-shift selftest early \
+      eq-final reset-x lanes revb revb-eq revb-check-clocks revb-check-targets
 
-# Full sign-off of revision A
-signoff: final views check-floorplan check-clocks check-targets check-slack scan-shift selftest early eq-final lanes reset-x
-	signoff run $(CONFIG) $(SIGNOFF_ARGS)
+# Project checks of each revision
+checks-rev-a: final views check-floorplan check-commands check-clocks check-targets check-slack scan-shift selftest early \
+              eq-final lanes reset-x
+checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift
+
+# Whole sign-off of both revisions: every build and project check first, then the command
+# on each configuration. Only SIGNOFF PASS on both passes.
+signoff: checks-rev-a checks-rev-b
+	@mkdir -p build/logs
+	@status=0; \
+	for config in $(CONFIG) $(REVB_CONFIG); do \
+	    log=build/logs/signoff_$$(basename $$config .toml).log; \
+	    echo "signoff: $$config, log in $$log"; \
+	    signoff run $$config $(SIGNOFF_ARGS) 2>&1 | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
+	    grep -q "^SIGNOFF PASS" $$log || status=1; \
+	done; \
+	exit $$status
+
+# Release bars of both revisions, on the build that make signoff left
+release:
+	@mkdir -p build/logs
+	@status=0; \
+	for config in $(CONFIG) $(REVB_CONFIG); do \
+	    log=build/logs/release_$$(basename $$config .toml).log; \
+	    echo "release: $$config, log in $$log"; \
+	    signoff run $$config --release --out build/signoff/release_$$(basename $$config .toml) 2>&1 \
+	        | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
+	    grep -q "^SIGNOFF PASS" $$log || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*
@@ -206,6 +238,6 @@ revb-picture: $(REVB_DIR)/final/$(DESIGN).odb
 	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=$(REVB_DIR) openroad -no_splash -exit flow/image.tcl
 	convert $(REVB_DIR)/final/$(DESIGN).png -resize 700x -colors 256 runs/layout_rev_b.png
 
-# Full sign-off of revision B
-revb-signoff: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift
+# Sign-off of revision B alone
+revb-signoff: checks-rev-b
 	signoff run $(REVB_CONFIG) $(SIGNOFF_ARGS)

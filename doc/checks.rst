@@ -23,6 +23,13 @@ CI, in ``make test`` and in ``make signoff``.
      - A core width of 259.2 um given as the frozen one
        (``floorplan_outline``); every SDFHx1 of the floorplan made an
        SDFHx4, 59.09% (``floorplan_utilization``)
+   * - ``make check-commands`` (``scripts/check_commands.tcl``)
+     - Every command that a layout, ECO, check or constraint script outside
+       ``tools/`` calls, in substitutions and bodies too, is OpenROAD's
+       (OpenSTA's included), Tcl's, or a procedure of the project or of a
+       file that it sources
+     - ``report_clock_skew`` in the clock-tree script renamed to a command
+       that no tool has (``commands``)
    * - ``make check-targets`` (``scripts/design_targets.tcl``)
      - SLVT share of cells at most 25%; every clock gate clocked, enabled
        by logic, with SE on ``scan_en`` and registers below it; every

@@ -65,7 +65,9 @@ puts [format "Clock tree: trunk from the clk pin at (%.1f, %.1f) to the root at 
 
 # Keep the trunk on M6 and M7 under its rule
 assign_ndr -ndr clock_trunk -net clk_trunk
-set_net_routing -layers M6-M7 clk_trunk
+set trunk_net clk_trunk
+set trunk_layers M6-M7
+source_hook TRUNK_LAYERS_HOOK
 
 # Legalize the trunk cells and hold them where they stand
 detailed_placement
@@ -149,7 +151,7 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-puts "Clock tree: [cts::measure -by_clock]"
+report_clock_skew -digits 1
 
 # Free scan_en, so that hold repair also covers the scan shift paths, which the functional mode's
 # case analysis turns off

@@ -95,7 +95,7 @@ route_and_save
 # The database is written before each extraction, which can drop the router's patches.
 lassign [time_routed] setup_slack hold_slack
 if {$setup_slack < 0 || $hold_slack < $hold_margin} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+  source_hook ROUTED_REPAIR_HOOK
   route_and_save
   lassign [time_routed] setup_slack hold_slack
 }

@@ -58,3 +58,11 @@ proc save_stage {stage} {
   write_def $build_dir/$stage/$design.def
   puts "Saved $build_dir/$stage/$design.odb and .def"
 }
+
+# Source a hook that the tool settings name, and fail where none is named
+proc source_hook {variable} {
+  if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+    error "$variable names no readable hook"
+  }
+  uplevel 1 [list source $::env($variable)]
+}

@@ -119,6 +119,8 @@ def main():
                            lambda line: "Detailed route: 7 violations\n")
     elif kind == "no_valid_reset":
         lines = edit_lines(lines, r"^\s*m_axis_tvalid <= 1'b0;", lambda line: "")
+    elif kind == "foreign_command":
+        lines = edit_lines(lines, r"^report_clock_skew -digits 1$", lambda line: "report_trunk_skew -digits 1\n")
     elif kind == "no_rounding":
         lines = edit_lines(lines, r"\+ 32'd32768;", lambda line: line.replace("+ 32'd32768;", "+ 32'd0;"))
     else:

@@ -15,7 +15,7 @@ here=$root/tests/selftest
 build=$(cd "${BUILD_DIR:-$root/build}" && pwd)
 out=${OUT_DIR:-$build/selftest}
 design=descan_resampler
-cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes"}
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes commands"}
 passed=0
 failed=0
 
@@ -112,6 +112,11 @@ for case in $cases; do
       fault no_rounding "$root/rtl/bilinear_lane.v" "$out/rtl_round/bilinear_lane.v" || { miss $case "no faulty RTL"; continue; }
       expect $case "workload FAILED" env BENCH_SIM="$BENCH_SIM" RTL_DIR="$out/rtl_round" OUT_DIR="$out/lanes" \
         LANES_LIST=6 RUNS=workload "$root/tests/lanes/run.sh" ;;
+    commands)
+      mkdir -p "$out/commands"
+      fault foreign_command "$root/flow/cts.tcl" "$out/commands/cts.tcl" || { miss $case "no faulty script"; continue; }
+      expect $case "not an OpenROAD command: cts.tcl:[0-9]* report_trunk_skew" \
+        env CHECK_COMMANDS_FILES="$out/commands/cts.tcl $root/flow/setup.tcl" $OPENROAD "$root/scripts/check_commands.tcl" ;;
     *)
       echo "selftest: unknown case $case"
       failed=$((failed + 1)) ;;
