@@ -1,4 +1,4 @@
-// Control outputs after reset, in four states
+// Outputs and clock gates in reset, in four states
 
 `timescale 1ns/1ps
 
@@ -32,6 +32,9 @@ module reset_x_tb;
   logic [15:0]  scan_out;
 
   int           unknowns;
+  int           closed_gates;
+  int           gate_edges;
+  int           reset_edges;
   bit           checking;
   string        phase;
 
@@ -76,7 +79,7 @@ module reset_x_tb;
     forever #2.5 pclk = ~pclk;
   end
 
-  // Check the control outputs at every edge once a reset has ended
+  // Check every output but the stream data at every edge once a reset has ended
   always @(posedge clk) begin
     if (checking && $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser[0], scan_out})) begin
       unknowns++;
@@ -87,12 +90,39 @@ module reset_x_tb;
   end
 
   always @(posedge pclk) begin
-    if (checking && $isunknown({pready, pslverr})) begin
+    if (checking && $isunknown({prdata, pready, pslverr})) begin
       unknowns++;
       if (unknowns <= 10)
-        $display("unknown at %0.3f ns (%s): pready %b pslverr %b", $realtime, phase, pready, pslverr);
+        $display("unknown at %0.3f ns (%s): prdata %h pready %b pslverr %b", $realtime, phase, prdata, pready, pslverr);
     end
   end
+
+  // Hold both stream handshakes low from the third clk edge of rst_n
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_edges++;
+      if (reset_edges > 3 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+        unknowns++;
+        if (unknowns <= 10)
+          $display("not idle in reset at %0.3f ns (%s): s_axis_tready %b m_axis_tvalid %b",
+                   $realtime, phase, s_axis_tready, m_axis_tvalid);
+      end
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
+  // Report the stream data, which may stay unknown until the first beat
+  task automatic show_data();
+    int bits;
+    bits = 0;
+    for (int k = 0; k < 128; k++)
+      bits += $isunknown(m_axis_tdata[k]);
+    for (int k = 1; k < 17; k++)
+      bits += $isunknown(m_axis_tuser[k]);
+    $display("reset_x: %s, %0d of 144 bits of m_axis_tdata and m_axis_tuser[16:1] unknown, m_axis_tvalid %b",
+             phase, bits, m_axis_tvalid);
+  endtask
 
   task automatic apb(input bit write, input bit [11:0] addr, input bit [31:0] data);
     int waits;
@@ -136,10 +166,14 @@ module reset_x_tb;
     phase = name;
     checking = 1'b1;
     repeat (200) @(posedge clk);
+    show_data();
   endtask
 
   initial begin
     unknowns = 0;
+    closed_gates = 0;
+    gate_edges = 0;
+    reset_edges = 0;
     checking = 1'b0;
     phase = "power-up";
     rst_n = 1'b0;
@@ -199,11 +233,13 @@ module reset_x_tb;
     presetn = 1'b1;
     settle("after presetn");
 
-    if (unknowns == 0) begin
+    $display("reset_x: %0d clock gate edges checked in reset, %0d closed", gate_edges, closed_gates);
+    if (unknowns == 0 && closed_gates == 0 && gate_edges > 0) begin
       $display("RESET X PASS");
     end else begin
-      $display("RESET X FAIL: %0d edges with an unknown control output", unknowns);
-      $error("unknown control output after reset");
+      $display("RESET X FAIL: %0d edges with an unknown or busy output, %0d edges with a clock gate closed in reset",
+               unknowns, closed_gates);
+      $error("reset check failed");
     end
     $finish;
   end

@@ -17,10 +17,11 @@ fi
 mkdir -p "$out"
 
 echo "reset_x: four-state simulation of $rtl_dir"
-$FOUR_STATE_SIM reset_x_tb "$root/tests/reset_x/reset_x_tb.sv" "$rtl_dir"/*.v "$cell_dir"/*.v \
+$FOUR_STATE_SIM reset_x_tb "$root/tests/reset_x/reset_x_tb.sv" "$root/tests/reset_x/reset_gate_check.sv" \
+  "$rtl_dir"/*.v "$cell_dir"/*.v \
   > "$out/sim.log" 2>&1
 status=$?
-grep -E "released|unknown at|RESET X" "$out/sim.log"
+grep -E "released|unknown at|not idle|closed in reset|reset_x:|RESET X" "$out/sim.log"
 
 if [ $status -eq 0 ] && grep -q "^RESET X PASS" "$out/sim.log"; then
   echo "1 passed, 0 failed"
