@@ -32,6 +32,7 @@ module reset_x_tb;
   logic [15:0]  scan_out;
 
   int           unknowns;
+  int           busy;
   int           closed_gates;
   int           gate_edges;
   int           reset_edges;
@@ -102,8 +103,8 @@ module reset_x_tb;
     if (rst_n === 1'b0) begin
       reset_edges++;
       if (reset_edges > 3 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
-        unknowns++;
-        if (unknowns <= 10)
+        busy++;
+        if (busy <= 10)
           $display("not idle in reset at %0.3f ns (%s): s_axis_tready %b m_axis_tvalid %b",
                    $realtime, phase, s_axis_tready, m_axis_tvalid);
       end
@@ -171,6 +172,7 @@ module reset_x_tb;
 
   initial begin
     unknowns = 0;
+    busy = 0;
     closed_gates = 0;
     gate_edges = 0;
     reset_edges = 0;
@@ -234,11 +236,11 @@ module reset_x_tb;
     settle("after presetn");
 
     $display("reset_x: %0d clock gate edges checked in reset, %0d closed", gate_edges, closed_gates);
-    if (unknowns == 0 && closed_gates == 0 && gate_edges > 0) begin
+    if (unknowns == 0 && busy == 0 && closed_gates == 0 && gate_edges > 0) begin
       $display("RESET X PASS");
     end else begin
-      $display("RESET X FAIL: %0d edges with an unknown or busy output, %0d edges with a clock gate closed in reset",
-               unknowns, closed_gates);
+      $display("RESET X FAIL: %0d edges with an unknown output, %0d with a stream handshake high in reset, %0d with a clock gate closed in reset",
+               unknowns, busy, closed_gates);
       $error("reset check failed");
     end
     $finish;
