@@ -17,6 +17,11 @@ Kinds:
   router_drc   the router's count in a route log becomes 7 violations
   no_valid_reset  out_buffer.v no longer resets m_axis_tvalid
   no_rounding  bilinear_lane.v drops the rounding constant of the result
+  pixel_gate_reset  out_buffer.v no longer forces the pixel gate of beat 4,
+               column 3 open in reset
+  dead_word    row_writer.v loses the dead flag of a word that moves into the
+               head of column 0
+  claim_owned  row_writer.v claims a slot again at every beat of its row
 """
 import re
 import sys
@@ -121,6 +126,16 @@ def main():
         lines = edit_lines(lines, r"^\s*m_axis_tvalid <= 1'b0;", lambda line: "")
     elif kind == "no_rounding":
         lines = edit_lines(lines, r"\+ 32'd32768;", lambda line: line.replace("+ 32'd32768;", "+ 32'd0;"))
+    elif kind == "pixel_gate_reset":
+        lines = edit_lines(lines, r"^ {20}\.force_open \(reset\),",
+                           lambda line: line.replace("(reset)", "(reset & ~(b == 4 && s == 3))"))
+    elif kind == "dead_word":
+        lines = edit_lines(lines, r"assign next_dead = take_next & entry_dead\[e \+ 1\];",
+                           lambda line: line.replace("take_next & entry_dead[e + 1];",
+                                                     "(c == 0 && e == 0) ? 1'b0 : take_next & entry_dead[e + 1];"))
+    elif kind == "claim_owned":
+        lines = edit_lines(lines, r"assign claim = accept & ~slot_taken;",
+                           lambda line: line.replace("accept & ~slot_taken;", "accept;"))
     else:
         sys.exit(f"faults: unknown kind {kind}")
 

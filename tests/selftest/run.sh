@@ -8,14 +8,16 @@
 # command that runs the floorplan check, SCAN_SIM, FOUR_STATE_SIM and
 # BENCH_SIM the simulator commands of tests/scan, tests/reset_x and
 # tests/lanes. BUILD_DIR holds the routed build, OUT_DIR the
-# faulty copies. CASES selects cases by name.
+# faulty copies. CASES selects cases by name. The cases on a copy of the RTL
+# need no layout.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/selftest
 build=$(cd "${BUILD_DIR:-$root/build}" && pwd)
 out=${OUT_DIR:-$build/selftest}
 design=descan_resampler
-cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes"}
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim"}
+rtl_cases=" reset_x lanes reset_gate discard slot_claim "
 passed=0
 failed=0
 
@@ -26,13 +28,19 @@ for variable in PNR OPENROAD SCAN_SIM FOUR_STATE_SIM BENCH_SIM; do
     exit 1
   fi
 done
-for file in final/$design.def final/$design.v floorplan/$design.def place/$design.def logs/route.log logs/place.log; do
-  if [ ! -s "$build/$file" ]; then
-    echo "selftest: $build/$file is missing"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
+needs_layout=0
+for case in $cases; do
+  [[ $rtl_cases == *" $case "* ]] || needs_layout=1
 done
+if [ $needs_layout -eq 1 ]; then
+  for file in final/$design.def final/$design.v floorplan/$design.def place/$design.def logs/route.log logs/place.log; do
+    if [ ! -s "$build/$file" ]; then
+      echo "selftest: $build/$file is missing"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+  done
+fi
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -112,6 +120,23 @@ for case in $cases; do
       fault no_rounding "$root/rtl/bilinear_lane.v" "$out/rtl_round/bilinear_lane.v" || { miss $case "no faulty RTL"; continue; }
       expect $case "workload FAILED" env BENCH_SIM="$BENCH_SIM" RTL_DIR="$out/rtl_round" OUT_DIR="$out/lanes" \
         LANES_LIST=6 RUNS=workload "$root/tests/lanes/run.sh" ;;
+    reset_gate)
+      mkdir -p "$out/rtl_gate"
+      cp "$root"/rtl/*.v "$out/rtl_gate/"
+      fault pixel_gate_reset "$root/rtl/out_buffer.v" "$out/rtl_gate/out_buffer.v" || { miss $case "no faulty RTL"; continue; }
+      expect $case "closed in reset" env FOUR_STATE_SIM="$FOUR_STATE_SIM" RTL_DIR="$out/rtl_gate" OUT_DIR="$out/reset_gate" \
+        "$root/tests/reset_x/run.sh" ;;
+    discard)
+      mkdir -p "$out/rtl_dead"
+      cp "$root"/rtl/*.v "$out/rtl_dead/"
+      fault dead_word "$root/rtl/row_writer.v" "$out/rtl_dead/row_writer.v" || { miss $case "no faulty RTL"; continue; }
+      expect $case "discard: prove FAILED" env RTL_DIR="$out/rtl_dead" OUT_DIR="$out/discard" "$root/tests/discard/run.sh" ;;
+    slot_claim)
+      mkdir -p "$out/rtl_claim"
+      cp "$root"/rtl/*.v "$out/rtl_claim/"
+      fault claim_owned "$root/rtl/row_writer.v" "$out/rtl_claim/row_writer.v" || { miss $case "no faulty RTL"; continue; }
+      expect $case "claimed its slot again" env BENCH_SIM="$BENCH_SIM" RTL_DIR="$out/rtl_claim" OUT_DIR="$out/slot_claims" \
+        RUNS=test=framing "$root/tests/slot_claims/run.sh" ;;
     *)
       echo "selftest: unknown case $case"
       failed=$((failed + 1)) ;;
