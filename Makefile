@@ -209,3 +209,20 @@ revb-picture: $(REVB_DIR)/final/$(DESIGN).odb
 # Full sign-off of revision B
 revb-signoff: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift
 	signoff run $(REVB_CONFIG) $(SIGNOFF_ARGS)
+
+# Checks of the row writer that the sign-off bench can't make, since they look inside the design
+.PHONY: discard-proof slot-claims survivors
+
+discard-proof:
+	@echo "discard-proof: the row writer never writes a discarded word"
+	tests/discard/run.sh
+
+slot-claims:
+	@echo "slot-claims: the row writer's slot claims in every bench run"
+	BENCH_SIM="$(BENCH_SIM)" tests/slot_claims/run.sh
+
+# The three mutants that survive the sign-off bench, each planted in a copy of the RTL, must be caught
+survivors:
+	@echo "survivors: each surviving mutant on a copy of the RTL"
+	PNR="$(PNR)" OPENROAD="openroad -no_splash -exit" SCAN_SIM="$(SCAN_SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
+	    BENCH_SIM="$(BENCH_SIM)" CASES="reset_gate discard slot_claim" OUT_DIR=build/survivors tests/selftest/run.sh
