@@ -36,7 +36,8 @@ module reset_x_tb;
   int           closed_gates;
   int           gate_edges;
   int           reset_edges;
-  bit           checking;
+  bit           main_checking;
+  bit           apb_checking;
   string        phase;
 
   descan_resampler dut (
@@ -82,7 +83,7 @@ module reset_x_tb;
 
   // Check every output but the stream data at every edge once a reset has ended
   always @(posedge clk) begin
-    if (checking && $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser[0], scan_out})) begin
+    if (main_checking && $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser[0], scan_out})) begin
       unknowns++;
       if (unknowns <= 10)
         $display("unknown at %0.3f ns (%s): s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b m_axis_tuser[0] %b scan_out %b",
@@ -91,7 +92,7 @@ module reset_x_tb;
   end
 
   always @(posedge pclk) begin
-    if (checking && $isunknown({prdata, pready, pslverr})) begin
+    if (apb_checking && $isunknown({prdata, pready, pslverr})) begin
       unknowns++;
       if (unknowns <= 10)
         $display("unknown at %0.3f ns (%s): prdata %h pready %b pslverr %b", $realtime, phase, prdata, pready, pslverr);
@@ -165,7 +166,8 @@ module reset_x_tb;
 
   task automatic settle(input string name);
     phase = name;
-    checking = 1'b1;
+    main_checking = 1'b1;
+    apb_checking = 1'b1;
     repeat (200) @(posedge clk);
     show_data();
   endtask
@@ -176,7 +178,8 @@ module reset_x_tb;
     closed_gates = 0;
     gate_edges = 0;
     reset_edges = 0;
-    checking = 1'b0;
+    main_checking = 1'b0;
+    apb_checking = 1'b0;
     phase = "power-up";
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -215,9 +218,10 @@ module reset_x_tb;
     beats(40);
     settle("after traffic");
 
-    // Each reset alone
+    // Each reset alone, with the other domain's outputs still checked
+    phase = "during rst_n";
     rst_n = 1'b0;
-    checking = 1'b0;
+    main_checking = 1'b0;
     fork
       repeat (16) @(posedge clk);
       repeat (3) @(posedge pclk);
@@ -225,8 +229,9 @@ module reset_x_tb;
     #0.1;
     rst_n = 1'b1;
     settle("after rst_n");
+    phase = "during presetn";
     presetn = 1'b0;
-    checking = 1'b0;
+    apb_checking = 1'b0;
     fork
       repeat (16) @(posedge clk);
       repeat (4) @(posedge pclk);
