@@ -48,9 +48,29 @@ CI, in ``make test`` and in ``make signoff``.
      - One flop's SE moved to its D net (``scan_enable``); two scan inputs
        swapped, crossing two chains (``scan_crossed``)
    * - ``make reset-x`` (``tests/reset_x``)
-     - No output unknown after both resets, in a four-state simulation
+     - In a four-state simulation of the RTL, after both resets and after
+       each alone: every output but ``m_axis_tdata`` and
+       ``m_axis_tuser[16:1]`` known in every cycle once its domain's reset
+       has ended, both stream handshakes
+       low from the third ``clk`` edge of ``rst_n``, and every clock gate
+       but the handshake's word gate open in each cycle in which its domain
+       is in reset. The unknown bits of the stream data are printed, not
+       judged.
      - ``m_axis_tvalid`` left out of the output buffer's reset
-       (``reset_x``)
+       (``reset_x``); the pixel gate of beat 4, column 3 no longer forced
+       open in reset (``reset_gate``)
+   * - ``make discard-proof`` (``tests/discard``)
+     - A formal proof on the row writer, from reset and for all inputs,
+       that a word of a discarded frame never reaches a bank. A cover run
+       must reach both a dropped and a written word in each column queue.
+     - The head entry of column 0 loses the dead flag of the word that moves
+       into it (``discard``)
+   * - ``make slot-claims`` (``tests/slot_claims``)
+     - In every run of the sign-off bench, an accepted beat claims its slot
+       exactly when it is the first beat of its row, and no slot is released
+       in the cycle that accepts a beat into it
+     - Every accepted beat claims its slot (``claim_owned``, case
+       ``slot_claim``)
    * - ``make lanes`` (``tests/lanes``)
      - The bench at LANES 4, 6 and 10, and frame_cycles x lanes / 8 within
        11,700 on the workload
@@ -58,9 +78,56 @@ CI, in ``make test`` and in ``make signoff``.
        pixel one below the model's (``lanes``)
 
 The last ``make selftest`` on the layout of commit f73c756 caught all twelve
-faults (12 passed, 0 failed, 2 minutes on one thread). Not planted: a
+faults (12 passed, 0 failed, 2 minutes on one thread). The three cases
+``reset_gate``, ``discard`` and ``slot_claim`` came later. Each plants one of
+the mutants that survive the sign-off bench, and ``make survivors`` runs
+them alone, without a layout (3 passed, 0 failed, 31 seconds). The whole
+self-test with them has not been run on a layout yet. Not planted: a
 throughput fault for ``make lanes``'s frame_cycles limit, and a clock-path
 slew fault, since the constraints set no clock slew limit.
+
+Surviving mutants
+-----------------
+
+The sign-off bench catches 27 of its 30 mutants. It may not look inside the
+design, and the three survivors change no port that its runs read, so each
+has a project check that looks inside instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the ports do not show it
+     - Check that catches it
+   * - ``rtl/clock_gate.v`` line 13: the pixel gate of beat 4, column 3
+       is not forced open in reset
+     - The pixel register then keeps its old value through reset. At six
+       lanes the group that completes beat 3 after a reset also writes
+       column 3 of beat 4, so the pixel is new before the output register
+       can load that beat. A monitor on the bench runs at 4, 6 and 10
+       lanes, not kept in the project, found no earlier load. In four
+       states the pixel is unknown after power-up in the original too.
+     - ``make reset-x``, which sees the gate closed in reset
+   * - ``rtl/row_writer.v`` line 168: the head entry of column 0 loses the
+       dead flag of the word that moves into it
+     - Without its dead flag the word is still held back while its frame's
+       context is marked read, so it is written only if a frame of the same
+       tag starts in the few cycles before it leaves the queue. The next
+       frame's write of the same row and half then follows it in the same
+       queue, before any read. The bench runs show no difference at the
+       ports.
+     - ``make discard-proof``, which fails about ten ``clk`` cycles after
+       reset. With only the main property kept, the solver shows the
+       discarded word being offered to its bank.
+   * - ``rtl/row_writer.v`` line 88: ``~slot_taken`` stuck at 1, so every
+       accepted beat claims its slot
+     - A claim of a slot that the frame already owns writes the same tag
+       and row. It differs only when that slot is released in the same
+       cycle, which ``make slot-claims`` finds in no bench run.
+     - ``make slot-claims``, at the second beat of the first row
+
+None of these checks counts in the sign-off command's mutant score, which
+runs the sign-off bench alone.
 
 The equivalence rule in ``tools/`` is the equivalence checker's own verdict,
 and the protocol models have their own broken variants (see the protocol

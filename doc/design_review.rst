@@ -56,7 +56,8 @@ review of the plan, and rows 12 to 15 from a second reading of it.
        survives.
      - High
      - ``clock_gate`` is forced open while its domain's reset is asserted.
-     - Four-state reset simulation; bench run ``resets``.
+     - Four-state reset simulation, which also checks that every gate is
+       open in reset; bench run ``resets``.
    * - 6
      - Maps beyond the throughput range: 15 degrees needs about 67 live
        rows and a flip needs row 255 first, so the window deadlocks.

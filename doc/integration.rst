@@ -63,4 +63,8 @@ Resets
 
 ``rst_n`` and ``presetn`` are synchronized inside the block. Hold each low
 for at least the lengths in *Descan resampler interface*, section Resets.
+The output stream's data is not reset. In a four-state simulation of your
+top, ``m_axis_tdata`` and ``m_axis_tuser[16:1]`` stay unknown until the
+first beat, while every other output is known once the resets end (same
+section).
 Keep ``test_mode`` and ``scan_en`` at 0 in functional operation.

@@ -417,3 +417,33 @@ edges.
 Asserted together, the two resets clear the whole block. A reset shorter
 than its minimum length is not supported. An access or a beat in the first
 cycle after a reset ends is handled normally.
+
+Outputs after reset
+^^^^^^^^^^^^^^^^^^^
+
+The control outputs are known in every cycle once the reset of their domain
+has ended. The output stream's data is not reset, so in a four-state
+simulation of your top it stays unknown until the first beat. Qualify
+``m_axis_tdata`` and ``m_axis_tuser[16:1]`` with ``m_axis_tvalid`` before
+you look for unknown values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - State after reset
+   * - ``s_axis_tready``, ``m_axis_tvalid``
+     - 0 from the third ``clk`` edge of ``rst_n`` until it ends, then known
+       in every ``clk`` cycle.
+   * - ``m_axis_tlast``, ``m_axis_tuser[0]``
+     - Known in every ``clk`` cycle after ``rst_n`` ends.
+   * - ``m_axis_tdata``, ``m_axis_tuser[16:1]``
+     - Defined on every beat. While ``m_axis_tvalid`` is 0 they can change
+       and can be unknown. After power-up they stay unknown until the first
+       beat, and after ``rst_n`` alone they keep older values.
+   * - ``prdata``, ``pready``, ``pslverr``
+     - Known in every ``pclk`` cycle after ``presetn`` ends.
+   * - ``scan_out``
+     - 0 in the RTL. In the netlist it follows the last flip-flop of each
+       chain, so read it only in a test mode.

@@ -220,6 +220,9 @@ registers, the lane pipelines, the pixel buffer and output register, the
 coefficient registers and the APB registers. The gate's test enable is
 ``scan_en``. The gate is forced open while its domain's reset is asserted,
 because a synchronous reset never reaches a register whose clock is stopped.
+The one exception is the word register of each handshake, which must keep
+the word that the other domain may still read, so its gate stays closed in
+reset.
 
 Full scan uses 16 chains, stitched by location after global placement.
 The chains never mix the two clocks, at least one of them serves ``pclk``,

@@ -127,8 +127,10 @@ These passed, but the command says what it left out:
   run (``make eq-final``, after this run, 23 s) proved the routed netlist
   equal to the RTL with ``scan_en`` and ``test_mode`` held at 0, with the
   synthesis stages as hints.
-- Mutants: three survive, and no test was written that catches them.
-  The reasoning below was done on the RTL; it is not a proof.
+- Mutants: three survive, and the sign-off bench has no test that catches them.
+  The reasoning below was done on the RTL; it is not a proof. Project
+  checks written after this run catch each of them, outside the command's
+  score (*Project checks*, section Surviving mutants).
 
   - ``rtl/clock_gate.v`` line 13, a pixel gate's ``force_open`` (the
     reset) stuck at 0: the pixel register is then not loaded during reset.
