@@ -7,7 +7,8 @@
 # PNR is the layout tool's command (it runs the Tcl checks), OPENROAD the
 # command that runs the floorplan check, SCAN_SIM, FOUR_STATE_SIM and
 # BENCH_SIM the simulator commands of tests/scan, tests/reset_x and
-# tests/lanes. BUILD_DIR holds the routed build, OUT_DIR the
+# tests/lanes (BENCH_SIM also of tests/slot_claims); tests/discard runs the
+# open formal tools. BUILD_DIR holds the routed build, OUT_DIR the
 # faulty copies. CASES selects cases by name. The cases on a copy of the RTL
 # need no layout.
 set -u
