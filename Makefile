@@ -131,11 +131,11 @@ model:
 
 # The test command of CI
 test: bench final views check-floorplan check-commands check-targets check-clocks check-slack scan-shift selftest early \
-      eq-final reset-x lanes revb revb-eq revb-check-clocks revb-check-targets
+      eq-final reset-x lanes discard-proof slot-claims revb revb-eq revb-check-clocks revb-check-targets
 
 # Project checks of each revision
 checks-rev-a: final views check-floorplan check-commands check-clocks check-targets check-slack scan-shift selftest early \
-              eq-final lanes reset-x
+              eq-final lanes reset-x discard-proof slot-claims
 checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift
 
 # Whole sign-off of both revisions: every build and project check first, then the command
