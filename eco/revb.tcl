@@ -126,7 +126,11 @@ set port_buffers {}
 set path_nets {}
 foreach name $stream {
   set bterm [$block findBTerm $name]
-  lassign [stream_path $bterm] inst nets
+  set inst [$block findInst [port_buffer_name $name]]
+  lassign [stream_path $bterm] traced nets
+  if {$inst eq "NULL" || $traced ne $inst} {
+    error "port $name meets [$traced getName], not its port buffer [port_buffer_name $name]"
+  }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
   $inst setLocation $x [expr {$band_top - 2 * $row_height}]
@@ -226,8 +230,7 @@ if {[llength $strays] || [llength $removed]} {
   error "the ECO moved [llength $strays] cells besides the port buffers and removed [llength $removed]"
 }
 
-# Every moved cell must match a name that the sign-off configuration's frozen
-# exceptions list, since those names follow revision A's numbering of its buffers
+# Check every moved cell against the frozen exceptions of the sign-off configuration
 set config [expr {[info exists ::env(REVB_CONFIG)] ? $::env(REVB_CONFIG) : "signoff/descan_resampler_revb.toml"}]
 set file [open $config]
 set text [read $file]

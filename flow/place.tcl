@@ -14,6 +14,24 @@ scan_enable_tree
 
 # Buffer every switching port, after stitching so that scan_out gets its buffer too
 buffer_ports -inputs -outputs
+
+# Name each port buffer after its port, so that checks and ECOs find it by name
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      $inst rename [port_buffer_name [$bterm getName]]
+      incr renamed
+    }
+  }
+}
+puts "Placement: $renamed port buffers named after their ports"
 detailed_placement
 
 # Repair slew, load and setup at the slow corner
@@ -29,7 +47,6 @@ report_design_area
 report_wns -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
-set block [ord::get_db_block]
 set counts {}
 foreach inst [$block getInsts] {
   if {[regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavor]} {

@@ -59,6 +59,11 @@ proc save_stage {stage} {
   puts "Saved $build_dir/$stage/$design.odb and .def"
 }
 
+# Name of a port's buffer, with the bus index as a suffix (m_axis_tdata[5] gives portbuf_m_axis_tdata_5)
+proc port_buffer_name {port} {
+  return "portbuf_[string map {[ _ ] {}} $port]"
+}
+
 # Source a hook that the tool settings name, and fail where none is named
 proc source_hook {variable} {
   if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {

@@ -16,14 +16,8 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 except = [
     # The output stream's pins, moved to the north edge in revision A's order
     "m_axis_*",
-    # Port buffer of m_axis_tready, moved under its new pin
-    "input9298",
-    # Port buffers of the output stream, moved under their new pins
-    "output9511", "output9512", "output9513", "output9514", "output9515", "output9516",
-    "output9517", "output9518", "output9519", "output952*", "output953*", "output954*",
-    "output955*", "output956*", "output957*", "output958*", "output959*", "output960*",
-    "output961*", "output962*", "output963*", "output964*", "output9650", "output9651",
-    "output9652", "output9653", "output9654", "output9655", "output9656", "output9657"
+    # Port buffers of the output stream, named after their ports and moved under their pins
+    "portbuf_m_axis_*"
 ]
 reason = "the output stream moves to the east half of the north edge, and each of its port buffers is moved under its pin; nothing else moves"
 
