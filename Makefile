@@ -33,7 +33,7 @@ $(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl flow/scan.tcl,build/stam
 $(eval $(call stamp,cts,$(FLOW_COMMON) flow/cts.tcl,build/stamps/place.sha,))
 $(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl,build/stamps/cts.sha,))
 $(eval $(call stamp,final,$(FLOW_COMMON) flow/finish.tcl,build/stamps/route.sha,))
-$(eval $(call stamp,views,$(FLOW_COMMON) flow/views.tcl,build/stamps/final.sha,))
+$(eval $(call stamp,views,$(FLOW_COMMON) constraints/shift.sdc flow/views.tcl,build/stamps/final.sha,))
 
 # Layout stages, each from the database of the one before
 PNR_ENV := SDC_FILE=$(SDC) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(THREADS) BUILD_DIR=build DESIGN_NAME=$(DESIGN)
@@ -56,15 +56,54 @@ $(eval $(call stage,cts,build/place/$(DESIGN).odb,cts))
 $(eval $(call stage,route,build/cts/$(DESIGN).odb,route))
 $(eval $(call stage,final,build/route/$(DESIGN).odb,finish))
 
-# Hand-off views: the abstract first, then each corner's timing view in a session of its own
+# Hand-off views of a revision: $(1) its build folder, $(2) its SDC folder, $(3) its views stamp,
+# $(4) its hand-off folder, $(5) its name. The parasitics come first, from openroad as sign-off
+# extracts them, then each other view in a laypnr session of its own, one corner a session. Each
+# view is a target of its own, so that make -j can run them side by side.
+PYTHON_CHECK ?= python3
+HANDOFF_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN).func.sdc $(DESIGN).shift.sdc \
+                $(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib
+
+define view
+$(1)/final/$(3): $(5) $(1)/final/$(DESIGN).odb $(1)/final/$(DESIGN).spef
+	@mkdir -p $(1)/logs
+	@echo "$(6): $(2)"
+	@VIEW=$(2) SDC_DIR=$(4) NUM_CORES=$(THREADS) BUILD_DIR=$(1) DESIGN_NAME=$(DESIGN) $(PNR) flow/views.tcl \
+	    > $(1)/logs/views_$(2).log 2>&1 || { tail -20 $(1)/logs/views_$(2).log; echo "$(6): $(2) failed"; exit 1; }
+endef
+
+define handoff_views
+$(1)/final/$(DESIGN).spef: $(3) $(1)/final/$(DESIGN).odb
+	@mkdir -p $(1)/logs
+	@echo "$(5): spef"
+	@VIEW=spef NUM_CORES=$(THREADS) BUILD_DIR=$(1) DESIGN_NAME=$(DESIGN) openroad -no_splash -exit flow/views.tcl \
+	    > $(1)/logs/views_spef.log 2>&1 || { tail -20 $(1)/logs/views_spef.log; echo "$(5): spef failed"; exit 1; }
+$(eval $(call view,$(1),abstract,$(DESIGN).lef,$(2),$(3),$(5)))
+$(eval $(call view,$(1),shift,$(DESIGN).shift.sdc,$(2),$(3),$(5)))
+$(eval $(call view,$(1),ss,$(DESIGN)_ss.lib,$(2),$(3),$(5)))
+$(eval $(call view,$(1),tt,$(DESIGN)_tt.lib,$(2),$(3),$(5)))
+$(eval $(call view,$(1),ff,$(DESIGN)_ff.lib,$(2),$(3),$(5)))
+
+# Copy the views into the hand-off folder, with a note and the files' checksums
+# The abstract's session writes the netlist and the func SDC with the LEF
+$(1)/final/views.done: $(addprefix $(1)/final/$(DESIGN),.spef .lef .shift.sdc _ss.lib _tt.lib _ff.lib) doc/handoff.txt
+	@rm -rf $(4) && mkdir -p $(4)
+	@cp $(addprefix $(1)/final/,$(HANDOFF_FILES)) $(4)/
+	@{ echo "$(5): hand-off views of $(DESIGN), made by make $(5) at commit $$$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	   echo; cat doc/handoff.txt; } > $(4)/README.txt
+	@cd $(4) && sha256sum $(HANDOFF_FILES) README.txt > SHA256SUMS
+	@echo "$(5): hand-off views in $(4)"
+	@touch $$@
+endef
+
 views: build/final/views.done
-build/final/views.done: build/stamps/views.sha build/final/$(DESIGN).odb
-	@mkdir -p build/logs
-	@for view in abstract ss tt ff; do \
-	    echo "views: $$view"; \
-	    VIEW=$$view $(PNR_ENV) $(PNR) flow/views.tcl > build/logs/views_$$view.log 2>&1 || { tail -20 build/logs/views_$$view.log; exit 1; }; \
-	done
-	@touch $@
+$(eval $(call handoff_views,build,constraints,build/stamps/views.sha,build/handoff/rev_a,views))
+
+# Check each hand-off view against the layout and the routed timing
+.PHONY: check-views revb-check-views
+check-views: build/final/views.done
+	@echo "check-views: LEF pins, Liberty ports and clock-to-output of revision A's hand-off"
+	$(PYTHON_CHECK) scripts/check_views.py --rev a --build build --handoff build/handoff/rev_a --sdc-dir constraints
 
 # Layout picture, drawn by OpenROAD from the DEF, and its small copy under runs/
 picture: build/final/views.done
@@ -175,14 +214,11 @@ revb: $(REVB_DIR)/final/timing.done
 
 # Hand-off views of revision B
 revb-views: $(REVB_DIR)/final/views.done
-$(REVB_DIR)/final/views.done: build/stamps/revb_views.sha $(REVB_DIR)/final/$(DESIGN).odb
-	@mkdir -p $(REVB_DIR)/logs
-	@for view in abstract ss tt ff; do \
-	    echo "revb-views: $$view"; \
-	    VIEW=$$view SDC_FILE=constraints/revb/func.sdc $(REVB_ENV) $(PNR) flow/views.tcl > $(REVB_DIR)/logs/views_$$view.log 2>&1 \
-	        || { tail -20 $(REVB_DIR)/logs/views_$$view.log; exit 1; }; \
-	done
-	@touch $@
+$(eval $(call handoff_views,$(REVB_DIR),constraints/revb,build/stamps/revb_views.sha,build/handoff/rev_b,revb-views))
+
+revb-check-views: $(REVB_DIR)/final/views.done
+	@echo "revb-check-views: LEF pins, Liberty ports and clock-to-output of revision B's hand-off"
+	$(PYTHON_CHECK) scripts/check_views.py --rev b --build $(REVB_DIR) --handoff build/handoff/rev_b --sdc-dir constraints/revb
 
 # Equivalence of the ECO's netlist with the unchanged RTL
 # The synthesis stages guide the search, since the ECO keeps every synthesized register.

@@ -6,17 +6,48 @@ set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "desc
 set build_dir [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]]
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 
-# Write one view a session: a corner's timing model (ss, tt or ff), or the abstract with the
-# netlist, parasitics and constraints. A session holds one corner alone, because with several
-# loaded every timing model takes the slow corner's clock-to-output.
-if {![info exists ::env(VIEW)] || $::env(VIEW) ni {ss tt ff abstract}} {
-  error "VIEW must be one of ss, tt, ff or abstract"
+# Write one view a session:
+#   spef      the parasitics, run by openroad, as the sign-off command extracts them
+#   abstract  the LEF abstract, the netlist without fillers and the func mode's SDC
+#   shift     the shift mode's SDC
+#   ss tt ff  that corner's timing model
+# A session holds one corner alone, because with several loaded every timing model takes the
+# slow corner's clock-to-output.
+set views {spef abstract shift ss tt ff}
+if {![info exists ::env(VIEW)] || $::env(VIEW) ni $views} {
+  error "VIEW must be one of [join $views {, }]"
 }
 set view $::env(VIEW)
 set final_dir $build_dir/final
+set spef $final_dir/$design.spef
+file mkdir $final_dir/views
 
-# Read the libraries of one corner, the typical one for the abstract
-set tag [dict get {ss SS tt TT ff FF abstract TT} $view]
+# The parasitics: one extraction serves every corner
+# The sign-off command extracts once, with the kit's single rules file, from the DEF read with
+# the kit's LEF, after giving each cut layer the resistance that its table holds (the rules and
+# the LEF hold none), and times SS, TT and FF on that one result. The same steps here give the
+# same file but for its date, so the views time what sign-off times.
+if {$view eq "spef"} {
+  set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/$macro_master.lef
+  read_def $final_dir/$design.def
+  dict for {layer ohms} $cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef.new
+  file rename -force $spef.new $spef
+  puts "Saved $spef"
+  exit 0
+}
+
+# Read the libraries of one corner, the typical one for the abstract and the SDC
+set tag [dict get {ss SS tt TT ff FF abstract TT shift TT} $view]
 foreach vt $vt_tags {
   set flavor [dict get {L LVT SL SLVT R RVT} $vt]
   foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
@@ -30,38 +61,43 @@ foreach vt $vt_tags {
 }
 read_lef $platform_dir/lef/$macro_master.lef
 read_db $final_dir/$design.odb
-
-# Read the constraints without their port drivers
-# A driving cell on the clock port would count into every arc of the model.
-if {![info exists ::env(SDC_FILE)]} {
-  error "SDC_FILE names no constraints"
+if {![file readable $spef]} {
+  error "no parasitics in $spef: write the spef view first"
 }
-set file [open $::env(SDC_FILE)]
+read_spef $spef
+
+# Read the mode's constraints
+# SDC_DIR holds func.sdc and shift.sdc. The timing models are made without the port drivers,
+# since a driving cell on the clock port would count into every arc of the model. The SDC
+# files that are handed over keep them, as sign-off uses them.
+if {![info exists ::env(SDC_DIR)]} {
+  error "SDC_DIR names no constraints"
+}
+set mode [expr {$view eq "shift" ? "shift" : "func"}]
+set file [open $::env(SDC_DIR)/$mode.sdc]
 set lines [split [read $file] "\n"]
 close $file
-file mkdir $final_dir/views
 set view_sdc $final_dir/views/$design.$view.sdc
 set file [open $view_sdc w]
-puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
+if {$view in {ss tt ff}} {
+  set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+}
+puts $file [join $lines "\n"]
 close $file
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
-# Extract the routed wires for the timer
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/views/$design.$view.spef
-read_spef $final_dir/views/$design.$view.spef
-
 if {$view eq "abstract"} {
-  # Write the abstract, the netlist without fillers, the parasitics and the constraints
+  # The abstract, the netlist and the func constraints, their port delays fixed to this layout
   write_abstract_lef -bloat_occupied_layers $final_dir/$design.lef
   write_verilog -remove_cells {FILLER*} $final_dir/$design.v
-  file copy -force $final_dir/views/$design.$view.spef $final_dir/$design.spef
-  write_sdc $final_dir/$design.sdc
-  puts "Saved $final_dir/$design.lef, .v, .spef and .sdc"
+  write_sdc $final_dir/$design.func.sdc
+  puts "Saved $final_dir/$design.lef, .v and .func.sdc"
+} elseif {$view eq "shift"} {
+  write_sdc $final_dir/$design.shift.sdc
+  puts "Saved $final_dir/$design.shift.sdc"
 } else {
-  # Write the corner's timing model
+  # The corner's timing model
   report_clock_latency -clock clk
   write_timing_model -library_name ${design}_$view $final_dir/${design}_$view.lib
   puts "Saved $final_dir/${design}_$view.lib"
