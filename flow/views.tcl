@@ -87,6 +87,88 @@ close $file
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
+# laypnr's write_timing_model leaves set_timing_derate out: its clock-to-output arcs are the
+# underated delays, about 5% below what sign-off times (23 ps at SS). Every cell and net of such
+# a path, the clock tree included, takes the constraints' one late or early factor, so the late
+# arcs (the timing groups without an sdf_cond) are scaled by the late factor and the early ones
+# by the early factor. The SRAM's own derate is not applied: no port arc passes through an SRAM,
+# which make check-views would show as an arc off its routed timing. Setup and hold arcs are
+# differences of derated delays and are left as written; make check-views holds them too.
+proc derate_clock_to_output {source target sdc_lines} {
+  set factors {}
+  foreach line $sdc_lines {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([\d.]+)\s+-(cell_delay|net_delay)\s*$} $line -> side value kind]} {
+      dict lappend factors $side $value
+    }
+  }
+  foreach side {early late} {
+    if {![dict exists $factors $side] || [llength [lsort -unique -real [dict get $factors $side]]] != 1} {
+      error "the constraints give no single $side derate for cells and nets: [expr {[dict exists $factors $side] ? [dict get $factors $side] : {none}}]"
+    }
+    set factor($side) [lindex [dict get $factors $side] 0]
+  }
+  set file [open $source]
+  set lines [split [read $file] "\n"]
+  close $file
+  set out {}
+  set scaled 0
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {$depth == 0 && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      set group [list $line]
+      set depth 1
+      continue
+    }
+    if {$depth == 0} {
+      lappend out $line
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} {
+      continue
+    }
+    # A whole timing group: scale its delay tables if it is a clock-to-output arc
+    set text [join $group "\n"]
+    if {[regexp {timing_type\s*:\s*rising_edge\s*;} $text]} {
+      set f $factor([expr {[regexp {sdf_cond\s*:} $text] ? "early" : "late"}])
+      set table ""
+      set values 0
+      foreach inner $group {
+        if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(} $inner -> table]} {
+        }
+        if {$table in {cell_rise cell_fall} && [string match *values(* $inner]} {
+          set values 1
+        }
+        if {$values} {
+          set pieces [regexp -all -inline -indices {[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?} $inner]
+          foreach range [lreverse $pieces] {
+            lassign $range from to
+            set number [string range $inner $from $to]
+            set inner [string replace $inner $from $to [format %.2f [expr {$number * $f}]]]
+          }
+          incr scaled [llength $pieces]
+          if {[string match *)* $inner]} {
+            set values 0
+          }
+        }
+        lappend out $inner
+      }
+    } else {
+      lappend out {*}$group
+    }
+    set group {}
+  }
+  if {$scaled == 0} {
+    error "no clock-to-output arc found in $source"
+  }
+  set file [open $target w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  puts "Derated the clock-to-output arcs: $scaled delays, late by $factor(late) and early by $factor(early)"
+}
+
 if {$view eq "abstract"} {
   # The abstract, the netlist and the func constraints, their port delays fixed to this layout
   write_abstract_lef -bloat_occupied_layers $final_dir/$design.lef
@@ -99,6 +181,8 @@ if {$view eq "abstract"} {
 } else {
   # The corner's timing model
   report_clock_latency -clock clk
-  write_timing_model -library_name ${design}_$view $final_dir/${design}_$view.lib
+  write_timing_model -library_name ${design}_$view $final_dir/${design}_$view.lib.raw
+  derate_clock_to_output $final_dir/${design}_$view.lib.raw $final_dir/${design}_$view.lib $lines
+  file delete $final_dir/${design}_$view.lib.raw
   puts "Saved $final_dir/${design}_$view.lib"
 }

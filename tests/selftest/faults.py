@@ -17,6 +17,11 @@ Kinds:
   router_drc   the router's count in a route log becomes 7 violations
   no_valid_reset  out_buffer.v no longer resets m_axis_tvalid
   no_rounding  bilinear_lane.v drops the rounding constant of the result
+  pin_moved    m_axis_tvalid of a LEF abstract moves from its edge to the west edge
+  pin_missing  clk is taken out of a LEF abstract
+  pin_layer    scan_en of a LEF abstract is drawn on M4 in place of M5
+  lib_port     m_axis_tlast is taken out of a Liberty model
+  lib_c2o      the late clock-to-output of m_axis_tvalid in a Liberty model reads 60 ps early
 """
 import re
 import sys
@@ -40,6 +45,28 @@ def swap_master(lines, instance, master):
     pattern = r"^\s*- " + re.escape(instance) + r" \S+ "
     return edit_lines(lines, pattern,
                       lambda line: re.sub(r"^(\s*- \S+ )\S+ ", lambda m: m.group(1) + master + " ", line))
+
+
+def lef_pin(lines, name):
+    """The first and last line index of a LEF pin's block."""
+    start = next((i for i, line in enumerate(lines) if line.strip() == f"PIN {name}"), None)
+    if start is None:
+        sys.exit(f"faults: no PIN {name}")
+    end = next(i for i in range(start, len(lines)) if lines[i].strip() == f"END {name}")
+    return start, end
+
+
+def lib_group(lines, header):
+    """The first and last line index of the Liberty group whose line starts with header."""
+    start = next((i for i, line in enumerate(lines) if line.strip().startswith(header)), None)
+    if start is None:
+        sys.exit(f"faults: no group {header}")
+    depth = 0
+    for i in range(start, len(lines)):
+        depth += lines[i].count("{") - lines[i].count("}")
+        if depth == 0:
+            return start, i
+    sys.exit(f"faults: group {header} does not end")
 
 
 def main():
@@ -121,6 +148,50 @@ def main():
         lines = edit_lines(lines, r"^\s*m_axis_tvalid <= 1'b0;", lambda line: "")
     elif kind == "no_rounding":
         lines = edit_lines(lines, r"\+ 32'd32768;", lambda line: line.replace("+ 32'd32768;", "+ 32'd0;"))
+    elif kind == "pin_moved":
+        start, end = lef_pin(lines, "m_axis_tvalid")
+        for i in range(start, end):
+            match = re.match(r"(\s*RECT\s+)([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)(\s*;.*)", lines[i], re.S)
+            if match:
+                x0, y0, x1, y1 = (float(match.group(j)) for j in range(2, 6))
+                lines[i] = f"{match.group(1)}0 {y0:g} {x1 - x0:g} {y1:g}{match.group(6)}"
+                print(f"faults: m_axis_tvalid moved from x = {x0:g} to the west edge")
+                break
+        else:
+            sys.exit("faults: m_axis_tvalid has no RECT")
+    elif kind == "pin_missing":
+        start, end = lef_pin(lines, "clk")
+        del lines[start:end + 1]
+    elif kind == "pin_layer":
+        start, end = lef_pin(lines, "scan_en")
+        lines[start:end] = edit_lines(lines[start:end], r"^\s*LAYER M5 ;", lambda line: line.replace("M5", "M4"))
+    elif kind == "lib_port":
+        start, end = lib_group(lines, 'pin("m_axis_tlast")')
+        del lines[start:end + 1]
+    elif kind == "lib_c2o":
+        start, end = lib_group(lines, 'pin("m_axis_tvalid")')
+        # The late arc is the rising_edge timing group without an sdf_cond
+        i = start
+        done = False
+        while i < end and not done:
+            if lines[i].strip().startswith("timing()"):
+                first, last = lib_group(lines[i:end], "timing()")
+                block = lines[i + first:i + last + 1]
+                if any("rising_edge" in line for line in block) and not any("sdf_cond" in line for line in block):
+                    inside = False
+                    for j in range(i + first, i + last + 1):
+                        if lines[j].strip().startswith("cell_rise"):
+                            inside = True
+                        if inside and '"' in lines[j]:
+                            lines[j] = re.sub(r"\d+\.\d+", lambda m: f"{float(m.group(0)) - 60:.2f}", lines[j])
+                        if inside and ");" in lines[j]:
+                            done = True
+                            break
+                i += last + 1
+            else:
+                i += 1
+        if not done:
+            sys.exit("faults: no late clock-to-output arc of m_axis_tvalid")
     else:
         sys.exit(f"faults: unknown kind {kind}")
 

@@ -8,14 +8,21 @@
 # command that runs the floorplan check, SCAN_SIM, FOUR_STATE_SIM and
 # BENCH_SIM the simulator commands of tests/scan, tests/reset_x and
 # tests/lanes. BUILD_DIR holds the routed build, OUT_DIR the
-# faulty copies. CASES selects cases by name.
+# faulty copies, HANDOFF_DIR revision A's hand-off views. CASES selects
+# cases by name.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/selftest
 build=$(cd "${BUILD_DIR:-$root/build}" && pwd)
 out=${OUT_DIR:-$build/selftest}
+handoff=${HANDOFF_DIR:-$build/handoff/rev_a}
+# The hand-off check of revision A, on the hand-off views with one view replaced
+check_views() {
+  python3 "$root/scripts/check_views.py" --rev a --build "$build" --handoff "$handoff" \
+    --sdc-dir "$root/constraints" --work "$out/check_views" "$@"
+}
 design=descan_resampler
-cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes"}
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o"}
 passed=0
 failed=0
 
@@ -112,6 +119,23 @@ for case in $cases; do
       fault no_rounding "$root/rtl/bilinear_lane.v" "$out/rtl_round/bilinear_lane.v" || { miss $case "no faulty RTL"; continue; }
       expect $case "workload FAILED" env BENCH_SIM="$BENCH_SIM" RTL_DIR="$out/rtl_round" OUT_DIR="$out/lanes" \
         LANES_LIST=6 RUNS=workload "$root/tests/lanes/run.sh" ;;
+    views_pin_moved)
+      fault pin_moved "$handoff/$design.lef" "$out/pin_moved.lef" || { miss $case "no faulty LEF"; continue; }
+      expect $case "FAIL pin m_axis_tvalid (output_stream) is on the west side" check_views --no-timing --lef "$out/pin_moved.lef" ;;
+    views_pin_missing)
+      fault pin_missing "$handoff/$design.lef" "$out/pin_missing.lef" || { miss $case "no faulty LEF"; continue; }
+      expect $case "FAIL port clk has no pin in the LEF" check_views --no-timing --lef "$out/pin_missing.lef" ;;
+    views_pin_layer)
+      fault pin_layer "$handoff/$design.lef" "$out/pin_layer.lef" || { miss $case "no faulty LEF"; continue; }
+      expect $case "FAIL pin scan_en (test) is on layer M4" check_views --no-timing --lef "$out/pin_layer.lef" ;;
+    views_lib_port)
+      fault lib_port "$handoff/${design}_tt.lib" "$out/lib_port.lib" || { miss $case "no faulty model"; continue; }
+      expect $case "FAIL tt: port m_axis_tlast of the netlist is missing from the model" \
+        check_views --no-timing --corners tt --lib "tt=$out/lib_port.lib" ;;
+    views_lib_c2o)
+      fault lib_c2o "$handoff/${design}_ss.lib" "$out/lib_c2o.lib" || { miss $case "no faulty model"; continue; }
+      expect $case "FAIL ss: clock-to-output m_axis_tvalid (late, rise, from clk)" \
+        check_views --corners ss --lib "ss=$out/lib_c2o.lib" ;;
     *)
       echo "selftest: unknown case $case"
       failed=$((failed + 1)) ;;
