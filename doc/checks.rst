@@ -47,6 +47,26 @@ CI, in ``make test`` and in ``make signoff``.
        log
      - One flop's SE moved to its D net (``scan_enable``); two scan inputs
        swapped, crossing two chains (``scan_crossed``)
+   * - ``make check-views``, ``make revb-check-views``
+       (``scripts/check_views.py``)
+     - Each hand-off folder: every port of the routed netlist has a LEF
+       pin with its direction, on the side, layer and stretch of edge of
+       its group in ``scripts/pin_plan.tsv`` (written from the floorplan's
+       and the ECO's pin placement, layers from ``flow/config.tcl``),
+       buses in bit order, and the routed DEF's shapes; each Liberty
+       model's ports (names, directions, bus ranges) are the netlist's;
+       each model's clock-to-output (early and late, rise and fall) and
+       input setup and hold at SS, TT and FF against OpenSTA's arrival on
+       the routed DEF with that corner's libraries, the hand-off SPEF and
+       the ``func`` constraints less their drivers: optimistic by at most
+       5 ps or 2%, pessimistic by at most 25 ps or 5%. Inputs timed by
+       ``set_max_delay`` (the resets) are left out of setup and hold.
+     - ``m_axis_tvalid`` moved to the west edge (``views_pin_moved``);
+       ``clk`` taken out of the LEF (``views_pin_missing``); ``scan_en``
+       drawn on M4 (``views_pin_layer``); ``m_axis_tlast`` taken out of the
+       TT model (``views_lib_port``); the late clock-to-output of
+       ``m_axis_tvalid`` 60 ps early in the SS model, caught at -59.7 ps
+       (``views_lib_c2o``)
    * - ``make reset-x`` (``tests/reset_x``)
      - No output unknown after both resets, in a four-state simulation
      - ``m_axis_tvalid`` left out of the output buffer's reset
@@ -58,7 +78,11 @@ CI, in ``make test`` and in ``make signoff``.
        pixel one below the model's (``lanes``)
 
 The last ``make selftest`` on the layout of commit f73c756 caught all twelve
-faults (12 passed, 0 failed, 2 minutes on one thread). Not planted: a
+faults (12 passed, 0 failed, 2 minutes on one thread). The five cases of the views
+check, run alone (``CASES="views_pin_moved views_pin_missing views_pin_layer
+views_lib_port views_lib_c2o"``) on the views branch's hand-off of
+revision A, were all caught (5 passed, 0 failed); ``views_lib_c2o`` times
+the SS corner and adds about two minutes to ``make selftest``. Not planted: a
 throughput fault for ``make lanes``'s frame_cycles limit, and a clock-path
 slew fault, since the constraints set no clock slew limit.
 

@@ -1,11 +1,102 @@
 Integration notes
 =================
 
-The descan resampler is delivered as a hard block with a GDS, a LEF
-abstract, a Liberty timing model for each corner (SS, TT, FF), the routed
-netlist, its SPEF and the SDC of each mode. ``make final views`` writes them
-to ``build/final/``. Revision B, with the output stream on the north edge,
-comes from the ECO of revision A and has its own views.
+The descan resampler is delivered as a hard block in two revisions. They
+differ only in where the output stream leaves the block and in the stream
+budgets that go with it; the logic, the clock tree and every other pin are
+the same.
+
+- **Revision A**: the output stream on the east edge. ``make views`` writes
+  its views to ``build/handoff/rev_a/``.
+- **Revision B**: the output stream on the east half of the north edge, made
+  by an I/O ECO of revision A (``eco/revb.tcl``, ``runs/revb.rst``).
+  ``make revb-views`` writes its views to ``build/handoff/rev_b/``.
+
+Figures below name the run that made them. Those marked *estimate* rest on
+the SRAM macro's typical view (timing and power from its Liberty only,
+timed with a 10% derate at every corner).
+
+Which views to take
+-------------------
+
+Take every file from the one folder of the revision that your floorplan
+uses; do not mix them. Revision B's netlist, SPEF and timing models differ
+from revision A's (its ECO added 48 cells and resized 105), not only its LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/handoff/rev_a/`` or ``rev_b/``
+     - Use
+   * - Layout
+     - ``descan_resampler.gds``
+     - Stream-in. The SRAM cells are empty (the kit's model has no layout):
+       merge the foundry SRAM layout.
+   * - Abstract
+     - ``descan_resampler.lef``
+     - Floorplanning and routing. Pins on M4 and M5, supply straps on M7,
+       M1 to M7 blocked.
+   * - Timing model
+     - ``descan_resampler_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Top-level timing in ``func`` mode, one corner each.
+   * - Netlist
+     - ``descan_resampler.v``
+     - Flat top-level timing, equivalence, simulation.
+   * - Parasitics
+     - ``descan_resampler.spef``
+     - With the netlist, at every corner (see below).
+   * - Constraints
+     - ``descan_resampler.func.sdc``, ``descan_resampler.shift.sdc``
+     - The block's sign-off constraints of each mode, port delays fixed to
+       this layout.
+   * - Checksums, notes
+     - ``SHA256SUMS``, ``README.txt``
+     - ``README.txt`` names the commit that made the folder.
+
+One SPEF for every corner
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The kit has one extraction rules file (``rcx_patterns.rules``), with no slow
+or fast RC variant. The sign-off command extracts the final layout once with
+it, from the DEF and the kit's LEF with its own table of cut resistances,
+and times SS, TT and FF on that result: its ``SS.spef``, ``TT.spef`` and
+``FF.spef`` of revision A's last run
+(``build/signoff/descan_resampler/parasitics/``) are one identical file.
+``make views`` repeats the same steps (``flow/views.tcl``, view ``spef``),
+and its ``descan_resampler.spef`` equals the sign-off file but for the
+header's date (compared on the current layout). The corners differ in their
+cell libraries alone, as in sign-off.
+
+How the timing models were made
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each model was written in a session that held one corner's libraries, the
+routed database, the SPEF above and the ``func`` constraints less their
+``set_driving_cell`` lines. The arcs start at the block's clock pin, so they
+include the block's own insertion delay. The clock-to-output arcs include
+the block's 5% OCV derate (late arcs at 1.05, early arcs, the groups with
+an ``sdf_cond``, at 0.95): laypnr's model writer leaves the derate out, and
+``flow/views.tcl`` scales those arcs after it. **Do not derate the block's
+cell again** at the top (exclude it from your ``set_timing_derate``). Setup
+and hold arcs are written as the timer gives them; they leave out the clock
+uncertainty, which your constraints add. Paths that the constraints time by
+``set_max_delay`` (``rst_n``, ``presetn`` and the internal crossings) are
+not modeled as checks; treat the resets as asynchronous (see Resets).
+There is no model of ``shift`` mode: time scan shift on the netlist and
+SPEF with ``descan_resampler.shift.sdc``.
+
+The output tables take the output pin's own capacitance (the block's port
+wire, up to 3.6 fF on revision A's ``scan_out[14]``) as part of the load, as
+a timer at the top adds it.
+
+``make check-views`` and ``make revb-check-views`` hold each model to the
+routed timing (``doc/checks.rst``). On the current layouts every
+clock-to-output value at SS, TT and FF was within 1.2 ps of OpenSTA's routed
+arrival, and every input setup and hold value within 17.1 ps, on the
+pessimistic side (run: ``make check-views`` and ``make revb-check-views``
+on the views branch, 24 December, on the layouts of
+``runs/signoff_rev_a.rst`` and ``runs/revb.rst``).
 
 Outline and pins
 ----------------
@@ -14,53 +105,383 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Revision A
+     - Both revisions
    * - Die
-     - 266.112 x 166.320 um
+     - 266.112 x 166.320 um (fixed at RTL freeze)
    * - Core
      - 259.416 x 162.000 um, at (3.348, 2.160)
-   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - south edge, within 5 um of the southwest corner
-   * - APB
-     - west edge, y from 5.9 to 40.4 um
-   * - Input stream
-     - west edge, in bit order
-   * - Output stream
-     - east edge, northeast part, in bit order (revision B: east half of
-       the north edge, same order)
-   * - Test ports
-     - south edge, west half
    * - Signal layers
-     - M1 to M7; pins on M4 and M5
+     - M1 to M7; pins on M4 (west, east) and M5 (south, north)
    * - Supply pins
-     - VDD and VSS straps on M7
+     - VDD and VSS straps on M7, 0.544 um wide, 10.88 um apart for each net
+   * - Top layers
+     - M8 and M9 are yours. The block leaves them empty.
 
-M8 and M9 are yours. The block leaves them empty.
+Pin table
+^^^^^^^^^
+
+.. pin-table-start
+
+Generated by ``scripts/pin_table.py`` from ``build/handoff/rev_a/descan_resampler.lef`` and ``build/handoff/rev_b/descan_resampler.lef``
+(macro 266.112 x 166.320 um in revision A, 266.112 x 166.320 um in revision B). Coordinates
+are the pin centers, in um from the die's southwest corner; each pin is 0.024 um wide
+and reaches 0.084 um into the block from its edge. Do not edit by hand: rerun the
+script (see the end of this section).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir, bits
+     - Revision A
+     - Revision B
+   * - ``psel``
+     - input, 1
+     - west, M4, y = 5.868
+     - west, M4, y = 5.868
+   * - ``penable``
+     - input, 1
+     - west, M4, y = 6.300
+     - west, M4, y = 6.300
+   * - ``pwrite``
+     - input, 1
+     - west, M4, y = 6.732
+     - west, M4, y = 6.732
+   * - ``paddr``
+     - input, [11:0]
+     - west, M4, y = 7.164 to 11.916
+     - west, M4, y = 7.164 to 11.916
+   * - ``pwdata``
+     - input, [31:0]
+     - west, M4, y = 12.348 to 25.740
+     - west, M4, y = 12.348 to 25.740
+   * - ``prdata``
+     - output, [31:0]
+     - west, M4, y = 26.172 to 39.564
+     - west, M4, y = 26.172 to 39.564
+   * - ``pready``
+     - output, 1
+     - west, M4, y = 39.996
+     - west, M4, y = 39.996
+   * - ``pslverr``
+     - output, 1
+     - west, M4, y = 40.428
+     - west, M4, y = 40.428
+   * - ``s_axis_tvalid``
+     - input, 1
+     - west, M4, y = 51.420
+     - west, M4, y = 51.420
+   * - ``s_axis_tready``
+     - output, 1
+     - west, M4, y = 51.852
+     - west, M4, y = 51.852
+   * - ``s_axis_tlast``
+     - input, 1
+     - west, M4, y = 52.284
+     - west, M4, y = 52.284
+   * - ``s_axis_tuser``
+     - input, [16:0]
+     - west, M4, y = 52.716 to 59.628
+     - west, M4, y = 52.716 to 59.628
+   * - ``s_axis_tdata``
+     - input, [127:0]
+     - west, M4, y = 60.060 to 114.924
+     - west, M4, y = 60.060 to 114.924
+   * - ``clk``
+     - input, 1
+     - south, M5, x = 3.564
+     - south, M5, x = 3.564
+   * - ``rst_n``
+     - input, 1
+     - south, M5, x = 3.996
+     - south, M5, x = 3.996
+   * - ``pclk``
+     - input, 1
+     - south, M5, x = 4.428
+     - south, M5, x = 4.428
+   * - ``presetn``
+     - input, 1
+     - south, M5, x = 4.860
+     - south, M5, x = 4.860
+   * - ``test_mode``
+     - input, 1
+     - south, M5, x = 6.924
+     - south, M5, x = 6.924
+   * - ``scan_en``
+     - input, 1
+     - south, M5, x = 10.620
+     - south, M5, x = 10.620
+   * - ``scan_in``
+     - input, [15:0]
+     - south, M5, x = 14.316 to 125.340
+     - south, M5, x = 14.316 to 125.340
+   * - ``scan_out``
+     - output, [15:0]
+     - south, M5, x = 18.012 to 129.036
+     - south, M5, x = 18.012 to 129.036
+   * - ``m_axis_tvalid``
+     - output, 1
+     - east, M4, y = 79.692
+     - north, M5, x = 198.828 (moved)
+   * - ``m_axis_tready``
+     - input, 1
+     - east, M4, y = 79.980
+     - north, M5, x = 199.260 (moved)
+   * - ``m_axis_tlast``
+     - output, 1
+     - east, M4, y = 80.268
+     - north, M5, x = 199.692 (moved)
+   * - ``m_axis_tuser``
+     - output, [16:0]
+     - east, M4, y = 80.556 to 85.164
+     - north, M5, x = 200.124 to 207.036 (moved)
+   * - ``m_axis_tdata``
+     - output, [127:0]
+     - east, M4, y = 85.452 to 122.028
+     - north, M5, x = 207.468 to 262.332 (moved)
+
+.. pin-table-end
+
+The stream and APB buses run in bit order along their edge. The scan ports
+alternate ``scan_in[i]``, ``scan_out[i]`` chain by chain, chain 15 (on
+``pclk``) first, east of ``test_mode`` and ``scan_en``. Revision B's output stream
+keeps revision A's order, ``m_axis_tvalid`` westmost.
+
+To regenerate the table after a layout change::
+
+   python3 scripts/pin_table.py --update doc/integration.rst \
+       build/handoff/rev_a/descan_resampler.lef build/handoff/rev_b/descan_resampler.lef
+
+Port budgets
+------------
+
+The block meets these budgets at every corner (sign-off ``slack`` check).
+External delays count from the mean clock arrival at the block's registers,
+so in the top they count from the block's clock pin plus the insertion delay
+of the next section. Each port also assumes a ``BUFx2_ASAP7_75t_L`` driver
+and a 10 fF load. Budgets come from ``signoff/descan_resampler.limits.toml``
+and ``signoff/descan_resampler_revb.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Revision A: input, output delay (min, max)
+     - Revision B
+   * - ``s_axis_*`` data in
+     - ``func``
+     - 0, 296 ps
+     - 0, **385 ps**
+   * - ``s_axis_tready`` out
+     - ``func``
+     - 0, 296 ps
+     - 0, 296 ps
+   * - ``m_axis_*`` data out
+     - ``func``
+     - 0, 296 ps
+     - 0, **370 ps**
+   * - ``m_axis_tready`` in
+     - ``func``
+     - 0, 296 ps
+     - 0, 296 ps
+   * - APB, both ways, on ``pclk``
+     - ``func``
+     - 0, 2.25 ns
+     - 0, 2.25 ns
+   * - ``scan_in``, ``scan_out``
+     - ``func`` / ``shift``
+     - 0, 296 ps (chain 15: 2.25 ns) / 0, 4.0 ns
+     - same
+   * - Stream and APB ports
+     - ``shift``
+     - their ``func`` delays
+     - same
+
+Slack left at the ports
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Worst slack of each port group with the budgets above, on the routed
+layout and the hand-off SPEF (run: ``scripts/port_slack.tcl``, ``func``
+mode, SS for setup and FF for hold, on the layouts of
+``runs/signoff_rev_a.rst`` and ``runs/revb.rst``; sign-off's worst hold
+slack over the whole block is +4.9 ps in A and +5.3 ps in B,
+``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - A setup (SS)
+     - A hold (FF)
+     - B setup (SS)
+     - B hold (FF)
+   * - Input stream into the block
+     - +190.8 ps
+     - +6.4 ps
+     - +102.9 ps
+     - +6.3 ps
+   * - ``s_axis_tready`` out
+     - +152.8 ps
+     - +73.2 ps
+     - +148.3 ps
+     - +73.3 ps
+   * - Output stream out
+     - +94.9 ps
+     - +38.0 ps
+     - +35.3 ps
+     - +52.6 ps
+   * - ``m_axis_tready`` into the block
+     - +98.4 ps
+     - +30.3 ps
+     - +55.4 ps
+     - +54.3 ps
+   * - APB into the block
+     - +1965.0 ps
+     - +24.9 ps
+     - +1965.0 ps
+     - +24.9 ps
+   * - APB out
+     - +2271.4 ps
+     - +68.6 ps
+     - +2271.4 ps
+     - +68.6 ps
+   * - ``scan_in`` into the block
+     - +171.4 ps
+     - +5.7 ps
+     - +172.2 ps
+     - +5.6 ps
+   * - ``scan_out`` out
+     - +97.3 ps
+     - +44.8 ps
+     - +98.3 ps
+     - +44.8 ps
+
+Hold is the tight side at the inputs: about 6 ps at FF on the input stream
+and the scan inputs, with a minimum input delay of 0. Keep your minimum
+input delay at or above 0 from the mean clock arrival, or add delay on your
+side.
+
+Clocks and timing
+-----------------
+
+Balance your clock tree against the block's insertion delay from its
+``clk`` and ``pclk`` pins to its registers (18 SRAM clock pins included).
+The limit of the specification is 380 ps and 60 ps of skew at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Revision A insertion, skew
+     - Revision B insertion, skew
+   * - ``clk``, SS
+     - 264.4 to 296.4 ps, 32.0 ps
+     - 264.4 to 296.3 ps, 32.0 ps
+   * - ``clk``, TT
+     - 213.3 to 236.7 ps, 23.3 ps
+     - 213.0 to 236.6 ps, 23.6 ps
+   * - ``clk``, FF
+     - 183.5 to 208.0 ps, 24.4 ps
+     - 183.5 to 207.9 ps, 24.4 ps
+   * - ``pclk``, SS
+     - 158.7 to 181.3 ps, 22.6 ps
+     - 158.7 to 181.3 ps, 22.6 ps
+   * - ``pclk``, TT
+     - 120.0 to 137.1 ps, 17.1 ps
+     - 120.0 to 137.1 ps, 17.1 ps
+   * - ``pclk``, FF
+     - 97.0 to 112.9 ps, 15.9 ps
+     - 97.0 to 112.9 ps, 15.9 ps
+
+Run: ``make check-clocks`` and ``make revb-check-clocks`` on the hand-off
+SPEF (sign-off's extraction), both modes alike; the figures include the 5%
+derate (early and late) and the clock uncertainty is not in them. Sign-off's
+own figure for ``clk`` at SS is 259.3 ps mean arrival and 29.5 ps skew in A,
+259.2 ps and 29.5 ps in B (``runs/signoff_rev_a.rst``, ``runs/revb.rst``).
+The timing models' clock-to-output arcs hold this insertion already, so in
+the top they start at the block's clock pin.
+
+``clk`` runs at 740.7 ps (1.35 GHz) in ``func``; ``pclk`` at 5 ns,
+asynchronous to ``clk``. Both run at 10 ns in ``shift``. Uncertainty: 22 ps
+setup, 8 ps hold. The SRAMs are timed with a 10% derate on their typical
+view, so every path through them, and the worst setup slack of the block
+(+30.9 ps at SS in both revisions, ``runs/signoff.csv``), is an *estimate*.
 
 Power
 -----
 
 Feed the block's M7 straps from your M8 straps. The block's IR analysis
 assumes M8 straps of each net every 21.6 um across the block, with VDD
-starting 5.4 um and VSS 16.2 um above the core's lower edge. At a coarser
-pitch the drop rises: at 43.2 um the analysis of the placed design gave
-2.4% against the block's 3%, which leaves you nothing of a shared budget.
-The IR-drop limit is shared between the block and the top, since their drops
-add, so budget your own grid against what remains.
+starting 5.4 um and VSS 16.2 um above the core's lower edge; the feed points
+are listed in ``signoff/descan_resampler.toml``. At a coarser pitch the drop
+rises: at 43.2 um the analysis of the placed design gave 2.4% against the
+block's 3%. The IR-drop limit is shared between the block and the top, since
+their drops add.
 
-Clocks and timing
------------------
+.. list-table::
+   :header-rows: 1
 
-The clock tree's insertion delay from the ``clk`` pin is at most 380 ps at
-every corner, to balance with the other slices. The figures measured on the
-routed layout are in the README. Port delays of the block count from the
-mean clock arrival at its port registers, so the Liberty model's arcs
-include the block's own insertion delay. The timing views were each written
-in a session with one corner loaded, from an SDC without driving cells.
+   * - Figure
+     - Revision A
+     - Revision B
+     - Run, assumptions
+   * - Power on the workload, TT
+     - 167.6 mW (*estimate*)
+     - 167.8 mW (*estimate*)
+     - sign-off ``power``, ``runs/signoff.csv``; activity of the
+       workload's gate-level simulation without cell delays (no glitch
+       power), 1.35 GHz; SRAM power from its Liberty
+   * - of which SRAMs, clock tree, leakage
+     - 104.1 mW (*estimate*), 16.0 mW, 2.5 mW
+     - not broken down in ``runs/revb.rst``
+     - ``runs/signoff_rev_a.rst``
+   * - Static IR drop, worst rail
+     - 1.95%, 13.6 mV of 0.7 V (*estimate*)
+     - 1.95% (*estimate*)
+     - sign-off ``ir``; M8 feed as above; limit 3%
+   * - Supply current, each rail
+     - about 240 mA (*estimate*)
+     - about 240 mA (*estimate*)
+     - 167.6 mW / 0.7 V
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are synchronized inside the block. Hold each low
-for at least the lengths in *Descan resampler interface*, section Resets.
-Keep ``test_mode`` and ``scan_en`` at 0 in functional operation.
+``rst_n`` and ``presetn`` are asynchronous inputs, synchronized inside the
+block (two flops on their own clock). Minimum lengths (*Descan resampler
+interface*, section Resets):
+
+- ``rst_n``: 16 ``clk`` cycles and 3 ``pclk`` cycles.
+- ``presetn``: 4 ``pclk`` cycles and 16 ``clk`` cycles.
+
+The block times each reset input only to its synchronizer, within one
+period of its clock (``set_max_delay``), and has no hold check on it.
+
+Modes and test ports
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Constraints
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.35 GHz, ``pclk`` 200 MHz
+     - ``descan_resampler.func.sdc``, timing models
+   * - ``shift``
+     - 1
+     - 1
+     - both 100 MHz
+     - ``descan_resampler.shift.sdc``
+
+Tie or drive ``test_mode`` and ``scan_en`` to 0 in functional operation; the
+block's functional timing and its equivalence proof assume both at 0.
+There are 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``; chain 15
+shifts on ``pclk`` (322 flops), the others on ``clk``. With ``test_mode``
+set, the resets act directly and the reset synchronizers are bypassed.
