@@ -89,7 +89,7 @@ $(eval $(call view,$(1),ff,$(DESIGN)_ff.lib,$(2),$(3),$(5)))
 $(1)/final/views.done: $(addprefix $(1)/final/$(DESIGN),.spef .lef .shift.sdc _ss.lib _tt.lib _ff.lib) doc/handoff.txt
 	@rm -rf $(4) && mkdir -p $(4)
 	@cp $(addprefix $(1)/final/,$(HANDOFF_FILES)) $(4)/
-	@{ echo "$(5): hand-off views of $(DESIGN), made by make $(5) at commit $$$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	@{ echo "$(5): hand-off views of $(DESIGN), made by make $(5) at commit $$$$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
 	   echo; cat doc/handoff.txt; } > $(4)/README.txt
 	@cd $(4) && sha256sum $(HANDOFF_FILES) README.txt > SHA256SUMS
 	@echo "$(5): hand-off views in $(4)"
