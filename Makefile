@@ -10,7 +10,7 @@ SDC := constraints/func.sdc
 
 include tools/tools.mk
 
-.PHONY: all ci test checks-rev-a checks-rev-b release bench coverage lanes reset-x scan-shift selftest model stages floorplan pdn place cts route final views \
+.PHONY: port-report revb-port-report all ci test checks-rev-a checks-rev-b release bench coverage lanes reset-x scan-shift selftest model stages floorplan pdn place cts route final views \
         picture check-floorplan check-commands check-clocks scan-shift check-targets check-slack early eq-final signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -127,6 +127,15 @@ check-commands:
 	@echo "check-commands: every command that a script outside tools/ calls is OpenROAD's"
 	openroad -no_splash -exit scripts/check_commands.tcl
 
+# Worst setup and hold slack of each interface in both modes, each mode in a session of its own
+port-report: build/final/$(DESIGN).odb
+	@for mode in func shift; do \
+	    echo "port-report: $$mode mode"; \
+	    $(PNR_ENV) SDC_FILE=constraints/$$mode.sdc $(PNR) scripts/port_report.tcl > build/logs/ports_$$mode.log 2>&1 \
+	        || { tail -20 build/logs/ports_$$mode.log; exit 1; }; \
+	    grep "^Port report" build/logs/ports_$$mode.log; \
+	done
+
 check-slack: build/final/$(DESIGN).odb
 	@echo "check-slack: routed slack and router violations against signoff/pending"
 	scripts/check_slack.sh build/logs/route.log signoff/pending
@@ -170,12 +179,13 @@ model:
 
 # The test command of CI
 test: bench final views check-floorplan check-commands check-targets check-clocks check-slack scan-shift selftest early \
-      eq-final reset-x lanes discard-proof slot-claims revb revb-eq revb-check-clocks revb-check-targets
+      eq-final reset-x lanes discard-proof slot-claims port-report revb revb-eq revb-check-clocks revb-check-targets \
+      revb-port-report
 
 # Project checks of each revision
 checks-rev-a: final views check-floorplan check-commands check-clocks check-targets check-slack scan-shift selftest early \
-              eq-final lanes reset-x discard-proof slot-claims
-checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift
+              eq-final lanes reset-x discard-proof slot-claims port-report
+checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift revb-port-report
 
 # Whole sign-off of both revisions: every build and project check first, then the command
 # on each configuration. Only SIGNOFF PASS on both passes.
@@ -273,6 +283,14 @@ revb-scan-shift: $(REVB_DIR)/final/$(DESIGN).odb
 revb-picture: $(REVB_DIR)/final/$(DESIGN).odb
 	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=$(REVB_DIR) openroad -no_splash -exit flow/image.tcl
 	convert $(REVB_DIR)/final/$(DESIGN).png -resize 700x -colors 256 runs/layout_rev_b.png
+
+revb-port-report: $(REVB_DIR)/final/$(DESIGN).odb
+	@for mode in func shift; do \
+	    echo "revb-port-report: $$mode mode"; \
+	    $(REVB_ENV) SDC_FILE=constraints/revb/$$mode.sdc $(PNR) scripts/port_report.tcl > $(REVB_DIR)/logs/ports_$$mode.log 2>&1 \
+	        || { tail -20 $(REVB_DIR)/logs/ports_$$mode.log; exit 1; }; \
+	    grep "^Port report" $(REVB_DIR)/logs/ports_$$mode.log; \
+	done
 
 # Sign-off of revision B alone
 revb-signoff: checks-rev-b

@@ -48,6 +48,12 @@ CI, in ``make test`` and in ``make signoff``.
        SS and FF, against ``signoff/pending``
      - Slow-corner setup slack made -3.0 ps (``slack_setup``); 7 router
        violations (``slack_router``)
+   * - ``make port-report`` and ``make revb-port-report``
+       (``scripts/port_report.tcl``)
+     - Setup slack at SS and hold slack at FF of every interface (stream
+       in and out, each ready, APB in and out, scan in and out) on the
+       routed layout, in each mode, and a timed path through each
+     - The output stream's output delay made 700 ps (``ports``)
    * - ``make scan-shift`` (``tests/scan``)
      - Shift through all 16 chains of the routed netlist, with each chain's
        length, polarity and clock traced and compared with the stitching

@@ -240,7 +240,13 @@ proc scan_script {text file first_line} {
     set words [command_words $command braced]
     set name [lindex $words 0]
     if {$name ne "" && ![string match {[$[]*} $name]} {
-      lappend calls [list $name $file $line]
+      set options {}
+      foreach word [lrange $words 1 end] flag [lrange $braced 1 end] {
+        if {!$flag && [regexp {^-[A-Za-z_]\w*$} $word]} {
+          lappend options $word
+        }
+      }
+      lappend calls [list $name $file $line $options]
     }
     if {$name eq "proc"} {
       dict set defined [string trimleft [lindex $words 1] :] 1
@@ -296,10 +302,21 @@ foreach file $files {
   }
 }
 
-# Report every call that is neither OpenROAD's, Tcl's nor the project's
+# Report every call that is neither OpenROAD's, Tcl's nor the project's, and every
+# option that a command of OpenROAD's does not list
 set unknown {}
+set foreign_options {}
 foreach call $calls {
-  lassign $call name file line
+  lassign $call name file line options
+  set bare [string trimleft $name :]
+  if {[info exists ::sta::cmd_args($bare)] && ![dict exists $defined $bare]} {
+    set usage [regexp -all -inline {\-[A-Za-z_]\w*} $::sta::cmd_args($bare)]
+    foreach option $options {
+      if {$option ni $usage} {
+        lappend foreign_options "$file:$line $name $option"
+      }
+    }
+  }
   set bare [string trimleft $name :]
   if {[string match *:: $bare] && [namespace exists ::[string trimright $bare :]]} {
     continue
@@ -312,7 +329,11 @@ puts "Check commands: [llength $calls] calls in [llength $files] files, [dict si
 foreach entry [lsort -unique $unknown] {
   puts "Check commands: not an OpenROAD command: $entry"
 }
-if {[llength $unknown]} {
-  error "check commands: FAIL, [llength [lsort -unique $unknown]] calls to commands that OpenROAD does not have"
+foreach entry [lsort -unique $foreign_options] {
+  puts "Check commands: not an option of OpenROAD's command: $entry"
 }
-puts "Check commands: PASS, every call is to OpenROAD, Tcl or the project"
+if {[llength $unknown] || [llength $foreign_options]} {
+  error "check commands: FAIL, [llength [lsort -unique $unknown]] calls to commands that OpenROAD does not have,\
+    [llength [lsort -unique $foreign_options]] options that its commands do not list"
+}
+puts "Check commands: PASS, every call is to OpenROAD, Tcl or the project, with OpenROAD's options"

@@ -26,9 +26,11 @@ SS_LIBS := $(foreach vt,LVT SLVT,\
 # read their settings from the environment.
 PNR := $(LAYPNR) -exit
 
-# Hooks that hold the layout tool's own commands, sourced by the layout scripts
-PNR_HOOK_FILES := tools/hooks/trunk_layers.tcl tools/hooks/routed_repair.tcl
-PNR_HOOKS := TRUNK_LAYERS_HOOK=tools/hooks/trunk_layers.tcl ROUTED_REPAIR_HOOK=tools/hooks/routed_repair.tcl
+# Hooks that hold the layout tool's own commands and options, sourced by the layout scripts
+PNR_HOOK_FILES := tools/hooks/trunk_layers.tcl tools/hooks/routed_repair.tcl tools/hooks/options.tcl
+export TRUNK_LAYERS_HOOK := $(CURDIR)/tools/hooks/trunk_layers.tcl
+export ROUTED_REPAIR_HOOK := $(CURDIR)/tools/hooks/routed_repair.tcl
+export TOOL_OPTIONS_HOOK := $(CURDIR)/tools/hooks/options.tcl
 
 # Four-state simulator, given the top module and then the source files
 FOUR_STATE_SIM := $(POPPY) sim --timescale 1ns/1ps --threads 1 --top

@@ -151,6 +151,9 @@ def main():
                            lambda line: "Detailed route: 7 violations\n")
     elif kind == "no_valid_reset":
         lines = edit_lines(lines, r"^\s*m_axis_tvalid <= 1'b0;", lambda line: "")
+    elif kind == "late_output":
+        lines = edit_lines(lines, r"^set_output_delay \{\*\}\$clk_outside -max 296 \$stream_out$",
+                           lambda line: line.replace("-max 296", "-max 700"))
     elif kind == "foreign_command":
         lines = edit_lines(lines, r"^report_clock_skew -digits 1$", lambda line: "report_trunk_skew -digits 1\n")
     elif kind == "no_rounding":

@@ -127,6 +127,11 @@ for case in $cases; do
       fault no_rounding "$root/rtl/bilinear_lane.v" "$out/rtl_round/bilinear_lane.v" || { miss $case "no faulty RTL"; continue; }
       expect $case "workload FAILED" env BENCH_SIM="$BENCH_SIM" RTL_DIR="$out/rtl_round" OUT_DIR="$out/lanes" \
         LANES_LIST=6 RUNS=workload "$root/tests/lanes/run.sh" ;;
+    ports)
+      mkdir -p "$out/ports"
+      fault late_output "$root/constraints/func.sdc" "$out/ports/func.sdc" || { miss $case "no faulty constraints"; continue; }
+      expect $case "FAIL in func mode: m_axis data out misses" \
+        env BUILD_DIR="$build" SDC_FILE="$out/ports/func.sdc" $PNR "$root/scripts/port_report.tcl" ;;
     commands)
       mkdir -p "$out/commands"
       fault foreign_command "$root/flow/cts.tcl" "$out/commands/cts.tcl" || { miss $case "no faulty script"; continue; }
