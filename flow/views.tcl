@@ -23,12 +23,19 @@ set spef $final_dir/$design.spef
 file mkdir $final_dir/views
 
 # The parasitics: one extraction serves every corner
-# The sign-off command extracts once, with the kit's single rules file, from the DEF read with
-# the kit's LEF, after giving each cut layer the resistance that its table holds (the rules and
-# the LEF hold none), and times SS, TT and FF on that one result. The same steps here give the
-# same file but for its date, so the views time what sign-off times.
+# The kit has a single rules file, so the sign-off command extracts once and times SS, TT and FF
+# on that one result. Neither the rules nor the LEF give the cuts a resistance: take V1 to V8 from
+# the platform's RC settings, which are in kilohm. The block draws no V9.
 if {$view eq "spef"} {
-  set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+  set cut_ohms {}
+  set file [open $platform_dir/setRC.tcl]
+  foreach {match layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $file]] {
+    dict set cut_ohms $layer [expr {$kilohms * 1000.0}]
+  }
+  close $file
+  if {[dict size $cut_ohms] != 8} {
+    error "found [dict size $cut_ohms] cut resistances in the platform's RC settings, not 8"
+  }
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt $vt_tags {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
