@@ -25,18 +25,18 @@ build/stamps/$(1).sha: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
-FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC)
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC) $(PNR_HOOK_FILES)
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC),,LANES=$(LANES)))
 $(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl,build/stamps/synth.sha,))
 $(eval $(call stamp,pdn,$(FLOW_COMMON) flow/pdn.tcl,build/stamps/floorplan.sha,))
 $(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl flow/scan.tcl,build/stamps/pdn.sha,))
-$(eval $(call stamp,cts,$(FLOW_COMMON) flow/cts.tcl $(PNR_HOOK_FILES),build/stamps/place.sha,))
-$(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl $(PNR_HOOK_FILES),build/stamps/cts.sha,))
+$(eval $(call stamp,cts,$(FLOW_COMMON) flow/cts.tcl,build/stamps/place.sha,))
+$(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl,build/stamps/cts.sha,))
 $(eval $(call stamp,final,$(FLOW_COMMON) flow/finish.tcl,build/stamps/route.sha,))
 $(eval $(call stamp,views,$(FLOW_COMMON) constraints/shift.sdc flow/views.tcl,build/stamps/final.sha,))
 
 # Layout stages, each from the database of the one before
-PNR_ENV := SDC_FILE=$(SDC) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(THREADS) BUILD_DIR=build DESIGN_NAME=$(DESIGN) $(PNR_HOOKS)
+PNR_ENV := SDC_FILE=$(SDC) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(THREADS) BUILD_DIR=build DESIGN_NAME=$(DESIGN)
 
 define stage
 build/$(1)/$(DESIGN).odb: build/stamps/$(1).sha $(2)
@@ -179,13 +179,14 @@ model:
 
 # The test command of CI
 test: bench final views check-floorplan check-commands check-targets check-clocks check-slack scan-shift selftest early \
-      eq-final reset-x lanes discard-proof slot-claims port-report revb revb-eq revb-check-clocks revb-check-targets \
-      revb-port-report
+      eq-final reset-x lanes discard-proof slot-claims port-report check-views revb revb-eq revb-check-clocks \
+      revb-check-targets revb-port-report revb-check-views
 
 # Project checks of each revision
 checks-rev-a: final views check-floorplan check-commands check-clocks check-targets check-slack scan-shift selftest early \
-              eq-final lanes reset-x discard-proof slot-claims port-report
-checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift revb-port-report
+              eq-final lanes reset-x discard-proof slot-claims port-report check-views
+checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift revb-port-report \
+              revb-check-views
 
 # Whole sign-off of both revisions: every build and project check first, then the command
 # on each configuration. Only SIGNOFF PASS on both passes.

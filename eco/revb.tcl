@@ -28,7 +28,7 @@ proc report_slack {label} {
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
 }
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_slack "start, extracted"
 
 # Take out the fill and open the routing session
@@ -158,7 +158,7 @@ set setup_margin 30
 estimate_parasitics -placement
 report_slack "pins moved, estimated"
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves -skip_placing_again \
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}[repair_in_place] \
   -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 report_slack "repaired, estimated"
 foreach inst [$block getInsts] {
@@ -278,7 +278,7 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion.rpt
 # Route in detail
 file mkdir $build_dir/final
 set route_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? $::env(ROUTE_TIME_LIMIT) : 5400}]
-detailed_route -output_drc $build_dir/final/drc.rpt -droute_time_limit $route_limit -verbose 1
+detailed_route -output_drc $build_dir/final/drc.rpt -verbose 1 {*}[route_time_limit $route_limit]
 set violations [detailed_route_num_drvs]
 puts "ECO: detailed route, $violations violations"
 
@@ -326,7 +326,7 @@ exec klayout -zz -rd design_name=$design -rd in_def=$final_dir/$design.def -rd i
 puts "ECO: saved $final_dir/$design.gds"
 
 # Time the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_slack "routed, extracted"
 report_checks -path_delay max -corner ss -through [get_ports m_axis_*] -format full_clock_expanded -digits 1
 report_checks -path_delay max -corner ss -through [get_ports m_axis_*] -group_path_count 10 -format end -digits 1

@@ -97,10 +97,10 @@ foreach gate [get_cells -quiet -filter "is_clock_gate" *] {
 }
 
 # Build the gates' trees first, so that the trees above them balance each gate by the delay behind it
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -max_skew 20
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells {*}[tree_skew_bound 20]
 
 # Build the H-tree below the root
-clock_tree_synthesis -clk_nets clk_tree -buf_list $tree_cells -root_buf $trunk_cell -max_skew 40
+clock_tree_synthesis -clk_nets clk_tree -buf_list $tree_cells -root_buf $trunk_cell {*}[tree_skew_bound 40]
 report_cts
 
 # Move the trunk's root onto the builder's own root buffer, which it then replaces
@@ -140,7 +140,7 @@ puts [format "Clock tree: clk_root at (%.1f, %.1f)" [expr {[lindex $location 0] 
 
 # Build pclk's own tree from its pin
 set pclk_net [[[$block findBTerm pclk] getNet] getName]
-clock_tree_synthesis -clk_nets $pclk_net -buf_list $pclk_cells -max_skew 40
+clock_tree_synthesis -clk_nets $pclk_net -buf_list $pclk_cells {*}[tree_skew_bound 40]
 report_cts
 
 # Time the tree as sign-off does: constraints again, with the tree built

@@ -65,7 +65,7 @@ if {$setup_slack < -0.02 * $period || $hold_slack < 0} {
 set route_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? $::env(ROUTE_TIME_LIMIT) : 5400}]
 proc route_and_save {} {
   global build_dir route_limit
-  detailed_route -output_drc $build_dir/route/drc.rpt -droute_time_limit $route_limit -verbose 1
+  detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1 {*}[route_time_limit $route_limit]
   set violations [detailed_route_num_drvs]
   puts "Detailed route: $violations violations"
   check_antennas -report_file $build_dir/route/antenna.rpt
@@ -79,7 +79,7 @@ proc route_and_save {} {
 # Time the extracted wires at both corners and return the worst setup and hold slack
 proc time_routed {} {
   global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  extract_for_timing $platform_dir/rcx_patterns.rules
   time_as_built
   foreach corner {ss ff} {
     puts [format "Routed, %s corner: setup slack %.1f ps, TNS %.1f ps, hold slack %.1f ps, TNS %.1f ps" $corner \

@@ -71,3 +71,6 @@ proc source_hook {variable} {
   }
   uplevel 1 [list source $::env($variable)]
 }
+
+# Read the layout tool's own options, which the tool settings keep apart
+source_hook TOOL_OPTIONS_HOOK

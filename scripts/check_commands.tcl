@@ -293,6 +293,15 @@ proc scan_script {text file first_line} {
 
 set defined {}
 set calls {}
+
+# Take the procedures of the tool hooks as the project's, without reading their bodies
+foreach file [glob -nocomplain -directory $project tools/hooks/*.tcl] {
+  set channel [open $file]
+  foreach {match procedure} [regexp -all -inline -line {^\s*proc\s+(\S+)} [read $channel]] {
+    dict set defined [string trimleft $procedure :] 1
+  }
+  close $channel
+}
 foreach file $files {
   set channel [open $file]
   set text [read $channel]
@@ -311,6 +320,13 @@ foreach call $calls {
   set bare [string trimleft $name :]
   if {[info exists ::sta::cmd_args($bare)] && ![dict exists $defined $bare]} {
     set usage [regexp -all -inline {\-[A-Za-z_]\w*} $::sta::cmd_args($bare)]
+    # This release of OpenROAD renamed -corner to -scenes and -clock to -clocks; the scripts
+    # keep the earlier names, which the layout tool takes
+    foreach {old new} {-corner -scenes -clock -clocks} {
+      if {$new in $usage} {
+        lappend usage $old
+      }
+    }
     foreach option $options {
       if {$option ni $usage} {
         lappend foreign_options "$file:$line $name $option"

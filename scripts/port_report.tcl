@@ -3,7 +3,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
 set ::clock_tree_built 1
 load_stage final
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 set mode [file rootname [file tail $::env(SDC_FILE)]]
 
 # Worst slack over the paths through a group of ports, or none

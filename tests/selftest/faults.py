@@ -154,6 +154,9 @@ def main():
     elif kind == "late_output":
         lines = edit_lines(lines, r"^set_output_delay \{\*\}\$clk_outside -max 296 \$stream_out$",
                            lambda line: line.replace("-max 296", "-max 700"))
+    elif kind == "foreign_option":
+        lines = edit_lines(lines, r"^\s*detailed_route -output_drc .* -verbose 1 ",
+                           lambda line: line.replace("-verbose 1", "-verbose 1 -all_layers"))
     elif kind == "foreign_command":
         lines = edit_lines(lines, r"^report_clock_skew -digits 1$", lambda line: "report_trunk_skew -digits 1\n")
     elif kind == "no_rounding":

@@ -23,8 +23,8 @@ check_views() {
     --sdc-dir "$root/constraints" --work "$out/check_views" "$@"
 }
 design=descan_resampler
-cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o"}
-rtl_cases=" reset_x lanes reset_gate discard slot_claim commands "
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o"}
+rtl_cases=" reset_x lanes reset_gate discard slot_claim commands options "
 passed=0
 failed=0
 
@@ -127,6 +127,11 @@ for case in $cases; do
       fault no_rounding "$root/rtl/bilinear_lane.v" "$out/rtl_round/bilinear_lane.v" || { miss $case "no faulty RTL"; continue; }
       expect $case "workload FAILED" env BENCH_SIM="$BENCH_SIM" RTL_DIR="$out/rtl_round" OUT_DIR="$out/lanes" \
         LANES_LIST=6 RUNS=workload "$root/tests/lanes/run.sh" ;;
+    options)
+      mkdir -p "$out/options"
+      fault foreign_option "$root/flow/route.tcl" "$out/options/route.tcl" || { miss $case "no faulty script"; continue; }
+      expect $case "not an option of OpenROAD's command: route.tcl:[0-9]* detailed_route -all_layers" \
+        env CHECK_COMMANDS_FILES="$out/options/route.tcl $root/flow/setup.tcl" $OPENROAD "$root/scripts/check_commands.tcl" ;;
     ports)
       mkdir -p "$out/ports"
       fault late_output "$root/constraints/func.sdc" "$out/ports/func.sdc" || { miss $case "no faulty constraints"; continue; }
