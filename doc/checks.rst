@@ -27,21 +27,26 @@ CI, in ``make test`` and in ``make signoff``.
      - Every command that a layout, ECO, check or constraint script outside
        ``tools/`` calls, in substitutions and bodies too, is OpenROAD's
        (OpenSTA's included), Tcl's, or a procedure of the project or of a
-       file that it sources
+       file that it sources, and each literal option of an OpenROAD
+       command is one that its usage lists (``-corner`` and ``-clock`` stand
+       for this release's ``-scenes`` and ``-clocks``). Options in a list
+       expanded with ``{*}`` are not read
      - ``report_clock_skew`` in the clock-tree script renamed to a command
-       that no tool has (``commands``)
+       that no tool has (``commands``); an option that OpenROAD's
+       ``detailed_route`` lacks added to the routing script (``options``)
    * - ``make check-targets`` (``scripts/design_targets.tcl``)
      - SLVT share of cells at most 25%; every clock gate clocked, enabled
        by logic, with SE on ``scan_en`` and registers below it; every
        register that captures SRAM read data gated, one gate per SRAM
-     - Every LVT cell made SLVT, 27.90% (``targets_slvt``); the first clock
+     - Every LVT and RVT logic cell made SLVT, 100% (``targets_slvt``); the first clock
        gate's SE taken off its net (``targets_gate``)
    * - ``make check-clocks`` (``scripts/clock_report.tcl``)
      - ``clk`` and ``pclk`` insertion (380 ps) and skew (60 ps) over every
        sink, SRAM clock pins included, in both modes at SS, TT and FF, and
        clock-path slew wherever the constraints limit it
-     - One leaf buffer made a delay cell, skew 78.8 ps (``clocks_skew``);
-       the root buffer made a delay cell, insertion 535.9 ps
+     - The first leaf buffer of the ``clk`` tree made a delay cell, skew 322.0 ps
+       (``clocks_skew``);
+       the root buffer made a delay cell, insertion 560.2 ps
        (``clocks_insertion``)
    * - ``make check-slack`` (``scripts/check_slack.sh``)
      - The router's violation count and the routed setup and hold slack at

@@ -6,9 +6,9 @@ netlist or a log; the script fails if the edit finds nothing to change.
   faults.py KIND INPUT OUTPUT
 
 Kinds:
-  slvt         every LVT cell of a DEF becomes its SLVT twin
+  slvt         every LVT and RVT logic cell of a DEF becomes its SLVT twin
   gate_se      the first clock gate of a DEF loses its SE connection
-  weak_leaf    clock leaf buffer clkbuf_leaf_25__015990_ becomes a delay cell
+  weak_leaf    the first leaf buffer of the clk tree becomes a delay cell
   weak_root    the clock root buffer clk_root becomes a delay cell
   big_flops    every SDFHx1 of a DEF becomes an SDFHx4
   scan_se      the scan enable of one flop of a netlist moves to its D net
@@ -85,11 +85,11 @@ def main():
         count = 0
         out = []
         for line in lines:
-            new, n = re.subn(r"^(\s*- \S+ \w+_ASAP7_75t_)L ", r"\1SL ", line)
+            new, n = re.subn(r"^(\s*- \S+ (?!FILLER|TAPCELL|DECAP)\w+_ASAP7_75t_)[LR] ", r"\1SL ", line)
             count += n
             out.append(new)
         if count == 0:
-            sys.exit("faults: no LVT cell found")
+            sys.exit("faults: no LVT or RVT cell found")
         lines = out
     elif kind == "gate_se":
         gate = None
@@ -104,7 +104,12 @@ def main():
         lines = edit_lines(lines, re.escape(pin), lambda line: line.replace(pin, ""))
         print(f"faults: {gate} SE disconnected")
     elif kind == "weak_leaf":
-        lines = swap_master(lines, "clkbuf_leaf_25__015990_", "HB1xp67_ASAP7_75t_L")
+        leaf = next((match.group(1) for match in (re.match(r"^\s*- (clkbuf_leaf_\d+_clk_tree) ", line)
+                                                  for line in lines) if match), None)
+        if leaf is None:
+            sys.exit("faults: no leaf buffer of the clk tree found")
+        print(f"faults: leaf buffer {leaf} made a delay cell")
+        lines = swap_master(lines, leaf, "HB1xp67_ASAP7_75t_L")
     elif kind == "weak_root":
         lines = swap_master(lines, "clk_root", "HB1xp67_ASAP7_75t_L")
     elif kind == "big_flops":

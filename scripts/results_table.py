@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Targets against results of both revisions, as a Markdown table for the README.
+
+Reads the sign-off reports of both configurations and the output of make signoff,
+whose project checks print one section each, and fails on any figure it cannot find.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+
+def sections(log):
+    """Split make's output into the sections that each check's banner line starts."""
+    parts = {}
+    name = None
+    for line in log.splitlines():
+        match = re.match(r"^((?:revb-)?[a-z][a-z-]*): ", line)
+        if match and not line.startswith(("Clock report:", "Design targets:", "Port report")):
+            name = match.group(1)
+        if name:
+            parts.setdefault(name, []).append(line)
+    return {key: "\n".join(lines) for key, lines in parts.items()}
+
+
+def find(text, pattern, what):
+    match = re.search(pattern, text or "", re.M)
+    if not match:
+        sys.exit(f"results table: no {what} (pattern {pattern!r})")
+    return match.groups()
+
+
+def clock_extremes(text, clock, what):
+    """Largest insertion and skew of a clock over every mode and corner of a clock report."""
+    rows = re.findall(rf"^Clock report: \w+ \w+ {clock}: insertion ([\d.]+) to ([\d.]+) ps .*skew ([\d.]+) ps",
+                      text or "", re.M)
+    if len(rows) != 6:
+        sys.exit(f"results table: {len(rows)} {clock} rows in the {what}, not 6 (two modes at three corners)")
+    return max(float(row[1]) for row in rows), max(float(row[2]) for row in rows)
+
+
+def port(text, mode, label, what):
+    setup, hold = find(text, rf"^Port report {mode}, {re.escape(label)}: setup slack (-?[\d.]+) ps at SS, "
+                             rf"hold slack (-?[\d.]+) ps at FF", what)
+    return f"{float(setup):+.1f} / {float(hold):+.1f}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report-a", required=True)
+    parser.add_argument("--report-b", required=True)
+    parser.add_argument("--log", required=True, help="output of make signoff")
+    parser.add_argument("--run", required=True, help="name of the run, for the table's notes")
+    args = parser.parse_args()
+
+    reports = {}
+    for rev, path in (("A", args.report_a), ("B", args.report_b)):
+        with open(path) as file:
+            reports[rev] = json.load(file)
+        if reports[rev].get("verdict") != "PASS":
+            sys.exit(f"results table: {path} has verdict {reports[rev].get('verdict')}, not PASS")
+    with open(args.log) as file:
+        parts = sections(file.read())
+
+    def figure(rev, name, scale=1.0, digits=1):
+        value = reports[rev]["figures"].get(name)
+        if value is None:
+            sys.exit(f"results table: revision {rev} report has no figure {name}")
+        return f"{value * scale:.{digits}f}"
+
+    rows = []
+    row = rows.append
+    slack = {rev: (figure(rev, "setup_slack_func_SS_ns", 1000), figure(rev, "hold_slack_ns", 1000)) for rev in "AB"}
+    row(("clk 1.35 GHz at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty", "setup slack >= 0",
+         f"+{slack['A'][0]} ps", f"+{slack['B'][0]} ps", "sign-off"))
+    row(("Hold at FF (and SS, TT), 8 ps hold uncertainty", "hold slack >= 0",
+         f"+{slack['A'][1]} ps", f"+{slack['B'][1]} ps", "sign-off"))
+    for label, target_a, target_b in (("s_axis data in", "input 296 ps", "input 385 ps"),
+                                      ("s_axis_tready out", "output 296 ps", "output 296 ps"),
+                                      ("m_axis data out", "output 296 ps", "output 370 ps"),
+                                      ("m_axis_tready in", "input 296 ps", "input 296 ps"),
+                                      ("APB in", "input 2.25 ns", "input 2.25 ns"),
+                                      ("APB out", "output 2.25 ns", "output 2.25 ns")):
+        target = target_a if target_a == target_b else f"{target_a} (B: {target_b})"
+        row((f"{label}, setup / hold slack", target,
+             port(parts.get("port-report"), "func", label, "revision A port report") + " ps",
+             port(parts.get("revb-port-report"), "func", label, "revision B port report") + " ps",
+             "port report"))
+    row(("pclk 200 MHz, asynchronous", "timed, crossings synchronized", "pass", "pass", "sign-off slack, crossings"))
+    insertion = {}
+    skew = {}
+    for rev, name in (("A", "check-clocks"), ("B", "revb-check-clocks")):
+        insertion[rev], skew[rev] = clock_extremes(parts.get(name), "clk", f"revision {rev} clock report")
+    row(("clk insertion from the pin, every mode and corner", "<= 380 ps",
+         f"{insertion['A']:.1f} ps", f"{insertion['B']:.1f} ps", "clock report"))
+    row(("clk skew, every mode and corner", "<= 60 ps", f"{skew['A']:.1f} ps", f"{skew['B']:.1f} ps", "clock report"))
+    row(("Scan shift mode at 100 MHz", "setup and hold met",
+         f"+{figure('A', 'setup_slack_shift_SS_ns', 1000)} / +{figure('A', 'hold_slack_shift_FF_ns', 1000)} ps",
+         f"+{figure('B', 'setup_slack_shift_SS_ns', 1000)} / +{figure('B', 'hold_slack_shift_FF_ns', 1000)} ps",
+         "sign-off"))
+    chains = {}
+    for rev, name in (("A", "scan-shift"), ("B", "revb-scan-shift")):
+        chains[rev] = find(parts.get(name), r"^(\d+) passed, (\d+) failed", f"revision {rev} scan shift")
+    for rev in "AB":
+        if chains[rev][1] != "0":
+            sys.exit(f"results table: revision {rev} scan shift failed on {chains[rev][1]} chains")
+    row(("Full scan", "every flop but the reset synchronizers on a chain", f"{chains['A'][0]} chains shift",
+         f"{chains['B'][0]} chains shift", "scan shift"))
+    gating = {}
+    slvt = {}
+    for rev, name in (("A", "check-targets"), ("B", "revb-check-targets")):
+        text = parts.get(name)
+        gating[rev] = find(text, r"^Design targets: (\d+) clock gates \(0 faulty\), (\d+) of (\d+) registers gated "
+                                 r"\(([\d.]+)%\)", f"revision {rev} clock gating")
+        slvt[rev] = find(text, r"^Design targets: SLVT share ([\d.]+)%", f"revision {rev} SLVT share")[0]
+    row(("Clock gating throughout", "SRAM read registers gated",
+         f"{gating['A'][0]} gates, {gating['A'][3]}% of registers",
+         f"{gating['B'][0]} gates, {gating['B'][3]}% of registers", "design targets"))
+    row(("SLVT share of cells", "<= 25%", f"{slvt['A']}%", f"{slvt['B']}%", "design targets"))
+    utilization = find(parts.get("check-floorplan"), r"starting utilization ([\d.]+)% \(", "starting utilization")[0]
+    row(("Outline 1.6:1, 56% starting utilization, fixed at RTL freeze", "266.112 x 166.320 um",
+         f"{figure('A', 'die_width_um', 1, 3)} x {figure('A', 'die_height_um', 1, 3)} um, {utilization}%",
+         f"{figure('B', 'die_width_um', 1, 3)} x {figure('B', 'die_height_um', 1, 3)} um", "sign-off, floorplan check"))
+    row(("Signal layers", "M1 to M7",
+         f"M8 {figure('A', 'wire_length_M8_um', 1, 0)} um, M9 {figure('A', 'wire_length_M9_um', 1, 0)} um",
+         f"M8 {figure('B', 'wire_length_M8_um', 1, 0)} um, M9 {figure('B', 'wire_length_M9_um', 1, 0)} um",
+         "sign-off"))
+    row(("Static IR drop per rail, 2.0 mW per SRAM", "<= 3%", f"{figure('A', 'ir_drop_pct', 1, 2)}% (estimate)",
+         f"{figure('B', 'ir_drop_pct', 1, 2)}% (estimate)", "sign-off"))
+    row(("Throughput at 8 lanes", "<= 11,700 cycles a frame", f"{figure('A', 'frame_cycles_at_8_lanes', 1, 0)}",
+         f"{figure('B', 'frame_cycles_at_8_lanes', 1, 0)}", "sign-off bench"))
+    added = find(parts.get("revb"), r"^ECO: (\d+) cells added or moved", "ECO cell count")[0]
+    row(("ECO cells added or moved", "<= 2,500", "n/a", added, "ECO"))
+    row(("Frozen clock tree, SRAMs, west and south pins, port latencies", "unchanged", "n/a",
+         "pass" if reports["B"]["checks"]["frozen"]["status"] == "pass" else "FAIL", "sign-off frozen"))
+    row(("Sign-off", "SIGNOFF PASS", reports["A"]["verdict"], reports["B"]["verdict"], "sign-off"))
+
+    print(f"<!-- Written by scripts/results_table.py from {args.run}. -->")
+    print("| Target | Limit | Revision A | Revision B | Source |")
+    print("| --- | --- | --- | --- | --- |")
+    for cells in rows:
+        print("| " + " | ".join(cells) + " |")
+
+
+if __name__ == "__main__":
+    main()
