@@ -66,10 +66,15 @@ build/final/views.done: build/stamps/views.sha build/final/$(DESIGN).odb
 	done
 	@touch $@
 
-# Layout picture, drawn by OpenROAD from the DEF, and its small copy under runs/
+# Layout pictures under runs/: the routing by layer, drawn by OpenROAD, and the floorplan with
+# the clock tree and pins, drawn by KLayout from the DEF and OpenROAD's list of what it holds
+PICTURE := klayout -zz -r flow/picture.py
+
 picture: build/final/views.done
 	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=build openroad -no_splash -exit flow/image.tcl
-	convert build/final/$(DESIGN).png -resize 700x -colors 256 runs/layout_rev_a.png
+	convert build/final/$(DESIGN).png -resize 800x -colors 128 runs/layout_rev_a_routing.png
+	$(PICTURE) -rd def_file=build/final/$(DESIGN).def -rd list_file=build/final/$(DESIGN)_picture.txt \
+	    -rd title="$(DESIGN), revision A, routed" -rd image=runs/layout_rev_a.png
 
 # Project checks on the layout
 check-floorplan: build/place/$(DESIGN).odb
@@ -204,7 +209,9 @@ revb-scan-shift: $(REVB_DIR)/final/$(DESIGN).odb
 
 revb-picture: $(REVB_DIR)/final/$(DESIGN).odb
 	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=$(REVB_DIR) openroad -no_splash -exit flow/image.tcl
-	convert $(REVB_DIR)/final/$(DESIGN).png -resize 700x -colors 256 runs/layout_rev_b.png
+	convert $(REVB_DIR)/final/$(DESIGN).png -resize 800x -colors 128 runs/layout_rev_b_routing.png
+	$(PICTURE) -rd def_file=$(REVB_DIR)/final/$(DESIGN).def -rd list_file=$(REVB_DIR)/final/$(DESIGN)_picture.txt \
+	    -rd title="$(DESIGN), revision B (output stream on the north edge), routed" -rd image=runs/layout_rev_b.png
 
 # Full sign-off of revision B
 revb-signoff: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift
