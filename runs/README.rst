@@ -80,3 +80,20 @@ record of each run is the ``.rst`` file named in the first column.
      - 0
      - 76,894
      - 12,392
+
+Layout pictures
+---------------
+
+The four pictures here are generated: ``make picture`` draws
+``layout_rev_a.png`` and ``layout_rev_a_routing.png`` from the routed DEF, and
+``make revb-picture`` draws the two of revision B.
+
+``layout_rev_a.png`` and ``layout_rev_b.png`` show the floorplan, the clock
+trees and the pins by interface, with their own legend. The clock nets that
+feed only registers and SRAMs are left out of them.
+
+``layout_rev_a_routing.png`` and ``layout_rev_b_routing.png`` are the router's
+view of every signal wire, with the power grid hidden. The layers are M1 grey,
+M2 blue, M3 green, M4 cyan, M5 red, M6 violet and M7 yellow. The SRAMs show as
+their M4 blockage in cyan, and the red triangles are the markers of the pins on
+M5.
