@@ -105,10 +105,15 @@ check-views: build/final/views.done
 	@echo "check-views: LEF pins, Liberty ports and clock-to-output of revision A's hand-off"
 	$(PYTHON_CHECK) scripts/check_views.py --rev a --build build --handoff build/handoff/rev_a --sdc-dir constraints
 
-# Layout picture, drawn by OpenROAD from the DEF, and its small copy under runs/
+# Layout pictures under runs/: the routing by layer, drawn by OpenROAD, and the floorplan with
+# the clock tree and pins, drawn by KLayout from the DEF and OpenROAD's list of what it holds
+PICTURE := klayout -zz -r flow/picture.py
+
 picture: build/final/views.done
 	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=build openroad -no_splash -exit flow/image.tcl
-	convert build/final/$(DESIGN).png -resize 700x -colors 256 runs/layout_rev_a.png
+	convert build/final/$(DESIGN).png -resize 800x -colors 128 runs/layout_rev_a_routing.png
+	$(PICTURE) -rd def_file=build/final/$(DESIGN).def -rd list_file=build/final/$(DESIGN)_picture.txt \
+	    -rd title="$(DESIGN), revision A, routed" -rd image=runs/layout_rev_a.png
 
 # Project checks on the layout
 check-floorplan: build/place/$(DESIGN).odb
@@ -283,7 +288,9 @@ revb-scan-shift: $(REVB_DIR)/final/$(DESIGN).odb
 
 revb-picture: $(REVB_DIR)/final/$(DESIGN).odb
 	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=$(REVB_DIR) openroad -no_splash -exit flow/image.tcl
-	convert $(REVB_DIR)/final/$(DESIGN).png -resize 700x -colors 256 runs/layout_rev_b.png
+	convert $(REVB_DIR)/final/$(DESIGN).png -resize 800x -colors 128 runs/layout_rev_b_routing.png
+	$(PICTURE) -rd def_file=$(REVB_DIR)/final/$(DESIGN).def -rd list_file=$(REVB_DIR)/final/$(DESIGN)_picture.txt \
+	    -rd title="$(DESIGN), revision B (output stream on the north edge), routed" -rd image=runs/layout_rev_b.png
 
 revb-port-report: $(REVB_DIR)/final/$(DESIGN).odb
 	@for mode in func shift; do \
