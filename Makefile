@@ -14,7 +14,7 @@ include tools/tools.mk
         picture check-floorplan check-commands check-clocks scan-shift check-targets check-slack early eq-final signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: final views picture
+all: final views revb-views picture revb-picture
 
 # Content stamps. A stage reruns when the content of its inputs changes, not
 # their dates, so a build folder kept from an earlier checkout is reused.
