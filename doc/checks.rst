@@ -115,14 +115,12 @@ CI, in ``make test`` and in ``make signoff``.
      - The lane's rounding constant dropped, which the bench sees as a
        pixel one below the model's (``lanes``)
 
-The last ``make selftest`` on the layout of commit f73c756 caught all twelve
-faults (12 passed, 0 failed, 2 minutes on one thread). The three cases
-``reset_gate``, ``discard`` and ``slot_claim`` came later. Each plants one of
-the mutants that survive the sign-off bench, and ``make survivors`` runs
-them alone, without a layout (3 passed, 0 failed, 31 seconds). The five cases
-of the views check, run alone on an earlier hand-off of revision A, were all
-caught (5 passed, 0 failed); ``views_lib_c2o`` times the SS corner and adds
-about two minutes to ``make selftest``. Not planted: a
+The last ``make selftest`` ran on the layout built from the inputs of commit ec934f2 and caught
+all 23 faults (23 passed, 0 failed, about 6 minutes). The three cases
+``reset_gate``, ``discard`` and ``slot_claim`` each plant one of the mutants
+that survive the sign-off bench, and ``make survivors`` runs them alone,
+without a layout. ``views_lib_c2o`` times the SS corner and takes about two
+minutes of the run. Not planted: a
 throughput fault for ``make lanes``'s frame_cycles limit, and a clock-path
 slew fault, since the constraints set no clock slew limit.
 

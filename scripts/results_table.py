@@ -11,13 +11,19 @@ import re
 import sys
 
 
+BANNERS = {"check-floorplan", "check-commands", "check-clocks", "check-targets", "check-slack", "scan-shift",
+           "selftest", "early", "lanes", "reset-x", "discard-proof", "slot-claims", "port-report", "check-views",
+           "views", "eq", "signoff", "revb", "revb-views", "revb-check-clocks", "revb-check-targets",
+           "revb-scan-shift", "revb-port-report", "revb-check-views"}
+
+
 def sections(log):
     """Split make's output into the sections that each check's banner line starts."""
     parts = {}
     name = None
     for line in log.splitlines():
         match = re.match(r"^((?:revb-)?[a-z][a-z-]*): ", line)
-        if match and not line.startswith(("Clock report:", "Design targets:", "Port report")):
+        if match and match.group(1) in BANNERS:
             name = match.group(1)
         if name:
             parts.setdefault(name, []).append(line)
