@@ -58,7 +58,7 @@ $(eval $(call stage,final,build/route/$(DESIGN).odb,finish))
 
 # Hand-off views of a revision: $(1) its build folder, $(2) its SDC folder, $(3) its views stamp,
 # $(4) its hand-off folder, $(5) its name. The parasitics come first, from openroad as sign-off
-# extracts them, then each other view in a laypnr session of its own, one corner a session. Each
+# extracts them, then each other view in a layout-tool session of its own, one corner a session. Each
 # view is a target of its own, so that make -j can run them side by side.
 PYTHON_CHECK ?= python3
 HANDOFF_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN).func.sdc $(DESIGN).shift.sdc \

@@ -16,6 +16,8 @@ scan_enable_tree
 buffer_ports -inputs -outputs
 
 # Name each port buffer after its port, so that checks and ECOs find it by name
+# Hold each one as it stands, because repair takes out a buffer that gains no slack, and every
+# port must keep a buffer of its own.
 set block [ord::get_db_block]
 set renamed 0
 foreach bterm [$block getBTerms] {
@@ -27,6 +29,7 @@ foreach bterm [$block getBTerms] {
     set inst [$iterm getInst]
     if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
       $inst rename [port_buffer_name [$bterm getName]]
+      $inst setDoNotTouch 1
       incr renamed
     }
   }

@@ -94,7 +94,7 @@ close $file
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
-# laypnr's write_timing_model leaves set_timing_derate out: its clock-to-output arcs are the
+# The layout tool's write_timing_model leaves set_timing_derate out: its clock-to-output arcs are the
 # underated delays, about 5% below what sign-off times (23 ps at SS). Every cell and net of such
 # a path, the clock tree included, takes the constraints' one late or early factor, so the late
 # arcs (the timing groups without an sdf_cond) are scaled by the late factor and the early ones
