@@ -21,7 +21,8 @@ Which views to take
 
 Take every file from the one folder of the revision that your floorplan
 uses; do not mix them. Revision B's netlist, SPEF and timing models differ
-from revision A's (its ECO added 48 cells and resized 105), not only its LEF.
+from revision A's (its ECO added 48 cells, moved 148 and resized 128), not
+only its LEF.
 
 .. list-table::
    :header-rows: 1
@@ -59,13 +60,15 @@ One SPEF for every corner
 
 The kit has one extraction rules file (``rcx_patterns.rules``), with no slow
 or fast RC variant. The sign-off command extracts the final layout once with
-it, from the DEF and the kit's LEF with its own table of cut resistances,
+it, from the DEF and the kit's LEF with a resistance for each cut layer,
 and times SS, TT and FF on that result: its ``SS.spef``, ``TT.spef`` and
 ``FF.spef`` of revision A's last run
 (``build/signoff/descan_resampler/parasitics/``) are one identical file.
 ``make views`` repeats the same steps (``flow/views.tcl``, view ``spef``),
-and its ``descan_resampler.spef`` equals the sign-off file but for the
-header's date (compared on the current layout). The corners differ in their
+with the cut resistances of the platform's RC settings, and its
+``descan_resampler.spef`` equalled the sign-off file but for the header's
+date when the two were compared (on the layouts of the earlier runs,
+``runs/signoff_rev_a.rst`` and ``runs/revb.rst``). The corners differ in their
 cell libraries alone, as in sign-off.
 
 How the timing models were made
@@ -76,7 +79,7 @@ routed database, the SPEF above and the ``func`` constraints less their
 ``set_driving_cell`` lines. The arcs start at the block's clock pin, so they
 include the block's own insertion delay. The clock-to-output arcs include
 the block's 5% OCV derate (late arcs at 1.05, early arcs, the groups with
-an ``sdf_cond``, at 0.95): laypnr's model writer leaves the derate out, and
+an ``sdf_cond``, at 0.95): the layout tool's model writer leaves the derate out, and
 ``flow/views.tcl`` scales those arcs after it. **Do not derate the block's
 cell again** at the top (exclude it from your ``set_timing_derate``). Setup
 and hold arcs are written as the timer gives them; they leave out the clock
@@ -91,12 +94,10 @@ wire, up to 3.6 fF on revision A's ``scan_out[14]``) as part of the load, as
 a timer at the top adds it.
 
 ``make check-views`` and ``make revb-check-views`` hold each model to the
-routed timing (``doc/checks.rst``). On the current layouts every
-clock-to-output value at SS, TT and FF was within 1.2 ps of OpenSTA's routed
-arrival, and every input setup and hold value within 17.1 ps, on the
-pessimistic side (run: ``make check-views`` and ``make revb-check-views``
-on the views branch, 24 December, on the layouts of
-``runs/signoff_rev_a.rst`` and ``runs/revb.rst``).
+routed timing (*Project checks*). In the release run, every
+clock-to-output value at SS, TT and FF of both revisions was within 1.3 ps
+of OpenSTA's routed arrival, and every input setup and hold value within
+17.0 ps, on the pessimistic side (``runs/release_1_0.rst``).
 
 Outline and pins
 ----------------
@@ -302,11 +303,11 @@ Slack left at the ports
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Worst slack of each port group with the budgets above, on the routed
-layout and the hand-off SPEF (run: ``scripts/port_slack.tcl``, ``func``
-mode, SS for setup and FF for hold, on the layouts of
-``runs/signoff_rev_a.rst`` and ``runs/revb.rst``; sign-off's worst hold
-slack over the whole block is +4.9 ps in A and +5.3 ps in B,
-``runs/signoff.csv``).
+layout (run: ``make port-report`` and ``make revb-port-report`` in the
+release run of ``runs/release_1_0.rst``, ``func`` mode, SS for setup and FF
+for hold). The port report extracts with the router's own extraction, so
+its figures can differ from sign-off's by a few picoseconds. Sign-off's
+worst hold slack over the whole block is +5.9 ps in A and +6.0 ps in B.
 
 .. list-table::
    :header-rows: 1
@@ -317,48 +318,49 @@ slack over the whole block is +4.9 ps in A and +5.3 ps in B,
      - B setup (SS)
      - B hold (FF)
    * - Input stream into the block
-     - +190.8 ps
-     - +6.4 ps
-     - +102.9 ps
-     - +6.3 ps
+     - +186.2 ps
+     - +11.6 ps
+     - +97.2 ps
+     - +11.6 ps
    * - ``s_axis_tready`` out
-     - +152.8 ps
-     - +73.2 ps
-     - +148.3 ps
-     - +73.3 ps
+     - +194.2 ps
+     - +62.0 ps
+     - +194.2 ps
+     - +62.0 ps
    * - Output stream out
-     - +94.9 ps
-     - +38.0 ps
-     - +35.3 ps
-     - +52.6 ps
+     - +101.6 ps
+     - +30.7 ps
+     - +21.0 ps
+     - +47.1 ps
    * - ``m_axis_tready`` into the block
-     - +98.4 ps
-     - +30.3 ps
-     - +55.4 ps
-     - +54.3 ps
+     - +87.9 ps
+     - +23.9 ps
+     - +55.3 ps
+     - +43.0 ps
    * - APB into the block
-     - +1965.0 ps
-     - +24.9 ps
-     - +1965.0 ps
-     - +24.9 ps
+     - +1936.8 ps
+     - +22.5 ps
+     - +1936.8 ps
+     - +22.5 ps
    * - APB out
-     - +2271.4 ps
-     - +68.6 ps
-     - +2271.4 ps
-     - +68.6 ps
+     - +2317.2 ps
+     - +56.4 ps
+     - +2317.2 ps
+     - +56.4 ps
    * - ``scan_in`` into the block
-     - +171.4 ps
-     - +5.7 ps
-     - +172.2 ps
-     - +5.6 ps
+     - +179.1 ps
+     - +11.4 ps
+     - +179.2 ps
+     - +11.4 ps
    * - ``scan_out`` out
-     - +97.3 ps
-     - +44.8 ps
-     - +98.3 ps
-     - +44.8 ps
+     - +98.9 ps
+     - +62.8 ps
+     - +98.8 ps
+     - +62.8 ps
 
-Hold is the tight side at the inputs: about 6 ps at FF on the input stream
-and the scan inputs, with a minimum input delay of 0. Keep your minimum
+Hold is the tight side at the inputs: 11.4 ps at FF on the scan inputs and
+11.6 ps on the input stream in the port report, with a
+minimum input delay of 0. Keep your minimum
 input delay at or above 0 from the mean clock arrival, or add delay on your
 side.
 
@@ -376,29 +378,29 @@ The limit of the specification is 380 ps and 60 ps of skew at every corner.
      - Revision A insertion, skew
      - Revision B insertion, skew
    * - ``clk``, SS
-     - 264.4 to 296.4 ps, 32.0 ps
-     - 264.4 to 296.3 ps, 32.0 ps
+     - 267.6 to 298.3 ps, 30.7 ps
+     - 267.6 to 298.2 ps, 30.6 ps
    * - ``clk``, TT
-     - 213.3 to 236.7 ps, 23.3 ps
-     - 213.0 to 236.6 ps, 23.6 ps
+     - 214.4 to 238.7 ps, 24.3 ps
+     - 214.4 to 238.7 ps, 24.3 ps
    * - ``clk``, FF
-     - 183.5 to 208.0 ps, 24.4 ps
-     - 183.5 to 207.9 ps, 24.4 ps
+     - 185.4 to 209.2 ps, 23.8 ps
+     - 185.4 to 209.4 ps, 24.0 ps
    * - ``pclk``, SS
-     - 158.7 to 181.3 ps, 22.6 ps
-     - 158.7 to 181.3 ps, 22.6 ps
+     - 160.9 to 182.8 ps, 21.9 ps
+     - 160.9 to 182.8 ps, 21.9 ps
    * - ``pclk``, TT
-     - 120.0 to 137.1 ps, 17.1 ps
-     - 120.0 to 137.1 ps, 17.1 ps
+     - 121.4 to 137.4 ps, 16.0 ps
+     - 121.4 to 137.4 ps, 16.0 ps
    * - ``pclk``, FF
-     - 97.0 to 112.9 ps, 15.9 ps
-     - 97.0 to 112.9 ps, 15.9 ps
+     - 99.3 to 112.9 ps, 13.6 ps
+     - 99.3 to 112.9 ps, 13.6 ps
 
 Run: ``make check-clocks`` and ``make revb-check-clocks`` on the hand-off
 SPEF (sign-off's extraction), both modes alike; the figures include the 5%
 derate (early and late) and the clock uncertainty is not in them. Sign-off's
-own figure for ``clk`` at SS is 259.3 ps mean arrival and 29.5 ps skew in A,
-259.2 ps and 29.5 ps in B (``runs/signoff_rev_a.rst``, ``runs/revb.rst``).
+own figure for ``clk`` at SS is 261.4 ps mean arrival and 29.0 ps skew in
+A, 261.4 ps and 28.9 ps in B (``runs/release_1_0.rst``).
 The timing models' clock-to-output arcs hold this insertion already, so in
 the top they start at the block's clock pin.
 
@@ -406,7 +408,8 @@ the top they start at the block's clock pin.
 asynchronous to ``clk``. Both run at 10 ns in ``shift``. Uncertainty: 22 ps
 setup, 8 ps hold. The SRAMs are timed with a 10% derate on their typical
 view, so every path through them, and the worst setup slack of the block
-(+30.9 ps at SS in both revisions, ``runs/signoff.csv``), is an *estimate*.
+(+18.7 ps at SS in A and +18.7 ps in B, ``runs/signoff.csv``), is an
+*estimate*.
 
 Power
 -----
@@ -427,23 +430,23 @@ their drops add.
      - Revision B
      - Run, assumptions
    * - Power on the workload, TT
-     - 167.6 mW (*estimate*)
-     - 167.8 mW (*estimate*)
-     - sign-off ``power``, ``runs/signoff.csv``; activity of the
+     - 166.3 mW (*estimate*)
+     - 166.4 mW (*estimate*)
+     - sign-off ``power`` of the release run; activity of the
        workload's gate-level simulation without cell delays (no glitch
        power), 1.35 GHz; SRAM power from its Liberty
    * - of which SRAMs, clock tree, leakage
-     - 104.1 mW (*estimate*), 16.0 mW, 2.5 mW
-     - not broken down in ``runs/revb.rst``
-     - ``runs/signoff_rev_a.rst``
+     - 104.1 mW (*estimate*), 16.1 mW, 2.5 mW
+     - 104.1 mW (*estimate*), 16.1 mW, 2.5 mW
+     - sign-off ``power`` of the release run
    * - Static IR drop, worst rail
-     - 1.95%, 13.6 mV of 0.7 V (*estimate*)
-     - 1.95% (*estimate*)
+     - 2.03%, 14.2 mV of 0.7 V (*estimate*)
+     - 2.03%, 14.2 mV of 0.7 V (*estimate*)
      - sign-off ``ir``; M8 feed as above; limit 3%
    * - Supply current, each rail
      - about 240 mA (*estimate*)
      - about 240 mA (*estimate*)
-     - 167.6 mW / 0.7 V
+     - power / 0.7 V
 
 Resets
 ------

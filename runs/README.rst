@@ -80,6 +80,26 @@ record of each run is the ``.rst`` file named in the first column.
      - 0
      - 76,894
      - 12,392
+   * - `release_1_0 <release_1_0.rst>`_, revision A
+     - commit d3be287, clean clone
+     - whole sign-off, SIGNOFF PASS
+     - +9.8 ps (sign-off +18.7 ps)
+     - 0
+     - +6.2 ps (sign-off +5.9 ps)
+     - 0
+     - 0
+     - 76,902
+     - 12,297
+   * - `release_1_0 <release_1_0.rst>`_, revision B
+     - commit d3be287, ECO on the release's revision A
+     - whole sign-off, SIGNOFF PASS
+     - +9.8 ps (sign-off +18.7 ps)
+     - 0
+     - +6.2 ps (sign-off +6.0 ps)
+     - 0
+     - 0
+     - 76,950
+     - 12,299
 
 Layout pictures
 ---------------

@@ -26,36 +26,54 @@ Layout tool commands and options
 Port buffer names
    ``flow/place.tcl`` names each port buffer ``portbuf_<port>`` when it is
    inserted, and ``eco/revb.tcl`` and revision B's frozen exceptions
-   (``portbuf_m_axis_*``) find the stream's buffers by that name. The new
-   names change the order in which repair visits cells, so the layout
+   (``portbuf_m_axis_*``) find the stream's buffers by that name. The first
+   whole sign-off run with the new names (commit e91731c, in a clean clone)
+   failed ``electrical``:
+
+   .. code-block:: text
+
+      FAIL  electrical   12 of 13 items passed, 771 s
+              fail port_buffers: 39 ports meet logic with no buffer or pad between:
+              paddr[0], paddr[10], paddr[11], paddr[1], paddr[2] and 34 more
+
+   Repair had taken out 45 port buffers of the APB and reset inputs, which
+   gained no slack, once their names no longer marked them as port
+   buffers. ``flow/place.tcl`` now holds each named buffer with
+   ``dont_touch``, so repair can neither remove nor resize it. All 411 stay
+   (``scan_en`` and ``test_mode``, under case analysis, had none before
+   either). The held buffers change the rest of the repair, so the layout
    moved. The table compares the layout of the earlier runs with the
-   rebuilt one (``signoff run --only slack,clocks`` on each revision).
+   release run.
 
    .. list-table::
       :header-rows: 1
 
       * - Figure
-        - Before (numbered buffers)
-        - After (named buffers)
+        - Earlier runs (numbered buffers)
+        - Release run (named, held buffers)
       * - Revision A setup slack at SS, sign-off
         - +30.9 ps
-        - +29.0 ps
-      * - Revision A hold slack at FF, sign-off
+        - +18.7 ps
+      * - Revision A hold slack, sign-off
         - +4.9 ps
-        - +5.1 ps
+        - +5.9 ps
       * - Revision A ``clk`` skew, sign-off
         - 29.5 ps
-        - 23.1 ps
+        - 29.0 ps
       * - Revision B setup slack at SS, sign-off
         - +30.9 ps
-        - +23.1 ps (``m_axis_tdata[72]``)
+        - +18.7 ps (inside revision A's logic)
       * - Router's routed slack at SS / hold at FF, revision A
         - +26.5 / +5.2 ps
-        - +23.1 / +6.1 ps
+        - +9.8 / +6.2 ps
+      * - Cells, revision A
+        - 76,846
+        - 76,902
 
-   Revision B's worst path is now an output of the stream, whose register
-   drives its long wire to the north edge through an INVx1 that the ECO
-   may not resize. It meets the 370 ps output delay with 23.1 ps to spare.
+   The setup margin at SS shrank: the router's worst path is now inside a bilinear
+   lane (``g_lane[5].u_lane.vertical_rows[65]`` to ``result[15]``), where
+   repair made other choices, not at a port. Revision B's stream outputs
+   keep 21.0 ps at SS in the port report.
 
 make signoff and CI
    ``make signoff`` builds revision A, runs the revision B ECO on it,
@@ -90,8 +108,92 @@ Hand-off views
    clock-to-output against OpenSTA's routed timing). The layout tool's
    timing models left out the constraints' derate, which made their
    clock-to-output about 23 ps optimistic at SS. The view script scales
-   those arcs by the derate, and the check holds them within 1.2 ps of
-   routed timing.
+   those arcs by the derate, and in the release run the check held them
+   within 1.3 ps of routed timing.
 
 Release run
 -----------
+
+The release ran in a clean clone of commit d3be287, with ``build`` a link to
+an empty folder, 8 threads:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_ARGS=--record     84 minutes, exit 0
+   make release THREADS=8                           still running at this commit
+
+``make signoff`` built revision A from synthesis to GDS, ran the revision B
+ECO on it, built the hand-off views of both, ran every project check of
+both (self-test 23 of 23 caught, scan shift 16 of 16 chains in each
+revision, equivalence of each routed netlist with the RTL proven, clock,
+target, port and view checks passed) and then the sign-off command on each
+configuration. ``--record`` renewed ``runs/signoff.csv``, since the layout
+had moved. The lines of the sign-off logs:
+
+.. code-block:: text
+
+   SIGNOFF PASS descan_resampler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS descan_resampler_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make release`` then ran ``signoff run --release`` on both configurations,
+on the same build, with the record check against the renewed file:
+
+.. code-block:: text
+
+   (still running at this commit)
+
+Figures of the release run
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Setup slack at SS, ``func``
+     - +18.7 ps
+     - +18.7 ps
+   * - Hold slack, worst corner
+     - +5.9 ps
+     - +6.0 ps
+   * - ``clk`` mean arrival at SS, skew (sign-off)
+     - 261.4 ps, 29.0 ps
+     - 261.4 ps, 28.9 ps
+   * - ``clk`` insertion, skew, every mode and corner (clock report)
+     - up to 298.3 ps, 30.7 ps
+     - up to 298.2 ps, 30.6 ps
+   * - Cells, SLVT share
+     - 76,902, 9.78%
+     - 76,950, 9.63%
+   * - Utilization after routing
+     - 59.7%
+     - 59.7%
+   * - Power on the workload at TT (*estimate*)
+     - 166.3 mW
+     - 166.4 mW
+   * - Static IR drop (*estimate*)
+     - 2.03%
+     - 2.03%
+   * - Router and DRC violations
+     - 0, 0
+     - 0, 0
+   * - ECO cells added or moved
+     - n/a
+     - 196 (limit 2,500)
+
+Sign-off's notes, the same in both configurations: paths through the SRAM
+are estimates (typical view only); the equivalence check leaves 22 of
+46,022 compare points to 20,000 random cycles; DRC ran on 92 of the die's
+459 windows; the SRAMs are black boxes in DRC and LVS, and ASAP7 has no LVS
+deck, so metal and vias were traced to the cells' pins. Coverage was 99.5%
+of lines and 99.3% of branches, and the mutant check caught 27 of 30.
+
+.. image:: layout_rev_a_routing.png
+   :alt: Revision A, every signal wire
+
+.. image:: layout_rev_b.png
+   :alt: Revision B floorplan with the output stream on the north edge
+
+.. image:: layout_rev_b_routing.png
+   :alt: Revision B, every signal wire

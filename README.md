@@ -7,38 +7,55 @@ descan error. The map is bilinearly interpolated once a frame from a 16 x 16
 node table at the frame's scan position. The block is one flat level,
 `descan_resampler`, in ASAP7 at 1.35 GHz, with 16 SRAM banks for a 64-row
 window and 2 for the node table. It is built with six lanes (`LANES = 6`).
+Revision A has the output stream on the east edge. Revision B, an I/O ECO on
+revision A's routed layout, moves it to the east half of the north edge and
+tightens both stream budgets.
 
-![Routed layout of revision A](runs/layout_rev_a.png)
+![Floorplan of revision A as routed](runs/layout_rev_a.png)
 
-**Status: revision A signed off** (SIGNOFF PASS, whole run on commit f73c756,
-and again by `make signoff` from a clean clone of commit 97b020f, whose
-figures matched `runs/signoff.csv`;
-[runs/signoff_rev_a.rst](runs/signoff_rev_a.rst)). Revision B, the I/O ECO that moves the output stream to the north edge, is
-signed off too (SIGNOFF PASS, whole run on the inputs of commit 62a427c,
-[runs/revb.rst](runs/revb.rst)).
+Revision A as routed: SRAMs (B0 to B15 the row window's banks, C the node
+table), standard-cell area in grey, the `clk` trunk on M6 and M7 from the
+southwest pin to the root, the `clk` and `pclk` trees without their leaf
+nets, and the pins by interface. The router's view of all wires is
+[runs/layout_rev_a_routing.png](runs/layout_rev_a_routing.png); revision B's
+pictures are in [runs/revb.rst](runs/revb.rst).
 
-![Routed layout of revision B](runs/layout_rev_b.png)
+**This is release 1.0.** Both revisions were signed off from a clean clone of commit d3be287 with an empty build folder: `make signoff` gave SIGNOFF PASS on revision A (28 checks passed) and on revision B (29 passed), and its figures are in `runs/signoff.csv` and the table below. The release bars (`make release`, the sign-off command with `--release` on both configurations) were still running when this README was written. The record is [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Targets and results
 
-Figures come from the whole sign-off run of revision A on commit f73c756
-(`runs/signoff_rev_a.rst`, `runs/signoff.csv`) and from the project's checks
-on the same layout, unless the row says otherwise.
+Both columns come from the release run (`make signoff` in a clean clone of commit d3be287, [runs/release_1_0.rst](runs/release_1_0.rst)): the sign-off reports of
+both configurations and the project's checks that `make signoff` ran on the
+same layouts. Setup is timed at SS and hold at FF unless the row says
+otherwise. Paths through the SRAMs, the IR drop and power rest on the SRAM's
+typical view and are estimates. A port row gives the worst setup slack at SS
+and hold slack at FF of that interface in `func` mode.
 
-| Target | Limit | Measured |
-| --- | --- | --- |
-| Clock | 740.7 ps at SS | setup slack +30.9 ps (sign-off; paths through SRAMs are estimates) |
-| Hold at FF | 8 ps uncertainty | hold slack +4.9 ps (sign-off; paths through SRAMs are estimates) |
-| Throughput, scaled to 8 lanes | 11,700 cycles | 8,264 (frame_cycles 11,019 at 6 lanes) |
-| clk insertion, every corner and mode | 380 ps | 292.2 ps at SS (clock report) |
-| clk skew, every corner and mode | 60 ps | 34.4 ps at SS (clock report) |
-| SLVT share | 25% of cells | 17.40% |
-| Starting utilization, outline | 56%, 1.6:1 | 56.00%, 266.112 x 166.320 um |
-| Static IR drop | 3% | 1.95% (estimate: SRAM power from its Liberty) |
-| Power on the workload | none | 167.6 mW at TT (estimate: SRAM power from its Liberty) |
-| DRC, LVS, router | no marker | pass, pass, 0 |
-| Coverage, lines and branches | 90% | 99.5%, 99.3% |
-| Mutants | 85% of 30 | 27 of 30 (90.0%); control logic 100% |
+<!-- Written by scripts/results_table.py from the make signoff run of release 1.0 on commit d3be287. -->
+| Target | Limit | Revision A | Revision B | Source |
+| --- | --- | --- | --- | --- |
+| clk 1.35 GHz at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack >= 0 | +18.7 ps | +18.7 ps | sign-off |
+| Hold at FF (and SS, TT), 8 ps hold uncertainty | hold slack >= 0 | +5.9 ps | +6.0 ps | sign-off |
+| s_axis data in, setup / hold slack | input 296 ps (B: input 385 ps) | +186.2 / +11.6 ps | +97.2 / +11.6 ps | port report |
+| s_axis_tready out, setup / hold slack | output 296 ps | +194.2 / +62.0 ps | +194.2 / +62.0 ps | port report |
+| m_axis data out, setup / hold slack | output 296 ps (B: output 370 ps) | +101.6 / +30.7 ps | +21.0 / +47.1 ps | port report |
+| m_axis_tready in, setup / hold slack | input 296 ps | +87.9 / +23.9 ps | +55.3 / +43.0 ps | port report |
+| APB in, setup / hold slack | input 2.25 ns | +1936.8 / +22.5 ps | +1936.8 / +22.5 ps | port report |
+| APB out, setup / hold slack | output 2.25 ns | +2317.2 / +56.4 ps | +2317.2 / +56.4 ps | port report |
+| pclk 200 MHz, asynchronous | timed, crossings synchronized | pass | pass | sign-off slack, crossings |
+| clk insertion from the pin, every mode and corner | <= 380 ps | 298.3 ps | 298.2 ps | clock report |
+| clk skew, every mode and corner | <= 60 ps | 30.7 ps | 30.6 ps | clock report |
+| Scan shift mode at 100 MHz | setup and hold met | +5679.5 / +5.9 ps | +5679.1 / +6.0 ps | sign-off |
+| Full scan | every flop but the reset synchronizers on a chain | 16 chains shift | 16 chains shift | scan shift |
+| Clock gating throughout | SRAM read registers gated | 263 gates, 81.5% of registers | 263 gates, 81.5% of registers | design targets |
+| SLVT share of cells | <= 25% | 9.78% | 9.63% | design targets |
+| Outline 1.6:1, 56% starting utilization, fixed at RTL freeze | 266.112 x 166.320 um | 266.112 x 166.320 um, 56.00% | 266.112 x 166.320 um | sign-off, floorplan check |
+| Signal layers | M1 to M7 | M8 0 um, M9 0 um | M8 0 um, M9 0 um | sign-off |
+| Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 2.03% (estimate) | 2.03% (estimate) | sign-off |
+| Throughput at 8 lanes | <= 11,700 cycles a frame | 8264 | 8264 | sign-off bench |
+| ECO cells added or moved | <= 2,500 | n/a | 196 | ECO |
+| Frozen clock tree, SRAMs, west and south pins, port latencies | unchanged | n/a | pass | sign-off frozen |
+| Sign-off | SIGNOFF PASS | PASS | PASS | sign-off |
 
 ## RTL freeze
 
@@ -46,66 +63,77 @@ The RTL is frozen as of commit 80a2cde, the last that changed `rtl/`. The
 outline is fixed with it: die 266.112 x 166.320 um (1.6:1), core
 259.416 x 162.000 um, from a starting utilization of 56.00% (synthesized
 cells with scan flops, 10,894.5 um2, plus macros, 12,640.0 um2, over the
-core). `make check-floorplan` fails on any other die or core. A later RTL
-change needs its reason from a report, a review or a failing test, named
-in its commit.
+core). The specification's locked limits hold the die area, and
+`make check-floorplan` fails on any other die or core.
 
 ## What is closed and what is open
 
-Closed for revision B: the ECO (148 pins and port buffers moved, 48 buffers
-added), its routing, equivalence, views, clock and target checks, scan
-shift and the whole sign-off run (SIGNOFF PASS, nothing pending).
+Closed:
 
-Closed for revision A: RTL at full size and frozen, bench (nine runs),
-coverage, protocol models, floorplan, grid, scan (16 chains), clock tree,
-routing, GDS, views, and the whole sign-off run (SIGNOFF PASS, nothing
-pending). Project checks pass on the signed-off layout: floorplan and
-outline, clock report, design targets, routed slack, scan shift through all
-16 chains, equivalence of the routed netlist with the RTL, four-state
-reset, and the bench at LANES 4, 6 and 10; each of these but the
-equivalence checker's verdict catches the fault that `make selftest`
-plants for it. `make signoff` and CI run
-them.
+- Release 1.0 of both revisions: a clean clone of commit d3be287 with an
+  empty build folder ran `make signoff` (SIGNOFF PASS on both
+  configurations, figures renewed in `runs/signoff.csv`) and then
+  `make release` (still running at this commit).
+  [runs/release_1_0.rst](runs/release_1_0.rst) is the run record.
+- Revision A: RTL at full size and frozen, bench (nine runs), coverage,
+  protocol models, floorplan, grid, scan (16 chains), clock tree, routing,
+  GDS, and every project check (floorplan and outline, commands, design
+  targets, clocks, routed slack, port slack, views, scan shift, self-test
+  of 23 planted faults, early run, equivalence of the routed netlist, reset,
+  lane count, discard proof, slot claims).
+- Revision B: the ECO on revision A's routed layout (148 pins and their
+  port buffers moved, found by name), its routing, equivalence with the
+  unchanged RTL, views, clock, target, port and view checks, and scan
+  shift. CI runs the ECO and these checks.
+- Hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF,
+  netlist, SPEF, SDC of both modes) in `build/handoff/rev_a` and
+  `build/handoff/rev_b`, checked against the pin plan, the netlist and the
+  routed timing, and described in [doc/integration.rst](doc/integration.rst).
+- The layout scripts keep to OpenROAD's commands and options; the layout
+  tool's own ones stand in hooks under `tools/` (`make check-commands`).
 
 Open, or passed with a known gap:
 
-- Three mutants survive and have no directed test that catches them; the
-  bar of 85% is met. By reasoning, not by proof, none of them changes a
-  checked output: the pixel gate's force-open term only decides what a
-  pixel register holds between reset and its first write, which
-  `m_axis_tdata` shows only while `m_axis_tvalid` is low; a dead word that
-  the row writer's queue forgets to drop writes a row that the next frame
-  rewrites before any read, since each bank is written by one queue in
-  order, and only delays that queue; and a claim of a slot that the frame
-  already owns rewrites the same owner and row. See
-  [runs/signoff_rev_a.rst](runs/signoff_rev_a.rst).
+- The sign-off bench catches 27 of its 30 mutants (the bar is 85%). The
+  other three change no port value that its runs read. Each is caught by a
+  project check that looks inside the design (`make survivors`), not by the
+  sign-off bench.
 - The sign-off command's equivalence rests 22 of 46,022 compare points on
-  random cycles; the project's own equivalence run proves the whole routed
-netlist equal to the RTL in functional mode (`scan_en` and `test_mode`
-held at 0), and does not look at glitches on clocks and resets.
-- Paths through the SRAMs, their power and IR drop rest on the SRAM's typical
-  view and are estimates; DRC ran on 92 of 459 windows; crossings were not
-  searched in `shift` mode.
-- The revision B frozen exceptions name revision A's port buffers by
-  number; the ECO stops if a moved cell is not listed, so a revision A
-  rerun that renumbers them needs the list renewed.
+  random cycles. The project's own equivalence run proves the whole routed
+  netlist of each revision equal to the RTL in functional mode (`scan_en`
+  and `test_mode` held at 0), without glitches on clocks and resets.
+- Paths through the SRAMs, their power and IR drop rest on the SRAM's
+  typical view and are estimates. DRC ran on 92 of the die's 459 windows.
+  Crossings were not searched in `shift` mode.
+- Setup margin at SS is smaller than in the earlier runs (+18.7 ps in
+  revision A, against +30.9 ps), because the held port buffers changed the
+  repair (see the run record).
+- The Liberty models' clock-to-output arcs are scaled by the block's
+  derate after the layout tool writes them, because its model writer
+  leaves the derate out. There is no timing model of `shift` mode.
+- The port report times with the router's extraction, a few picoseconds
+  off sign-off's. `make check-commands` does not read options passed in a
+  list expanded with `{*}`. The picture scripts have no planted-fault test.
+- A clean-clone CI run of commit e91731c passed 23 of 23 steps in 36
+  minutes on 6 threads, beside another build; CI aims at 30 minutes.
 
 ## Using the repository
 
 You need the machine's installed tools: the sign-off command `signoff`, the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), and the open tools Verilator,
-OpenROAD, Yosys and KLayout. Build results go to `build/`, which you can make
-a link to a cache folder.
+OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
+`build/`, which you can make a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command of CI: sign-off bench (lock, design, bench, coverage, mutants), layout through routing and GDS, the project's layout checks (floorplan, targets, clocks, routed slack), the scan shift, the checks' self-test, the early sign-off run, equivalence of the routed netlist with the RTL, and the four-state reset and lane-count tests. `.ci/run` runs the same steps one by one. |
-| `make final views` | Synthesis, floorplan, power grid, placement with scan, clock tree, routing, fill, GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/final/`. |
-| `make signoff` | Everything above from a clean checkout, the project's checks and tests (floorplan, clocks, targets, slack, scan shift, self-test, early run, equivalence, reset, lanes), then the whole sign-off run of revision A. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
-| `make bench`, `make lanes`, `make reset-x`, `make scan-shift` | The sign-off bench; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains of the routed netlist. |
-| `make selftest` | Each project check on a copy of the build with one planted fault, which it must catch (12 cases). |
-| `make revb-signoff` | Revision B: the I/O ECO on revision A's routed layout, its views, equivalence, clock and target checks, and its whole sign-off run. |
+| `make` | Synthesis, floorplan, power grid, placement with scan, clock tree, routing, fill and GDS of revision A, the revision B ECO, the hand-off views of both revisions in `build/handoff/rev_a` and `build/handoff/rev_b`, and the layout pictures under `runs/`. |
+| `make signoff` | From a clean checkout: both revisions, their views, every project check of each, then the sign-off command on both configurations. It fails unless both give SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make release` | The sign-off command's release bars on both configurations, on the build that `make signoff` left. |
+| `make test` | The test command of CI: the sign-off bench, the layout of revision A, its project checks, the self-test, the early run, equivalence, the reset, lane-count, discard and slot-claim tests, and the revision B ECO with its equivalence, clock, target, port and view checks. `.ci/run` runs the same steps one by one. |
+| `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views` | The project's checks of revision A; the `revb-` targets run them on revision B. [doc/checks.rst](doc/checks.rst) says what each holds. |
+| `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `slot-claims` | The sign-off bench; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the slot-claim check on every bench run. |
+| `make selftest`, `make survivors` | Each project check on a copy of the build with one planted fault, which it must catch (23 cases); the three mutants that the sign-off bench leaves, each on a copy of the RTL. |
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
 
 The design is flat, so there is one sign-off level and no flat-timing
@@ -115,9 +143,10 @@ script across a hierarchy.
 
 - [doc/spec.rst](doc/spec.rst): architecture, sizes and margins, clocking, floorplan, power grid.
 - [doc/interface.rst](doc/interface.rst): ports, registers and behavior, enough to verify from.
+- [doc/integration.rst](doc/integration.rst): pins, budgets, clocks, power and views of both revisions.
 - [doc/units.rst](doc/units.rst): the units and the signals between them.
 - [doc/protocol.rst](doc/protocol.rst): the model-checked row-window protocol.
 - [doc/design_review.rst](doc/design_review.rst): the review table.
 - [doc/checks.rst](doc/checks.rst): the project's own checks and the fault that each is seen to fail on.
 - [runs/README.rst](runs/README.rst): the table of runs and their records.
-- [tools/README.rst](tools/README.rst): which tool runs each step, and their versions.
+- [tools/README.rst](tools/README.rst): which tool runs each step, the hooks that hold their own commands, and their versions.
