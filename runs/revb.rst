@@ -194,7 +194,14 @@ cycles, three surviving mutants, SRAM paths on the typical view).
 
 ``make revb-scan-shift`` shifted all 16 chains of the revision B netlist
 (16 passed, 0 failed), and ``make revb-picture`` drew
-``runs/layout_rev_b.png``.
+``runs/layout_rev_b.png``. The pictures below are redrawn from the layout of
+release 1.0 (``release_1_0.rst``), whose ECO made the same moves.
+
+.. image:: layout_rev_b.png
+   :alt: Revision B floorplan with the output stream on the east half of the north edge
+
+.. image:: layout_rev_b_routing.png
+   :alt: Revision B, every signal wire
 
 Not checked
 -----------
