@@ -120,7 +120,7 @@ an empty folder, 8 threads:
 .. code-block:: text
 
    make signoff THREADS=8 SIGNOFF_ARGS=--record     84 minutes, exit 0
-   make release THREADS=8                           still running at this commit
+   make release THREADS=8                           52 minutes, exit 0
 
 ``make signoff`` built revision A from synthesis to GDS, ran the revision B
 ECO on it, built the hand-off views of both, ran every project check of
@@ -140,7 +140,9 @@ on the same build, with the record check against the renewed file:
 
 .. code-block:: text
 
-   (still running at this commit)
+   SIGNOFF PASS descan_resampler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS descan_resampler_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed (each configuration)
 
 Figures of the release run
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

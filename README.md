@@ -20,7 +20,7 @@ nets, and the pins by interface. The router's view of all wires is
 [runs/layout_rev_a_routing.png](runs/layout_rev_a_routing.png); revision B's
 pictures are in [runs/revb.rst](runs/revb.rst).
 
-**This is release 1.0.** Both revisions were signed off from a clean clone of commit d3be287 with an empty build folder: `make signoff` gave SIGNOFF PASS on revision A (28 checks passed) and on revision B (29 passed), and its figures are in `runs/signoff.csv` and the table below. The release bars (`make release`, the sign-off command with `--release` on both configurations) were still running when this README was written. The record is [runs/release_1_0.rst](runs/release_1_0.rst).
+**This is release 1.0.** Both revisions were signed off from a clean clone of commit d3be287 with an empty build folder: `make signoff` gave SIGNOFF PASS on revision A (28 checks passed) and on revision B (29 passed), and its figures are in `runs/signoff.csv` and the table below. Then `make release` ran the sign-off command with `--release` on both configurations of the same build: SIGNOFF PASS on revision A (29 passed) and revision B (30 passed), the record check matching all 18 figures of each. The record is [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ Closed:
 - Release 1.0 of both revisions: a clean clone of commit d3be287 with an
   empty build folder ran `make signoff` (SIGNOFF PASS on both
   configurations, figures renewed in `runs/signoff.csv`) and then
-  `make release` (still running at this commit).
+  `make release` (SIGNOFF PASS on revision A, 29 passed, and on revision B, 30 passed, with the record check matching all 18 figures of each).
   [runs/release_1_0.rst](runs/release_1_0.rst) is the run record.
 - Revision A: RTL at full size and frozen, bench (nine runs), coverage,
   protocol models, floorplan, grid, scan (16 chains), clock tree, routing,
