@@ -45,3 +45,26 @@ set scan_exclude {u_reset_clk u_reset_pclk}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_bin 10.0
+
+# Spare cells
+set spare_prefix spare
+set spare_tile 27.0
+set spare_split_cells 1600
+set spare_min_row_share 0.25
+set spare_mix {
+  inv   INVx2_ASAP7_75t_L       2
+  buf   BUFx4_ASAP7_75t_L       2
+  nand2 NAND2x1_ASAP7_75t_L     2
+  nor2  NOR2x1_ASAP7_75t_L      2
+  aoi22 AOI22x1_ASAP7_75t_L     1
+  oai22 OAI22x1_ASAP7_75t_L     1
+  xor2  XOR2x1_ASAP7_75t_L      1
+  ao22  AO22x1_ASAP7_75t_L      1
+  dff   DFFHQNx1_ASAP7_75t_L    2
+  dffr  DFFASRHQNx1_ASAP7_75t_L 1
+  icg   ICGx2_ASAP7_75t_SL      1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_clock_pins {CLK}
+set spare_high_pins {SETN RESETN}

@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/spares.tcl
 load_stage place
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -80,8 +81,15 @@ set_dont_touch {clk_trunk_drive clk_root}
 set_dont_touch clk_trunk
 
 # Collect the clock gates' outputs, which need trees of their own below the trunk
-set gated_nets {}
+# The spare clock gates clock nothing and are left as they stand.
+set clock_gates {}
 foreach gate [get_cells -quiet -filter "is_clock_gate" *] {
+  if {![string match ${spare_prefix}_c* [get_full_name $gate]]} {
+    lappend clock_gates $gate
+  }
+}
+set gated_nets {}
+foreach gate $clock_gates {
   set net [get_nets -quiet -of_objects [get_pins [get_full_name $gate]/GCLK]]
   if {[llength $net]} {
     lappend gated_nets [get_full_name $net]
@@ -90,7 +98,7 @@ foreach gate [get_cells -quiet -filter "is_clock_gate" *] {
 puts "Clock tree: [llength $gated_nets] clock gates"
 
 # Swap the clock gates to SLVT, because the slowest gated branch sets the depth of the whole tree
-foreach gate [get_cells -quiet -filter "is_clock_gate" *] {
+foreach gate $clock_gates {
   if {[regsub {_ASAP7_75t_L$} [get_property $gate ref_name] {_ASAP7_75t_SL} faster]} {
     replace_cell $gate $faster
   }
@@ -142,6 +150,9 @@ puts [format "Clock tree: clk_root at (%.1f, %.1f)" [expr {[lindex $location 0] 
 set pclk_net [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $pclk_net -buf_list $pclk_cells {*}[tree_skew_bound 40]
 report_cts
+
+# Hold the spare flops and clock gates now that they hang on the trees
+spare_hold all
 
 # Time the tree as sign-off does: constraints again, with the tree built
 # The port delays count from the registers' mean clock arrival, so the constraints are read once

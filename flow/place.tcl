@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 load_stage pdn
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -35,7 +36,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Placement: $renamed port buffers named after their ports"
+
+# Insert the spare clusters where the cells landed, then legalize everything
+spare_insert
 detailed_placement
+spare_hold gates
 
 # Repair slew, load and setup at the slow corner
 estimate_parasitics -placement
