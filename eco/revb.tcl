@@ -21,6 +21,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Record each spare cell's place and connections, which the ECO must neither move nor use
+proc spare_state {} {
+  global spare_prefix
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ${spare_prefix}_c* [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $state
+}
+set start_spares [spare_state]
+if {[dict size $start_spares] == 0} {
+  error "revision A holds no spare cells named ${spare_prefix}_c*"
+}
+puts "ECO: [dict size $start_spares] spare cells held"
+
 # Time the start on its routed wires
 proc report_slack {label} {
   foreach corner {ss ff} {
@@ -142,10 +165,18 @@ puts "ECO: moved [llength $port_buffers] port buffers, [llength $path_nets] nets
 # Hold every start cell and net but the port buffers and the stream paths' nets
 # Repair may then only buffer those nets and resize the port buffers, so that the clock tree and
 # every other path stay as revision A routed them.
+set held_before {}
 foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set held_before [$inst getName] 1
+  }
   $inst setDoNotTouch [expr {$inst ni $port_buffers}]
 }
+set nets_held_before {}
 foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set nets_held_before [$net getName] 1
+  }
   $net setDoNotTouch 1
 }
 foreach net $path_nets {
@@ -161,11 +192,13 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}[repair_in_place] \
   -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 report_slack "repaired, estimated"
+
+# Give back revision A's holds, such as the port buffers and the spare cells with their tie nets
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  $inst setDoNotTouch [dict exists $held_before [$inst getName]]
 }
 foreach net [$block getNets] {
-  $net setDoNotTouch 0
+  $net setDoNotTouch [dict exists $nets_held_before [$net getName]]
 }
 
 # Legalize the new and moved cells around the held ones
@@ -252,6 +285,19 @@ if {[llength $unlisted]} {
   error "[llength $unlisted] moved cells are not among the frozen exceptions of $config, such as [lrange $unlisted 0 4]"
 }
 puts "ECO: all [llength $moved] moved cells match the [llength $patterns] frozen exceptions of $config"
+
+# Stop where a spare cell moved, changed or took a new connection
+set changed_spares {}
+set end_spares [spare_state]
+dict for {name state} $start_spares {
+  if {![dict exists $end_spares $name] || [dict get $end_spares $name] ne $state} {
+    lappend changed_spares $name
+  }
+}
+if {[llength $changed_spares] || [dict size $end_spares] != [dict size $start_spares]} {
+  error "the ECO changed [llength $changed_spares] spare cells, such as [lrange $changed_spares 0 4], and left [dict size $end_spares] of [dict size $start_spares]"
+}
+puts "ECO: all [dict size $start_spares] spare cells stand as revision A left them"
 
 # Take the wires off every net whose pins moved, so that the router draws them anew
 set nets {}

@@ -19,7 +19,7 @@ except = [
     # Port buffers of the output stream, named after their ports and moved under their pins
     "portbuf_m_axis_*"
 ]
-reason = "the output stream moves to the east half of the north edge, and each of its port buffers is moved under its pin; nothing else moves"
+reason = "the output stream moves to the east half of the north edge, and each of its port buffers is moved under its pin; nothing else moves, the spare cells included, which the ECO holds and neither moves nor connects"
 
 [[mode]]
 name = "func"
