@@ -30,7 +30,7 @@ proc microns {box} {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# Write the die, the SRAMs, the logic cells and the signal pins
+# Write the die, the SRAMs, the logic cells, the spare cells and the signal pins
 puts $out "die [microns [$block getDieArea]]"
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getType] {
@@ -39,6 +39,9 @@ foreach inst [$block getInsts] {
     }
     CORE - CORE_TIEHIGH - CORE_TIELOW {
       puts $out "cell [microns [$inst getBBox]]"
+      if {[regexp "^${spare_prefix}_c(\\d+)_" [$inst getName] -> cluster]} {
+        puts $out "spare $cluster [microns [$inst getBBox]]"
+      }
     }
   }
 }

@@ -33,6 +33,7 @@ STYLES = {
     "pclk tree": (0x807DBA, 0x807DBA, 1, False),
     "clk tree": (0xF16913, 0xF16913, 1, False),
     "clk trunk": (0xCB181D, 0xCB181D, 4, False),
+    "spare cluster": (0x00A651, 0x005A32, 1, True),
 }
 for label, pattern, color in INTERFACES:
     STYLES[label] = (color, color, 1, True)
@@ -42,6 +43,7 @@ lef_files = []
 die = None
 macros = []
 cells = []
+spares = {}
 pins = []
 clock_nets = {}
 with open(list_file) as listing:
@@ -58,6 +60,8 @@ with open(list_file) as listing:
             macros.append((fields[1], pya.DBox(*map(float, fields[2:6]))))
         elif kind == "cell":
             cells.append(pya.DBox(*map(float, fields[1:5])))
+        elif kind == "spare":
+            spares.setdefault(fields[1], []).append(pya.DBox(*map(float, fields[2:6])))
         elif kind == "pin":
             pins.append((fields[1], pya.DBox(*map(float, fields[2:6]))))
         elif kind == "clock":
@@ -65,9 +69,10 @@ with open(list_file) as listing:
             clock_nets[net.replace("\\", "")] = f"{clock} {role}"
         else:
             sys.exit(f"picture: {list_file}:{number}: unknown line '{line.strip()}'")
-if die is None or not macros or not cells or not pins or not clock_nets:
-    sys.exit(f"picture: {list_file} lacks the die, macros, cells, pins or clock nets")
-print(f"picture: {len(macros)} macros, {len(cells)} cells, {len(pins)} pin shapes, {len(clock_nets)} clock nets")
+if die is None or not macros or not cells or not spares or not pins or not clock_nets:
+    sys.exit(f"picture: {list_file} lacks the die, macros, cells, spare cells, pins or clock nets")
+print(f"picture: {len(macros)} macros, {len(cells)} cells, {len(spares)} spare clusters, {len(pins)} pin shapes, "
+      f"{len(clock_nets)} clock nets")
 
 picture = pya.Layout()
 picture.dbu = 0.001
@@ -88,6 +93,13 @@ top.shapes(layers["cells"]).insert(region.sized(closing).sized(-closing))
 # Draw the SRAMs
 for name, box in macros:
     top.shapes(layers["macro"]).insert(box)
+
+# Mark each spare cluster by the box around its cells, widened to show at the picture's scale
+for boxes in spares.values():
+    outline = pya.DBox()
+    for box in boxes:
+        outline += box
+    top.shapes(layers["spare cluster"]).insert(outline.enlarged(0.8, 0.8))
 
 # Read the routing and keep the clock nets' wires
 options = pya.LoadLayoutOptions()
@@ -192,8 +204,8 @@ for name, box in macros:
 
 # Add the title and a legend below the layout
 rows = [
-    ("", [("SRAM macro", "macro"), ("standard cells", "cells"), ("clk trunk (M6, M7)", "clk trunk"),
-          ("clk tree (no leaf nets)", "clk tree"), ("pclk tree", "pclk tree")]),
+    ("", [("SRAM macro", "macro"), ("standard cells", "cells"), ("spare cell cluster", "spare cluster")]),
+    ("Clocks:", [("clk trunk (M6, M7)", "clk trunk"), ("clk tree (no leaf nets)", "clk tree"), ("pclk tree", "pclk tree")]),
     ("Pins:", [(label, label) for label, pattern, color in INTERFACES]),
 ]
 row_height = 20
