@@ -1,0 +1,487 @@
+# Spare cell report
+
+set script [file normalize [info script]]
+set project [file dirname [file dirname $script]]
+source $project/flow/config.tcl
+source $project/flow/spares.tcl
+set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "descan_resampler"}]
+set build_dir [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$project/build"}]]
+set layout [expr {[info exists ::env(SPARE_REPORT_DEF)] ? $::env(SPARE_REPORT_DEF) : "$build_dir/final/$design.def"}]
+set database [expr {[info exists ::env(SPARE_REPORT_DB)] ? $::env(SPARE_REPORT_DB) : "$build_dir/final/$design.odb"}]
+set sdc [expr {[info exists ::env(SPARE_REPORT_SDC)] ? $::env(SPARE_REPORT_SDC) : "$project/constraints/func.sdc"}]
+set output [expr {[info exists ::env(SPARE_REPORT)] ? $::env(SPARE_REPORT) : "$build_dir/final/spares.txt"}]
+
+# Distance bound
+# The bound is the largest distance measured on revision A's routed layout (27.7 um) with about
+# 8% margin, so that a later change that leaves part of the rows without a spare nearby fails.
+set max_distance [expr {[info exists ::env(SPARE_MAX_DISTANCE)] ? $::env(SPARE_MAX_DISTANCE) : 30.0}]
+set bound_basis "the largest distance on revision A's routed layout, 27.7 um, with about 8% margin"
+set sample_step 1.0
+
+foreach file [list $layout $database $sdc] {
+  if {![file readable $file]} {
+    puts "Spare report: FAIL cannot read $file"
+    exit 1
+  }
+}
+
+set report {}
+proc say {line} {
+  global report
+  lappend report $line
+  puts $line
+}
+set failures {}
+proc fail {message} {
+  global failures
+  lappend failures $message
+}
+
+# Read the hold state of every spare from the database
+# A DEF carries neither dont_touch nor the FIRM status, so these come from the database that the
+# DEF was written with, read and cleared before the DEF.
+read_db $database
+set held_cells {}
+set held_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}_c* [$inst getName]]} {
+    dict set held_cells [$inst getName] [list [$inst isDoNotTouch] [$inst getPlacementStatus]]
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match ${spare_prefix}_c* [$net getName]]} {
+    dict set held_nets [$net getName] [$net isDoNotTouch]
+  }
+}
+ord::clear
+
+# Read the layout at the typical corner
+foreach vt $vt_tags {
+  set flavor [dict get {L LVT SL SLVT R RVT} $vt]
+  foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % ${flavor}_TT_nldm] $group]
+  }
+}
+read_liberty $platform_dir/lib/NLDM/$macro_master.lib
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_tags {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/$macro_master.lef
+read_def $layout
+set ::clock_tree_built 1
+read_sdc $sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+say "Spare cells of $design"
+say "Layout [file tail $layout], hold state from [file tail $database], constraints [file tail $sdc]"
+say ""
+
+# Expected mix of a cluster
+set expected {}
+set planned {}
+foreach {kind master number} [list {*}$spare_mix tielo $spare_tie_low 1 tiehi $spare_tie_high 1] {
+  dict set expected $kind $number
+  dict set planned $kind $master
+}
+
+# Find the spares by name
+set clusters {}
+set spares {}
+set kind_counts {}
+set standard_cells 0
+set unnamed {}
+set wrong_masters {}
+set other_vt {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {![$master isBlock] && [string match CORE* $type] && $type ni {CORE_SPACER CORE_WELLTAP}} {
+    incr standard_cells
+  }
+  set name [$inst getName]
+  if {![string match ${spare_prefix}_c* $name]} {
+    continue
+  }
+  if {[regexp "^${spare_prefix}_c(\\d+)_(tielo|tiehi)\$" $name -> cluster kind]} {
+    set index 0
+  } elseif {![regexp "^${spare_prefix}_c(\\d+)_(\[a-z0-9\]+)_(\\d+)\$" $name -> cluster kind index]
+            || ![dict exists $expected $kind] || $kind in {tielo tiehi}} {
+    lappend unnamed $name
+    continue
+  }
+  set cell [$master getName]
+  set planned_cell [dict get $planned $kind]
+  if {[regsub {_ASAP7_75t_\w+$} $cell {}] ne [regsub {_ASAP7_75t_\w+$} $planned_cell {}]} {
+    lappend wrong_masters "$name is $cell"
+  } elseif {$cell ne $planned_cell} {
+    dict incr other_vt "$cell (planned $planned_cell)"
+  }
+  dict lappend clusters $cluster [list $kind $index $inst]
+  dict set spares $name [list $cluster $kind $inst]
+  dict incr kind_counts $kind
+}
+if {![dict size $spares]} {
+  puts "Spare report: FAIL no cell named ${spare_prefix}_c* in $layout"
+  exit 1
+}
+if {[llength $unnamed]} {
+  fail "[llength $unnamed] cells carry the spare prefix but no known kind, such as [lindex $unnamed 0]"
+}
+if {[llength $wrong_masters]} {
+  fail "[llength $wrong_masters] spares are not the cell of their kind, such as [lindex $wrong_masters 0]"
+}
+
+# Count by kind
+say "Cells by kind"
+say [format "  %-6s %-26s %6s %6s" kind cell each cells]
+dict for {kind number} $expected {
+  set count [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]
+  say [format "  %-6s %-26s %6d %6d" $kind [dict get $planned $kind] $number $count]
+}
+say [format "  %-6s %-26s %6d %6d" total "" [tcl::mathop::+ {*}[dict values $expected]] [dict size $spares]]
+dict for {cell count} $other_vt {
+  say "  Note: $count spares are $cell, another threshold voltage of the same cell"
+}
+say ""
+
+# Check each cluster complete
+set numbers [lsort -integer [dict keys $clusters]]
+set complete {}
+set incomplete {}
+set centers {}
+foreach cluster $numbers {
+  set have {}
+  set x0 {}
+  foreach member [dict get $clusters $cluster] {
+    lassign $member kind index inst
+    dict lappend have $kind $index
+    set box [$inst getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  set missing {}
+  dict for {kind number} $expected {
+    set indices [expr {[dict exists $have $kind] ? [lsort -integer [dict get $have $kind]] : {}}]
+    set wanted {}
+    for {set index 0} {$index < $number} {incr index} {
+      lappend wanted $index
+    }
+    if {$indices ne $wanted} {
+      lappend missing "$kind [llength $indices] of $number"
+    }
+  }
+  dict set centers $cluster [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  if {[llength $missing]} {
+    lappend incomplete $cluster
+    fail "cluster $cluster is incomplete: [join $missing {, }]"
+  } else {
+    lappend complete $cluster
+  }
+}
+set gaps [expr {[lindex $numbers end] + 1 - [llength $numbers]}]
+if {$gaps} {
+  fail "$gaps cluster numbers between 0 and [lindex $numbers end] have no cell"
+}
+say "Clusters: [llength $numbers], [llength $complete] complete, [llength $incomplete] incomplete"
+say [format "  %-7s %-5s %9s %9s" cluster cells "x (um)" "y (um)"]
+foreach cluster $numbers {
+  lassign [dict get $centers $cluster] x y
+  say [format "  %-7d %-5d %9.2f %9.2f%s" $cluster [llength [dict get $clusters $cluster]] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$cluster in $incomplete ? "  incomplete" : ""}]]
+}
+say ""
+
+# Check every spare pin
+# Inputs sit on their own cluster's tie nets, clock pins on a net that carries a clock, outputs
+# drive nothing, and no net of a spare but a clock net reaches a cell outside its cluster.
+set floating {}
+set wrong_tie {}
+set unclocked {}
+set driving {}
+set shared {}
+set scan_pins {}
+set checked_nets {}
+set clock_nets {}
+set pin_count 0
+dict for {name data} $spares {
+  lassign $data cluster kind inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr pin_count
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$pin in {SI SE} && $kind ne "icg"} {
+      lappend scan_pins $name/$pin
+    }
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        lappend floating $name/$pin
+      } elseif {$pin in $spare_clock_pins} {
+        if {![llength [get_property [get_pins $name/$pin] clocks]]} {
+          lappend unclocked "$name/$pin on [$net getName]"
+        }
+        dict set clock_nets [$net getName] 1
+      } else {
+        set tie [expr {$pin in $spare_high_pins ? "hi" : "lo"}]
+        if {[$net getName] ne "${spare_prefix}_c${cluster}_$tie"} {
+          lappend wrong_tie "$name/$pin on [$net getName]"
+        }
+        dict set checked_nets [$net getName] $cluster
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {$kind in {tielo tiehi}} {
+        set tie [expr {$kind eq "tielo" ? "lo" : "hi"}]
+        if {$net eq "NULL" || [$net getName] ne "${spare_prefix}_c${cluster}_$tie"} {
+          lappend wrong_tie "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        } else {
+          dict set checked_nets [$net getName] $cluster
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend driving "$name/$pin on [$net getName]"
+      }
+    }
+  }
+}
+dict for {net_name cluster} $checked_nets {
+  set net [$block findNet $net_name]
+  if {[llength [$net getBTerms]]} {
+    lappend shared "$net_name reaches a port"
+  }
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    set owner [[$iterm getInst] getName]
+    if {![dict exists $spares $owner] || [lindex [dict get $spares $owner] 0] != $cluster} {
+      lappend shared "$net_name reaches $owner/[[$iterm getMTerm] getName]"
+    }
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  if {$drivers != 1} {
+    lappend shared "$net_name has $drivers drivers"
+  }
+}
+foreach {list message} {
+  floating "spare inputs floating"
+  wrong_tie "spare pins off their cluster's tie net"
+  unclocked "spare clock pins without a clock"
+  driving "spare outputs driving a net"
+  shared "spare tie nets reaching a cell outside their cluster"
+  scan_pins "spare scan pins"
+} {
+  set items [set $list]
+  if {[llength $items]} {
+    fail "$message: [llength $items], such as [lindex $items 0]"
+  }
+}
+say "Connections: $pin_count signal pins of [dict size $spares] spares"
+say [format "  %-52s %6d" "inputs floating" [llength $floating]]
+say [format "  %-52s %6d" "pins off their cluster's tie net" [llength $wrong_tie]]
+say [format "  %-52s %6d" "clock pins without a clock" [llength $unclocked]]
+say [format "  %-52s %6d" "outputs that drive a net" [llength $driving]]
+say [format "  %-52s %6d" "tie nets reaching a cell outside the cluster" [llength $shared]]
+say [format "  %-52s %6d" "scan pins (none on a chain)" [llength $scan_pins]]
+say [format "  %-52s %6d" "clock nets that spare clock pins share" [dict size $clock_nets]]
+say ""
+
+# Check the hold state
+set loose {}
+set unfixed {}
+dict for {name data} $spares {
+  if {![dict exists $held_cells $name]} {
+    lappend loose "$name is not in the database"
+    continue
+  }
+  lassign [dict get $held_cells $name] dont_touch status
+  if {!$dont_touch} {
+    lappend loose $name
+  }
+  if {$status ne "FIRM"} {
+    lappend unfixed "$name is $status"
+  }
+}
+set loose_nets {}
+dict for {net_name dont_touch} $held_nets {
+  if {!$dont_touch} {
+    lappend loose_nets $net_name
+  }
+}
+if {[dict size $held_nets] != 2 * [llength $numbers]} {
+  fail "the database holds [dict size $held_nets] spare tie nets, not [expr {2 * [llength $numbers]}]"
+}
+if {[llength $loose]} {
+  fail "[llength $loose] spares lack dont_touch, such as [lindex $loose 0]"
+}
+if {[llength $loose_nets]} {
+  fail "[llength $loose_nets] spare tie nets lack dont_touch, such as [lindex $loose_nets 0]"
+}
+if {[llength $unfixed]} {
+  fail "[llength $unfixed] spares are not FIRM, such as [lindex $unfixed 0]"
+}
+say "Hold state: [expr {[dict size $spares] - [llength $loose]}] of [dict size $spares] spares with dont_touch,\
+  [expr {[dict size $spares] - [llength $unfixed]}] FIRM, [expr {[dict size $held_nets] - [llength $loose_nets]}]\
+  of [dict size $held_nets] tie nets with dont_touch"
+say ""
+
+# Identify split and base tiles
+# The insertion cut the core into base tiles and split the dense ones in four, with one cluster a
+# tile, numbered in the order of the tiles (by line, then column). The routed cell counts no longer
+# give the insertion's split, so each cluster is put in the base tile that holds its center; a
+# base tile with more than one cluster, or whose one cluster stands at a quarter's center, was
+# split. The result is used only if the cluster numbers rise through the tiles in that order.
+set rows [spare_row_boxes]
+set core [$block getCoreArea]
+set columns [expr {max(1, round(([$core xMax] - [$core xMin]) / ($spare_tile * $dbu)))}]
+set lines [expr {max(1, round(([$core yMax] - [$core yMin]) / ($spare_tile * $dbu)))}]
+set tile_width [expr {([$core xMax] - [$core xMin]) / double($columns)}]
+set tile_height [expr {([$core yMax] - [$core yMin]) / double($lines)}]
+set tile_clusters {}
+set tiles_known 1
+set previous -1
+foreach cluster $numbers {
+  lassign [dict get $centers $cluster] x y
+  set column [expr {max(0, min($columns - 1, int(($x - [$core xMin]) / $tile_width)))}]
+  set line [expr {max(0, min($lines - 1, int(($y - [$core yMin]) / $tile_height)))}]
+  set tile [expr {$line * $columns + $column}]
+  if {$tile < $previous} {
+    set tiles_known 0
+  }
+  set previous $tile
+  dict lappend tile_clusters "$column $line" $cluster
+}
+set split_cells {}
+dict for {cell members} $tile_clusters {
+  lassign $cell column line
+  set x_middle [expr {[$core xMin] + ($column + 0.5) * $tile_width}]
+  set y_middle [expr {[$core yMin] + ($line + 0.5) * $tile_height}]
+  lassign [dict get $centers [lindex $members 0]] x y
+  set off_middle [expr {abs($x - $x_middle) + abs($y - $y_middle)}]
+  set off_quarter [expr {abs(abs($x - $x_middle) - $tile_width / 4) + abs(abs($y - $y_middle) - $tile_height / 4)}]
+  if {[llength $members] > 1 || $off_quarter < $off_middle} {
+    dict set split_cells $cell 1
+  }
+}
+if {$tiles_known} {
+  set split_clusters 0
+  dict for {cell -} $split_cells {
+    incr split_clusters [llength [dict get $tile_clusters $cell]]
+  }
+  say "Tiles: $columns x $lines base tiles of $spare_tile um, [dict size $split_cells] of them split in four;\
+    $split_clusters clusters in split tiles, [expr {[llength $numbers] - $split_clusters}] in base tiles"
+} else {
+  say "Tiles: the cluster numbers do not follow the tile order, so split and base tiles are not told\
+    apart and the distance is given for the whole core only"
+}
+say ""
+
+# Measure the distance from the rows to the nearest complete cluster
+# Points are taken every sample step along the middle of each row, and the distance is the
+# Manhattan one, as a wire would run.
+set step [expr {round($sample_step * $dbu)}]
+set targets [lmap cluster $complete {dict get $centers $cluster}]
+set worst {all {0 {} {}} split {0 {} {}} base {0 {} {}}}
+set points {all 0 split 0 base 0}
+if {[llength $targets]} {
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    set y [expr {($y0 + $y1) / 2}]
+    set by_height [lsort -real -index 0 [lmap target $targets {
+      lassign $target cx cy
+      list [expr {abs($cy - $y)}] $cx $cy
+    }]]
+    set line [expr {min($lines - 1, int(($y - [$core yMin]) / $tile_height))}]
+    for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+      set best ""
+      foreach target $by_height {
+        lassign $target dy cx cy
+        if {$best ne "" && $dy >= $best} {
+          break
+        }
+        set distance [expr {$dy + abs($cx - $x)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest [list $cx $cy]
+        }
+      }
+      set column [expr {min($columns - 1, int(($x - [$core xMin]) / $tile_width))}]
+      set area [expr {[dict exists $split_cells "$column $line"] ? "split" : "base"}]
+      foreach group [list all $area] {
+        dict incr points $group
+        if {$best > [lindex [dict get $worst $group] 0]} {
+          dict set worst $group [list $best [list $x $y] $nearest]
+        }
+      }
+    }
+  }
+} else {
+  fail "no complete cluster to measure the distance to"
+}
+if {[dict get $points all] == 0} {
+  fail "no row point to measure the distance from"
+}
+say "Distance from the rows to the nearest complete cluster's center (Manhattan, rows sampled every $sample_step um)"
+say [format "  %-10s %8s %14s %22s %22s" tiles points "largest (um)" "at (um)" "cluster center (um)"]
+foreach group [expr {$tiles_known ? {all split base} : {all}}] {
+  lassign [dict get $worst $group] distance at nearest
+  if {[dict get $points $group] == 0} {
+    say [format "  %-10s %8d %14s" $group 0 -]
+    continue
+  }
+  say [format "  %-10s %8d %14.2f %22s %22s" $group [dict get $points $group] [expr {double($distance) / $dbu}] \
+    [format "(%.1f, %.1f)" {*}[lmap v $at {expr {double($v) / $dbu}}]] \
+    [format "(%.1f, %.1f)" {*}[lmap v $nearest {expr {double($v) / $dbu}}]]]
+}
+set largest [expr {double([lindex [dict get $worst all] 0]) / $dbu}]
+say [format "  Bound %.1f um (%s), largest %.2f um" $max_distance $bound_basis $largest]
+if {$largest > $max_distance} {
+  fail [format "a row point lies %.2f um from the nearest complete cluster, over the bound of %.1f um" $largest $max_distance]
+}
+say ""
+
+# Measure area and leakage
+# Leakage is OpenSTA's estimate at the typical corner from the Liberty's state tables, with the
+# tied inputs at their constants and the rest at the default activity.
+set spare_area 0.0
+set spare_leakage 0.0
+set scene [sta::cmd_scene]
+dict for {name data} $spares {
+  set master [[lindex $data 2] getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  set spare_leakage [expr {$spare_leakage + [lindex [sta::instance_power [sta::find_instance $name] $scene] 2]}]
+}
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+say "Cost of the spares"
+say [format "  %-44s %12s" "spare cells" [dict size $spares]]
+say [format "  %-44s %12d" "standard cells (no fillers, taps)" $standard_cells]
+say [format "  %-44s %11.2f%%" "share of standard cells" [expr {100.0 * [dict size $spares] / $standard_cells}]]
+say [format "  %-44s %12.2f" "area (um2)" $spare_area]
+say [format "  %-44s %12.2f" "core area (um2)" $core_area]
+say [format "  %-44s %11.2f%%" "share of core area" [expr {100.0 * $spare_area / $core_area}]]
+say [format "  %-44s %12.3f" "leakage at TT, estimate (uW)" [expr {$spare_leakage * 1e6}]]
+say ""
+
+# Write the report and the verdict
+foreach failure $failures {
+  say "Spare report: FAIL $failure"
+}
+if {![llength $failures]} {
+  say "Spare report: PASS"
+}
+file mkdir [file dirname $output]
+set handle [open $output w]
+puts $handle [join $report \n]
+close $handle
+puts "Spare report: written to $output"
+if {[llength $failures]} {
+  exit 1
+}
