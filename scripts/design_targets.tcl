@@ -37,30 +37,44 @@ read_sdc $sdc
 set failures {}
 
 # Count the cells by threshold voltage
-# Fillers and tap cells have no logic and are left out.
-set counts {L 0 SL 0 R 0}
-set other 0
+# Fillers and tap cells have no logic and are left out. Spare cells, found by their prefix, are
+# counted apart, and the limit is judged both on the functional cells and on all cells, since the
+# spares stand in the layout as any other cell does.
+set counts {functional {L 0 SL 0 R 0 other 0} spare {L 0 SL 0 R 0 other 0}}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
     continue
   }
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavor]} {
-    dict incr counts $flavor
-  } else {
-    incr other
+  set group [expr {[string match ${spare_prefix}_c* [$inst getName]] ? "spare" : "functional"}]
+  if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavor]} {
+    set flavor other
   }
+  dict set counts $group $flavor [expr {[dict get $counts $group $flavor] + 1}]
 }
-set cells [expr {[tcl::mathop::+ {*}[dict values $counts]] + $other}]
+foreach flavor {L SL R other} {
+  dict set counts all $flavor [expr {[dict get $counts functional $flavor] + [dict get $counts spare $flavor]}]
+}
+set cells [tcl::mathop::+ {*}[dict values [dict get $counts all]]]
 if {$cells == 0} {
   error "design targets: $layout holds no standard cell"
 }
-set slvt_share [expr {100.0 * [dict get $counts SL] / $cells}]
-puts [format "Design targets: %d cells, LVT %d, SLVT %d, RVT %d, other %d" \
-  $cells [dict get $counts L] [dict get $counts SL] [dict get $counts R] $other]
-puts [format "Design targets: SLVT share %.2f%% (limit %.0f%%)" $slvt_share $max_slvt_share]
-if {$slvt_share > $max_slvt_share} {
-  lappend failures [format "SLVT share %.2f%% is over %.0f%%" $slvt_share $max_slvt_share]
+foreach {group label} {all "all cells" functional "functional cells" spare "spare cells"} {
+  set total [tcl::mathop::+ {*}[dict values [dict get $counts $group]]]
+  puts [format "Design targets: %s %d, LVT %d, SLVT %d, RVT %d, other %d" $label $total \
+    {*}[lmap flavor {L SL R other} {dict get $counts $group $flavor}]]
+  if {$group eq "spare"} {
+    continue
+  }
+  if {$total == 0} {
+    lappend failures "no $label to measure the SLVT share of"
+    continue
+  }
+  set slvt_share [expr {100.0 * [dict get $counts $group SL] / $total}]
+  puts [format "Design targets: SLVT share of %s %.2f%% (limit %.0f%%)" $label $slvt_share $max_slvt_share]
+  if {$slvt_share > $max_slvt_share} {
+    lappend failures [format "SLVT share of %s %.2f%% is over %.0f%%" $label $slvt_share $max_slvt_share]
+  }
 }
 
 # Follow a net back through buffers and inverters to the pin that drives it
@@ -102,9 +116,31 @@ proc registers_below {net} {
   return $found
 }
 
+# Split the clock gates and registers into functional and spare ones
+set gates {}
+set spare_gates {}
+foreach gate [get_cells -quiet -filter "is_clock_gate" *] {
+  if {[string match ${spare_prefix}_c* [get_full_name $gate]]} {
+    lappend spare_gates $gate
+  } else {
+    lappend gates $gate
+  }
+}
+set registers {}
+set spare_flops {}
+foreach cell [get_cells -quiet -filter "is_sequential" *] {
+  if {[get_property $cell is_clock_gate] || [get_property $cell is_memory]} {
+    continue
+  }
+  if {[string match ${spare_prefix}_c* [get_full_name $cell]]} {
+    lappend spare_flops $cell
+  } else {
+    lappend registers $cell
+  }
+}
+
 # Check every clock gate: a clock at its input, its test enable on scan_en, an enable from
 # logic, and registers behind it
-set gates [get_cells -quiet -filter "is_clock_gate" *]
 if {![llength $gates]} {
   lappend failures "no clock gate found"
 }
@@ -146,16 +182,59 @@ foreach gate $gates {
   }
 }
 
+# Check every spare clock gate clocks nothing, with ENA and SE tied
+set bad_spare_gates 0
+foreach gate $spare_gates {
+  set name [get_full_name $gate]
+  set problems {}
+  foreach pin_name {ENA SE} {
+    set from [source_pin [get_pins $name/$pin_name]]
+    if {$from eq "" || [get_property $from is_port] ||
+        ![string match TIE* [get_property [get_cells -of_objects $from] ref_name]]} {
+      lappend problems "$pin_name is not tied"
+    }
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name/GCLK]]
+  if {[llength $net]} {
+    set below [registers_below $net]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $below]} {
+      lappend problems "clocks [llength $below] registers, such as [get_full_name [lindex $below 0]]"
+    } elseif {[llength $loads]} {
+      lappend problems "GCLK drives [get_full_name [lindex $loads 0]]"
+    }
+  }
+  if {[llength $problems]} {
+    incr bad_spare_gates
+    lappend failures "spare gate $name: [join $problems {, }]"
+  }
+}
+
+# Check every spare flop has its data and controls tied
+set bad_spare_flops 0
+foreach flop $spare_flops {
+  set name [get_full_name $flop]
+  set problems {}
+  foreach pin [get_pins -of_objects $flop -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set from [source_pin $pin]
+    if {$from eq "" || [get_property $from is_port] ||
+        ![string match TIE* [get_property [get_cells -of_objects $from] ref_name]]} {
+      lappend problems "[get_property $pin name] is not tied"
+    }
+  }
+  if {[llength $problems]} {
+    incr bad_spare_flops
+    lappend failures "spare flop $name: [join $problems {, }]"
+  }
+}
+
 # Every register that captures SRAM read data must be gated, by one gate for each SRAM
 set captures 0
 set capture_gates {}
 set ungated_captures {}
-set registers {}
-foreach cell [get_cells -quiet -filter "is_sequential" *] {
-  if {![get_property $cell is_clock_gate] && ![get_property $cell is_memory]} {
-    lappend registers $cell
-  }
-}
 foreach register $registers {
   set data [get_pins -quiet -of_objects $register -filter "name == D"]
   if {![llength $data]} {
@@ -190,8 +269,10 @@ dict for {memory gate_names} $capture_gates {
 
 # Measure the share of registers behind a gate
 set coverage [expr {[llength $registers] ? 100.0 * [dict size $gated] / [llength $registers] : 0.0}]
-puts [format "Design targets: %d clock gates (%d faulty), %d of %d registers gated (%.1f%%)" \
+puts [format "Design targets: %d clock gates (%d faulty), %d of %d registers gated (%.1f%%), spares left out" \
   [llength $gates] $bad_gates [dict size $gated] [llength $registers] $coverage]
+puts [format "Design targets: spares apart, %d clock gates (%d faulty), %d flops (%d faulty)" \
+  [llength $spare_gates] $bad_spare_gates [llength $spare_flops] $bad_spare_flops]
 puts [format "Design targets: %d registers capture the read data of %d SRAMs, %d of them ungated" \
   $captures [dict size $capture_gates] [llength $ungated_captures]]
 
