@@ -1,6 +1,7 @@
 # Scan chain list from a netlist
 #
 # tclsh chains.tcl NETLIST OUT_DIR PCLK_CHAINS MODEL_FILE...
+# SPARE_PREFIX, if set, names the spare cells, whose flops must stay off the chains.
 
 lassign $argv netlist out_dir pclk_chains
 set model_files [lrange $argv 3 end]
@@ -281,6 +282,27 @@ dict for {name -} $scan_flops {
 }
 if {[llength $loose]} {
   fail "[llength $loose] scan flops are on no chain: [lrange $loose 0 4]"
+}
+
+# Spare flops: counted apart, and none on a chain or with a scan input
+if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
+  set spare_flops {}
+  dict for {name connected} $pins {
+    set type [dict get $types $name]
+    if {[regexp "^$::env(SPARE_PREFIX)_c\\d+_" $name] && [dict exists $connected CLK]
+        && !([dict exists $outputs $type] && "GCLK" in [dict get $outputs $type])} {
+      dict incr spare_flops $type
+      if {[dict exists $chained $name]} {
+        fail "spare flop $name is on chain [dict get $chained $name]"
+      } elseif {[dict exists $scan_flops $name]} {
+        fail "spare flop $name has a scan input"
+      }
+    }
+  }
+  set spare_count [tcl::mathop::+ 0 {*}[dict values $spare_flops]]
+  set spare_types [join [lmap {type count} $spare_flops {list $count $type}] {, }]
+  set spare_chained [llength [lsearch -all -regexp [dict keys $chained] "^$::env(SPARE_PREFIX)_c\\d+_"]]
+  puts "chains: $spare_count spare flops[expr {$spare_count ? " ($spare_types)" : ""}], $spare_chained on a chain"
 }
 
 # Expectation for the testbench

@@ -39,7 +39,7 @@ foreach file [lrange $argv 1 end] {
     } elseif {[regexp {^\s*ff\s*\(\s*"?(\w+)"?\s*,\s*"?(\w+)"?\s*\)} $line -> state inverse]} {
       dict set cells $cell flop [dict create state $state inverse $inverse]
       set in_flop 1
-    } elseif {[regexp {^\s*(clocked_on|next_state)\s*:\s*"([^"]*)"} $line -> key value] && $in_flop} {
+    } elseif {[regexp {^\s*(clocked_on|next_state|clear|preset)\s*:\s*"([^"]*)"} $line -> key value] && $in_flop} {
       dict set cells $cell flop $key $value
     } elseif {[regexp {^\s*(latch|statetable|clear|preset)\M} $line -> kind]} {
       dict set cells $cell unsupported $kind
@@ -51,8 +51,20 @@ foreach file [lrange $argv 1 end] {
   }
 }
 
-# Write one module a cell. Cells with latches, state tables or asynchronous
-# controls are left out, so that a netlist that uses one fails to build.
+# Turn an asynchronous control into its edge and its active condition, for a single pin only
+proc control {function} {
+  if {[regexp {^\s*!\s*(\w+)\s*$} $function -> name]} {
+    return [list "negedge $name" "!$name"]
+  }
+  if {[regexp {^\s*(\w+)\s*$} $function -> name]} {
+    return [list "posedge $name" $name]
+  }
+  error "control '$function'"
+}
+
+# Write one module a cell. Cells with latches or state tables are left out, so that
+# a netlist that uses one fails to build. Clear wins over preset where both are
+# active, as the kit's flops with both give the state low then.
 set handle [open $output w]
 set written 0
 set skipped 0
@@ -77,7 +89,21 @@ dict for {cell data} $cells {
         error "clock '$clock'"
       }
       lappend body "  reg $state;" "  wire $inverse = ~$state;"
-      lappend body "  always @($edge) $state <= [expression [dict get $flop next_state]];"
+      set next "$state <= [expression [dict get $flop next_state]];"
+      set edges [list $edge]
+      set branches {}
+      foreach {key value} {clear 1'b0 preset 1'b1} {
+        if {[dict exists $flop $key]} {
+          lassign [control [dict get $flop $key]] control_edge condition
+          lappend edges $control_edge
+          lappend branches "if ($condition) $state <= $value;"
+        }
+      }
+      if {[llength $branches]} {
+        lappend body "  always @([join $edges { or }])" "    [join [concat $branches [list $next]] "\n    else "]"
+      } else {
+        lappend body "  always @($edge) $next"
+      }
     }
     set declarations {}
     dict for {pin attributes} $pins {

@@ -51,11 +51,16 @@ for cell in $(grep -oE "^\s*ICG\w+" "$netlist" | sort -u); do
 done > "$out/models/clock_gates.v"
 models=("$out/models/cells.v" "$out/models/clock_gates.v" "$root/model/cells/fakeram_256x64.v")
 
+# Read the spare cells' prefix, since spare flops must stay off the chains
+spare_prefix=$(sed -n 's/^set spare_prefix \([A-Za-z0-9_]*\)$/\1/p' "$root/flow/config.tcl")
+[ -n "$spare_prefix" ] || give_up "flow/config.tcl names no spare prefix"
+
 # Trace the chains: length, inversions and clock of each
-tclsh "$here/chains.tcl" "$netlist" "$out" "$pclk_chains" "${models[@]}" | tee "$out/chains.log"
+SPARE_PREFIX=$spare_prefix tclsh "$here/chains.tcl" "$netlist" "$out" "$pclk_chains" "${models[@]}" | tee "$out/chains.log"
 trace=${PIPESTATUS[0]}
 [ $trace -le 1 ] || give_up "could not trace the chains, log in $out/chains.log"
 [ -s "$out/chains.svh" ] || give_up "the trace wrote no expectation"
+grep -q "^chains: [0-9]* spare flops" "$out/chains.log" || give_up "the trace counted no spare flops"
 
 # Compare the traced lengths and clocks with the stitching step's own record, when given one
 stitch=0
