@@ -13,6 +13,11 @@ Kinds:
   big_flops    every SDFHx1 of a DEF becomes an SDFHx4
   scan_se      the scan enable of one flop of a netlist moves to its D net
   scan_si      two scan inputs of a netlist swap nets, crossing two chains
+  spare_input_open  input B of the first spare NAND2 of a DEF leaves its tie net
+  spare_gate_clocks  a spare flop of a DEF takes its clock from its cluster's spare
+               clock gate
+  spare_on_chain  a spare flop of a netlist becomes a scan flop, spliced into the
+               chain in front of a scan flop on its own clock net
   setup_slack  the slow corner's routed setup slack in a route log becomes -3.0 ps
   router_drc   the router's count in a route log becomes 7 violations
   no_valid_reset  out_buffer.v no longer resets m_axis_tvalid
@@ -74,6 +79,84 @@ def lib_group(lines, header):
     sys.exit(f"faults: group {header} does not end")
 
 
+# Spare cell faults
+SPARE = r"spare_c(\d+)"
+
+
+def def_nets(lines):
+    """The line index of the NETS header and of END NETS in a DEF."""
+    start = next((i for i, line in enumerate(lines) if re.match(r"^NETS \d+ ;", line)), None)
+    end = next((i for i, line in enumerate(lines) if line.startswith("END NETS")), None)
+    if start is None or end is None:
+        sys.exit("faults: no NETS section")
+    return start, end
+
+
+def spare_input_open(lines):
+    start, end = def_nets(lines)
+    for i in range(start, end):
+        match = re.search(r"\( (" + SPARE + r"_nand2_0) B \)", lines[i])
+        if match:
+            lines[i] = lines[i].replace(match.group(0), "")
+            print(f"faults: {match.group(1)}/B taken off its tie net")
+            return lines
+    sys.exit("faults: no spare NAND2 input found")
+
+
+def spare_gate_clocks(lines):
+    start, end = def_nets(lines)
+    for i in range(start, end):
+        match = re.search(r"\( (" + SPARE + r"_dff_0) CLK \)", lines[i])
+        if match:
+            flop, cluster = match.group(1), match.group(2)
+            gate = f"spare_c{cluster}_icg_0"
+            lines[i] = lines[i].replace(match.group(0), "")
+            count = int(lines[start].split()[1])
+            lines[start] = f"NETS {count + 1} ;\n"
+            lines.insert(end, f"    - spare_c{cluster}_gated ( {gate} GCLK ) ( {flop} CLK ) + USE SIGNAL ;\n")
+            print(f"faults: {flop} clocked by {gate}")
+            return lines
+    sys.exit("faults: no spare flop on a clock net found")
+
+
+def spare_on_chain(lines):
+    text = "".join(lines)
+    spares = re.finditer(r"(DFFHQNx1_ASAP7_75t_\w+) (" + SPARE + r"_dff_0) \((.*?)\);", text, re.S)
+    for spare in spares:
+        clock = re.search(r"\.CLK\(([^()]*)\)", spare.group(4))
+        if not clock:
+            continue
+        victim = re.search(r"SDFHx\d_ASAP7_75t_\w+ \S+\s+\(([^;]*?\.CLK\(" + re.escape(clock.group(1))
+                           + r"\)[^;]*?)\);", text, re.S)
+        if not victim:
+            continue
+        body = victim.group(1)
+        scan_in = re.search(r"\.SI\(([^()]*)\)", body)
+        enable = re.search(r"\.SE\(([^()]*)\)", body)
+        if not scan_in or not enable:
+            continue
+        link = f"spare_c{spare.group(3)}_chain_link"
+        swapped = spare.group(1).replace("DFFHQNx1", "SDFHx1")
+        pins = re.sub(r"\.QN\([^()]*\)", "", spare.group(4)).rstrip().rstrip(",")
+        new_spare = (f"{swapped} {spare.group(2)} ({pins},\n    .QN({link}),\n    .SE({enable.group(1)}),\n"
+                     f"    .SI({scan_in.group(1)}));")
+        new_body = body.replace(scan_in.group(0), f".SI({link})")
+        first, second = sorted([(spare.start(), spare.end(), new_spare),
+                                (victim.start(1), victim.end(1), new_body)])
+        text = text[:first[0]] + first[2] + text[first[1]:second[0]] + second[2] + text[second[1]:]
+        text = re.sub(r"(\n\s*wire )", f"\n wire {link};\\1", text, count=1)
+        print(f"faults: {spare.group(2)} made {swapped} and spliced in front of the flop on {scan_in.group(1)}")
+        return [text]
+    sys.exit("faults: no spare flop shares a clock net with a scan flop")
+
+
+SPARE_FAULTS = {
+    "spare_input_open": spare_input_open,
+    "spare_gate_clocks": spare_gate_clocks,
+    "spare_on_chain": spare_on_chain,
+}
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
@@ -81,7 +164,9 @@ def main():
     with open(source) as file:
         lines = file.readlines()
 
-    if kind == "slvt":
+    if kind in SPARE_FAULTS:
+        lines = SPARE_FAULTS[kind](lines)
+    elif kind == "slvt":
         count = 0
         out = []
         for line in lines:

@@ -25,6 +25,8 @@ check_views() {
 design=descan_resampler
 cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o"}
 rtl_cases=" reset_x lanes reset_gate discard slot_claim commands options "
+# Spare cell cases, one for each check that counts the spares apart
+[ -n "${CASES:-}" ] || cases="$cases spares_input_open targets_spare_gate scan_spare_chained"
 passed=0
 failed=0
 
@@ -176,6 +178,19 @@ for case in $cases; do
       fault lib_c2o "$handoff/${design}_ss.lib" "$out/lib_c2o.lib" || { miss $case "no faulty model"; continue; }
       expect $case "FAIL ss: clock-to-output m_axis_tvalid (late, rise, from clk)" \
         check_views --corners ss --lib "ss=$out/lib_c2o.lib" ;;
+    spares_input_open)
+      fault spare_input_open "$build/final/$design.def" "$out/spare_open.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL spare inputs floating: 1, such as spare_c[0-9]*_nand2_0/B" \
+        env BUILD_DIR="$build" SPARE_REPORT_DEF="$out/spare_open.def" SPARE_REPORT="$out/spare_open.txt" \
+        $PNR "$root/scripts/spare_report.tcl" ;;
+    targets_spare_gate)
+      fault spare_gate_clocks "$build/final/$design.def" "$out/spare_gate.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL spare gate spare_c[0-9]*_icg_0: clocks 1 registers" \
+        env BUILD_DIR="$build" TARGETS_DEF="$out/spare_gate.def" $PNR "$root/scripts/design_targets.tcl" ;;
+    scan_spare_chained)
+      fault spare_on_chain "$build/final/$design.v" "$out/spare_chain.v" || { miss $case "no faulty netlist"; continue; }
+      expect $case "ERROR spare flop spare_c[0-9]*_dff_0 is on chain" env SCAN_SIM="$SCAN_SIM" NETLIST="$out/spare_chain.v" \
+        OUT_DIR="$out/spare_chain" STITCH_LOG="$build/logs/place.log" "$root/tests/scan/run.sh" ;;
     *)
       echo "selftest: unknown case $case"
       failed=$((failed + 1)) ;;
