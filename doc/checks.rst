@@ -35,7 +35,8 @@ CI, in ``make test`` and in ``make signoff``.
        that no tool has (``commands``); an option that OpenROAD's
        ``detailed_route`` lacks added to the routing script (``options``)
    * - ``make check-targets`` (``scripts/design_targets.tcl``)
-     - SLVT share of cells at most 25%; every clock gate clocked, enabled
+     - SLVT share of cells at most 25%, of the functional cells and of all
+       cells; every functional clock gate clocked, enabled
        by logic, with SE on ``scan_en`` and registers below it; every
        register that captures SRAM read data gated, one gate per SRAM
      - Every LVT and RVT logic cell made SLVT, 100% (``targets_slvt``); the first clock
@@ -123,6 +124,60 @@ without a layout. ``views_lib_c2o`` times the SS corner and takes about two
 minutes of the run. Not planted: a
 throughput fault for ``make lanes``'s frame_cycles limit, and a clock-path
 slew fault, since the constraints set no clock slew limit.
+
+Spare cells
+-----------
+
+The layout carries clusters of spare cells for later metal-only fixes. Every
+check finds them by the prefix ``spare_c`` that the flow's settings give
+(``spare_prefix``) and counts them apart from the functional logic, so that a
+spare never hides a fault of the design or fails a target that it has no part
+in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - How it counts the spares
+     - Planted fault (self-test case)
+   * - ``make spare-report``, ``make revb-spare-report``
+       (``scripts/spare_report.tcl``)
+     - Counts by kind and cluster, and fails unless every cluster holds the
+       whole mix and both tie cells. Every spare input must sit on its own
+       cluster's tie net (set and reset of the resettable flop on the high
+       net), every clock pin on a net that carries a clock, every output
+       open, and no tie net may reach a cell outside its cluster or a port.
+       Every spare must have dont_touch and the FIRM status, which come from
+       the database since a DEF carries neither. It measures the largest
+       Manhattan distance from the rows, sampled every 1 um, to the nearest
+       complete cluster, overall and in split and base tiles, and fails
+       above 30 um. It reports the spares' area, their TT leakage as an
+       estimate, and their share of the cells and of the core area. The
+       report is kept in ``runs/`` when it passes.
+     - Input B of a spare NAND2 taken off its tie net
+       (``spares_input_open``)
+   * - ``make check-targets``
+     - Gives the cell counts and the SLVT share for the functional cells
+       and for all cells, and judges the 25% limit on both. Spare clock
+       gates are left out of the gate checks, and must instead have ENA and
+       SE tied and clock nothing. Spare flops are left out of the registers
+       whose gated share is measured, are counted on a line of their own,
+       and must have every input but the clock tied.
+     - A spare flop clocked by its cluster's spare clock gate
+       (``targets_spare_gate``)
+   * - ``make scan-shift``
+     - Counts the spare flops by cell and fails if one lies on a chain or has
+       a scan input. The cell models now cover flops with asynchronous set
+       and reset, which the spares' resettable flop needs.
+     - A spare flop made a scan flop and spliced into a chain in front of a
+       flop on its own clock net (``scan_spare_chained``)
+
+On revision A's layout with 113 clusters (2,034 spares), the three spare
+cases were run alone (``CASES``) with ``targets_gate``, ``targets_slvt`` and
+``scan_crossed``, and all six faults were caught. The whole ``make selftest``
+has not been run since the spare cases were added. The spare report of
+revision B has not been made, since no revision B layout with spares has been
+built.
 
 Surviving mutants
 -----------------
