@@ -40,6 +40,9 @@ proc clock_buffer {name master_name x y input output} {
   return $inst
 }
 
+# Let the spare flops and clock gates go while the trunk and trees are built
+spare_hold 0
+
 # Trunk rule: double width and spacing on M6 and M7
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 
@@ -151,8 +154,8 @@ set pclk_net [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $pclk_net -buf_list $pclk_cells {*}[tree_skew_bound 40]
 report_cts
 
-# Hold the spare flops and clock gates now that they hang on the trees
-spare_hold all
+# Hold the spare flops and clock gates again now that they hang on the trees
+spare_hold
 
 # Time the tree as sign-off does: constraints again, with the tree built
 # The port delays count from the registers' mean clock arrival, so the constraints are read once

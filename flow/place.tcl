@@ -40,7 +40,7 @@ puts "Placement: $renamed port buffers named after their ports"
 # Insert the spare clusters where the cells landed, then legalize everything
 spare_insert
 detailed_placement
-spare_hold gates
+spare_hold
 
 # Repair slew, load and setup at the slow corner
 estimate_parasitics -placement

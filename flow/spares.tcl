@@ -101,6 +101,24 @@ proc spare_tiles {rows} {
   return $kept
 }
 
+# Center of the row area inside a box
+proc spare_row_center {rows x0 y0 x1 y1} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set total 0.0
+  foreach row $rows {
+    lassign $row u0 v0 u1 v1
+    if {$v0 < $y0 || $v1 > $y1} {
+      continue
+    }
+    set length [expr {double(max(0, min($x1, $u1) - max($x0, $u0)))}]
+    set sum_x [expr {$sum_x + $length * (max($x0, $u0) + min($x1, $u1)) / 2.0}]
+    set sum_y [expr {$sum_y + $length * ($v0 + $v1) / 2.0}]
+    set total [expr {$total + $length}]
+  }
+  return [list [expr {round($sum_x / $total)}] [expr {round($sum_y / $total)}]]
+}
+
 # Point in the rows nearest a target
 proc spare_nearest_row_point {rows x y} {
   set best ""
@@ -168,11 +186,12 @@ proc spare_insert {} {
   set count 0
   set cells 0
   set clocks {}
+  set kinds {}
 
   foreach tile $tiles {
     lassign $tile kind x0 y0 x1 y1
     set name ${spare_prefix}_c$count
-    lassign [spare_nearest_row_point $rows [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y row_x0 row_x1
+    lassign [spare_nearest_row_point $rows {*}[spare_row_center $rows $x0 $y0 $x1 $y1]] x y row_x0 row_x1
     set clock [spare_clock $registers $x0 $y0 $x1 $y1]
     dict incr clocks $clock
     set clock_net [[$block findBTerm $clock] getNet]
@@ -185,6 +204,10 @@ proc spare_insert {} {
       [$inst findITerm $pin] connect $net
       lappend members $inst
     }
+
+    # Note the cluster's tile on its low tie cell, for the spare report
+    odb::dbStringProperty_create [lindex $members 0] spare_tile [list $kind $x0 $y0 $x1 $y1]
+    dict incr kinds $kind
     foreach {cell_kind master_name number} $spare_mix {
       set master [$db findMaster $master_name]
       if {$master eq "NULL"} {
@@ -230,31 +253,31 @@ proc spare_insert {} {
     incr cells [llength $members]
     incr count
   }
-  puts "Spares: $count clusters, $cells cells, clocks $clocks"
+  puts "Spares: $count clusters, $cells cells, tiles $kinds, clocks $clocks"
   return $count
 }
 
 # Hold the spares
-# Gates and ties are held as soon as they stand; flops and clock gates only once the clock tree is
-# built, because the tree builder stops on a held sink. FIRM keeps every later legalization away.
-proc spare_hold {which} {
+# The flops and clock gates are let go only while the tree builder connects them, because it
+# stops on a held sink. FIRM keeps every later legalization away.
+proc spare_hold {{held 1}} {
   global spare_prefix
-  set held 0
+  set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ${spare_prefix}_c* [$inst getName]]} {
       continue
     }
-    set sequential [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
-    if {$which eq "all" || !$sequential} {
-      $inst setDoNotTouch 1
-      $inst setPlacementStatus FIRM
-      incr held
+    if {!$held && [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+      continue
     }
+    $inst setDoNotTouch $held
+    $inst setPlacementStatus FIRM
+    incr count
   }
   foreach net [[ord::get_db_block] getNets] {
     if {[string match ${spare_prefix}_c* [$net getName]]} {
       $net setDoNotTouch 1
     }
   }
-  puts "Spares: held $held cells"
+  puts "Spares: [expr {$held ? "held" : "let go of"}] $count cells"
 }

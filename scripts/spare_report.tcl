@@ -53,6 +53,17 @@ foreach net [[ord::get_db_block] getNets] {
     dict set held_nets [$net getName] [$net isDoNotTouch]
   }
 }
+
+# Read each cluster's tile, which the insertion notes on the cluster's low tie cell
+set cluster_tiles {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp "^${spare_prefix}_c(\\d+)_tielo\$" [$inst getName] -> cluster]} {
+    set property [odb::dbStringProperty_find $inst spare_tile]
+    if {$property ne "NULL"} {
+      dict set cluster_tiles $cluster [$property getValue]
+    }
+  }
+}
 ord::clear
 
 # Read the layout at the typical corner
@@ -333,54 +344,32 @@ say "Hold state: [expr {[dict size $spares] - [llength $loose]}] of [dict size $
   of [dict size $held_nets] tie nets with dont_touch"
 say ""
 
-# Identify split and base tiles
-# The insertion cut the core into base tiles and split the dense ones in four, with one cluster a
-# tile, numbered in the order of the tiles (by line, then column). The routed cell counts no longer
-# give the insertion's split, so each cluster is put in the base tile that holds its center; a
-# base tile with more than one cluster, or whose one cluster stands at a quarter's center, was
-# split. The result is used only if the cluster numbers rise through the tiles in that order.
+# Sort the clusters by their tiles
+# A split tile is a quarter of a base tile; row points in a split tile count to the split group.
 set rows [spare_row_boxes]
 set core [$block getCoreArea]
-set columns [expr {max(1, round(([$core xMax] - [$core xMin]) / ($spare_tile * $dbu)))}]
-set lines [expr {max(1, round(([$core yMax] - [$core yMin]) / ($spare_tile * $dbu)))}]
-set tile_width [expr {([$core xMax] - [$core xMin]) / double($columns)}]
-set tile_height [expr {([$core yMax] - [$core yMin]) / double($lines)}]
-set tile_clusters {}
-set tiles_known 1
-set previous -1
+set split_boxes {}
+set split_clusters 0
+set missing_tiles {}
 foreach cluster $numbers {
-  lassign [dict get $centers $cluster] x y
-  set column [expr {max(0, min($columns - 1, int(($x - [$core xMin]) / $tile_width)))}]
-  set line [expr {max(0, min($lines - 1, int(($y - [$core yMin]) / $tile_height)))}]
-  set tile [expr {$line * $columns + $column}]
-  if {$tile < $previous} {
-    set tiles_known 0
+  if {![dict exists $cluster_tiles $cluster]} {
+    lappend missing_tiles $cluster
+    continue
   }
-  set previous $tile
-  dict lappend tile_clusters "$column $line" $cluster
-}
-set split_cells {}
-dict for {cell members} $tile_clusters {
-  lassign $cell column line
-  set x_middle [expr {[$core xMin] + ($column + 0.5) * $tile_width}]
-  set y_middle [expr {[$core yMin] + ($line + 0.5) * $tile_height}]
-  lassign [dict get $centers [lindex $members 0]] x y
-  set off_middle [expr {abs($x - $x_middle) + abs($y - $y_middle)}]
-  set off_quarter [expr {abs(abs($x - $x_middle) - $tile_width / 4) + abs(abs($y - $y_middle) - $tile_height / 4)}]
-  if {[llength $members] > 1 || $off_quarter < $off_middle} {
-    dict set split_cells $cell 1
+  lassign [dict get $cluster_tiles $cluster] kind x0 y0 x1 y1
+  if {$kind eq "split"} {
+    lappend split_boxes [list $x0 $y0 $x1 $y1]
+    incr split_clusters
+  } elseif {$kind ne "base"} {
+    fail "cluster $cluster has a tile of unknown kind '$kind'"
   }
 }
+set tiles_known [expr {[llength $missing_tiles] == 0}]
 if {$tiles_known} {
-  set split_clusters 0
-  dict for {cell -} $split_cells {
-    incr split_clusters [llength [dict get $tile_clusters $cell]]
-  }
-  say "Tiles: $columns x $lines base tiles of $spare_tile um, [dict size $split_cells] of them split in four;\
+  say "Tiles: base tiles of $spare_tile um, [expr {[llength $split_boxes] / 4.0}] of them split in four;\
     $split_clusters clusters in split tiles, [expr {[llength $numbers] - $split_clusters}] in base tiles"
 } else {
-  say "Tiles: the cluster numbers do not follow the tile order, so split and base tiles are not told\
-    apart and the distance is given for the whole core only"
+  fail "[llength $missing_tiles] clusters have no tile noted in the database, such as cluster [lindex $missing_tiles 0]"
 }
 say ""
 
@@ -399,7 +388,6 @@ if {[llength $targets]} {
       lassign $target cx cy
       list [expr {abs($cy - $y)}] $cx $cy
     }]]
-    set line [expr {min($lines - 1, int(($y - [$core yMin]) / $tile_height))}]
     for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
       set best ""
       foreach target $by_height {
@@ -413,8 +401,14 @@ if {[llength $targets]} {
           set nearest [list $cx $cy]
         }
       }
-      set column [expr {min($columns - 1, int(($x - [$core xMin]) / $tile_width))}]
-      set area [expr {[dict exists $split_cells "$column $line"] ? "split" : "base"}]
+      set area base
+      foreach box $split_boxes {
+        lassign $box u0 v0 u1 v1
+        if {$x >= $u0 && $x < $u1 && $y >= $v0 && $y < $v1} {
+          set area split
+          break
+        }
+      }
       foreach group [list all $area] {
         dict incr points $group
         if {$best > [lindex [dict get $worst $group] 0]} {
