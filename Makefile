@@ -62,7 +62,8 @@ $(eval $(call stage,final,build/route/$(DESIGN).odb,finish))
 # view is a target of its own, so that make -j can run them side by side.
 PYTHON_CHECK ?= python3
 HANDOFF_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN).func.sdc $(DESIGN).shift.sdc \
-                $(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib
+                $(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib \
+                $(DESIGN)_shift_ss.lib $(DESIGN)_shift_tt.lib $(DESIGN)_shift_ff.lib
 
 define view
 $(1)/final/$(3): $(5) $(1)/final/$(DESIGN).odb $(1)/final/$(DESIGN).spef
@@ -83,10 +84,14 @@ $(eval $(call view,$(1),shift,$(DESIGN).shift.sdc,$(2),$(3),$(5)))
 $(eval $(call view,$(1),ss,$(DESIGN)_ss.lib,$(2),$(3),$(5)))
 $(eval $(call view,$(1),tt,$(DESIGN)_tt.lib,$(2),$(3),$(5)))
 $(eval $(call view,$(1),ff,$(DESIGN)_ff.lib,$(2),$(3),$(5)))
+$(eval $(call view,$(1),shift_ss,$(DESIGN)_shift_ss.lib,$(2),$(3),$(5)))
+$(eval $(call view,$(1),shift_tt,$(DESIGN)_shift_tt.lib,$(2),$(3),$(5)))
+$(eval $(call view,$(1),shift_ff,$(DESIGN)_shift_ff.lib,$(2),$(3),$(5)))
 
 # Copy the views into the hand-off folder, with a note and the files' checksums
 # The abstract's session writes the netlist and the func SDC with the LEF
-$(1)/final/views.done: $(addprefix $(1)/final/$(DESIGN),.spef .lef .shift.sdc _ss.lib _tt.lib _ff.lib) doc/handoff.txt
+$(1)/final/views.done: $(addprefix $(1)/final/$(DESIGN),.spef .lef .shift.sdc _ss.lib _tt.lib _ff.lib _shift_ss.lib _shift_tt.lib _shift_ff.lib) \
+                       doc/handoff.txt
 	@rm -rf $(4) && mkdir -p $(4)
 	@cp $(addprefix $(1)/final/,$(HANDOFF_FILES)) $(4)/
 	@{ echo "$(5): hand-off views of $(DESIGN), made by make $(5) at commit $$$$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
@@ -102,7 +107,7 @@ $(eval $(call handoff_views,build,constraints,build/stamps/views.sha,build/hando
 # Check each hand-off view against the layout and the routed timing
 .PHONY: check-views revb-check-views
 check-views: build/final/views.done
-	@echo "check-views: LEF pins, Liberty ports and clock-to-output of revision A's hand-off"
+	@echo "check-views: LEF pins and the func and shift models' ports and arcs of revision A's hand-off"
 	$(PYTHON_CHECK) scripts/check_views.py --rev a --build build --handoff build/handoff/rev_a --sdc-dir constraints
 
 # Layout pictures under runs/: the routing by layer, drawn by OpenROAD, and the floorplan with
@@ -265,7 +270,7 @@ revb-views: $(REVB_DIR)/final/views.done
 $(eval $(call handoff_views,$(REVB_DIR),constraints/revb,build/stamps/revb_views.sha,build/handoff/rev_b,revb-views))
 
 revb-check-views: $(REVB_DIR)/final/views.done
-	@echo "revb-check-views: LEF pins, Liberty ports and clock-to-output of revision B's hand-off"
+	@echo "revb-check-views: LEF pins and the func and shift models' ports and arcs of revision B's hand-off"
 	$(PYTHON_CHECK) scripts/check_views.py --rev b --build $(REVB_DIR) --handoff build/handoff/rev_b --sdc-dir constraints/revb
 
 # Equivalence of the ECO's netlist with the unchanged RTL

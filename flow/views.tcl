@@ -10,10 +10,12 @@ set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 #   spef      the parasitics, run by openroad, as the sign-off command extracts them
 #   abstract  the LEF abstract, the netlist without fillers and the func mode's SDC
 #   shift     the shift mode's SDC
-#   ss tt ff  that corner's timing model
+#   ss tt ff  that corner's timing model of the func mode
+#   shift_ss shift_tt shift_ff  that corner's timing model of the shift mode
 # A session holds one corner alone, because with several loaded every timing model takes the
 # slow corner's clock-to-output.
-set views {spef abstract shift ss tt ff}
+set models {ss tt ff shift_ss shift_tt shift_ff}
+set views [list spef abstract shift {*}$models]
 if {![info exists ::env(VIEW)] || $::env(VIEW) ni $views} {
   error "VIEW must be one of [join $views {, }]"
 }
@@ -54,7 +56,7 @@ if {$view eq "spef"} {
 }
 
 # Read the libraries of one corner, the typical one for the abstract and the SDC
-set tag [dict get {ss SS tt TT ff FF abstract TT shift TT} $view]
+set tag [dict get {ss SS tt TT ff FF abstract TT shift TT} [regsub {^shift_} $view {}]]
 foreach vt $vt_tags {
   set flavor [dict get {L LVT SL SLVT R RVT} $vt]
   foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
@@ -80,13 +82,13 @@ read_spef $spef
 if {![info exists ::env(SDC_DIR)]} {
   error "SDC_DIR names no constraints"
 }
-set mode [expr {$view eq "shift" ? "shift" : "func"}]
+set mode [expr {[string match shift* $view] ? "shift" : "func"}]
 set file [open $::env(SDC_DIR)/$mode.sdc]
 set lines [split [read $file] "\n"]
 close $file
 set view_sdc $final_dir/views/$design.$view.sdc
 set file [open $view_sdc w]
-if {$view in {ss tt ff}} {
+if {$view in $models} {
   set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
 }
 puts $file [join $lines "\n"]
@@ -186,7 +188,7 @@ if {$view eq "abstract"} {
   write_sdc $final_dir/$design.shift.sdc
   puts "Saved $final_dir/$design.shift.sdc"
 } else {
-  # The corner's timing model
+  # The corner's timing model of the mode
   report_clock_latency -clock clk
   write_timing_model -library_name ${design}_$view $final_dir/${design}_$view.lib.raw
   derate_clock_to_output $final_dir/${design}_$view.lib.raw $final_dir/${design}_$view.lib $lines
