@@ -7,19 +7,22 @@ LEF abstract
   Every top-level port of the routed netlist has a pin, with the netlist's direction, on the
   side, layer and stretch of edge that the pin plan (scripts/pin_plan.tsv) gives its group, a
   bus's bits in order where the plan says so, and the same shapes as the pin in the routed DEF.
-Liberty models (SS, TT, FF)
-  Each model's ports (names, directions, bus widths and ranges) are the routed netlist's. Its
-  clock-to-output at each output, early and late, rise and fall, is the arrival that OpenSTA
-  (openroad) computes on the routed DEF with that corner's libraries, the hand-off SPEF and
-  the func constraints less their driving cells, within TOLERANCE. Its setup and hold at each
-  input are held to the same timing where both have an arc.
+Liberty models (func mode at SS, TT, FF, and shift mode at SS, TT, FF)
+  Each model's library is named after its mode and corner, and its ports (names, directions,
+  bus widths and ranges) are the routed netlist's. Its clock-to-output at each output, early
+  and late, rise and fall, is the arrival that OpenSTA (openroad) computes on the routed DEF
+  with that corner's libraries, the hand-off SPEF and the model's mode constraints less their
+  driving cells, within TOLERANCE. Its setup and hold at each input are held to the same
+  timing where both have an arc.
 
 The clock port has no driver in the models' constraints, so both sides are read at a clock
 slew of 0 and an input slew of 0; the outputs carry the SDC's set_load, to which the model's
 tables add the output pin's own capacitance (the block's port wire), as a timer at the top does.
 
-Options let the self-test point the check at a faulty copy of one view: --lef, --lib CORNER=FILE,
---corners, --no-timing. Every failure prints a line starting "check-views: FAIL".
+A model is named by its corner in func mode (ss) and by shift_ and its corner in shift mode
+(shift_ss). Options let the self-test point the check at a faulty copy of one view: --lef,
+--lib MODEL=FILE, --modes, --corners, --no-timing. Every failure prints a line starting
+"check-views: FAIL".
 """
 import argparse
 import fnmatch
@@ -33,6 +36,7 @@ from concurrent.futures import ThreadPoolExecutor
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 DESIGN = "descan_resampler"
+SCAN_ENABLE = "scan_en"
 
 # Tolerance of the timing comparison. A model value on the optimistic side of the routed timing
 # (a later clock-to-output read early, an earlier one read late, a setup or hold requirement read
@@ -442,6 +446,8 @@ def fmt_shapes(shapes):
 
 def check_liberty_ports(corner, path, library, ports):
     cell, lib_ports, pins = liberty_ports(library)
+    if library.name() != f"{DESIGN}_{corner}":
+        fail(f"{corner}: the model's library is {library.name()}, not {DESIGN}_{corner}")
     if cell.name() != DESIGN:
         fail(f"{corner}: the model's cell is {cell.name()}, not {DESIGN}")
     for name, (way, msb, lsb) in sorted(ports.items()):
@@ -469,7 +475,7 @@ read_def {def_path}
 read_spef {spef}
 set ::clock_tree_built 1
 read_sdc {sdc}
-# Clock-to-output: every output's worst early and late arrival from each clock
+{after_sdc}# Clock-to-output: every output's worst early and late arrival from each clock
 foreach clock [all_clocks] {{
   foreach side {{max min}} {{
     foreach edge {{rise fall}} {{
@@ -525,13 +531,13 @@ def tcl_list(text):
     return text.split()
 
 
-def timing_sdc(sdc_dir, work):
-    """The func constraints as the models were made from them, less their driving cells.
+def timing_sdc(sdc_dir, mode, work):
+    """The mode's constraints as its models were made from them, less their driving cells.
 
     The port delays' reference pin (the register nearest the mean clock arrival) changes no
     arrival, so the sign-off helper that finds it is left out: it takes a minute and a half.
     """
-    with open(os.path.join(sdc_dir, "func.sdc")) as file:
+    with open(os.path.join(sdc_dir, f"{mode}.sdc")) as file:
         lines = file.read().split("\n")
     out = []
     for line in lines:
@@ -547,23 +553,83 @@ def timing_sdc(sdc_dir, work):
         if match:
             load = float(match.group(1))
     if load is None:
-        sys.exit(f"check-views: {sdc_dir}/func.sdc sets no load on all outputs")
-    path = os.path.join(work, "func_nodrivers.sdc")
+        sys.exit(f"check-views: {sdc_dir}/{mode}.sdc sets no load on all outputs")
+    path = os.path.join(work, f"{mode}_nodrivers.sdc")
     with open(path, "w") as file:
         file.write("\n".join(out))
     return path, load
 
 
-def run_sta(corner, def_path, spef, sdc, inputs, work):
+# OpenSTA disables a clock gate's one rising arc from CLK to GCLK once a constant holds the gate
+# open, so with scan_en held at 1 every register behind a gate would lose its clock, and its
+# outputs their paths. The layout tool's model writer times them, as sign-off does. Hold scan_en
+# at the scan flops' SE pins instead, through the repair's buffers and inverters, and leave the
+# gates' SE pins unknown, which times each gate by that rising arc. Any other load stops the run.
+SCAN_ENABLE_HOLD = r"""
+unset_case_analysis [get_ports {port}]
+set held {{0 {{}} 1 {{}}}}
+set gates 0
+set others {{}}
+set nets [list [get_nets {port}] 1]
+while {{[llength $nets] > 0}} {{
+  set next {{}}
+  foreach {{net value}} $nets {{
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {{
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set name [get_property $pin name]
+      set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {{[string match ICG* $master] && $name eq "SE"}} {{
+        incr gates
+      }} elseif {{[string match SDF* $master] && $name eq "SE"}} {{
+        dict lappend held $value $pin
+      }} elseif {{[regexp {{^(BUF|HB)}} $master]}} {{
+        lappend next $output $value
+      }} elseif {{[regexp {{^(INV|CKINV)}} $master]}} {{
+        lappend next $output [expr {{1 - $value}}]
+      }} else {{
+        lappend others [get_full_name $pin]
+      }}
+    }}
+  }}
+  set nets $next
+}}
+if {{[llength $others] > 0}} {{
+  puts "SCAN ENABLE OTHER [llength $others] [lrange $others 0 4]"
+  exit 1
+}}
+foreach value {{0 1}} {{
+  if {{[llength [dict get $held $value]] > 0}} {{
+    set_case_analysis $value [dict get $held $value]
+  }}
+}}
+puts "SCAN ENABLE HELD [llength [dict get $held 1]] [llength [dict get $held 0]] $gates"
+"""
+
+
+def scan_enable_held(sdc):
+    """The port that the constraints hold at 1 as the scan enable, if any."""
+    with open(sdc) as file:
+        text = file.read()
+    for ports in re.findall(r"^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?([^\]\}]*)\}?\]", text, re.M):
+        if SCAN_ENABLE in ports.split():
+            return SCAN_ENABLE
+    return None
+
+
+def run_sta(model, corner, def_path, spef, sdc, inputs, work, threads):
     platform, macro, libs = corner_libraries(corner)
-    script = os.path.join(work, f"sta_{corner}.tcl")
+    script = os.path.join(work, f"sta_{model}.tcl")
+    held = scan_enable_held(sdc)
+    after_sdc = SCAN_ENABLE_HOLD.format(port=held) if held else ""
     with open(script, "w") as file:
         file.write(STA_SCRIPT.format(platform=platform, macro=macro, libs=" ".join(libs),
                                      vts=" ".join(tcl_list(config_list("vt_tags"))),
-                                     def_path=def_path, spef=spef, sdc=sdc,
+                                     def_path=def_path, spef=spef, sdc=sdc, after_sdc=after_sdc,
                                      inputs=" ".join(f"{{{port}}} {clock}" for port, clock in inputs)))
-    log = os.path.join(work, f"sta_{corner}.log")
-    command = os.environ.get("OPENROAD", "openroad -no_splash -exit").split() + ["-threads", "4", script]
+    log = os.path.join(work, f"sta_{model}.log")
+    command = os.environ.get("OPENROAD", "openroad -no_splash -exit").split() + ["-threads", str(threads), script]
+    note(f"{model}: timing the routed layout at {corner.upper()}, log in {log}")
     with open(log, "w") as file:
         subprocess.run(command, stdout=file, stderr=subprocess.STDOUT)
     arrivals, slacks = {}, {}
@@ -571,7 +637,13 @@ def run_sta(corner, def_path, spef, sdc, inputs, work):
     with open(log) as file:
         for line in file:
             parts = line.split()
-            if line.startswith("ARRIVAL "):
+            if line.startswith("SCAN ENABLE HELD "):
+                note(f"{model}: {SCAN_ENABLE} held on {int(parts[3]) + int(parts[4])} scan flop SE pins "
+                     f"({parts[4]} of them inverted), left unknown on {parts[5]} clock gate SE pins")
+            elif line.startswith("SCAN ENABLE OTHER "):
+                fail(f"{model}: {SCAN_ENABLE} reaches {parts[3]} pins beyond its buffers that are no scan flop's or clock gate's SE, "
+                     f"such as {' '.join(parts[4:])}")
+            elif line.startswith("ARRIVAL "):
                 _, clock, port, side, edge, value = parts
                 arrivals[(port, clock, "late" if side == "max" else "early", edge)] = float(value)
             elif line.startswith("SLACK "):
@@ -580,7 +652,8 @@ def run_sta(corner, def_path, spef, sdc, inputs, work):
             elif line.startswith("STA DONE"):
                 done = True
     if not done:
-        fail(f"{corner}: the timing run did not finish; see {log}")
+        fail(f"{model}: the timing run did not finish; see {log}")
+        return None
     return arrivals, slacks, log
 
 
@@ -646,11 +719,30 @@ def check_timing(corner, library, pins, load, sta_result, uncertainty, excepted)
          f"which the constraints time by set_max_delay")
 
 
-def excepted_ports(sdc_dir):
-    """Ports that the func constraints time from by an exception, whose slack is no setup of a clock."""
-    with open(os.path.join(sdc_dir, "func.sdc")) as file:
+def excepted_ports(sdc_dir, mode):
+    """Ports that the mode's constraints time from by an exception, whose slack is no setup of a clock."""
+    with open(os.path.join(sdc_dir, f"{mode}.sdc")) as file:
         text = file.read()
     return set(re.findall(r"set_max_delay\b[^\n]*-from\s+\[get_ports\s+\{?([^\]\}\s]+)\}?\]", text))
+
+
+def model_name(mode, corner):
+    """The name of a mode's model at a corner, as in its file and library name."""
+    return corner if mode == "func" else f"{mode}_{corner}"
+
+
+def mode_timing(sdc_dir, mode, work):
+    """(constraints less drivers, output load, clock uncertainty, excepted ports) of a mode."""
+    sdc, load = timing_sdc(sdc_dir, mode, work)
+    uncertainty = {}
+    with open(os.path.join(sdc_dir, f"{mode}.sdc")) as file:
+        text = file.read()
+    for side in ("setup", "hold"):
+        match = re.search(rf"set_clock_uncertainty\s+-{side}\s+([\d.]+)\s+\[all_clocks\]", text)
+        if not match:
+            sys.exit(f"check-views: {sdc_dir}/{mode}.sdc sets no {side} uncertainty on all clocks")
+        uncertainty[side] = float(match.group(1))
+    return sdc, load, uncertainty, excepted_ports(sdc_dir, mode)
 
 
 def main():
@@ -660,10 +752,13 @@ def main():
     parser.add_argument("--handoff", required=True, help="the revision's hand-off folder")
     parser.add_argument("--sdc-dir", required=True, help="the folder of the revision's func.sdc and shift.sdc")
     parser.add_argument("--lef", help="a LEF to check in place of the hand-off's")
-    parser.add_argument("--lib", action="append", default=[], help="CORNER=FILE, a model to check in place of the hand-off's")
-    parser.add_argument("--corners", default="ss,tt,ff")
+    parser.add_argument("--lib", action="append", default=[], help="MODEL=FILE, a model to check in place of the hand-off's")
+    parser.add_argument("--modes", default="func,shift", help="the modes whose models are checked")
+    parser.add_argument("--corners", default="ss,tt,ff", help="the corners whose models are checked")
     parser.add_argument("--no-timing", action="store_true", help="check the ports alone")
     parser.add_argument("--work", help="a folder for the timing runs' scripts and logs")
+    parser.add_argument("--jobs", type=int, default=3, help="timing runs side by side")
+    parser.add_argument("--threads", type=int, default=4, help="threads of each timing run")
     args = parser.parse_args()
 
     handoff = args.handoff
@@ -671,11 +766,22 @@ def main():
     def_path = os.path.join(args.build, "final", f"{DESIGN}.def")
     spef = os.path.join(handoff, f"{DESIGN}.spef")
     lef = args.lef or os.path.join(handoff, f"{DESIGN}.lef")
+    modes = [mode for mode in args.modes.split(",") if mode]
     corners = [corner for corner in args.corners.split(",") if corner]
-    libs = {corner: os.path.join(handoff, f"{DESIGN}_{corner}.lib") for corner in corners}
+    for mode in modes:
+        if mode not in ("func", "shift"):
+            sys.exit(f"check-views: no mode {mode}; the modes are func and shift")
+    for corner in corners:
+        if corner not in ("ss", "tt", "ff"):
+            sys.exit(f"check-views: no corner {corner}; the corners are ss, tt and ff")
+    # Every model: (mode, corner) by name, func models first
+    models = {model_name(mode, corner): (mode, corner) for mode in modes for corner in corners}
+    libs = {model: os.path.join(handoff, f"{DESIGN}_{model}.lib") for model in models}
     for entry in args.lib:
-        corner, path = entry.split("=", 1)
-        libs[corner] = path
+        model, path = entry.split("=", 1)
+        if model not in models:
+            sys.exit(f"check-views: --lib names {model}, which is none of the models checked ({', '.join(models)})")
+        libs[model] = path
     wanted = [netlist, def_path, lef, *libs.values()] + ([] if args.no_timing else [spef])
     for path in wanted:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -691,29 +797,34 @@ def main():
 
     libraries = {}
     pins = {}
-    for corner in corners:
-        libraries[corner] = read_liberty(libs[corner])
-        pins[corner] = check_liberty_ports(corner, libs[corner], libraries[corner], ports)
-        note(f"{corner}: model ports as the netlist's: {len(ports)} ports, {len(port_bits(ports))} bits")
+    for model in models:
+        libraries[model] = read_liberty(libs[model])
+        pins[model] = check_liberty_ports(model, libs[model], libraries[model], ports)
+        note(f"{model}: model ports as the netlist's: {len(ports)} ports, {len(port_bits(ports))} bits")
 
     if not args.no_timing:
         work = args.work or os.path.join(args.build, "final", "check_views")
         os.makedirs(work, exist_ok=True)
-        sdc, load = timing_sdc(args.sdc_dir, work)
-        uncertainty = {}
-        with open(os.path.join(args.sdc_dir, "func.sdc")) as file:
-            text = file.read()
-        for side in ("setup", "hold"):
-            match = re.search(rf"set_clock_uncertainty\s+-{side}\s+([\d.]+)\s+\[all_clocks\]", text)
-            uncertainty[side] = float(match.group(1)) if match else 0.0
-        # The inputs with setup arcs in the first corner's model, each with its clock
-        inputs = sorted({(pin, related) for (pin, related, kind, _, _) in
-                         liberty_arcs(libraries[corners[0]], pins[corners[0]], load) if kind == "setup"})
-        with ThreadPoolExecutor(max_workers=len(corners)) as pool:
-            results = dict(zip(corners, pool.map(lambda corner: run_sta(corner, def_path, spef, sdc, inputs, work), corners)))
-        for corner in corners:
-            check_timing(corner, libraries[corner], pins[corner], load, results[corner], uncertainty,
-                         excepted_ports(args.sdc_dir))
+        timing = {mode: mode_timing(args.sdc_dir, mode, work) for mode in modes}
+        # The inputs with setup arcs in each mode's first model, each with its clock
+        inputs = {}
+        for mode in modes:
+            first = model_name(mode, corners[0])
+            load = timing[mode][1]
+            inputs[mode] = sorted({(pin, related) for (pin, related, kind, _, _) in
+                                   liberty_arcs(libraries[first], pins[first], load) if kind == "setup"})
+
+        def run(model):
+            mode, corner = models[model]
+            return run_sta(model, corner, def_path, spef, timing[mode][0], inputs[mode], work, args.threads)
+
+        with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            results = dict(zip(models, pool.map(run, models)))
+        for model, (mode, _) in models.items():
+            if results[model] is None:
+                continue
+            _, load, uncertainty, excepted = timing[mode]
+            check_timing(model, libraries[model], pins[model], load, results[model], uncertainty, excepted)
 
     if failures:
         print(f"check-views: FAIL, {len(failures)} findings in revision {args.rev.upper()}'s views")
