@@ -27,6 +27,7 @@ Kinds:
   pin_layer    scan_en of a LEF abstract is drawn on M4 in place of M5
   lib_port     m_axis_tlast is taken out of a Liberty model
   lib_c2o      the late clock-to-output of m_axis_tvalid in a Liberty model reads 60 ps early
+  shift_c2o    the late clock-to-output of scan_out[0] in a shift mode model reads 15 ps early
 """
 import re
 import sys
@@ -72,6 +73,31 @@ def lib_group(lines, header):
         if depth == 0:
             return start, i
     sys.exit(f"faults: group {header} does not end")
+
+
+def early_arc(lines, pin, offset):
+    """Move the late rising clock-to-output of a Liberty model's output pin offset ps earlier."""
+    start, end = lib_group(lines, f'pin("{pin}")')
+    # The late arc is the rising_edge timing group without an sdf_cond
+    i = start
+    while i < end:
+        if lines[i].strip().startswith("timing()"):
+            first, last = lib_group(lines[i:end], "timing()")
+            block = lines[i + first:i + last + 1]
+            if any("rising_edge" in line for line in block) and not any("sdf_cond" in line for line in block):
+                inside = False
+                for j in range(i + first, i + last + 1):
+                    if lines[j].strip().startswith("cell_rise"):
+                        inside = True
+                    if inside and '"' in lines[j]:
+                        lines[j] = re.sub(r"\d+\.\d+", lambda m: f"{float(m.group(0)) - offset:.2f}", lines[j])
+                    if inside and ");" in lines[j]:
+                        print(f"faults: late clock-to-output of {pin} moved {offset:g} ps early")
+                        return lines
+            i += last + 1
+        else:
+            i += 1
+    sys.exit(f"faults: no late clock-to-output arc of {pin}")
 
 
 def main():
@@ -197,29 +223,9 @@ def main():
         start, end = lib_group(lines, 'pin("m_axis_tlast")')
         del lines[start:end + 1]
     elif kind == "lib_c2o":
-        start, end = lib_group(lines, 'pin("m_axis_tvalid")')
-        # The late arc is the rising_edge timing group without an sdf_cond
-        i = start
-        done = False
-        while i < end and not done:
-            if lines[i].strip().startswith("timing()"):
-                first, last = lib_group(lines[i:end], "timing()")
-                block = lines[i + first:i + last + 1]
-                if any("rising_edge" in line for line in block) and not any("sdf_cond" in line for line in block):
-                    inside = False
-                    for j in range(i + first, i + last + 1):
-                        if lines[j].strip().startswith("cell_rise"):
-                            inside = True
-                        if inside and '"' in lines[j]:
-                            lines[j] = re.sub(r"\d+\.\d+", lambda m: f"{float(m.group(0)) - 60:.2f}", lines[j])
-                        if inside and ");" in lines[j]:
-                            done = True
-                            break
-                i += last + 1
-            else:
-                i += 1
-        if not done:
-            sys.exit("faults: no late clock-to-output arc of m_axis_tvalid")
+        lines = early_arc(lines, "m_axis_tvalid", 60)
+    elif kind == "shift_c2o":
+        lines = early_arc(lines, "scan_out[0]", 15)
     else:
         sys.exit(f"faults: unknown kind {kind}")
 

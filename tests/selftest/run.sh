@@ -23,7 +23,7 @@ check_views() {
     --sdc-dir "$root/constraints" --work "$out/check_views" "$@"
 }
 design=descan_resampler
-cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o"}
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o"}
 rtl_cases=" reset_x lanes reset_gate discard slot_claim commands options "
 passed=0
 failed=0
@@ -35,19 +35,22 @@ for variable in PNR OPENROAD SCAN_SIM FOUR_STATE_SIM BENCH_SIM; do
     exit 1
   fi
 done
-needs_layout=0
+# The view cases need the routed layout alone, the other layout cases every stage
+needed=""
 for case in $cases; do
-  [[ $rtl_cases == *" $case "* ]] || needs_layout=1
+  if [[ $case == views_* ]]; then
+    needed="$needed final/$design.def final/$design.v"
+  elif [[ $rtl_cases != *" $case "* ]]; then
+    needed="$needed final/$design.def final/$design.v floorplan/$design.def place/$design.def logs/route.log logs/place.log"
+  fi
 done
-if [ $needs_layout -eq 1 ]; then
-  for file in final/$design.def final/$design.v floorplan/$design.def place/$design.def logs/route.log logs/place.log; do
-    if [ ! -s "$build/$file" ]; then
-      echo "selftest: $build/$file is missing"
-      echo "0 passed, 1 failed"
-      exit 1
-    fi
-  done
-fi
+for file in $(echo $needed | tr ' ' '\n' | sort -u); do
+  if [ ! -s "$build/$file" ]; then
+    echo "selftest: $build/$file is missing"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -171,11 +174,15 @@ for case in $cases; do
     views_lib_port)
       fault lib_port "$handoff/${design}_tt.lib" "$out/lib_port.lib" || { miss $case "no faulty model"; continue; }
       expect $case "FAIL tt: port m_axis_tlast of the netlist is missing from the model" \
-        check_views --no-timing --corners tt --lib "tt=$out/lib_port.lib" ;;
+        check_views --no-timing --modes func --corners tt --lib "tt=$out/lib_port.lib" ;;
     views_lib_c2o)
       fault lib_c2o "$handoff/${design}_ss.lib" "$out/lib_c2o.lib" || { miss $case "no faulty model"; continue; }
       expect $case "FAIL ss: clock-to-output m_axis_tvalid (late, rise, from clk)" \
-        check_views --corners ss --lib "ss=$out/lib_c2o.lib" ;;
+        check_views --modes func --corners ss --lib "ss=$out/lib_c2o.lib" ;;
+    views_shift_c2o)
+      fault shift_c2o "$handoff/${design}_shift_ss.lib" "$out/shift_c2o.lib" || { miss $case "no faulty model"; continue; }
+      expect $case "FAIL shift_ss: clock-to-output scan_out\[0\] (late, rise, from clk)" \
+        check_views --modes shift --corners ss --lib "shift_ss=$out/shift_c2o.lib" ;;
     *)
       echo "selftest: unknown case $case"
       failed=$((failed + 1)) ;;
