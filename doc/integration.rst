@@ -41,6 +41,10 @@ only its LEF.
    * - Timing model
      - ``descan_resampler_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Top-level timing in ``func`` mode, one corner each.
+   * - Timing model, scan shift
+     - ``descan_resampler_shift_ss.lib``, ``_shift_tt.lib``,
+       ``_shift_ff.lib``
+     - Top-level timing in ``shift`` mode, one corner each.
    * - Netlist
      - ``descan_resampler.v``
      - Flat top-level timing, equivalence, simulation.
@@ -86,18 +90,62 @@ and hold arcs are written as the timer gives them; they leave out the clock
 uncertainty, which your constraints add. Paths that the constraints time by
 ``set_max_delay`` (``rst_n``, ``presetn`` and the internal crossings) are
 not modeled as checks; treat the resets as asynchronous (see Resets).
-There is no model of ``shift`` mode: time scan shift on the netlist and
-SPEF with ``descan_resampler.shift.sdc``.
 
 The output tables take the output pin's own capacitance (the block's port
 wire, up to 3.6 fF on revision A's ``scan_out[14]``) as part of the load, as
 a timer at the top adds it.
 
 ``make check-views`` and ``make revb-check-views`` hold each model to the
-routed timing (*Project checks*). In the release run, every
+routed timing (*Project checks*). In the release run, every ``func``
 clock-to-output value at SS, TT and FF of both revisions was within 1.3 ps
 of OpenSTA's routed arrival, and every input setup and hold value within
 17.0 ps, on the pessimistic side (``runs/release_1_0.rst``).
+
+Timing models of shift mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Use the shift models to time scan shift across the block at SS, TT and FF.
+Each is written like the ``func`` model of its corner, in a session of its
+own, from the ``shift`` constraints less their ``set_driving_cell`` lines,
+and its clock-to-output arcs carry the same derate. In that mode
+``test_mode`` and ``scan_en`` are held at 1 and both clocks run at 100 MHz.
+Give ``clk`` and ``pclk`` your own shift clocks and the scan ports the
+budgets of *Port budgets*.
+
+The timer keeps the checks at the scan flops' ``D`` and ``SI`` pins in both
+modes, so a shift model has the same ports and arcs as the ``func`` model
+of its corner and differs from it only at the reset inputs. With the
+synchronizers bypassed, ``rst_n`` and ``presetn`` reach the registers
+directly, and ``rst_n`` gains an arc to ``pclk``. Every other arc is within
+1.3 ps of the ``func`` model's. Treat the resets as asynchronous here too.
+
+The check times the routed layout in ``shift`` mode with ``scan_en`` held
+at 1 on the scan flops and left unknown at the clock gates. OpenSTA passes
+no rising clock edge through a gate that a constant holds open, and
+without this every register behind a gate would lose its clock. The table
+gives the first check of the shift models. It ran on revision A's release
+layout with its views rebuilt, by ``scripts/check_views.py --rev a`` run by
+hand. Revision B's shift models were not made or checked in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift model
+     - Clock-to-output values, largest difference
+     - Setup and hold values, largest difference
+   * - SS
+     - 792, 0.8 ps
+     - 844, 17.0 ps
+   * - TT
+     - 792, 0.7 ps
+     - 844, 11.8 ps
+   * - FF
+     - 792, 0.4 ps
+     - 844, 8.9 ps
+
+No setup or hold value was more than 0.2 ps on the optimistic side. In the
+same run the ``func`` models' clock-to-output was within 1.3, 0.7 and
+0.4 ps, with the same setup and hold figures.
 
 Outline and pins
 ----------------
@@ -481,7 +529,7 @@ Modes and test ports
      - 1
      - 1
      - both 100 MHz
-     - ``descan_resampler.shift.sdc``
+     - ``descan_resampler.shift.sdc``, shift timing models
 
 Tie or drive ``test_mode`` and ``scan_en`` to 0 in functional operation; the
 block's functional timing and its equivalence proof assume both at 0.
