@@ -305,6 +305,107 @@ M5 to M7 over the northeast bank pairs and in their channels.
 
 Signals use M1 to M7. M8 and M9 belong to the top's power grid.
 
+Spare cells
+^^^^^^^^^^^
+
+The base layers carry clusters of spare cells, so that a late functional
+fix can be made by changing metal and vias alone. A fix in this design is
+most likely a changed condition in the fetch scheduler's grant and release
+logic, a select or enable in the read crossbar or a lane, a rounding or
+carry bit in a lane's arithmetic, or a state bit that the row writer or the
+APB registers lack. Every cluster holds the same mix, so that any fix finds
+what it needs in the nearest cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in a fix
+   * - ``inv``
+     - INVx2
+     - 2
+     - Inverted select or enable, an XNOR with ``xor2``
+   * - ``buf``
+     - BUFx4
+     - 2
+     - Added load, a longer wire, a hold delay
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - Gating a condition, a synchronous reset on ``dff``
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - 1 each
+     - Grant, pending and release terms of the scheduler
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - Parity, a sum or carry bit, a comparison
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - A 2-input multiplexer, with ``inv`` on its select
+   * - ``dff``
+     - DFFHQNx1
+     - 2
+     - A state bit without reset, or with the domain's synchronous reset
+   * - ``dffr``
+     - DFFASRHQNx1
+     - 1
+     - A state bit that must clear or set while its clock is stopped
+   * - ``icg``
+     - ICGx2
+     - 1
+     - An enable for a new or changed register group
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - The cluster's tie cells
+
+The gates and flip-flops are LVT. The functional logic is mostly RVT, with
+LVT and SLVT only where timing needed them, so a fix that lands on an
+existing path, with the longer wires of a cell that was not placed for it,
+needs the faster threshold to meet 1.35 GHz. SLVT would leak more and count
+against the 25% share. The clock gate is SLVT, as every functional clock
+gate is, because the slowest gated branch sets the depth of the tree.
+
+The clusters are placed by a tiling of the core. The core is cut into tiles
+of about 27 um, and a tile that holds more than 1,600 cells after global
+placement is cut into four. Each tile with at least a quarter of its area in
+rows gets one cluster, at the row point nearest the center of that row
+area. Clusters therefore stand about 13 um apart where the logic is dense
+and 27 um apart elsewhere. Half or more of the named registers of the lanes,
+the coordinate generator, the coefficient interpolator, the fetch scheduler
+and the read crossbar lie in split tiles, against 13% of the APB registers.
+Revision A has 113 clusters, 79 of them in split tiles, and 2,034 spare
+cells, 2.6% of the standard-cell instances. They take 293 um2, 0.70% of the
+core area, and raise the routed utilization by as much. Every point of the
+rows lies within 28 um (Manhattan) of a complete cluster, and within 15 um
+in the split tiles. The farthest points are the core's southwest corner and
+the narrow rows between macros. The spare report fails above 30 um.
+
+Every input is tied to the cluster's own tie cells: the reset and set pins
+of ``dffr`` to ``tiehi``, all others to ``tielo``. Outputs are left open.
+A cell is named ``spare_c<cluster>_<kind>_<index>``, its ties
+``spare_c<cluster>_tielo`` and ``spare_c<cluster>_tiehi``, and their nets
+``spare_c<cluster>_lo`` and ``spare_c<cluster>_hi``, so that an ECO finds
+them by name. The spares and their tie nets carry ``dont_touch`` and a
+fixed placement. The gates are held as soon as they are legalized, the
+flip-flops and clock gates once the clock tree is built, because the tree
+builder stops on a held sink.
+
+The spare flip-flops and clock gates are leaves of the clock tree, on
+``clk`` or, in a tile where most registers are on ``pclk``, on ``pclk``. A
+later metal-only change that uses one then changes neither a tree cell nor
+a sink, and the bit is clocked with the skew of its neighbors. The cost is
+448 more sinks on ``clk`` and 4 on ``pclk`` (3% of all sinks) and their
+clock power, which the sign-off power figure includes. A spare flip-flop is not a scan flop and
+stays off the chains, so a bit that a fix adds is not scanned. The project's
+counts of registers and cells (scan chains, clock-gated share of registers,
+SLVT share) find the spares by their prefix and report them apart.
+
 Power grid
 ^^^^^^^^^^
 
