@@ -134,8 +134,14 @@ def main():
          "sign-off"))
     row(("Static IR drop per rail, 2.0 mW per SRAM", "<= 3%", f"{figure('A', 'ir_drop_pct', 1, 2)}% (estimate)",
          f"{figure('B', 'ir_drop_pct', 1, 2)}% (estimate)", "sign-off"))
-    row(("Throughput at 8 lanes", "<= 11,700 cycles a frame", f"{figure('A', 'frame_cycles_at_8_lanes', 1, 0)}",
-         f"{figure('B', 'frame_cycles_at_8_lanes', 1, 0)}", "sign-off bench"))
+    # The bench measures the built lane count; the limit is set at eight lanes and scales with the count
+    measured = {}
+    for rev in "AB":
+        lanes = float(figure(rev, "bench_lanes", 1, 0))
+        measured[rev] = (f"{figure(rev, 'bench_frame_cycles', 1, 0)} at {lanes:.0f} lanes "
+                         f"(limit {11700 * 8 / lanes:,.0f}), {figure(rev, 'frame_cycles_at_8_lanes', 1, 0)} scaled to 8")
+    row(("Throughput, cycles a frame", "<= 11,700 at 8 lanes, scaled by the lane count", measured["A"], measured["B"],
+         "sign-off bench"))
     added = find(parts.get("revb"), r"^ECO: (\d+) cells added or moved", "ECO cell count")[0]
     row(("ECO cells added or moved", "<= 2,500", "n/a", added, "ECO"))
     row(("Frozen clock tree, SRAMs, west and south pins, port latencies", "unchanged", "n/a",
