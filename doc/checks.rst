@@ -77,15 +77,18 @@ CI, in ``make test`` and in ``make signoff``.
        each model's clock-to-output (early and late, rise and fall) and
        input setup and hold at SS, TT and FF against OpenSTA's arrival on
        the routed DEF with that corner's libraries, the hand-off SPEF and
-       the ``func`` constraints less their drivers: optimistic by at most
-       5 ps or 2%, pessimistic by at most 25 ps or 5%. Inputs timed by
-       ``set_max_delay`` (the resets) are left out of setup and hold.
+       the model's own mode's constraints (``func`` or ``shift``) less
+       their drivers: optimistic by at most 5 ps or 2%, pessimistic by at
+       most 25 ps or 5%. Each model's library name must give its mode and
+       corner. Inputs timed by ``set_max_delay`` (the resets) are left out
+       of setup and hold.
      - ``m_axis_tvalid`` moved to the west edge (``views_pin_moved``);
        ``clk`` taken out of the LEF (``views_pin_missing``); ``scan_en``
        drawn on M4 (``views_pin_layer``); ``m_axis_tlast`` taken out of the
        TT model (``views_lib_port``); the late clock-to-output of
        ``m_axis_tvalid`` 60 ps early in the SS model, caught at -59.7 ps
-       (``views_lib_c2o``)
+       (``views_lib_c2o``); the late clock-to-output of ``scan_out[0]``
+       15 ps early in the SS shift model (``views_shift_c2o``)
    * - ``make reset-x`` (``tests/reset_x``)
      - In a four-state simulation of the RTL, after both resets and after
        each alone: every output but ``m_axis_tdata`` and

@@ -147,6 +147,22 @@ No setup or hold value was more than 0.2 ps on the optimistic side. In the
 same run the ``func`` models' clock-to-output was within 1.3, 0.7 and
 0.4 ps, with the same setup and hold figures.
 
+Spare cells
+-----------
+
+Both revisions carry 113 clusters of spare cells for a metal-only fix
+inside the block, 2,034 cells in all. They are in the netlist and the GDS of
+each folder, named ``spare_c<cluster>_<kind>_<index>``, with their inputs
+tied and their outputs open. *Descan resampler specification*, section
+Spare cells, gives the mix and the placement, and ``runs/spares_rev_a.txt``
+and ``runs/spares_rev_b.txt`` list them by kind and cluster.
+
+The spares change nothing that you integrate against. The LEF abstract is
+the same file as release 1.0's, because it blocks M1 to M7 over the whole
+core whatever cells lie below. The spare flip-flops and clock gates are
+leaves of the block's clock trees, so the insertion delay and skew given
+below include them. Revision B's ECO neither moves nor uses a spare.
+
 Outline and pins
 ----------------
 
