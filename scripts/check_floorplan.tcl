@@ -495,9 +495,20 @@ proc first_stage {inst} {
 
 set scan_flops {}
 set plain {}
+set spare_flops {}
+set spare_scan {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_flop $master]} {
+    continue
+  }
+
+  # Count the spare flops apart: they are no functional registers and stay off the chains
+  if {[string match ${spare_prefix}_c* [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+    if {[$master findMTerm SI] ne "NULL"} {
+      lappend spare_scan [$inst getName]
+    }
     continue
   }
   if {[$master findMTerm SI] ne "NULL"} {
@@ -515,6 +526,8 @@ foreach inst [$block getInsts] {
   }
 }
 verdict {[llength $plain] == 0} "every flop but the reset synchronizers is a scan flop [lrange $plain 0 4]"
+verdict {[llength $spare_flops] > 0 && [llength $spare_scan] == 0} \
+  "[llength $spare_flops] spare flops, counted apart, none a scan flop [lrange $spare_scan 0 4]"
 
 set chained {}
 set chain_clocks {}

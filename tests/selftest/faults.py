@@ -192,6 +192,8 @@ def main():
 
     if kind in SPARE_FAULTS:
         lines = SPARE_FAULTS[kind](lines)
+    elif kind == "spare_scan":
+        lines = swap_master(lines, "spare_c0_dff_0", "SDFHx1_ASAP7_75t_L")
     elif kind == "slvt":
         count = 0
         out = []

@@ -23,7 +23,7 @@ check_views() {
     --sdc-dir "$root/constraints" --work "$out/check_views" "$@"
 }
 design=descan_resampler
-cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained"}
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained"}
 rtl_cases=" reset_x lanes reset_gate discard slot_claim commands options "
 passed=0
 failed=0
@@ -111,6 +111,11 @@ for case in $cases; do
       ln -sfn "$build/place" "$out/big_flops/place"
       fault big_flops "$build/floorplan/$design.def" "$out/big_flops/floorplan/$design.def" || { miss $case "no faulty DEF"; continue; }
       expect $case "FAIL  starting utilization" env BUILD_DIR="$out/big_flops" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
+    floorplan_spare_scan)
+      mkdir -p "$out/spare_scan/place"
+      ln -sfn "$build/floorplan" "$out/spare_scan/floorplan"
+      fault spare_scan "$build/place/$design.def" "$out/spare_scan/place/$design.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "spare flops, counted apart, none a scan flop spare_c0_dff_0" env BUILD_DIR="$out/spare_scan" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
     scan_enable)
       fault scan_se "$build/final/$design.v" "$out/scan_se.v" || { miss $case "no faulty netlist"; continue; }
       expect $case "FAILED" env SCAN_SIM="$SCAN_SIM" NETLIST="$out/scan_se.v" OUT_DIR="$out/scan_se" "$root/tests/scan/run.sh" ;;
