@@ -366,8 +366,8 @@ foreach cluster $numbers {
 }
 set tiles_known [expr {[llength $missing_tiles] == 0}]
 if {$tiles_known} {
-  say "Tiles: base tiles of $spare_tile um, [expr {[llength $split_boxes] / 4.0}] of them split in four;\
-    $split_clusters clusters in split tiles, [expr {[llength $numbers] - $split_clusters}] in base tiles"
+  say "Tiles: base tiles of $spare_tile um, the dense ones split in four;\
+    $split_clusters clusters in quarters of split tiles, [expr {[llength $numbers] - $split_clusters}] in base tiles"
 } else {
   fail "[llength $missing_tiles] clusters have no tile noted in the database, such as cluster [lindex $missing_tiles 0]"
 }
