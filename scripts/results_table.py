@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--report-b", required=True)
     parser.add_argument("--log", required=True, help="output of make signoff")
     parser.add_argument("--run", required=True, help="name of the run, for the table's notes")
+    parser.add_argument("--spares-a", required=True, help="revision A's spare report")
+    parser.add_argument("--spares-b", required=True, help="revision B's spare report")
     args = parser.parse_args()
 
     reports = {}
@@ -119,11 +121,25 @@ def main():
         text = parts.get(name)
         gating[rev] = find(text, r"^Design targets: (\d+) clock gates \(0 faulty\), (\d+) of (\d+) registers gated "
                                  r"\(([\d.]+)%\)", f"revision {rev} clock gating")
-        slvt[rev] = find(text, r"^Design targets: SLVT share ([\d.]+)%", f"revision {rev} SLVT share")[0]
+        slvt[rev] = (find(text, r"^Design targets: SLVT share of functional cells ([\d.]+)%", f"revision {rev} SLVT share")[0],
+                     find(text, r"^Design targets: SLVT share of all cells ([\d.]+)%", f"revision {rev} SLVT share")[0])
     row(("Clock gating throughout", "SRAM read registers gated",
          f"{gating['A'][0]} gates, {gating['A'][3]}% of registers",
          f"{gating['B'][0]} gates, {gating['B'][3]}% of registers", "design targets"))
-    row(("SLVT share of cells", "<= 25%", f"{slvt['A']}%", f"{slvt['B']}%", "design targets"))
+    row(("SLVT share of cells", "<= 25%", f"{slvt['A'][0]}%, {slvt['A'][1]}% with spares",
+         f"{slvt['B'][0]}%, {slvt['B'][1]}% with spares", "design targets"))
+    spares = {}
+    for rev, path in (("A", args.spares_a), ("B", args.spares_b)):
+        with open(path) as file:
+            text = file.read()
+        clusters, complete = find(text, r"^Clusters: (\d+), (\d+) complete", f"revision {rev} spare clusters")
+        cells = find(text, r"^  spare cells\s+(\d+)$", f"revision {rev} spare cells")[0]
+        reach = find(text, r"^  all\s+\d+\s+([\d.]+) ", f"revision {rev} spare distance")[0]
+        if clusters != complete:
+            sys.exit(f"results table: revision {rev} has {int(clusters) - int(complete)} incomplete spare clusters")
+        spares[rev] = f"{clusters} clusters, {int(cells):,} cells, within {float(reach):.1f} um"
+    row(("Spare cells for metal-only fixes", "complete clusters, every row point within 30 um", spares["A"],
+         spares["B"], "spare report"))
     utilization = find(parts.get("check-floorplan"), r"starting utilization ([\d.]+)% \(", "starting utilization")[0]
     row(("Outline 1.6:1, 56% starting utilization, fixed at RTL freeze", "266.112 x 166.320 um",
          f"{figure('A', 'die_width_um', 1, 3)} x {figure('A', 'die_height_um', 1, 3)} um, {utilization}%",
