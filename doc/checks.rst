@@ -119,8 +119,9 @@ CI, in ``make test`` and in ``make signoff``.
      - The lane's rounding constant dropped, which the bench sees as a
        pixel one below the model's (``lanes``)
 
-The last ``make selftest`` ran on the layout built from the inputs of commit ec934f2 and caught
-all 23 faults (23 passed, 0 failed, about 6 minutes). The three cases
+In the release run of release 1.1 (a clean clone of commit c4a4416),
+``make selftest`` caught all 28 faults (28 passed, 0 failed, about 12
+minutes). The three cases
 ``reset_gate``, ``discard`` and ``slot_claim`` each plant one of the mutants
 that survive the sign-off bench, and ``make survivors`` runs them alone,
 without a layout. ``views_lib_c2o`` times the SS corner and takes about two
@@ -168,6 +169,12 @@ in.
        and must have every input but the clock tied.
      - A spare flop clocked by its cluster's spare clock gate
        (``targets_spare_gate``)
+   * - ``make check-floorplan``
+     - Leaves the spare flops out of the rule that every flop but the reset
+       synchronizers is a scan flop, counts them on a line of their own, and
+       fails if one is a scan flop.
+     - A spare flop swapped to SDFHx1 in the placed DEF
+       (``floorplan_spare_scan``)
    * - ``make scan-shift``
      - Counts the spare flops by cell and fails if one lies on a chain or has
        a scan input. The cell models now cover flops with asynchronous set
@@ -175,12 +182,9 @@ in.
      - A spare flop made a scan flop and spliced into a chain in front of a
        flop on its own clock net (``scan_spare_chained``)
 
-On revision A's layout with 113 clusters (2,034 spares), the three spare
-cases were run alone (``CASES``) with ``targets_gate``, ``targets_slvt`` and
-``scan_crossed``, and all six faults were caught. The whole ``make selftest``
-has not been run since the spare cases were added. The spare report of
-revision B has not been made, since no revision B layout with spares has been
-built.
+In the release run of release 1.1, the four spare cases and
+``views_shift_c2o`` were caught with the rest, and ``make spare-report`` and
+``make revb-spare-report`` passed on both revisions' routed layouts.
 
 Surviving mutants
 -----------------

@@ -21,7 +21,7 @@ Which views to take
 
 Take every file from the one folder of the revision that your floorplan
 uses; do not mix them. Revision B's netlist, SPEF and timing models differ
-from revision A's (its ECO added 48 cells, moved 148 and resized 128), not
+from revision A's (its ECO added 67 cells, moved 148 and resized 119), not
 only its LEF.
 
 .. list-table::
@@ -96,10 +96,11 @@ wire, up to 3.6 fF on revision A's ``scan_out[14]``) as part of the load, as
 a timer at the top adds it.
 
 ``make check-views`` and ``make revb-check-views`` hold each model to the
-routed timing (*Project checks*). In the release run, every ``func``
-clock-to-output value at SS, TT and FF of both revisions was within 1.3 ps
-of OpenSTA's routed arrival, and every input setup and hold value within
-17.0 ps, on the pessimistic side (``runs/release_1_0.rst``).
+routed timing (*Project checks*). In the release run of release 1.1, every
+clock-to-output value of the ``func`` and ``shift`` models at SS, TT and FF
+of both revisions was within 0.9 ps of OpenSTA's routed arrival, and every
+input setup and hold value within 17.1 ps, on the pessimistic side
+(``runs/release_1_1.rst``).
 
 Timing models of shift mode
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -124,8 +125,10 @@ at 1 on the scan flops and left unknown at the clock gates. OpenSTA passes
 no rising clock edge through a gate that a constant holds open, and
 without this every register behind a gate would lose its clock. The table
 gives the first check of the shift models. It ran on revision A's release
-layout with its views rebuilt, by ``scripts/check_views.py --rev a`` run by
-hand. Revision B's shift models were not made or checked in that run.
+1.0 layout with its views rebuilt, by ``scripts/check_views.py --rev a`` run by
+hand. Revision B's shift models were not made or checked in that run. The
+release run of release 1.1 made and checked the shift models of both
+revisions, and the figures above hold for them.
 
 .. list-table::
    :header-rows: 1
@@ -368,10 +371,10 @@ Slack left at the ports
 
 Worst slack of each port group with the budgets above, on the routed
 layout (run: ``make port-report`` and ``make revb-port-report`` in the
-release run of ``runs/release_1_0.rst``, ``func`` mode, SS for setup and FF
+release run of ``runs/release_1_1.rst``, ``func`` mode, SS for setup and FF
 for hold). The port report extracts with the router's own extraction, so
 its figures can differ from sign-off's by a few picoseconds. Sign-off's
-worst hold slack over the whole block is +5.9 ps in A and +6.0 ps in B.
+worst hold slack over the whole block is +6.7 ps in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -382,49 +385,49 @@ worst hold slack over the whole block is +5.9 ps in A and +6.0 ps in B.
      - B setup (SS)
      - B hold (FF)
    * - Input stream into the block
-     - +186.2 ps
-     - +11.6 ps
-     - +97.2 ps
-     - +11.6 ps
+     - +174.2 ps
+     - +20.0 ps
+     - +85.2 ps
+     - +20.0 ps
    * - ``s_axis_tready`` out
-     - +194.2 ps
-     - +62.0 ps
-     - +194.2 ps
-     - +62.0 ps
+     - +188.5 ps
+     - +56.1 ps
+     - +188.5 ps
+     - +56.1 ps
    * - Output stream out
-     - +101.6 ps
-     - +30.7 ps
-     - +21.0 ps
-     - +47.1 ps
+     - +102.9 ps
+     - +29.7 ps
+     - +40.7 ps
+     - +45.9 ps
    * - ``m_axis_tready`` into the block
-     - +87.9 ps
-     - +23.9 ps
-     - +55.3 ps
-     - +43.0 ps
+     - +69.9 ps
+     - +33.2 ps
+     - +48.3 ps
+     - +48.4 ps
    * - APB into the block
-     - +1936.8 ps
-     - +22.5 ps
-     - +1936.8 ps
-     - +22.5 ps
+     - +1940.9 ps
+     - +23.7 ps
+     - +1940.9 ps
+     - +23.7 ps
    * - APB out
-     - +2317.2 ps
-     - +56.4 ps
-     - +2317.2 ps
-     - +56.4 ps
+     - +2302.5 ps
+     - +54.4 ps
+     - +2302.5 ps
+     - +54.4 ps
    * - ``scan_in`` into the block
-     - +179.1 ps
-     - +11.4 ps
-     - +179.2 ps
-     - +11.4 ps
+     - +134.3 ps
+     - +18.1 ps
+     - +134.3 ps
+     - +18.2 ps
    * - ``scan_out`` out
-     - +98.9 ps
-     - +62.8 ps
-     - +98.8 ps
-     - +62.8 ps
+     - +133.0 ps
+     - +35.0 ps
+     - +133.3 ps
+     - +35.0 ps
 
-Hold is the tight side at the inputs: 11.4 ps at FF on the scan inputs and
-11.6 ps on the input stream in the port report, with a
-minimum input delay of 0. Keep your minimum
+Hold is the tight side at the inputs: 18.1 ps at FF on the scan inputs and
+20.0 ps on the input stream in the port report, with a minimum input delay
+of 0. Keep your minimum
 input delay at or above 0 from the mean clock arrival, or add delay on your
 side.
 
@@ -442,29 +445,29 @@ The limit of the specification is 380 ps and 60 ps of skew at every corner.
      - Revision A insertion, skew
      - Revision B insertion, skew
    * - ``clk``, SS
-     - 267.6 to 298.3 ps, 30.7 ps
-     - 267.6 to 298.2 ps, 30.6 ps
+     - 262.1 to 289.2 ps, 27.0 ps
+     - 261.4 to 289.0 ps, 27.6 ps
    * - ``clk``, TT
-     - 214.4 to 238.7 ps, 24.3 ps
-     - 214.4 to 238.7 ps, 24.3 ps
+     - 208.0 to 231.4 ps, 23.4 ps
+     - 207.9 to 231.3 ps, 23.4 ps
    * - ``clk``, FF
-     - 185.4 to 209.2 ps, 23.8 ps
-     - 185.4 to 209.4 ps, 24.0 ps
+     - 178.8 to 200.6 ps, 21.8 ps
+     - 178.8 to 200.5 ps, 21.8 ps
    * - ``pclk``, SS
-     - 160.9 to 182.8 ps, 21.9 ps
-     - 160.9 to 182.8 ps, 21.9 ps
+     - 162.0 to 184.0 ps, 22.1 ps
+     - 162.0 to 184.0 ps, 22.1 ps
    * - ``pclk``, TT
-     - 121.4 to 137.4 ps, 16.0 ps
-     - 121.4 to 137.4 ps, 16.0 ps
+     - 121.6 to 138.7 ps, 17.1 ps
+     - 121.6 to 138.7 ps, 17.1 ps
    * - ``pclk``, FF
-     - 99.3 to 112.9 ps, 13.6 ps
-     - 99.3 to 112.9 ps, 13.6 ps
+     - 99.5 to 113.5 ps, 14.0 ps
+     - 99.5 to 113.5 ps, 14.0 ps
 
 Run: ``make check-clocks`` and ``make revb-check-clocks`` on the hand-off
 SPEF (sign-off's extraction), both modes alike; the figures include the 5%
 derate (early and late) and the clock uncertainty is not in them. Sign-off's
-own figure for ``clk`` at SS is 261.4 ps mean arrival and 29.0 ps skew in
-A, 261.4 ps and 28.9 ps in B (``runs/release_1_0.rst``).
+own figure for ``clk`` at SS is 255.9 ps mean arrival and 25.3 ps skew in
+A, 255.7 ps and 25.8 ps in B (``runs/release_1_1.rst``).
 The timing models' clock-to-output arcs hold this insertion already, so in
 the top they start at the block's clock pin.
 

@@ -381,7 +381,8 @@ the coordinate generator, the coefficient interpolator, the fetch scheduler
 and the read crossbar lie in split tiles, against 13% of the APB registers.
 Revision A has 113 clusters, 79 of them in split tiles, and 2,034 spare
 cells, 2.6% of the standard-cell instances. They take 293 um2, 0.70% of the
-core area, and raise the routed utilization by as much. Every point of the
+core area. The routed utilization is 60.4%, against 59.7% without
+them (release 1.1 and release 1.0 sign-off). Every point of the
 rows lies within 28 um (Manhattan) of a complete cluster, and within 15 um
 in the split tiles. The farthest points are the core's southwest corner and
 the narrow rows between macros. The spare report fails above 30 um.
