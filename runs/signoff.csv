@@ -1,33 +1,33 @@
 name,figure,value
 descan_resampler,bench_frame_cycles,11019
 descan_resampler,bench_lanes,6
-descan_resampler,cell_area_um2,12297.3
+descan_resampler,cell_area_um2,12575.5
 descan_resampler,core_area_um2,42025.4
 descan_resampler,die_area_um2,44259.7
 descan_resampler,excepted_endpoints,3320
 descan_resampler,exceptions,26
 descan_resampler,frame_cycles_at_8_lanes,8264.25
-descan_resampler,hold_slack_ns,0.005909
+descan_resampler,hold_slack_ns,0.006719
 descan_resampler,max_delays_ns,15.7407
 descan_resampler,period_ns,0.7407
-descan_resampler,power_mw,166.314
-descan_resampler,setup_slack_ns,0.018726
+descan_resampler,power_mw,166.833
+descan_resampler,setup_slack_ns,0.022353
 descan_resampler,synth_cells,63187
 descan_resampler,timed_endpoints,62706
-descan_resampler,wire_length_um,750227
+descan_resampler,wire_length_um,742580
 descan_resampler_revb,bench_frame_cycles,11019
 descan_resampler_revb,bench_lanes,6
-descan_resampler_revb,cell_area_um2,12299
+descan_resampler_revb,cell_area_um2,12578
 descan_resampler_revb,core_area_um2,42025.4
 descan_resampler_revb,die_area_um2,44259.7
 descan_resampler_revb,excepted_endpoints,3320
 descan_resampler_revb,exceptions,26
 descan_resampler_revb,frame_cycles_at_8_lanes,8264.25
-descan_resampler_revb,hold_slack_ns,0.005981
+descan_resampler_revb,hold_slack_ns,0.006718
 descan_resampler_revb,max_delays_ns,15.7407
 descan_resampler_revb,period_ns,0.7407
-descan_resampler_revb,power_mw,166.444
-descan_resampler_revb,setup_slack_ns,0.018727
+descan_resampler_revb,power_mw,166.976
+descan_resampler_revb,setup_slack_ns,0.022352
 descan_resampler_revb,synth_cells,63187
 descan_resampler_revb,timed_endpoints,62706
-descan_resampler_revb,wire_length_um,761915
+descan_resampler_revb,wire_length_um,754263
