@@ -402,7 +402,9 @@ The spare flip-flops and clock gates are leaves of the clock tree, on
 later metal-only change that uses one then changes neither a tree cell nor
 a sink, and the bit is clocked with the skew of its neighbors. The cost is
 448 more sinks on ``clk`` and 4 on ``pclk`` (3% of all sinks) and their
-clock power, which the sign-off power figure includes. A spare flip-flop is not a scan flop and
+clock power. With the spares, sign-off's power on the workload at TT rose
+from 166.3 mW to 166.8 mW, of which 16.0 mW is the clock's (estimates, on
+the SRAM's typical view). A spare flip-flop is not a scan flop and
 stays off the chains, so a bit that a fix adds is not scanned. The project's
 counts of registers and cells (scan chains, clock-gated share of registers,
 SLVT share) find the spares by their prefix and report them apart.

@@ -100,6 +100,26 @@ record of each run is the ``.rst`` file named in the first column.
      - 0
      - 76,950
      - 12,299
+   * - `release_1_1 <release_1_1.rst>`_, revision A
+     - commit c4a4416, clean clone, with spare cells
+     - whole sign-off, SIGNOFF PASS
+     - +16.3 ps (sign-off +22.4 ps)
+     - 0
+     - +6.6 ps (sign-off +6.7 ps)
+     - 0
+     - 0
+     - 79,192
+     - 12,575
+   * - `release_1_1 <release_1_1.rst>`_, revision B
+     - commit c4a4416, ECO on the release's revision A
+     - whole sign-off, SIGNOFF PASS
+     - +16.3 ps (sign-off +22.4 ps)
+     - 0
+     - +6.6 ps (sign-off +6.7 ps)
+     - 0
+     - 0
+     - 79,259
+     - 12,578
 
 Layout pictures
 ---------------
@@ -108,7 +128,7 @@ The four pictures here are generated: ``make picture`` draws
 ``layout_rev_a.png`` and ``layout_rev_a_routing.png`` from the routed DEF, and
 ``make revb-picture`` draws the two of revision B.
 
-``layout_rev_a.png`` and ``layout_rev_b.png`` show the floorplan, the clock
+``layout_rev_a.png`` and ``layout_rev_b.png`` show the floorplan, the spare-cell clusters, the clock
 trees and the pins by interface, with their own legend. The clock nets that
 feed only registers and SRAMs are left out of them.
 
