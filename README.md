@@ -14,46 +14,61 @@ tightens both stream budgets.
 ![Floorplan of revision A as routed](runs/layout_rev_a.png)
 
 Revision A as routed: SRAMs (B0 to B15 the row window's banks, C the node
-table), standard-cell area in grey, the `clk` trunk on M6 and M7 from the
-southwest pin to the root, the `clk` and `pclk` trees without their leaf
-nets, and the pins by interface. The router's view of all wires is
+table), standard-cell area in grey, the spare-cell clusters in green, the
+`clk` trunk on M6 and M7 from the southwest pin to the root, the `clk` and
+`pclk` trees without their leaf nets, and the pins by interface. The
+router's view of all wires is
 [runs/layout_rev_a_routing.png](runs/layout_rev_a_routing.png); revision B's
 pictures are in [runs/revb.rst](runs/revb.rst).
 
-**This is release 1.0.** Both revisions were signed off from a clean clone of commit d3be287 with an empty build folder: `make signoff` gave SIGNOFF PASS on revision A (28 checks passed) and on revision B (29 passed), and its figures are in `runs/signoff.csv` and the table below. Then `make release` ran the sign-off command with `--release` on both configurations of the same build: SIGNOFF PASS on revision A (29 passed) and revision B (30 passed), the record check matching all 18 figures of each. The record is [runs/release_1_0.rst](runs/release_1_0.rst).
+**This is release 1.1.** It adds spare cells to the base layers of both
+revisions and timing models of `shift` mode to the hand-off views; the RTL
+is unchanged. Both revisions were signed off from a clean clone of commit
+c4a4416 with an empty build folder: `make signoff` gave SIGNOFF PASS on
+revision A (28 checks passed) and on revision B (29 passed), and its
+figures are in `runs/signoff.csv` and the table below. Then `make release`
+ran the sign-off command with `--release` on both configurations of the same
+build: SIGNOFF PASS on revision A (29 passed) and revision B (30
+passed), the record check matching all 18 figures of each. The record is
+[runs/release_1_1.rst](runs/release_1_1.rst).
+
+Release 1.0, without spare cells, is commit 39b162b
+([runs/release_1_0.rst](runs/release_1_0.rst)); `make signoff` in a checkout
+of that commit rebuilds it.
 
 ## Targets and results
 
-Both columns come from the release run (`make signoff` in a clean clone of commit d3be287, [runs/release_1_0.rst](runs/release_1_0.rst)): the sign-off reports of
+Both columns come from the release run of release 1.1 (`make signoff` in a clean clone of commit c4a4416, [runs/release_1_1.rst](runs/release_1_1.rst)): the sign-off reports of
 both configurations and the project's checks that `make signoff` ran on the
 same layouts. Setup is timed at SS and hold at FF unless the row says
 otherwise. Paths through the SRAMs, the IR drop and power rest on the SRAM's
 typical view and are estimates. A port row gives the worst setup slack at SS
 and hold slack at FF of that interface in `func` mode.
 
-<!-- Written by scripts/results_table.py from the make signoff run of release 1.0 on commit d3be287. -->
+<!-- Written by scripts/results_table.py from the make signoff run of release 1.1 on commit c4a4416. -->
 | Target | Limit | Revision A | Revision B | Source |
 | --- | --- | --- | --- | --- |
-| clk 1.35 GHz at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack >= 0 | +18.7 ps | +18.7 ps | sign-off |
-| Hold at FF (and SS, TT), 8 ps hold uncertainty | hold slack >= 0 | +5.9 ps | +6.0 ps | sign-off |
-| s_axis data in, setup / hold slack | input 296 ps (B: input 385 ps) | +186.2 / +11.6 ps | +97.2 / +11.6 ps | port report |
-| s_axis_tready out, setup / hold slack | output 296 ps | +194.2 / +62.0 ps | +194.2 / +62.0 ps | port report |
-| m_axis data out, setup / hold slack | output 296 ps (B: output 370 ps) | +101.6 / +30.7 ps | +21.0 / +47.1 ps | port report |
-| m_axis_tready in, setup / hold slack | input 296 ps | +87.9 / +23.9 ps | +55.3 / +43.0 ps | port report |
-| APB in, setup / hold slack | input 2.25 ns | +1936.8 / +22.5 ps | +1936.8 / +22.5 ps | port report |
-| APB out, setup / hold slack | output 2.25 ns | +2317.2 / +56.4 ps | +2317.2 / +56.4 ps | port report |
+| clk 1.35 GHz at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack >= 0 | +22.4 ps | +22.4 ps | sign-off |
+| Hold at FF (and SS, TT), 8 ps hold uncertainty | hold slack >= 0 | +6.7 ps | +6.7 ps | sign-off |
+| s_axis data in, setup / hold slack | input 296 ps (B: input 385 ps) | +174.2 / +20.0 ps | +85.2 / +20.0 ps | port report |
+| s_axis_tready out, setup / hold slack | output 296 ps | +188.5 / +56.1 ps | +188.5 / +56.1 ps | port report |
+| m_axis data out, setup / hold slack | output 296 ps (B: output 370 ps) | +102.9 / +29.7 ps | +40.7 / +45.9 ps | port report |
+| m_axis_tready in, setup / hold slack | input 296 ps | +69.9 / +33.2 ps | +48.3 / +48.4 ps | port report |
+| APB in, setup / hold slack | input 2.25 ns | +1940.9 / +23.7 ps | +1940.9 / +23.7 ps | port report |
+| APB out, setup / hold slack | output 2.25 ns | +2302.5 / +54.4 ps | +2302.5 / +54.4 ps | port report |
 | pclk 200 MHz, asynchronous | timed, crossings synchronized | pass | pass | sign-off slack, crossings |
-| clk insertion from the pin, every mode and corner | <= 380 ps | 298.3 ps | 298.2 ps | clock report |
-| clk skew, every mode and corner | <= 60 ps | 30.7 ps | 30.6 ps | clock report |
-| Scan shift mode at 100 MHz | setup and hold met | +5679.5 / +5.9 ps | +5679.1 / +6.0 ps | sign-off |
+| clk insertion from the pin, every mode and corner | <= 380 ps | 289.2 ps | 289.0 ps | clock report |
+| clk skew, every mode and corner | <= 60 ps | 27.0 ps | 27.6 ps | clock report |
+| Scan shift mode at 100 MHz | setup and hold met | +5703.9 / +6.7 ps | +5706.3 / +6.7 ps | sign-off |
 | Full scan | every flop but the reset synchronizers on a chain | 16 chains shift | 16 chains shift | scan shift |
 | Clock gating throughout | SRAM read registers gated | 263 gates, 81.5% of registers | 263 gates, 81.5% of registers | design targets |
-| SLVT share of cells | <= 25% | 9.78% | 9.63% | design targets |
+| SLVT share of cells | <= 25% | 9.72%, 9.61% with spares | 9.76%, 9.65% with spares | design targets |
+| Spare cells for metal-only fixes | complete clusters, every row point within 30 um | 113 clusters, 2,034 cells, within 27.7 um | 113 clusters, 2,034 cells, within 27.7 um | spare report |
 | Outline 1.6:1, 56% starting utilization, fixed at RTL freeze | 266.112 x 166.320 um | 266.112 x 166.320 um, 56.00% | 266.112 x 166.320 um | sign-off, floorplan check |
 | Signal layers | M1 to M7 | M8 0 um, M9 0 um | M8 0 um, M9 0 um | sign-off |
-| Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 2.03% (estimate) | 2.03% (estimate) | sign-off |
-| Throughput at 8 lanes | <= 11,700 cycles a frame | 8264 | 8264 | sign-off bench |
-| ECO cells added or moved | <= 2,500 | n/a | 196 | ECO |
+| Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 1.85% (estimate) | 1.86% (estimate) | sign-off |
+| Throughput, cycles a frame | <= 11,700 at 8 lanes, scaled by the lane count | 11019 at 6 lanes (limit 15,600), 8264 scaled to 8 | 11019 at 6 lanes (limit 15,600), 8264 scaled to 8 | sign-off bench |
+| ECO cells added or moved | <= 2,500 | n/a | 215 | ECO |
 | Frozen clock tree, SRAMs, west and south pins, port latencies | unchanged | n/a | pass | sign-off frozen |
 | Sign-off | SIGNOFF PASS | PASS | PASS | sign-off |
 
@@ -70,23 +85,33 @@ core). The specification's locked limits hold the die area, and
 
 Closed:
 
-- Release 1.0 of both revisions: a clean clone of commit d3be287 with an
+- Release 1.1 of both revisions: a clean clone of commit c4a4416 with an
   empty build folder ran `make signoff` (SIGNOFF PASS on both
   configurations, figures renewed in `runs/signoff.csv`) and then
-  `make release` (SIGNOFF PASS on revision A, 29 passed, and on revision B, 30 passed, with the record check matching all 18 figures of each).
-  [runs/release_1_0.rst](runs/release_1_0.rst) is the run record.
+  `make release` (SIGNOFF PASS on both, with the record check matching all
+  18 figures of each). Setup slack at SS is +22.4 ps and hold slack +6.7 ps
+  in both revisions, above release 1.0's +18.7 ps and +5.9 ps.
+  [runs/release_1_1.rst](runs/release_1_1.rst) is the run record.
+- Release 1.0 (commit 39b162b, [runs/release_1_0.rst](runs/release_1_0.rst)).
 - Revision A: RTL at full size and frozen, bench (nine runs), coverage,
   protocol models, floorplan, grid, scan (16 chains), clock tree, routing,
   GDS, and every project check (floorplan and outline, commands, design
-  targets, clocks, routed slack, port slack, views, scan shift, self-test
-  of 23 planted faults, early run, equivalence of the routed netlist, reset,
-  lane count, discard proof, slot claims).
+  targets, clocks, routed slack, port slack, views, scan shift, spare
+  report, self-test of 28 planted faults, early run, equivalence of the
+  routed netlist, reset, lane count, discard proof, slot claims).
 - Revision B: the ECO on revision A's routed layout (148 pins and their
   port buffers moved, found by name), its routing, equivalence with the
   unchanged RTL, views, clock, target, port and view checks, and scan
   shift. CI runs the ECO and these checks.
-- Hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF,
-  netlist, SPEF, SDC of both modes) in `build/handoff/rev_a` and
+- Spare cells in the base layers of both revisions: 113 clusters of a fixed
+  mix, placed by the density of the logic, tied, held and found by name
+  (*Descan resampler specification*, section Spare cells). The checks that
+  count registers or cells count them apart, and each of those checks
+  catches a planted spare fault. Revision B's ECO neither moves nor uses a
+  spare. The spare reports are `runs/spares_rev_a.txt` and
+  `runs/spares_rev_b.txt`.
+- Hand-off views of both revisions (GDS, LEF, Liberty of `func` and
+  `shift` mode at SS, TT and FF, netlist, SPEF, SDC of both modes) in `build/handoff/rev_a` and
   `build/handoff/rev_b`, checked against the pin plan, the netlist and the
   routed timing, and described in [doc/integration.rst](doc/integration.rst).
 - The layout scripts keep to OpenROAD's commands and options; the layout
@@ -105,17 +130,30 @@ Open, or passed with a known gap:
 - Paths through the SRAMs, their power and IR drop rest on the SRAM's
   typical view and are estimates. DRC ran on 92 of the die's 459 windows.
   Crossings were not searched in `shift` mode.
-- Setup margin at SS is smaller than in the earlier runs (+18.7 ps in
-  revision A, against +30.9 ps), because the held port buffers changed the
-  repair (see the run record).
 - The Liberty models' clock-to-output arcs are scaled by the block's
   derate after the layout tool writes them, because its model writer
-  leaves the derate out. There is no timing model of `shift` mode.
+  leaves the derate out. The `shift` models differ from the `func` models
+  only at the reset inputs, which their check leaves out (the constraints
+  time them by `set_max_delay`), so a `func` model put in a `shift` model's
+  place is caught only by its library name.
+- The spare flops are not scan flops, so a bit that a later fix adds is
+  not scanned. The spare report measures the reach of the clusters with
+  Manhattan distance over the rows; the southwest core corner is 27.7 um
+  from its nearest cluster, against a bound of 30 um.
+- No metal-only change has used a spare yet, so the rules of such a change
+  (base layers frozen, spare tie nets cut and rerouted) are planned, not
+  tried. To time `shift` mode, `make check-views` holds `scan_en` at 1 on
+  the scan flops only and leaves it unknown at the clock gates, because
+  OpenSTA passes no clock edge through a gate held open by a constant; the
+  check stops if `scan_en` reaches any other kind of pin, but the method
+  was tried on a small case only.
 - The port report times with the router's extraction, a few picoseconds
   off sign-off's. `make check-commands` does not read options passed in a
   list expanded with `{*}`. The picture scripts have no planted-fault test.
-- A clean-clone CI run of commit e91731c passed 23 of 23 steps in 36
-  minutes on 6 threads, beside another build; CI aims at 30 minutes.
+- A clean-clone CI run of commit c4a4416 passed 25 of 25 steps in 54
+  minutes on 6 threads, beside the release run; CI aims at 30 minutes. The
+  checks of the shift models and the spare self-test cases added most of
+  the time over release 1.0's 36 minutes.
 
 ## Using the repository
 
@@ -130,10 +168,10 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | `make` | Synthesis, floorplan, power grid, placement with scan, clock tree, routing, fill and GDS of revision A, the revision B ECO, the hand-off views of both revisions in `build/handoff/rev_a` and `build/handoff/rev_b`, and the layout pictures under `runs/`. |
 | `make signoff` | From a clean checkout: both revisions, their views, every project check of each, then the sign-off command on both configurations. It fails unless both give SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `make release` | The sign-off command's release bars on both configurations, on the build that `make signoff` left. |
-| `make test` | The test command of CI: the sign-off bench, the layout of revision A, its project checks, the self-test, the early run, equivalence, the reset, lane-count, discard and slot-claim tests, and the revision B ECO with its equivalence, clock, target, port and view checks. `.ci/run` runs the same steps one by one. |
-| `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views` | The project's checks of revision A; the `revb-` targets run them on revision B. [doc/checks.rst](doc/checks.rst) says what each holds. |
+| `make test` | The test command of CI: the sign-off bench, the layout of revision A, its project checks, the self-test, the early run, equivalence, the reset, lane-count, discard and slot-claim tests, and the revision B ECO with its equivalence, clock, target, port and view checks, and the spare reports of both. `.ci/run` runs the same steps one by one. |
+| `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report` | The project's checks of revision A; the `revb-` targets run them on revision B. [doc/checks.rst](doc/checks.rst) says what each holds. |
 | `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `slot-claims` | The sign-off bench; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the slot-claim check on every bench run. |
-| `make selftest`, `make survivors` | Each project check on a copy of the build with one planted fault, which it must catch (23 cases); the three mutants that the sign-off bench leaves, each on a copy of the RTL. |
+| `make selftest`, `make survivors` | Each project check on a copy of the build with one planted fault, which it must catch (28 cases); the three mutants that the sign-off bench leaves, each on a copy of the RTL. |
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
 
 The design is flat, so there is one sign-off level and no flat-timing
