@@ -31,7 +31,8 @@ First trial, flop clocks open
 
 Second trial, spare flops resized
    With the clocks on the trees, ``structure``, ``electrical``, ``slack``
-   and ``clocks`` passed (+18.5 ps setup at SS, +6.7 ps hold at FF). The
+   and ``clocks`` passed (+18.5 ps setup at SS, 0.2 ps under release
+   1.0's, and +6.7 ps hold at FF). The
    spare report showed all 339 spare flops as RVT, not the planned LVT:
    repair had swapped them while only the gates were held. The flops are
    now held from insertion as well, and let go only while the trunk and
@@ -43,7 +44,10 @@ Second trial, spare flops resized
 Third trial, as released
    Router's slack +16.3 ps setup at SS, +6.6 ps hold at FF; sign-off
    ``--only slack`` on the same layout gave +22.4 ps and +6.7 ps. The
-   release run rebuilt this layout exactly.
+   release run rebuilt this layout exactly (the same DEF, byte for byte).
+   Where the held flops and the moved clusters changed the repair, the
+   worst path moved from the coefficient interpolator's ``product[24]`` to
+   its ``product[22]`` and gained 3.9 ps.
 
 What the spares cost
 ^^^^^^^^^^^^^^^^^^^^
@@ -129,8 +133,9 @@ five full adders and a carry tree, 22 cells and about 656 ps of data path,
 launched and captured through the same clock gate. Release 1.0's worst
 path, ``g_lane[5].u_lane.vertical_rows[65]`` to ``result[15]`` in a
 bilinear lane, cost the 12 ps there. Its endpoint was timed again on the
-new layout with the hand-off SPEF and the SS libraries (OpenSTA, the
-``func`` constraints): its worst path now starts at ``vertical_rows[32]``
+new layout with the hand-off SPEF and the SS libraries, in a session of
+the layout tool's timer run by hand with the ``func`` constraints (it
+agreed with sign-off's worst path within 0.1 ps): its worst path now starts at ``vertical_rows[32]``
 and has +45.5 ps, and the worst endpoint of the six lanes has between
 +33.4 and +45.5 ps. What limits that path now is its length and its
 clocks, not a repair choice. It has 19 cells and 596 ps of data path (an
