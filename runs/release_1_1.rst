@@ -211,9 +211,10 @@ check caught 27 of 30. Static IR drop was 1.85% in A and 1.86% in B
 (*estimate*), and the router and DRC found no violation.
 
 A clean-clone CI run of commit c4a4416 (``.ci/run``, 6 threads, beside
-the release run) passed 25 of 25 steps in 54 minutes. The hand-off check of
-the shift models and the spare cases of the self-test made it longer than
-release 1.0's 36 minutes; CI aims at 30.
+the release run) passed 25 of 25 steps in 54 minutes, and one of commit
+7699e01, which changed only records, documents and a line of the spare
+report's text, passed 25 of 25 in 35 minutes on 8 threads alone. CI aims at
+30 minutes.
 
 .. image:: layout_rev_a_routing.png
    :alt: Revision A, every signal wire

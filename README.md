@@ -150,10 +150,10 @@ Open, or passed with a known gap:
 - The port report times with the router's extraction, a few picoseconds
   off sign-off's. `make check-commands` does not read options passed in a
   list expanded with `{*}`. The picture scripts have no planted-fault test.
-- A clean-clone CI run of commit c4a4416 passed 25 of 25 steps in 54
-  minutes on 6 threads, beside the release run; CI aims at 30 minutes. The
-  checks of the shift models and the spare self-test cases added most of
-  the time over release 1.0's 36 minutes.
+- A clean-clone CI run of commit 7699e01 passed 25 of 25 steps in 35
+  minutes on 8 threads, alone on the machine; CI aims at 30 minutes. The
+  checks of the shift models (about 9 minutes for both revisions) and the
+  self-test (about 12) take most of it.
 
 ## Using the repository
 
