@@ -152,8 +152,8 @@ Open, or passed with a known gap:
   list expanded with `{*}`. The picture scripts have no planted-fault test.
 - A clean-clone CI run of commit 7699e01 passed 25 of 25 steps in 35
   minutes on 8 threads, alone on the machine; CI aims at 30 minutes. The
-  checks of the shift models (about 9 minutes for both revisions) and the
-  self-test (about 12) take most of it.
+  hand-off view checks (about 11 minutes for both revisions) and the
+  self-test (about 9) take most of it.
 
 ## Using the repository
 
