@@ -58,21 +58,35 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): SHELL := /bin/bash
-$(SYNTH_NETLIST): build/stamps/synth.sha
-	@mkdir -p $(SYNTH_DIR)
-	@echo "synth: LANES=$(LANES) into $(SYNTH_DIR), log in $(SYNTH_DIR)/synth.log"
-	set -o pipefail; $(GATESYN) tools/synth.tcl top $(TOP) lanes $(LANES) threads $(THREADS) \
-	    platform $(PLATFORM_DIR) sdc $(FUNC_SDC) out $(SYNTH_DIR) rtl "$(RTL_FILES)" \
-	    2>&1 | tee $(SYNTH_DIR)/synth.log
-	$(GATESYN) counts $(addprefix --lib ,$(SS_LIBS)) --top $(TOP) -o $(SYNTH_DIR)/cells.txt $@
-	@awk '/ cells$$/ && !total { total = $$1 } \
-	     $$3 ~ /^DFF/ { flops += $$1 } $$3 ~ /^ICG/ { gates += $$1 } \
-	     $$3 ~ /^(BUF|HB)/ { buffers += $$1 } $$3 ~ /^INV/ { inverters += $$1 } \
-	     $$3 ~ /_SL$$/ { slvt += $$1 } $$3 ~ /^fakeram/ { macros += $$1 } \
+# Synthesis of a list of sources into a folder: $(1) folder, $(2) sources, $(3) stamp
+define synthesize
+$(1)/$(TOP).v: SHELL := /bin/bash
+$(1)/$(TOP).v: $(3)
+	@mkdir -p $(1)
+	@echo "synth: LANES=$$(LANES) into $(1), log in $(1)/synth.log"
+	set -o pipefail; $$(GATESYN) tools/synth.tcl top $$(TOP) lanes $$(LANES) threads $$(THREADS) \
+	    platform $$(PLATFORM_DIR) sdc $$(FUNC_SDC) out $(1) rtl "$(2)" \
+	    2>&1 | tee $(1)/synth.log
+	$$(GATESYN) counts $$(addprefix --lib ,$$(SS_LIBS)) --top $$(TOP) -o $(1)/cells.txt $$@
+	@awk '/ cells$$$$/ && !total { total = $$$$1 } \
+	     $$$$3 ~ /^DFF/ { flops += $$$$1 } $$$$3 ~ /^ICG/ { gates += $$$$1 } \
+	     $$$$3 ~ /^(BUF|HB)/ { buffers += $$$$1 } $$$$3 ~ /^INV/ { inverters += $$$$1 } \
+	     $$$$3 ~ /_SL$$$$/ { slvt += $$$$1 } $$$$3 ~ /^fakeram/ { macros += $$$$1 } \
 	     END { printf "synth: %d cells (%d macros), %d flops, %d clock gates, %d buffers, %d inverters, SLVT %.1f%% of cells\n", \
 	           total, macros, flops, gates, buffers, inverters, 100 * slvt / (total - macros) }' \
-	    $(SYNTH_DIR)/cells.txt | tee $(SYNTH_DIR)/summary.txt
+	    $(1)/cells.txt | tee $(1)/summary.txt
+endef
+
+$(eval $(call synthesize,$(SYNTH_DIR),$(RTL_FILES),build/stamps/synth.sha))
+
+# The saturating counters' sources, synthesized for the metal-only fixes
+FIX_SYNTH_DIR ?= build/synth_fix
+FIX_SYNTH_NETLIST := $(FIX_SYNTH_DIR)/$(TOP).v
+FIX_RTL_FILES ?= $(RTL_FILES)
+
+.PHONY: synth-fix
+synth-fix: $(FIX_SYNTH_NETLIST)
+$(eval $(call synthesize,$(FIX_SYNTH_DIR),$(FIX_RTL_FILES),build/stamps/synth_fix.sha))
 
 # Equivalence of a netlist with the RTL. eqcheck refuses a path through a link, so it
 # runs in the real folder behind build/.
