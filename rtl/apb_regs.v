@@ -129,6 +129,8 @@ module apb_regs #(
   wire [5:0]   clear_mask;
   wire         stall_clk;
   wire         conflict_clk;
+  wire         stall_full;
+  wire         conflict_full;
   wire         snapshot_clk;
   wire         snapshot_load;
 
@@ -426,9 +428,14 @@ module apb_regs #(
   end
 
   // Count stall and conflict cycles
+  // A full count closes its own gate and so holds at all ones. The gate still
+  // opens in reset, which clears the count.
+  assign stall_full    = &stall_count;
+  assign conflict_full = &conflict_count;
+
   clock_gate u_stall_gate (
     .clk        (clk),
-    .enable     (stall_event),
+    .enable     (stall_event & ~stall_full),
     .force_open (clk_reset),
     .scan_en    (scan_en),
     .gated_clk  (stall_clk)
@@ -443,7 +450,7 @@ module apb_regs #(
 
   clock_gate u_conflict_gate (
     .clk        (clk),
-    .enable     (conflict_event),
+    .enable     (conflict_event & ~conflict_full),
     .force_open (clk_reset),
     .scan_en    (scan_en),
     .gated_clk  (conflict_clk)
