@@ -340,6 +340,14 @@ slot-claims:
 	@echo "slot-claims: the row writer's slot claims in every bench run"
 	BENCH_SIM="$(BENCH_SIM)" tests/slot_claims/run.sh
 
+# Saturating counters of the register file, proven on the current RTL and caught wrapping
+# in release 1.1's kept copy
+.PHONY: counter-proof
+
+counter-proof:
+	@echo "counter-proof: STALL_COUNT and CONFLICT_COUNT hold at 0xFFFFFFFF until reset"
+	tests/counters/run.sh
+
 # The three mutants that survive the sign-off bench, each planted in a copy of the RTL, must be caught
 survivors:
 	@echo "survivors: each surviving mutant on a copy of the RTL"
