@@ -107,6 +107,15 @@ CI, in ``make test`` and in ``make signoff``.
        must reach both a dropped and a written word in each column queue.
      - The head entry of column 0 loses the dead flag of the word that moves
        into it (``discard``)
+   * - ``make counter-proof`` (``tests/counters``)
+     - A formal proof on the register file, from any count and for all
+       inputs, that ``STALL_COUNT`` and ``CONFLICT_COUNT`` each hold at
+       0xFFFFFFFF until reset, count an event by exactly one below it, hold
+       without one, and clear in reset. A cover run must reach each case.
+     - Release 1.1's register file (``rtl/release_1_1/apb_regs.v``), whose
+       counters wrap. The check runs the proof on it every time and
+       requires it to fail at the hold of a full count, so the fault is
+       not a self-test case.
    * - ``make slot-claims`` (``tests/slot_claims``)
      - In every run of the sign-off bench, an accepted beat claims its slot
        exactly when it is the first beat of its row, and no slot is released
