@@ -318,12 +318,14 @@ Every register is 32 bits wide at a word address. Unlisted addresses read
      - ``STALL_COUNT``
      - RO
      - ``clk`` cycles in which ``s_axis_tvalid`` was 1 and
-       ``s_axis_tready`` was 0. Wraps at 2^32.
+       ``s_axis_tready`` was 0. Saturates at 0xFFFFFFFF and holds
+       that value until ``rst_n`` resets it.
    * - 0x02C
      - ``CONFLICT_COUNT``
      - RO
      - ``clk`` cycles in which the fetch scheduler held read requests of a
-       group that it could not grant in that cycle. Wraps at 2^32.
+       group that it could not grant in that cycle. Saturates at
+       0xFFFFFFFF and holds that value until ``rst_n`` resets it.
 
 The ``pclk`` registers (``ID``, ``PARAM``, ``CTRL``, ``NODE_ADDR``,
 ``NODE_DATA*``) and reads of ``STATUS`` complete without wait states.

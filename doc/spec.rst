@@ -461,3 +461,27 @@ of 10.8 um gave 4.05%, over the limit, and an M6 pitch of 5.4 um lowered the
 drop to 0.64% but cost 40 ps of placed slack through congestion, so M6 stays
 at 10.8 um. The sign-off command's IR check with the workload's activity
 is the measurement that counts.
+
+Change record
+-------------
+
+The specification was frozen together with the RTL. Each change after the
+freeze is recorded here with its reason.
+
+Release 1.2: saturating counters
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The acquisition software reads ``STALL_COUNT`` and ``CONFLICT_COUNT`` once
+a scan. A 1024 x 1024 scan at the detector's 100 kHz frame rate lasts
+10.5 s, while a 32-bit count of ``clk`` cycles at 1.35 GHz wraps every
+3.18 s. A count read at the end of a long scan could therefore be small
+after a long stall, with nothing to show that it had wrapped.
+
+Each counter now stops at 2^32 - 1 (0xFFFFFFFF) and holds that value until
+``rst_n`` resets it. Below that value both count exactly as before, and
+nothing else changes. The register table of *Descan resampler interface*
+gives the new behavior.
+
+This is the one RTL change after the freeze. It is made in metal and vias
+alone, with the spare cells, on both revisions: revision A1 on revision A's
+routed layout and revision B1 on revision B's.
