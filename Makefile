@@ -6,7 +6,16 @@ THREADS ?= 8
 SIGNOFF_ARGS ?=
 DESIGN := descan_resampler
 CONFIG := signoff/$(DESIGN).toml
+A1_DIR := build/a1
+B1_DIR := build/b1
+A1_CONFIG := signoff/$(DESIGN)_a1.toml
+B1_CONFIG := signoff/$(DESIGN)_b1.toml
 SDC := constraints/func.sdc
+
+# Release 1.1's sources, from which both base layouts are rebuilt, and the current sources with the
+# saturating counters, which the metal-only fixes implement
+RTL_FILES := $(patsubst rtl/apb_regs.v,rtl/release_1_1/apb_regs.v,$(sort $(wildcard rtl/*.v)))
+FIX_RTL_FILES := $(sort $(wildcard rtl/*.v))
 
 include tools/tools.mk
 
@@ -27,6 +36,7 @@ endef
 
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC) $(PNR_HOOK_FILES)
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC),,LANES=$(LANES)))
+$(eval $(call stamp,synth_fix,$(FIX_RTL_FILES) tools/synth.tcl $(SDC),,LANES=$(LANES)))
 $(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl,build/stamps/synth.sha,))
 $(eval $(call stamp,pdn,$(FLOW_COMMON) flow/pdn.tcl,build/stamps/floorplan.sha,))
 $(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl,build/stamps/pdn.sha,))
@@ -209,12 +219,15 @@ checks-rev-a: final views check-floorplan check-commands check-clocks check-targ
 checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift revb-port-report \
               revb-check-views revb-spare-report
 
-# Whole sign-off of both revisions: every build and project check first, then the command
-# on each configuration. Only SIGNOFF PASS on both passes.
-signoff: checks-rev-a checks-rev-b
+# Whole sign-off of release 1.2: both bases rebuilt and checked against release 1.1, their project
+# checks, both fixes with theirs, then the command on each fix's configuration. Only SIGNOFF PASS
+# on both passes.
+FIX_CONFIGS := $(A1_CONFIG) $(B1_CONFIG)
+
+signoff: checks-rev-a checks-rev-b base-check checks-a1 checks-b1
 	@mkdir -p build/logs
 	@status=0; \
-	for config in $(CONFIG) $(REVB_CONFIG); do \
+	for config in $(FIX_CONFIGS); do \
 	    log=build/logs/signoff_$$(basename $$config .toml).log; \
 	    echo "signoff: $$config, log in $$log"; \
 	    signoff run $$config $(SIGNOFF_ARGS) 2>&1 | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
@@ -222,11 +235,11 @@ signoff: checks-rev-a checks-rev-b
 	done; \
 	exit $$status
 
-# Release bars of both revisions, on the build that make signoff left
+# Release bars of both fixes, on the build that make signoff left
 release:
 	@mkdir -p build/logs
 	@status=0; \
-	for config in $(CONFIG) $(REVB_CONFIG); do \
+	for config in $(FIX_CONFIGS); do \
 	    log=build/logs/release_$$(basename $$config .toml).log; \
 	    echo "release: $$config, log in $$log"; \
 	    signoff run $$config --release --out build/signoff/release_$$(basename $$config .toml) 2>&1 \
@@ -353,3 +366,103 @@ survivors:
 	@echo "survivors: each surviving mutant on a copy of the RTL"
 	PNR="$(PNR)" OPENROAD="openroad -no_splash -exit" SCAN_SIM="$(SCAN_SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
 	    BENCH_SIM="$(BENCH_SIM)" CASES="reset_gate discard slot_claim" OUT_DIR=build/survivors tests/selftest/run.sh
+
+# Release 1.2: saturating counters, as metal-only fixes A1 of revision A and B1 of revision B
+# Each fix starts from its base's routed database, which must be release 1.1's byte for byte.
+.PHONY: base-check a1 b1 a1-views b1-views a1-check-views b1-check-views a1-eq b1-eq a1-check-clocks b1-check-clocks \
+        a1-check-targets b1-check-targets a1-scan-shift b1-scan-shift a1-port-report b1-port-report a1-lef b1-lef \
+        a1-signoff b1-signoff checks-a1 checks-b1
+
+base-check: build/final/views.done $(REVB_DIR)/final/views.done
+	@echo "base-check: both bases against release 1.1's checksums (eco/release_1_1.sha256)"
+	@grep -v "^#" eco/release_1_1.sha256 | sha256sum -c --strict - || { echo "base-check: a base differs from release 1.1"; exit 1; }
+	@touch build/base_check.done
+
+build/base_check.done:
+	$(MAKE) base-check
+
+$(eval $(call stamp,a1,flow/config.tcl flow/setup.tcl eco/counters.tcl eco/metal_only.tcl,build/stamps/final.sha,))
+$(eval $(call stamp,b1,flow/config.tcl flow/setup.tcl eco/counters.tcl eco/metal_only.tcl,build/stamps/revb.sha,))
+$(eval $(call stamp,a1_views,flow/config.tcl flow/views.tcl,build/stamps/a1.sha,))
+$(eval $(call stamp,b1_views,flow/config.tcl flow/views.tcl,build/stamps/b1.sha,))
+
+# Patch a routed base: $(1) fix folder, $(2) base folder, $(3) SDC, $(4) name
+define metal_fix
+$(1)/final/$(DESIGN).odb: build/stamps/$(4).sha $(2)/final/$(DESIGN).odb build/base_check.done
+	@mkdir -p $(1)/logs
+	@echo "$(4): patching $(2)'s routed layout, log in $(1)/logs/fix.log"
+	@ECO_START=$(2)/final/$(DESIGN).odb SDC_FILE=$(3) NUM_CORES=$(THREADS) BUILD_DIR=$(1) DESIGN_NAME=$(DESIGN) \
+	    $(PNR) eco/counters.tcl > $(1)/logs/fix.log 2>&1 || { tail -30 $(1)/logs/fix.log; echo "$(4): failed"; exit 1; }
+	@grep "^Fix" $(1)/logs/fix.log | grep -v " uses \\| now on " | tail -12
+$(4): $(1)/final/$(DESIGN).odb
+endef
+$(eval $(call metal_fix,$(A1_DIR),build,$(SDC),a1))
+$(eval $(call metal_fix,$(B1_DIR),$(REVB_DIR),constraints/revb/func.sdc,b1))
+
+a1-views: $(A1_DIR)/final/views.done
+b1-views: $(B1_DIR)/final/views.done
+$(eval $(call handoff_views,$(A1_DIR),constraints,build/stamps/a1_views.sha,build/handoff/a1,a1-views))
+$(eval $(call handoff_views,$(B1_DIR),constraints/revb,build/stamps/b1_views.sha,build/handoff/b1,b1-views))
+
+# The fix changes no pin, so each fix's LEF is its base's byte for byte
+a1-lef: $(A1_DIR)/final/views.done
+	cmp $(A1_DIR)/final/$(DESIGN).lef build/final/$(DESIGN).lef && echo "a1-lef: the LEF is revision A's byte for byte"
+b1-lef: $(B1_DIR)/final/views.done
+	cmp $(B1_DIR)/final/$(DESIGN).lef $(REVB_DIR)/final/$(DESIGN).lef && echo "b1-lef: the LEF is revision B's byte for byte"
+
+a1-check-views: $(A1_DIR)/final/views.done
+	@echo "a1-check-views: LEF pins and the func and shift models of A1's hand-off"
+	$(PYTHON_CHECK) scripts/check_views.py --rev a --build $(A1_DIR) --handoff build/handoff/a1 --sdc-dir constraints
+b1-check-views: $(B1_DIR)/final/views.done
+	@echo "b1-check-views: LEF pins and the func and shift models of B1's hand-off"
+	$(PYTHON_CHECK) scripts/check_views.py --rev b --build $(B1_DIR) --handoff build/handoff/b1 --sdc-dir constraints/revb
+
+# Equivalence of each fix's routed netlist with the current RTL
+a1-eq: $(A1_DIR)/final/views.done $(FIX_SYNTH_NETLIST)
+	$(MAKE) eq RTL_FILES="$(FIX_RTL_FILES)" EQ_NETLIST=$(A1_DIR)/final/$(DESIGN).v EQ_STAGES=$(FIX_SYNTH_DIR)/stages EQ_DIR=$(A1_DIR)/eq
+b1-eq: $(B1_DIR)/final/views.done $(FIX_SYNTH_NETLIST)
+	$(MAKE) eq RTL_FILES="$(FIX_RTL_FILES)" EQ_NETLIST=$(B1_DIR)/final/$(DESIGN).v EQ_STAGES=$(FIX_SYNTH_DIR)/stages EQ_DIR=$(B1_DIR)/eq
+
+a1-check-clocks: $(A1_DIR)/final/views.done
+	@echo "a1-check-clocks: insertion, skew and slew at every corner and mode"
+	BUILD_DIR=$(A1_DIR) $(PNR) scripts/clock_report.tcl
+b1-check-clocks: $(B1_DIR)/final/views.done
+	@echo "b1-check-clocks: insertion, skew and slew at every corner and mode"
+	BUILD_DIR=$(B1_DIR) CLOCK_REPORT_SDC_DIR=constraints/revb $(PNR) scripts/clock_report.tcl
+
+a1-check-targets: $(A1_DIR)/final/$(DESIGN).odb
+	@echo "a1-check-targets: SLVT share and clock gating"
+	BUILD_DIR=$(A1_DIR) $(PNR) scripts/design_targets.tcl
+b1-check-targets: $(B1_DIR)/final/$(DESIGN).odb
+	@echo "b1-check-targets: SLVT share and clock gating"
+	BUILD_DIR=$(B1_DIR) TARGETS_SDC=constraints/revb/func.sdc $(PNR) scripts/design_targets.tcl
+
+a1-scan-shift: $(A1_DIR)/final/views.done
+	@echo "a1-scan-shift: shift through all 16 chains of the A1 netlist"
+	SCAN_SIM="$(SCAN_SIM)" STITCH_LOG=build/logs/place.log NETLIST=$(A1_DIR)/final/$(DESIGN).v OUT_DIR=$(A1_DIR)/scan tests/scan/run.sh
+b1-scan-shift: $(B1_DIR)/final/views.done
+	@echo "b1-scan-shift: shift through all 16 chains of the B1 netlist"
+	SCAN_SIM="$(SCAN_SIM)" STITCH_LOG=build/logs/place.log NETLIST=$(B1_DIR)/final/$(DESIGN).v OUT_DIR=$(B1_DIR)/scan tests/scan/run.sh
+
+a1-port-report: $(A1_DIR)/final/$(DESIGN).odb
+	@for mode in func shift; do \
+	    echo "a1-port-report: $$mode mode"; \
+	    NUM_CORES=$(THREADS) BUILD_DIR=$(A1_DIR) DESIGN_NAME=$(DESIGN) SDC_FILE=constraints/$$mode.sdc $(PNR) scripts/port_report.tcl \
+	        > $(A1_DIR)/logs/ports_$$mode.log 2>&1 || { tail -20 $(A1_DIR)/logs/ports_$$mode.log; exit 1; }; \
+	    grep "^Port report" $(A1_DIR)/logs/ports_$$mode.log; \
+	done
+b1-port-report: $(B1_DIR)/final/$(DESIGN).odb
+	@for mode in func shift; do \
+	    echo "b1-port-report: $$mode mode"; \
+	    NUM_CORES=$(THREADS) BUILD_DIR=$(B1_DIR) DESIGN_NAME=$(DESIGN) SDC_FILE=constraints/revb/$$mode.sdc $(PNR) scripts/port_report.tcl \
+	        > $(B1_DIR)/logs/ports_$$mode.log 2>&1 || { tail -20 $(B1_DIR)/logs/ports_$$mode.log; exit 1; }; \
+	    grep "^Port report" $(B1_DIR)/logs/ports_$$mode.log; \
+	done
+
+checks-a1: a1 a1-views a1-lef a1-eq a1-check-clocks a1-check-targets a1-scan-shift a1-port-report a1-check-views
+checks-b1: b1 b1-views b1-lef b1-eq b1-check-clocks b1-check-targets b1-scan-shift b1-port-report b1-check-views
+
+a1-signoff: checks-a1
+	signoff run $(A1_CONFIG) $(SIGNOFF_ARGS)
+b1-signoff: checks-b1
+	signoff run $(B1_CONFIG) $(SIGNOFF_ARGS)

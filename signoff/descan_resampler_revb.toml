@@ -1,7 +1,7 @@
 # Descan resampler slice, revision B
 
 include = ["signoff/descan_resampler_revb.limits.toml", "signoff/descan_resampler.limits.toml"]
-design = "design.json"
+design = "rtl/release_1_1/design.json"
 
 [files]
 synth = "build/synth/descan_resampler.v"
