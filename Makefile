@@ -10,7 +10,7 @@ SDC := constraints/func.sdc
 
 include tools/tools.mk
 
-.PHONY: spare-report port-report revb-port-report all ci test checks-rev-a checks-rev-b release bench coverage lanes reset-x scan-shift selftest model stages floorplan pdn place cts route final views \
+.PHONY: spare-report port-report revb-port-report all ci test checks-rev-a checks-rev-b release bench coverage lanes reset-x counter-sim scan-shift selftest model stages floorplan pdn place cts route final views \
         picture check-floorplan check-commands check-clocks scan-shift check-targets check-slack early eq-final signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -194,18 +194,26 @@ reset-x:
 	@echo "reset-x: four-state reset simulation"
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/reset_x/run.sh
 
+# Counter saturation on the RTL, or on the routed netlist that NETLIST names,
+# in the folder that COUNTER_SIM_DIR names
+NETLIST ?=
+COUNTER_SIM_DIR ?=
+counter-sim:
+	@echo "counter-sim: STALL_COUNT and CONFLICT_COUNT stop at 0xFFFFFFFF"
+	BENCH_SIM="$(BENCH_SIM)" NETLIST="$(NETLIST)" OUT_DIR="$(COUNTER_SIM_DIR)" tests/counters_sim/run.sh
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model/protocol all
 
 # The test command of CI
 test: bench final views check-floorplan check-commands check-targets check-clocks check-slack scan-shift selftest early \
-      eq-final reset-x lanes discard-proof slot-claims port-report check-views spare-report revb revb-eq revb-check-clocks \
+      eq-final reset-x counter-sim lanes discard-proof slot-claims port-report check-views spare-report revb revb-eq revb-check-clocks \
       revb-check-targets revb-port-report revb-check-views revb-spare-report
 
 # Project checks of each revision
 checks-rev-a: final views check-floorplan check-commands check-clocks check-targets check-slack scan-shift selftest early \
-              eq-final lanes reset-x discard-proof slot-claims port-report check-views spare-report
+              eq-final lanes reset-x counter-sim discard-proof slot-claims port-report check-views spare-report
 checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift revb-port-report \
               revb-check-views revb-spare-report
 
