@@ -113,6 +113,17 @@ CI, in ``make test`` and in ``make signoff``.
        in the cycle that accepts a beat into it
      - Every accepted beat claims its slot (``claim_owned``, case
        ``slot_claim``)
+   * - ``make counter-sim`` (``tests/counters_sim``)
+     - On the RTL, or on the netlist that ``NETLIST`` names: each counter,
+       loaded near 0xFFFFFFFF by writing its register in the simulation,
+       counts exactly up to the top (stall cycles seen at the ports, and
+       the conflict cycles that the model gives for a frame read after its
+       input), then reads 0xFFFFFFFF over APB once driven past the top,
+       during later events and after them, reads 0 after ``rst_n`` and
+       counts again from there. In a netlist the 64 counter flops are found
+       by name and written in the polarity that they hold after reset.
+     - Release 1.1's register file, whose counters wrap
+       (``counters_wrap``)
    * - ``make lanes`` (``tests/lanes``)
      - The bench at LANES 4, 6 and 10, and frame_cycles x lanes / 8 within
        11,700 on the workload

@@ -7,10 +7,10 @@
 # PNR is the layout tool's command (it runs the Tcl checks), OPENROAD the
 # command that runs the floorplan check, SCAN_SIM, FOUR_STATE_SIM and
 # BENCH_SIM the simulator commands of tests/scan, tests/reset_x and
-# tests/lanes (BENCH_SIM also of tests/slot_claims); tests/discard runs the
-# open formal tools. BUILD_DIR holds the routed build, OUT_DIR the
-# faulty copies, HANDOFF_DIR revision A's hand-off views. CASES selects cases
-# by name. The cases on a copy of the RTL need no layout.
+# tests/lanes (BENCH_SIM also of tests/slot_claims and tests/counters_sim);
+# tests/discard runs the open formal tools. BUILD_DIR holds the routed build,
+# OUT_DIR the faulty copies, HANDOFF_DIR revision A's hand-off views. CASES
+# selects cases by name. The cases on a copy of the RTL need no layout.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/selftest
@@ -23,8 +23,8 @@ check_views() {
     --sdc-dir "$root/constraints" --work "$out/check_views" "$@"
 }
 design=descan_resampler
-cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained"}
-rtl_cases=" reset_x lanes reset_gate discard slot_claim commands options "
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained counters_wrap"}
+rtl_cases=" reset_x lanes reset_gate discard slot_claim commands options counters_wrap "
 passed=0
 failed=0
 
@@ -167,6 +167,12 @@ for case in $cases; do
       fault claim_owned "$root/rtl/row_writer.v" "$out/rtl_claim/row_writer.v" || { miss $case "no faulty RTL"; continue; }
       expect $case "claimed its slot again" env BENCH_SIM="$BENCH_SIM" RTL_DIR="$out/rtl_claim" OUT_DIR="$out/slot_claims" \
         RUNS=test=framing "$root/tests/slot_claims/run.sh" ;;
+    counters_wrap)
+      mkdir -p "$out/rtl_wrap"
+      cp "$root"/rtl/*.v "$out/rtl_wrap/"
+      cp "$root/rtl/release_1_1/apb_regs.v" "$out/rtl_wrap/" || { miss $case "no release 1.1 register file"; continue; }
+      expect $case "STALL_COUNT wrapped" env BENCH_SIM="$BENCH_SIM" RTL_DIR="$out/rtl_wrap" OUT_DIR="$out/counters" \
+        "$root/tests/counters_sim/run.sh" ;;
     views_pin_moved)
       fault pin_moved "$handoff/$design.lef" "$out/pin_moved.lef" || { miss $case "no faulty LEF"; continue; }
       expect $case "FAIL pin m_axis_tvalid (output_stream) is on the west side" check_views --no-timing --lef "$out/pin_moved.lef" ;;
