@@ -208,12 +208,12 @@ model:
 
 # The test command of CI
 test: bench final views check-floorplan check-commands check-targets check-clocks check-slack scan-shift selftest early \
-      eq-final reset-x counter-sim lanes discard-proof slot-claims port-report check-views spare-report revb revb-eq revb-check-clocks \
-      revb-check-targets revb-port-report revb-check-views revb-spare-report
+      eq-final reset-x counter-sim lanes discard-proof counter-proof slot-claims port-report check-views spare-report revb revb-eq \
+      revb-check-clocks revb-check-targets revb-port-report revb-check-views revb-spare-report
 
 # Project checks of each revision
 checks-rev-a: final views check-floorplan check-commands check-clocks check-targets check-slack scan-shift selftest early \
-              eq-final lanes reset-x counter-sim discard-proof slot-claims port-report check-views spare-report
+              eq-final lanes reset-x counter-sim discard-proof counter-proof slot-claims port-report check-views spare-report
 checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift revb-port-report \
               revb-check-views revb-spare-report
 
@@ -347,6 +347,14 @@ discard-proof:
 slot-claims:
 	@echo "slot-claims: the row writer's slot claims in every bench run"
 	BENCH_SIM="$(BENCH_SIM)" tests/slot_claims/run.sh
+
+# Saturating counters of the register file, proven on the current RTL and caught wrapping
+# in release 1.1's kept copy
+.PHONY: counter-proof
+
+counter-proof:
+	@echo "counter-proof: STALL_COUNT and CONFLICT_COUNT hold at 0xFFFFFFFF until reset"
+	tests/counters/run.sh
 
 # The three mutants that survive the sign-off bench, each planted in a copy of the RTL, must be caught
 survivors:
