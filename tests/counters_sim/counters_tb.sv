@@ -6,7 +6,7 @@ module counters_tb;
 
   import dsr_model_pkg::*;
 
-  localparam bit [31:0] FULL = 32'hFFFF_FFFF;
+  localparam bit [31:0] FULL = 32'(COUNT_FULL);
   localparam real       CLK_PERIOD = 0.7407;
   localparam real       PCLK_PERIOD = 5.0;
   localparam bit        STALL = 1'b0;
@@ -231,11 +231,9 @@ module counters_tb;
              counter_name(conflict), value, FULL - value);
   endtask
 
-  // Stall count expected from the last load, stopping at the top
+  // Stall count that the model gives from the last load
   function automatic bit [31:0] stall_expected();
-    longint total;
-    total = longint'(loaded[STALL]) + (stalls - stalls_at_load);
-    return (total > longint'(FULL)) ? FULL : 32'(total);
+    return 32'(counter_value(longint'(loaded[STALL]) + (stalls - stalls_at_load)));
   endfunction
 
   function automatic longint stall_past_top();
@@ -406,7 +404,8 @@ module counters_tb;
     load_count(CONFLICT, FULL - 5 - 32'(per_frame));
     push_frame(scan_spread);
     wait_output(FRAME_BEATS);
-    expect_count(CONFLICT, FULL - 5, 0, $sformatf("after %0d conflicts", per_frame));
+    expect_count(CONFLICT, 32'(counter_value(longint'(loaded[CONFLICT]) + per_frame)), 0,
+                 $sformatf("after %0d conflicts", per_frame));
     expect_count(STALL, 0, 0, "with no stall");
 
     // Pass the top with the next frame, and read in the middle and at the end
@@ -473,7 +472,7 @@ module counters_tb;
     frame_start = beats_out;
     push_frame(scan_spread);
     wait_output(frame_start + FRAME_BEATS);
-    expect_count(CONFLICT, 32'(per_frame), 0, $sformatf("after %0d conflicts", per_frame));
+    expect_count(CONFLICT, 32'(counter_value(per_frame)), 0, $sformatf("after %0d conflicts", per_frame));
     out_ready = 1'b0;
     frame_start = beats_out;
     push_frame(scan_plain);
