@@ -467,8 +467,17 @@ b1-port-report: $(B1_DIR)/final/$(DESIGN).odb
 	    grep "^Port report" $(B1_DIR)/logs/ports_$$mode.log; \
 	done
 
-checks-a1: a1 a1-views a1-lef a1-eq a1-check-clocks a1-check-targets a1-scan-shift a1-port-report a1-check-views
-checks-b1: b1 b1-views b1-lef b1-eq b1-check-clocks b1-check-targets b1-scan-shift b1-port-report b1-check-views
+# Saturation of both counters on each fix's routed netlist
+.PHONY: a1-counter-sim b1-counter-sim
+a1-counter-sim: $(A1_DIR)/final/views.done
+	$(MAKE) counter-sim NETLIST=$(A1_DIR)/final/$(DESIGN).v COUNTER_SIM_DIR=$(A1_DIR)/counters_sim
+b1-counter-sim: $(B1_DIR)/final/views.done
+	$(MAKE) counter-sim NETLIST=$(B1_DIR)/final/$(DESIGN).v COUNTER_SIM_DIR=$(B1_DIR)/counters_sim
+
+checks-a1: a1 a1-views a1-lef a1-eq a1-check-clocks a1-check-targets a1-scan-shift a1-port-report a1-check-views \
+           a1-counter-sim
+checks-b1: b1 b1-views b1-lef b1-eq b1-check-clocks b1-check-targets b1-scan-shift b1-port-report b1-check-views \
+           b1-counter-sim
 
 a1-signoff: checks-a1
 	signoff run $(A1_CONFIG) $(SIGNOFF_ARGS)
