@@ -11,6 +11,19 @@ the same.
 - **Revision B**: the output stream on the east half of the north edge, made
   by an I/O ECO of revision A (``eco/revb.tcl``, ``runs/revb.rst``).
   ``make revb-views`` writes its views to ``build/handoff/rev_b/``.
+- **Fixes A1 and B1** (release 1.2): revisions A and B with saturating
+  ``STALL_COUNT`` and ``CONFLICT_COUNT``, each a metal-only fix of its
+  revision's routed layout on spare cells (``eco/counters.tcl``).
+  ``make a1-views`` and ``make b1-views`` write their views to
+  ``build/handoff/a1/`` and ``build/handoff/b1/``.
+
+A1 and B1 replace A and B. Nothing changes at the pins: each fix's LEF is
+its base's byte for byte (``make a1-lef``, ``make b1-lef``), its pins,
+budgets and outline are its base's, and a floorplan made for A or B takes A1
+or B1 unchanged. Take the new netlist, SPEF, timing models and GDS. The GDS
+differs from its base's on the via and metal masks from V1 to M5 alone (see
+*Metal-only fixes* in the specification and the release 1.2 run record);
+the cell layers, M1, and M6 and above are unchanged.
 
 Figures below name the run that made them. Those marked *estimate* rest on
 the SRAM macro's typical view (timing and power from its Liberty only,
@@ -20,7 +33,7 @@ Which views to take
 -------------------
 
 Take every file from the one folder of the revision that your floorplan
-uses; do not mix them. Revision B's netlist, SPEF and timing models differ
+uses; do not mix them. The same holds for A1 and B1. Revision B's netlist, SPEF and timing models differ
 from revision A's (its ECO added 67 cells, moved 148 and resized 119), not
 only its LEF.
 

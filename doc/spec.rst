@@ -409,6 +409,73 @@ stays off the chains, so a bit that a fix adds is not scanned. The project's
 counts of registers and cells (scan chains, clock-gated share of registers,
 SLVT share) find the spares by their prefix and report them apart.
 
+Metal-only fixes
+^^^^^^^^^^^^^^^^
+
+Release 1.2 makes ``STALL_COUNT`` and ``CONFLICT_COUNT`` saturate (see the
+change record) without touching the base layers. Fix A1 is made on revision
+A's routed layout and fix B1 on revision B's, each as it was signed off in
+release 1.1. Both are rebuilt from the same committed sources, with the
+release 1.1 copy of the APB register file, and must equal release 1.1's
+layouts byte for byte before the fix is applied.
+
+Each counter is clocked through its own clock gate, whose enable is a
+NAND2 of the event register's inverted output and the inverted reset. The
+fix gives that NAND2 a new input in place of the event, ``event_n | full``,
+so the gate opens for ``(event & ~full) | reset``. The full count is built
+from nets that the counter already has. Its incrementer has a carry chain
+of OR gates over the flip-flops' QN outputs, and the node over bits 0 to 26
+is reused. The chain's last node, over bits 0 to 30, arrives about 100 ps
+later at SS, too late for the gate's setup. Seven spares of one cluster
+make the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+   * - ``nor2_0``
+     - bits 27 and 28 set
+     - QN of bits 27 and 28
+   * - ``aoi22_0``
+     - bits 29 and 30 set
+     - QN of bits 29 and 30, each on two pins
+   * - ``ao22_0``
+     - bits 27 to 30 set (an AND2)
+     - the two above, each on two pins
+   * - ``inv_0``
+     - bit 31 set
+     - QN of bit 31
+   * - ``nand2_0``
+     - not all of bits 27 to 31 set
+     - the two above
+   * - ``inv_1``
+     - the event
+     - QN of the event register
+   * - ``oai22_0``
+     - ``event_n | full``, to the gate's NAND2
+     - the chain's node over bits 0 to 26, ``nand2_0``, and ``inv_1`` on two pins
+
+The fix script (``eco/counters.tcl``) finds every net by query: the gate's
+NAND2 and its event input, the counter's QN outputs by register name, and
+the chain node by simulating the candidates in the fan-in of bit 27's D
+input. It takes each counter's spares from the nearest complete cluster to
+the cells that the fix joins. It moves each used spare's inputs from the tie
+net to the design, and joins its output to the new net. No cell is added,
+removed, moved or resized, and the tie cells stay.
+
+Only the changed nets are routed, incrementally, on M2 to M4. Every other
+net is held as special wiring while the router runs and gets its own wires
+back afterwards, and the script fails if any of them differs. The changed
+nets are the new ones, the nets that gain a spare's input (the chain node,
+the QN outputs of bits 27 to 31 and the event register's output), the event
+nets that lose the NAND2's pin, and the used clusters' tie nets. The router
+routes them anew within M2 to M4, so a segment that one of them had on M5
+is removed there. M1, which is inside the cells, and M6 to M9 stay as they
+are. The fix's run record lists the masks that change, from a by-layer
+comparison of each fix's GDS with its base's.
+
 Power grid
 ^^^^^^^^^^
 

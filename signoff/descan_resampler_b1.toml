@@ -13,8 +13,10 @@ gds = "build/b1/final/descan_resampler.gds"
 [frozen]
 start = "build/revb/final/descan_resampler.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only fix: two spare clusters join the stall and conflict counters' clock-gate enables, routed on M2 to M4 alone; M5 and V4 change only where a net that gains a pin loses its old segment there, and M1, M6 and up and the cell layers stay as they are"
+# M1 is left out: each new via to a cell pin draws its M1 enclosure on the pin, which counts
+# here as an M1 shape. The GDS comparison of the run record shows whether M1's mask changes.
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only fix: two spare clusters join the stall and conflict counters' clock-gate enables, routed on M2 to M4 alone; M5 and V4 change only where a net that gains a pin loses its old segment there, and M6 and up and the cell layers stay as they are"
 
 [[mode]]
 name = "func"
