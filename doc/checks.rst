@@ -60,6 +60,18 @@ CI, in ``make test`` and in ``make signoff``.
        in and out, each ready, APB in and out, scan in and out) on the
        routed layout, in each mode, and a timed path through each
      - The output stream's output delay made 700 ps (``ports``)
+   * - ``make lane-paths`` and ``make revb-lane-paths``
+       (``scripts/lane_paths.tcl``)
+     - Setup slack at SS of the worst path into each lane's registers and
+       into its result registers alone, of the path from
+       ``g_lane[5].u_lane.vertical_rows[65]`` to ``result[15]``, and of the
+       worst path into that endpoint. It times the routed DEF with the
+       hand-off SPEF, the SS libraries and the ``func`` constraints, as
+       sign-off does. It judges no limit, but fails if a lane, the named
+       path or its endpoint has no timed path. The report is kept in
+       ``runs/``.
+     - The named path taken from ``g_lane[7]``, a lane that the six-lane
+       build lacks (``lane_path_missing``)
    * - ``make scan-shift`` (``tests/scan``)
      - Shift through all 16 chains of the routed netlist, with each chain's
        length, polarity and clock traced and compared with the stitching

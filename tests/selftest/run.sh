@@ -23,7 +23,7 @@ check_views() {
     --sdc-dir "$root/constraints" --work "$out/check_views" "$@"
 }
 design=descan_resampler
-cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained"}
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained lane_path_missing"}
 rtl_cases=" reset_x lanes reset_gate discard slot_claim commands options "
 passed=0
 failed=0
@@ -40,6 +40,8 @@ needed=""
 for case in $cases; do
   if [[ $case == views_* ]]; then
     needed="$needed final/$design.def final/$design.v"
+  elif [[ $case == lane_* ]]; then
+    needed="$needed final/$design.def final/$design.spef"
   elif [[ $rtl_cases != *" $case "* ]]; then
     needed="$needed final/$design.def final/$design.v floorplan/$design.def place/$design.def logs/route.log logs/place.log"
   fi
@@ -201,6 +203,10 @@ for case in $cases; do
       fault spare_on_chain "$build/final/$design.v" "$out/spare_chain.v" || { miss $case "no faulty netlist"; continue; }
       expect $case "ERROR spare flop spare_c[0-9]*_dff_0 is on chain" env SCAN_SIM="$SCAN_SIM" NETLIST="$out/spare_chain.v" \
         OUT_DIR="$out/spare_chain" STITCH_LOG="$build/logs/place.log" "$root/tests/scan/run.sh" ;;
+    lane_path_missing)
+      expect $case "FAIL no register g_lane\[7\].u_lane.vertical_rows\[65\] in the layout" \
+        env BUILD_DIR="$build" LANE_PATH_FROM="g_lane[7].u_lane.vertical_rows[65]" LANE_PATHS_REPORT="$out/lane_paths.txt" \
+        $PNR "$root/scripts/lane_paths.tcl" ;;
     *)
       echo "selftest: unknown case $case"
       failed=$((failed + 1)) ;;
