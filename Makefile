@@ -214,13 +214,13 @@ model:
 # The test command of CI
 test: bench final views check-floorplan check-commands check-targets check-clocks check-slack scan-shift selftest early \
       eq-final reset-x lanes discard-proof slot-claims port-report check-views spare-report revb revb-eq revb-check-clocks \
-      revb-check-targets revb-port-report revb-check-views revb-spare-report
+      revb-check-targets revb-port-report revb-check-views revb-spare-report lane-paths revb-lane-paths
 
 # Project checks of each revision
 checks-rev-a: final views check-floorplan check-commands check-clocks check-targets check-slack scan-shift selftest early \
-              eq-final lanes reset-x discard-proof slot-claims port-report check-views spare-report
+              eq-final lanes reset-x discard-proof slot-claims port-report check-views spare-report lane-paths
 checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift revb-port-report \
-              revb-check-views revb-spare-report
+              revb-check-views revb-spare-report revb-lane-paths
 
 # Whole sign-off of both revisions: every build and project check first, then the command
 # on each configuration. Only SIGNOFF PASS on both passes.

@@ -168,10 +168,10 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | `make` | Synthesis, floorplan, power grid, placement with scan, clock tree, routing, fill and GDS of revision A, the revision B ECO, the hand-off views of both revisions in `build/handoff/rev_a` and `build/handoff/rev_b`, and the layout pictures under `runs/`. |
 | `make signoff` | From a clean checkout: both revisions, their views, every project check of each, then the sign-off command on both configurations. It fails unless both give SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `make release` | The sign-off command's release bars on both configurations, on the build that `make signoff` left. |
-| `make test` | The test command of CI: the sign-off bench, the layout of revision A, its project checks, the self-test, the early run, equivalence, the reset, lane-count, discard and slot-claim tests, and the revision B ECO with its equivalence, clock, target, port and view checks, and the spare reports of both. `.ci/run` runs the same steps one by one. |
-| `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report` | The project's checks of revision A; the `revb-` targets run them on revision B. [doc/checks.rst](doc/checks.rst) says what each holds. |
+| `make test` | The test command of CI: the sign-off bench, the layout of revision A, its project checks, the self-test, the early run, equivalence, the reset, lane-count, discard and slot-claim tests, and the revision B ECO with its equivalence, clock, target, port and view checks, the spare reports and the lane path reports of both. `.ci/run` runs the same steps one by one. |
+| `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report`, `lane-paths` | The project's checks of revision A; the `revb-` targets run them on revision B. [doc/checks.rst](doc/checks.rst) says what each holds. |
 | `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `slot-claims` | The sign-off bench; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the slot-claim check on every bench run. |
-| `make selftest`, `make survivors` | Each project check on a copy of the build with one planted fault, which it must catch (28 cases); the three mutants that the sign-off bench leaves, each on a copy of the RTL. |
+| `make selftest`, `make survivors` | Each project check on a copy of the build with one planted fault, which it must catch (29 cases); the three mutants that the sign-off bench leaves, each on a copy of the RTL. |
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
 
 The design is flat, so there is one sign-off level and no flat-timing
