@@ -33,8 +33,12 @@ Kinds:
   lib_port     m_axis_tlast is taken out of a Liberty model
   lib_c2o      the late clock-to-output of m_axis_tvalid in a Liberty model reads 60 ps early
   shift_c2o    the late clock-to-output of scan_out[0] in a shift mode model reads 15 ps early
+  gds_rectangle  a 2 x 0.5 um rectangle on M5 (50/0) at the center of a GDS's top structure
+  gds_byte     one coordinate of a GDS's top structure moves by one database unit
 """
+import os
 import re
+import struct
 import sys
 
 
@@ -183,10 +187,80 @@ SPARE_FAULTS = {
 }
 
 
+# GDS faults, on the record stream of the top structure, which is named after the file
+def gds_top(data, top):
+    """Offsets of the records of structure top, from its STRNAME to its ENDSTR."""
+    offset = 0
+    inside = False
+    found = []
+    while offset + 4 <= len(data):
+        length, kind = struct.unpack_from(">HB", data, offset)
+        if length < 4:
+            break
+        if kind == 0x06:
+            inside = data[offset + 4:offset + length].rstrip(b"\0").decode() == top
+        if inside:
+            found.append(offset)
+            if kind == 0x07:
+                return found
+        offset += length
+    sys.exit(f"faults: no structure {top}")
+
+
+def gds_xy(data, offsets):
+    """Offsets of the XY records among offsets."""
+    return [offset for offset in offsets if data[offset + 2] == 0x10]
+
+
+def gds_rectangle(data, offsets):
+    points = []
+    for offset in gds_xy(data, offsets):
+        length = struct.unpack_from(">H", data, offset)[0]
+        values = struct.unpack_from(f">{(length - 4) // 4}i", data, offset + 4)
+        points.extend(zip(values[0::2], values[1::2]))
+    if not points:
+        sys.exit("faults: the top structure has no XY records")
+    x = (min(p[0] for p in points) + max(p[0] for p in points)) // 2
+    y = (min(p[1] for p in points) + max(p[1] for p in points)) // 2
+    # 2 x 0.5 um at 0.25 nm a database unit
+    corners = [(x, y), (x + 8000, y), (x + 8000, y + 2000), (x, y + 2000), (x, y)]
+    element = (struct.pack(">HH", 4, 0x0800) + struct.pack(">HHh", 6, 0x0D02, 50) + struct.pack(">HHh", 6, 0x0E02, 0)
+               + struct.pack(">HH", 44, 0x1003) + b"".join(struct.pack(">ii", *corner) for corner in corners)
+               + struct.pack(">HH", 4, 0x1100))
+    end = offsets[-1]
+    print(f"faults: rectangle on 50/0 at ({x}, {y}) database units")
+    return data[:end] + element + data[end:]
+
+
+def gds_byte(data, offsets):
+    found = gds_xy(data, offsets)
+    if len(found) < 1000:
+        sys.exit("faults: fewer than 1000 XY records in the top structure")
+    offset = found[999]
+    value = struct.unpack_from(">i", data, offset + 4)[0]
+    struct.pack_into(">i", data, offset + 4, value + 1)
+    print(f"faults: x of the 1000th XY record at byte {offset + 4} moved from {value} to {value + 1}")
+    return data
+
+
+GDS_FAULTS = {
+    "gds_rectangle": gds_rectangle,
+    "gds_byte": gds_byte,
+}
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
     kind, source, target = sys.argv[1:]
+    if kind in GDS_FAULTS:
+        with open(source, "rb") as file:
+            data = bytearray(file.read())
+        top = os.path.splitext(os.path.basename(source))[0]
+        data = GDS_FAULTS[kind](data, gds_top(data, top))
+        with open(target, "wb") as file:
+            file.write(data)
+        return
     with open(source) as file:
         lines = file.readlines()
 

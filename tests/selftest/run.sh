@@ -23,7 +23,7 @@ check_views() {
     --sdc-dir "$root/constraints" --work "$out/check_views" "$@"
 }
 design=descan_resampler
-cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained lane_path_missing"}
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained lane_path_missing masks_rectangle gds_byte"}
 rtl_cases=" reset_x lanes reset_gate discard slot_claim commands options "
 passed=0
 failed=0
@@ -42,6 +42,8 @@ for case in $cases; do
     needed="$needed final/$design.def final/$design.v"
   elif [[ $case == lane_* ]]; then
     needed="$needed final/$design.def final/$design.spef"
+  elif [[ $case == masks_* || $case == gds_* ]]; then
+    needed="$needed final/$design.gds"
   elif [[ $rtl_cases != *" $case "* ]]; then
     needed="$needed final/$design.def final/$design.v floorplan/$design.def place/$design.def logs/route.log logs/place.log"
   fi
@@ -207,6 +209,16 @@ for case in $cases; do
       expect $case "FAIL no register g_lane\[7\].u_lane.vertical_rows\[65\] in the layout" \
         env BUILD_DIR="$build" LANE_PATH_FROM="g_lane[7].u_lane.vertical_rows[65]" LANE_PATHS_REPORT="$out/lane_paths.txt" \
         $PNR "$root/scripts/lane_paths.tcl" ;;
+    masks_rectangle)
+      mkdir -p "$out/masks"
+      fault gds_rectangle "$build/final/$design.gds" "$out/masks/$design.gds" || { miss $case "no faulty GDS"; continue; }
+      expect $case "FAIL M5 drawing changed, outside the allowed layers" python3 "$root/scripts/mask_diff.py" \
+        "$build/final/$design.gds" "$out/masks/$design.gds" --layers M4,M5,M6 --allowed M4,M6 --metal-only
+      rm -f "$out/masks/$design.gds" ;;
+    gds_byte)
+      fault gds_byte "$build/final/$design.gds" "$out/gds_byte.gds" || { miss $case "no faulty GDS"; continue; }
+      expect $case "FAIL record [0-9,]* differs" python3 "$root/scripts/gds_same.py" "$build/final/$design.gds" "$out/gds_byte.gds"
+      rm -f "$out/gds_byte.gds" ;;
     *)
       echo "selftest: unknown case $case"
       failed=$((failed + 1)) ;;
