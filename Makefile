@@ -10,7 +10,7 @@ SDC := constraints/func.sdc
 
 include tools/tools.mk
 
-.PHONY: spare-report lane-paths port-report revb-port-report all ci test checks-rev-a checks-rev-b release bench coverage lanes reset-x scan-shift selftest model stages floorplan pdn place cts route final views \
+.PHONY: spare-report lane-paths mask-diff gds-same port-report revb-port-report all ci test checks-rev-a checks-rev-b release bench coverage lanes reset-x scan-shift selftest model stages floorplan pdn place cts route final views \
         picture check-floorplan check-commands check-clocks scan-shift check-targets check-slack early eq-final signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -156,6 +156,21 @@ lane-paths: build/final/$(DESIGN).spef
 	    || { grep -E "^(Lane paths|Error)" build/logs/lane_paths.log; exit 1; }
 	@grep "^Lane paths" build/logs/lane_paths.log
 	@{ echo "$(call LANE_NOTE,lane-paths,A)"; echo; cat build/final/lane_paths.txt; } > runs/lane_paths_rev_a.txt
+
+# By-layer mask comparison of two GDS files, such as a fix's and its base's, and their identity
+# apart from the timestamps. MASK_ARGS takes the comparison's options, such as
+# "--metal-only --allowed M2,V2,M3 --expect-same M8,M9".
+MASK_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+MASK_ARGS ?=
+
+mask-diff:
+	@test -n "$(BASE_GDS)" && test -n "$(FIXED_GDS)" || { echo "mask-diff: BASE_GDS and FIXED_GDS name the two GDS files"; exit 1; }
+	@echo "mask-diff: $(FIXED_GDS) against $(BASE_GDS)"
+	$(MASK_PYTHON) scripts/mask_diff.py $(BASE_GDS) $(FIXED_GDS) --threads $(THREADS) $(MASK_ARGS)
+
+gds-same:
+	@test -n "$(FIRST_GDS)" && test -n "$(SECOND_GDS)" || { echo "gds-same: FIRST_GDS and SECOND_GDS name the two GDS files"; exit 1; }
+	python3 scripts/gds_same.py $(FIRST_GDS) $(SECOND_GDS)
 
 check-commands:
 	@echo "check-commands: every command that a script outside tools/ calls is OpenROAD's"

@@ -198,6 +198,55 @@ In the release run of release 1.1, the four spare cases and
 ``views_shift_c2o`` were caught with the rest, and ``make spare-report`` and
 ``make revb-spare-report`` passed on both revisions' routed layouts.
 
+Mask comparison
+---------------
+
+A metal-only fix is judged by the masks that it changes, which a comparison of
+the GDS files shows. The files carry the dates of the library and of each
+structure, so two builds of the same layout never agree byte for byte.
+
+``make gds-same FIRST_GDS=... SECOND_GDS=...`` (``scripts/gds_same.py``)
+compares the two record streams with those dates blanked, and exits 0 only if
+every other byte agrees. Use it to show that a rebuilt base is the layout of
+its release.
+
+``make mask-diff BASE_GDS=... FIXED_GDS=...`` (``scripts/mask_diff.py``)
+flattens both top cells and takes the XOR of every GDS layer and datatype, in
+tiles run side by side. It prints one line a layer, named from the platform's
+KLayout layer properties, with the count of differing shapes (merged), their
+area and the texts that differ, then the changed masks. It also compares the
+definition of every cell and the placement of the top cell's instances. The
+GDS carries no instance names, so an instance counts as moved when the same
+cell is missing at one place and found at another, and a resized cell shows
+as one added and one removed. Give the fix's rules in ``MASK_ARGS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Fails when
+   * - ``--allowed M2,V2,M3``
+     - A layer outside the list changes, in any datatype (``M4`` covers
+       ``M4 drawing``, ``M4 pin`` and ``M4 label``)
+   * - ``--expect-same M8,M9``
+     - A listed layer changes
+   * - ``--metal-only``
+     - A cell's definition or the placement of any instance, fill cells
+       included, differs
+   * - ``--layers M4,M5,M6``
+     - Compares the listed layers alone (the cells and placement are still
+       compared)
+
+Both scripts exit 2 when a file is missing or unreadable, and the comparison
+also when a layer is not in the platform's layer map. On revision A's routed
+GDS against itself the comparison takes about 2 minutes on 4 threads, of
+which 70 s go to the XOR of the layers inside the cells and 15 s to the
+placement. The self-test plants a 2 x 0.5 um rectangle on M5 in a copy of the
+GDS, which the comparison must report as the one changed layer
+(``masks_rectangle``, run on M4 to M6 alone to save time), and moves one
+coordinate by one database unit, which ``gds_same.py`` must find
+(``gds_byte``).
+
 Surviving mutants
 -----------------
 
