@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Targets against results of both revisions, as a Markdown table for the README.
+"""Targets against results of two layouts, as a Markdown table for the README.
 
 Reads the sign-off reports of both configurations and the output of make signoff,
 whose project checks print one section each, and fails on any figure it cannot find.
+The two layouts are revisions A and B, or the metal-only fixes A1 and B1 (--fixes).
 """
 
 import argparse
@@ -11,10 +12,11 @@ import re
 import sys
 
 
-BANNERS = {"check-floorplan", "check-commands", "check-clocks", "check-targets", "check-slack", "scan-shift",
-           "selftest", "early", "lanes", "reset-x", "discard-proof", "slot-claims", "port-report", "check-views",
-           "views", "eq", "signoff", "revb", "revb-views", "revb-check-clocks", "revb-check-targets",
-           "revb-scan-shift", "revb-port-report", "revb-check-views"}
+CHECKS = {"check-clocks", "check-targets", "scan-shift", "port-report", "check-views", "views", "eq", "spare-report",
+          "masks", "fix-paths", "counter-sim", "lef"}
+BANNERS = ({"check-floorplan", "check-commands", "check-slack", "selftest", "early", "lanes", "reset-x",
+            "discard-proof", "slot-claims", "signoff", "revb", "a1", "b1", "base-check", "counter-proof"}
+           | CHECKS | {f"{prefix}-{name}" for prefix in ("revb", "a1", "b1") for name in CHECKS})
 
 
 def sections(log):
@@ -22,7 +24,7 @@ def sections(log):
     parts = {}
     name = None
     for line in log.splitlines():
-        match = re.match(r"^((?:revb-)?[a-z][a-z-]*): ", line)
+        match = re.match(r"^((?:revb-|a1-|b1-)?[a-z][a-z0-9-]*): ", line)
         if match and match.group(1) in BANNERS:
             name = match.group(1)
         if name:
@@ -60,7 +62,20 @@ def main():
     parser.add_argument("--run", required=True, help="name of the run, for the table's notes")
     parser.add_argument("--spares-a", required=True, help="revision A's spare report")
     parser.add_argument("--spares-b", required=True, help="revision B's spare report")
+    parser.add_argument("--fixes", action="store_true", help="the reports are of fixes A1 and B1")
+    parser.add_argument("--masks-a", help="fix A1's mask comparison")
+    parser.add_argument("--masks-b", help="fix B1's mask comparison")
+    parser.add_argument("--paths-a", help="fix A1's patched path report")
+    parser.add_argument("--paths-b", help="fix B1's patched path report")
     args = parser.parse_args()
+    if args.fixes:
+        prefix = {"A": "a1-", "B": "b1-"}
+        heads = ("Fix A1", "Fix B1")
+        if not all((args.masks_a, args.masks_b, args.paths_a, args.paths_b)):
+            sys.exit("results table: --fixes needs --masks-a, --masks-b, --paths-a and --paths-b")
+    else:
+        prefix = {"A": "", "B": "revb-"}
+        heads = ("Revision A", "Revision B")
 
     reports = {}
     for rev, path in (("A", args.report_a), ("B", args.report_b)):
@@ -92,13 +107,13 @@ def main():
                                       ("APB out", "output 2.25 ns", "output 2.25 ns")):
         target = target_a if target_a == target_b else f"{target_a} (B: {target_b})"
         row((f"{label}, setup / hold slack", target,
-             port(parts.get("port-report"), "func", label, "revision A port report") + " ps",
-             port(parts.get("revb-port-report"), "func", label, "revision B port report") + " ps",
+             port(parts.get(prefix["A"] + "port-report"), "func", label, f"{heads[0]} port report") + " ps",
+             port(parts.get(prefix["B"] + "port-report"), "func", label, f"{heads[1]} port report") + " ps",
              "port report"))
     row(("pclk 200 MHz, asynchronous", "timed, crossings synchronized", "pass", "pass", "sign-off slack, crossings"))
     insertion = {}
     skew = {}
-    for rev, name in (("A", "check-clocks"), ("B", "revb-check-clocks")):
+    for rev, name in (("A", prefix["A"] + "check-clocks"), ("B", prefix["B"] + "check-clocks")):
         insertion[rev], skew[rev] = clock_extremes(parts.get(name), "clk", f"revision {rev} clock report")
     row(("clk insertion from the pin, every mode and corner", "<= 380 ps",
          f"{insertion['A']:.1f} ps", f"{insertion['B']:.1f} ps", "clock report"))
@@ -108,7 +123,7 @@ def main():
          f"+{figure('B', 'setup_slack_shift_SS_ns', 1000)} / +{figure('B', 'hold_slack_shift_FF_ns', 1000)} ps",
          "sign-off"))
     chains = {}
-    for rev, name in (("A", "scan-shift"), ("B", "revb-scan-shift")):
+    for rev, name in (("A", prefix["A"] + "scan-shift"), ("B", prefix["B"] + "scan-shift")):
         chains[rev] = find(parts.get(name), r"^(\d+) passed, (\d+) failed", f"revision {rev} scan shift")
     for rev in "AB":
         if chains[rev][1] != "0":
@@ -117,7 +132,7 @@ def main():
          f"{chains['B'][0]} chains shift", "scan shift"))
     gating = {}
     slvt = {}
-    for rev, name in (("A", "check-targets"), ("B", "revb-check-targets")):
+    for rev, name in (("A", prefix["A"] + "check-targets"), ("B", prefix["B"] + "check-targets")):
         text = parts.get(name)
         gating[rev] = find(text, r"^Design targets: (\d+) clock gates \(0 faulty\), (\d+) of (\d+) registers gated "
                                  r"\(([\d.]+)%\)", f"revision {rev} clock gating")
@@ -134,6 +149,14 @@ def main():
             text = file.read()
         clusters, complete = find(text, r"^Clusters: (\d+), (\d+) complete", f"revision {rev} spare clusters")
         cells = find(text, r"^  spare cells\s+(\d+)$", f"revision {rev} spare cells")[0]
+        if args.fixes:
+            used, used_clusters = find(text, r"^Used spares: (\d+) in (\d+) clusters", f"{rev} used spares")
+            reach = find(text, r"Largest to a complete cluster: ([\d.]+) um", f"{rev} spare distance")[0]
+            if int(clusters) - int(complete) != int(used_clusters):
+                sys.exit(f"results table: {rev} has incomplete clusters with no used spare")
+            spares[rev] = (f"{used} used in {used_clusters} clusters, {complete} of {clusters} clusters complete, "
+                           f"within {float(reach):.1f} um")
+            continue
         reach = find(text, r"^  all\s+\d+\s+([\d.]+) ", f"revision {rev} spare distance")[0]
         if clusters != complete:
             sys.exit(f"results table: revision {rev} has {int(clusters) - int(complete)} incomplete spare clusters")
@@ -158,14 +181,40 @@ def main():
                          f"(limit {11700 * 8 / lanes:,.0f}), {figure(rev, 'frame_cycles_at_8_lanes', 1, 0)} scaled to 8")
     row(("Throughput, cycles a frame", "<= 11,700 at 8 lanes, scaled by the lane count", measured["A"], measured["B"],
          "sign-off bench"))
-    added = find(parts.get("revb"), r"^ECO: (\d+) cells added or moved", "ECO cell count")[0]
-    row(("ECO cells added or moved", "<= 2,500", "n/a", added, "ECO"))
-    row(("Frozen clock tree, SRAMs, west and south pins, port latencies", "unchanged", "n/a",
-         "pass" if reports["B"]["checks"]["frozen"]["status"] == "pass" else "FAIL", "sign-off frozen"))
+    if args.fixes:
+        cells = {}
+        masks = {}
+        paths = {}
+        for rev, name, mask_path, path_path in (("A", "a1", args.masks_a, args.paths_a), ("B", "b1", args.masks_b, args.paths_b)):
+            changed, added = find(parts.get(name), r"^Fix: (\d+) base cells changed, (\d+) cells added", f"{name} fix")
+            cells[rev] = f"{changed} changed, {added} added"
+            with open(mask_path) as file:
+                masks[rev] = find(file.read(), r"changed masks: ([^;]+);", f"{name} masks")[0].strip()
+            with open(path_path) as file:
+                text = file.read()
+            setup = [float(value) for value in re.findall(
+                r"^Fix paths: [AB]1 SS setup, \w+ gate enable: setup slack ([-+][\d.]+) ps", text, re.M)]
+            hold = [float(value) for value in re.findall(
+                r"^Fix paths: [AB]1 FF hold, \w+ gate enable: hold slack ([-+][\d.]+) ps", text, re.M)]
+            if len(setup) != 2 or len(hold) != 2:
+                sys.exit(f"results table: {name} patched path report lacks a gate's setup or hold")
+            paths[rev] = f"{min(setup):+.1f} / {min(hold):+.1f} ps"
+        row(("Patched paths into the counters' clock gates, setup / hold", "slack >= 0", paths["A"], paths["B"],
+             "patched path report"))
+        row(("Base layers: cells added, moved or resized", "none", cells["A"], cells["B"], "fix, sign-off frozen"))
+        row(("Masks changed", "fewest; cell layers, M1, M6 to M9 unchanged", masks["A"], masks["B"], "mask comparison"))
+        row(("Frozen base layers, ports, pins, outline, clock tree, M6 to M9", "unchanged",
+             "pass" if reports["A"]["checks"]["frozen"]["status"] == "pass" else "FAIL",
+             "pass" if reports["B"]["checks"]["frozen"]["status"] == "pass" else "FAIL", "sign-off frozen"))
+    else:
+        added = find(parts.get("revb"), r"^ECO: (\d+) cells added or moved", "ECO cell count")[0]
+        row(("ECO cells added or moved", "<= 2,500", "n/a", added, "ECO"))
+        row(("Frozen clock tree, SRAMs, west and south pins, port latencies", "unchanged", "n/a",
+             "pass" if reports["B"]["checks"]["frozen"]["status"] == "pass" else "FAIL", "sign-off frozen"))
     row(("Sign-off", "SIGNOFF PASS", reports["A"]["verdict"], reports["B"]["verdict"], "sign-off"))
 
     print(f"<!-- Written by scripts/results_table.py from {args.run}. -->")
-    print("| Target | Limit | Revision A | Revision B | Source |")
+    print(f"| Target | Limit | {heads[0]} | {heads[1]} | Source |")
     print("| --- | --- | --- | --- | --- |")
     for cells in rows:
         print("| " + " | ".join(cells) + " |")
