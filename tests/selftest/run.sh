@@ -23,7 +23,7 @@ check_views() {
     --sdc-dir "$root/constraints" --work "$out/check_views" "$@"
 }
 design=descan_resampler
-cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained counters_wrap lane_path_missing masks_rectangle gds_byte"}
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained counters_wrap lane_path_missing masks_rectangle gds_byte fix_paths_tight"}
 rtl_cases=" reset_x lanes reset_gate discard slot_claim commands options counters_wrap "
 passed=0
 failed=0
@@ -40,7 +40,7 @@ needed=""
 for case in $cases; do
   if [[ $case == views_* ]]; then
     needed="$needed final/$design.def final/$design.v"
-  elif [[ $case == lane_* ]]; then
+  elif [[ $case == lane_* || $case == fix_paths_* ]]; then
     needed="$needed final/$design.def final/$design.spef"
   elif [[ $case == masks_* || $case == gds_* ]]; then
     needed="$needed final/$design.gds"
@@ -225,6 +225,10 @@ for case in $cases; do
       fault gds_byte "$build/final/$design.gds" "$out/gds_byte.gds" || { miss $case "no faulty GDS"; continue; }
       expect $case "FAIL record [0-9,]* differs" python3 "$root/scripts/gds_same.py" "$build/final/$design.gds" "$out/gds_byte.gds"
       rm -f "$out/gds_byte.gds" ;;
+    fix_paths_tight)
+      sed 's/^create_clock -name clk -period 740.7 /create_clock -name clk -period 250 /' "$root/constraints/func.sdc" > "$out/fix_paths.sdc"
+      expect $case "FAIL 2 paths miss" env BUILD_DIR="$build" FIX_PATHS_SDC="$out/fix_paths.sdc" FIX_PATHS_LABEL=fault \
+        $PNR "$root/scripts/fix_paths.tcl" ;;
     *)
       echo "selftest: unknown case $case"
       failed=$((failed + 1)) ;;

@@ -171,7 +171,7 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | `make test` | The test command of CI: the sign-off bench, the layout of revision A, its project checks, the self-test, the early run, equivalence, the reset, lane-count, discard, counter and slot-claim tests, and the revision B ECO with its equivalence, clock, target, port and view checks, and the spare reports and the lane path reports of both. `.ci/run` runs the same steps one by one. |
 | `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report`, `lane-paths` | The project's checks of revision A; the `revb-` targets run them on revision B. [doc/checks.rst](doc/checks.rst) says what each holds. |
 | `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `counter-proof`, `slot-claims` | The sign-off bench; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the proof of the saturating counters, which must also fail on release 1.1's wrapping ones; the slot-claim check on every bench run. |
-| `make selftest`, `make survivors` | Each project check on a copy of the build with one planted fault, which it must catch (32 cases); the three mutants that the sign-off bench leaves, each on a copy of the RTL. |
+| `make selftest`, `make survivors` | Each project check on a copy of the build with one planted fault, which it must catch (33 cases); the three mutants that the sign-off bench leaves, each on a copy of the RTL. |
 | `make mask-diff`, `make gds-same` | The by-layer mask comparison of two GDS files, with their cells and placements, and their identity apart from the timestamps. [doc/checks.rst](doc/checks.rst) gives the variables and options. |
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
 
