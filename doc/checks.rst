@@ -267,6 +267,46 @@ GDS, which the comparison must report as the one changed layer
 coordinate by one database unit, which ``gds_same.py`` must find
 (``gds_byte``).
 
+Metal-only fixes
+----------------
+
+The fixes A1 and B1 of release 1.2 have checks of their own, besides the
+checks above, which ``make signoff`` runs on them with the ``a1-`` and
+``b1-`` prefixes (``check-targets``, ``check-clocks``, ``scan-shift``,
+``port-report``, ``check-views``, ``counter-sim``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+   * - ``make base-check``
+     - The rebuilt bases are release 1.1's: the DEF, database, netlist and
+       LEF of revisions A and B match the checksums in
+       ``eco/release_1_1.sha256`` byte for byte. Each fix waits for it.
+   * - The fix script (``eco/counters.tcl``)
+     - No cell of the base is added, removed, moved or resized, fill
+       included; every net that the fix leaves alone keeps its wires shape
+       for shape; the router leaves no violation on the whole die and
+       ``check_wiring`` finds no open. It stops on the first miss.
+   * - ``make a1-masks``, ``make b1-masks``
+     - The fix's GDS against its base's by layer: no cell definition or
+       placement differs, only V1 to M5 may change, and M1, V5 to M9 must
+       not. The list goes to ``runs/masks_a1.txt`` and ``runs/masks_b1.txt``.
+   * - ``make a1-lef``, ``make b1-lef``
+     - The fix's LEF is its base's byte for byte.
+   * - ``make a1-fix-paths``, ``make b1-fix-paths``
+       (``scripts/fix_paths.tcl``)
+     - Setup at SS and hold at FF into each counter's clock gate and through
+       every net that the fix added, on the hand-off SPEF, beside the same
+       paths of the base. Any negative slack fails. The self-test runs it
+       with a 250 ps clock (``fix_paths_tight``).
+   * - ``make a1-eq``, ``make b1-eq``
+     - The fix's routed netlist is equivalent to the current RTL, with the
+       new synthesis's stages as hints. Release 1.1's routed netlist against
+       the same RTL gave no answer within 300 s (exit 2, counted as a
+       failure), as a proof of equality cannot be found for it.
+
 Surviving mutants
 -----------------
 
