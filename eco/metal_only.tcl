@@ -287,10 +287,20 @@ proc release_wires {held} {
   }
 }
 
+# Changed nets with the box of each one's wires in microns
 proc write_changed_nets {file names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set out [open $file w]
   foreach name [lsort $names] {
-    puts $out $name
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      puts $out "$name none"
+      continue
+    }
+    set box [$wire getBBox]
+    puts $out [format "%s %.3f %.3f %.3f %.3f" $name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
   close $out
 }
