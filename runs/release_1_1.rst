@@ -137,7 +137,12 @@ new layout with the hand-off SPEF and the SS libraries, in a session of
 the layout tool's timer run by hand with the ``func`` constraints (it
 agreed with sign-off's worst path within 0.1 ps): its worst path now starts at ``vertical_rows[32]``
 and has +45.5 ps, and the worst endpoint of the six lanes has between
-+33.4 and +45.5 ps. What limits that path now is its length and its
++33.4 and +45.5 ps. No committed script made these figures in release
+1.1. Release 1.2 added the same analysis as ``make lane-paths`` and
+``make revb-lane-paths`` (``scripts/lane_paths.tcl``), which gave the same
+figures on this layout (``runs/lane_paths_rev_a.txt``), and +71.4 ps for
+the path from ``vertical_rows[65]`` itself. Over the result registers
+alone, the lanes' worst endpoints lie between +42.1 and +79.8 ps. What limits that path now is its length and its
 clocks, not a repair choice. It has 19 cells and 596 ps of data path (an
 RVT launch flop with 93 ps from clock to output, then majority gates and a
 ripple of full-adder carries in SLVT), and its launch flop's clock passes
