@@ -307,6 +307,31 @@ revb-spare-report: $(REVB_DIR)/final/$(DESIGN).odb
 	@grep "^Spare report" $(REVB_DIR)/logs/spares.log
 	@{ echo "$(call SPARE_NOTE,revb-spare-report,B)"; echo; cat $(REVB_DIR)/final/spares.txt; } > runs/spares_rev_b.txt
 
+# Spare reports of the metal-only fixes A1 and B1, kept under runs/ when they pass. The report and
+# its log go to the local build folder, so that a fix's own folder is only read.
+A1_DIR := build/a1
+B1_DIR := build/b1
+
+.PHONY: a1-spare-report b1-spare-report
+
+a1-spare-report: $(A1_DIR)/final/$(DESIGN).odb
+	@echo "a1-spare-report: used and unused spares of revision A1's routed layout"
+	@mkdir -p build/logs
+	@BUILD_DIR=$(A1_DIR) SPARE_REPORT_SDC=constraints/func.sdc SPARE_REPORT=build/logs/spares_a1.txt \
+	    $(PNR) scripts/spare_report.tcl > build/logs/spares_a1.log 2>&1 \
+	    || { grep "^Spare report" build/logs/spares_a1.log; tail -5 build/logs/spares_a1.log; exit 1; }
+	@grep "^Spare report" build/logs/spares_a1.log
+	@{ echo "$(call SPARE_NOTE,a1-spare-report,A1)"; echo; cat build/logs/spares_a1.txt; } > runs/spares_a1.txt
+
+b1-spare-report: $(B1_DIR)/final/$(DESIGN).odb constraints/revb/func.sdc
+	@echo "b1-spare-report: used and unused spares of revision B1's routed layout"
+	@mkdir -p build/logs
+	@BUILD_DIR=$(B1_DIR) SPARE_REPORT_SDC=constraints/revb/func.sdc SPARE_REPORT=build/logs/spares_b1.txt \
+	    $(PNR) scripts/spare_report.tcl > build/logs/spares_b1.log 2>&1 \
+	    || { grep "^Spare report" build/logs/spares_b1.log; tail -5 build/logs/spares_b1.log; exit 1; }
+	@grep "^Spare report" build/logs/spares_b1.log
+	@{ echo "$(call SPARE_NOTE,b1-spare-report,B1)"; echo; cat build/logs/spares_b1.txt; } > runs/spares_b1.txt
+
 revb-scan-shift: $(REVB_DIR)/final/$(DESIGN).odb
 	@echo "revb-scan-shift: shift through all 16 chains of the revision B netlist"
 	SCAN_SIM="$(SCAN_SIM)" STITCH_LOG=build/logs/place.log NETLIST=$(REVB_DIR)/final/$(DESIGN).v OUT_DIR=$(REVB_DIR)/scan tests/scan/run.sh

@@ -4,6 +4,7 @@ set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
 source $project/flow/config.tcl
 source $project/flow/spares.tcl
+source $project/scripts/spare_usage.tcl
 set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "descan_resampler"}]
 set build_dir [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$project/build"}]]
 set layout [expr {[info exists ::env(SPARE_REPORT_DEF)] ? $::env(SPARE_REPORT_DEF) : "$build_dir/final/$design.def"}]
@@ -49,7 +50,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 foreach net [[ord::get_db_block] getNets] {
-  if {[string match ${spare_prefix}_c* [$net getName]]} {
+  if {[regexp "^${spare_prefix}_c\\d+_(lo|hi)\$" [$net getName]]} {
     dict set held_nets [$net getName] [$net isDoNotTouch]
   }
 }
@@ -144,23 +145,68 @@ if {[llength $wrong_masters]} {
   fail "[llength $wrong_masters] spares are not the cell of their kind, such as [lindex $wrong_masters 0]"
 }
 
+# Sort the spares into used and unused ones
+set usage [spare_usage $block]
+set used {}
+set used_counts {}
+set used_clusters {}
+dict for {name data} $usage {
+  if {[dict exists $spares $name] && [dict get $data used]} {
+    dict set used $name $data
+    dict incr used_counts [dict get $data kind]
+    dict lappend used_clusters [dict get $data cluster] $name
+  }
+}
+
 # Count by kind
 say "Cells by kind"
-say [format "  %-6s %-26s %6s %6s" kind cell each cells]
+say [format "  %-6s %-26s %6s %6s %6s %6s" kind cell each cells used left]
 dict for {kind number} $expected {
   set count [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]
-  say [format "  %-6s %-26s %6d %6d" $kind [dict get $planned $kind] $number $count]
+  set taken [expr {[dict exists $used_counts $kind] ? [dict get $used_counts $kind] : 0}]
+  say [format "  %-6s %-26s %6d %6d %6d %6d" $kind [dict get $planned $kind] $number $count $taken [expr {$count - $taken}]]
 }
-say [format "  %-6s %-26s %6d %6d" total "" [tcl::mathop::+ {*}[dict values $expected]] [dict size $spares]]
+say [format "  %-6s %-26s %6d %6d %6d %6d" total "" [tcl::mathop::+ {*}[dict values $expected]] [dict size $spares] \
+  [dict size $used] [expr {[dict size $spares] - [dict size $used]}]]
 dict for {cell count} $other_vt {
   say "  Note: $count spares are $cell, another threshold voltage of the same cell"
 }
 say ""
 
-# Check each cluster complete
+# List the used spares
+# A used spare is a functional cell. Its inputs must all have left the tie nets and its output
+# must drive a load; a spare that a fix wired in only in part would leave logic stuck at a tie.
+if {[dict size $used]} {
+  say "Used spares: [dict size $used], in clusters [lsort -integer [dict keys $used_clusters]]"
+  say [format "  %-20s %-6s %7s  %-28s %5s  %s" cell kind cluster drives loads inputs]
+} else {
+  say "Used spares: none"
+}
+set partial {}
+foreach name [lsort -dictionary [dict keys $used]] {
+  set data [dict get $used $name]
+  set inputs [lmap {pin net} [dict get $data inputs] {string cat $pin " " $net}]
+  foreach pin [dict get $data open] {
+    lappend inputs "$pin open"
+  }
+  set drives [expr {[dict get $data output] eq "" ? "no net" : [dict get $data output]}]
+  say [format "  %-20s %-6s %7d  %-28s %5d  %s" $name [dict get $data kind] [dict get $data cluster] \
+    $drives [dict get $data loads] [join $inputs ", "]]
+  foreach fault [dict get $data faults] {
+    lappend partial "$name $fault"
+  }
+}
+foreach item $partial {
+  fail "used spare $item"
+}
+say ""
+
+# Check each cluster whole, and complete when none of its spares is used
 set numbers [lsort -integer [dict keys $clusters]]
+set whole {}
 set complete {}
 set incomplete {}
+set broken {}
 set centers {}
 foreach cluster $numbers {
   set have {}
@@ -191,8 +237,13 @@ foreach cluster $numbers {
   }
   dict set centers $cluster [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
   if {[llength $missing]} {
+    lappend broken $cluster
+    fail "cluster $cluster misses cells: [join $missing {, }]"
+    continue
+  }
+  lappend whole $cluster
+  if {[dict exists $used_clusters $cluster]} {
     lappend incomplete $cluster
-    fail "cluster $cluster is incomplete: [join $missing {, }]"
   } else {
     lappend complete $cluster
   }
@@ -201,29 +252,37 @@ set gaps [expr {[lindex $numbers end] + 1 - [llength $numbers]}]
 if {$gaps} {
   fail "$gaps cluster numbers between 0 and [lindex $numbers end] have no cell"
 }
-say "Clusters: [llength $numbers], [llength $complete] complete, [llength $incomplete] incomplete"
+say "Clusters: [llength $numbers], [llength $complete] complete, [llength $incomplete] incomplete\
+  (with used spares), [llength $broken] missing cells"
 say [format "  %-7s %-5s %9s %9s" cluster cells "x (um)" "y (um)"]
 foreach cluster $numbers {
   lassign [dict get $centers $cluster] x y
+  set note ""
+  if {$cluster in $broken} {
+    set note "  missing cells"
+  } elseif {$cluster in $incomplete} {
+    set note "  incomplete, [llength [dict get $used_clusters $cluster]] used"
+  }
   say [format "  %-7d %-5d %9.2f %9.2f%s" $cluster [llength [dict get $clusters $cluster]] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$cluster in $incomplete ? "  incomplete" : ""}]]
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $note]
 }
 say ""
 
 # Check every spare pin
-# Inputs sit on their own cluster's tie nets, clock pins on a net that carries a clock, outputs
-# drive nothing, and no net of a spare but a clock net reaches a cell outside its cluster.
+# Inputs of an unused spare sit on their own cluster's tie nets and its outputs drive nothing.
+# Clock pins of every spare are on a net that carries a clock, and no tie net reaches a cell
+# outside its cluster. The pins of a used spare were checked with the list above.
 set floating {}
 set wrong_tie {}
 set unclocked {}
-set driving {}
 set shared {}
 set scan_pins {}
-set checked_nets {}
+set tie_nets {}
 set clock_nets {}
 set pin_count 0
 dict for {name data} $spares {
   lassign $data cluster kind inst
+  set in_use [dict exists $used $name]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
@@ -235,35 +294,41 @@ dict for {name data} $spares {
       lappend scan_pins $name/$pin
     }
     if {[$iterm isInputSignal]} {
-      if {$net eq "NULL"} {
-        lappend floating $name/$pin
-      } elseif {$pin in $spare_clock_pins} {
-        if {![llength [get_property [get_pins $name/$pin] clocks]]} {
+      if {$pin in $spare_clock_pins} {
+        if {$net eq "NULL"} {
+          lappend floating $name/$pin
+        } elseif {![llength [get_property [get_pins $name/$pin] clocks]]} {
           lappend unclocked "$name/$pin on [$net getName]"
+        } else {
+          dict set clock_nets [$net getName] 1
         }
-        dict set clock_nets [$net getName] 1
+      } elseif {$in_use} {
+        if {$net ne "NULL" && [regexp "^${spare_prefix}_c\\d+_(lo|hi)\$" [$net getName]]} {
+          dict set tie_nets [$net getName] 1
+        }
+      } elseif {$net eq "NULL"} {
+        lappend floating $name/$pin
       } else {
         set tie [expr {$pin in $spare_high_pins ? "hi" : "lo"}]
         if {[$net getName] ne "${spare_prefix}_c${cluster}_$tie"} {
           lappend wrong_tie "$name/$pin on [$net getName]"
         }
-        dict set checked_nets [$net getName] $cluster
+        dict set tie_nets [$net getName] 1
       }
-    } elseif {[$iterm isOutputSignal]} {
-      if {$kind in {tielo tiehi}} {
-        set tie [expr {$kind eq "tielo" ? "lo" : "hi"}]
-        if {$net eq "NULL" || [$net getName] ne "${spare_prefix}_c${cluster}_$tie"} {
-          lappend wrong_tie "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
-        } else {
-          dict set checked_nets [$net getName] $cluster
-        }
-      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend driving "$name/$pin on [$net getName]"
+    } elseif {[$iterm isOutputSignal] && $kind in {tielo tiehi}} {
+      set tie [expr {$kind eq "tielo" ? "lo" : "hi"}]
+      if {$net eq "NULL" || [$net getName] ne "${spare_prefix}_c${cluster}_$tie"} {
+        lappend wrong_tie "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      } else {
+        dict set tie_nets [$net getName] 1
       }
     }
   }
 }
-dict for {net_name cluster} $checked_nets {
+dict for {net_name -} $tie_nets {
+  if {![regexp "^${spare_prefix}_c(\\d+)_(lo|hi)\$" $net_name -> cluster]} {
+    continue
+  }
   set net [$block findNet $net_name]
   if {[llength [$net getBTerms]]} {
     lappend shared "$net_name reaches a port"
@@ -286,7 +351,6 @@ foreach {list message} {
   floating "spare inputs floating"
   wrong_tie "spare pins off their cluster's tie net"
   unclocked "spare clock pins without a clock"
-  driving "spare outputs driving a net"
   shared "spare tie nets reaching a cell outside their cluster"
   scan_pins "spare scan pins"
 } {
@@ -295,26 +359,31 @@ foreach {list message} {
     fail "$message: [llength $items], such as [lindex $items 0]"
   }
 }
-say "Connections: $pin_count signal pins of [dict size $spares] spares"
-say [format "  %-52s %6d" "inputs floating" [llength $floating]]
-say [format "  %-52s %6d" "pins off their cluster's tie net" [llength $wrong_tie]]
+say "Connections: $pin_count signal pins of [dict size $spares] spares, [dict size $used] of them used"
+say [format "  %-52s %6d" "inputs of unused spares floating" [llength $floating]]
+say [format "  %-52s %6d" "pins of unused spares off their cluster's tie net" [llength $wrong_tie]]
+say [format "  %-52s %6d" "used spares wired in only in part" [llength [lsort -unique [lmap item $partial {lindex $item 0}]]]]
 say [format "  %-52s %6d" "clock pins without a clock" [llength $unclocked]]
-say [format "  %-52s %6d" "outputs that drive a net" [llength $driving]]
 say [format "  %-52s %6d" "tie nets reaching a cell outside the cluster" [llength $shared]]
 say [format "  %-52s %6d" "scan pins (none on a chain)" [llength $scan_pins]]
 say [format "  %-52s %6d" "clock nets that spare clock pins share" [dict size $clock_nets]]
 say ""
 
 # Check the hold state
+# A fix has to lift dont_touch to rewire a spare, and may leave it off, so only the unused
+# spares must still carry it. Every spare stays FIRM, since no fix moves a cell.
 set loose {}
 set unfixed {}
+set used_held 0
 dict for {name data} $spares {
   if {![dict exists $held_cells $name]} {
     lappend loose "$name is not in the database"
     continue
   }
   lassign [dict get $held_cells $name] dont_touch status
-  if {!$dont_touch} {
+  if {[dict exists $used $name]} {
+    incr used_held $dont_touch
+  } elseif {!$dont_touch} {
     lappend loose $name
   }
   if {$status ne "FIRM"} {
@@ -331,7 +400,7 @@ if {[dict size $held_nets] != 2 * [llength $numbers]} {
   fail "the database holds [dict size $held_nets] spare tie nets, not [expr {2 * [llength $numbers]}]"
 }
 if {[llength $loose]} {
-  fail "[llength $loose] spares lack dont_touch, such as [lindex $loose 0]"
+  fail "[llength $loose] unused spares lack dont_touch, such as [lindex $loose 0]"
 }
 if {[llength $loose_nets]} {
   fail "[llength $loose_nets] spare tie nets lack dont_touch, such as [lindex $loose_nets 0]"
@@ -339,9 +408,10 @@ if {[llength $loose_nets]} {
 if {[llength $unfixed]} {
   fail "[llength $unfixed] spares are not FIRM, such as [lindex $unfixed 0]"
 }
-say "Hold state: [expr {[dict size $spares] - [llength $loose]}] of [dict size $spares] spares with dont_touch,\
-  [expr {[dict size $spares] - [llength $unfixed]}] FIRM, [expr {[dict size $held_nets] - [llength $loose_nets]}]\
-  of [dict size $held_nets] tie nets with dont_touch"
+set unused_count [expr {[dict size $spares] - [dict size $used]}]
+say "Hold state: [expr {$unused_count - [llength $loose]}] of $unused_count unused spares with dont_touch,\
+  $used_held of [dict size $used] used ones, [expr {[dict size $spares] - [llength $unfixed]}] of [dict size $spares] FIRM,\
+  [expr {[dict size $held_nets] - [llength $loose_nets]}] of [dict size $held_nets] tie nets with dont_touch"
 say ""
 
 # Sort the clusters by their tiles
@@ -373,14 +443,12 @@ if {$tiles_known} {
 }
 say ""
 
-# Measure the distance from the rows to the nearest complete cluster
+# Find the row point farthest from its nearest target, over all rows and by kind of tile
 # Points are taken every sample step along the middle of each row, and the distance is the
 # Manhattan one, as a wire would run.
-set step [expr {round($sample_step * $dbu)}]
-set targets [lmap cluster $complete {dict get $centers $cluster}]
-set worst {all {0 {} {}} split {0 {} {}} base {0 {} {}}}
-set points {all 0 split 0 base 0}
-if {[llength $targets]} {
+proc farthest_point {rows targets split_boxes step} {
+  set worst {all {0 {} {}} split {0 {} {}} base {0 {} {}}}
+  set points {all 0 split 0 base 0}
   foreach row $rows {
     lassign $row x0 y0 x1 y1
     set y [expr {($y0 + $y1) / 2}]
@@ -417,28 +485,56 @@ if {[llength $targets]} {
       }
     }
   }
-} else {
-  fail "no complete cluster to measure the distance to"
+  return [list $worst $points]
 }
-if {[dict get $points all] == 0} {
-  fail "no row point to measure the distance from"
-}
-say "Distance from the rows to the nearest complete cluster's center (Manhattan, rows sampled every $sample_step um)"
-say [format "  %-10s %8s %14s %22s %22s" tiles points "largest (um)" "at (um)" "cluster center (um)"]
-foreach group [expr {$tiles_known ? {all split base} : {all}}] {
-  lassign [dict get $worst $group] distance at nearest
-  if {[dict get $points $group] == 0} {
-    say [format "  %-10s %8d %14s" $group 0 -]
+
+# Measure the distance from the rows to the nearest cluster
+# The bound holds the placement of the base layers, so it applies to every placed cluster. After
+# a fix, the distance to the nearest complete cluster tells how far the next fix may have to reach.
+set step [expr {round($sample_step * $dbu)}]
+set measured {}
+foreach {scope members} [list placed $whole complete $complete] {
+  if {![llength $members]} {
+    fail "no $scope cluster to measure the distance to"
     continue
   }
-  say [format "  %-10s %8d %14.2f %22s %22s" $group [dict get $points $group] [expr {double($distance) / $dbu}] \
-    [format "(%.1f, %.1f)" {*}[lmap v $at {expr {double($v) / $dbu}}]] \
-    [format "(%.1f, %.1f)" {*}[lmap v $nearest {expr {double($v) / $dbu}}]]]
+  set targets [lmap cluster $members {dict get $centers $cluster}]
+  set result [farthest_point $rows $targets $split_boxes $step]
+  dict set measured $scope $result
+  if {[dict get [lindex $result 1] all] == 0} {
+    fail "no row point to measure the distance from"
+  }
 }
-set largest [expr {double([lindex [dict get $worst all] 0]) / $dbu}]
-say [format "  Bound %.1f um (%s), largest %.2f um" $max_distance $bound_basis $largest]
-if {$largest > $max_distance} {
-  fail [format "a row point lies %.2f um from the nearest complete cluster, over the bound of %.1f um" $largest $max_distance]
+say "Distance from the rows to the nearest cluster's center (Manhattan, rows sampled every $sample_step um)"
+say [format "  %-9s %-6s %8s %14s %22s %22s" clusters tiles points "largest (um)" "at (um)" "cluster center (um)"]
+dict for {scope result} $measured {
+  lassign $result worst points
+  foreach group [expr {$tiles_known ? {all split base} : {all}}] {
+    lassign [dict get $worst $group] distance at nearest
+    if {[dict get $points $group] == 0} {
+      say [format "  %-9s %-6s %8d %14s" $scope $group 0 -]
+      continue
+    }
+    say [format "  %-9s %-6s %8d %14.2f %22s %22s" $scope $group [dict get $points $group] \
+      [expr {double($distance) / $dbu}] [format "(%.1f, %.1f)" {*}[lmap v $at {expr {double($v) / $dbu}}]] \
+      [format "(%.1f, %.1f)" {*}[lmap v $nearest {expr {double($v) / $dbu}}]]]
+  }
+}
+set largest {}
+dict for {scope result} $measured {
+  dict set largest $scope [expr {double([lindex [dict get [lindex $result 0] all] 0]) / $dbu}]
+}
+if {[dict exists $largest placed]} {
+  say [format "  Bound %.1f um on the placed clusters (%s), largest %.2f um" $max_distance $bound_basis \
+    [dict get $largest placed]]
+  if {[dict get $largest placed] > $max_distance} {
+    fail [format "a row point lies %.2f um from the nearest cluster, over the bound of %.1f um" \
+      [dict get $largest placed] $max_distance]
+  }
+}
+if {[dict exists $largest complete]} {
+  say [format "  Largest to a complete cluster: %.2f um, with %d of %d clusters complete" \
+    [dict get $largest complete] [llength $complete] [llength $numbers]]
 }
 say ""
 
