@@ -3,6 +3,7 @@
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
 source $project/flow/config.tcl
+source $project/scripts/spare_usage.tcl
 set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "descan_resampler"}]
 set build_dir [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$project/build"}]]
 set layout [expr {[info exists ::env(TARGETS_DEF)] ? $::env(TARGETS_DEF) : "$build_dir/final/$design.def"}]
@@ -36,17 +37,31 @@ read_sdc $sdc
 
 set failures {}
 
+# Sort the spares into used and unused ones
+# A spare that a fix wired in is a functional cell from then on, and every count below takes it
+# with the functional cells. Only the unused spares are counted apart.
+set usage [spare_usage [ord::get_db_block]]
+set used_kinds {}
+dict for {name data} $usage {
+  if {[dict get $data used]} {
+    dict incr used_kinds [dict get $data kind]
+  }
+}
+set used_count [tcl::mathop::+ 0 {*}[dict values $used_kinds]]
+set used_list [join [lmap {kind count} $used_kinds {list $count $kind}] {, }]
+puts "Design targets: $used_count used spares counted as functional cells[expr {$used_count ? " ($used_list)" : ""}]"
+
 # Count the cells by threshold voltage
-# Fillers and tap cells have no logic and are left out. Spare cells, found by their prefix, are
-# counted apart, and the limit is judged both on the functional cells and on all cells, since the
-# spares stand in the layout as any other cell does.
+# Fillers and tap cells have no logic and are left out. Unused spare cells are counted apart, and
+# the limit is judged both on the functional cells and on all cells, since the spares stand in the
+# layout as any other cell does.
 set counts {functional {L 0 SL 0 R 0 other 0} spare {L 0 SL 0 R 0 other 0}}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
     continue
   }
-  set group [expr {[string match ${spare_prefix}_c* [$inst getName]] ? "spare" : "functional"}]
+  set group [expr {[unused_spare $usage [$inst getName]] ? "spare" : "functional"}]
   if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavor]} {
     set flavor other
   }
@@ -59,7 +74,7 @@ set cells [tcl::mathop::+ {*}[dict values [dict get $counts all]]]
 if {$cells == 0} {
   error "design targets: $layout holds no standard cell"
 }
-foreach {group label} {all "all cells" functional "functional cells" spare "spare cells"} {
+foreach {group label} {all "all cells" functional "functional cells" spare "unused spare cells"} {
   set total [tcl::mathop::+ {*}[dict values [dict get $counts $group]]]
   puts [format "Design targets: %s %d, LVT %d, SLVT %d, RVT %d, other %d" $label $total \
     {*}[lmap flavor {L SL R other} {dict get $counts $group $flavor}]]
@@ -116,11 +131,11 @@ proc registers_below {net} {
   return $found
 }
 
-# Split the clock gates and registers into functional and spare ones
+# Split the clock gates and registers into functional and unused spare ones
 set gates {}
 set spare_gates {}
 foreach gate [get_cells -quiet -filter "is_clock_gate" *] {
-  if {[string match ${spare_prefix}_c* [get_full_name $gate]]} {
+  if {[unused_spare $usage [get_full_name $gate]]} {
     lappend spare_gates $gate
   } else {
     lappend gates $gate
@@ -132,7 +147,7 @@ foreach cell [get_cells -quiet -filter "is_sequential" *] {
   if {[get_property $cell is_clock_gate] || [get_property $cell is_memory]} {
     continue
   }
-  if {[string match ${spare_prefix}_c* [get_full_name $cell]]} {
+  if {[unused_spare $usage [get_full_name $cell]]} {
     lappend spare_flops $cell
   } else {
     lappend registers $cell
@@ -174,7 +189,9 @@ foreach gate $gates {
     lappend problems "clocks no register"
   }
   foreach cell $below {
-    dict set gated [get_full_name $cell] $name
+    if {![unused_spare $usage [get_full_name $cell]]} {
+      dict set gated [get_full_name $cell] $name
+    }
   }
   if {[llength $problems]} {
     incr bad_gates
@@ -182,7 +199,8 @@ foreach gate $gates {
   }
 }
 
-# Check every spare clock gate clocks nothing, with ENA and SE tied
+# Check every unused spare clock gate has ENA and SE tied
+# A spare gate that clocks anything is used, and was checked with the functional gates above.
 set bad_spare_gates 0
 foreach gate $spare_gates {
   set name [get_full_name $gate]
@@ -194,23 +212,13 @@ foreach gate $spare_gates {
       lappend problems "$pin_name is not tied"
     }
   }
-  set net [get_nets -quiet -of_objects [get_pins $name/GCLK]]
-  if {[llength $net]} {
-    set below [registers_below $net]
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $below]} {
-      lappend problems "clocks [llength $below] registers, such as [get_full_name [lindex $below 0]]"
-    } elseif {[llength $loads]} {
-      lappend problems "GCLK drives [get_full_name [lindex $loads 0]]"
-    }
-  }
   if {[llength $problems]} {
     incr bad_spare_gates
     lappend failures "spare gate $name: [join $problems {, }]"
   }
 }
 
-# Check every spare flop has its data and controls tied
+# Check every unused spare flop has its data and controls tied
 set bad_spare_flops 0
 foreach flop $spare_flops {
   set name [get_full_name $flop]
@@ -269,9 +277,9 @@ dict for {memory gate_names} $capture_gates {
 
 # Measure the share of registers behind a gate
 set coverage [expr {[llength $registers] ? 100.0 * [dict size $gated] / [llength $registers] : 0.0}]
-puts [format "Design targets: %d clock gates (%d faulty), %d of %d registers gated (%.1f%%), spares left out" \
+puts [format "Design targets: %d clock gates (%d faulty), %d of %d registers gated (%.1f%%), unused spares left out" \
   [llength $gates] $bad_gates [dict size $gated] [llength $registers] $coverage]
-puts [format "Design targets: spares apart, %d clock gates (%d faulty), %d flops (%d faulty)" \
+puts [format "Design targets: unused spares apart, %d clock gates (%d faulty), %d flops (%d faulty)" \
   [llength $spare_gates] $bad_spare_gates [llength $spare_flops] $bad_spare_flops]
 puts [format "Design targets: %d registers capture the read data of %d SRAMs, %d of them ungated" \
   $captures [dict size $capture_gates] [llength $ungated_captures]]

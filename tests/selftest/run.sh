@@ -195,7 +195,7 @@ for case in $cases; do
         $PNR "$root/scripts/spare_report.tcl" ;;
     targets_spare_gate)
       fault spare_gate_clocks "$build/final/$design.def" "$out/spare_gate.def" || { miss $case "no faulty DEF"; continue; }
-      expect $case "FAIL spare gate spare_c[0-9]*_icg_0: clocks 1 registers" \
+      expect $case "FAIL gate spare_c[0-9]*_icg_0: ENA is tied or open" \
         env BUILD_DIR="$build" TARGETS_DEF="$out/spare_gate.def" $PNR "$root/scripts/design_targets.tcl" ;;
     scan_spare_chained)
       fault spare_on_chain "$build/final/$design.v" "$out/spare_chain.v" || { miss $case "no faulty netlist"; continue; }
