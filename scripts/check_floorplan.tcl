@@ -2,6 +2,7 @@
 
 set flow_dir [file normalize [file join [file dirname [file normalize [info script]]] .. flow]]
 source $flow_dir/config.tcl
+source [file join [file dirname $flow_dir] scripts spare_usage.tcl]
 set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "descan_resampler"}]
 set build_dir [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]]
 
@@ -18,10 +19,12 @@ proc um {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
 }
 
-# Read a stage's DEF into a database of its own
-proc load_def {stage} {
+# Read a stage's DEF, or another one, into a database of its own
+proc load_def {stage {file ""}} {
   global platform_dir vt_tags macro_master build_dir design
-  set file $build_dir/$stage/$design.def
+  if {$file eq ""} {
+    set file $build_dir/$stage/$design.def
+  }
   if {![file readable $file]} {
     error "cannot read $file"
   }
@@ -384,7 +387,12 @@ foreach net {VDD VSS} {
 }
 
 # Scan chains
+# SCAN_DEF, if set, names the layout whose chains and spares are checked in place of the placed
+# design, such as the routed layout of a metal-only fix, which has no place stage of its own.
 puts "Scan"
+if {[info exists ::env(SCAN_DEF)]} {
+  set block [load_def scan $::env(SCAN_DEF)]
+}
 proc signal_pins {master direction} {
   set pins {}
   foreach mterm [$master getMTerms] {
@@ -493,18 +501,24 @@ proc first_stage {inst} {
   return 0
 }
 
+set usage [spare_usage $block]
 set scan_flops {}
 set plain {}
 set spare_flops {}
 set spare_scan {}
+set used_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_flop $master]} {
     continue
   }
 
-  # Count the spare flops apart: they are no functional registers and stay off the chains
-  if {[string match ${spare_prefix}_c* [$inst getName]]} {
+  # Count the unused spare flops apart: they are no functional registers and stay off the chains.
+  # A used one is a functional register and must be a scan flop on a chain.
+  if {[string match ${spare_prefix}_c* [$inst getName]] && ![unused_spare $usage [$inst getName]]} {
+    lappend used_flops [$inst getName]
+  }
+  if {[unused_spare $usage [$inst getName]]} {
     lappend spare_flops [$inst getName]
     if {[$master findMTerm SI] ne "NULL"} {
       lappend spare_scan [$inst getName]
@@ -525,9 +539,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict {[llength $plain] == 0} "every flop but the reset synchronizers is a scan flop [lrange $plain 0 4]"
+verdict {[llength $plain] == 0} "every flop but the reset synchronizers, used spares included\
+  ([llength $used_flops]), is a scan flop [lrange $plain 0 4]"
 verdict {[llength $spare_flops] > 0 && [llength $spare_scan] == 0} \
-  "[llength $spare_flops] spare flops, counted apart, none a scan flop [lrange $spare_scan 0 4]"
+  "[llength $spare_flops] unused spare flops, counted apart, none a scan flop [lrange $spare_scan 0 4]"
 
 set chained {}
 set chain_clocks {}
