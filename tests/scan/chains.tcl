@@ -1,7 +1,8 @@
 # Scan chain list from a netlist
 #
 # tclsh chains.tcl NETLIST OUT_DIR PCLK_CHAINS MODEL_FILE...
-# SPARE_PREFIX, if set, names the spare cells, whose flops must stay off the chains.
+# SPARE_PREFIX, if set, names the spare cells. An unused spare flop must stay off the chains, and
+# a used one, being a functional register, must be on one.
 
 lassign $argv netlist out_dir pclk_chains
 set model_files [lrange $argv 3 end]
@@ -60,6 +61,7 @@ if {![regexp {\mmodule\s+(\w+)} $text -> top]} {
 }
 
 set driver {}
+set loads {}
 set pins {}
 set types {}
 set used {}
@@ -85,6 +87,7 @@ foreach line [split $text \n] {
     }
   } elseif {[regexp {^assign\s+(\S+)\s*=\s*(\S+)\s*;$} $statement -> left right]} {
     dict set driver $left [list assign $right]
+    dict incr loads $right
   } elseif {[regexp {^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;$} $statement -> type name connections]
             && $type ni {module wire reg}} {
     set name [string trimleft $name \\]
@@ -97,6 +100,12 @@ foreach line [split $text \n] {
         foreach net $nets {
           if {$net ne ""} {
             dict set driver $net [list $name $pin]
+          }
+        }
+      } elseif {[dict exists $inputs $type] && $pin in [dict get $inputs $type] && $pin ne "SI"} {
+        foreach net $nets {
+          if {$net ne ""} {
+            dict incr loads $net
           }
         }
       }
@@ -284,25 +293,51 @@ if {[llength $loose]} {
   fail "[llength $loose] scan flops are on no chain: [lrange $loose 0 4]"
 }
 
-# Spare flops: counted apart, and none on a chain or with a scan input
+# Spare flops: unused ones counted apart, off the chains and without a scan input, used ones on a
+# chain as every functional register. A spare flop is used when an input other than its clock and
+# scan pins has left the spare tie nets, or its output drives a load other than a scan input or
+# scan output; a flop that only the chain reaches is still a spare.
 if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
+  set prefix $::env(SPARE_PREFIX)
   set spare_flops {}
+  set used_flops {}
   dict for {name connected} $pins {
     set type [dict get $types $name]
-    if {[regexp "^$::env(SPARE_PREFIX)_c\\d+_" $name] && [dict exists $connected CLK]
-        && !([dict exists $outputs $type] && "GCLK" in [dict get $outputs $type])} {
-      dict incr spare_flops $type
-      if {[dict exists $chained $name]} {
-        fail "spare flop $name is on chain [dict get $chained $name]"
-      } elseif {[dict exists $scan_flops $name]} {
-        fail "spare flop $name has a scan input"
+    if {![regexp "^${prefix}_c\\d+_\[a-z0-9\]+_\\d+\$" $name] || ![dict exists $connected CLK]
+        || ([dict exists $outputs $type] && "GCLK" in [dict get $outputs $type])} {
+      continue
+    }
+    set used 0
+    dict for {pin net} $connected {
+      if {$pin in {CLK SI SE} || $net eq ""} {
+        continue
       }
+      if {$pin in [dict get $outputs $type]} {
+        if {([dict exists $loads $net] && [dict get $loads $net] > 0)
+            || ([dict exists $ports $net] && ![string match scan_out* $net])} {
+          set used 1
+        }
+      } elseif {![regexp "^${prefix}_c\\d+_(lo|hi)\$" $net]} {
+        set used 1
+      }
+    }
+    dict incr spare_flops $type
+    if {$used} {
+      lappend used_flops $name
+      if {![dict exists $chained $name]} {
+        fail "used spare flop $name is on no chain"
+      }
+    } elseif {[dict exists $chained $name]} {
+      fail "spare flop $name is on chain [dict get $chained $name]"
+    } elseif {[dict exists $scan_flops $name]} {
+      fail "spare flop $name has a scan input"
     }
   }
   set spare_count [tcl::mathop::+ 0 {*}[dict values $spare_flops]]
   set spare_types [join [lmap {type count} $spare_flops {list $count $type}] {, }]
-  set spare_chained [llength [lsearch -all -regexp [dict keys $chained] "^$::env(SPARE_PREFIX)_c\\d+_"]]
-  puts "chains: $spare_count spare flops[expr {$spare_count ? " ($spare_types)" : ""}], $spare_chained on a chain"
+  set spare_chained [llength [lsearch -all -regexp [dict keys $chained] "^${prefix}_c\\d+_"]]
+  puts "chains: $spare_count spare flops[expr {$spare_count ? " ($spare_types)" : ""}],\
+    [llength $used_flops] of them used, $spare_chained on a chain"
 }
 
 # Expectation for the testbench
