@@ -18,6 +18,16 @@ Kinds:
                clock gate
   spare_on_chain  a spare flop of a netlist becomes a scan flop, spliced into the
                chain in front of a scan flop on its own clock net
+  spare_used_tied  the first spare NAND2 of a DEF is wired in front of a design
+               NAND2, its input A on the design net and B left on its tie net
+  spare_used_open  both inputs of the first spare NAND2 of a DEF move to a design
+               net and its output is left open
+  spare_gate_used  the first spare clock gate of a DEF takes its enable from a
+               design net and clocks its cluster's first spare flop, its SE left tied
+  spare_flop_used  the spare flop spare_c0_dff_0 of a DEF is wired in front of a
+               design NAND2, as a fix would use it
+  spare_flop_used_netlist  the same in a netlist: the first spare flop is wired in
+               front of a design NAND2
   setup_slack  the slow corner's routed setup slack in a route log becomes -3.0 ps
   router_drc   the router's count in a route log becomes 7 violations
   no_valid_reset  out_buffer.v no longer resets m_axis_tvalid
@@ -176,10 +186,125 @@ def spare_on_chain(lines):
     sys.exit("faults: no spare flop shares a clock net with a scan flop")
 
 
+def def_masters(lines):
+    """The master of every component of a DEF, by instance name."""
+    start = next((i for i, line in enumerate(lines) if re.match(r"^COMPONENTS \d+ ;", line)), None)
+    if start is None:
+        sys.exit("faults: no COMPONENTS section")
+    masters = {}
+    for line in lines[start + 1:]:
+        if line.startswith("END COMPONENTS"):
+            break
+        match = re.match(r"^\s*- (\S+) (\S+)", line)
+        if match:
+            masters[match.group(1)] = match.group(2)
+    return masters
+
+
+def take_pin(lines, start, end, entry):
+    """Take a pin entry such as ( inst pin ) off the net that holds it."""
+    for i in range(start, end):
+        if " " + entry in lines[i]:
+            lines[i] = lines[i].replace(" " + entry, "", 1)
+            return
+    sys.exit(f"faults: no net holds {entry}")
+
+
+def spare_in_series(lines, spare, inputs, output, load=None):
+    """Wire a spare into the design: its inputs leave their tie net for a design net that feeds
+    input A of a design NAND2, and its output, if given, drives that NAND2 input or the load given."""
+    masters = def_masters(lines)
+    if spare not in masters:
+        sys.exit(f"faults: no component {spare}")
+    start, end = def_nets(lines)
+    for pin in inputs:
+        take_pin(lines, start, end, f"( {spare} {pin} )")
+    for i in range(start, end):
+        match = re.match(r"^(\s*- (\S+) )", lines[i])
+        if not match or re.match(r"(spare_|clknet|clk|pclk)", match.group(2)) or "( PIN " in lines[i]:
+            continue
+        sinks = [(inst, pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", lines[i])
+                 if pin == "A" and masters.get(inst, "").startswith("NAND2") and not inst.startswith("spare_")]
+        if not sinks:
+            continue
+        net = match.group(2)
+        entries = " ".join(f"( {spare} {pin} )" for pin in inputs)
+        lines[i] = match.group(1) + entries + " " + lines[i][len(match.group(1)):]
+        if output is None:
+            print(f"faults: {spare} {', '.join(inputs)} on {net}, output open")
+            return lines
+        if load is None:
+            load = sinks[0]
+        take_pin(lines, start, end, f"( {load[0]} {load[1]} )")
+        count = int(lines[start].split()[1])
+        lines[start] = f"NETS {count + 1} ;\n"
+        end = next(j for j in range(start, len(lines)) if lines[j].startswith("END NETS"))
+        lines.insert(end, f"    - fault_{spare}_out ( {spare} {output} ) ( {load[0]} {load[1]} ) + USE SIGNAL ;\n")
+        print(f"faults: {spare} {', '.join(inputs)} on {net}, {output} drives {load[0]}/{load[1]}")
+        return lines
+    sys.exit("faults: no design net feeds a NAND2")
+
+
+def first_spare(lines, kind):
+    """The first spare of a kind that a DEF's nets name."""
+    start, end = def_nets(lines)
+    for i in range(start, end):
+        match = re.search(r"\( (" + SPARE + "_" + kind + r"_0) ", lines[i])
+        if match:
+            return match.group(1), match.group(2)
+    sys.exit(f"faults: no spare {kind} found")
+
+
+def spare_used_tied(lines):
+    spare, _ = first_spare(lines, "nand2")
+    return spare_in_series(lines, spare, ["A"], "Y")
+
+
+def spare_used_open(lines):
+    spare, _ = first_spare(lines, "nand2")
+    return spare_in_series(lines, spare, ["A", "B"], None)
+
+
+def spare_gate_used(lines):
+    spare, cluster = first_spare(lines, "icg")
+    return spare_in_series(lines, spare, ["ENA"], "GCLK", load=(f"spare_c{cluster}_dff_0", "CLK"))
+
+
+def spare_flop_used(lines):
+    return spare_in_series(lines, "spare_c0_dff_0", ["D"], "QN")
+
+
+def spare_flop_used_netlist(lines):
+    text = "".join(lines)
+    spare = re.search(r"DFFHQNx1_ASAP7_75t_\w+ (" + SPARE + r"_dff_0) \((.*?)\);", text, re.S)
+    if not spare:
+        sys.exit("faults: no spare flop found")
+    data = re.search(r"\.D\(([^()]*)\)", spare.group(3))
+    if not data or not re.fullmatch(SPARE + r"_lo", data.group(1)):
+        sys.exit("faults: the spare flop's D is not on its tie net")
+    load = re.search(r"NAND2x\w+ (_\d+_) \(\.A\(([^()\s]+)\)", text)
+    if not load:
+        sys.exit("faults: no design NAND2 found")
+    net, out = load.group(2), f"fault_{spare.group(1)}_out"
+    body = spare.group(3).replace(data.group(0), f".D({net})").rstrip() + f",\n    .QN({out})"
+    # Edit the later of the two first, so that the other's offsets hold
+    edits = sorted([(spare.start(3), spare.end(3), body), (load.start(2), load.end(2), out)], reverse=True)
+    for first, last, new in edits:
+        text = text[:first] + new + text[last:]
+    text = re.sub(r"(\n\s*wire )", f"\n wire {out};\\1", text, count=1)
+    print(f"faults: {spare.group(1)} D on {net}, QN drives {load.group(1)}/A")
+    return [text]
+
+
 SPARE_FAULTS = {
     "spare_input_open": spare_input_open,
     "spare_gate_clocks": spare_gate_clocks,
     "spare_on_chain": spare_on_chain,
+    "spare_used_tied": spare_used_tied,
+    "spare_used_open": spare_used_open,
+    "spare_gate_used": spare_gate_used,
+    "spare_flop_used": spare_flop_used,
+    "spare_flop_used_netlist": spare_flop_used_netlist,
 }
 
 

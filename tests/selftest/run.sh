@@ -23,7 +23,7 @@ check_views() {
     --sdc-dir "$root/constraints" --work "$out/check_views" "$@"
 }
 design=descan_resampler
-cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained"}
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained spares_used_tied spares_used_open targets_spare_used_gate floorplan_spare_used scan_spare_used"}
 rtl_cases=" reset_x lanes reset_gate discard slot_claim commands options "
 passed=0
 failed=0
@@ -201,6 +201,30 @@ for case in $cases; do
       fault spare_on_chain "$build/final/$design.v" "$out/spare_chain.v" || { miss $case "no faulty netlist"; continue; }
       expect $case "ERROR spare flop spare_c[0-9]*_dff_0 is on chain" env SCAN_SIM="$SCAN_SIM" NETLIST="$out/spare_chain.v" \
         OUT_DIR="$out/spare_chain" STITCH_LOG="$build/logs/place.log" "$root/tests/scan/run.sh" ;;
+    spares_used_tied)
+      fault spare_used_tied "$build/final/$design.def" "$out/spare_tied.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL used spare spare_c[0-9]*_nand2_0 input B still on tie net" \
+        env BUILD_DIR="$build" SPARE_REPORT_DEF="$out/spare_tied.def" SPARE_REPORT="$out/spare_tied.txt" \
+        $PNR "$root/scripts/spare_report.tcl" ;;
+    spares_used_open)
+      fault spare_used_open "$build/final/$design.def" "$out/spare_used_open.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL used spare spare_c[0-9]*_nand2_0 output Y drives no load" \
+        env BUILD_DIR="$build" SPARE_REPORT_DEF="$out/spare_used_open.def" SPARE_REPORT="$out/spare_used_open.txt" \
+        $PNR "$root/scripts/spare_report.tcl" ;;
+    targets_spare_used_gate)
+      fault spare_gate_used "$build/final/$design.def" "$out/spare_gate_used.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL gate spare_c[0-9]*_icg_0: SE is not on scan_en" \
+        env BUILD_DIR="$build" TARGETS_DEF="$out/spare_gate_used.def" $PNR "$root/scripts/design_targets.tcl" ;;
+    floorplan_spare_used)
+      mkdir -p "$out/spare_used/place"
+      ln -sfn "$build/floorplan" "$out/spare_used/floorplan"
+      fault spare_flop_used "$build/place/$design.def" "$out/spare_used/place/$design.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL  every flop but the reset synchronizers, used spares included (1), is a scan flop spare_c0_dff_0" \
+        env BUILD_DIR="$out/spare_used" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
+    scan_spare_used)
+      fault spare_flop_used_netlist "$build/final/$design.v" "$out/spare_used.v" || { miss $case "no faulty netlist"; continue; }
+      expect $case "ERROR used spare flop spare_c[0-9]*_dff_0 is on no chain" env SCAN_SIM="$SCAN_SIM" NETLIST="$out/spare_used.v" \
+        OUT_DIR="$out/spare_used_scan" STITCH_LOG="$build/logs/place.log" "$root/tests/scan/run.sh" ;;
     *)
       echo "selftest: unknown case $case"
       failed=$((failed + 1)) ;;
