@@ -150,7 +150,8 @@ def main():
         clusters, complete = find(text, r"^Clusters: (\d+), (\d+) complete", f"revision {rev} spare clusters")
         cells = find(text, r"^  spare cells\s+(\d+)$", f"revision {rev} spare cells")[0]
         if args.fixes:
-            used, used_clusters = find(text, r"^Used spares: (\d+) in (\d+) clusters", f"{rev} used spares")
+            used, numbers = find(text, r"^Used spares: (\d+), in clusters ([\d ]+)$", f"{rev} used spares")
+            used_clusters = str(len(numbers.split()))
             reach = find(text, r"Largest to a complete cluster: ([\d.]+) um", f"{rev} spare distance")[0]
             if int(clusters) - int(complete) != int(used_clusters):
                 sys.exit(f"results table: {rev} has incomplete clusters with no used spare")
