@@ -134,9 +134,11 @@ Spare cells
 
 The layout carries clusters of spare cells for later metal-only fixes. Every
 check finds them by the prefix ``spare_c`` that the flow's settings give
-(``spare_prefix``) and counts them apart from the functional logic, so that a
-spare never hides a fault of the design or fails a target that it has no part
-in.
+(``spare_prefix``). A spare is used when its output drives a load or one of
+its inputs, the clock pin aside, is on a net other than a spare tie net.
+A used spare is a functional cell, and every check counts it with the
+functional logic. The unused ones are counted apart, so that a spare never
+hides a fault of the design or fails a target that it has no part in.
 
 .. list-table::
    :header-rows: 1
@@ -144,47 +146,73 @@ in.
    * - Check
      - How it counts the spares
      - Planted fault (self-test case)
-   * - ``make spare-report``, ``make revb-spare-report``
+   * - ``make spare-report``, ``make revb-spare-report``,
+       ``make a1-spare-report``, ``make b1-spare-report``
        (``scripts/spare_report.tcl``)
-     - Counts by kind and cluster, and fails unless every cluster holds the
-       whole mix and both tie cells. Every spare input must sit on its own
-       cluster's tie net (set and reset of the resettable flop on the high
-       net), every clock pin on a net that carries a clock, every output
-       open, and no tie net may reach a cell outside its cluster or a port.
-       Every spare must have dont_touch and the FIRM status, which come from
-       the database since a DEF carries neither. It measures the largest
-       Manhattan distance from the rows, sampled every 1 um, to the nearest
-       complete cluster, overall and in split and base tiles, and fails
-       above 30 um. It reports the spares' area, their TT leakage as an
-       estimate, and their share of the cells and of the core area. The
-       report is kept in ``runs/`` when it passes.
+     - Counts by kind and cluster, used and left, and fails unless every
+       cluster holds the whole mix and both tie cells. Each used spare is
+       listed with its cluster, the net that it drives and its input nets.
+       Every input of a used spare must have left the tie nets, except the
+       set and reset of the resettable flop, which may stay on the high net,
+       and its output must drive a load. Every input of an unused spare must
+       sit on its own cluster's tie net (set and reset of the resettable
+       flop on the high net) and every output must be open. Every clock pin
+       must be on a net that carries a clock, and no tie net may reach a
+       cell outside its cluster or a port. Every unused spare must have
+       dont_touch, every spare the FIRM status, which come from the database
+       since a DEF carries neither. A cluster is complete while none of its
+       spares is used. The report measures the largest Manhattan distance
+       from the rows, sampled every 1 um, to the nearest cluster, overall
+       and in split and base tiles, once to every placed cluster, where it
+       fails above 30 um, and once to the complete clusters alone. It
+       reports the spares' area, their TT leakage as an estimate, and their
+       share of the cells and of the core area. The report is kept in
+       ``runs/`` when it passes.
      - Input B of a spare NAND2 taken off its tie net
-       (``spares_input_open``)
+       (``spares_input_open``); a spare NAND2 wired in front of a design
+       NAND2 with input B left on its tie net (``spares_used_tied``); both
+       inputs of a spare NAND2 on a design net and its output open
+       (``spares_used_open``)
    * - ``make check-targets``
-     - Gives the cell counts and the SLVT share for the functional cells
-       and for all cells, and judges the 25% limit on both. Spare clock
-       gates are left out of the gate checks, and must instead have ENA and
-       SE tied and clock nothing. Spare flops are left out of the registers
-       whose gated share is measured, are counted on a line of their own,
-       and must have every input but the clock tied.
-     - A spare flop clocked by its cluster's spare clock gate
-       (``targets_spare_gate``)
+     - Gives the cell counts and the SLVT share for the functional cells,
+       used spares included, and for all cells, and judges the 25% limit on
+       both. A used spare clock gate is checked as every functional gate,
+       and a used spare flop joins the registers whose gated share is
+       measured. Unused spare clock gates must have ENA and SE tied, and
+       unused spare flops every input but the clock. Both are counted on a
+       line of their own.
+     - A spare flop clocked by its cluster's spare clock gate, which makes
+       the gate used with its enable tied (``targets_spare_gate``); a spare
+       clock gate enabled from a design net, clocking a spare flop, with SE
+       left tied (``targets_spare_used_gate``)
    * - ``make check-floorplan``
-     - Leaves the spare flops out of the rule that every flop but the reset
-       synchronizers is a scan flop, counts them on a line of their own, and
-       fails if one is a scan flop.
+     - Holds a used spare flop to the rule that every flop but the reset
+       synchronizers is a scan flop. Counts the unused spare flops on a line
+       of their own, and fails if one is a scan flop. ``SCAN_DEF`` points
+       the scan part at another layout, such as a fix's routed DEF.
      - A spare flop swapped to SDFHx1 in the placed DEF
-       (``floorplan_spare_scan``)
+       (``floorplan_spare_scan``); a spare flop wired in front of a design
+       NAND2 in the placed DEF (``floorplan_spare_used``)
    * - ``make scan-shift``
-     - Counts the spare flops by cell and fails if one lies on a chain or has
-       a scan input. The cell models now cover flops with asynchronous set
-       and reset, which the spares' resettable flop needs.
+     - Counts the spare flops by cell. A used spare flop must be on a chain,
+       and an unused one must be off the chains and have no scan input. A
+       flop that only the chain reaches (its scan pins, and a scan input or
+       ``scan_out`` as its only load) counts as unused. The cell models
+       cover flops with asynchronous set and reset, which the spares'
+       resettable flop needs.
      - A spare flop made a scan flop and spliced into a chain in front of a
-       flop on its own clock net (``scan_spare_chained``)
+       flop on its own clock net (``scan_spare_chained``); a spare flop wired
+       in front of a design NAND2 in the netlist (``scan_spare_used``)
 
 In the release run of release 1.1, the four spare cases and
 ``views_shift_c2o`` were caught with the rest, and ``make spare-report`` and
-``make revb-spare-report`` passed on both revisions' routed layouts.
+``make revb-spare-report`` passed on both revisions' routed layouts. The five
+used spare cases came later. On release 1.1's layouts, ``make selftest``
+then caught all 33 faults (33 passed, 0 failed, about 12 minutes on four
+threads).
+
+Note that a spare flop has no scan input, so a fix that uses one fails
+``make check-floorplan`` and ``make scan-shift``.
 
 Surviving mutants
 -----------------

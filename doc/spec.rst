@@ -405,9 +405,11 @@ a sink, and the bit is clocked with the skew of its neighbors. The cost is
 clock power. With the spares, sign-off's power on the workload at TT rose
 from 166.3 mW to 166.8 mW, of which 16.0 mW is the clock's (estimates, on
 the SRAM's typical view). A spare flip-flop is not a scan flop and
-stays off the chains, so a bit that a fix adds is not scanned. The project's
-counts of registers and cells (scan chains, clock-gated share of registers,
-SLVT share) find the spares by their prefix and report them apart.
+stays off the chains. The project's counts of registers and cells (scan
+chains, clock-gated share of registers, SLVT share) find the spares by their
+prefix and report the unused ones apart. A spare that a fix uses counts as a
+functional cell, so a used spare flip-flop is held to the scan rule, which
+it cannot meet without a scan input.
 
 Power grid
 ^^^^^^^^^^

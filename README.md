@@ -106,10 +106,10 @@ Closed:
 - Spare cells in the base layers of both revisions: 113 clusters of a fixed
   mix, placed by the density of the logic, tied, held and found by name
   (*Descan resampler specification*, section Spare cells). The checks that
-  count registers or cells count them apart, and each of those checks
-  catches a planted spare fault. Revision B's ECO neither moves nor uses a
-  spare. The spare reports are `runs/spares_rev_a.txt` and
-  `runs/spares_rev_b.txt`.
+  count registers or cells count the unused ones apart and a used spare
+  as a functional cell, and each of those checks catches a planted spare
+  fault. Revision B's ECO neither moves nor uses a spare. The spare
+  reports are `runs/spares_rev_a.txt` and `runs/spares_rev_b.txt`.
 - Hand-off views of both revisions (GDS, LEF, Liberty of `func` and
   `shift` mode at SS, TT and FF, netlist, SPEF, SDC of both modes) in `build/handoff/rev_a` and
   `build/handoff/rev_b`, checked against the pin plan, the netlist and the
@@ -136,10 +136,12 @@ Open, or passed with a known gap:
   only at the reset inputs, which their check leaves out (the constraints
   time them by `set_max_delay`), so a `func` model put in a `shift` model's
   place is caught only by its library name.
-- The spare flops are not scan flops, so a bit that a later fix adds is
-  not scanned. The spare report measures the reach of the clusters with
-  Manhattan distance over the rows; the southwest core corner is 27.7 um
-  from its nearest cluster, against a bound of 30 um.
+- The spare flops are not scan flops, and the scan checks hold a used
+  one to the scan rule, so a fix that adds a bit with one fails
+  `make check-floorplan` and `make scan-shift`. The spare report measures
+  the reach of the clusters with Manhattan distance over the rows; the
+  southwest core corner is 27.7 um from its nearest cluster, against a
+  bound of 30 um.
 - No metal-only change has used a spare yet, so the rules of such a change
   (base layers frozen, spare tie nets cut and rerouted) are planned, not
   tried. To time `shift` mode, `make check-views` holds `scan_en` at 1 on
@@ -169,9 +171,9 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | `make signoff` | From a clean checkout: both revisions, their views, every project check of each, then the sign-off command on both configurations. It fails unless both give SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `make release` | The sign-off command's release bars on both configurations, on the build that `make signoff` left. |
 | `make test` | The test command of CI: the sign-off bench, the layout of revision A, its project checks, the self-test, the early run, equivalence, the reset, lane-count, discard and slot-claim tests, and the revision B ECO with its equivalence, clock, target, port and view checks, and the spare reports of both. `.ci/run` runs the same steps one by one. |
-| `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report` | The project's checks of revision A; the `revb-` targets run them on revision B. [doc/checks.rst](doc/checks.rst) says what each holds. |
+| `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report` | The project's checks of revision A; the `revb-` targets run them on revision B, and `a1-spare-report` and `b1-spare-report` report the spares of the metal-only fixes. [doc/checks.rst](doc/checks.rst) says what each holds. |
 | `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `slot-claims` | The sign-off bench; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the slot-claim check on every bench run. |
-| `make selftest`, `make survivors` | Each project check on a copy of the build with one planted fault, which it must catch (28 cases); the three mutants that the sign-off bench leaves, each on a copy of the RTL. |
+| `make selftest`, `make survivors` | Each project check on a copy of the build with one planted fault, which it must catch (33 cases); the three mutants that the sign-off bench leaves, each on a copy of the RTL. |
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
 
 The design is flat, so there is one sign-off level and no flat-timing
