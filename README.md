@@ -106,10 +106,10 @@ Closed:
 - Spare cells in the base layers of both revisions: 113 clusters of a fixed
   mix, placed by the density of the logic, tied, held and found by name
   (*Descan resampler specification*, section Spare cells). The checks that
-  count registers or cells count them apart, and each of those checks
-  catches a planted spare fault. Revision B's ECO neither moves nor uses a
-  spare. The spare reports are `runs/spares_rev_a.txt` and
-  `runs/spares_rev_b.txt`.
+  count registers or cells count the unused ones apart and a used spare
+  as a functional cell, and each of those checks catches a planted spare
+  fault. Revision B's ECO neither moves nor uses a spare. The spare
+  reports are `runs/spares_rev_a.txt` and `runs/spares_rev_b.txt`.
 - Hand-off views of both revisions (GDS, LEF, Liberty of `func` and
   `shift` mode at SS, TT and FF, netlist, SPEF, SDC of both modes) in `build/handoff/rev_a` and
   `build/handoff/rev_b`, checked against the pin plan, the netlist and the
@@ -136,10 +136,12 @@ Open, or passed with a known gap:
   only at the reset inputs, which their check leaves out (the constraints
   time them by `set_max_delay`), so a `func` model put in a `shift` model's
   place is caught only by its library name.
-- The spare flops are not scan flops, so a bit that a later fix adds is
-  not scanned. The spare report measures the reach of the clusters with
-  Manhattan distance over the rows; the southwest core corner is 27.7 um
-  from its nearest cluster, against a bound of 30 um.
+- The spare flops are not scan flops, and the scan checks hold a used
+  one to the scan rule, so a fix that adds a bit with one fails
+  `make check-floorplan` and `make scan-shift`. The spare report measures
+  the reach of the clusters with Manhattan distance over the rows; the
+  southwest core corner is 27.7 um from its nearest cluster, against a
+  bound of 30 um.
 - No metal-only change has used a spare yet, so the rules of such a change
   (base layers frozen, spare tie nets cut and rerouted) are planned, not
   tried. To time `shift` mode, `make check-views` holds `scan_en` at 1 on
