@@ -32,6 +32,10 @@ export TRUNK_LAYERS_HOOK := $(CURDIR)/tools/hooks/trunk_layers.tcl
 export ROUTED_REPAIR_HOOK := $(CURDIR)/tools/hooks/routed_repair.tcl
 export TOOL_OPTIONS_HOOK := $(CURDIR)/tools/hooks/options.tcl
 
+# Hook of the metal-only fixes, sourced by eco/counters.tcl alone
+ECO_HOOK_FILES := tools/hooks/eco.tcl
+export ECO_HOOK := $(CURDIR)/tools/hooks/eco.tcl
+
 # Four-state simulator, given the top module and then the source files
 FOUR_STATE_SIM := $(POPPY) sim --timescale 1ns/1ps --threads 1 --top
 
