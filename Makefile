@@ -449,8 +449,8 @@ base-check: build/final/views.done $(REVB_DIR)/final/views.done
 build/base_check.done:
 	$(MAKE) base-check
 
-$(eval $(call stamp,a1,flow/config.tcl flow/setup.tcl eco/counters.tcl eco/metal_only.tcl,build/stamps/final.sha,))
-$(eval $(call stamp,b1,flow/config.tcl flow/setup.tcl eco/counters.tcl eco/metal_only.tcl,build/stamps/revb.sha,))
+$(eval $(call stamp,a1,flow/config.tcl flow/setup.tcl eco/counters.tcl eco/metal_only.tcl $(ECO_HOOK_FILES),build/stamps/final.sha,))
+$(eval $(call stamp,b1,flow/config.tcl flow/setup.tcl eco/counters.tcl eco/metal_only.tcl $(ECO_HOOK_FILES),build/stamps/revb.sha,))
 $(eval $(call stamp,a1_views,flow/config.tcl flow/views.tcl,build/stamps/a1.sha,))
 $(eval $(call stamp,b1_views,flow/config.tcl flow/views.tcl,build/stamps/b1.sha,))
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 source [file join [file dirname [file normalize [info script]]] metal_only.tcl]
+source_hook ECO_HOOK
 set ::clock_tree_built 1
 
 # Read the routed base
@@ -198,9 +199,8 @@ if {$moved > 0 || $added != 0 || [llength $stray] > 0} {
 }
 
 # Check the whole die
-set open_wires [check_wiring]
-detailed_route -check_only -output_drc $build_dir/final/drc_die.rpt -verbose 1
-set die_violations [detailed_route_num_drvs]
+set open_wires [count_wiring_faults]
+set die_violations [count_router_violations $build_dir/final/drc_die.rpt]
 puts "Fix: whole die, $die_violations router violations, $open_wires wiring faults"
 if {!([design_is_routed -verbose])} {
   error "the design is not fully routed after the fix"

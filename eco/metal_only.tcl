@@ -31,20 +31,9 @@ proc cell_state {} {
   return $state
 }
 
-# Every shape of every routed net, in wire order
+# Every shape of a routed net's wire, in wire order
 proc wire_shapes {wire} {
-  set shape [odb::dbShape]
-  set itr [odb::dbWireShapeItr]
-  set shapes {}
-  $itr begin $wire
-  while {[$itr next $shape]} {
-    if {[$shape isVia]} {
-      lappend shapes [list [[$shape getTechVia] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    } else {
-      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return $shapes
+  return [lmap shape [wire_shape_list $wire] {lrange $shape 0 4}]
 }
 
 proc wire_state {} {
@@ -250,22 +239,18 @@ proc connect_spare {inst pins} {
 proc hold_wires {free} {
   set tech [ord::get_db_tech]
   set held {}
-  set shape [odb::dbShape]
-  set itr [odb::dbWireShapeItr]
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial] || [lsearch -exact $free [$net getName]] >= 0} {
       continue
     }
     set special [odb::dbSWire_create $net ROUTED]
-    $itr begin $wire
-    while {[$itr next $shape]} {
-      if {[$shape isVia]} {
-        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-        odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
+    foreach shape [wire_shape_list $wire] {
+      lassign $shape name x0 y0 x1 y1 via
+      if {$via} {
+        odb::dbSBox_create $special [$tech findVia $name] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] NONE
       } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        odb::dbSBox_create $special [$tech findLayer $name] $x0 $y0 $x1 $y1 NONE
       }
     }
     odb::dbWire_detach $wire
