@@ -385,7 +385,10 @@ core area. The routed utilization is 60.4%, against 59.7% without
 them (release 1.1 and release 1.0 sign-off). Every point of the
 rows lies within 28 um (Manhattan) of a complete cluster, and within 15 um
 in the split tiles. The farthest points are the core's southwest corner and
-the narrow rows between macros. The spare report fails above 30 um.
+the narrow rows between macros. The spare report fails above 30 um. After
+the fixes A1 and B1 of release 1.2, which use clusters 62 and 96, every row
+point lies within 29.3 um of a complete cluster (the spare reports of A1
+and B1).
 
 Every input is tied to the cluster's own tie cells: the reset and set pins
 of ``dffr`` to ``tiehi``, all others to ``tielo``. Outputs are left open.
