@@ -247,7 +247,9 @@ model:
 # The test command of CI
 test: bench final views check-floorplan check-commands check-targets check-clocks check-slack scan-shift selftest early \
       eq-final reset-x counter-sim lanes discard-proof counter-proof slot-claims port-report check-views spare-report revb revb-eq \
-      revb-check-clocks revb-check-targets revb-port-report revb-check-views revb-spare-report lane-paths revb-lane-paths
+      revb-check-clocks revb-check-targets revb-port-report revb-check-views revb-spare-report lane-paths revb-lane-paths \
+      synth-fix a1 a1-views a1-lef a1-eq a1-check-targets a1-scan-shift a1-counter-sim a1-spare-report a1-masks \
+      b1 b1-views b1-lef b1-eq b1-check-targets b1-scan-shift b1-counter-sim b1-spare-report b1-masks
 
 # Project checks of each revision
 checks-rev-a: final views check-floorplan check-commands check-clocks check-targets check-slack scan-shift selftest early \

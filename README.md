@@ -168,9 +168,11 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | Command | What it does |
 | --- | --- |
 | `make` | Synthesis, floorplan, power grid, placement with scan, clock tree, routing, fill and GDS of revision A, the revision B ECO, the hand-off views of both revisions in `build/handoff/rev_a` and `build/handoff/rev_b`, and the layout pictures under `runs/`. |
-| `make signoff` | From a clean checkout: both revisions, their views, every project check of each, then the sign-off command on both configurations. It fails unless both give SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
-| `make release` | The sign-off command's release bars on both configurations, on the build that `make signoff` left. |
-| `make test` | The test command of CI: the sign-off bench, the layout of revision A, its project checks, the self-test, the early run, equivalence, the reset, lane-count, discard, counter and slot-claim tests, and the revision B ECO with its equivalence, clock, target, port and view checks, and the spare reports and the lane path reports of both. `.ci/run` runs the same steps one by one. |
+| `make signoff` | From a clean checkout: both revisions with their views and project checks, the check of both against release 1.1's checksums, the fixes A1 and B1 with theirs, then the sign-off command on the configurations of A1 and B1. It fails unless both give SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make release` | The sign-off command's release bars on the configurations of A1 and B1, on the build that `make signoff` left. |
+| `make a1`, `b1`, `a1-views`, `b1-views` | The metal-only fixes of revisions A and B (`eco/counters.tcl`) and their hand-off views in `build/handoff/a1` and `build/handoff/b1`. `make base-check` compares the rebuilt bases with release 1.1. |
+| `make a1-masks`, `a1-fix-paths`, `a1-lef`, `a1-eq`, `a1-spare-report`, `a1-counter-sim`, and the same for `b1` | The changed masks, the patched paths' slack, the LEF against the base's, equivalence with the current RTL, the used spares and the counter test of each fix; `a1-check-targets`, `a1-check-clocks`, `a1-scan-shift`, `a1-port-report` and `a1-check-views` run the revision checks on it. |
+| `make test` | The test command of CI: the sign-off bench, the layout of revision A, its project checks, the self-test, the early run, equivalence, the reset, lane-count, discard, counter and slot-claim tests, and the revision B ECO with its equivalence, clock, target, port and view checks, and the spare reports and the lane path reports of both. `.ci/run` runs the same steps one by one, then both fixes with their equivalence, target, scan, counter, spare and mask checks. |
 | `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report`, `lane-paths` | The project's checks of revision A; the `revb-` targets run them on revision B. [doc/checks.rst](doc/checks.rst) says what each holds. |
 | `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `counter-proof`, `slot-claims` | The sign-off bench; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the proof of the saturating counters, which must also fail on release 1.1's wrapping ones; the slot-claim check on every bench run. |
 | `make selftest`, `make survivors` | Each project check on a copy of the build with one planted fault, which it must catch (38 cases); the three mutants that the sign-off bench leaves, each on a copy of the RTL. |
@@ -184,7 +186,7 @@ script across a hierarchy.
 
 - [doc/spec.rst](doc/spec.rst): architecture, sizes and margins, clocking, floorplan, power grid.
 - [doc/interface.rst](doc/interface.rst): ports, registers and behavior, enough to verify from.
-- [doc/integration.rst](doc/integration.rst): pins, budgets, clocks, power and views of both revisions.
+- [doc/integration.rst](doc/integration.rst): pins, budgets, clocks, power and views of both revisions and of the fixes A1 and B1.
 - [doc/units.rst](doc/units.rst): the units and the signals between them.
 - [doc/protocol.rst](doc/protocol.rst): the model-checked row-window protocol.
 - [doc/design_review.rst](doc/design_review.rst): the review table.
