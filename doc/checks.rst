@@ -151,9 +151,9 @@ CI, in ``make test`` and in ``make signoff``.
      - The lane's rounding constant dropped, which the bench sees as a
        pixel one below the model's (``lanes``)
 
-In the release run of release 1.1 (a clean clone of commit c4a4416),
-``make selftest`` caught all 28 faults (28 passed, 0 failed, about 12
-minutes). The three cases
+In the release run of release 1.2 (a clean clone of commit d691128),
+``make selftest`` caught all 38 faults (38 passed, 0 failed). Release 1.1's
+run had caught its 28. The three cases
 ``reset_gate``, ``discard`` and ``slot_claim`` each plant one of the mutants
 that survive the sign-off bench, and ``make survivors`` runs them alone,
 without a layout. ``views_lib_c2o`` times the SS corner and takes about two

@@ -120,6 +120,26 @@ record of each run is the ``.rst`` file named in the first column.
      - 0
      - 79,259
      - 12,578
+   * - `release_1_2 <release_1_2.rst>`_, fix A1
+     - commit d691128, clean clone, metal-only fix of release 1.1's revision A
+     - whole sign-off, SIGNOFF PASS
+     - +16.3 ps (sign-off +22.4 ps)
+     - 0
+     - +6.6 ps (sign-off +6.7 ps)
+     - n/a, incremental
+     - 0 on the whole die
+     - 79,192 (14 spares used)
+     - 12,575
+   * - `release_1_2 <release_1_2.rst>`_, fix B1
+     - commit d691128, metal-only fix of release 1.1's revision B
+     - whole sign-off, SIGNOFF PASS
+     - +16.3 ps (sign-off +22.4 ps)
+     - 0
+     - +6.6 ps (sign-off +6.7 ps)
+     - n/a, incremental
+     - 0 on the whole die
+     - 79,259 (14 spares used)
+     - 12,578
 
 Layout pictures
 ---------------

@@ -15,6 +15,38 @@ descan_resampler,setup_slack_ns,0.022353
 descan_resampler,synth_cells,63187
 descan_resampler,timed_endpoints,62706
 descan_resampler,wire_length_um,742580
+descan_resampler_a1,bench_frame_cycles,11019
+descan_resampler_a1,bench_lanes,6
+descan_resampler_a1,cell_area_um2,12575.5
+descan_resampler_a1,core_area_um2,42025.4
+descan_resampler_a1,die_area_um2,44259.7
+descan_resampler_a1,excepted_endpoints,3320
+descan_resampler_a1,exceptions,26
+descan_resampler_a1,frame_cycles_at_8_lanes,8264.25
+descan_resampler_a1,hold_slack_ns,0.006719
+descan_resampler_a1,max_delays_ns,15.7407
+descan_resampler_a1,period_ns,0.7407
+descan_resampler_a1,power_mw,166.834
+descan_resampler_a1,setup_slack_ns,0.022352
+descan_resampler_a1,synth_cells,62673
+descan_resampler_a1,timed_endpoints,62706
+descan_resampler_a1,wire_length_um,742765
+descan_resampler_b1,bench_frame_cycles,11019
+descan_resampler_b1,bench_lanes,6
+descan_resampler_b1,cell_area_um2,12578
+descan_resampler_b1,core_area_um2,42025.4
+descan_resampler_b1,die_area_um2,44259.7
+descan_resampler_b1,excepted_endpoints,3320
+descan_resampler_b1,exceptions,26
+descan_resampler_b1,frame_cycles_at_8_lanes,8264.25
+descan_resampler_b1,hold_slack_ns,0.006718
+descan_resampler_b1,max_delays_ns,15.7407
+descan_resampler_b1,period_ns,0.7407
+descan_resampler_b1,power_mw,166.977
+descan_resampler_b1,setup_slack_ns,0.022352
+descan_resampler_b1,synth_cells,62673
+descan_resampler_b1,timed_endpoints,62706
+descan_resampler_b1,wire_length_um,754448
 descan_resampler_revb,bench_frame_cycles,11019
 descan_resampler_revb,bench_lanes,6
 descan_resampler_revb,cell_area_um2,12578
