@@ -9,7 +9,9 @@ node table at the frame's scan position. The block is one flat level,
 window and 2 for the node table. It is built with six lanes (`LANES = 6`).
 Revision A has the output stream on the east edge. Revision B, an I/O ECO on
 revision A's routed layout, moves it to the east half of the north edge and
-tightens both stream budgets.
+tightens both stream budgets. Release 1.2 makes the two event counters
+saturate, as metal-only fixes A1 of revision A and B1 of revision B on
+spare cells, which replace A and B.
 
 ![Floorplan of revision A as routed](runs/layout_rev_a.png)
 
@@ -19,63 +21,78 @@ table), standard-cell area in grey, the spare-cell clusters in green, the
 `pclk` trees without their leaf nets, and the pins by interface. The
 router's view of all wires is
 [runs/layout_rev_a_routing.png](runs/layout_rev_a_routing.png); revision B's
-pictures are in [runs/revb.rst](runs/revb.rst).
+pictures are in [runs/revb.rst](runs/revb.rst). Fixes A1 and B1 change
+only a few wires near the APB registers (clusters 62 and 96 in the west),
+which do not show at this scale.
 
-**This is release 1.1.** It adds spare cells to the base layers of both
-revisions and timing models of `shift` mode to the hand-off views; the RTL
-is unchanged. Both revisions were signed off from a clean clone of commit
-c4a4416 with an empty build folder: `make signoff` gave SIGNOFF PASS on
-revision A (28 checks passed) and on revision B (29 passed), and its
-figures are in `runs/signoff.csv` and the table below. Then `make release`
-ran the sign-off command with `--release` on both configurations of the same
-build: SIGNOFF PASS on revision A (29 passed) and revision B (30
-passed), the record check matching all 18 figures of each. The record is
-[runs/release_1_1.rst](runs/release_1_1.rst).
+**This is release 1.2.** `STALL_COUNT` and `CONFLICT_COUNT` now stop at
+0xFFFFFFFF until reset. The change is made in metal and vias alone on
+release 1.1's base layers: fix A1 on revision A and fix B1 on revision B,
+each with 14 spare cells, and eight masks change (V1 to M5). Both were
+signed off from a clean clone of commit d691128 with an empty build
+folder: `make signoff` rebuilt both bases, found them equal to release
+1.1's byte for byte, made and checked both fixes, and gave SIGNOFF PASS on
+A1 (29 checks passed) and B1 (29 passed), its figures
+recorded in `runs/signoff.csv` and the table below. Then `make release` ran
+the sign-off command with `--release` on both: SIGNOFF PASS on A1
+(30 passed) and B1 (30 passed), the record check
+matching all 18 figures of each. The record is
+[runs/release_1_2.rst](runs/release_1_2.rst).
 
-Release 1.0, without spare cells, is commit 39b162b
-([runs/release_1_0.rst](runs/release_1_0.rst)); `make signoff` in a checkout
-of that commit rebuilds it.
+Release 1.1 (spare cells, commit c4a4416,
+[runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 (commit
+39b162b, [runs/release_1_0.rst](runs/release_1_0.rst)) stay buildable:
+`make signoff` in a checkout of either commit rebuilds it. Their
+configurations, `signoff/descan_resampler.toml` and
+`signoff/descan_resampler_revb.toml`, now read release 1.1's sources
+through `rtl/release_1_1/design.json`.
 
 ## Targets and results
 
-Both columns come from the release run of release 1.1 (`make signoff` in a clean clone of commit c4a4416, [runs/release_1_1.rst](runs/release_1_1.rst)): the sign-off reports of
-both configurations and the project's checks that `make signoff` ran on the
-same layouts. Setup is timed at SS and hold at FF unless the row says
-otherwise. Paths through the SRAMs, the IR drop and power rest on the SRAM's
-typical view and are estimates. A port row gives the worst setup slack at SS
-and hold slack at FF of that interface in `func` mode.
+Both columns come from the release run of release 1.2 (`make signoff` in a
+clean clone of commit d691128, [runs/release_1_2.rst](runs/release_1_2.rst)):
+the sign-off reports of the configurations of A1 and B1 and the project's
+checks that `make signoff` ran on the same layouts. Setup is timed at SS
+and hold at FF unless the row says otherwise. Paths through the SRAMs, the
+IR drop and power rest on the SRAM's typical view and are estimates. A
+port row gives the worst setup slack at SS and hold slack at FF of that
+interface in `func` mode.
 
-<!-- Written by scripts/results_table.py from the make signoff run of release 1.1 on commit c4a4416. -->
-| Target | Limit | Revision A | Revision B | Source |
+<!-- Written by scripts/results_table.py from the make signoff run of release 1.2 on commit d691128. -->
+| Target | Limit | Fix A1 | Fix B1 | Source |
 | --- | --- | --- | --- | --- |
 | clk 1.35 GHz at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack >= 0 | +22.4 ps | +22.4 ps | sign-off |
 | Hold at FF (and SS, TT), 8 ps hold uncertainty | hold slack >= 0 | +6.7 ps | +6.7 ps | sign-off |
-| s_axis data in, setup / hold slack | input 296 ps (B: input 385 ps) | +174.2 / +20.0 ps | +85.2 / +20.0 ps | port report |
+| s_axis data in, setup / hold slack | input 296 ps (B: input 385 ps) | +174.2 / +19.9 ps | +85.2 / +19.9 ps | port report |
 | s_axis_tready out, setup / hold slack | output 296 ps | +188.5 / +56.1 ps | +188.5 / +56.1 ps | port report |
 | m_axis data out, setup / hold slack | output 296 ps (B: output 370 ps) | +102.9 / +29.7 ps | +40.7 / +45.9 ps | port report |
 | m_axis_tready in, setup / hold slack | input 296 ps | +69.9 / +33.2 ps | +48.3 / +48.4 ps | port report |
-| APB in, setup / hold slack | input 2.25 ns | +1940.9 / +23.7 ps | +1940.9 / +23.7 ps | port report |
-| APB out, setup / hold slack | output 2.25 ns | +2302.5 / +54.4 ps | +2302.5 / +54.4 ps | port report |
+| APB in, setup / hold slack | input 2.25 ns | +1940.7 / +23.6 ps | +1940.7 / +23.6 ps | port report |
+| APB out, setup / hold slack | output 2.25 ns | +2301.5 / +54.4 ps | +2301.5 / +54.4 ps | port report |
 | pclk 200 MHz, asynchronous | timed, crossings synchronized | pass | pass | sign-off slack, crossings |
 | clk insertion from the pin, every mode and corner | <= 380 ps | 289.2 ps | 289.0 ps | clock report |
 | clk skew, every mode and corner | <= 60 ps | 27.0 ps | 27.6 ps | clock report |
-| Scan shift mode at 100 MHz | setup and hold met | +5703.9 / +6.7 ps | +5706.3 / +6.7 ps | sign-off |
+| Scan shift mode at 100 MHz | setup and hold met | +5706.0 / +6.7 ps | +5706.0 / +6.7 ps | sign-off |
 | Full scan | every flop but the reset synchronizers on a chain | 16 chains shift | 16 chains shift | scan shift |
 | Clock gating throughout | SRAM read registers gated | 263 gates, 81.5% of registers | 263 gates, 81.5% of registers | design targets |
 | SLVT share of cells | <= 25% | 9.72%, 9.61% with spares | 9.76%, 9.65% with spares | design targets |
-| Spare cells for metal-only fixes | complete clusters, every row point within 30 um | 113 clusters, 2,034 cells, within 27.7 um | 113 clusters, 2,034 cells, within 27.7 um | spare report |
+| Spare cells for metal-only fixes | complete clusters, every row point within 30 um | 14 used in 2 clusters, 111 of 113 clusters complete, within 29.3 um | 14 used in 2 clusters, 111 of 113 clusters complete, within 29.3 um | spare report |
 | Outline 1.6:1, 56% starting utilization, fixed at RTL freeze | 266.112 x 166.320 um | 266.112 x 166.320 um, 56.00% | 266.112 x 166.320 um | sign-off, floorplan check |
 | Signal layers | M1 to M7 | M8 0 um, M9 0 um | M8 0 um, M9 0 um | sign-off |
 | Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 1.85% (estimate) | 1.86% (estimate) | sign-off |
 | Throughput, cycles a frame | <= 11,700 at 8 lanes, scaled by the lane count | 11019 at 6 lanes (limit 15,600), 8264 scaled to 8 | 11019 at 6 lanes (limit 15,600), 8264 scaled to 8 | sign-off bench |
-| ECO cells added or moved | <= 2,500 | n/a | 215 | ECO |
-| Frozen clock tree, SRAMs, west and south pins, port latencies | unchanged | n/a | pass | sign-off frozen |
+| Patched paths into the counters' clock gates, setup / hold | slack >= 0 | +22.5 / +93.7 ps | +22.5 / +93.7 ps | patched path report |
+| Base layers: cells added, moved or resized | none | 0 changed, 0 added | 0 changed, 0 added | fix, sign-off frozen |
+| Masks changed | fewest; cell layers, M1, M6 to M9 unchanged | M2, V1, V2, M3, V3, M4, V4, M5 | M2, V1, V2, M3, V3, M4, V4, M5 | mask comparison |
+| Frozen base layers, ports, pins, outline, clock tree, M6 to M9 | unchanged | pass | pass | sign-off frozen |
 | Sign-off | SIGNOFF PASS | PASS | PASS | sign-off |
 
 ## RTL freeze
 
-The RTL is frozen as of commit 80a2cde, the last that changed `rtl/`. The
-outline is fixed with it: die 266.112 x 166.320 um (1.6:1), core
+The RTL was frozen at commit 80a2cde. The one change after the freeze is
+release 1.2's saturating counters (commit 0e116ff), recorded with its
+reason in the specification's change record and made in metal on both
+revisions. The outline is fixed with the freeze: die 266.112 x 166.320 um (1.6:1), core
 259.416 x 162.000 um, from a starting utilization of 56.00% (synthesized
 cells with scan flops, 10,894.5 um2, plus macros, 12,640.0 um2, over the
 core). The specification's locked limits hold the die area, and
@@ -85,35 +102,29 @@ core). The specification's locked limits hold the die area, and
 
 Closed:
 
-- Release 1.1 of both revisions: a clean clone of commit c4a4416 with an
-  empty build folder ran `make signoff` (SIGNOFF PASS on both
-  configurations, figures renewed in `runs/signoff.csv`) and then
-  `make release` (SIGNOFF PASS on both, with the record check matching all
-  18 figures of each). Setup slack at SS is +22.4 ps and hold slack +6.7 ps
-  in both revisions, above release 1.0's +18.7 ps and +5.9 ps.
-  [runs/release_1_1.rst](runs/release_1_1.rst) is the run record.
-- Release 1.0 (commit 39b162b, [runs/release_1_0.rst](runs/release_1_0.rst)).
-- Revision A: RTL at full size and frozen, bench (nine runs), coverage,
-  protocol models, floorplan, grid, scan (16 chains), clock tree, routing,
-  GDS, and every project check (floorplan and outline, commands, design
-  targets, clocks, routed slack, port slack, views, scan shift, spare
-  report, self-test of 28 planted faults, early run, equivalence of the
-  routed netlist, reset, lane count, discard proof, slot claims).
-- Revision B: the ECO on revision A's routed layout (148 pins and their
-  port buffers moved, found by name), its routing, equivalence with the
-  unchanged RTL, views, clock, target, port and view checks, and scan
-  shift. CI runs the ECO and these checks.
-- Spare cells in the base layers of both revisions: 113 clusters of a fixed
-  mix, placed by the density of the logic, tied, held and found by name
-  (*Descan resampler specification*, section Spare cells). The checks that
-  count registers or cells count the unused ones apart and a used spare
-  as a functional cell, and each of those checks catches a planted spare
-  fault. Revision B's ECO neither moves nor uses a spare. The spare
-  reports are `runs/spares_rev_a.txt` and `runs/spares_rev_b.txt`.
-- Hand-off views of both revisions (GDS, LEF, Liberty of `func` and
-  `shift` mode at SS, TT and FF, netlist, SPEF, SDC of both modes) in `build/handoff/rev_a` and
-  `build/handoff/rev_b`, checked against the pin plan, the netlist and the
-  routed timing, and described in [doc/integration.rst](doc/integration.rst).
+- Release 1.2, the saturating counters: the specification's change record,
+  the register table of the interface document, the RTL (release 1.1's
+  register file kept as `rtl/release_1_1/apb_regs.v`), the SBY proof, which
+  also fails on release 1.1's wrapping counters, the model, and a
+  simulation test that loads each counter near the top and reads 0xFFFFFFFF
+  over APB on the RTL and on the routed netlists of A1 and B1.
+- The metal-only fixes A1 and B1 (`eco/counters.tcl`): both bases rebuilt
+  and equal to release 1.1's byte for byte, nets found by query, spares
+  taken from the nearest complete clusters, routing on M2 to M4 with every
+  other wire held, no cell added, moved or resized, the router's whole-die
+  DRC clean, eight masks changed (`runs/masks_a1.txt`), patched paths at
+  +22.5 ps setup and +93.7 ps hold or more, equivalence with the new RTL,
+  spare reports with the used spares (`runs/spares_a1.txt`), and hand-off
+  views with the LEF of each base byte for byte. Sign-off with a frozen
+  base passed on both (see above).
+- Releases 1.1 and 1.0, each signed off in full from a clean clone (see
+  their run records).
+- Revision A and revision B with every project check, as in release 1.1,
+  rebuilt unchanged in this release. The checks that count spares now
+  count a used spare as a functional cell, and each catches a planted
+  fault of a used spare. The self-test has 38 cases.
+- The lane path figures of the release 1.1 record now come from a
+  committed script (`make lane-paths`, `runs/lane_paths_rev_a.txt`).
 - The layout scripts keep to OpenROAD's commands and options; the layout
   tool's own ones stand in hooks under `tools/` (`make check-commands`).
 
@@ -124,38 +135,41 @@ Open, or passed with a known gap:
   project check that looks inside the design (`make survivors`), not by the
   sign-off bench.
 - The sign-off command's equivalence rests 22 of 46,022 compare points on
-  random cycles. The project's own equivalence run proves the whole routed
-  netlist of each revision equal to the RTL in functional mode (`scan_en`
-  and `test_mode` held at 0), without glitches on clocks and resets.
+  random cycles in release 1.1; the project's own equivalence run proves
+  each routed netlist equal to its RTL in functional mode (`scan_en` and
+  `test_mode` held at 0), without glitches on clocks and resets. Release
+  1.1's netlist against the new RTL ends with no answer (exit 2, a
+  failure), not a counterexample, since the two differ only after 2^32
+  events.
 - Paths through the SRAMs, their power and IR drop rest on the SRAM's
-  typical view and are estimates. DRC ran on 92 of the die's 459 windows.
-  Crossings were not searched in `shift` mode.
+  typical view and are estimates. The sign-off DRC ran on 92 of the die's
+  windows, and most of the fixes' changed wiring lies outside them
+  (`runs/drc_windows_a1.txt`); the router's check of the whole die covers
+  it. Crossings were not searched in `shift` mode.
+- The fixes change M5 and V4 as well as the layers that they route on,
+  because the router routes a net that gains a pin anew within M2 to M4
+  and so removes one M5 segment of it. M1 is left out of the frozen
+  layers of the sign-off configurations, since the check counts each new
+  via's M1 enclosure as an M1 shape; the mask comparison shows M1
+  unchanged.
+- The spare flip-flops are not scan flops, and the scan checks hold a used
+  one to the scan rule, so a fix that adds a bit with one would fail
+  `make check-floorplan` and `make scan-shift`. After the fixes, every row
+  point lies within 29.3 um of a complete cluster, against a bound of
+  30 um on all clusters.
 - The Liberty models' clock-to-output arcs are scaled by the block's
-  derate after the layout tool writes them, because its model writer
-  leaves the derate out. The `shift` models differ from the `func` models
-  only at the reset inputs, which their check leaves out (the constraints
-  time them by `set_max_delay`), so a `func` model put in a `shift` model's
-  place is caught only by its library name.
-- The spare flops are not scan flops, and the scan checks hold a used
-  one to the scan rule, so a fix that adds a bit with one fails
-  `make check-floorplan` and `make scan-shift`. The spare report measures
-  the reach of the clusters with Manhattan distance over the rows; the
-  southwest core corner is 27.7 um from its nearest cluster, against a
-  bound of 30 um.
-- No metal-only change has used a spare yet, so the rules of such a change
-  (base layers frozen, spare tie nets cut and rerouted) are planned, not
-  tried. To time `shift` mode, `make check-views` holds `scan_en` at 1 on
-  the scan flops only and leaves it unknown at the clock gates, because
-  OpenSTA passes no clock edge through a gate held open by a constant; the
-  check stops if `scan_en` reaches any other kind of pin, but the method
-  was tried on a small case only.
+  derate after the layout tool writes them. The `shift` models differ from
+  the `func` models only at the reset inputs, so a `func` model in a
+  `shift` model's place is caught only by its library name. The `shift`
+  check's handling of `scan_en` at the clock gates was tried on a small
+  case only.
 - The port report times with the router's extraction, a few picoseconds
   off sign-off's. `make check-commands` does not read options passed in a
   list expanded with `{*}`. The picture scripts have no planted-fault test.
-- A clean-clone CI run of commit 7699e01 passed 25 of 25 steps in 35
-  minutes on 8 threads, alone on the machine; CI aims at 30 minutes. The
-  hand-off view checks (about 11 minutes for both revisions) and the
-  self-test (about 9) take most of it.
+- A clean-clone CI run of commit d691128 passed 36 of 36 steps in 58
+  minutes on 8 threads, beside the release run on the same machine; CI
+  aims at 30 minutes. The fixes and their checks add about 9 minutes, the
+  hand-off view checks take about 15 and the self-test about 12.
 
 ## Using the repository
 
