@@ -87,7 +87,7 @@ The release run
 
 A clean clone of commit d691128 with an empty build folder ran
 ``make signoff SIGNOFF_ARGS=--record`` and then ``make release``, on
-8 threads. Every figure below comes from that run unless it says otherwise.
+8 threads, in 2 h 57 min with a CI run beside it on the same machine. Every figure below comes from that run unless it says otherwise.
 
 Base layers
 ^^^^^^^^^^^
