@@ -161,6 +161,8 @@ module descan_resampler #(
 
     coef_table u_coef_table (
         .clk           (clk),
+        .reset         (clk_reset),
+        .scan_en       (scan_en),
         .node_wr_valid (node_wr_valid),
         .node_wr_ready (node_wr_ready),
         .node_wr_addr  (node_wr_addr),
@@ -353,8 +355,19 @@ module descan_resampler #(
     genvar bank;
     generate
         for (bank = 0; bank < 16; bank = bank + 1) begin : g_bank
+            wire bank_clk;
+
+            // Clock the macro only in the cycles in which it is read or written
+            clock_gate u_clock_gate (
+                .clk        (clk),
+                .enable     (bank_ce[bank]),
+                .force_open (clk_reset),
+                .scan_en    (scan_en),
+                .gated_clk  (bank_clk)
+            );
+
             sram_256x64 u_bank (
-                .clk   (clk),
+                .clk   (bank_clk),
                 .ce    (bank_ce[bank]),
                 .we    (bank_we[bank]),
                 .addr  (bank_addr[8*bank+7:8*bank]),

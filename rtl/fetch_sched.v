@@ -37,9 +37,9 @@ module fetch_sched #(
     output reg                   frame_read_tag,
     input  wire                  credit_return,
     output reg  [15:0]           bank_ce,
-    output reg  [15:0]           bank_we,
-    output reg  [127:0]          bank_addr,
-    output reg  [1023:0]         bank_wdata,
+    output wire [15:0]           bank_we,
+    output wire [127:0]          bank_addr,
+    output wire [1023:0]         bank_wdata,
     output reg  [4*LANES-1:0]    rd_capture,
     output reg  [16*LANES-1:0]   rd_bank,
     output reg  [8*LANES-1:0]    rd_pixel,
@@ -403,27 +403,65 @@ module fetch_sched #(
     assign write_grant = write_valid & (write_hold | ~bank_read);
 
     // Register the bank requests
+    wire [15:0] bank_access;
+
+    assign bank_access = (bank_read & ~write_hold) | write_grant;
+
     always @(posedge clk) begin
         if (reset) begin
             bank_ce <= 16'd0;
-            bank_we <= 16'd0;
         end else begin
-            bank_ce <= (bank_read & ~write_hold) | write_grant;
-            bank_we <= write_grant;
+            bank_ce <= bank_access;
         end
     end
 
+    // Load a bank's address and write enable only when it is accessed, and its write data only
+    // when it is written, so that an idle macro's inputs hold still
     generate
         for (i = 0; i < 16; i = i + 1) begin : bank_request
-            always @(posedge clk) begin
-                bank_addr[8*i +: 8] <= write_grant[i] ? write_entry[8*i +: 8] : read_addr[8*i +: 8];
+            wire        request_clk;
+            wire        data_clk;
+            reg         we;
+            reg  [7:0]  addr;
+            reg  [63:0] data;
+
+            clock_gate u_request_gate (
+                .clk        (clk),
+                .enable     (bank_access[i]),
+                .force_open (reset),
+                .scan_en    (scan_en),
+                .gated_clk  (request_clk)
+            );
+
+            always @(posedge request_clk) begin
+                if (reset) begin
+                    we <= 1'b0;
+                end else begin
+                    we <= write_grant[i];
+                end
             end
+
+            always @(posedge request_clk) begin
+                addr <= write_grant[i] ? write_entry[8*i +: 8] : read_addr[8*i +: 8];
+            end
+
+            clock_gate u_data_gate (
+                .clk        (clk),
+                .enable     (write_grant[i]),
+                .force_open (reset),
+                .scan_en    (scan_en),
+                .gated_clk  (data_clk)
+            );
+
+            always @(posedge data_clk) begin
+                data <= write_data[64*i +: 64];
+            end
+
+            assign bank_we[i] = we;
+            assign bank_addr[8*i +: 8] = addr;
+            assign bank_wdata[64*i +: 64] = data;
         end
     endgenerate
-
-    always @(posedge clk) begin
-        bank_wdata <= write_data;
-    end
 
     // Register the read metadata
     always @(posedge clk) begin

@@ -1,7 +1,7 @@
 # Descan resampler slice, fix B1: saturating counters on revision B
 
 include = ["signoff/descan_resampler_revb.limits.toml", "signoff/descan_resampler.limits.toml"]
-design = "design.json"
+design = "rtl/release_1_2/design.json"
 
 [files]
 synth = "build/synth_fix/descan_resampler.v"

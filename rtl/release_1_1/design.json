@@ -9,14 +9,14 @@
     "rtl/release_1_1/apb_regs.v",
     "rtl/stream_in.v",
     "rtl/row_writer.v",
-    "rtl/coef_table.v",
+    "rtl/release_1_2/coef_table.v",
     "rtl/coef_interp.v",
     "rtl/coord_gen.v",
-    "rtl/fetch_sched.v",
+    "rtl/release_1_2/fetch_sched.v",
     "rtl/read_xbar.v",
     "rtl/bilinear_lane.v",
     "rtl/out_buffer.v",
-    "rtl/descan_resampler.v"
+    "rtl/release_1_2/descan_resampler.v"
   ],
   "inc": [],
   "clocks": [
