@@ -162,6 +162,33 @@ M4, and it blocks M1 to M4. It has a typical timing view only, so it is
 timed with a 10% derate, and every figure that rests on it is an estimate.
 Its clock-to-output in that view is 218 ps.
 
+The macro's model charges its clock pin 1.345 pJ on each edge whether it is
+read, written or idle, 3.63 mW at 1.35 GHz and the typical corner. In
+revision C each macro's clock therefore passes through a clock gate of its
+own, which passes an edge only in a cycle in which the macro is read or
+written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Gate
+     - Enable
+   * - Bank ``b`` (``g_bank[b].u_bank``)
+     - ``g_bank[b].u_clock_gate``
+     - ``bank_ce[b]``, the bank request register of cycle 1
+   * - Node table (``u_coef_table.u_node_low``, ``u_node_high``)
+     - ``u_coef_table.u_low_gate``, ``u_high_gate``
+     - A node read by the coefficient interpolator or a node write
+
+The enable is the macro's own chip enable, so the gate opens for exactly
+the edges at which the macro samples a request. A bank's address and write
+enable load only in a cycle that accesses it, and its write data only in a
+cycle that writes it, so an idle bank's inputs hold still. The node table
+holds the address and write enable of its last access while it is idle.
+Its write data is the node word held by the APB handshake, which changes
+once for each node load, ahead of that node's write.
+
 Clocks, resets and modes
 ------------------------
 
@@ -223,6 +250,15 @@ because a synchronous reset never reaches a register whose clock is stopped.
 The one exception is the word register of each handshake, which must keep
 the word that the other domain may still read, so its gate stays closed in
 reset.
+
+The SRAM clock gates follow the same rules. While ``scan_en`` is 1 every
+gate is open, so the macros are clocked on each shift edge with whatever the
+bank request registers hold at that moment, as they were before the gates
+were added. In capture (``test_mode`` 1, ``scan_en`` 0) a gate follows its
+enable, which is a scan flop, so the tester controls which macros are
+clocked. While ``rst_n`` is asserted every SRAM clock gate is open and the
+bank request registers hold no access, so the macros see clock edges with
+the chip enable low.
 
 Full scan uses 16 chains, stitched by location after global placement.
 The chains never mix the two clocks, at least one of them serves ``pclk``,
@@ -557,3 +593,17 @@ gives the new behavior.
 This is the one RTL change after the freeze. It is made in metal and vias
 alone, with the spare cells, on both revisions: revision A1 on revision A's
 routed layout and revision B1 on revision B's.
+
+Release 2.0: SRAM clock gating (revision C)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The acquisition processor gives its four slices 540 mW together, so one
+slice may take at most 135 mW on the workload at the typical corner.
+Release 1.2 took 167 mW, 104 mW of it in the 18 SRAM macros, whose clock
+pins are charged in every cycle. Revision C clocks each macro only when it
+is read or written (section Memories), and holds an idle macro's inputs.
+No cycle of behavior changes: every request reaches its macro at the same
+edge as before, and a macro that is not clocked keeps its last read data,
+which no register captures. Revision C is a new full-layer revision on
+revision B's pins and outline.
+

@@ -48,7 +48,8 @@ Hierarchy
      - Pixel packing, beat buffer, output register, credit return.
    * - ``u_coef_table``
      - ``coef_table``
-     - Two ``sram_256x64`` holding the node table.
+     - Two ``sram_256x64`` holding the node table, each behind its own
+       clock gate, and the held address and write enable of the last access.
    * - ``u_coef``
      - ``coef_interp``
      - Map interpolation, range check, the next frame's map.
@@ -203,6 +204,9 @@ reads 0 and makes no request.
    * - 1
      - Bank request registers: ``bank_ce[15:0]``, ``bank_we[15:0]``,
        ``bank_addr``, ``bank_wdata``. Read metadata registers (below).
+       ``bank_ce[b]`` loads in every cycle and enables bank ``b``'s clock
+       gate. ``bank_we[b]`` and the bank's address load only in a cycle that
+       accesses the bank, and its write data only in one that writes it.
 
 The write buffer is four bank-column queues of four words. The head of
 each queue is the registered write candidate of its bank. A head that has
