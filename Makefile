@@ -439,6 +439,26 @@ survivors:
 	PNR="$(PNR)" OPENROAD="openroad -no_splash -exit" SCAN_SIM="$(SCAN_SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
 	    BENCH_SIM="$(BENCH_SIM)" CASES="reset_gate discard slot_claim" OUT_DIR=build/survivors tests/selftest/run.sh
 
+# Run record that takes the tables of revision C's power work, none if empty
+POWER_RECORD ?=
+BANK_ACTIVITY := build/bank_activity/access.tsv
+
+.PHONY: bank-activity bank-activity-selftest
+
+# Cycles in which each SRAM macro is read or written in the bench's workload run, on release 1.2's
+# and revision C's sources
+bank-activity:
+	@echo "bank-activity: SRAM macro accesses in the workload run"
+	BENCH_SIM="$(BENCH_SIM)" RELEASE_RTL_FILES="$(FIX_RTL_FILES)" REVC_RTL_FILES="$(REVC_RTL_FILES)" \
+	    RECORD=$(POWER_RECORD) tests/bank_activity/run.sh
+
+$(BANK_ACTIVITY):
+	$(MAKE) bank-activity
+
+bank-activity-selftest:
+	@echo "bank-activity-selftest: the macro monitor on faulty copies of revision C's sources"
+	BENCH_SIM="$(BENCH_SIM)" REVC_RTL_FILES="$(REVC_RTL_FILES)" tests/bank_activity/selftest.sh
+
 # Release 1.2: saturating counters, as metal-only fixes A1 of revision A and B1 of revision B
 # Each fix starts from its base's routed database, which must be release 1.1's byte for byte.
 .PHONY: base-check a1 b1 a1-views b1-views a1-check-views b1-check-views a1-eq b1-eq a1-check-clocks b1-check-clocks \
