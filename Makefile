@@ -439,11 +439,25 @@ survivors:
 	PNR="$(PNR)" OPENROAD="openroad -no_splash -exit" SCAN_SIM="$(SCAN_SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
 	    BENCH_SIM="$(BENCH_SIM)" CASES="reset_gate discard slot_claim" OUT_DIR=build/survivors tests/selftest/run.sh
 
-# Run record that takes the tables of revision C's power work, none if empty
+# Revision C's power work. The breakdown splits a sign-off run's power by unit and kind, with the
+# savings expected from the macro access counts, which POWER_ACCESS= leaves out. POWER_RECORD names
+# the run record that takes the tables, none if empty.
+POWER_RUN ?= build/signoff/$(DESIGN)_b1
+POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
 POWER_RECORD ?=
 BANK_ACTIVITY := build/bank_activity/access.tsv
+POWER_ACCESS ?= $(BANK_ACTIVITY)
 
-.PHONY: bank-activity bank-activity-selftest
+.PHONY: power-breakdown power-breakdown-selftest bank-activity bank-activity-selftest
+
+power-breakdown: $(POWER_ACCESS)
+	@echo "power-breakdown: sign-off power of $(POWER_RUN) by unit and kind"
+	python3 scripts/power_breakdown.py $(POWER_RUN) --limits $(POWER_LIMITS) \
+	    $(if $(POWER_ACCESS),--access $(POWER_ACCESS)) $(if $(POWER_RECORD),--record $(POWER_RECORD))
+
+power-breakdown-selftest:
+	@echo "power-breakdown-selftest: the breakdown on spoiled copies of $(POWER_RUN)"
+	POWER_RUN=$(POWER_RUN) POWER_LIMITS=$(POWER_LIMITS) tests/power_breakdown/run.sh
 
 # Cycles in which each SRAM macro is read or written in the bench's workload run, on release 1.2's
 # and revision C's sources
