@@ -440,11 +440,11 @@ survivors:
 	    BENCH_SIM="$(BENCH_SIM)" CASES="reset_gate discard slot_claim" OUT_DIR=build/survivors tests/selftest/run.sh
 
 # Revision C's power work. The breakdown splits a sign-off run's power by unit and kind, with the
-# savings expected from the macro access counts, which POWER_ACCESS= leaves out. POWER_RECORD names
-# the run record that takes the tables, none if empty.
+# savings expected from the macro access counts, and writes its tables into the run record.
+# POWER_ACCESS= leaves the savings out and POWER_RECORD= the record.
 POWER_RUN ?= build/signoff/$(DESIGN)_b1
 POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
-POWER_RECORD ?=
+POWER_RECORD ?= runs/power_rev_c.rst
 BANK_ACTIVITY := build/bank_activity/access.tsv
 POWER_ACCESS ?= $(BANK_ACTIVITY)
 
