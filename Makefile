@@ -425,6 +425,13 @@ slot-claims:
 	@echo "slot-claims: the row writer's slot claims in every bench run"
 	BENCH_SIM="$(BENCH_SIM)" tests/slot_claims/run.sh
 
+# Node table under colliding node writes and reads, with the planted faults that it must catch
+.PHONY: node-table
+
+node-table:
+	@echo "node-table: node writes and reads in adjacent cycles, and an idle table's held inputs"
+	BENCH_SIM="$(BENCH_SIM)" tests/node_table/run.sh
+
 # Saturating counters of the register file, proven on the current RTL and caught wrapping
 # in release 1.1's kept copy
 .PHONY: counter-proof

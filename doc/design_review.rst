@@ -5,7 +5,8 @@ The architecture was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a
 fault that was shown with a failing case, the fix that the specification
 took, and the test or run that covers it. Rows 1 to 11 come from the first
-review of the plan, and rows 12 to 15 from a second reading of it.
+review of the plan, rows 12 to 15 from a second reading of it, and rows 16
+to 19 from a reading of revision C's SRAM clock gating before its layout.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +135,43 @@ review of the plan, and rows 12 to 15 from a second reading of it.
      - The enable is sampled only at SOF; an accepted frame finishes; a
        disabled frame is taken and dropped.
      - Bench run ``framing`` (enable cleared and set in mid-frame).
+   * - 16
+     - A node write and an interpolator read of the node table never met
+       in any run of the sign-off bench (``node_wr_valid & rd_valid`` was 0
+       in every cycle). A copy whose write ignored the read in the same
+       cycle, writing over the node being read, passed all nine runs.
+     - Medium
+     - A test of the node table of its own, with writes in every cycle of
+       the 24-cycle read window and next to it. It fails when a case never
+       occurs.
+     - ``make node-table`` (``tests/node_table``), with three planted
+       faults: the write over a read, the low macro's gate enabled by reads
+       alone, and an idle table that follows the node write address.
+   * - 17
+     - The specification said that the macros see the chip enable low while
+       ``rst_n`` is asserted. An access registered in the cycle before the
+       reset still completes at its first edge (13 bank edges in the
+       ``resets`` run), and the reset takes two ``clk`` edges to arrive.
+     - Low
+     - The text says that such an access completes at the first edge of the
+       reset, and that the gates are open with no access from the second.
+     - Text only. ``make reset-x`` checks that every gate is open in reset.
+   * - 18
+     - The specification said that no register captures a macro's held
+       read data. The interpolator's coefficient register and the read data
+       registers in reset do capture it, and the interface of
+       ``sram_256x64`` called it undefined.
+     - Low
+     - Both texts say that the word holds while the macro is not clocked
+       and that no result uses it.
+     - Text only. Release 1.2 and revision C were run side by side under
+       the sign-off bench with no difference in ports or macro accesses.
+   * - 19
+     - The node table's held address and write enable change few pin
+       toggles (226 against 232 over the workload), while the hold costs
+       nine flip-flops, a clock gate and a mux stage.
+     - Low
+     - Kept, because the specification asks that an idle macro's inputs
+       hold. Without it the address follows the node write address while
+       the table is idle. Its cost is below 1 uW.
+     - ``make node-table`` checks the hold, and fails on a copy without it.

@@ -256,9 +256,10 @@ gate is open, so the macros are clocked on each shift edge with whatever the
 bank request registers hold at that moment, as they were before the gates
 were added. In capture (``test_mode`` 1, ``scan_en`` 0) a gate follows its
 enable, which is a scan flop, so the tester controls which macros are
-clocked. While ``rst_n`` is asserted every SRAM clock gate is open and the
-bank request registers hold no access, so the macros see clock edges with
-the chip enable low.
+clocked. An access registered before the ``clk`` domain's reset completes
+at the first edge of that reset. From the second edge on, every SRAM clock
+gate is open and the bank request registers hold no access, so the banks
+see clock edges with the chip enable low.
 
 Full scan uses 16 chains, stitched by location after global placement.
 The chains never mix the two clocks, at least one of them serves ``pclk``,
@@ -604,6 +605,6 @@ pins are charged in every cycle. Revision C clocks each macro only when it
 is read or written (section Memories), and holds an idle macro's inputs.
 No cycle of behavior changes: every request reaches its macro at the same
 edge as before, and a macro that is not clocked keeps its last read data,
-which no register captures. Revision C is a new full-layer revision on
+which no result uses. Revision C is a new full-layer revision on
 revision B's pins and outline.
 

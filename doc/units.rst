@@ -69,8 +69,8 @@ Wrappers
    * - ``sram_256x64``
      - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``,
        ``rdata[63:0]``. Wraps ``fakeram_256x64``. Read data appears one
-       edge after the request and is undefined after a cycle without
-       ``ce``.
+       edge after the request. It is undefined after a clocked cycle
+       without ``ce``, and holds while the macro is not clocked.
    * - ``clock_gate``
      - ``clk``, ``enable``, ``force_open``, ``scan_en``, ``gated_clk``.
        Wraps the kit's ICG cell. ``force_open`` is the domain's reset, so
