@@ -242,6 +242,27 @@ counter-sim:
 	@echo "counter-sim: STALL_COUNT and CONFLICT_COUNT stop at 0xFFFFFFFF"
 	BENCH_SIM="$(BENCH_SIM)" NETLIST="$(NETLIST)" OUT_DIR="$(COUNTER_SIM_DIR)" tests/counters_sim/run.sh
 
+# Clock gates of the SRAM macros, on the RTL or on the netlist that NETLIST names: every access
+# clocked and an idle macro's inputs held in each sign-off bench run (or those that MACRO_CLOCK_RUNS
+# names), and the gates in reset, scan shift and capture, in the folder that MACRO_CLOCKS_DIR names
+.PHONY: macro-clocks macro-clocks-modes
+MACRO_CLOCK_RUNS ?=
+MACRO_CLOCKS_DIR ?=
+MACRO_CLOCKS_ENV = BENCH_SIM="$(BENCH_SIM)" NETLIST="$(NETLIST)" OUT_DIR="$(MACRO_CLOCKS_DIR)"
+
+macro-clocks:
+	@echo "macro-clocks: macro clocks and held inputs in the bench runs, then the gates in each mode"
+	@status=0; \
+	$(MACRO_CLOCKS_ENV) RUNS="$(MACRO_CLOCK_RUNS)" tests/macro_clocks/run.sh bench || status=1; \
+	$(MACRO_CLOCKS_ENV) tests/macro_clocks/run.sh modes || status=1; \
+	exit $$status
+
+macro-clocks-modes:
+	@echo "macro-clocks-modes: the macro clock gates in reset, scan shift and capture"
+	$(MACRO_CLOCKS_ENV) tests/macro_clocks/run.sh modes
+
+test: macro-clocks
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model/protocol all
