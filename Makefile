@@ -245,7 +245,7 @@ counter-sim:
 # Clock gates of the SRAM macros, on the RTL or on the netlist that NETLIST names: every access
 # clocked and an idle macro's inputs held in each sign-off bench run (or those that MACRO_CLOCK_RUNS
 # names), and the gates in reset, scan shift and capture, in the folder that MACRO_CLOCKS_DIR names
-.PHONY: macro-clocks macro-clocks-modes
+.PHONY: macro-clocks macro-clocks-modes macro-clocks-selftest
 MACRO_CLOCK_RUNS ?=
 MACRO_CLOCKS_DIR ?=
 MACRO_CLOCKS_ENV = BENCH_SIM="$(BENCH_SIM)" NETLIST="$(NETLIST)" OUT_DIR="$(MACRO_CLOCKS_DIR)"
@@ -261,7 +261,13 @@ macro-clocks-modes:
 	@echo "macro-clocks-modes: the macro clock gates in reset, scan shift and capture"
 	$(MACRO_CLOCKS_ENV) tests/macro_clocks/run.sh modes
 
-test: macro-clocks
+# Planted faults in a copy of the RTL, or of the netlist that NETLIST names, each of which the
+# macro clock checks must catch
+macro-clocks-selftest:
+	@echo "macro-clocks-selftest: planted gate faults that the macro clock checks must catch"
+	BENCH_SIM="$(BENCH_SIM)" NETLIST="$(NETLIST)" tests/macro_clocks/selftest.sh
+
+test: macro-clocks macro-clocks-selftest
 
 # Protocol models, outside CI
 model:
