@@ -106,6 +106,7 @@ module macro_clocks_modes_tb;
 
   // APB write, with inputs moved 1 ns after a pclk edge
   task automatic apb_write(input bit [11:0] addr, input bit [31:0] data);
+    int waits;
     @(posedge pclk);
     #1.0;
     psel = 1'b1;
@@ -116,8 +117,14 @@ module macro_clocks_modes_tb;
     @(posedge pclk);
     #1.0;
     penable = 1'b1;
+    waits = 0;
     do begin
       @(posedge pclk);
+      waits++;
+      if (waits > 64) begin
+        $display("MODES FAIL: APB write of %h not ready after 64 pclk cycles", addr);
+        $finish;
+      end
     end while (pready !== 1'b1);
     #1.0;
     psel = 1'b0;
@@ -153,11 +160,27 @@ module macro_clocks_modes_tb;
     s_axis_tvalid = 1'b0;
   endtask
 
-  // Assert rst_n for the given number of clk cycles, as the specification's minimum allows
+  // Assert rst_n alone for the given number of clk cycles
   task automatic pulse_reset(input int count);
     rst_n = 1'b0;
     cycles(count);
     rst_n = 1'b1;
+  endtask
+
+  // Assert both resets for at least their minimum lengths, and shift in the first cycles
+  task automatic reset_both(input int shift_cycles);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    if (shift_cycles > 0)
+      shift(shift_cycles);
+    fork
+      cycles(40);
+      repeat (6) @(posedge pclk);
+    join
+    @(negedge clk);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    cycles(8);
   endtask
 
   // Shift for a number of cycles at the shift clock, with random scan inputs
@@ -208,21 +231,24 @@ module macro_clocks_modes_tb;
     send_frame();
     cycles(2000);
 
-    // Reset with the synchronizers bypassed, idle and then with gates opened by scan_en
+    // Reset with the synchronizers bypassed, the clk domain alone and then both domains with
+    // the gates opened by scan_en. A shift also fills the pclk domain's chain, so both resets
+    // follow it. The shift may also have written the macros, so the nodes and the enable are
+    // written again.
     $display("modes: test_mode reset");
     test_mode = 1'b1;
     cycles(4);
     pulse_reset(40);
-    cycles(4);
-    rst_n = 1'b0;
-    shift(6);
-    cycles(6);
-    rst_n = 1'b1;
     cycles(8);
+    reset_both(6);
 
     // Capture: test_mode with the gates following their enables, under traffic
     $display("modes: capture cycles under traffic");
     load_node(8'd0, 1);
+    load_node(8'd1, 1);
+    load_node(8'd16, 1);
+    load_node(8'd17, 1);
+    apb_write(REG_CTRL, 32'd1);
     send_frame();
     cycles(2000);
 
@@ -240,8 +266,7 @@ module macro_clocks_modes_tb;
 
     // Reset from the shifted state, then return to the functional mode
     $display("modes: test_mode reset after the shift");
-    pulse_reset(40);
-    cycles(8);
+    reset_both(0);
     clk_half = FUNC_PERIOD / 2.0;
     test_mode = 1'b0;
     cycles(8);
