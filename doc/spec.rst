@@ -254,7 +254,8 @@ reset.
 The SRAM clock gates follow the same rules. While ``scan_en`` is 1 every
 gate is open, so the macros are clocked on each shift edge with whatever the
 bank request registers hold at that moment, as they were before the gates
-were added. In capture (``test_mode`` 1, ``scan_en`` 0) a gate follows its
+were added. A shift can therefore write the macros, and the node table must
+be loaded again after scan. In capture (``test_mode`` 1, ``scan_en`` 0) a gate follows its
 enable, which is a scan flop, so the tester controls which macros are
 clocked. An access registered before the ``clk`` domain's reset completes
 at the first edge of that reset. From the second edge on, every SRAM clock
