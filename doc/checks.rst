@@ -150,6 +150,44 @@ CI, in ``make test`` and in ``make signoff``.
        11,700 on the workload
      - The lane's rounding constant dropped, which the bench sees as a
        pixel one below the model's (``lanes``)
+   * - ``make macro-clocks`` (``tests/macro_clocks``)
+     - In every run of the sign-off bench on the RTL, or on the netlist
+       that ``NETLIST`` names, at each rising ``clk`` edge and for each of
+       the 18 macros: a macro with ``ce_in`` high is clocked, an idle macro
+       is not (reset and scan shift aside), and an idle macro's address,
+       write enable and write data equal those of the edge before. The
+       node table's write data is the handshake's held word, so its
+       changes are counted, not judged. A bench of its own then checks
+       every gate open in reset and in scan shift, and following its
+       enable in capture.
+     - ``make macro-clocks-selftest``: seven RTL faults (a bank gate
+       enabled by reads alone, the node table's gates by reads alone, a
+       bank gate always open, request registers loaded in every cycle, the
+       node table's address not held, SE tied low, a bank gate not forced
+       open in reset), and with ``NETLIST`` two netlist faults (bank 3's
+       gate with ENA or SE tied low)
+   * - ``make node-table`` (``tests/node_table``)
+     - The node table alone, over three seeds: node writes in every cycle
+       of the interpolator's 24-cycle read windows and next to them, short
+       resets, each read checked against a reference table, and an idle
+       table's address and write enable held. A run fails when a write
+       never waited behind a read, or a read never followed a write, a
+       write never followed a read, or no read met a reset edge.
+     - A write over a read in the same cycle (``write_over_read``), the
+       low macro's gate enabled by reads alone (``gate_on_read``), no hold
+       while idle (``no_hold``), each planted by the check itself
+   * - ``make bank-activity`` (``tests/bank_activity``)
+     - The share of the workload run's cycles in which each macro is read
+       or written, counted on the RTL. It judges no limit, but fails when
+       it finds no macro or no access.
+     - ``make bank-activity-selftest``: no macro found, a macro never
+       accessed
+   * - ``make power-breakdown`` (``scripts/power_breakdown.py``)
+     - Splits a sign-off run's power by unit and kind. It fails on a
+       missing file, an unparsed line, a macro whose pin parts do not add
+       up to its row, or a total more than 0.5% away from the sign-off's.
+     - ``make power-breakdown-selftest``: a truncated instance table, the
+       crossbar's rows removed, the activity missing, a total 1% high
 
 In the release run of release 1.2 (a clean clone of commit d691128),
 ``make selftest`` caught all 38 faults (38 passed, 0 failed). Release 1.1's
