@@ -21,7 +21,7 @@ RTL_FILES := $(patsubst rtl/apb_regs.v,rtl/release_1_1/apb_regs.v,$(FIX_RTL_FILE
 
 include tools/tools.mk
 
-.PHONY: spare-report lane-paths mask-diff gds-same port-report revb-port-report all ci test checks-rev-a checks-rev-b release bench coverage lanes reset-x counter-sim scan-shift selftest model stages floorplan pdn place cts route final views \
+.PHONY: signoff-1.2 release-1.2 spare-report lane-paths mask-diff gds-same port-report revb-port-report all ci test checks-rev-a checks-rev-b release bench coverage lanes reset-x counter-sim scan-shift selftest model stages floorplan pdn place cts route final views \
         picture check-floorplan check-commands check-clocks scan-shift check-targets check-slack early eq-final signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -286,30 +286,56 @@ checks-rev-a: final views check-floorplan check-commands check-clocks check-targ
 checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift revb-port-report \
               revb-check-views revb-spare-report revb-lane-paths
 
+# Whole sign-off of release 2.0: revision C from synthesis with its project checks, the RTL's own
+# tests, then the command on revision C's configuration and the power breakdown of that run.
+# Only SIGNOFF PASS passes.
+REVC_CONFIG := signoff/$(DESIGN)_revc.toml
+RTL_CHECKS := reset-x lanes discard-proof counter-proof slot-claims counter-sim node-table macro-clocks \
+              macro-clocks-selftest bank-activity
+
+signoff: checks-rev-c revc-macro-clocks $(RTL_CHECKS)
+	@mkdir -p build/logs
+	@status=0; \
+	log=build/logs/signoff_$(DESIGN)_revc.log; \
+	echo "signoff: $(REVC_CONFIG), log in $$log"; \
+	signoff run $(REVC_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
+	grep -q "^SIGNOFF PASS" $$log || status=1; \
+	$(MAKE) -s power-breakdown POWER_RUN=build/signoff/$(DESIGN)_revc POWER_ACCESS= || status=1; \
+	$(MAKE) -s power-breakdown-selftest POWER_RUN=build/signoff/$(DESIGN)_revc || status=1; \
+	exit $$status
+
+# Release bars of revision C, on the build that make signoff left
+release:
+	@mkdir -p build/logs
+	@log=build/logs/release_$(DESIGN)_revc.log; \
+	echo "release: $(REVC_CONFIG), log in $$log"; \
+	signoff run $(REVC_CONFIG) --release --out build/signoff/release_$(DESIGN)_revc 2>&1 | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
+	grep -q "^SIGNOFF PASS" $$log
+
 # Whole sign-off of release 1.2: both bases rebuilt and checked against release 1.1, their project
 # checks, both fixes with theirs, then the command on each fix's configuration. Only SIGNOFF PASS
 # on both passes.
 FIX_CONFIGS := $(A1_CONFIG) $(B1_CONFIG)
 
-signoff: checks-rev-a checks-rev-b base-check checks-a1 checks-b1
+signoff-1.2: checks-rev-a checks-rev-b base-check checks-a1 checks-b1
 	@mkdir -p build/logs
 	@status=0; \
 	for config in $(FIX_CONFIGS); do \
 	    log=build/logs/signoff_$$(basename $$config .toml).log; \
-	    echo "signoff: $$config, log in $$log"; \
+	    echo "signoff-1.2: $$config, log in $$log"; \
 	    signoff run $$config $(SIGNOFF_ARGS) 2>&1 | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
 	    grep -q "^SIGNOFF PASS" $$log || status=1; \
 	done; \
 	$(MAKE) -s a1-drc-windows b1-drc-windows || status=1; \
 	exit $$status
 
-# Release bars of both fixes, on the build that make signoff left
-release:
+# Release bars of both fixes of release 1.2, on the build that make signoff-1.2 left
+release-1.2:
 	@mkdir -p build/logs
 	@status=0; \
 	for config in $(FIX_CONFIGS); do \
 	    log=build/logs/release_$$(basename $$config .toml).log; \
-	    echo "release: $$config, log in $$log"; \
+	    echo "release-1.2: $$config, log in $$log"; \
 	    signoff run $$config --release --out build/signoff/release_$$(basename $$config .toml) 2>&1 \
 	        | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
 	    grep -q "^SIGNOFF PASS" $$log || status=1; \
