@@ -633,3 +633,48 @@ revc-check-pin-view: $(REVC_PIN_SOURCE)
 	    && echo "revc-check-pin-view: $(REVC_PIN_VIEW) equals a fresh view of $(REVC_PIN_SOURCE)" \
 	    || { echo "revc-check-pin-view: FAIL, $(REVC_PIN_VIEW) differs from a fresh view of $(REVC_PIN_SOURCE)"; exit 1; }
 
+# Synthesis of the current sources with revision B's constraints
+REVC_FLOW_COMMON := flow/config.tcl flow/setup.tcl $(REVC_SDC) $(PNR_HOOK_FILES)
+$(eval $(call stamp,revc_synth,$(REVC_RTL_FILES) tools/synth.tcl $(REVC_SDC),,LANES=$(LANES)))
+$(eval $(call stamp,revc_floorplan,$(REVC_FLOW_COMMON) $(REVC_PIN_VIEW) flow/floorplan.tcl flow/scan.tcl,build/stamps/revc_synth.sha,))
+$(eval $(call stamp,revc_pdn,$(REVC_FLOW_COMMON) flow/pdn.tcl,build/stamps/revc_floorplan.sha,))
+$(eval $(call stamp,revc_place,$(REVC_FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl,build/stamps/revc_pdn.sha,))
+$(eval $(call stamp,revc_cts,$(REVC_FLOW_COMMON) flow/cts.tcl flow/spares.tcl,build/stamps/revc_place.sha,))
+$(eval $(call stamp,revc_route,$(REVC_FLOW_COMMON) flow/route.tcl,build/stamps/revc_cts.sha,))
+$(eval $(call stamp,revc_final,$(REVC_FLOW_COMMON) flow/finish.tcl,build/stamps/revc_route.sha,))
+$(eval $(call stamp,revc_views,$(REVC_FLOW_COMMON) constraints/revb/shift.sdc flow/views.tcl,build/stamps/revc_final.sha,))
+
+revc-synth: $(REVC_SYNTH_NETLIST)
+$(REVC_SYNTH_NETLIST): FUNC_SDC := $(REVC_SDC)
+$(eval $(call synthesize,$(REVC_SYNTH_DIR),$(REVC_RTL_FILES),build/stamps/revc_synth.sha))
+
+# Layout stage in a build folder of its own: $(1) folder, $(2) stage, $(3) the database that it
+# starts from, $(4) script, $(5) environment, $(6) name of the build
+define folder_stage
+$(1)/$(2)/$(DESIGN).odb: build/stamps/$(6)_$(2).sha $(3)
+	@mkdir -p $(1)/$(2) $(1)/logs
+	@echo "$(6)-$(2): running, log in $(1)/logs/$(2).log"
+	@$(5) $(PNR) flow/$(4).tcl > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; echo "$(6)-$(2): failed"; exit 1; }
+	@test -s $(1)/$(2)/$(DESIGN).odb || { echo "$(6)-$(2): no database written"; exit 1; }
+	@tail -4 $(1)/logs/$(2).log
+$(6)-$(2): $(1)/$(2)/$(DESIGN).odb
+endef
+$(eval $(call folder_stage,$(REVC_DIR),floorplan,$(REVC_SYNTH_NETLIST),floorplan,$(REVC_PNR_ENV),revc))
+$(eval $(call folder_stage,$(REVC_DIR),pdn,$(REVC_DIR)/floorplan/$(DESIGN).odb,pdn,$(REVC_PNR_ENV),revc))
+$(eval $(call folder_stage,$(REVC_DIR),place,$(REVC_DIR)/pdn/$(DESIGN).odb,place,$(REVC_PNR_ENV),revc))
+$(eval $(call folder_stage,$(REVC_DIR),cts,$(REVC_DIR)/place/$(DESIGN).odb,cts,$(REVC_PNR_ENV),revc))
+$(eval $(call folder_stage,$(REVC_DIR),route,$(REVC_DIR)/cts/$(DESIGN).odb,route,$(REVC_PNR_ENV),revc))
+$(eval $(call folder_stage,$(REVC_DIR),final,$(REVC_DIR)/route/$(DESIGN).odb,finish,$(REVC_PNR_ENV),revc))
+
+revc: $(REVC_DIR)/final/$(DESIGN).odb
+
+# Hand-off views of revision C
+revc-views: $(REVC_DIR)/final/views.done
+$(eval $(call handoff_views,$(REVC_DIR),constraints/revb,build/stamps/revc_views.sha,build/handoff/rev_c,revc-views))
+
+revc-picture: $(REVC_DIR)/final/$(DESIGN).odb
+	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=$(REVC_DIR) openroad -no_splash -exit flow/image.tcl
+	convert $(REVC_DIR)/final/$(DESIGN).png -resize 800x -colors 128 runs/layout_rev_c_routing.png
+	$(PICTURE) -rd def_file=$(REVC_DIR)/final/$(DESIGN).def -rd list_file=$(REVC_DIR)/final/$(DESIGN)_picture.txt \
+	    -rd title="$(DESIGN), revision C, routed" -rd image=runs/layout_rev_c.png
+

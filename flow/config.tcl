@@ -1,5 +1,13 @@
 # Flow settings
 
+# Revision
+# FLOW_REVISION=c builds revision C, the full-layer respin on fix B1's pins and outline, with
+# the settings at the end of this file. Every other build leaves it unset.
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "a"}]
+if {$revision ni {a c}} {
+  error "FLOW_REVISION is $revision, not c"
+}
+
 # Platform
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set place_site asap7sc7p5t
@@ -24,6 +32,7 @@ set pin_layer_hor M4
 set pin_layer_ver M5
 set pin_pitch 0.432
 set output_pin_pitch 0.288
+set output_edge east
 
 # Power grid
 set rail_width 0.018
@@ -68,3 +77,26 @@ set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
 set spare_clock_pins {CLK}
 set spare_high_pins {SETN RESETN}
+set spares_on_chains 0
+
+# Revision C
+# The outline and every pin come from fix B1's pin view. The spare flops are scan flops on the
+# chains, so that a metal-only fix can add a register without breaking full scan. ASAP7 has no
+# scan flop with an asynchronous set or reset, so a third SDFHx1 takes the place of DFFASRHQNx1.
+if {$revision eq "c"} {
+  set pin_view [file join [file dirname [file dirname [file normalize [info script]]]] signoff revc b1_pins.def]
+  set output_edge north
+  set spares_on_chains 1
+  set spare_mix {
+    inv   INVx2_ASAP7_75t_L       2
+    buf   BUFx4_ASAP7_75t_L       2
+    nand2 NAND2x1_ASAP7_75t_L     2
+    nor2  NOR2x1_ASAP7_75t_L      2
+    aoi22 AOI22x1_ASAP7_75t_L     1
+    oai22 OAI22x1_ASAP7_75t_L     1
+    xor2  XOR2x1_ASAP7_75t_L      1
+    ao22  AO22x1_ASAP7_75t_L      1
+    dff   SDFHx1_ASAP7_75t_L      3
+    icg   ICGx2_ASAP7_75t_SL      1
+  }
+}

@@ -40,8 +40,16 @@ proc clock_buffer {name master_name x y input output} {
   return $inst
 }
 
-# Let the spare flops and clock gates go while the trunk and trees are built
+# Let the spare flops and clock gates go while the trunk and trees are built, and in revision C
+# each SRAM's own clock gate, which hangs on the tree as a sink
 spare_hold 0
+set macro_gates {}
+if {$revision eq "c"} {
+  foreach gate [dict values [macro_clock_gates]] {
+    $gate setDoNotTouch 0
+    dict set macro_gates $gate 1
+  }
+}
 
 # Trunk rule: double width and spacing on M6 and M7
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
@@ -84,10 +92,12 @@ set_dont_touch {clk_trunk_drive clk_root}
 set_dont_touch clk_trunk
 
 # Collect the clock gates' outputs, which need trees of their own below the trunk
-# The spare clock gates clock nothing and are left as they stand.
+# The spare clock gates clock nothing and are left as they stand. In revision C each SRAM's own
+# gate drives its clock pin straight, from where the floorplan placed it, and gets no tree.
 set clock_gates {}
 foreach gate [get_cells -quiet -filter "is_clock_gate" *] {
-  if {![string match ${spare_prefix}_c* [get_full_name $gate]]} {
+  set name [get_full_name $gate]
+  if {![string match ${spare_prefix}_c* $name] && ![dict exists $macro_gates [$block findInst $name]]} {
     lappend clock_gates $gate
   }
 }
@@ -98,7 +108,7 @@ foreach gate $clock_gates {
     lappend gated_nets [get_full_name $net]
   }
 }
-puts "Clock tree: [llength $gated_nets] clock gates"
+puts "Clock tree: [llength $gated_nets] clock gates[expr {[dict size $macro_gates] ? ", [dict size $macro_gates] SRAM clock gates without a tree" : ""}]"
 
 # Swap the clock gates to SLVT, because the slowest gated branch sets the depth of the whole tree
 foreach gate $clock_gates {
@@ -156,6 +166,9 @@ report_cts
 
 # Hold the spare flops and clock gates again now that they hang on the trees
 spare_hold
+foreach gate [dict keys $macro_gates] {
+  $gate setDoNotTouch 1
+}
 
 # Time the tree as sign-off does: constraints again, with the tree built
 # The port delays count from the registers' mean clock arrival, so the constraints are read once

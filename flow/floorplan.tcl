@@ -33,52 +33,68 @@ foreach {inst twin} $scan_plan {
 set start_area [expr {$cell_area + $macro_area}]
 puts [format "Floorplan: cells %.1f um2 with scan flops, macros %.1f um2" [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
 
-# Size the outline
-# The core height is a whole number of row pairs that also lands on the M4 track pitch, so that
-# macros flush with the north and south core edges have their pins on tracks. The core width then
-# sets the utilization, and the margins take up what the exact aspect of the die leaves over.
-foreach lib [[ord::get_db] getLibs] {
-  if {[set found [$lib findSite $place_site]] ne "NULL"} {
-    set site $found
+# Take the outline from fix B1's pin view in revision C
+# The view also holds the supply pins, which the reader skips with a warning, because the power
+# grid makes them.
+if {$revision eq "c"} {
+  read_def -floorplan_initialize $pin_view
+  source $platform_dir/openRoad/make_tracks.tcl
+  set track_pitch [[$tech findLayer $pin_layer_hor] getPitch]
+  set die_box [$block getDieArea]
+  set core_box [$block getCoreArea]
+  set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+  set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+  lassign $core core_left core_bottom core_right core_top
+  set core_width [expr {$core_right - $core_left}]
+  set core_height [expr {$core_top - $core_bottom}]
+} else {
+  # Size the outline
+  # The core height is a whole number of row pairs that also lands on the M4 track pitch, so that
+  # macros flush with the north and south core edges have their pins on tracks. The core width then
+  # sets the utilization, and the margins take up what the exact aspect of the die leaves over.
+  foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $place_site]] ne "NULL"} {
+      set site $found
+    }
   }
-}
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-set track_pitch [[$tech findLayer $pin_layer_hor] getPitch]
-proc gcd {a b} {
-  while {$b} {
-    lassign [list $b [expr {$a % $b}]] a b
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set track_pitch [[$tech findLayer $pin_layer_hor] getPitch]
+  proc gcd {a b} {
+    while {$b} {
+      lassign [list $b [expr {$a % $b}]] a b
+    }
+    return $a
   }
-  return $a
-}
-set height_step [expr {$row_height * $track_pitch / [gcd $row_height $track_pitch]}]
-set margin [um $core_margin]
-if {$margin % $height_step || $margin % $site_width} {
-  error "core margin $core_margin is off the row and track grid"
-}
-set core_target [expr {$start_area / ($core_utilization / 100.0)}]
-set height_guess [expr {sqrt($core_target / $die_aspect) / $height_step}]
-set best ""
-for {set steps [expr {int(0.8 * $height_guess)}]} {$steps < 1.2 * $height_guess} {incr steps} {
-  set height [expr {$steps * $height_step}]
-  set width [expr {round($core_target / $height / $site_width) * $site_width}]
-  set skew [expr {abs(double($width) / $height - $die_aspect)}]
-  if {$best eq "" || $skew < $best} {
-    set best $skew
-    set core_width $width
-    set core_height $height
+  set height_step [expr {$row_height * $track_pitch / [gcd $row_height $track_pitch]}]
+  set margin [um $core_margin]
+  if {$margin % $height_step || $margin % $site_width} {
+    error "core margin $core_margin is off the row and track grid"
   }
+  set core_target [expr {$start_area / ($core_utilization / 100.0)}]
+  set height_guess [expr {sqrt($core_target / $die_aspect) / $height_step}]
+  set best ""
+  for {set steps [expr {int(0.8 * $height_guess)}]} {$steps < 1.2 * $height_guess} {incr steps} {
+    set height [expr {$steps * $height_step}]
+    set width [expr {round($core_target / $height / $site_width) * $site_width}]
+    set skew [expr {abs(double($width) / $height - $die_aspect)}]
+    if {$best eq "" || $skew < $best} {
+      set best $skew
+      set core_width $width
+      set core_height $height
+    }
+  }
+  set die_height [expr {max($core_height + 2 * $margin, round(($core_width + 2 * $margin) / $die_aspect))}]
+  set die_width [expr {round($die_height * $die_aspect)}]
+  set left [expr {(($die_width - $core_width) / 2 / $site_width) * $site_width}]
+  set die [list 0 0 $die_width $die_height]
+  set core [list $left $margin [expr {$left + $core_width}] [expr {$margin + $core_height}]]
+  initialize_floorplan -site $place_site \
+    -die_area [lmap value $die {expr {$value / double($dbu)}}] \
+    -core_area [lmap value $core {expr {$value / double($dbu)}}]
+  source $platform_dir/openRoad/make_tracks.tcl
+  lassign $core core_left core_bottom core_right core_top
 }
-set die_height [expr {max($core_height + 2 * $margin, round(($core_width + 2 * $margin) / $die_aspect))}]
-set die_width [expr {round($die_height * $die_aspect)}]
-set left [expr {(($die_width - $core_width) / 2 / $site_width) * $site_width}]
-set die [list 0 0 $die_width $die_height]
-set core [list $left $margin [expr {$left + $core_width}] [expr {$margin + $core_height}]]
-initialize_floorplan -site $place_site \
-  -die_area [lmap value $die {expr {$value / double($dbu)}}] \
-  -core_area [lmap value $core {expr {$value / double($dbu)}}]
-source $platform_dir/openRoad/make_tracks.tcl
-lassign $core core_left core_bottom core_right core_top
 puts [format "Floorplan: die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um, starting utilization %.2f%%" \
   [expr {[lindex $die 2] / double($dbu)}] [expr {[lindex $die 3] / double($dbu)}] \
   [expr {double([lindex $die 2]) / [lindex $die 3]}] \
@@ -211,74 +227,151 @@ lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $min_row_gap
 
-# Place the pins along the data flow
-proc bus {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} {
-    lappend bits "$name\[$i\]"
-  }
-  return $bits
-}
-proc stream {prefix} {
-  return [concat ${prefix}_tvalid ${prefix}_tready ${prefix}_tlast [bus ${prefix}_tuser 17] [bus ${prefix}_tdata 128]]
-}
-proc place_edge_pins {edge names from to {spread 0}} {
-  global pin_layer_hor pin_layer_ver pin_pitch dbu die
-  set count [llength $names]
-  set layer [expr {$edge in {west east} ? $pin_layer_hor : $pin_layer_ver}]
-  set step [expr {($to - $from) / double($count)}]
-  if {!$spread} {
-    set step [expr {min($step, $pin_pitch * $dbu)}]
-  }
-  if {$step < 2 * [[[[ord::get_db] getTech] findLayer $layer] getPitch]} {
-    error "no room on the $edge edge for [llength $names] pins"
-  }
-  set position [expr {($from + $to - ($count - 1) * $step) / 2.0}]
-  foreach name $names {
-    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
-      error "no port $name"
+# Place the pins along the data flow, except in revision C, whose pins came with the outline
+if {$revision ne "c"} {
+  # Place the pins along the data flow
+  proc bus {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} {
+      lappend bits "$name\[$i\]"
     }
-    set location [dict get [list west [list 0 $position] east [list [lindex $die 2] $position] \
-      south [list $position 0] north [list $position [lindex $die 3]]] $edge]
-    place_pin -pin_name $name -layer $layer -force_to_die_boundary \
-      -location [lmap value $location {expr {$value / double($dbu)}}]
-    set position [expr {$position + $step}]
+    return $bits
   }
-}
-
-# Place the input stream on the west edge of the center band
-set band_bottom [expr {$core_bottom + $macro_height}]
-set band_top [expr {$core_top - $macro_height}]
-foreach inst $coefs {
-  set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
-}
-place_edge_pins west [stream s_axis] $band_bottom $band_top
-
-# Pack the output stream toward the northeast, where the output buffer is to sit, so that the
-# move of these pins to the north edge in revision B keeps its wires short
-set east_top [expr {$core_top - $macro_height}]
-set east_bottom [expr {max($band_bottom, $east_top - [llength [stream m_axis]] * $output_pin_pitch * $dbu)}]
-place_edge_pins east [stream m_axis] $east_bottom $east_top 1
-
-# Place the APB below the input stream and the clocks and resets at the corner
-place_edge_pins west [concat psel penable pwrite [bus paddr 12] [bus pwdata 32] [bus prdata 32] pready pslverr] \
-  $core_bottom $band_bottom
-set clock_end [expr {$core_left + 4 * $pin_pitch * $dbu}]
-place_edge_pins south {clk rst_n pclk presetn} $core_left $clock_end
-
-# Place the test ports on the west half of the south edge
-# The chains that the constraints give to a clock of their own come first, nearest the corner.
-set chain_order [join [dict values $scan_clock_chains]]
-for {set index 0} {$index < $scan_chains} {incr index} {
-  if {$index ni $chain_order} {
-    lappend chain_order $index
+  proc stream {prefix} {
+    return [concat ${prefix}_tvalid ${prefix}_tready ${prefix}_tlast [bus ${prefix}_tuser 17] [bus ${prefix}_tdata 128]]
   }
+  proc place_edge_pins {edge names from to {spread 0}} {
+    global pin_layer_hor pin_layer_ver pin_pitch dbu die
+    set count [llength $names]
+    set layer [expr {$edge in {west east} ? $pin_layer_hor : $pin_layer_ver}]
+    set step [expr {($to - $from) / double($count)}]
+    if {!$spread} {
+      set step [expr {min($step, $pin_pitch * $dbu)}]
+    }
+    if {$step < 2 * [[[[ord::get_db] getTech] findLayer $layer] getPitch]} {
+      error "no room on the $edge edge for [llength $names] pins"
+    }
+    set position [expr {($from + $to - ($count - 1) * $step) / 2.0}]
+    foreach name $names {
+      if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+        error "no port $name"
+      }
+      set location [dict get [list west [list 0 $position] east [list [lindex $die 2] $position] \
+        south [list $position 0] north [list $position [lindex $die 3]]] $edge]
+      place_pin -pin_name $name -layer $layer -force_to_die_boundary \
+        -location [lmap value $location {expr {$value / double($dbu)}}]
+      set position [expr {$position + $step}]
+    }
+  }
+
+  # Place the input stream on the west edge of the center band
+  set band_bottom [expr {$core_bottom + $macro_height}]
+  set band_top [expr {$core_top - $macro_height}]
+  foreach inst $coefs {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+  }
+  place_edge_pins west [stream s_axis] $band_bottom $band_top
+
+  # Pack the output stream toward the northeast, where the output buffer is to sit, so that the
+  # move of these pins to the north edge in revision B keeps its wires short
+  set east_top [expr {$core_top - $macro_height}]
+  set east_bottom [expr {max($band_bottom, $east_top - [llength [stream m_axis]] * $output_pin_pitch * $dbu)}]
+  place_edge_pins east [stream m_axis] $east_bottom $east_top 1
+
+  # Place the APB below the input stream and the clocks and resets at the corner
+  place_edge_pins west [concat psel penable pwrite [bus paddr 12] [bus pwdata 32] [bus prdata 32] pready pslverr] \
+    $core_bottom $band_bottom
+  set clock_end [expr {$core_left + 4 * $pin_pitch * $dbu}]
+  place_edge_pins south {clk rst_n pclk presetn} $core_left $clock_end
+
+  # Place the test ports on the west half of the south edge
+  # The chains that the constraints give to a clock of their own come first, nearest the corner.
+  set chain_order [join [dict values $scan_clock_chains]]
+  for {set index 0} {$index < $scan_chains} {incr index} {
+    if {$index ni $chain_order} {
+      lappend chain_order $index
+    }
+  }
+  set test_pins {test_mode scan_en}
+  foreach index $chain_order {
+    lappend test_pins "scan_in\[$index\]" "scan_out\[$index\]"
+  }
+  place_edge_pins south $test_pins $clock_end [expr {[lindex $die 2] / 2 - $margin}] 1
 }
-set test_pins {test_mode scan_en}
-foreach index $chain_order {
-  lappend test_pins "scan_in\[$index\]" "scan_out\[$index\]"
+
+# Place each SRAM's clock gate beside the macro's clock pin in revision C
+# The gate stands in the pin's row of the bank pair's channel, next to the row's end cap, and
+# drives the pin without a buffer, as the last level of the tree. It is made SLVT, as every
+# functional clock gate is, and fixed in place. Its clock net is kept from buffering here, the
+# cell itself from sizing once placement has rewired its scan enable.
+if {$revision eq "c"} {
+  set gate_master ICGx2_ASAP7_75t_SL
+  set farthest 0
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      set placed [$inst getBBox]
+      lappend taken [list [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax]]
+    }
+  }
+  dict for {macro gate} [macro_clock_gates] {
+    replace_cell [get_cells [$gate getName]] $gate_master
+    set pin [[$macro findITerm clk] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set macro_box [$macro getBBox]
+    set west [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x}]
+
+    # Find the row piece on the pin's side that ends nearest the macro
+    set best ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] > $pin_y || [$box yMax] <= $pin_y} {
+        continue
+      }
+      set gap [expr {$west ? [$macro_box xMin] - [$box xMax] : [$box xMin] - [$macro_box xMax]}]
+      if {$gap >= 0 && ($best eq "" || $gap < $best_gap)} {
+        set best $row
+        set best_gap $gap
+      }
+    }
+    if {$best eq "" || $best_gap > [um 1.0]} {
+      error "no row beside the clock pin of [$macro getName]"
+    }
+    set box [$best getBBox]
+    set site_step [[$best getSite] getWidth]
+    set width [[$gate getMaster] getWidth]
+
+    # Step from the macro's end of the row into the channel until the gate clears the end cap
+    set x [expr {$west ? [$box xMin] + ([$box xMax] - $width - [$box xMin]) / $site_step * $site_step : [$box xMin]}]
+    while 1 {
+      if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+        error "no free site beside the clock pin of [$macro getName]"
+      }
+      set clear 1
+      foreach placed $taken {
+        lassign $placed x0 y0 x1 y1
+        if {$x0 < $x + $width && $x1 > $x && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        break
+      }
+      incr x [expr {$west ? -$site_step : $site_step}]
+    }
+    $gate setOrient [$best getOrient]
+    $gate setLocation $x [$box yMin]
+    $gate setPlacementStatus FIRM
+    lappend taken [list $x [$box yMin] [expr {$x + $width}] [$box yMax]]
+    [[$gate findITerm GCLK] getNet] setDoNotTouch 1
+    set distance [expr {abs(($west ? $x + $width : $x) - $pin_x) + abs([$box yMin] + [$box dy] / 2 - $pin_y)}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts [format "Floorplan: placed %d SRAM clock gates beside their clock pins, the farthest %.2f um from its pin" \
+    [dict size [macro_clock_gates]] [expr {$farthest / double($dbu)}]]
 }
-place_edge_pins south $test_pins $clock_end [expr {[lindex $die 2] / 2 - $margin}] 1
 
 # Leave no port unplaced
 foreach bterm [$block getBTerms] {

@@ -9,9 +9,22 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Place for timing
 global_placement -timing_driven -density $place_density
 
+# Insert the spare clusters where the cells landed before stitching in revision C, whose spare
+# flops join the chains
+if {$spares_on_chains} {
+  spare_insert
+}
+
 # Stitch the scan chains where the flops landed, and buffer the scan enable
 scan_stitch
 scan_enable_tree
+
+# Keep each SRAM's clock gate from sizing in revision C, now that its scan enable is on the tree
+if {$revision eq "c"} {
+  foreach gate [dict values [macro_clock_gates]] {
+    $gate setDoNotTouch 1
+  }
+}
 
 # Buffer every switching port, after stitching so that scan_out gets its buffer too
 buffer_ports -inputs -outputs
@@ -38,7 +51,9 @@ foreach bterm [$block getBTerms] {
 puts "Placement: $renamed port buffers named after their ports"
 
 # Insert the spare clusters where the cells landed, then legalize everything
-spare_insert
+if {!$spares_on_chains} {
+  spare_insert
+}
 detailed_placement
 spare_hold
 

@@ -64,6 +64,24 @@ proc port_buffer_name {port} {
   return "portbuf_[string map {[ _ ] {}} $port]"
 }
 
+# Find the clock gate that drives each SRAM's clock pin straight, as a dict of macro to gate. A
+# macro whose clock comes from anything else is an error.
+proc macro_clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "the clock pin of [$inst getName] is not driven by a clock gate"
+    }
+    dict set gates $inst [$driver getInst]
+  }
+  return $gates
+}
+
 # Source a hook that the tool settings name, and fail where none is named
 proc source_hook {variable} {
   if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {

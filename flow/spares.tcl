@@ -173,9 +173,10 @@ proc spare_clock {registers x0 y0 x1 y1} {
 # Insert the clusters
 # Each cluster gets the fixed mix, one low and one high tie cell, and a clock. Every input is
 # tied, every output is left open, and the cells stand in a block of three rows at the target,
-# for the detailed placer to legalize.
+# for the detailed placer to legalize. Where the spare flops join the chains, their scan enable
+# is on scan_en from the start and the stitching takes their scan input off the tie.
 proc spare_insert {} {
-  global spare_prefix spare_mix spare_tie_low spare_tie_high spare_clock_pins spare_high_pins
+  global spare_prefix spare_mix spare_tie_low spare_tie_high spare_clock_pins spare_high_pins spares_on_chains
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -222,6 +223,8 @@ proc spare_insert {} {
           set pin [$mterm getName]
           if {$pin in $spare_clock_pins} {
             [$inst findITerm $pin] connect $clock_net
+          } elseif {$spares_on_chains && $pin eq "SE" && [$master findMTerm SI] ne "NULL"} {
+            [$inst findITerm $pin] connect [[$block findBTerm scan_en] getNet]
           } elseif {$pin in $spare_high_pins} {
             [$inst findITerm $pin] connect $high
           } else {
@@ -257,9 +260,10 @@ proc spare_insert {} {
   return $count
 }
 
-# Hold the spares
+# Hold the spares and their tie nets
 # The flops and clock gates are let go only while the tree builder connects them, because it
-# stops on a held sink. FIRM keeps every later legalization away.
+# stops on a held sink. FIRM keeps every later legalization away. A spare flop's scan nets stay
+# free, so that hold repair can buffer them.
 proc spare_hold {{held 1}} {
   global spare_prefix
   set count 0
@@ -275,7 +279,7 @@ proc spare_hold {{held 1}} {
     incr count
   }
   foreach net [[ord::get_db_block] getNets] {
-    if {[string match ${spare_prefix}_c* [$net getName]]} {
+    if {[regexp "^${spare_prefix}_c\\d+_(lo|hi)\$" [$net getName]]} {
       $net setDoNotTouch 1
     }
   }
