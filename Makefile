@@ -672,6 +672,69 @@ revc: $(REVC_DIR)/final/$(DESIGN).odb
 revc-views: $(REVC_DIR)/final/views.done
 $(eval $(call handoff_views,$(REVC_DIR),constraints/revb,build/stamps/revc_views.sha,build/handoff/rev_c,revc-views))
 
+revc-check-views: $(REVC_DIR)/final/views.done
+	@echo "revc-check-views: LEF pins and the func and shift models of revision C's hand-off"
+	$(PYTHON_CHECK) scripts/check_views.py --rev b --build $(REVC_DIR) --handoff build/handoff/rev_c --sdc-dir constraints/revb
+
+# Project checks on the revision C layout
+revc-check-floorplan: $(REVC_DIR)/place/$(DESIGN).odb
+	@echo "revc-check-floorplan: outline, macros, pins, layers and chains"
+	FLOW_REVISION=c BUILD_DIR=$(REVC_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+revc-check-clocks: $(REVC_DIR)/final/views.done
+	@echo "revc-check-clocks: insertion, skew and slew at every corner and mode"
+	BUILD_DIR=$(REVC_DIR) CLOCK_REPORT_SDC_DIR=constraints/revb $(PNR) scripts/clock_report.tcl
+
+revc-check-targets: $(REVC_DIR)/final/$(DESIGN).odb
+	@echo "revc-check-targets: SLVT share and clock gating"
+	FLOW_REVISION=c BUILD_DIR=$(REVC_DIR) TARGETS_SDC=$(REVC_SDC) $(PNR) scripts/design_targets.tcl
+
+revc-check-slack: $(REVC_DIR)/final/$(DESIGN).odb
+	@echo "revc-check-slack: routed slack and router violations against signoff/pending"
+	scripts/check_slack.sh $(REVC_DIR)/logs/route.log signoff/pending $(DESIGN)_revc
+
+revc-scan-shift: $(REVC_DIR)/final/views.done
+	@echo "revc-scan-shift: shift through all 16 chains of the revision C netlist"
+	FLOW_REVISION=c SCAN_SIM="$(SCAN_SIM)" STITCH_LOG=$(REVC_DIR)/logs/place.log NETLIST=$(REVC_DIR)/final/$(DESIGN).v \
+	    OUT_DIR=$(REVC_DIR)/scan tests/scan/run.sh
+
+revc-port-report: $(REVC_DIR)/final/$(DESIGN).odb
+	@for mode in func shift; do \
+	    echo "revc-port-report: $$mode mode"; \
+	    $(REVC_ENV) SDC_FILE=constraints/revb/$$mode.sdc $(PNR) scripts/port_report.tcl > $(REVC_DIR)/logs/ports_$$mode.log 2>&1 \
+	        || { tail -20 $(REVC_DIR)/logs/ports_$$mode.log; exit 1; }; \
+	    grep "^Port report" $(REVC_DIR)/logs/ports_$$mode.log; \
+	done
+
+revc-spare-report: $(REVC_DIR)/final/$(DESIGN).odb
+	@echo "revc-spare-report: spare clusters of revision C's routed layout"
+	@FLOW_REVISION=c BUILD_DIR=$(REVC_DIR) SPARE_REPORT_SDC=$(REVC_SDC) SPARE_REPORT=$(REVC_DIR)/final/spares.txt \
+	    $(PNR) scripts/spare_report.tcl > $(REVC_DIR)/logs/spares.log 2>&1 \
+	    || { grep "^Spare report" $(REVC_DIR)/logs/spares.log; tail -5 $(REVC_DIR)/logs/spares.log; exit 1; }
+	@grep "^Spare report" $(REVC_DIR)/logs/spares.log
+	@{ echo "$(call SPARE_NOTE,revc-spare-report,C)"; echo; cat $(REVC_DIR)/final/spares.txt; } > runs/spares_rev_c.txt
+
+revc-lane-paths: $(REVC_DIR)/final/$(DESIGN).spef
+	@echo "revc-lane-paths: lane setup paths of revision C's routed layout at SS"
+	@BUILD_DIR=$(REVC_DIR) LANE_PATHS_SDC=$(REVC_SDC) LANE_PATHS_REPORT=$(REVC_DIR)/final/lane_paths.txt \
+	    $(PNR) scripts/lane_paths.tcl > $(REVC_DIR)/logs/lane_paths.log 2>&1 \
+	    || { grep -E "^(Lane paths|Error)" $(REVC_DIR)/logs/lane_paths.log; exit 1; }
+	@grep "^Lane paths" $(REVC_DIR)/logs/lane_paths.log
+	@{ echo "$(call LANE_NOTE,revc-lane-paths,C)"; echo; cat $(REVC_DIR)/final/lane_paths.txt; } > runs/lane_paths_rev_c.txt
+
+# Equivalence of the routed netlist with the current sources, and counter saturation on it
+revc-eq: $(REVC_DIR)/final/views.done $(REVC_SYNTH_NETLIST)
+	$(MAKE) eq RTL_FILES="$(REVC_RTL_FILES)" EQ_NETLIST=$(REVC_DIR)/final/$(DESIGN).v EQ_STAGES=$(REVC_SYNTH_DIR)/stages \
+	    EQ_DIR=$(REVC_DIR)/eq
+
+revc-counter-sim: $(REVC_DIR)/final/views.done
+	$(MAKE) counter-sim NETLIST=$(REVC_DIR)/final/$(DESIGN).v COUNTER_SIM_DIR=$(REVC_DIR)/counters_sim
+
+# Sign-off command: constraints and taps on the placed DEF
+revc-early: $(REVC_DIR)/place/$(DESIGN).odb
+	@echo "revc-early: constraints and taps on the placed DEF"
+	signoff run $(REVC_CONFIG) --early $(REVC_DIR)/place/$(DESIGN).def
+
 revc-picture: $(REVC_DIR)/final/$(DESIGN).odb
 	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=$(REVC_DIR) openroad -no_splash -exit flow/image.tcl
 	convert $(REVC_DIR)/final/$(DESIGN).png -resize 800x -colors 128 runs/layout_rev_c_routing.png

@@ -322,15 +322,18 @@ foreach bterm [$block getBTerms] {
   set ok [switch $group {
     corner {expr {($side eq "west" && $position <= 0.3 * $die_height) || ($side eq "south" && $position <= 0.3 * $die_width)}}
     west {expr {$side eq "west"}}
-    east {expr {$side eq "east"}}
+    east {expr {$side eq $output_edge && ($side ne "north" || $position >= $die_width / 2)}}
     test {expr {$side eq "south" && $position <= $die_width / 2}}
   }]
   if {!$ok} {
     lappend misplaced "$name ($side)"
   }
 }
-verdict {[llength $misplaced] == 0} "clock, reset and APB at the southwest corner, s_axis west, m_axis east, test ports on the south edge's west half [lrange $misplaced 0 9]"
-verdict {[llength $north] == 0} "the north edge is left free for the output stream of revision B [lrange $north 0 9]"
+set output_side [expr {$output_edge eq "north" ? "on the north edge's east half" : $output_edge}]
+verdict {[llength $misplaced] == 0} "clock, reset and APB at the southwest corner, s_axis west, m_axis $output_side, test ports on the south edge's west half [lrange $misplaced 0 9]"
+if {$output_edge eq "east"} {
+  verdict {[llength $north] == 0} "the north edge is left free for the output stream of revision B [lrange $north 0 9]"
+}
 verdict {[llength $high] == 0} "every pin lies on M7 or below [lrange $high 0 9]"
 set disorder {}
 foreach bus {s_axis_tdata s_axis_tuser m_axis_tdata m_axis_tuser} {
@@ -345,6 +348,44 @@ foreach bus {s_axis_tdata s_axis_tuser m_axis_tdata m_axis_tuser} {
   }
 }
 verdict {[llength $disorder] == 0} "stream buses keep their bit order along the edge [join $disorder]"
+
+# Every pin as fix B1's pin view has it, in revision C
+proc pin_shapes {bterm} {
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+if {[info exists pin_view]} {
+  set placed $block
+  set placed_tech $tech
+  set view [load_def view $pin_view]
+  set moved {}
+  set compared 0
+  foreach bterm [$view getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr compared
+    set own [$placed findBTerm [$bterm getName]]
+    if {$own eq "NULL" || [pin_shapes $own] ne [pin_shapes $bterm]} {
+      lappend moved [$bterm getName]
+    }
+  }
+  set extra {}
+  foreach bterm [$placed getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$view findBTerm [$bterm getName]] eq "NULL"} {
+      lappend extra [$bterm getName]
+    }
+  }
+  verdict {$compared > 0 && [llength $moved] == 0 && [llength $extra] == 0} \
+    "all $compared signal pins have the shapes of [file tail $pin_view] [lrange $moved 0 4] [lrange $extra 0 4]"
+  set block $placed
+  set tech $placed_tech
+}
 
 # Layers
 puts "Layers"
@@ -513,8 +554,9 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # Count the unused spare flops apart: they are no functional registers and stay off the chains.
-  # A used one is a functional register and must be a scan flop on a chain.
+  # Count the unused spare flops apart: they are no functional registers and stay off the chains,
+  # except in revision C, where every spare flop is a scan flop on a chain. A used one is a
+  # functional register and must be a scan flop on a chain.
   if {[string match ${spare_prefix}_c* [$inst getName]] && ![unused_spare $usage [$inst getName]]} {
     lappend used_flops [$inst getName]
   }
@@ -541,8 +583,19 @@ foreach inst [$block getInsts] {
 }
 verdict {[llength $plain] == 0} "every flop but the reset synchronizers, used spares included\
   ([llength $used_flops]), is a scan flop [lrange $plain 0 4]"
-verdict {[llength $spare_flops] > 0 && [llength $spare_scan] == 0} \
-  "[llength $spare_flops] unused spare flops, counted apart, none a scan flop [lrange $spare_scan 0 4]"
+if {$spares_on_chains} {
+  set plain_spares {}
+  foreach name $spare_flops {
+    if {$name ni $spare_scan} {
+      lappend plain_spares $name
+    }
+  }
+  verdict {[llength $spare_flops] > 0 && [llength $plain_spares] == 0} \
+    "[llength $spare_flops] unused spare flops, counted apart, every one a scan flop [lrange $plain_spares 0 4]"
+} else {
+  verdict {[llength $spare_flops] > 0 && [llength $spare_scan] == 0} \
+    "[llength $spare_flops] unused spare flops, counted apart, none a scan flop [lrange $spare_scan 0 4]"
+}
 
 set chained {}
 set chain_clocks {}
@@ -592,7 +645,23 @@ for {set index 0} {$index < 16} {incr index} {
   puts [format "        chain %2d: %5d flops on %s" $index $length [dict keys $clocks]]
 }
 verdict {[llength $broken] == 0} "16 chains run from scan_in to scan_out [lrange $broken 0 4]"
-verdict {[dict size $chained] == [dict size $scan_flops]} "every scan flop is on one chain ([dict size $chained] of [dict size $scan_flops])"
+set chained_spares {}
+set loose {}
+foreach name $spare_scan {
+  if {[dict exists $chained $name]} {
+    lappend chained_spares $name
+  } else {
+    lappend loose $name
+  }
+}
+set chained_flops [expr {[dict size $chained] - [llength $chained_spares]}]
+verdict {$chained_flops == [dict size $scan_flops]} "every scan flop is on one chain ($chained_flops of [dict size $scan_flops])"
+if {$spares_on_chains} {
+  verdict {[llength $loose] == 0} \
+    "every unused spare flop is on a chain ([llength $chained_spares] of [llength $spare_scan]) [lrange $loose 0 4]"
+} else {
+  verdict {[llength $chained_spares] == 0} "no unused spare flop is on a chain [lrange $chained_spares 0 4]"
+}
 verdict {[llength $mixed] == 0} "no chain mixes clocks [join $mixed {, }]"
 verdict {[dict exists $chain_clocks pclk] && [dict exists $chain_clocks clk]} "chains on clk and pclk ([dict keys $chain_clocks])"
 verdict {[llength $ends] == 0} "no chain ends on a synchronizer's first stage [join $ends {, }]"

@@ -1,11 +1,12 @@
 #!/bin/bash
 # Routed slack and router violations against the pending list
 #
-# Usage: check_slack.sh ROUTE_LOG PENDING
+# Usage: check_slack.sh ROUTE_LOG PENDING [NAME]
+# NAME is the sign-off name whose rows of the pending list count, descan_resampler by default.
 set -u
 log=$1
 pending=$2
-design=descan_resampler
+design=${3:-descan_resampler}
 failures=0
 
 if [ ! -s "$log" ]; then

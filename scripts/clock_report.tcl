@@ -131,6 +131,7 @@ foreach clock [all_clocks] {
   set latest ""
   set unclocked {}
   set memory_count 0
+  set memory_arrivals {}
   foreach pin $sinks {
     if {$name ni [lmap one [get_property $pin clocks] {get_name $one}]} {
       lappend unclocked [get_full_name $pin]
@@ -146,6 +147,7 @@ foreach clock [all_clocks] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
       incr memory_count
+      lappend memory_arrivals $arrival
     }
   }
   incr memory_sinks $memory_count
@@ -180,6 +182,10 @@ foreach clock [all_clocks] {
   puts [format "Clock report: %s %s %s: insertion %.1f to %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" \
     $mode $corner $name [lindex $earliest 0] [lindex $latest 0] $max_insertion $skew $max_skew]
   puts [format "Clock report: %s %s %s: earliest at %s, latest at %s" $mode $corner $name [lindex $earliest 1] [lindex $latest 1]]
+  if {[llength $memory_arrivals]} {
+    puts [format "Clock report: %s %s %s: SRAM clock pins at %.1f to %.1f ps" $mode $corner $name \
+      [tcl::mathfunc::min {*}$memory_arrivals] [tcl::mathfunc::max {*}$memory_arrivals]]
+  }
   puts [format "Clock report: %s %s %s: largest slew %.1f ps at %s, %.1f ps at a sink (limit %s)" \
     $mode $corner $name $worst_slew $worst_pin $sink_slew [expr {$limit eq "" ? "none in the constraints" : "$limit ps"}]]
   if {[lindex $latest 0] > $max_insertion} {

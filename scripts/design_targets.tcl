@@ -218,7 +218,9 @@ foreach gate $spare_gates {
   }
 }
 
-# Check every unused spare flop has its data and controls tied
+# Check every unused spare flop has its data and controls tied. Where the spare flops are on the
+# chains (revision C), the scan input comes from a scan flop or a scan_in port instead, and the
+# scan enable from scan_en.
 set bad_spare_flops 0
 foreach flop $spare_flops {
   set name [get_full_name $flop]
@@ -228,9 +230,19 @@ foreach flop $spare_flops {
       continue
     }
     set from [source_pin $pin]
-    if {$from eq "" || [get_property $from is_port] ||
+    set pin_name [get_property $pin name]
+    if {$spares_on_chains && $pin_name eq "SI"} {
+      if {$from eq "" || ([get_property $from is_port] && ![string match scan_in* [get_full_name $from]])
+          || (![get_property $from is_port] && ![llength [get_pins -quiet -of_objects [get_cells -of_objects $from] -filter "name == SI"]])} {
+        lappend problems "SI is not on a chain"
+      }
+    } elseif {$spares_on_chains && $pin_name eq "SE"} {
+      if {$from eq "" || ![get_property $from is_port] || [get_full_name $from] ne "scan_en"} {
+        lappend problems "SE is not on scan_en"
+      }
+    } elseif {$from eq "" || [get_property $from is_port] ||
         ![string match TIE* [get_property [get_cells -of_objects $from] ref_name]]} {
-      lappend problems "[get_property $pin name] is not tied"
+      lappend problems "$pin_name is not tied"
     }
   }
   if {[llength $problems]} {
@@ -273,6 +285,41 @@ dict for {memory gate_names} $capture_gates {
   if {[dict size $gate_names] > 1} {
     lappend failures "the read data of $memory pass [dict size $gate_names] gates, not one"
   }
+}
+
+# Check that every SRAM's clock pin is driven by a clock gate of its own, with no buffer between,
+# standing beside the pin, in revision C
+set macro_gate_limit 5.0
+set macro_gates 0
+if {$revision eq "c"} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set owners {}
+  foreach memory [get_cells -quiet -filter "is_memory || is_macro" *] {
+    set name [get_full_name $memory]
+    set clock_pin [get_pins -quiet $name/clk]
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == output"]
+    set gate [expr {[llength $drivers] ? [get_cells -of_objects [lindex $drivers 0]] : ""}]
+    if {$gate eq "" || ![get_property $gate is_clock_gate]} {
+      lappend failures "the clock pin of $name is not driven by a clock gate"
+      continue
+    }
+    set gate_name [get_full_name $gate]
+    if {[dict exists $owners $gate_name]} {
+      lappend failures "$gate_name clocks both [dict get $owners $gate_name] and $name"
+      continue
+    }
+    dict set owners $gate_name $name
+    set pin_box [[[ord::get_db_block] findInst $name] findITerm clk]
+    set gate_box [[[ord::get_db_block] findInst $gate_name] findITerm GCLK]
+    set distance [expr {(abs([[$pin_box getBBox] xMin] - [[$gate_box getBBox] xMin]) +
+                         abs([[$pin_box getBBox] yMin] - [[$gate_box getBBox] yMin])) / double($dbu)}]
+    if {$distance > $macro_gate_limit} {
+      lappend failures [format "%s stands %.1f um from the clock pin of %s, over %.1f um" $gate_name $distance $name $macro_gate_limit]
+    }
+    incr macro_gates
+  }
+  puts [format "Design targets: %d SRAM clock pins, each driven straight by a gate of its own within %.1f um" \
+    $macro_gates $macro_gate_limit]
 }
 
 # Measure the share of registers behind a gate

@@ -268,10 +268,47 @@ foreach cluster $numbers {
 }
 say ""
 
+# Trace a net back through buffers and inverters to what drives it: {port NAME INVERTED},
+# {pin ITERM INVERTED} or {none}
+proc spare_source {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName] $inverted]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
+      return [list pin $driver $inverted]
+    }
+    set inverted [expr {$inverted ^ ($kind eq "INV")}]
+    set net [[$inst findITerm A] getNet]
+  }
+  return none
+}
+
+# Tell whether a spare flop's scan pin is on a chain: its scan input driven by a scan flop or a
+# scan_in port, its scan enable by scan_en in its own polarity
+proc spare_scan_pin_on_chain {iterm} {
+  lassign [spare_source [$iterm getNet]] kind source inverted
+  if {[[$iterm getMTerm] getName] eq "SE"} {
+    return [expr {$kind eq "port" && $source eq "scan_en" && !$inverted}]
+  }
+  if {$kind eq "port"} {
+    return [string match scan_in* $source]
+  }
+  return [expr {$kind eq "pin" && [[[$source getInst] getMaster] findMTerm SI] ne "NULL"}]
+}
+
 # Check every spare pin
 # Inputs of an unused spare sit on their own cluster's tie nets and its outputs drive nothing.
 # Clock pins of every spare are on a net that carries a clock, and no tie net reaches a cell
-# outside its cluster. The pins of a used spare were checked with the list above.
+# outside its cluster. The pins of a used spare were checked with the list above. Where the
+# spare flops are on the chains (revision C), a flop's scan input and scan enable are on the
+# chain and scan_en instead.
 set floating {}
 set wrong_tie {}
 set unclocked {}
@@ -291,7 +328,12 @@ dict for {name data} $spares {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
     if {$pin in {SI SE} && $kind ne "icg"} {
-      lappend scan_pins $name/$pin
+      if {!$spares_on_chains || $net eq "NULL" || ![spare_scan_pin_on_chain $iterm]} {
+        lappend scan_pins $name/$pin
+      }
+      if {$spares_on_chains} {
+        continue
+      }
     }
     if {[$iterm isInputSignal]} {
       if {$pin in $spare_clock_pins} {
@@ -347,13 +389,13 @@ dict for {net_name -} $tie_nets {
     lappend shared "$net_name has $drivers drivers"
   }
 }
-foreach {list message} {
-  floating "spare inputs floating"
-  wrong_tie "spare pins off their cluster's tie net"
-  unclocked "spare clock pins without a clock"
-  shared "spare tie nets reaching a cell outside their cluster"
-  scan_pins "spare scan pins"
-} {
+foreach {list message} [list \
+  floating "spare inputs floating" \
+  wrong_tie "spare pins off their cluster's tie net" \
+  unclocked "spare clock pins without a clock" \
+  shared "spare tie nets reaching a cell outside their cluster" \
+  scan_pins [expr {$spares_on_chains ? "spare scan pins off the chains" : "spare scan pins"}] \
+] {
   set items [set $list]
   if {[llength $items]} {
     fail "$message: [llength $items], such as [lindex $items 0]"
@@ -365,7 +407,8 @@ say [format "  %-52s %6d" "pins of unused spares off their cluster's tie net" [l
 say [format "  %-52s %6d" "used spares wired in only in part" [llength [lsort -unique [lmap item $partial {lindex $item 0}]]]]
 say [format "  %-52s %6d" "clock pins without a clock" [llength $unclocked]]
 say [format "  %-52s %6d" "tie nets reaching a cell outside the cluster" [llength $shared]]
-say [format "  %-52s %6d" "scan pins (none on a chain)" [llength $scan_pins]]
+say [format "  %-52s %6d" [expr {$spares_on_chains ? "flop scan pins off the chains" : "scan pins (none on a chain)"}] \
+  [llength $scan_pins]]
 say [format "  %-52s %6d" "clock nets that spare clock pins share" [dict size $clock_nets]]
 say ""
 

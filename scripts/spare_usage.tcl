@@ -1,13 +1,42 @@
 # Spare cells in use
 
+# Count the loads of a net that are not scan inputs or scan outputs, through the buffers and
+# inverters that repair puts on a chain
+proc non_scan_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      continue
+    }
+    if {[regexp {^(BUF|HB|INV)} $master] && [set out [[$inst findITerm Y] getNet]] ne "NULL"} {
+      incr loads [non_scan_loads $out]
+    } else {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Sort the spares of a block into used and unused ones
 # A spare is used when its output drives a load or one of its inputs, the clock pin aside, is on
 # a net other than a spare tie net. A used spare is a functional cell, so every input must be on a
 # design net and its output must drive a load. The set and reset pins of a used flop may stay on
-# their cluster's high tie, since that is their inactive level. The result holds, for each cell
-# by name, its cluster, kind, use, input nets, output net and loads, and the faults of a used one.
+# their cluster's high tie, since that is their inactive level. Where the spare flops are on the
+# chains (revision C), their scan pins and the chain that their output drives do not count as
+# use. The result holds, for each cell by name, its cluster, kind, use, input nets, output net and
+# loads, and the faults of a used one.
 proc spare_usage {block} {
-  global spare_prefix spare_clock_pins spare_high_pins
+  global spare_prefix spare_clock_pins spare_high_pins spares_on_chains
   set usage {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -27,8 +56,9 @@ proc spare_usage {block} {
       }
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
+      set scan_flop [expr {$spares_on_chains && [[$inst getMaster] findMTerm SI] ne "NULL"}]
       if {[$iterm isInputSignal]} {
-        if {$pin in $spare_clock_pins} {
+        if {$pin in $spare_clock_pins || ($scan_flop && $pin in {SI SE})} {
           continue
         }
         if {$net eq "NULL"} {
@@ -48,7 +78,11 @@ proc spare_usage {block} {
         set output_pin $pin
         if {$net ne "NULL"} {
           set output [$net getName]
-          set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+          if {$scan_flop} {
+            set loads [non_scan_loads $net]
+          } else {
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+          }
         }
       }
     }

@@ -2,7 +2,8 @@
 #
 # tclsh chains.tcl NETLIST OUT_DIR PCLK_CHAINS MODEL_FILE...
 # SPARE_PREFIX, if set, names the spare cells. An unused spare flop must stay off the chains, and
-# a used one, being a functional register, must be on one.
+# a used one, being a functional register, must be on one. With SPARES_ON_CHAINS=1 (revision C)
+# every spare flop must be on a chain.
 
 lassign $argv netlist out_dir pclk_chains
 set model_files [lrange $argv 3 end]
@@ -62,6 +63,7 @@ if {![regexp {\mmodule\s+(\w+)} $text -> top]} {
 
 set driver {}
 set loads {}
+set sinks {}
 set pins {}
 set types {}
 set used {}
@@ -102,10 +104,13 @@ foreach line [split $text \n] {
             dict set driver $net [list $name $pin]
           }
         }
-      } elseif {[dict exists $inputs $type] && $pin in [dict get $inputs $type] && $pin ne "SI"} {
+      } elseif {[dict exists $inputs $type] && $pin in [dict get $inputs $type]} {
         foreach net $nets {
           if {$net ne ""} {
-            dict incr loads $net
+            dict lappend sinks $net [list $name $pin]
+            if {$pin ne "SI"} {
+              dict incr loads $net
+            }
           }
         }
       }
@@ -297,6 +302,34 @@ if {[llength $loose]} {
 # chain as every functional register. A spare flop is used when an input other than its clock and
 # scan pins has left the spare tie nets, or its output drives a load other than a scan input or
 # scan output; a flop that only the chain reaches is still a spare.
+# Tell whether a net reaches a load other than a scan input, through the buffers and inverters
+# that repair puts on a chain
+proc functional_load {net} {
+  global sinks types kinds pins
+  if {![dict exists $sinks $net]} {
+    return 0
+  }
+  foreach sink [dict get $sinks $net] {
+    lassign $sink name pin
+    if {$pin eq "SI"} {
+      continue
+    }
+    set type [dict get $types $name]
+    if {![dict exists $kinds $type]} {
+      return 1
+    }
+    set out [lindex [dict values [dict remove [dict get $pins $name] $pin]] 0]
+    if {[dict exists $::ports $out] && ![string match scan_out* $out]} {
+      return 1
+    }
+    if {[functional_load $out]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set on_chains [expr {[info exists ::env(SPARES_ON_CHAINS)] && $::env(SPARES_ON_CHAINS) eq "1"}]
 if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
   set prefix $::env(SPARE_PREFIX)
   set spare_flops {}
@@ -313,8 +346,7 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
         continue
       }
       if {$pin in [dict get $outputs $type]} {
-        if {([dict exists $loads $net] && [dict get $loads $net] > 0)
-            || ([dict exists $ports $net] && ![string match scan_out* $net])} {
+        if {[functional_load $net] || ([dict exists $ports $net] && ![string match scan_out* $net])} {
           set used 1
         }
       } elseif {![regexp "^${prefix}_c\\d+_(lo|hi)\$" $net]} {
@@ -326,6 +358,10 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
       lappend used_flops $name
       if {![dict exists $chained $name]} {
         fail "used spare flop $name is on no chain"
+      }
+    } elseif {$on_chains} {
+      if {![dict exists $chained $name]} {
+        fail "unused spare flop $name is on no chain"
       }
     } elseif {[dict exists $chained $name]} {
       fail "spare flop $name is on chain [dict get $chained $name]"

@@ -51,12 +51,16 @@ for cell in $(grep -oE "^\s*ICG\w+" "$netlist" | sort -u); do
 done > "$out/models/clock_gates.v"
 models=("$out/models/cells.v" "$out/models/clock_gates.v" "$root/model/cells/fakeram_256x64.v")
 
-# Read the spare cells' prefix, since spare flops must stay off the chains
+# Read the spare cells' prefix, and whether the spare flops stay off the chains or, as in
+# revision C, are on them
 spare_prefix=$(sed -n 's/^set spare_prefix \([A-Za-z0-9_]*\)$/\1/p' "$root/flow/config.tcl")
 [ -n "$spare_prefix" ] || give_up "flow/config.tcl names no spare prefix"
+spares_on_chains=$(echo "source $root/flow/config.tcl; puts \$spares_on_chains" | tclsh) \
+  || give_up "could not read the flow settings"
+echo "scan: spare flops $([ "$spares_on_chains" = 1 ] && echo "on the chains" || echo "off the chains")"
 
 # Trace the chains: length, inversions and clock of each
-SPARE_PREFIX=$spare_prefix tclsh "$here/chains.tcl" "$netlist" "$out" "$pclk_chains" "${models[@]}" | tee "$out/chains.log"
+SPARE_PREFIX=$spare_prefix SPARES_ON_CHAINS=$spares_on_chains tclsh "$here/chains.tcl" "$netlist" "$out" "$pclk_chains" "${models[@]}" | tee "$out/chains.log"
 trace=${PIPESTATUS[0]}
 [ $trace -le 1 ] || give_up "could not trace the chains, log in $out/chains.log"
 [ -s "$out/chains.svh" ] || give_up "the trace wrote no expectation"
