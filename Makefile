@@ -672,6 +672,12 @@ revc: $(REVC_DIR)/final/$(DESIGN).odb
 revc-views: $(REVC_DIR)/final/views.done
 $(eval $(call handoff_views,$(REVC_DIR),constraints/revb,build/stamps/revc_views.sha,build/handoff/rev_c,revc-views))
 
+# The pins and outline of the LEF must be fix B1's byte for byte; the obstructions follow the
+# routing and are not compared
+revc-lef: $(REVC_DIR)/final/views.done $(REVC_LEF_REFERENCE)
+	@echo "revc-lef: the LEF's outline and pins against fix B1's"
+	python3 scripts/lef_pins.py $(REVC_LEF_REFERENCE) $(REVC_DIR)/final/$(DESIGN).lef
+
 revc-check-views: $(REVC_DIR)/final/views.done
 	@echo "revc-check-views: LEF pins and the func and shift models of revision C's hand-off"
 	$(PYTHON_CHECK) scripts/check_views.py --rev b --build $(REVC_DIR) --handoff build/handoff/rev_c --sdc-dir constraints/revb
