@@ -747,3 +747,17 @@ revc-picture: $(REVC_DIR)/final/$(DESIGN).odb
 	$(PICTURE) -rd def_file=$(REVC_DIR)/final/$(DESIGN).def -rd list_file=$(REVC_DIR)/final/$(DESIGN)_picture.txt \
 	    -rd title="$(DESIGN), revision C, routed" -rd image=runs/layout_rev_c.png
 
+# The checks that treat revision C's spares, SRAM clock gates and pins apart, each on a faulty copy
+# of its build
+REVC_SELFTEST_CASES := revc_scan_spare_off_chain revc_floorplan_spare_off_chain revc_spares_off_chain \
+                       revc_targets_spare_off_chain revc_targets_macro_clock revc_floorplan_pin_moved revc_lef_pins revc_pin_view
+
+revc-selftest: $(REVC_DIR)/final/views.done
+	@echo "revc-selftest: the revision C checks on faulty copies of its build"
+	PNR="$(PNR)" OPENROAD="openroad -no_splash -exit" SCAN_SIM="$(SCAN_SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
+	    BENCH_SIM="$(BENCH_SIM)" BUILD_DIR=$(REVC_DIR) OUT_DIR=$(REVC_DIR)/selftest CASES="$(REVC_SELFTEST_CASES)" \
+	    tests/selftest/run.sh
+
+checks-rev-c: revc revc-views revc-check-pin-view revc-lef revc-check-floorplan revc-check-clocks revc-check-targets \
+              revc-check-slack revc-scan-shift revc-port-report revc-check-views revc-spare-report revc-lane-paths revc-eq \
+              revc-counter-sim revc-early revc-selftest

@@ -28,6 +28,13 @@ Kinds:
                design NAND2, as a fix would use it
   spare_flop_used_netlist  the same in a netlist: the first spare flop is wired in
                front of a design NAND2
+  spare_off_chain  revision C: the first spare flop of a DEF whose scan output net is its
+               own is taken off its chain, its loads joined to its scan input net and
+               its scan input tied low
+  spare_off_chain_netlist  the same in a netlist
+  macro_clock_buffer  revision C: a buffer is put between the first bank's clock gate and
+               the macro's clock pin in a DEF
+  pin_shifted  m_axis_tvalid of a DEF moves one pin pitch (0.432 um) along its edge
   setup_slack  the slow corner's routed setup slack in a route log becomes -3.0 ps
   router_drc   the router's count in a route log becomes 7 violations
   no_valid_reset  out_buffer.v no longer resets m_axis_tvalid
@@ -300,6 +307,102 @@ def spare_flop_used_netlist(lines):
     return [text]
 
 
+def net_line(lines, start, end, net):
+    """The line index at which a DEF net's entry starts."""
+    for i in range(start, end):
+        if lines[i].startswith(f"    - {net} "):
+            return i
+    sys.exit(f"faults: no net {net}")
+
+
+def add_pin(lines, start, end, net, entry):
+    """Put a pin entry such as ( inst pin ) on a DEF net."""
+    i = net_line(lines, start, end, net)
+    head = f"    - {net} "
+    lines[i] = head + entry + " " + lines[i][len(head):]
+
+
+def spare_off_chain(lines):
+    start, end = def_nets(lines)
+    for i in range(start, end):
+        match = re.match(r"^    - ((" + SPARE + r"_dff_\d+)_scan_out) \( \2 QN \)", lines[i])
+        if not match:
+            continue
+        out, spare, cluster = match.group(1), match.group(2), match.group(3)
+        # The pins stand ahead of the first option (+ USE, + ROUTED), whose points are no pins
+        pins = ""
+        for j in range(i, end):
+            pins += lines[j]
+            if re.search(r" \+ |;", lines[j]):
+                break
+        pins = re.split(r" \+ |;", pins)[0]
+        loads = re.findall(r"\( (\S+) (\S+) \)", pins)[1:]
+        scan_in = next((re.match(r"^    - (\S+) ", lines[k]).group(1) for k in range(start + 1, end)
+                        if f"( {spare} SI )" in lines[k] and lines[k].startswith("    - ")), None)
+        if scan_in is None or not loads:
+            continue
+        for inst, pin in loads:
+            take_pin(lines, start, end, f"( {inst} {pin} )")
+            add_pin(lines, start, end, scan_in, f"( {inst} {pin} )")
+        take_pin(lines, start, end, f"( {spare} SI )")
+        add_pin(lines, start, end, f"spare_c{cluster}_lo", f"( {spare} SI )")
+        print(f"faults: {spare} taken off its chain: {len(loads)} loads moved to {scan_in}, SI tied low")
+        return lines
+    sys.exit("faults: no spare flop drives a scan output net of its own")
+
+
+def spare_off_chain_netlist(lines):
+    text = "".join(lines)
+    for spare in re.finditer(r"SDFHx1_ASAP7_75t_\w+ (" + SPARE + r"_dff_\d+) \((.*?)\);", text, re.S):
+        name, cluster, body = spare.group(1), spare.group(2), spare.group(3)
+        scan_in = re.search(r"\.SI\(([^()]*)\)", body)
+        scan_out = re.search(r"\.QN\(([^()]*)\)", body)
+        if not scan_in or not scan_out or scan_out.group(1) != f"{name}_scan_out":
+            continue
+        new_body = body.replace(scan_in.group(0), f".SI(spare_c{cluster}_lo)").replace(scan_out.group(0), ".QN()")
+        head, tail = text[:spare.start(3)], text[spare.end(3):]
+        moved = len(re.findall(r"\(" + re.escape(scan_out.group(1)) + r"\)", head + tail))
+        head = re.sub(r"\(" + re.escape(scan_out.group(1)) + r"\)", f"({scan_in.group(1)})", head)
+        tail = re.sub(r"\(" + re.escape(scan_out.group(1)) + r"\)", f"({scan_in.group(1)})", tail)
+        if moved == 0:
+            continue
+        print(f"faults: {name} taken off its chain: {moved} loads moved to {scan_in.group(1)}, SI tied low")
+        return [head + new_body + tail]
+    sys.exit("faults: no spare flop drives a scan output net of its own")
+
+
+def macro_clock_buffer(lines):
+    start, end = def_nets(lines)
+    for i in range(start, end):
+        match = re.match(r"^    - (\S+) \( (\S+) GCLK \) \( (g_bank\\\[0\\\]\S*u_macro) clk \)", lines[i])
+        if not match:
+            continue
+        net, gate, macro = match.groups()
+        take_pin(lines, start, end, f"( {macro} clk )")
+        add_pin(lines, start, end, net, "( fault_clock_buffer A )")
+        count = int(lines[start].split()[1])
+        lines[start] = f"NETS {count + 1} ;\n"
+        lines.insert(end, f"    - fault_macro_clock ( fault_clock_buffer Y ) ( {macro} clk ) + USE CLOCK ;\n")
+        components = next(j for j, line in enumerate(lines) if re.match(r"^COMPONENTS \d+ ;", line))
+        lines[components] = f"COMPONENTS {int(lines[components].split()[1]) + 1} ;\n"
+        lines.insert(components + 1, "    - fault_clock_buffer BUFx4_ASAP7_75t_SL ;\n")
+        print(f"faults: a buffer between {gate} and {macro}/clk")
+        return lines
+    sys.exit("faults: no clock gate drives the first bank's clock pin")
+
+
+def pin_shifted(lines):
+    for i, line in enumerate(lines):
+        if re.match(r"^    - m_axis_tvalid \+ NET ", line):
+            for j in range(i + 1, i + 6):
+                match = re.match(r"^(\s*\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \) \S+ ;.*)", lines[j], re.S)
+                if match:
+                    lines[j] = f"{match.group(1)}{int(match.group(2)) + 432} {match.group(3)}{match.group(4)}"
+                    print(f"faults: m_axis_tvalid moved from x = {match.group(2)} by 432")
+                    return lines
+    sys.exit("faults: no placed pin m_axis_tvalid")
+
+
 SPARE_FAULTS = {
     "spare_input_open": spare_input_open,
     "spare_gate_clocks": spare_gate_clocks,
@@ -309,6 +412,10 @@ SPARE_FAULTS = {
     "spare_gate_used": spare_gate_used,
     "spare_flop_used": spare_flop_used,
     "spare_flop_used_netlist": spare_flop_used_netlist,
+    "spare_off_chain": spare_off_chain,
+    "spare_off_chain_netlist": spare_off_chain_netlist,
+    "macro_clock_buffer": macro_clock_buffer,
+    "pin_shifted": pin_shifted,
 }
 
 

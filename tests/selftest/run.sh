@@ -10,7 +10,9 @@
 # tests/lanes (BENCH_SIM also of tests/slot_claims and tests/counters_sim);
 # tests/discard runs the open formal tools. BUILD_DIR holds the routed build,
 # OUT_DIR the faulty copies, HANDOFF_DIR revision A's hand-off views. CASES
-# selects cases by name. The cases on a copy of the RTL need no layout.
+# selects cases by name. The cases on a copy of the RTL need no layout. The
+# cases named revc_* take revision C's build as BUILD_DIR and are left out of
+# the default list.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/selftest
@@ -253,6 +255,44 @@ for case in $cases; do
       fault spare_flop_used_netlist "$build/final/$design.v" "$out/spare_used.v" || { miss $case "no faulty netlist"; continue; }
       expect $case "ERROR used spare flop spare_c[0-9]*_dff_0 is on no chain" env SCAN_SIM="$SCAN_SIM" NETLIST="$out/spare_used.v" \
         OUT_DIR="$out/spare_used_scan" STITCH_LOG="$build/logs/place.log" "$root/tests/scan/run.sh" ;;
+    revc_scan_spare_off_chain)
+      fault spare_off_chain_netlist "$build/final/$design.v" "$out/spare_off_chain.v" || { miss $case "no faulty netlist"; continue; }
+      expect $case "ERROR unused spare flop spare_c[0-9]*_dff_[0-9]* is on no chain" env FLOW_REVISION=c SCAN_SIM="$SCAN_SIM" \
+        NETLIST="$out/spare_off_chain.v" OUT_DIR="$out/spare_off_chain_scan" STITCH_LOG="$build/logs/place.log" "$root/tests/scan/run.sh" ;;
+    revc_floorplan_spare_off_chain)
+      mkdir -p "$out/spare_off_chain/place"
+      ln -sfn "$build/floorplan" "$out/spare_off_chain/floorplan"
+      fault spare_off_chain "$build/place/$design.def" "$out/spare_off_chain/place/$design.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL  every unused spare flop is on a chain" \
+        env FLOW_REVISION=c BUILD_DIR="$out/spare_off_chain" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
+    revc_spares_off_chain)
+      fault spare_off_chain "$build/final/$design.def" "$out/spare_off_chain.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL spare scan pins off the chains: 1, such as spare_c[0-9]*_dff_[0-9]*/SI" \
+        env FLOW_REVISION=c BUILD_DIR="$build" SPARE_REPORT_DEF="$out/spare_off_chain.def" SPARE_REPORT="$out/spare_off_chain.txt" \
+        SPARE_REPORT_SDC="$root/constraints/revb/func.sdc" $PNR "$root/scripts/spare_report.tcl" ;;
+    revc_targets_spare_off_chain)
+      fault spare_off_chain "$build/final/$design.def" "$out/spare_off_chain_targets.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL spare flop spare_c[0-9]*_dff_[0-9]*: SI is not on a chain" \
+        env FLOW_REVISION=c BUILD_DIR="$build" TARGETS_DEF="$out/spare_off_chain_targets.def" \
+        TARGETS_SDC="$root/constraints/revb/func.sdc" $PNR "$root/scripts/design_targets.tcl" ;;
+    revc_targets_macro_clock)
+      fault macro_clock_buffer "$build/final/$design.def" "$out/macro_clock.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL the clock pin of g_bank.0..u_bank.u_macro is not driven by a clock gate" \
+        env FLOW_REVISION=c BUILD_DIR="$build" TARGETS_DEF="$out/macro_clock.def" \
+        TARGETS_SDC="$root/constraints/revb/func.sdc" $PNR "$root/scripts/design_targets.tcl" ;;
+    revc_floorplan_pin_moved)
+      mkdir -p "$out/pin_shifted/place"
+      ln -sfn "$build/floorplan" "$out/pin_shifted/floorplan"
+      fault pin_shifted "$build/place/$design.def" "$out/pin_shifted/place/$design.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL  all [0-9]* signal pins have the shapes of b1_pins.def m_axis_tvalid" \
+        env FLOW_REVISION=c BUILD_DIR="$out/pin_shifted" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
+    revc_lef_pins)
+      fault pin_moved "$build/final/$design.lef" "$out/pin_moved_revc.lef" || { miss $case "no faulty LEF"; continue; }
+      expect $case "lef-pins: FAIL" python3 "$root/scripts/lef_pins.py" "$build/final/$design.lef" "$out/pin_moved_revc.lef" ;;
+    revc_pin_view)
+      fault pin_shifted "$root/signoff/revc/b1_pins.def" "$out/b1_pins.def" || { miss $case "no faulty pin view"; continue; }
+      expect $case "revc-check-pin-view: FAIL" make -s -C "$root" revc-check-pin-view REVC_PIN_VIEW="$out/b1_pins.def" \
+        ${REVC_PIN_SOURCE:+REVC_PIN_SOURCE="$REVC_PIN_SOURCE"} ;;
     *)
       echo "selftest: unknown case $case"
       failed=$((failed + 1)) ;;
