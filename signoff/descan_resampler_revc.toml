@@ -9,6 +9,14 @@ synth = "build/revc/synth/descan_resampler.v"
 def = "build/revc/final/descan_resampler.def"
 gds = "build/revc/final/descan_resampler.gds"
 
+# Revision C is a new layout, but its ports, pins, pin order and outline are fix B1's. The start
+# is B1's routed DEF, not the pin view that the floorplan reads (signoff/revc/b1_pins.def),
+# because the frozen check turns its start into a netlist and stops on a DEF without cells.
+[frozen]
+start = "build/b1/final/descan_resampler.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the slice must stay a drop-in for revision B at the top: the same ports, pin shapes, pin order, die and core as fix B1, while the cells and wires are laid out anew"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/revb/func.sdc"]
