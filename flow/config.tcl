@@ -80,12 +80,15 @@ set spare_high_pins {SETN RESETN}
 set spares_on_chains 0
 
 # Revision C
-# The outline and every pin come from fix B1's pin view. The spare flops are scan flops on the
-# chains, so that a metal-only fix can add a register without breaking full scan. ASAP7 has no
-# scan flop with an asynchronous set or reset, so a third SDFHx1 takes the place of DFFASRHQNx1.
+# The outline and every pin come from fix B1's pin view. Each SRAM's own clock gate drives the
+# macro's 25 fF clock pin alone; an ICGx2 gave that pin 68 ps of slew at TT, so the gate is an
+# ICGx4, whose clock input loads the tree no more. The spare flops are scan flops on the chains,
+# so that a metal-only fix can add a register without breaking full scan. ASAP7 has no scan flop
+# with an asynchronous set or reset, so a third SDFHx1 takes the place of DFFASRHQNx1.
 if {$revision eq "c"} {
   set pin_view [file join [file dirname [file dirname [file normalize [info script]]]] signoff revc b1_pins.def]
   set output_edge north
+  set macro_gate_cell ICGx4_ASAP7_75t_SL
   set spares_on_chains 1
   set spare_mix {
     inv   INVx2_ASAP7_75t_L       2

@@ -301,11 +301,11 @@ if {$revision ne "c"} {
 
 # Place each SRAM's clock gate beside the macro's clock pin in revision C
 # The gate stands in the pin's row of the bank pair's channel, next to the row's end cap, and
-# drives the pin without a buffer, as the last level of the tree. It is made SLVT, as every
-# functional clock gate is, and fixed in place. Its clock net is kept from buffering here, the
-# cell itself from sizing once placement has rewired its scan enable.
+# drives the pin without a buffer, as the last level of the tree. It takes the SLVT cell that the
+# settings name, since every functional clock gate is SLVT, and is fixed in place. Its clock net
+# is kept from buffering here, the cell itself from sizing once placement has rewired its scan
+# enable.
 if {$revision eq "c"} {
-  set gate_master ICGx2_ASAP7_75t_SL
   set farthest 0
   set taken {}
   foreach inst [$block getInsts] {
@@ -315,7 +315,7 @@ if {$revision eq "c"} {
     }
   }
   dict for {macro gate} [macro_clock_gates] {
-    replace_cell [get_cells [$gate getName]] $gate_master
+    replace_cell [get_cells [$gate getName]] $macro_gate_cell
     set pin [[$macro findITerm clk] getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
