@@ -741,6 +741,16 @@ revc-early: $(REVC_DIR)/place/$(DESIGN).odb
 	@echo "revc-early: constraints and taps on the placed DEF"
 	signoff run $(REVC_CONFIG) --early $(REVC_DIR)/place/$(DESIGN).def
 
+# Power estimate of a revision C stage at TT, with the workload's activity from a sign-off power run
+# (signoff run ... --only power --out build/signoff/revc_power), to judge a power measure before routing
+POWER_STAGE ?= cts
+POWER_ACTIVITY ?= build/signoff/revc_power/activity/activity.tcl
+.PHONY: revc-power-estimate
+revc-power-estimate: $(REVC_DIR)/$(POWER_STAGE)/$(DESIGN).odb
+	@echo "revc-power-estimate: stage $(POWER_STAGE), activity from $(POWER_ACTIVITY)"
+	FLOW_REVISION=c BUILD_DIR=$(REVC_DIR) POWER_STAGE=$(POWER_STAGE) POWER_SDC=$(REVC_SDC) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    openroad -no_splash -exit scripts/power_estimate.tcl
+
 revc-picture: $(REVC_DIR)/final/$(DESIGN).odb
 	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=$(REVC_DIR) openroad -no_splash -exit flow/image.tcl
 	convert $(REVC_DIR)/final/$(DESIGN).png -resize 800x -colors 128 runs/layout_rev_c_routing.png
