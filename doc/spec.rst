@@ -305,6 +305,32 @@ M5 to M7 over the northeast bank pairs and in their channels.
 
 Signals use M1 to M7. M8 and M9 belong to the top's power grid.
 
+Revision C is laid out anew from the current sources on fix B1's outline
+and pins. Its floorplan is not sized again: it reads the die, the core rows
+and every pin from a pin view of B1's routed DEF
+(``signoff/revc/b1_pins.def``, made by ``make revc-pin-view``). With
+revision C's cells and scan flops the starting utilization is 56.12%.
+
+The macros keep revision A's places, because the data flow that set them
+has not changed: the input stream still enters the center band from the
+west, the row writer and the coefficient macros stay in the west region,
+and the output buffer sits in the northeast of the band, as revision B
+put it for the output stream on the north edge. Its wires cross the north
+bank row on M5 to M7, and revision C's output ports keep 87.3 ps of setup
+slack at SS. Freeing the area under the output pins (x = 198.8 to
+262.3 um) would move the north row about 64 um west, onto the coefficient
+macros, which would then need that corner themselves.
+
+Each SRAM's own clock gate stands in its bank pair's channel (or beside
+its coefficient macro), in the row of the macro's clock pin, next to the
+row's end cap and within 0.5 um of the pin. The clock pin is near the top
+of the macro's pin edge, so the north row's gates are in the top row of
+the core and the south row's in the row at the band's edge. The gate is an
+ICGx4, which keeps the pin's slew within 60 ps at TT, and the clock tree
+puts no buffer below it, so the gate is the last level of the tree. The
+scheduler's bank request registers sit in the same channels, behind their
+own request and data gates.
+
 Spare cells
 ^^^^^^^^^^^
 
@@ -413,6 +439,21 @@ chains, clock-gated share of registers, SLVT share) find the spares by their
 prefix and report the unused ones apart. A spare that a fix uses counts as a
 functional cell, so a used spare flip-flop is held to the scan rule, which
 it cannot meet without a scan input.
+
+In revision C every spare flip-flop is a scan flop on a chain, so that a
+later metal-only fix can add a register without breaking full scan. The
+spare flops are inserted after global placement, ahead of the stitching,
+with D tied low and SE on ``scan_en``; the location stitch then joins SI
+and QN as it does for the functional flops, and hold repair may buffer
+those links. The mix keeps its other cells, but ``dffr`` is gone and
+``dff`` holds three SDFHx1. ASAP7 has no scan flop with an asynchronous
+set or reset, so DFFASRHQNx1 cannot be on a chain. A bit that must clear
+while its clock is stopped is instead built from a ``dff`` with the
+domain's synchronous reset on D and the cluster's ``icg``, forced open in
+reset as every functional gate is. Revision C has 113 clusters with 2,034
+spare cells, 339 of them scan flops, and every row point lies within
+27.8 um of a complete cluster. The project's checks accept the spare flops
+on the chains in revision C only, where a spare flop left off them fails.
 
 Metal-only fixes
 ^^^^^^^^^^^^^^^^
