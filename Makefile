@@ -21,7 +21,7 @@ RTL_FILES := $(patsubst rtl/apb_regs.v,rtl/release_1_1/apb_regs.v,$(FIX_RTL_FILE
 
 include tools/tools.mk
 
-.PHONY: signoff-1.2 release-1.2 spare-report lane-paths mask-diff gds-same port-report revb-port-report all ci test checks-rev-a checks-rev-b release bench coverage lanes reset-x counter-sim scan-shift selftest model stages floorplan pdn place cts route final views \
+.PHONY: signoff-1.2 release-1.2 revc-macro-clocks spare-report lane-paths mask-diff gds-same port-report revb-port-report all ci test checks-rev-a checks-rev-b release bench coverage lanes reset-x counter-sim scan-shift selftest model stages floorplan pdn place cts route final views \
         picture check-floorplan check-commands check-clocks scan-shift check-targets check-slack early eq-final signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -267,7 +267,7 @@ macro-clocks-selftest:
 	@echo "macro-clocks-selftest: planted gate faults that the macro clock checks must catch"
 	BENCH_SIM="$(BENCH_SIM)" NETLIST="$(NETLIST)" tests/macro_clocks/selftest.sh
 
-test: macro-clocks macro-clocks-selftest
+test: macro-clocks macro-clocks-selftest node-table bank-activity bank-activity-selftest checks-rev-c revc-macro-clocks
 
 # Protocol models, outside CI
 model:
@@ -861,6 +861,10 @@ revc-selftest: $(REVC_DIR)/final/views.done
 	PNR="$(PNR)" OPENROAD="openroad -no_splash -exit" SCAN_SIM="$(SCAN_SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
 	    BENCH_SIM="$(BENCH_SIM)" BUILD_DIR=$(REVC_DIR) OUT_DIR=$(REVC_DIR)/selftest CASES="$(REVC_SELFTEST_CASES)" \
 	    tests/selftest/run.sh
+
+# Macro clocks and held inputs on revision C's routed netlist
+revc-macro-clocks: $(REVC_DIR)/final/views.done
+	$(MAKE) macro-clocks NETLIST=$(REVC_DIR)/final/$(DESIGN).v MACRO_CLOCKS_DIR=$(REVC_DIR)/macro_clocks
 
 checks-rev-c: revc revc-views revc-check-pin-view revc-lef revc-check-floorplan revc-check-clocks revc-check-targets \
               revc-check-slack revc-scan-shift revc-port-report revc-check-views revc-spare-report revc-lane-paths revc-eq \
