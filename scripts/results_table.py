@@ -3,7 +3,8 @@
 
 Reads the sign-off reports of both configurations and the output of make signoff,
 whose project checks print one section each, and fails on any figure it cannot find.
-The two layouts are revisions A and B, or the metal-only fixes A1 and B1 (--fixes).
+The two layouts are revisions A and B, the metal-only fixes A1 and B1 (--fixes), or fix B1 of
+release 1.2 beside revision C (--revc), each with the output of its own make signoff run.
 """
 
 import argparse
@@ -15,8 +16,9 @@ import sys
 CHECKS = {"check-clocks", "check-targets", "scan-shift", "port-report", "check-views", "views", "eq", "spare-report",
           "masks", "fix-paths", "counter-sim", "lef"}
 BANNERS = ({"check-floorplan", "check-commands", "check-slack", "selftest", "early", "lanes", "reset-x",
-            "discard-proof", "slot-claims", "signoff", "revb", "a1", "b1", "base-check", "counter-proof"}
-           | CHECKS | {f"{prefix}-{name}" for prefix in ("revb", "a1", "b1") for name in CHECKS})
+            "discard-proof", "slot-claims", "signoff", "revb", "a1", "b1", "base-check", "counter-proof", "revc"}
+           | CHECKS | {f"{prefix}-{name}" for prefix in ("revb", "a1", "b1", "revc") for name in CHECKS}
+           | {"revc-check-floorplan", "revc-macro-clocks", "revc-selftest", "revc-check-slack"})
 
 
 def sections(log):
@@ -24,7 +26,7 @@ def sections(log):
     parts = {}
     name = None
     for line in log.splitlines():
-        match = re.match(r"^((?:revb-|a1-|b1-)?[a-z][a-z0-9-]*): ", line)
+        match = re.match(r"^((?:revb-|a1-|b1-|revc-)?[a-z][a-z0-9-]*): ", line)
         if match and match.group(1) in BANNERS:
             name = match.group(1)
         if name:
@@ -59,6 +61,8 @@ def main():
     parser.add_argument("--report-a", required=True)
     parser.add_argument("--report-b", required=True)
     parser.add_argument("--log", required=True, help="output of make signoff")
+    parser.add_argument("--log-a", help="output of the first layout's own make signoff, with --revc")
+    parser.add_argument("--revc", action="store_true", help="the reports are of fix B1 and revision C")
     parser.add_argument("--run", required=True, help="name of the run, for the table's notes")
     parser.add_argument("--spares-a", required=True, help="revision A's spare report")
     parser.add_argument("--spares-b", required=True, help="revision B's spare report")
@@ -68,7 +72,12 @@ def main():
     parser.add_argument("--paths-a", help="fix A1's patched path report")
     parser.add_argument("--paths-b", help="fix B1's patched path report")
     args = parser.parse_args()
-    if args.fixes:
+    if args.revc:
+        prefix = {"A": "b1-", "B": "revc-"}
+        heads = ("Fix B1 (release 1.2)", "Revision C")
+        if not args.log_a:
+            sys.exit("results table: --revc needs --log-a, the output of release 1.2's make signoff")
+    elif args.fixes:
         prefix = {"A": "a1-", "B": "b1-"}
         heads = ("Fix A1", "Fix B1")
         if not all((args.masks_a, args.masks_b, args.paths_a, args.paths_b)):
@@ -85,6 +94,10 @@ def main():
             sys.exit(f"results table: {path} has verdict {reports[rev].get('verdict')}, not PASS")
     with open(args.log) as file:
         parts = sections(file.read())
+    own = {"A": parts, "B": parts}
+    if args.revc:
+        with open(args.log_a) as file:
+            own["A"] = sections(file.read())
 
     def figure(rev, name, scale=1.0, digits=1):
         value = reports[rev]["figures"].get(name)
@@ -107,14 +120,14 @@ def main():
                                       ("APB out", "output 2.25 ns", "output 2.25 ns")):
         target = target_a if target_a == target_b else f"{target_a} (B: {target_b})"
         row((f"{label}, setup / hold slack", target,
-             port(parts.get(prefix["A"] + "port-report"), "func", label, f"{heads[0]} port report") + " ps",
-             port(parts.get(prefix["B"] + "port-report"), "func", label, f"{heads[1]} port report") + " ps",
+             port(own["A"].get(prefix["A"] + "port-report"), "func", label, f"{heads[0]} port report") + " ps",
+             port(own["B"].get(prefix["B"] + "port-report"), "func", label, f"{heads[1]} port report") + " ps",
              "port report"))
     row(("pclk 200 MHz, asynchronous", "timed, crossings synchronized", "pass", "pass", "sign-off slack, crossings"))
     insertion = {}
     skew = {}
     for rev, name in (("A", prefix["A"] + "check-clocks"), ("B", prefix["B"] + "check-clocks")):
-        insertion[rev], skew[rev] = clock_extremes(parts.get(name), "clk", f"revision {rev} clock report")
+        insertion[rev], skew[rev] = clock_extremes(own[rev].get(name), "clk", f"revision {rev} clock report")
     row(("clk insertion from the pin, every mode and corner", "<= 380 ps",
          f"{insertion['A']:.1f} ps", f"{insertion['B']:.1f} ps", "clock report"))
     row(("clk skew, every mode and corner", "<= 60 ps", f"{skew['A']:.1f} ps", f"{skew['B']:.1f} ps", "clock report"))
@@ -124,7 +137,7 @@ def main():
          "sign-off"))
     chains = {}
     for rev, name in (("A", prefix["A"] + "scan-shift"), ("B", prefix["B"] + "scan-shift")):
-        chains[rev] = find(parts.get(name), r"^(\d+) passed, (\d+) failed", f"revision {rev} scan shift")
+        chains[rev] = find(own[rev].get(name), r"^(\d+) passed, (\d+) failed", f"revision {rev} scan shift")
     for rev in "AB":
         if chains[rev][1] != "0":
             sys.exit(f"results table: revision {rev} scan shift failed on {chains[rev][1]} chains")
@@ -133,7 +146,7 @@ def main():
     gating = {}
     slvt = {}
     for rev, name in (("A", prefix["A"] + "check-targets"), ("B", prefix["B"] + "check-targets")):
-        text = parts.get(name)
+        text = own[rev].get(name)
         gating[rev] = find(text, r"^Design targets: (\d+) clock gates \(0 faulty\), (\d+) of (\d+) registers gated "
                                  r"\(([\d.]+)%\)", f"revision {rev} clock gating")
         slvt[rev] = (find(text, r"^Design targets: SLVT share of functional cells ([\d.]+)%", f"revision {rev} SLVT share")[0],
@@ -149,7 +162,7 @@ def main():
             text = file.read()
         clusters, complete = find(text, r"^Clusters: (\d+), (\d+) complete", f"revision {rev} spare clusters")
         cells = find(text, r"^  spare cells\s+(\d+)$", f"revision {rev} spare cells")[0]
-        if args.fixes:
+        if args.fixes or (args.revc and rev == "A"):
             used, numbers = find(text, r"^Used spares: (\d+), in clusters ([\d ]+)$", f"{rev} used spares")
             used_clusters = str(len(numbers.split()))
             reach = find(text, r"Largest to a complete cluster: ([\d.]+) um", f"{rev} spare distance")[0]
@@ -164,10 +177,15 @@ def main():
         spares[rev] = f"{clusters} clusters, {int(cells):,} cells, within {float(reach):.1f} um"
     row(("Spare cells for metal-only fixes", "complete clusters, every row point within 30 um", spares["A"],
          spares["B"], "spare report"))
-    utilization = find(parts.get("check-floorplan"), r"starting utilization ([\d.]+)% \(", "starting utilization")[0]
+    utilization = find(own["A"].get("check-floorplan"), r"starting utilization ([\d.]+)% \(", "starting utilization")[0]
+    outline_b = f"{figure('B', 'die_width_um', 1, 3)} x {figure('B', 'die_height_um', 1, 3)} um"
+    if args.revc:
+        utilization_c = find(own["B"].get("revc-check-floorplan"), r"starting utilization ([\d.]+)%",
+                             "revision C starting utilization")[0]
+        outline_b += f", {utilization_c}%"
     row(("Outline 1.6:1, 56% starting utilization, fixed at RTL freeze", "266.112 x 166.320 um",
          f"{figure('A', 'die_width_um', 1, 3)} x {figure('A', 'die_height_um', 1, 3)} um, {utilization}%",
-         f"{figure('B', 'die_width_um', 1, 3)} x {figure('B', 'die_height_um', 1, 3)} um", "sign-off, floorplan check"))
+         outline_b, "sign-off, floorplan check"))
     row(("Signal layers", "M1 to M7",
          f"M8 {figure('A', 'wire_length_M8_um', 1, 0)} um, M9 {figure('A', 'wire_length_M9_um', 1, 0)} um",
          f"M8 {figure('B', 'wire_length_M8_um', 1, 0)} um, M9 {figure('B', 'wire_length_M9_um', 1, 0)} um",
@@ -206,6 +224,22 @@ def main():
         row(("Masks changed", "fewest; cell layers, M1, M6 to M9 unchanged", masks["A"], masks["B"], "mask comparison"))
         row(("Frozen base layers, ports, pins, outline, clock tree, M6 to M9", "unchanged",
              "pass" if reports["A"]["checks"]["frozen"]["status"] == "pass" else "FAIL",
+             "pass" if reports["B"]["checks"]["frozen"]["status"] == "pass" else "FAIL", "sign-off frozen"))
+    elif args.revc:
+        row(("Power on the workload at TT, 1.35 GHz", "<= 135 mW", f"{figure('A', 'power_mw', 1, 2)} mW (estimate)",
+             f"{figure('B', 'power_mw', 1, 2)} mW (estimate)", "sign-off power"))
+        for label, name in (("SRAM macros, 2.0 mW each included", "macro_power_mw"), ("clock tree", "clock_power_mw"),
+                            ("registers", "sequential_power_mw"), ("combinational logic", "combinational_power_mw"),
+                            ("leakage", "leakage_power_mw")):
+            row((f"Power: {label}", "", f"{figure('A', name, 1, 2)} mW", f"{figure('B', name, 1, 2)} mW",
+                 "sign-off power"))
+        row(("Energy of the workload run", "", f"{figure('A', 'workload_energy_nj', 1, 0)} nJ in "
+             f"{figure('A', 'workload_ns', 1, 0)} ns", f"{figure('B', 'workload_energy_nj', 1, 0)} nJ in "
+             f"{figure('B', 'workload_ns', 1, 0)} ns", "sign-off power"))
+        row(("Cells, placed standard-cell utilization", "<= 150,000",
+             f"{figure('A', 'placed_cells', 1, 0)}, {figure('A', 'utilisation_pct', 1, 1)}%",
+             f"{figure('B', 'placed_cells', 1, 0)}, {figure('B', 'utilisation_pct', 1, 1)}%", "sign-off"))
+        row(("Frozen ports, pins, pin order and outline", "fix B1's", "n/a",
              "pass" if reports["B"]["checks"]["frozen"]["status"] == "pass" else "FAIL", "sign-off frozen"))
     else:
         added = find(parts.get("revb"), r"^ECO: (\d+) cells added or moved", "ECO cell count")[0]
