@@ -309,10 +309,9 @@ if {$revision eq "c"} {
       continue
     }
     dict set owners $gate_name $name
-    set pin_box [[[ord::get_db_block] findInst $name] findITerm clk]
-    set gate_box [[[ord::get_db_block] findInst $gate_name] findITerm GCLK]
-    set distance [expr {(abs([[$pin_box getBBox] xMin] - [[$gate_box getBBox] xMin]) +
-                         abs([[$pin_box getBBox] yMin] - [[$gate_box getBBox] yMin])) / double($dbu)}]
+    set pin_box [[[[ord::get_db_block] findInst $name] findITerm clk] getBBox]
+    set gate_box [[[[ord::get_db_block] findInst $gate_name] findITerm GCLK] getBBox]
+    set distance [expr {(abs([$pin_box xMin] - [$gate_box xMin]) + abs([$pin_box yMin] - [$gate_box yMin])) / double($dbu)}]
     if {$distance > $macro_gate_limit} {
       lappend failures [format "%s stands %.1f um from the clock pin of %s, over %.1f um" $gate_name $distance $name $macro_gate_limit]
     }
