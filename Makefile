@@ -611,9 +611,11 @@ REVC_PIN_VIEW := signoff/revc/b1_pins.def
 REVC_ENV := FLOW_REVISION=c NUM_CORES=$(THREADS) BUILD_DIR=$(REVC_DIR) DESIGN_NAME=$(DESIGN)
 REVC_PNR_ENV := $(REVC_ENV) SDC_FILE=$(REVC_SDC) SYNTH_NETLIST_FILES=$(REVC_SYNTH_NETLIST)
 
-# Fix B1's routed DEF, from which the pin view is made, and its LEF, which revision C's pins must equal
+# Fix B1's routed DEF, from which the pin view is made, and its LEF, which revision C's pins must
+# equal. The fix writes the DEF with its database.
 REVC_PIN_SOURCE ?= $(B1_DIR)/final/$(DESIGN).def
 REVC_LEF_REFERENCE ?= $(B1_DIR)/final/$(DESIGN).lef
+$(B1_DIR)/final/$(DESIGN).def: $(B1_DIR)/final/$(DESIGN).odb ;
 
 .PHONY: revc revc-synth revc-views revc-lef revc-pin-view revc-check-pin-view revc-check-floorplan revc-check-clocks \
         revc-check-targets revc-scan-shift revc-port-report revc-check-views revc-spare-report revc-lane-paths revc-eq \
