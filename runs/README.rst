@@ -140,19 +140,40 @@ record of each run is the ``.rst`` file named in the first column.
      - 0 on the whole die
      - 79,259 (14 spares used)
      - 12,578
+   * - `revc <revc.rst>`_, first build
+     - commit f821d90
+     - routed, GDS, partial sign-off
+     - +26.4 ps (sign-off +32.8 ps)
+     - 0
+     - +8.0 ps (sign-off +7.8 ps)
+     - 0
+     - 0
+     - 88,538
+     - not recorded
+   * - `revc <revc.rst>`_, ICGx4 on the SRAM clock pins
+     - commit f35056e
+     - routed, GDS, partial sign-off
+     - +22.9 ps
+     - 0
+     - +9.2 ps
+     - 0
+     - 0
+     - 83,188
+     - 12,974
 
 Layout pictures
 ---------------
 
-The four pictures here are generated: ``make picture`` draws
-``layout_rev_a.png`` and ``layout_rev_a_routing.png`` from the routed DEF, and
-``make revb-picture`` draws the two of revision B.
+The six pictures here are generated: ``make picture`` draws
+``layout_rev_a.png`` and ``layout_rev_a_routing.png`` from the routed DEF,
+``make revb-picture`` draws the two of revision B and ``make revc-picture``
+the two of revision C.
 
-``layout_rev_a.png`` and ``layout_rev_b.png`` show the floorplan, the spare-cell clusters, the clock
+``layout_rev_a.png``, ``layout_rev_b.png`` and ``layout_rev_c.png`` show the floorplan, the spare-cell clusters, the clock
 trees and the pins by interface, with their own legend. The clock nets that
 feed only registers and SRAMs are left out of them.
 
-``layout_rev_a_routing.png`` and ``layout_rev_b_routing.png`` are the router's
+``layout_rev_a_routing.png``, ``layout_rev_b_routing.png`` and ``layout_rev_c_routing.png`` are the router's
 view of every signal wire, with the power grid hidden. The layers are M1 grey,
 M2 blue, M3 green, M4 cyan, M5 red, M6 violet and M7 yellow. The SRAMs show as
 their M4 blockage in cyan, and the red triangles are the markers of the pins on
