@@ -16,6 +16,9 @@ the same.
   revision's routed layout on spare cells (``eco/counters.tcl``).
   ``make a1-views`` and ``make b1-views`` write their views to
   ``build/handoff/a1/`` and ``build/handoff/b1/``.
+- **Revision C** (release 2.0): the low-power respin, a new full-layer
+  layout of the current RTL on fix B1's pins, pin order, outline and stream
+  budgets. ``make revc-views`` writes its views to ``build/handoff/rev_c/``.
 
 A1 and B1 replace A and B. Nothing changes at the pins: each fix's LEF is
 its base's byte for byte (``make a1-lef``, ``make b1-lef``), its pins,
@@ -24,6 +27,25 @@ or B1 unchanged. Take the new netlist, SPEF, timing models and GDS. The GDS
 differs from its base's on the via and metal masks from V1 to M5 alone (see
 *Metal-only fixes* in the specification and the release 1.2 run record);
 the cell layers, M1, and M6 and above are unchanged.
+
+Revision C replaces B1 for the next tapeout. Nothing changes at the pins:
+its LEF carries B1's outline and every pin of B1 byte for byte (``make
+revc-lef`` compares the LEF from its MACRO line to its obstructions), and
+its budgets are revision B's. Everything inside is new, so take every view
+from ``build/handoff/rev_c/`` and none from B1's folder. What changes for
+the chip:
+
+- **Power.** Each SRAM macro is clocked only in the cycles in which it is
+  read or written (*Descan resampler specification*, section Memories).
+  On the workload the slice takes about 120 mW at TT instead of 167 mW,
+  within the 135 mW that each of the four slices may take (figures in the
+  table under Power below).
+- **Scan.** The spare flip-flops are scan flops on the 16 chains, so the
+  chains are longer than B1's, and each chain's length is given by the
+  stitching log of the layout. A scan shift clocks the SRAMs and can write
+  them, so load the node table again after any scan test.
+- **Timing models.** The SRAM clock gates change no arc at the ports; the
+  models and the SPEF are revision C's own.
 
 Figures below name the run that made them. Those marked *estimate* rest on
 the SRAM macro's typical view (timing and power from its Liberty only,
