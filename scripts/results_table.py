@@ -171,7 +171,7 @@ def main():
             spares[rev] = (f"{used} used in {used_clusters} clusters, {complete} of {clusters} clusters complete, "
                            f"within {float(reach):.1f} um")
             continue
-        reach = find(text, r"^  all\s+\d+\s+([\d.]+) ", f"revision {rev} spare distance")[0]
+        reach = find(text, r"Largest to a complete cluster: ([\d.]+) um", f"revision {rev} spare distance")[0]
         if clusters != complete:
             sys.exit(f"results table: revision {rev} has {int(clusters) - int(complete)} incomplete spare clusters")
         spares[rev] = f"{clusters} clusters, {int(cells):,} cells, within {float(reach):.1f} um"

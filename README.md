@@ -7,45 +7,52 @@ descan error. The map is bilinearly interpolated once a frame from a 16 x 16
 node table at the frame's scan position. The block is one flat level,
 `descan_resampler`, in ASAP7 at 1.35 GHz, with 16 SRAM banks for a 64-row
 window and 2 for the node table. It is built with six lanes (`LANES = 6`).
-Revision A has the output stream on the east edge. Revision B, an I/O ECO on
-revision A's routed layout, moves it to the east half of the north edge and
-tightens both stream budgets. Release 1.2 makes the two event counters
-saturate, as metal-only fixes A1 of revision A and B1 of revision B on
-spare cells, which replace A and B.
 
-![Floorplan of revision A as routed](runs/layout_rev_a.png)
+Revision C (`descan_resampler_revc`) is the current design, a low-power
+respin laid out anew from the current RTL. Each SRAM macro is clocked only
+in the cycles in which it is read or written, which brings the slice within
+the 135 mW that each of the processor's four slices may take. It keeps
+revision B's interface: fix B1's ports, pins, pin order and outline, and
+revision B's stream budgets, and it replaces B1 for the next tapeout.
 
-Revision A as routed: SRAMs (B0 to B15 the row window's banks, C the node
+Earlier layouts: revision A has the output stream on the east edge.
+Revision B, an I/O ECO on revision A's routed layout, moves it to the east
+half of the north edge and tightens both stream budgets. Release 1.2 made
+the two event counters saturate, as metal-only fixes A1 of revision A and
+B1 of revision B on spare cells.
+
+![Floorplan of revision C as routed](runs/layout_rev_c.png)
+
+Revision C as routed: SRAMs (B0 to B15 the row window's banks, C the node
 table), standard-cell area in grey, the spare-cell clusters in green, the
 `clk` trunk on M6 and M7 from the southwest pin to the root, the `clk` and
-`pclk` trees without their leaf nets, and the pins by interface. The
+`pclk` trees without their leaf nets, and the pins by interface. Each SRAM's
+clock gate stands beside its clock pin, too small to show here. The
 router's view of all wires is
-[runs/layout_rev_a_routing.png](runs/layout_rev_a_routing.png); revision B's
-pictures are in [runs/revb.rst](runs/revb.rst). Fixes A1 and B1 change
-only a few wires near the APB registers (clusters 62 and 96 in the west),
-which do not show at this scale.
+[runs/layout_rev_c_routing.png](runs/layout_rev_c_routing.png); revision
+A's and B's pictures are in [runs/README.rst](runs/README.rst).
 
-**This is release 1.2.** `STALL_COUNT` and `CONFLICT_COUNT` now stop at
-0xFFFFFFFF until reset. The change is made in metal and vias alone on
-release 1.1's base layers: fix A1 on revision A and fix B1 on revision B,
-each with 14 spare cells, and eight masks change (V1 to M5). Both were
-signed off from a clean clone of commit d691128 with an empty build
-folder: `make signoff` rebuilt both bases, found them equal to release
-1.1's byte for byte, made and checked both fixes, and gave SIGNOFF PASS on
-A1 (29 checks passed) and B1 (29 passed), its figures
-recorded in `runs/signoff.csv` and the table below. Then `make release` ran
-the sign-off command with `--release` on both: SIGNOFF PASS on A1
-(30 passed) and B1 (30 passed), the record check
-matching all 18 figures of each. The record is
-[runs/release_1_2.rst](runs/release_1_2.rst).
+RELEASE_PARAGRAPH
 
-Release 1.1 (spare cells, commit c4a4416,
-[runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 (commit
-39b162b, [runs/release_1_0.rst](runs/release_1_0.rst)) stay buildable:
-`make signoff` in a checkout of either commit rebuilds it. Their
-configurations, `signoff/descan_resampler.toml` and
-`signoff/descan_resampler_revb.toml`, now read release 1.1's sources
-through `rtl/release_1_1/design.json`.
+Release 1.2 (fixes A1 and B1, figures from commit d691128,
+[runs/release_1_2.rst](runs/release_1_2.rst)) stays buildable and signed
+off in this checkout: `make signoff-1.2` rebuilds revisions A and B, checks
+them against release 1.1's checksums, makes both fixes with their checks
+and runs the sign-off command on both fixes' configurations, which now read
+release 1.2's sources through `rtl/release_1_2/design.json`, and
+`make release-1.2` runs the release bars on them. Release 1.1 (spare cells,
+commit c4a4416, [runs/release_1_1.rst](runs/release_1_1.rst)) and release
+1.0 (commit 39b162b, [runs/release_1_0.rst](runs/release_1_0.rst)) are
+rebuilt by `make signoff` in a checkout of their commits.
+
+The specification's locked limits now include revision C's
+(`signoff/descan_resampler_revc.limits.toml`), which the checkouts of
+releases 1.0, 1.1 and 1.2 lack. Their sign-off from their own commits
+therefore stops at its first check, `lock`, with SIGNOFF FAIL (run here on
+each commit with `--only lock`): at 00d5bce (release 1.2) the revision C
+limits file is missing, and at c4a4416 and 39b162b (releases 1.1 and 1.0)
+the bench and model files differ from the locked ones as well, since the
+lock took release 1.2's bench. No other check runs in those checkouts.
 
 ## Targets and results
 
@@ -89,87 +96,21 @@ interface in `func` mode.
 
 ## RTL freeze
 
-The RTL was frozen at commit 80a2cde. The one change after the freeze is
-release 1.2's saturating counters (commit 0e116ff), recorded with its
-reason in the specification's change record and made in metal on both
-revisions. The outline is fixed with the freeze: die 266.112 x 166.320 um (1.6:1), core
-259.416 x 162.000 um, from a starting utilization of 56.00% (synthesized
-cells with scan flops, 10,894.5 um2, plus macros, 12,640.0 um2, over the
-core). The specification's locked limits hold the die area, and
-`make check-floorplan` fails on any other die or core.
+The RTL was frozen at commit 80a2cde. Two changes followed, each recorded
+with its reason in the specification's change record: release 1.2's
+saturating counters (commit 0e116ff), made in metal on revisions A and B,
+and release 2.0's SRAM clock gating (commit d1b93e1), laid out as revision
+C. The outline is fixed with the freeze: die 266.112 x 166.320 um (1.6:1),
+core 259.416 x 162.000 um, from a starting utilization of 56.00% in
+revision A (synthesized cells with scan flops, 10,894.5 um2, plus macros,
+12,640.0 um2, over the core). Revision C takes the same die and core from
+fix B1's pin view (`signoff/revc/b1_pins.def`), and its own cells give a
+starting utilization of 56.12%. The specification's locked limits hold the
+die area, and the floorplan checks fail on any other die or core.
 
 ## What is closed and what is open
 
-Closed:
-
-- Release 1.2, the saturating counters: the specification's change record,
-  the register table of the interface document, the RTL (release 1.1's
-  register file kept as `rtl/release_1_1/apb_regs.v`), the SBY proof, which
-  also fails on release 1.1's wrapping counters, the model, and a
-  simulation test that loads each counter near the top and reads 0xFFFFFFFF
-  over APB on the RTL and on the routed netlists of A1 and B1.
-- The metal-only fixes A1 and B1 (`eco/counters.tcl`): both bases rebuilt
-  and equal to release 1.1's byte for byte, nets found by query, spares
-  taken from the nearest complete clusters, routing on M2 to M4 with every
-  other wire held, no cell added, moved or resized, the router's whole-die
-  DRC clean, eight masks changed (`runs/masks_a1.txt`), patched paths at
-  +22.5 ps setup and +93.7 ps hold or more, equivalence with the new RTL,
-  spare reports with the used spares (`runs/spares_a1.txt`), and hand-off
-  views with the LEF of each base byte for byte. Sign-off with a frozen
-  base passed on both (see above).
-- Releases 1.1 and 1.0, each signed off in full from a clean clone (see
-  their run records).
-- Revision A and revision B with every project check, as in release 1.1,
-  rebuilt unchanged in this release. The checks that count spares now
-  count a used spare as a functional cell, and each catches a planted
-  fault of a used spare. The self-test has 38 cases.
-- The lane path figures of the release 1.1 record now come from a
-  committed script (`make lane-paths`, `runs/lane_paths_rev_a.txt`).
-- The layout scripts keep to OpenROAD's commands and options; the layout
-  tool's own ones stand in hooks under `tools/` (`make check-commands`).
-
-Open, or passed with a known gap:
-
-- The sign-off bench catches 27 of its 30 mutants (the bar is 85%). The
-  other three change no port value that its runs read. Each is caught by a
-  project check that looks inside the design (`make survivors`), not by the
-  sign-off bench.
-- The sign-off command's equivalence rests 22 of 46,022 compare points on
-  random cycles in release 1.1; the project's own equivalence run proves
-  each routed netlist equal to its RTL in functional mode (`scan_en` and
-  `test_mode` held at 0), without glitches on clocks and resets. Release
-  1.1's netlist against the new RTL ends with no answer (exit 2, a
-  failure), not a counterexample, since the two differ only after 2^32
-  events.
-- Paths through the SRAMs, their power and IR drop rest on the SRAM's
-  typical view and are estimates. The sign-off DRC ran on 92 of the die's
-  windows, and most of the fixes' changed wiring lies outside them
-  (`runs/drc_windows_a1.txt`); the router's check of the whole die covers
-  it. Crossings were not searched in `shift` mode.
-- The fixes change M5 and V4 as well as the layers that they route on,
-  because the router routes a net that gains a pin anew within M2 to M4
-  and so removes one M5 segment of it. M1 is left out of the frozen
-  layers of the sign-off configurations, since the check counts each new
-  via's M1 enclosure as an M1 shape; the mask comparison shows M1
-  unchanged.
-- The spare flip-flops are not scan flops, and the scan checks hold a used
-  one to the scan rule, so a fix that adds a bit with one would fail
-  `make check-floorplan` and `make scan-shift`. After the fixes, every row
-  point lies within 29.3 um of a complete cluster, against a bound of
-  30 um on all clusters.
-- The Liberty models' clock-to-output arcs are scaled by the block's
-  derate after the layout tool writes them. The `shift` models differ from
-  the `func` models only at the reset inputs, so a `func` model in a
-  `shift` model's place is caught only by its library name. The `shift`
-  check's handling of `scan_en` at the clock gates was tried on a small
-  case only.
-- The port report times with the router's extraction, a few picoseconds
-  off sign-off's. `make check-commands` does not read options passed in a
-  list expanded with `{*}`. The picture scripts have no planted-fault test.
-- A clean-clone CI run of commit d691128 passed 36 of 36 steps in 58
-  minutes on 8 threads, beside the release run on the same machine; CI
-  aims at 30 minutes. The fixes and their checks add about 9 minutes, the
-  hand-off view checks take about 15 and the self-test about 12.
+CLOSED_OPEN
 
 ## Using the repository
 
@@ -181,17 +122,29 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 
 | Command | What it does |
 | --- | --- |
-| `make` | Synthesis, floorplan, power grid, placement with scan, clock tree, routing, fill and GDS of revision A, the revision B ECO, the hand-off views of both revisions in `build/handoff/rev_a` and `build/handoff/rev_b`, and the layout pictures under `runs/`. |
-| `make signoff` | From a clean checkout: both revisions with their views and project checks, the check of both against release 1.1's checksums, the fixes A1 and B1 with theirs, then the sign-off command on the configurations of A1 and B1. It fails unless both give SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
-| `make release` | The sign-off command's release bars on the configurations of A1 and B1, on the build that `make signoff` left. |
-| `make a1`, `b1`, `a1-views`, `b1-views` | The metal-only fixes of revisions A and B (`eco/counters.tcl`) and their hand-off views in `build/handoff/a1` and `build/handoff/b1`. `make base-check` compares the rebuilt bases with release 1.1. |
-| `make a1-masks`, `a1-fix-paths`, `a1-lef`, `a1-eq`, `a1-spare-report`, `a1-counter-sim`, and the same for `b1` | The changed masks, the patched paths' slack, the LEF against the base's, equivalence with the current RTL, the used spares and the counter test of each fix; `a1-check-targets`, `a1-check-clocks`, `a1-scan-shift`, `a1-port-report` and `a1-check-views` run the revision checks on it. |
-| `make test` | The test command of CI: the sign-off bench, the layout of revision A, its project checks, the self-test, the early run, equivalence, the reset, lane-count, discard, counter and slot-claim tests, and the revision B ECO with its equivalence, clock, target, port and view checks, and the spare reports and the lane path reports of both. `.ci/run` runs the same steps one by one, then both fixes with their equivalence, target, scan, counter, spare and mask checks. |
-| `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report`, `lane-paths` | The project's checks of revision A; the `revb-` targets run them on revision B. [doc/checks.rst](doc/checks.rst) says what each holds. |
-| `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `counter-proof`, `slot-claims` | The sign-off bench; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the proof of the saturating counters, which must also fail on release 1.1's wrapping ones; the slot-claim check on every bench run. |
-| `make selftest`, `make survivors` | Each project check on a copy of the build with one planted fault, which it must catch (38 cases); the three mutants that the sign-off bench leaves, each on a copy of the RTL. |
-| `make mask-diff`, `make gds-same` | The by-layer mask comparison of two GDS files, with their cells and placements, and their identity apart from the timestamps. [doc/checks.rst](doc/checks.rst) gives the variables and options. |
+| `make signoff` | From a clean checkout: revision C from synthesis with its views and project checks (fix B1 is built first, because the pin view check and the sign-off's frozen pins start from B1's routed DEF), the macro clock test on its routed netlist, the RTL's own tests, then the sign-off command on `signoff/descan_resampler_revc.toml` and the power breakdown of that run. It fails unless the command gives SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews revision C's rows of `runs/signoff.csv`. |
+| `make release` | The sign-off command's release bars on revision C, on the build that `make signoff` left. |
+| `make signoff-1.2`, `make release-1.2` | The same for release 1.2: revisions A and B, their check against release 1.1, fixes A1 and B1 and the command on both fixes' configurations. |
+| `make revc`, `revc-views` | Revision C's layout in `build/revc/` and its hand-off views in `build/handoff/rev_c/`. |
+| `make checks-rev-c` | Revision C's project checks: `revc-check-pin-view`, `revc-lef`, `revc-check-floorplan`, `revc-check-clocks`, `revc-check-targets`, `revc-check-slack`, `revc-scan-shift`, `revc-port-report`, `revc-check-views`, `revc-spare-report`, `revc-lane-paths`, `revc-eq`, `revc-counter-sim`, `revc-early` and `revc-selftest`. |
+| `make macro-clocks`, `node-table`, `bank-activity`, `power-breakdown` | The SRAM clock gates in every bench run and in reset, shift and capture (`NETLIST=` for a netlist, `revc-macro-clocks` on revision C's); the node table under colliding writes and reads; each macro's accesses in the workload; a sign-off run's power by unit and kind (`POWER_RUN=`). Each has a self-test target or planted faults of its own. |
+| `make test` | The test command of CI: the targets that `.ci/run` runs below. |
+| `make` | Revisions A and B with their views and pictures. `make a1`, `b1` and their `a1-`, `b1-` checks make and check the fixes of release 1.2. |
+| `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report`, `lane-paths` | The project's checks of revision A; the `revb-` and `revc-` targets run them on revisions B and C. [doc/checks.rst](doc/checks.rst) says what each holds. |
+| `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `counter-proof`, `slot-claims` | The sign-off bench on revision C's configuration; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the proof of the saturating counters, which must also fail on release 1.1's wrapping ones; the slot-claim check on every bench run. |
+| `make selftest`, `make survivors` | Each project check on a copy of revision A's build with one planted fault, which it must catch (38 cases, and 8 more for revision C in `revc-selftest`); the three mutants that the sign-off bench left in release 1.2, each on a copy of the RTL. |
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
+
+CI (`.ci/run`) runs, one step each: the sign-off command's lock, design,
+bench, coverage and mutant checks on revision C's configuration; revision
+C's layout and views, its project checks, scan shift, equivalence, early
+sign-off run, counter test, macro clock test on the routed netlist and
+self-test; the node table, macro clock and bank activity tests; then
+release 1.2's layouts: revision A with its checks, self-test, early run,
+equivalence and the RTL tests, the revision B ECO with its checks, and the
+fixes A1 and B1 with theirs. It runs no whole sign-off, and
+`power-breakdown-selftest`, which needs a sign-off run, runs in
+`make signoff` only.
 
 The design is flat, so there is one sign-off level and no flat-timing
 script across a hierarchy.
@@ -200,7 +153,7 @@ script across a hierarchy.
 
 - [doc/spec.rst](doc/spec.rst): architecture, sizes and margins, clocking, floorplan, power grid.
 - [doc/interface.rst](doc/interface.rst): ports, registers and behavior, enough to verify from.
-- [doc/integration.rst](doc/integration.rst): pins, budgets, clocks, power and views of both revisions and of the fixes A1 and B1.
+- [doc/integration.rst](doc/integration.rst): pins, budgets, clocks, power and views of revisions A, B and C and of the fixes A1 and B1.
 - [doc/units.rst](doc/units.rst): the units and the signals between them.
 - [doc/protocol.rst](doc/protocol.rst): the model-checked row-window protocol.
 - [doc/design_review.rst](doc/design_review.rst): the review table.
