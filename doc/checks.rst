@@ -199,6 +199,45 @@ minutes of the run. Not planted: a
 throughput fault for ``make lanes``'s frame_cycles limit, and a clock-path
 slew fault, since the constraints set no clock slew limit.
 
+Revision C
+----------
+
+Revision C runs the checks above through its ``revc-`` targets, with the
+rules that differ for it, and two checks of its own. ``make revc-selftest``
+plants eight faults in a copy of its build, and the release 2.0 run caught
+all eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Planted fault (self-test case)
+   * - ``make revc-check-pin-view`` (``scripts/pin_view.py``)
+     - The committed pin view ``signoff/revc/b1_pins.def`` equals a view
+       written afresh from fix B1's routed DEF: die, core rows and every pin
+     - The committed view changed (``revc_pin_view``)
+   * - ``make revc-lef`` (``scripts/lef_pins.py``)
+     - Revision C's LEF, from its MACRO line to its obstructions, equals
+       fix B1's byte for byte (417 pins); the obstructions are not compared
+     - A pin shape moved in the LEF (``revc_lef_pins``)
+   * - ``make revc-check-floorplan``
+     - As for revision A, with the die, core and every pin shape taken from
+       the pin view instead of the pin plan, and every unused spare flop on
+       a chain
+     - ``m_axis_tvalid`` moved (``revc_floorplan_pin_moved``); a spare flop
+       left off its chain (``revc_floorplan_spare_off_chain``)
+   * - ``make revc-check-targets``
+     - As for revision A, and each SRAM clock pin driven straight by a clock
+       gate of its own within 5 um, and every unused spare flop's scan input
+       on a chain
+     - A bank's clock pin taken off its gate (``revc_targets_macro_clock``);
+       a spare flop off its chain (``revc_targets_spare_off_chain``)
+   * - ``make revc-scan-shift``, ``make revc-spare-report``
+     - As for revision A, with the spare flops counted on the chains
+     - A spare flop off its chain (``revc_scan_spare_off_chain``,
+       ``revc_spares_off_chain``)
+
 Spare cells
 -----------
 

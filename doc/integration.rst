@@ -550,6 +550,18 @@ their drops add.
      - about 240 mA (*estimate*)
      - power / 0.7 V
 
+Revision C keeps the grid and the feed points. Its release 2.0 run
+(``runs/release_2_0.rst``) gave 119.51 mW on the workload at TT
+(*estimate*), of which 59.76 mW in the SRAMs (36.0 mW of it the 2.0 mW for
+each macro that the specification assumes), 16.27 mW in the clock tree and
+2.49 mW of leakage. Its worst static IR drop is 1.32% (9.2 mV), and the
+supply current about 171 mA a rail. The SRAMs' share depends on the
+workload: each bank's clock runs only in the cycles that read or write it
+(about 36% of the workload's cycles), so a workload that accesses the
+banks more often takes more power. With every bank clocked in every cycle
+the banks' clock pins alone would add 37 mW (3.63 mW a bank at 1.35 GHz,
+against 1.32 mW in this workload).
+
 Resets
 ------
 

@@ -160,6 +160,16 @@ record of each run is the ``.rst`` file named in the first column.
      - 0
      - 83,188
      - 12,974
+   * - `release_2_0 <release_2_0.rst>`_, revision C
+     - clean clone of commit 034b44d
+     - routed, GDS, whole sign-off and release bars
+     - +28.0 ps (sign-off)
+     - 0
+     - +9.2 ps (sign-off)
+     - 0
+     - 0
+     - 83,188
+     - 12,974
 
 Layout pictures
 ---------------

@@ -32,15 +32,27 @@ router's view of all wires is
 [runs/layout_rev_c_routing.png](runs/layout_rev_c_routing.png); revision
 A's and B's pictures are in [runs/README.rst](runs/README.rst).
 
-RELEASE_PARAGRAPH
+**This is release 2.0.** Revision C was signed off from a clean clone of
+commit 034b44d with an empty build folder. `make signoff
+SIGNOFF_ARGS=--record` built fix B1 (whose routed DEF its pin checks
+start from), built revision C from synthesis, ran its project checks and
+the RTL's tests, and gave SIGNOFF PASS on
+`signoff/descan_resampler_revc.toml` (29 checks passed), with 119.51 mW
+on the workload at TT against the goal of 135 mW (release 1.2's B1:
+166.98 mW), setup +28.0 ps at SS and hold +9.2 ps at FF. Its figures are
+recorded in `runs/signoff.csv` and the table below. Then `make release`
+ran the sign-off command with `--release`: SIGNOFF PASS (30 passed), the
+record check matching all 18 figures. Both took 85 minutes. The record is
+[runs/release_2_0.rst](runs/release_2_0.rst), and the power work is in
+[runs/power_rev_c.rst](runs/power_rev_c.rst).
 
 Release 1.2 (fixes A1 and B1, figures from commit d691128,
-[runs/release_1_2.rst](runs/release_1_2.rst)) stays buildable and signed
-off in this checkout: `make signoff-1.2` rebuilds revisions A and B, checks
-them against release 1.1's checksums, makes both fixes with their checks
-and runs the sign-off command on both fixes' configurations, which now read
+[runs/release_1_2.rst](runs/release_1_2.rst)) stays buildable in this
+checkout: `make signoff-1.2` rebuilds revisions A and B, checks them
+against release 1.1's checksums, makes both fixes with their checks and
+runs the sign-off command on both fixes' configurations, which now read
 release 1.2's sources through `rtl/release_1_2/design.json`, and
-`make release-1.2` runs the release bars on them. Release 1.1 (spare cells,
+`make release-1.2` runs the release bars on them. B1_CHECK Release 1.1 (spare cells,
 commit c4a4416, [runs/release_1_1.rst](runs/release_1_1.rst)) and release
 1.0 (commit 39b162b, [runs/release_1_0.rst](runs/release_1_0.rst)) are
 rebuilt by `make signoff` in a checkout of their commits.
@@ -56,42 +68,52 @@ lock took release 1.2's bench. No other check runs in those checkouts.
 
 ## Targets and results
 
-Both columns come from the release run of release 1.2 (`make signoff` in a
-clean clone of commit d691128, [runs/release_1_2.rst](runs/release_1_2.rst)):
-the sign-off reports of the configurations of A1 and B1 and the project's
-checks that `make signoff` ran on the same layouts. Setup is timed at SS
-and hold at FF unless the row says otherwise. Paths through the SRAMs, the
-IR drop and power rest on the SRAM's typical view and are estimates. A
-port row gives the worst setup slack at SS and hold slack at FF of that
-interface in `func` mode.
+The Revision C column comes from the release 2.0 run (`make signoff` in a
+clean clone of commit 034b44d, [runs/release_2_0.rst](runs/release_2_0.rst))
+and the Fix B1 column from the release 1.2 run (`make signoff` in a clean
+clone of commit d691128, [runs/release_1_2.rst](runs/release_1_2.rst)):
+the sign-off report of each configuration and the project's checks that
+each `make signoff` ran on the same layout. Setup is timed at SS and hold at
+FF unless the row says otherwise. Paths through the SRAMs, the IR drop and
+power rest on the SRAM's typical view and are estimates. A port row gives
+the worst setup slack at SS and hold slack at FF of that interface in
+`func` mode, with revision B's stream budgets in both columns. In revision
+C the SRAM clock pins, which the insertion and skew rows include, are
+reached at 298.4 to 310.6 ps at SS, and the spare flip-flops are scan flops
+on the chains.
 
-<!-- Written by scripts/results_table.py from the make signoff run of release 1.2 on commit d691128. -->
-| Target | Limit | Fix A1 | Fix B1 | Source |
+<!-- Written by scripts/results_table.py from the make signoff runs of release 1.2 (B1, commit d691128) and release 2.0 (revision C, commit 034b44d). -->
+| Target | Limit | Fix B1 (release 1.2) | Revision C | Source |
 | --- | --- | --- | --- | --- |
-| clk 1.35 GHz at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack >= 0 | +22.4 ps | +22.4 ps | sign-off |
-| Hold at FF (and SS, TT), 8 ps hold uncertainty | hold slack >= 0 | +6.7 ps | +6.7 ps | sign-off |
-| s_axis data in, setup / hold slack | input 296 ps (B: input 385 ps) | +174.2 / +19.9 ps | +85.2 / +19.9 ps | port report |
-| s_axis_tready out, setup / hold slack | output 296 ps | +188.5 / +56.1 ps | +188.5 / +56.1 ps | port report |
-| m_axis data out, setup / hold slack | output 296 ps (B: output 370 ps) | +102.9 / +29.7 ps | +40.7 / +45.9 ps | port report |
-| m_axis_tready in, setup / hold slack | input 296 ps | +69.9 / +33.2 ps | +48.3 / +48.4 ps | port report |
-| APB in, setup / hold slack | input 2.25 ns | +1940.7 / +23.6 ps | +1940.7 / +23.6 ps | port report |
-| APB out, setup / hold slack | output 2.25 ns | +2301.5 / +54.4 ps | +2301.5 / +54.4 ps | port report |
+| clk 1.35 GHz at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack >= 0 | +22.4 ps | +28.0 ps | sign-off |
+| Hold at FF (and SS, TT), 8 ps hold uncertainty | hold slack >= 0 | +6.7 ps | +9.2 ps | sign-off |
+| s_axis data in, setup / hold slack | input 296 ps (B: input 385 ps) | +85.2 / +19.9 ps | +74.9 / +14.0 ps | port report |
+| s_axis_tready out, setup / hold slack | output 296 ps | +188.5 / +56.1 ps | +211.4 / +52.3 ps | port report |
+| m_axis data out, setup / hold slack | output 296 ps (B: output 370 ps) | +40.7 / +45.9 ps | +87.3 / +41.6 ps | port report |
+| m_axis_tready in, setup / hold slack | input 296 ps | +48.3 / +48.4 ps | +76.8 / +32.6 ps | port report |
+| APB in, setup / hold slack | input 2.25 ns | +1940.7 / +23.6 ps | +1901.3 / +22.3 ps | port report |
+| APB out, setup / hold slack | output 2.25 ns | +2301.5 / +54.4 ps | +2277.6 / +63.1 ps | port report |
 | pclk 200 MHz, asynchronous | timed, crossings synchronized | pass | pass | sign-off slack, crossings |
-| clk insertion from the pin, every mode and corner | <= 380 ps | 289.2 ps | 289.0 ps | clock report |
-| clk skew, every mode and corner | <= 60 ps | 27.0 ps | 27.6 ps | clock report |
-| Scan shift mode at 100 MHz | setup and hold met | +5706.0 / +6.7 ps | +5706.0 / +6.7 ps | sign-off |
+| clk insertion from the pin, every mode and corner | <= 380 ps | 289.0 ps | 310.6 ps | clock report |
+| clk skew, every mode and corner | <= 60 ps | 27.6 ps | 31.6 ps | clock report |
+| Scan shift mode at 100 MHz | setup and hold met | +5706.0 / +6.7 ps | +5698.6 / +9.2 ps | sign-off |
 | Full scan | every flop but the reset synchronizers on a chain | 16 chains shift | 16 chains shift | scan shift |
-| Clock gating throughout | SRAM read registers gated | 263 gates, 81.5% of registers | 263 gates, 81.5% of registers | design targets |
-| SLVT share of cells | <= 25% | 9.72%, 9.61% with spares | 9.76%, 9.65% with spares | design targets |
-| Spare cells for metal-only fixes | complete clusters, every row point within 30 um | 14 used in 2 clusters, 111 of 113 clusters complete, within 29.3 um | 14 used in 2 clusters, 111 of 113 clusters complete, within 29.3 um | spare report |
-| Outline 1.6:1, 56% starting utilization, fixed at RTL freeze | 266.112 x 166.320 um | 266.112 x 166.320 um, 56.00% | 266.112 x 166.320 um | sign-off, floorplan check |
+| Clock gating throughout | SRAM read registers gated | 263 gates, 81.5% of registers | 314 gates, 89.5% of registers | design targets |
+| SLVT share of cells | <= 25% | 9.76%, 9.65% with spares | 8.65%, 8.58% with spares | design targets |
+| Spare cells for metal-only fixes | complete clusters, every row point within 30 um | 14 used in 2 clusters, 111 of 113 clusters complete, within 29.3 um | 113 clusters, 2,034 cells, within 27.8 um | spare report |
+| Outline 1.6:1, 56% starting utilization, fixed at RTL freeze | 266.112 x 166.320 um | 266.112 x 166.320 um, 56.00% | 266.112 x 166.320 um, 56.12% | sign-off, floorplan check |
 | Signal layers | M1 to M7 | M8 0 um, M9 0 um | M8 0 um, M9 0 um | sign-off |
-| Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 1.85% (estimate) | 1.86% (estimate) | sign-off |
+| Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 1.86% (estimate) | 1.32% (estimate) | sign-off |
 | Throughput, cycles a frame | <= 11,700 at 8 lanes, scaled by the lane count | 11019 at 6 lanes (limit 15,600), 8264 scaled to 8 | 11019 at 6 lanes (limit 15,600), 8264 scaled to 8 | sign-off bench |
-| Patched paths into the counters' clock gates, setup / hold | slack >= 0 | +22.5 / +93.7 ps | +22.5 / +93.7 ps | patched path report |
-| Base layers: cells added, moved or resized | none | 0 changed, 0 added | 0 changed, 0 added | fix, sign-off frozen |
-| Masks changed | fewest; cell layers, M1, M6 to M9 unchanged | M2, V1, V2, M3, V3, M4, V4, M5 | M2, V1, V2, M3, V3, M4, V4, M5 | mask comparison |
-| Frozen base layers, ports, pins, outline, clock tree, M6 to M9 | unchanged | pass | pass | sign-off frozen |
+| Power on the workload at TT, 1.35 GHz | <= 135 mW | 166.98 mW (estimate) | 119.51 mW (estimate) | sign-off power |
+| Power: SRAM macros, 2.0 mW each included |  | 104.14 mW | 59.76 mW | sign-off power |
+| Power: clock tree |  | 16.02 mW | 16.27 mW | sign-off power |
+| Power: registers |  | 25.31 mW | 22.49 mW | sign-off power |
+| Power: combinational logic |  | 21.52 mW | 21.00 mW | sign-off power |
+| Power: leakage |  | 2.49 mW | 2.49 mW | sign-off power |
+| Energy of the workload run |  | 4332 nJ in 25942 ns | 3100 nJ in 25942 ns | sign-off power |
+| Cells, placed standard-cell utilization | <= 150,000 | 79259, 60.4% | 83188, 61.3% | sign-off |
+| Frozen ports, pins, pin order and outline | fix B1's | n/a | pass | sign-off frozen |
 | Sign-off | SIGNOFF PASS | PASS | PASS | sign-off |
 
 ## RTL freeze
@@ -110,7 +132,87 @@ die area, and the floorplan checks fail on any other die or core.
 
 ## What is closed and what is open
 
-CLOSED_OPEN
+Closed:
+
+- Release 2.0, revision C. The power of fix B1 is broken down by unit and
+  kind by a committed script (`make power-breakdown`), and each SRAM's
+  share of accessed cycles comes from a simulation of the workload on the
+  RTL (`make bank-activity`): each bank is read or written in about 36% of
+  the workload's cycles and each node-table macro in 0.2%. The savings
+  expected before the change and measured after it are in
+  [runs/power_rev_c.rst](runs/power_rev_c.rst).
+- The RTL change: one clock gate per SRAM macro, enabled only by its
+  accesses, bank request registers that load only on an access and write
+  data only on a write, and a node table that holds its address and write
+  enable while idle. Release 1.2's copies of the three changed files are
+  kept in `rtl/release_1_2/`. The specification's change record, its
+  Memories and Clock gating sections and the units document say what the
+  gates do in operation, reset, scan shift and capture. The locked bench
+  passes all nine runs (frame cycles 11,019 at six lanes), the counter
+  proof, the protocol models (`make model`), the reset, lane, discard and
+  slot-claim tests pass, and `make macro-clocks` shows on the RTL and on
+  the routed netlist that every access has its clock edge and that idle
+  macros are neither clocked nor see their inputs change, failing on seven
+  planted RTL faults and two netlist faults. The change was read before
+  the layout against the cases of the review table (rows 16 to 19): one
+  Medium finding, a node write meeting a node read, led to
+  `make node-table`, and three Low ones to corrected text.
+- Revision C's layout from synthesis on fix B1's pins, pin order and
+  outline, with the macros in revision A's places (the reason is in the
+  specification's floorplan section), each SRAM clock gate an ICGx4 beside
+  its macro's clock pin as the last level of the tree, full scan with the
+  spare flip-flops as scan flops on the chains (339, the resettable spare
+  flop replaced by a third scan flop), and the spare plan kept (every row
+  point within 27.8 um of a complete cluster). Two implementation power
+  measures were judged with the power estimate and not kept: an LVT clock
+  tree (0.2% less power, 530 more hold buffers) and power recovery at
+  placement (nothing recovered); [runs/revc.rst](runs/revc.rst) has the
+  runs.
+- Revision C's project checks, its hand-off views with the LEF's outline
+  and pins equal to B1's byte for byte, and its sign-off (see above).
+
+Open, or passed with a known gap:
+
+- No further RTL change was made. The breakdown's other candidates (the
+  row writer's ungated registers, the lanes while their data is not
+  valid, the crossbar, the interpolator) are each expected to save under
+  1 mW ([runs/power_rev_c.rst](runs/power_rev_c.rst)), and the spare flops,
+  which are now on the scan chains, keep their clock.
+- The sign-off power counts no energy on the SRAMs' address and write data
+  pins, about 5.3 mW at B1's toggle rates, so the saving from holding an
+  idle macro's inputs does not show in the sign-off figure. Every power
+  figure rests on the SRAM's typical view and is an estimate, as are the
+  paths through the SRAMs and the IR drop.
+- The frozen check of revision C starts from fix B1's routed DEF rather
+  than from the committed pin view, because the check turns its start into
+  a netlist and stops on a DEF without cells. `make signoff` therefore
+  builds revisions A and B and fix B1 before it signs off revision C.
+- The slew at the SRAM clock pins (53.4 ps at SS, within the 60 ps that
+  sign-off holds register clock pins to) is printed by the clock report
+  but judged by no check, since sign-off judges register clock pins only
+  and the constraints set no clock slew limit.
+- The macro clock checks run without delays, cycle by cycle, so gate skew,
+  glitches and the gates' enable setup are left to timing analysis. The
+  bank activity was simulated in the four-state simulator, while sign-off
+  takes its activity from Verilator; the counts agree with the activity
+  that sign-off used for B1.
+- Revision C has 8,644 hold buffers, most of them on scan paths.
+- The node table's held address and write enable save fewer pin toggles
+  than their nine flip-flops cost (review row 19). They are kept because
+  an idle macro's inputs must hold.
+- Release 1.2's open items stand for fixes A1 and B1: M1 left out of their
+  frozen layers and the M5 and V4 segments that they remove, the
+  inconclusive equivalence of release 1.1's netlist against release 1.2's
+  RTL, and the DRC windows. Crossings were not searched in `shift` mode in
+  any revision. `make check-commands` does not read options passed in a
+  list expanded with `{*}`, and the picture scripts have no planted-fault
+  test.
+- A clean-clone CI run of commit 034b44d passed 47 of 47 steps in 81
+  minutes on 8 threads, beside the release run on the same machine,
+  within the 120 minutes set for this release but over the 30-minute aim.
+  Revision C's steps take about 30 minutes of it, the hand-off view
+  checks of all three layouts about 20 and the self-tests about 15.
+
 
 ## Using the repository
 
