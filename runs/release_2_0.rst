@@ -164,6 +164,21 @@ four survivors, each caught by a project check:
 Only the counter mutant is new. The locked bench cannot change, and none
 of these changes a value that its runs compare.
 
+Release 1.2 in this checkout
+----------------------------
+
+On the same build, after ``make synth-fix``, the sign-off command ran on
+fix B1's configuration, which now reads release 1.2's sources through
+``rtl/release_1_2/design.json``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS descan_resampler_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Fix A1 was not made in this build. ``make signoff-1.2`` as a whole, which
+makes and signs off both fixes, was not run.
+
 What failed or was not checked
 ------------------------------
 

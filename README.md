@@ -52,7 +52,14 @@ checkout: `make signoff-1.2` rebuilds revisions A and B, checks them
 against release 1.1's checksums, makes both fixes with their checks and
 runs the sign-off command on both fixes' configurations, which now read
 release 1.2's sources through `rtl/release_1_2/design.json`, and
-`make release-1.2` runs the release bars on them. B1_CHECK Release 1.1 (spare cells,
+`make release-1.2` runs the release bars on them. In the release 2.0 build, whose
+`make signoff` had rebuilt revisions A and B equal to release 1.1's
+checksums and made fix B1, a whole sign-off run of B1's configuration
+(`make synth-fix`, then the command alone) gave SIGNOFF PASS (30 passed),
+its record check matching release 1.2's 18 figures. Fix A1 was not made
+there; the CI run of commit 034b44d made both fixes and passed their
+equivalence, target, scan, counter, spare and mask checks, but
+`make signoff-1.2` as a whole has not been run in this checkout. Release 1.1 (spare cells,
 commit c4a4416, [runs/release_1_1.rst](runs/release_1_1.rst)) and release
 1.0 (commit 39b162b, [runs/release_1_0.rst](runs/release_1_0.rst)) are
 rebuilt by `make signoff` in a checkout of their commits.
@@ -150,7 +157,9 @@ Closed:
   gates do in operation, reset, scan shift and capture. The locked bench
   passes all nine runs (frame cycles 11,019 at six lanes), the counter
   proof, the protocol models (`make model`), the reset, lane, discard and
-  slot-claim tests pass, and `make macro-clocks` shows on the RTL and on
+  slot-claim tests pass, no register stage is added on any path (the
+  grant-and-retire loop still closes in one cycle and grant to output
+  register takes 9 cycles), and `make macro-clocks` shows on the RTL and on
   the routed netlist that every access has its clock edge and that idle
   macros are neither clocked nor see their inputs change, failing on seven
   planted RTL faults and two netlist faults. The change was read before
