@@ -188,8 +188,9 @@ Open, or passed with a known gap:
   1 mW ([runs/power_rev_c.rst](runs/power_rev_c.rst)), and the spare flops,
   which are now on the scan chains, keep their clock.
 - The sign-off power counts no energy on the SRAMs' address and write data
-  pins, about 5.3 mW at B1's toggle rates, so the saving from holding an
-  idle macro's inputs does not show in the sign-off figure. Every power
+  pins, about 5.3 mW at B1's toggle rates and 1.0 mW at revision C's, so
+  the saving from holding an idle macro's inputs does not show in the
+  sign-off figure. Every power
   figure rests on the SRAM's typical view and is an estimate, as are the
   paths through the SRAMs and the IR drop.
 - The frozen check of revision C starts from fix B1's routed DEF rather
@@ -205,6 +206,13 @@ Open, or passed with a known gap:
   bank activity was simulated in the four-state simulator, while sign-off
   takes its activity from Verilator; the counts agree with the activity
   that sign-off used for B1.
+- The sign-off bench catches 26 of its 30 mutants in revision C (the bar
+  is 85%). Each of the four survivors is caught by a project check, listed
+  in [runs/release_2_0.rst](runs/release_2_0.rst); the new one, a bit left
+  out of the conflict counter's full count, was caught by the counter
+  proof on a copy of the RTL run by hand, not by a committed case. The
+  sign-off command's RTL comparison rests 22 of 46,262 points on random
+  cycles, and its DRC ran on 92 of the die's 459 windows.
 - Revision C has 8,644 hold buffers, most of them on scan paths.
 - The node table's held address and write enable save fewer pin toggles
   than their nine flip-flops cost (review row 19). They are kept because
