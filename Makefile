@@ -15,7 +15,8 @@ SDC := constraints/func.sdc
 # Sources of each release. Revision C's are the current files. Release 1.2's saturating counters,
 # which the metal-only fixes implement, take the kept copies of the files that revision C changed,
 # and release 1.1's bases take its register file as well.
-REVC_RTL_FILES := $(sort $(wildcard rtl/*.v))
+REVD_RTL_FILES := $(sort $(wildcard rtl/*.v))
+REVC_RTL_FILES := $(REVD_RTL_FILES)
 FIX_RTL_FILES := $(foreach file,$(REVC_RTL_FILES),$(firstword $(wildcard rtl/release_1_2/$(notdir $(file))) $(file)))
 RTL_FILES := $(patsubst rtl/apb_regs.v,rtl/release_1_1/apb_regs.v,$(FIX_RTL_FILES))
 
@@ -871,3 +872,193 @@ revc-macro-clocks: $(REVC_DIR)/final/views.done
 checks-rev-c: revc revc-views revc-check-pin-view revc-lef revc-check-floorplan revc-check-clocks revc-check-targets \
               revc-check-slack revc-scan-shift revc-port-report revc-check-views revc-spare-report revc-lane-paths revc-eq \
               revc-counter-sim revc-early revc-selftest
+
+# Revision D
+# The 1.5 GHz respin of the current sources on fix B1's pins and outline, with revision D's
+# constraints (constraints/revd, made from revision A's by scripts/revd_sdc.tcl), in a build folder of
+# its own. FLOW_REVISION=d selects its settings in the flow (flow/config.tcl), so that no other
+# build changes.
+REVD_DIR := build/revd
+REVD_CONFIG := signoff/$(DESIGN)_revd.toml
+REVD_SYNTH_DIR := $(REVD_DIR)/synth
+REVD_SYNTH_NETLIST := $(REVD_SYNTH_DIR)/$(DESIGN).v
+REVD_SDC := constraints/revd/func.sdc
+REVD_PIN_VIEW := signoff/revc/b1_pins.def
+REVD_ENV := FLOW_REVISION=d NUM_CORES=$(THREADS) BUILD_DIR=$(REVD_DIR) DESIGN_NAME=$(DESIGN)
+REVD_PNR_ENV := $(REVD_ENV) SDC_FILE=$(REVD_SDC) SYNTH_NETLIST_FILES=$(REVD_SYNTH_NETLIST)
+
+# Fix B1's LEF, which revision D's pins must equal, as revision C's do. The pin view is revision C's.
+REVD_LEF_REFERENCE ?= $(B1_DIR)/final/$(DESIGN).lef
+
+# Revision D's constraints, made from revision A's
+constraints/revd/%.sdc: constraints/%.sdc scripts/revd_sdc.tcl FORCE
+	@tclsh scripts/revd_sdc.tcl $< $@
+
+.PHONY: revd revd-synth revd-views revd-lef revd-check-floorplan revd-check-clocks \
+        revd-check-targets revd-scan-shift revd-port-report revd-check-views revd-spare-report revd-lane-paths revd-eq \
+        revd-counter-sim revd-early revd-check-slack revd-picture revd-selftest revd-timing-record checks-rev-d
+
+# Synthesis of the current sources with revision D's constraints
+REVD_FLOW_COMMON := flow/config.tcl flow/setup.tcl $(REVD_SDC) $(PNR_HOOK_FILES)
+$(eval $(call stamp,revd_synth,$(REVD_RTL_FILES) tools/synth.tcl $(REVD_SDC),,LANES=$(LANES)))
+$(eval $(call stamp,revd_floorplan,$(REVD_FLOW_COMMON) $(REVD_PIN_VIEW) flow/floorplan.tcl flow/scan.tcl,build/stamps/revd_synth.sha,))
+$(eval $(call stamp,revd_pdn,$(REVD_FLOW_COMMON) flow/pdn.tcl,build/stamps/revd_floorplan.sha,))
+$(eval $(call stamp,revd_place,$(REVD_FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl,build/stamps/revd_pdn.sha,))
+$(eval $(call stamp,revd_cts,$(REVD_FLOW_COMMON) flow/cts.tcl flow/spares.tcl,build/stamps/revd_place.sha,))
+$(eval $(call stamp,revd_route,$(REVD_FLOW_COMMON) flow/route.tcl,build/stamps/revd_cts.sha,))
+$(eval $(call stamp,revd_final,$(REVD_FLOW_COMMON) flow/finish.tcl,build/stamps/revd_route.sha,))
+$(eval $(call stamp,revd_views,$(REVD_FLOW_COMMON) constraints/revd/shift.sdc flow/views.tcl,build/stamps/revd_final.sha,))
+
+revd-synth: $(REVD_SYNTH_NETLIST)
+$(REVD_SYNTH_NETLIST): FUNC_SDC := $(REVD_SDC)
+$(eval $(call synthesize,$(REVD_SYNTH_DIR),$(REVD_RTL_FILES),build/stamps/revd_synth.sha))
+
+# Layout stage in a build folder of its own: $(1) folder, $(2) stage, $(3) the database that it
+# starts from, $(4) script, $(5) environment, $(6) name of the build
+define folder_stage
+$(1)/$(2)/$(DESIGN).odb: build/stamps/$(6)_$(2).sha $(3)
+	@mkdir -p $(1)/$(2) $(1)/logs
+	@echo "$(6)-$(2): running, log in $(1)/logs/$(2).log"
+	@$(5) $(PNR) flow/$(4).tcl > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; echo "$(6)-$(2): failed"; exit 1; }
+	@test -s $(1)/$(2)/$(DESIGN).odb || { echo "$(6)-$(2): no database written"; exit 1; }
+	@tail -4 $(1)/logs/$(2).log
+$(6)-$(2): $(1)/$(2)/$(DESIGN).odb
+endef
+$(eval $(call folder_stage,$(REVD_DIR),floorplan,$(REVD_SYNTH_NETLIST),floorplan,$(REVD_PNR_ENV),revd))
+$(eval $(call folder_stage,$(REVD_DIR),pdn,$(REVD_DIR)/floorplan/$(DESIGN).odb,pdn,$(REVD_PNR_ENV),revd))
+$(eval $(call folder_stage,$(REVD_DIR),place,$(REVD_DIR)/pdn/$(DESIGN).odb,place,$(REVD_PNR_ENV),revd))
+$(eval $(call folder_stage,$(REVD_DIR),cts,$(REVD_DIR)/place/$(DESIGN).odb,cts,$(REVD_PNR_ENV),revd))
+$(eval $(call folder_stage,$(REVD_DIR),route,$(REVD_DIR)/cts/$(DESIGN).odb,route,$(REVD_PNR_ENV),revd))
+$(eval $(call folder_stage,$(REVD_DIR),final,$(REVD_DIR)/route/$(DESIGN).odb,finish,$(REVD_PNR_ENV),revd))
+
+revd: $(REVD_DIR)/final/$(DESIGN).odb
+
+# Hand-off views of revision D
+revd-views: $(REVD_DIR)/final/views.done
+$(eval $(call handoff_views,$(REVD_DIR),constraints/revd,build/stamps/revd_views.sha,build/handoff/rev_d,revd-views))
+
+# The pins and outline of the LEF must be fix B1's byte for byte; the obstructions follow the
+# routing and are not compared
+revd-lef: $(REVD_DIR)/final/views.done $(REVD_LEF_REFERENCE)
+	@echo "revd-lef: the LEF's outline and pins against fix B1's"
+	python3 scripts/lef_pins.py $(REVD_LEF_REFERENCE) $(REVD_DIR)/final/$(DESIGN).lef
+
+revd-check-views: $(REVD_DIR)/final/views.done
+	@echo "revd-check-views: LEF pins and the func and shift models of revision D's hand-off"
+	$(PYTHON_CHECK) scripts/check_views.py --rev b --build $(REVD_DIR) --handoff build/handoff/rev_d --sdc-dir constraints/revd
+
+# Project checks on the revision D layout
+revd-check-floorplan: $(REVD_DIR)/place/$(DESIGN).odb
+	@echo "revd-check-floorplan: outline, macros, pins, layers and chains"
+	FLOW_REVISION=d BUILD_DIR=$(REVD_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+revd-check-clocks: $(REVD_DIR)/final/views.done
+	@echo "revd-check-clocks: insertion, skew and slew at every corner and mode"
+	BUILD_DIR=$(REVD_DIR) CLOCK_REPORT_SDC_DIR=constraints/revd CLOCK_REPORT_SLEW_LIMIT=required $(PNR) scripts/clock_report.tcl
+
+revd-check-targets: $(REVD_DIR)/final/$(DESIGN).odb
+	@echo "revd-check-targets: SLVT share and clock gating"
+	FLOW_REVISION=d BUILD_DIR=$(REVD_DIR) TARGETS_SDC=$(REVD_SDC) $(PNR) scripts/design_targets.tcl
+
+revd-check-slack: $(REVD_DIR)/final/$(DESIGN).odb
+	@echo "revd-check-slack: routed slack and router violations against signoff/pending"
+	scripts/check_slack.sh $(REVD_DIR)/logs/route.log signoff/pending $(DESIGN)_revd
+
+revd-scan-shift: $(REVD_DIR)/final/views.done
+	@echo "revd-scan-shift: shift through all 16 chains of the revision D netlist"
+	FLOW_REVISION=d SCAN_SIM="$(SCAN_SIM)" STITCH_LOG=$(REVD_DIR)/logs/place.log NETLIST=$(REVD_DIR)/final/$(DESIGN).v \
+	    OUT_DIR=$(REVD_DIR)/scan tests/scan/run.sh
+
+revd-port-report: $(REVD_DIR)/final/$(DESIGN).odb
+	@for mode in func shift; do \
+	    echo "revd-port-report: $$mode mode"; \
+	    $(REVD_ENV) SDC_FILE=constraints/revd/$$mode.sdc $(PNR) scripts/port_report.tcl > $(REVD_DIR)/logs/ports_$$mode.log 2>&1 \
+	        || { tail -20 $(REVD_DIR)/logs/ports_$$mode.log; exit 1; }; \
+	    grep "^Port report" $(REVD_DIR)/logs/ports_$$mode.log; \
+	done
+
+revd-spare-report: $(REVD_DIR)/final/$(DESIGN).odb
+	@echo "revd-spare-report: spare clusters of revision D's routed layout"
+	@FLOW_REVISION=d BUILD_DIR=$(REVD_DIR) SPARE_REPORT_SDC=$(REVD_SDC) SPARE_REPORT=$(REVD_DIR)/final/spares.txt \
+	    $(PNR) scripts/spare_report.tcl > $(REVD_DIR)/logs/spares.log 2>&1 \
+	    || { grep "^Spare report" $(REVD_DIR)/logs/spares.log; tail -5 $(REVD_DIR)/logs/spares.log; exit 1; }
+	@grep "^Spare report" $(REVD_DIR)/logs/spares.log
+	@{ echo "$(call SPARE_NOTE,revd-spare-report,D)"; echo; cat $(REVD_DIR)/final/spares.txt; } > runs/spares_rev_d.txt
+
+revd-lane-paths: $(REVD_DIR)/final/$(DESIGN).spef
+	@echo "revd-lane-paths: lane setup paths of revision D's routed layout at SS"
+	@BUILD_DIR=$(REVD_DIR) LANE_PATHS_SDC=$(REVD_SDC) LANE_PATHS_REPORT=$(REVD_DIR)/final/lane_paths.txt \
+	    $(PNR) scripts/lane_paths.tcl > $(REVD_DIR)/logs/lane_paths.log 2>&1 \
+	    || { grep -E "^(Lane paths|Error)" $(REVD_DIR)/logs/lane_paths.log; exit 1; }
+	@grep "^Lane paths" $(REVD_DIR)/logs/lane_paths.log
+	@{ echo "$(call LANE_NOTE,revd-lane-paths,D)"; echo; cat $(REVD_DIR)/final/lane_paths.txt; } > runs/lane_paths_rev_d.txt
+
+# Equivalence of the routed netlist with the current sources, and counter saturation on it
+revd-eq: $(REVD_DIR)/final/views.done $(REVD_SYNTH_NETLIST)
+	$(MAKE) eq RTL_FILES="$(REVD_RTL_FILES)" EQ_NETLIST=$(REVD_DIR)/final/$(DESIGN).v EQ_STAGES=$(REVD_SYNTH_DIR)/stages \
+	    EQ_DIR=$(REVD_DIR)/eq
+
+revd-counter-sim: $(REVD_DIR)/final/views.done
+	$(MAKE) counter-sim NETLIST=$(REVD_DIR)/final/$(DESIGN).v COUNTER_SIM_DIR=$(REVD_DIR)/counters_sim
+
+# Sign-off command: constraints and taps on the placed DEF
+revd-early: $(REVD_DIR)/place/$(DESIGN).odb
+	@echo "revd-early: constraints and taps on the placed DEF"
+	signoff run $(REVD_CONFIG) --early $(REVD_DIR)/place/$(DESIGN).def
+
+# Power estimate of a revision D stage at TT, with the workload's activity from a sign-off power run
+# (signoff run ... --only power --out build/signoff/revd_power), to judge a power measure before routing
+POWER_STAGE ?= cts
+POWER_ACTIVITY ?= build/signoff/revd_power/activity/activity.tcl
+.PHONY: revd-power-estimate
+revd-power-estimate: $(REVD_DIR)/$(POWER_STAGE)/$(DESIGN).odb
+	@echo "revd-power-estimate: stage $(POWER_STAGE), activity from $(POWER_ACTIVITY)"
+	FLOW_REVISION=d BUILD_DIR=$(REVD_DIR) POWER_STAGE=$(POWER_STAGE) POWER_SDC=$(REVD_SDC) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    openroad -no_splash -exit scripts/power_estimate.tcl
+
+revd-picture: $(REVD_DIR)/final/$(DESIGN).odb
+	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen BUILD_DIR=$(REVD_DIR) openroad -no_splash -exit flow/image.tcl
+	convert $(REVD_DIR)/final/$(DESIGN).png -resize 800x -colors 128 runs/layout_rev_d_routing.png
+	$(PICTURE) -rd def_file=$(REVD_DIR)/final/$(DESIGN).def -rd list_file=$(REVD_DIR)/final/$(DESIGN)_picture.txt \
+	    -rd title="$(DESIGN), revision D, routed" -rd image=runs/layout_rev_d.png
+
+# The checks that treat revision D's spares, SRAM clock gates and pins apart, each on a faulty copy
+# of its build
+REVD_SELFTEST_CASES := revd_scan_spare_off_chain revd_floorplan_spare_off_chain revd_spares_off_chain \
+                       revd_targets_spare_off_chain revd_targets_macro_clock revd_floorplan_pin_moved revd_lef_pins revd_pin_view
+
+revd-selftest: $(REVD_DIR)/final/views.done
+	@echo "revd-selftest: the revision D checks on faulty copies of its build"
+	PNR="$(PNR)" OPENROAD="openroad -no_splash -exit" SCAN_SIM="$(SCAN_SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
+	    BENCH_SIM="$(BENCH_SIM)" BUILD_DIR=$(REVD_DIR) OUT_DIR=$(REVD_DIR)/selftest CASES="$(REVD_SELFTEST_CASES)" \
+	    tests/selftest/run.sh
+
+# Macro clocks and held inputs on revision D's routed netlist
+revd-macro-clocks: $(REVD_DIR)/final/views.done
+	$(MAKE) macro-clocks NETLIST=$(REVD_DIR)/final/$(DESIGN).v MACRO_CLOCKS_DIR=$(REVD_DIR)/macro_clocks
+
+checks-rev-d: revd revd-views revc-check-pin-view revd-lef revd-check-floorplan revd-check-clocks revd-check-targets \
+              revd-check-slack revd-scan-shift revd-port-report revd-check-views revd-spare-report revd-lane-paths revd-eq \
+              revd-counter-sim revd-early revd-selftest
+
+# Timing record: the failing endpoints of a routed layout at revision D's constraints, by unit and
+# path class, setup at SS and hold at FF in both modes. revc-timing-record times revision C's
+# routed layout, before any change for revision D; revd-timing-record times revision D's.
+.PHONY: revc-timing-record
+revc-timing-record: $(REVC_DIR)/final/views.done constraints/revd/func.sdc constraints/revd/shift.sdc
+	@echo "revc-timing-record: revision C's routed layout at revision D's constraints"
+	@BUILD_DIR=$(REVC_DIR) RECORD_SDC_DIR=constraints/revd RECORD_REPORT=$(REVC_DIR)/final/timing_record_revd.txt \
+	    $(PNR) scripts/timing_record.tcl > $(REVC_DIR)/logs/timing_record_revd.log 2>&1 \
+	    || { grep -E "^(Timing record|Error)" $(REVC_DIR)/logs/timing_record_revd.log; exit 1; }
+	@grep "^Timing record" $(REVC_DIR)/logs/timing_record_revd.log
+	@{ echo "Generated by make revc-timing-record (scripts/timing_record.tcl); do not edit."; echo; \
+	   cat $(REVC_DIR)/final/timing_record_revd.txt; } > runs/timing_rev_c_at_revd.txt
+
+revd-timing-record: $(REVD_DIR)/final/views.done constraints/revd/func.sdc constraints/revd/shift.sdc
+	@echo "revd-timing-record: revision D's routed layout at its constraints"
+	@BUILD_DIR=$(REVD_DIR) RECORD_SDC_DIR=constraints/revd RECORD_REPORT=$(REVD_DIR)/final/timing_record.txt \
+	    $(PNR) scripts/timing_record.tcl > $(REVD_DIR)/logs/timing_record.log 2>&1 \
+	    || { grep -E "^(Timing record|Error)" $(REVD_DIR)/logs/timing_record.log; exit 1; }
+	@grep "^Timing record" $(REVD_DIR)/logs/timing_record.log
+	@{ echo "Generated by make revd-timing-record (scripts/timing_record.tcl); do not edit."; echo; \
+	   cat $(REVD_DIR)/final/timing_record.txt; } > runs/timing_rev_d.txt

@@ -2,11 +2,14 @@
 
 # Revision
 # FLOW_REVISION=c builds revision C, the full-layer respin on fix B1's pins and outline, with
-# the settings at the end of this file. Every other build leaves it unset.
+# the settings at the end of this file, and FLOW_REVISION=d revision D, the 1.5 GHz respin on the
+# same pins, with revision C's settings and its own after them. Every other build leaves it unset.
 set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "a"}]
-if {$revision ni {a c}} {
-  error "FLOW_REVISION is $revision, not c"
+if {$revision ni {a c d}} {
+  error "FLOW_REVISION is $revision, not c or d"
 }
+# Revisions C and D are respins on fix B1's pins and outline
+set respin [expr {$revision in {c d}}]
 
 # Platform
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
@@ -85,7 +88,7 @@ set spares_on_chains 0
 # ICGx4, whose clock input loads the tree no more. The spare flops are scan flops on the chains,
 # so that a metal-only fix can add a register without breaking full scan. ASAP7 has no scan flop
 # with an asynchronous set or reset, so a third SDFHx1 takes the place of DFFASRHQNx1.
-if {$revision eq "c"} {
+if {$respin} {
   set pin_view [file join [file dirname [file dirname [file normalize [info script]]]] signoff revc b1_pins.def]
   set output_edge north
   set macro_gate_cell ICGx4_ASAP7_75t_SL

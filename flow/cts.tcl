@@ -44,7 +44,7 @@ proc clock_buffer {name master_name x y input output} {
 # each SRAM's own clock gate, which hangs on the tree as a sink
 spare_hold 0
 set macro_gates {}
-if {$revision eq "c"} {
+if {$respin} {
   foreach gate [dict values [macro_clock_gates]] {
     $gate setDoNotTouch 0
     dict set macro_gates $gate 1

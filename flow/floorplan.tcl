@@ -36,7 +36,7 @@ puts [format "Floorplan: cells %.1f um2 with scan flops, macros %.1f um2" [expr 
 # Take the outline from fix B1's pin view in revision C
 # The view also holds the supply pins, which the reader skips with a warning, because the power
 # grid makes them.
-if {$revision eq "c"} {
+if {$respin} {
   read_def -floorplan_initialize $pin_view
   source $platform_dir/openRoad/make_tracks.tcl
   set track_pitch [[$tech findLayer $pin_layer_hor] getPitch]
@@ -228,7 +228,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $min_row_gap
 
 # Place the pins along the data flow, except in revision C, whose pins came with the outline
-if {$revision ne "c"} {
+if {!$respin} {
   # Place the pins along the data flow
   proc bus {name width} {
     set bits {}
@@ -305,7 +305,7 @@ if {$revision ne "c"} {
 # settings name, since every functional clock gate is SLVT, and is fixed in place. Its clock net
 # is kept from buffering here, the cell itself from sizing once placement has rewired its scan
 # enable.
-if {$revision eq "c"} {
+if {$respin} {
   set farthest 0
   set taken {}
   foreach inst [$block getInsts] {

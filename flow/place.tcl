@@ -20,7 +20,7 @@ scan_stitch
 scan_enable_tree
 
 # Keep each SRAM's clock gate from sizing in revision C, now that its scan enable is on the tree
-if {$revision eq "c"} {
+if {$respin} {
   foreach gate [dict values [macro_clock_gates]] {
     $gate setDoNotTouch 1
   }

@@ -9,7 +9,8 @@ set layout [expr {[info exists ::env(CLOCK_REPORT_DEF)] ? $::env(CLOCK_REPORT_DE
 set parasitics [expr {[info exists ::env(CLOCK_REPORT_SPEF)] ? $::env(CLOCK_REPORT_SPEF) : "$build_dir/final/$design.spef"}]
 set sdc_dir [expr {[info exists ::env(CLOCK_REPORT_SDC_DIR)] ? $::env(CLOCK_REPORT_SDC_DIR) : "$project/constraints"}]
 
-# Limits of the specification, in ps
+# Limits of the specification, in ps. The clock-path transition limit comes from the constraints
+# (set_max_transition -clock_path); with CLOCK_REPORT_SLEW_LIMIT=required a clock without one fails.
 set max_insertion 380.0
 set max_skew 60.0
 
@@ -166,6 +167,9 @@ foreach clock [all_clocks] {
   set worst_pin ""
   set over 0
   set limit [expr {[dict exists $limits $name] ? [dict get $limits $name] : ""}]
+  if {$limit eq "" && [info exists ::env(CLOCK_REPORT_SLEW_LIMIT)] && $::env(CLOCK_REPORT_SLEW_LIMIT) eq "required"} {
+    lappend failures "$name has no clock-path transition limit in the constraints"
+  }
   foreach pin $pins {
     set slew [get_property $pin slew_max]
     if {$slew > $worst_slew} {

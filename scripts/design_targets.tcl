@@ -291,7 +291,7 @@ dict for {memory gate_names} $capture_gates {
 # standing beside the pin, in revision C
 set macro_gate_limit 5.0
 set macro_gates 0
-if {$revision eq "c"} {
+if {$respin} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set owners {}
   foreach memory [get_cells -quiet -filter "is_memory || is_macro" *] {
