@@ -1024,13 +1024,14 @@ revd-picture: $(REVD_DIR)/final/$(DESIGN).odb
 
 # The checks that treat revision D's spares, SRAM clock gates and pins apart, each on a faulty copy
 # of its build
-REVD_SELFTEST_CASES := revd_scan_spare_off_chain revd_floorplan_spare_off_chain revd_spares_off_chain \
-                       revd_targets_spare_off_chain revd_targets_macro_clock revd_floorplan_pin_moved revd_lef_pins revd_pin_view
+REVD_SELFTEST_CASES := revc_scan_spare_off_chain revc_floorplan_spare_off_chain revc_spares_off_chain \
+                       revc_targets_spare_off_chain revc_targets_macro_clock revc_floorplan_pin_moved revc_lef_pins \
+                       revd_clocks_slew revd_clocks_no_limit
 
 revd-selftest: $(REVD_DIR)/final/views.done
 	@echo "revd-selftest: the revision D checks on faulty copies of its build"
 	PNR="$(PNR)" OPENROAD="openroad -no_splash -exit" SCAN_SIM="$(SCAN_SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
-	    BENCH_SIM="$(BENCH_SIM)" BUILD_DIR=$(REVD_DIR) OUT_DIR=$(REVD_DIR)/selftest CASES="$(REVD_SELFTEST_CASES)" \
+	    BENCH_SIM="$(BENCH_SIM)" FLOW_REVISION=d RESPIN_SDC_DIR=$(CURDIR)/constraints/revd BUILD_DIR=$(REVD_DIR) OUT_DIR=$(REVD_DIR)/selftest CASES="$(REVD_SELFTEST_CASES)" \
 	    tests/selftest/run.sh
 
 # Macro clocks and held inputs on revision D's routed netlist

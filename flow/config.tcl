@@ -106,3 +106,11 @@ if {$respin} {
     icg   ICGx2_ASAP7_75t_SL      1
   }
 }
+
+# Revision D
+# At the 0.6666 ns clock every pin of the trees keeps to a 60 ps transition at SS. An ICGx4 gave
+# the SRAM clock pin 71 ps there, so each SRAM's gate is an ICGx8DC, whose clock input adds
+# 3.7 fF to the tree.
+if {$revision eq "d"} {
+  set macro_gate_cell ICGx8DC_ASAP7_75t_SL
+}

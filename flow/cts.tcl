@@ -70,26 +70,48 @@ foreach iterm [$clk_net getITerms] {
   $iterm connect $tree_net
 }
 set drive [clock_buffer clk_trunk_drive $trunk_cell $drive_x $drive_y $clk_net $trunk_net]
+set trunk_nets clk_trunk
+set trunk_cells [list $drive]
+
+# Repeat the trunk halfway in revision D
+# The trunk alone gave the root's input 86 ps of slew at SS, over the 60 ps clock-path limit.
+if {$revision eq "d"} {
+  set far_net [odb::dbNet_create $block clk_trunk_far]
+  set half [expr {(abs($center_x - $drive_x) + abs($center_y - $drive_y)) / 2}]
+  set rise [expr {abs($center_y - $drive_y)}]
+  if {$half <= $rise} {
+    set repeat_x $drive_x
+    set repeat_y [expr {$drive_y + $half}]
+  } else {
+    set repeat_x [expr {$drive_x + ($center_x > $drive_x ? 1 : -1) * ($half - $rise)}]
+    set repeat_y $center_y
+  }
+  lappend trunk_cells [clock_buffer clk_trunk_repeat $trunk_cell $repeat_x $repeat_y $trunk_net $far_net]
+  lappend trunk_nets clk_trunk_far
+  set trunk_net $far_net
+}
 set root [clock_buffer clk_root $trunk_cell $center_x $center_y $trunk_net $tree_net]
+lappend trunk_cells $root
 puts [format "Clock tree: trunk from the clk pin at (%.1f, %.1f) to the root at (%.1f, %.1f), %d sinks" \
   [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}] \
   [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}] [expr {[$tree_net getITermCount] - 1}]]
 
 # Keep the trunk on M6 and M7 under its rule
-assign_ndr -ndr clock_trunk -net clk_trunk
-set trunk_net clk_trunk
 set trunk_layers M6-M7
-source_hook TRUNK_LAYERS_HOOK
+foreach trunk_net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $trunk_net
+  source_hook TRUNK_LAYERS_HOOK
+}
 
 # Legalize the trunk cells and hold them where they stand
 detailed_placement
-foreach inst [list $drive $root] {
+foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "Clock tree: %s at (%.1f, %.1f)" [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
-set_dont_touch {clk_trunk_drive clk_root}
-set_dont_touch clk_trunk
+set_dont_touch [lmap inst $trunk_cells {$inst getName}]
+set_dont_touch $trunk_nets
 
 # Collect the clock gates' outputs, which need trees of their own below the trunk
 # The spare clock gates clock nothing and are left as they stand. In revision C each SRAM's own

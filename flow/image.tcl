@@ -82,13 +82,13 @@ foreach port {clk pclk} {
         foreach output [[$iterm getInst] getITerms] {
           set output_net [$output getNet]
           if {[$output isOutputSignal] && $output_net ne "NULL" &&
-              ([$output_net getSigType] eq "CLOCK" || [$output_net getName] eq "clk_trunk")} {
+              ([$output_net getSigType] eq "CLOCK" || [string match clk_trunk* [$output_net getName]])} {
             set kind tree
             lappend next $output_net
           }
         }
       }
-      if {[$net getName] eq "clk_trunk"} {
+      if {[string match clk_trunk* [$net getName]]} {
         set kind trunk
       }
       dict incr counts $kind

@@ -166,6 +166,7 @@ foreach clock [all_clocks] {
   set worst_slew 0.0
   set worst_pin ""
   set over 0
+  set over_pins {}
   set limit [expr {[dict exists $limits $name] ? [dict get $limits $name] : ""}]
   if {$limit eq "" && [info exists ::env(CLOCK_REPORT_SLEW_LIMIT)] && $::env(CLOCK_REPORT_SLEW_LIMIT) eq "required"} {
     lappend failures "$name has no clock-path transition limit in the constraints"
@@ -178,6 +179,7 @@ foreach clock [all_clocks] {
     }
     if {$limit ne "" && $slew > $limit} {
       incr over
+      lappend over_pins [list $slew [get_full_name $pin]]
     }
   }
 
@@ -197,6 +199,9 @@ foreach clock [all_clocks] {
   }
   if {$skew > $max_skew} {
     lappend failures [format "%s skew %.1f ps" $name $skew]
+  }
+  foreach one [lrange [lsort -real -decreasing -index 0 $over_pins] 0 9] {
+    puts [format "Clock report: %s %s %s: slew %.1f ps at %s, over the limit" $mode $corner $name {*}$one]
   }
   if {$over} {
     lappend failures [format "%s slew over %s ps at %d pins, worst %.1f ps at %s" $name $limit $over $worst_slew $worst_pin]

@@ -12,8 +12,12 @@
 # OUT_DIR the faulty copies, HANDOFF_DIR revision A's hand-off views. CASES
 # selects cases by name. The cases on a copy of the RTL need no layout. The
 # cases named revc_* take revision C's build as BUILD_DIR and are left out of
-# the default list.
+# the default list. They also run on revision D's build with FLOW_REVISION=d and
+# RESPIN_SDC_DIR naming its constraints, with the revd_* cases, which need a
+# clock-path transition limit in those constraints.
 set -u
+respin=${FLOW_REVISION:-c}
+respin_sdc=${RESPIN_SDC_DIR:-$root/constraints/revb}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/selftest
 build=$(cd "${BUILD_DIR:-$root/build}" && pwd)
@@ -257,35 +261,35 @@ for case in $cases; do
         OUT_DIR="$out/spare_used_scan" STITCH_LOG="$build/logs/place.log" "$root/tests/scan/run.sh" ;;
     revc_scan_spare_off_chain)
       fault spare_off_chain_netlist "$build/final/$design.v" "$out/spare_off_chain.v" || { miss $case "no faulty netlist"; continue; }
-      expect $case "ERROR unused spare flop spare_c[0-9]*_dff_[0-9]* is on no chain" env FLOW_REVISION=c SCAN_SIM="$SCAN_SIM" \
+      expect $case "ERROR unused spare flop spare_c[0-9]*_dff_[0-9]* is on no chain" env FLOW_REVISION=$respin SCAN_SIM="$SCAN_SIM" \
         NETLIST="$out/spare_off_chain.v" OUT_DIR="$out/spare_off_chain_scan" STITCH_LOG="$build/logs/place.log" "$root/tests/scan/run.sh" ;;
     revc_floorplan_spare_off_chain)
       mkdir -p "$out/spare_off_chain/place"
       ln -sfn "$build/floorplan" "$out/spare_off_chain/floorplan"
       fault spare_off_chain "$build/place/$design.def" "$out/spare_off_chain/place/$design.def" || { miss $case "no faulty DEF"; continue; }
       expect $case "FAIL  every unused spare flop is on a chain" \
-        env FLOW_REVISION=c BUILD_DIR="$out/spare_off_chain" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
+        env FLOW_REVISION=$respin BUILD_DIR="$out/spare_off_chain" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
     revc_spares_off_chain)
       fault spare_off_chain "$build/final/$design.def" "$out/spare_off_chain.def" || { miss $case "no faulty DEF"; continue; }
       expect $case "FAIL spare scan pins off the chains: 1, such as spare_c[0-9]*_dff_[0-9]*/SI" \
-        env FLOW_REVISION=c BUILD_DIR="$build" SPARE_REPORT_DEF="$out/spare_off_chain.def" SPARE_REPORT="$out/spare_off_chain.txt" \
-        SPARE_REPORT_SDC="$root/constraints/revb/func.sdc" $PNR "$root/scripts/spare_report.tcl" ;;
+        env FLOW_REVISION=$respin BUILD_DIR="$build" SPARE_REPORT_DEF="$out/spare_off_chain.def" SPARE_REPORT="$out/spare_off_chain.txt" \
+        SPARE_REPORT_SDC="$respin_sdc/func.sdc" $PNR "$root/scripts/spare_report.tcl" ;;
     revc_targets_spare_off_chain)
       fault spare_off_chain "$build/final/$design.def" "$out/spare_off_chain_targets.def" || { miss $case "no faulty DEF"; continue; }
       expect $case "FAIL spare flop spare_c[0-9]*_dff_[0-9]*: SI is not on a chain" \
-        env FLOW_REVISION=c BUILD_DIR="$build" TARGETS_DEF="$out/spare_off_chain_targets.def" \
-        TARGETS_SDC="$root/constraints/revb/func.sdc" $PNR "$root/scripts/design_targets.tcl" ;;
+        env FLOW_REVISION=$respin BUILD_DIR="$build" TARGETS_DEF="$out/spare_off_chain_targets.def" \
+        TARGETS_SDC="$respin_sdc/func.sdc" $PNR "$root/scripts/design_targets.tcl" ;;
     revc_targets_macro_clock)
       fault macro_clock_buffer "$build/final/$design.def" "$out/macro_clock.def" || { miss $case "no faulty DEF"; continue; }
       expect $case "FAIL the clock pin of g_bank.0..u_bank.u_macro is not driven by a clock gate" \
-        env FLOW_REVISION=c BUILD_DIR="$build" TARGETS_DEF="$out/macro_clock.def" \
-        TARGETS_SDC="$root/constraints/revb/func.sdc" $PNR "$root/scripts/design_targets.tcl" ;;
+        env FLOW_REVISION=$respin BUILD_DIR="$build" TARGETS_DEF="$out/macro_clock.def" \
+        TARGETS_SDC="$respin_sdc/func.sdc" $PNR "$root/scripts/design_targets.tcl" ;;
     revc_floorplan_pin_moved)
       mkdir -p "$out/pin_shifted/place"
       ln -sfn "$build/floorplan" "$out/pin_shifted/floorplan"
       fault pin_shifted "$build/place/$design.def" "$out/pin_shifted/place/$design.def" || { miss $case "no faulty DEF"; continue; }
       expect $case "FAIL  all [0-9]* signal pins have the shapes of b1_pins.def m_axis_tvalid" \
-        env FLOW_REVISION=c BUILD_DIR="$out/pin_shifted" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
+        env FLOW_REVISION=$respin BUILD_DIR="$out/pin_shifted" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
     revc_lef_pins)
       fault pin_moved "$build/final/$design.lef" "$out/pin_moved_revc.lef" || { miss $case "no faulty LEF"; continue; }
       expect $case "lef-pins: FAIL" python3 "$root/scripts/lef_pins.py" "$build/final/$design.lef" "$out/pin_moved_revc.lef" ;;
@@ -293,6 +297,20 @@ for case in $cases; do
       fault pin_shifted "$root/signoff/revc/b1_pins.def" "$out/b1_pins.def" || { miss $case "no faulty pin view"; continue; }
       expect $case "revc-check-pin-view: FAIL" make -s -C "$root" revc-check-pin-view REVC_PIN_VIEW="$out/b1_pins.def" \
         ${REVC_PIN_SOURCE:+REVC_PIN_SOURCE="$REVC_PIN_SOURCE"} ;;
+    revd_clocks_slew)
+      mkdir -p "$out/slew_sdc"
+      for mode in func shift; do
+        sed 's/-clock_path 60 /-clock_path 20 /' "$respin_sdc/$mode.sdc" > "$out/slew_sdc/$mode.sdc"
+      done
+      expect $case "FAIL clk slew over 20" env BUILD_DIR="$build" CLOCK_REPORT_SDC_DIR="$out/slew_sdc" \
+        CLOCK_REPORT_SLEW_LIMIT=required CLOCK_REPORT_MODE=func CLOCK_REPORT_CORNER=ss $PNR "$root/scripts/clock_report.tcl" ;;
+    revd_clocks_no_limit)
+      mkdir -p "$out/no_limit_sdc"
+      for mode in func shift; do
+        grep -v -- '-clock_path' "$respin_sdc/$mode.sdc" > "$out/no_limit_sdc/$mode.sdc"
+      done
+      expect $case "FAIL clk has no clock-path transition limit" env BUILD_DIR="$build" CLOCK_REPORT_SDC_DIR="$out/no_limit_sdc" \
+        CLOCK_REPORT_SLEW_LIMIT=required CLOCK_REPORT_MODE=shift CLOCK_REPORT_CORNER=ff $PNR "$root/scripts/clock_report.tcl" ;;
     *)
       echo "selftest: unknown case $case"
       failed=$((failed + 1)) ;;
