@@ -211,10 +211,10 @@ early: build/place/$(DESIGN).odb
 eq-final: build/final/views.done
 	$(MAKE) eq EQ_NETLIST=build/final/$(DESIGN).v EQ_STAGES=$(SYNTH_DIR)/stages EQ_DIR=build/eq_final
 
-# Sign-off bench, design rules and lock, on the current RTL through revision C's configuration
+# Sign-off bench, design rules and lock, on the current RTL through revision D's configuration
 bench:
 	@echo "bench: lock, design and bench checks"
-	signoff run $(REVC_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run $(REVD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Project tests outside the sign-off bench
 lanes:

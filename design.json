@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
+      "period_ns": 0.6666,
+      "target_ns": 0.6666
     },
     {
       "port": "pclk",
@@ -74,8 +74,8 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/revd/func.sdc",
+      "constraints/revd/shift.sdc"
     ]
   },
   "goal": {

@@ -2,7 +2,7 @@
 
 include = ["signoff/descan_resampler_revb.limits.toml", "signoff/descan_resampler_revc.limits.toml"]
 name = "descan_resampler_revc"
-design = "design.json"
+design = "signoff/revc/design.json"
 
 [files]
 synth = "build/revc/synth/descan_resampler.v"

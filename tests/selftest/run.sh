@@ -16,10 +16,10 @@
 # RESPIN_SDC_DIR naming its constraints, with the revd_* cases, which need a
 # clock-path transition limit in those constraints.
 set -u
-respin=${FLOW_REVISION:-c}
-respin_sdc=${RESPIN_SDC_DIR:-$root/constraints/revb}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/selftest
+respin=${FLOW_REVISION:-c}
+respin_sdc=${RESPIN_SDC_DIR:-$root/constraints/revb}
 build=$(cd "${BUILD_DIR:-$root/build}" && pwd)
 out=${OUT_DIR:-$build/selftest}
 handoff=${HANDOFF_DIR:-$build/handoff/rev_a}
