@@ -210,17 +210,19 @@ if {[info exists ::env(RECORD_MODE)]} {
     if {$from ne "" && $to ne ""} {
       set distance [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
     }
+    set crpr [expr {[$path_end crpr] * 1e12}]
     return [list cells [llength $cells] data $data wire $wire fanout $fanout flavors $flavors \
-      launch $launch capture $capture distance $distance]
+      launch $launch capture $capture crpr $crpr distance $distance]
   }
 
-  # The cause that the facts point to, by a fixed rule: skew first, then wire, fanout, threshold
+  # The cause that the facts point to, by a fixed rule: skew first (the launch clock later than
+  # the capture clock by over 20 ps, common path pessimism removed), then wire, fanout, threshold
   # and depth
   proc cause_of {facts check} {
     set launch [dict get $facts launch]
     set capture [dict get $facts capture]
     if {$launch ne "" && $capture ne ""} {
-      set penalty [expr {$check eq "setup" ? $launch - $capture : $capture - $launch}]
+      set penalty [expr {($check eq "setup" ? $launch - $capture : $capture - $launch) - [dict get $facts crpr]}]
       if {$penalty > 20.0} {
         return "clock skew"
       }
@@ -361,7 +363,8 @@ foreach {mode check} {func setup func hold shift setup shift hold} {
     say "$label: worst $slack ps, $start -> $end"
     set flavors [dict get $facts flavors]
     set skew [expr {[dict get $facts launch] ne "" && [dict get $facts capture] ne "" ? \
-      [format "launch clock %.1f, capture clock %.1f ps" [dict get $facts launch] [dict get $facts capture]] : "a port at one end"}]
+      [format "launch clock %.1f, capture clock %.1f, pessimism removed %.1f ps" [dict get $facts launch] \
+        [dict get $facts capture] [dict get $facts crpr]] : "a port at one end"}]
     say [format "  %d cells (SLVT %d, LVT %d, RVT %d), data path %.1f ps, wires %.1f ps, largest fanout %d, %s%s" \
       [dict get $facts cells] [dict get $flavors SLVT] [dict get $flavors LVT] [dict get $flavors RVT] \
       [dict get $facts data] [dict get $facts wire] [dict get $facts fanout] $skew \
