@@ -494,11 +494,12 @@ counter-proof:
 	@echo "counter-proof: STALL_COUNT and CONFLICT_COUNT hold at 0xFFFFFFFF until reset"
 	tests/counters/run.sh
 
-# The three mutants that survive the sign-off bench, each planted in a copy of the RTL, must be caught
+# The four mutants that survive the sign-off bench, each planted in a copy of the RTL, must be caught
 survivors:
 	@echo "survivors: each surviving mutant on a copy of the RTL"
 	PNR="$(PNR)" OPENROAD="openroad -no_splash -exit" SCAN_SIM="$(SCAN_SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
-	    BENCH_SIM="$(BENCH_SIM)" CASES="reset_gate discard slot_claim" OUT_DIR=build/survivors tests/selftest/run.sh
+	    BENCH_SIM="$(BENCH_SIM)" CASES="reset_gate discard slot_claim conflict_full" OUT_DIR=build/survivors \
+	    tests/selftest/run.sh
 
 # Revision C's power work. The breakdown splits a sign-off run's power by unit and kind, with the
 # savings expected from the macro access counts, and writes its tables into the run record.

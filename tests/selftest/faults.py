@@ -44,6 +44,8 @@ Kinds:
   dead_word    row_writer.v loses the dead flag of a word that moves into the
                head of column 0
   claim_owned  row_writer.v claims a slot again at every beat of its row
+  conflict_full_bit  apb_regs.v takes bit 12 of CONFLICT_COUNT into its full test
+               as 0, so the counter never reads as full
   pin_moved    m_axis_tvalid of a LEF abstract moves from its edge to the west edge
   pin_missing  clk is taken out of a LEF abstract
   pin_layer    scan_en of a LEF abstract is drawn on M4 in place of M5
@@ -595,6 +597,10 @@ def main():
     elif kind == "claim_owned":
         lines = edit_lines(lines, r"assign claim = accept & ~slot_taken;",
                            lambda line: line.replace("accept & ~slot_taken;", "accept;"))
+    elif kind == "conflict_full_bit":
+        lines = edit_lines(lines, r"assign conflict_full = &conflict_count;",
+                           lambda line: line.replace("&conflict_count;",
+                                                     "&{conflict_count[31:13], 1'b0, conflict_count[11:0]};"))
     elif kind == "pin_moved":
         start, end = lef_pin(lines, "m_axis_tvalid")
         for i in range(start, end):

@@ -8,11 +8,11 @@
 # command that runs the floorplan check, SCAN_SIM, FOUR_STATE_SIM and
 # BENCH_SIM the simulator commands of tests/scan, tests/reset_x and
 # tests/lanes (BENCH_SIM also of tests/slot_claims and tests/counters_sim);
-# tests/discard runs the open formal tools. BUILD_DIR holds the routed build,
-# OUT_DIR the faulty copies, HANDOFF_DIR revision A's hand-off views. CASES
-# selects cases by name. The cases on a copy of the RTL need no layout. The
-# cases named revc_* take revision C's build as BUILD_DIR and are left out of
-# the default list.
+# tests/discard and tests/counters run the open formal tools. BUILD_DIR
+# holds the routed build, OUT_DIR the faulty copies, HANDOFF_DIR revision A's
+# hand-off views. CASES selects cases by name. The cases on a copy of the RTL
+# need no layout. The cases named revc_* take revision C's build as BUILD_DIR
+# and are left out of the default list.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/selftest
@@ -25,8 +25,8 @@ check_views() {
     --sdc-dir "$root/constraints" --work "$out/check_views" "$@"
 }
 design=descan_resampler
-cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained counters_wrap lane_path_missing masks_rectangle gds_byte fix_paths_tight spares_used_tied spares_used_open targets_spare_used_gate floorplan_spare_used scan_spare_used"}
-rtl_cases=" reset_x lanes reset_gate discard slot_claim commands options counters_wrap "
+cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim conflict_full commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained counters_wrap lane_path_missing masks_rectangle gds_byte fix_paths_tight spares_used_tied spares_used_open targets_spare_used_gate floorplan_spare_used scan_spare_used"}
+rtl_cases=" reset_x lanes reset_gate discard slot_claim conflict_full commands options counters_wrap "
 passed=0
 failed=0
 
@@ -173,6 +173,14 @@ for case in $cases; do
       fault claim_owned "$root/rtl/row_writer.v" "$out/rtl_claim/row_writer.v" || { miss $case "no faulty RTL"; continue; }
       expect $case "claimed its slot again" env BENCH_SIM="$BENCH_SIM" RTL_DIR="$out/rtl_claim" OUT_DIR="$out/slot_claims" \
         RUNS=test=framing "$root/tests/slot_claims/run.sh" ;;
+    conflict_full)
+      # Give the mutant to both proofs of the check, so that every failed assertion comes from it
+      mkdir -p "$out/rtl_full"
+      cp "$root"/rtl/*.v "$out/rtl_full/"
+      fault conflict_full_bit "$root/rtl/apb_regs.v" "$out/rtl_full/apb_regs.v" || { miss $case "no faulty RTL"; continue; }
+      mutant=$(cd "$out/rtl_full" && pwd)/apb_regs.v
+      expect $case "Assert failed in apb_regs_counters: conflict.held_full" env RTL_DIR="$out/rtl_full" \
+        WRAPPING_REGS="$mutant" OUT_DIR="$out/counters_full" "$root/tests/counters/run.sh" ;;
     counters_wrap)
       mkdir -p "$out/rtl_wrap"
       cp "$root"/rtl/*.v "$out/rtl_wrap/"
