@@ -268,7 +268,8 @@ macro-clocks-selftest:
 	@echo "macro-clocks-selftest: planted gate faults that the macro clock checks must catch"
 	BENCH_SIM="$(BENCH_SIM)" NETLIST="$(NETLIST)" tests/macro_clocks/selftest.sh
 
-test: macro-clocks macro-clocks-selftest node-table bank-activity bank-activity-selftest checks-rev-c revc-macro-clocks
+test: macro-clocks macro-clocks-selftest node-table bank-activity bank-activity-selftest checks-rev-c revc-macro-clocks \
+      grant-latency
 
 # Protocol models, outside CI
 model:
@@ -292,7 +293,7 @@ checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-
 # Only SIGNOFF PASS passes.
 REVC_CONFIG := signoff/$(DESIGN)_revc.toml
 RTL_CHECKS := reset-x lanes discard-proof counter-proof slot-claims counter-sim node-table macro-clocks \
-              macro-clocks-selftest bank-activity
+              macro-clocks-selftest bank-activity grant-latency
 
 signoff: checks-rev-c revc-macro-clocks $(RTL_CHECKS)
 	@mkdir -p build/logs
@@ -485,6 +486,13 @@ slot-claims:
 node-table:
 	@echo "node-table: node writes and reads in adjacent cycles, and an idle table's held inputs"
 	BENCH_SIM="$(BENCH_SIM)" tests/node_table/run.sh
+
+# Grant to output register cycles on the RTL at the built lane count, with the output always ready
+.PHONY: grant-latency
+
+grant-latency:
+	@echo "grant-latency: each beat reaches the output register exactly 10 cycles after its grant"
+	BENCH_SIM="$(BENCH_SIM)" LANES_LIST="$(LANES)" tests/grant_latency/run.sh
 
 # Saturating counters of the register file, proven on the current RTL and caught wrapping
 # in release 1.1's kept copy
