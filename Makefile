@@ -269,7 +269,7 @@ macro-clocks-selftest:
 	BENCH_SIM="$(BENCH_SIM)" NETLIST="$(NETLIST)" tests/macro_clocks/selftest.sh
 
 test: macro-clocks macro-clocks-selftest node-table bank-activity bank-activity-selftest checks-rev-c revc-macro-clocks \
-      grant-latency
+      grant-latency grant-latency-selftest
 
 # Protocol models, outside CI
 model:
@@ -293,7 +293,7 @@ checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-
 # Only SIGNOFF PASS passes.
 REVC_CONFIG := signoff/$(DESIGN)_revc.toml
 RTL_CHECKS := reset-x lanes discard-proof counter-proof slot-claims counter-sim node-table macro-clocks \
-              macro-clocks-selftest bank-activity grant-latency
+              macro-clocks-selftest bank-activity grant-latency grant-latency-selftest
 
 signoff: checks-rev-c revc-macro-clocks $(RTL_CHECKS)
 	@mkdir -p build/logs
@@ -487,12 +487,17 @@ node-table:
 	@echo "node-table: node writes and reads in adjacent cycles, and an idle table's held inputs"
 	BENCH_SIM="$(BENCH_SIM)" tests/node_table/run.sh
 
-# Grant to output register cycles on the RTL at the built lane count, with the output always ready
-.PHONY: grant-latency
+# Grant to output register cycles on the RTL at the built lane count, with the output always
+# ready, and the planted lane stages, one added and one removed, that the check must catch
+.PHONY: grant-latency grant-latency-selftest
 
 grant-latency:
 	@echo "grant-latency: each beat reaches the output register exactly 10 cycles after its grant"
 	BENCH_SIM="$(BENCH_SIM)" LANES_LIST="$(LANES)" tests/grant_latency/run.sh
+
+grant-latency-selftest:
+	@echo "grant-latency-selftest: a register stage added to every lane, and one removed, which grant-latency must catch"
+	BENCH_SIM="$(BENCH_SIM)" LANES_LIST="$(LANES)" tests/grant_latency/selftest.sh
 
 # Saturating counters of the register file, proven on the current RTL and caught wrapping
 # in release 1.1's kept copy
