@@ -69,12 +69,20 @@ last request.
    * - 9
      - Pixel buffer write
      - East end of the center band
+   * - 10
+     - Output register load, with the output ready
+     - East end of the center band
 
-Grant to output register takes 9 cycles, within the 10 that the row-release
-credit relies on. The pipeline from cycle 1 onward never stalls. The
-scheduler starts a group only when the output buffer's free pixel count
-covers the group's valid lanes. Credits are counted in pixels, because
-counting in groups or beats would stall at four lanes and overflow at ten.
+The pixel buffer is written 9 cycles after the grant. With the output ready,
+the beat that the group completes loads the output register at the next
+edge, so grant to output register takes 10 cycles. That is the whole bound
+of 10 that the row-release credit relies on, and no register stage may be
+added between the grant and the output register. A pixel that waits in the
+buffer for the rest of its beat leaves later. The pipeline from cycle 1
+onward never stalls. The scheduler starts a group only when the output
+buffer's free pixel count covers the group's valid lanes. Credits are
+counted in pixels, because counting in groups or beats would stall at four
+lanes and overflow at ten.
 
 The conflict matrix between a group's requests is computed in cycle -1,
 because it does not change while the group retries. The grant-and-retire
@@ -649,4 +657,16 @@ No cycle of behavior changes: every request reaches its macro at the same
 edge as before, and a macro that is not clocked keeps its last read data,
 which no result uses. Revision C is a new full-layer revision on
 revision B's pins and outline.
+
+Release 3.0: 1.5 GHz speed grade (revision D)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision D closes revision C's function, interface and power budget at
+1.5 GHz (0.6666 ns). The grant-and-retire loop still closes in one cycle,
+and no register stage is added between the grant and the output register.
+
+Section Pipeline gave the pixel buffer write (cycle 9) as the output
+register, which left one cycle of the bound apparently free. The count now
+names the output register, loaded 10 cycles after the grant with the output
+ready, and ``make grant-latency`` checks it on the RTL.
 

@@ -263,10 +263,13 @@ register's load enable through its clock gate. Every beat that leaves the
 buffer raises ``credit_return``. The buffer holds ``OUT_BEATS`` beats (16),
 and the pipeline from cycle 1 onward never stalls.
 
-Grant to output register is therefore 9 cycles, within the 10 that the
-row-release credit relies on. An assertion in ``out_buffer`` checks that
-every ``grp_done`` reaches the pixel buffer exactly 8 cycles after the
-bank request registers.
+The pixel buffer write is therefore 9 cycles after the grant, and with the
+output ready the completed beat loads the output register at the next edge,
+10 cycles after the grant. That is the whole bound that the row-release
+credit relies on. An assertion in ``out_buffer`` checks that every
+``grp_done`` reaches the pixel buffer exactly 8 cycles after the bank
+request registers, and ``make grant-latency`` measures the count from the
+grant to the output register.
 
 Control and status
 ------------------
