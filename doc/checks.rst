@@ -127,7 +127,9 @@ CI, in ``make test`` and in ``make signoff``.
      - Release 1.1's register file (``rtl/release_1_1/apb_regs.v``), whose
        counters wrap. The check runs the proof on it every time and
        requires it to fail at the hold of a full count, so the fault is
-       not a self-test case.
+       not a self-test case. Bit 12 of ``conflict_count`` taken as 0 in
+       the full test, which must fail at ``conflict.held_full``
+       (``conflict_full_bit``, case ``conflict_full``)
    * - ``make slot-claims`` (``tests/slot_claims``)
      - In every run of the sign-off bench, an accepted beat claims its slot
        exactly when it is the first beat of its row, and no slot is released
@@ -182,6 +184,21 @@ CI, in ``make test`` and in ``make signoff``.
        it finds no macro or no access.
      - ``make bank-activity-selftest``: no macro found, a macro never
        accessed
+   * - ``make grant-latency`` (``tests/grant_latency``)
+     - In the bench's ``workload`` and ``corner_neg`` runs on the RTL at
+       the built lane count, whose output is always ready: a checker bound
+       into the block notes the cycle of each group's last grant in
+       ``u_sched`` (``grant_done``, with the read requests of ``grant``),
+       follows the group's pixels in order into the output beats, and
+       requires every beat to reach the output register exactly 10
+       ``clk`` edges after the last grant of the group that completes it.
+       Pixels that wait for the rest of their beat are counted, not
+       judged. A run fails on any other count, on fewer than 1,000 beats
+       judged, on no read traced, or when the granted pixels and the
+       loaded beats do not match.
+     - ``make grant-latency-selftest``: one more register stage in every
+       lane, caught at 11 cycles (``lane_stage_added``), and the vertical
+       stage removed, caught at 9 (``lane_stage_removed``)
    * - ``make power-breakdown`` (``scripts/power_breakdown.py``)
      - Splits a sign-off run's power by unit and kind. It fails on a
        missing file, an unparsed line, a macro whose pin parts do not add
@@ -191,13 +208,22 @@ CI, in ``make test`` and in ``make signoff``.
 
 In the release run of release 1.2 (a clean clone of commit d691128),
 ``make selftest`` caught all 38 faults (38 passed, 0 failed). Release 1.1's
-run had caught its 28. The three cases
-``reset_gate``, ``discard`` and ``slot_claim`` each plant one of the mutants
-that survive the sign-off bench, and ``make survivors`` runs them alone,
-without a layout. ``views_lib_c2o`` times the SS corner and takes about two
-minutes of the run. Not planted: a
+run had caught its 28. The four cases ``reset_gate``, ``discard``,
+``slot_claim`` and ``conflict_full`` each plant one of the mutants that
+survive the sign-off bench (the last one since release 2.0), and
+``make survivors`` runs them alone, without a layout. ``views_lib_c2o``
+times the SS corner and takes about two minutes of the run. Not planted: a
 throughput fault for ``make lanes``'s frame_cycles limit, and a clock-path
 slew fault, since the constraints set no clock slew limit.
+
+On the current RTL (revisions C and D) at six lanes, ``make grant-latency``
+measured 10 cycles for every one of the 24,576 beats of each run, and its
+self-test caught both faults. ``LANES_LIST`` (or ``LANES``) runs it at other lane
+counts. At four and eight lanes every beat took 10 cycles as well. At nine
+and ten lanes the lanes produce more than the eight pixels a cycle that the
+output takes, so beats queue in the buffer and the workload run measured 10
+to 14 cycles, which the check fails (23,509 and 24,333 of 24,576 beats
+missed).
 
 Revision C
 ----------
@@ -415,9 +441,10 @@ checks above, which ``make signoff`` runs on them with the ``a1-`` and
 Surviving mutants
 -----------------
 
-The sign-off bench catches 27 of its 30 mutants. It may not look inside the
-design, and the three survivors change no port that its runs read, so each
-has a project check that looks inside instead.
+The sign-off bench catches 27 of its 30 mutants in release 1.2 and 26 of
+its 30 in revision C. It may not look inside the design, and the four
+survivors change no port that its runs read, so each has a project check
+that looks inside instead.
 
 .. list-table::
    :header-rows: 1
@@ -451,6 +478,14 @@ has a project check that looks inside instead.
        and row. It differs only when that slot is released in the same
        cycle, which ``make slot-claims`` finds in no bench run.
      - ``make slot-claims``, at the second beat of the first row
+   * - ``rtl/apb_regs.v`` line 434: bit 12 of ``conflict_count`` stuck at 0
+       in ``&conflict_count``, so ``CONFLICT_COUNT`` is never full
+     - The counter wraps at 0xFFFFFFFF instead of holding. No bench run
+       comes near 2^32 conflict cycles, and the bench does not load the
+       count.
+     - ``make counter-proof``, which fails at ``conflict.held_full``.
+       ``make counter-sim`` on the same copy also reports
+       ``CONFLICT_COUNT wrapped``, but has no case for it.
 
 None of these checks counts in the sign-off command's mutant score, which
 runs the sign-off bench alone.
