@@ -5,8 +5,9 @@ The architecture was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a
 fault that was shown with a failing case, the fix that the specification
 took, and the test or run that covers it. Rows 1 to 11 come from the first
-review of the plan, rows 12 to 15 from a second reading of it, and rows 16
-to 19 from a reading of revision C's SRAM clock gating before its layout.
+review of the plan, rows 12 to 15 from a second reading of it, rows 16
+to 19 from a reading of revision C's SRAM clock gating before its layout,
+and row 20 from a reading of revision D's plan.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,18 @@ to 19 from a reading of revision C's SRAM clock gating before its layout.
        hold. Without it the address follows the node write address while
        the table is idle. Its cost is below 1 uW.
      - ``make node-table`` checks the hold, and fails on a copy without it.
+   * - 20
+     - The specification counted 9 cycles from the grant to the output
+       register, naming the pixel buffer write (cycle 9) for it, which left
+       one cycle of the bound free for the faster clock. The beat loads the
+       output register one edge later, so with the output ready the count
+       is already 10. A stage added in the lanes or the crossbar would make
+       it 11, past the bound.
+     - High
+     - The count names the output register (10 cycles). Revision D adds no
+       register stage between the grant and the output register, and takes
+       its time from logic within and between the existing stages,
+       placement, the clock and SLVT.
+     - ``make grant-latency`` on the RTL (10 cycles for every beat), with a
+       lane stage added and one removed as planted faults; the frame cycles
+       at six lanes (11,019) in the locked bench.
