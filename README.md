@@ -159,7 +159,7 @@ Closed:
   proof, the protocol models (`make model`), the reset, lane, discard and
   slot-claim tests pass, no register stage is added on any path (the
   grant-and-retire loop still closes in one cycle and grant to output
-  register takes 9 cycles), and `make macro-clocks` shows on the RTL and on
+  register takes 10 cycles, 9 to the pixel buffer), and `make macro-clocks` shows on the RTL and on
   the routed netlist that every access has its clock edge and that idle
   macros are neither clocked nor see their inputs change, failing on seven
   planted RTL faults and two netlist faults. The change was read before
@@ -209,8 +209,8 @@ Open, or passed with a known gap:
 - The sign-off bench catches 26 of its 30 mutants in revision C (the bar
   is 85%). Each of the four survivors is caught by a project check, listed
   in [runs/release_2_0.rst](runs/release_2_0.rst); the new one, a bit left
-  out of the conflict counter's full count, was caught by the counter
-  proof on a copy of the RTL run by hand, not by a committed case. The
+  out of the conflict counter's full count, is caught by the counter proof
+  in case `conflict_full` of `make survivors`. The
   sign-off command's RTL comparison rests 22 of 46,262 points on random
   cycles, and its DRC ran on 92 of the die's 459 windows.
 - Revision C has 8,644 hold buffers, most of them on scan paths.
@@ -251,14 +251,15 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | `make` | Revisions A and B with their views and pictures. `make a1`, `b1` and their `a1-`, `b1-` checks make and check the fixes of release 1.2. |
 | `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report`, `lane-paths` | The project's checks of revision A; the `revb-` and `revc-` targets run them on revisions B and C. [doc/checks.rst](doc/checks.rst) says what each holds. |
 | `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `counter-proof`, `slot-claims` | The sign-off bench on revision C's configuration; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the proof of the saturating counters, which must also fail on release 1.1's wrapping ones; the slot-claim check on every bench run. |
-| `make selftest`, `make survivors` | Each project check on a copy of revision A's build with one planted fault, which it must catch (38 cases, and 8 more for revision C in `revc-selftest`); the three mutants that the sign-off bench left in release 1.2, each on a copy of the RTL. |
+| `make selftest`, `make survivors` | Each project check on a copy of revision A's build with one planted fault, which it must catch (39 cases, and 8 more for revision C in `revc-selftest`); the four mutants that the sign-off bench left in release 2.0, each on a copy of the RTL. |
+| `make grant-latency`, `grant-latency-selftest` | Each output beat of the bench's two throughput runs reaches the output register exactly 10 cycles after its group's last grant, with the output ready; the same check on copies of the RTL with a lane stage added and one removed, which it must catch. |
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
 
 CI (`.ci/run`) runs, one step each: the sign-off command's lock, design,
 bench, coverage and mutant checks on revision C's configuration; revision
 C's layout and views, its project checks, scan shift, equivalence, early
 sign-off run, counter test, macro clock test on the routed netlist and
-self-test; the node table, macro clock and bank activity tests; then
+self-test; the node table, macro clock, bank activity and grant latency tests; then
 release 1.2's layouts: revision A with its checks, self-test, early run,
 equivalence and the RTL tests, the revision B ECO with its checks, and the
 fixes A1 and B1 with theirs. It runs no whole sign-off, and
