@@ -18,6 +18,10 @@ set parasitics [expr {[info exists ::env(RECORD_SPEF)] ? $::env(RECORD_SPEF) : "
 set sdc_dir [expr {[info exists ::env(RECORD_SDC_DIR)] ? $::env(RECORD_SDC_DIR) : "$project/constraints"}]
 set output [expr {[info exists ::env(RECORD_REPORT)] ? $::env(RECORD_REPORT) : "$build_dir/final/timing_record.txt"}]
 
+# Endpoints within this slack of failing are listed too, so that a class that meets timing shows its
+# worst slack
+set margin [expr {[info exists ::env(RECORD_MARGIN)] ? $::env(RECORD_MARGIN) : 50.0}]
+
 foreach file [list $layout $parasitics $sdc_dir/func.sdc $sdc_dir/shift.sdc] {
   if {![file readable $file]} {
     puts "Timing record: FAIL cannot read $file"
@@ -42,6 +46,7 @@ set classes {
   stream_ports  "stream ports"
   apb_ports     "APB ports"
   scan_ports    "scan and test ports"
+  spare_cells   "spare flops on the scan chains"
   scan_shift    "scan shift (shift mode)"
 }
 
@@ -79,6 +84,7 @@ if {[info exists ::env(RECORD_MODE)]} {
     }
     regexp {^([^./]+)} $name -> first
     regsub {\[\d+\]$} $first {[*]} first
+    regsub {^spare_c\d+_.*} $first {spare cells} first
     return $first
   }
 
@@ -132,6 +138,11 @@ if {[info exists ::env(RECORD_MODE)]} {
       u_coord { return coordinates }
       u_stream_in { return stream_unit }
       u_apb - u_reset_clk - u_reset_pclk { return apb_regs }
+      default {
+        if {$unit eq "spare cells"} {
+          return spare_cells
+        }
+      }
     }
     return ""
   }
@@ -246,7 +257,7 @@ if {[info exists ::env(RECORD_MODE)]} {
   }
 
   set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack]
+    -slack_max $margin -sort_by_slack]
   set file [open $::env(RECORD_TSV) w]
   set seen {}
   set unclassed 0
@@ -273,7 +284,8 @@ if {[info exists ::env(RECORD_MODE)]} {
     puts $file [join $line "\t"]
   }
   close $file
-  puts "Timing record: $mode $check: [llength $ends] failing endpoints"
+  set failing [llength [lmap path_end $ends {expr {[format %.1f [get_property $path_end slack]] < 0 ? 1 : [continue]}}]]
+  puts "Timing record: $mode $check: $failing failing endpoints, [llength $ends] within $margin ps"
   exit [expr {$unclassed ? 1 : 0}]
 }
 
@@ -295,7 +307,7 @@ foreach {mode check} {func setup func hold shift setup shift hold} {
   foreach line [split $log "\n"] {
     if {[string match "Timing record:*" $line]} {
       puts $line
-      set counted [expr {$counted || [string match "*failing endpoints" $line]}]
+      set counted [expr {$counted || [string match "*failing endpoints, *" $line]}]
     }
   }
   if {!$counted || ![file readable $::env(RECORD_TSV)]} {
@@ -319,37 +331,41 @@ proc say {line} {
 }
 say "Timing record of [file tail $layout] with [file tail $parasitics], constraints in [file tail $sdc_dir]:"
 say "setup at SS and hold at FF, func and shift modes, one session each. Slack, worst and total"
-say "negative slack (TNS) in ps; one row per failing endpoint, its worst path."
+say "negative slack (TNS) in ps; one row per endpoint, its worst path. Endpoints within $margin ps"
+say "of failing count as near, so that each class shows its worst slack."
 foreach {mode check} {func setup func hold shift setup shift hold} {
   set mine [lsearch -all -inline -index 0 [lsearch -all -inline -index 1 $rows $check] $mode]
   say ""
-  say [format "== %s %s: %d failing endpoints" $mode $check [llength $mine]]
+  set failing [lmap row $mine {expr {[lindex $row 4] < 0 ? $row : [continue]}}]
+  say [format "== %s %s: %d failing endpoints, %d near" $mode $check [llength $failing] [llength $mine]]
   if {![llength $mine]} {
     continue
   }
-  # By class, in the fixed order; classes without a failure are listed with none
-  say [format "%-42s %6s %9s %11s" "path class" count "worst" "TNS"]
+  # By class, in the fixed order; classes with no endpoint near failing are listed with none
+  say [format "%-42s %7s %9s %11s %6s" "path class" failing "worst" "TNS" near]
   foreach {class label} $classes {
     set these [lsearch -all -inline -index 2 $mine $class]
     if {![llength $these]} {
-      say [format "%-42s %6d %9s %11s" $label 0 - -]
+      say [format "%-42s %7d %9s %11s %6d" $label 0 - - 0]
       continue
     }
     set slacks [lmap row $these {lindex $row 4}]
-    say [format "%-42s %6d %9.1f %11.1f" $label [llength $these] [tcl::mathfunc::min {*}$slacks] \
-      [tcl::mathop::+ {*}$slacks]]
+    set negative [lmap slack $slacks {expr {$slack < 0 ? $slack : [continue]}}]
+    say [format "%-42s %7d %9.1f %11.1f %6d" $label [llength $negative] [tcl::mathfunc::min {*}$slacks] \
+      [tcl::mathop::+ 0 {*}$negative] [llength $slacks]]
   }
   # By unit of the endpoint
   say ""
-  say [format "%-42s %6s %9s %11s" "unit (endpoint)" count "worst" "TNS"]
+  say [format "%-42s %7s %9s %11s %6s" "unit (endpoint)" failing "worst" "TNS" near]
   set units {}
   foreach row $mine {
     dict lappend units [lindex $row 3] [lindex $row 4]
   }
   foreach unit [lsort [dict keys $units]] {
     set slacks [dict get $units $unit]
-    say [format "%-42s %6d %9.1f %11.1f" $unit [llength $slacks] [tcl::mathfunc::min {*}$slacks] \
-      [tcl::mathop::+ {*}$slacks]]
+    set negative [lmap slack $slacks {expr {$slack < 0 ? $slack : [continue]}}]
+    say [format "%-42s %7d %9.1f %11.1f %6d" $unit [llength $negative] [tcl::mathfunc::min {*}$slacks] \
+      [tcl::mathop::+ 0 {*}$negative] [llength $slacks]]
   }
   # Worst path of each class, with its facts and cause
   say ""
@@ -369,7 +385,9 @@ foreach {mode check} {func setup func hold shift setup shift hold} {
       [dict get $facts cells] [dict get $flavors SLVT] [dict get $flavors LVT] [dict get $flavors RVT] \
       [dict get $facts data] [dict get $facts wire] [dict get $facts fanout] $skew \
       [expr {[dict get $facts distance] eq "" ? "" : [format ", %.1f um apart" [dict get $facts distance]]}]]
-    say "  cause by rule: $cause"
+    if {$slack < 0} {
+      say "  cause by rule: $cause"
+    }
   }
 }
 
