@@ -288,29 +288,53 @@ checks-rev-a: final views check-floorplan check-commands check-clocks check-targ
 checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-scan-shift revb-port-report \
               revb-check-views revb-spare-report revb-lane-paths
 
-# Whole sign-off of release 2.0: revision C from synthesis with its project checks, the RTL's own
-# tests, then the command on revision C's configuration and the power breakdown of that run.
+# Whole sign-off of release 3.0: revision D from synthesis with its project checks, the RTL's own
+# tests, then the command on revision D's configuration and the power breakdown of that run.
 # Only SIGNOFF PASS passes.
 REVC_CONFIG := signoff/$(DESIGN)_revc.toml
+REVD_CONFIG := signoff/$(DESIGN)_revd.toml
 RTL_CHECKS := reset-x lanes discard-proof counter-proof slot-claims counter-sim node-table macro-clocks \
               macro-clocks-selftest bank-activity grant-latency grant-latency-selftest
 
-signoff: checks-rev-c revc-macro-clocks $(RTL_CHECKS)
+signoff: checks-rev-d revd-macro-clocks $(RTL_CHECKS)
+	@mkdir -p build/logs
+	@status=0; \
+	log=build/logs/signoff_$(DESIGN)_revd.log; \
+	echo "signoff: $(REVD_CONFIG), log in $$log"; \
+	signoff run $(REVD_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
+	grep -q "^SIGNOFF PASS" $$log || status=1; \
+	$(MAKE) -s power-breakdown POWER_RUN=build/signoff/$(DESIGN)_revd POWER_LIMITS=signoff/$(DESIGN)_revd.limits.toml \
+	    POWER_ACCESS= POWER_RECORD=runs/power_rev_d.rst || status=1; \
+	$(MAKE) -s power-breakdown-selftest POWER_RUN=build/signoff/$(DESIGN)_revd \
+	    POWER_LIMITS=signoff/$(DESIGN)_revd.limits.toml || status=1; \
+	exit $$status
+
+# Release bars of revision D, on the build that make signoff left
+release:
+	@mkdir -p build/logs
+	@log=build/logs/release_$(DESIGN)_revd.log; \
+	echo "release: $(REVD_CONFIG), log in $$log"; \
+	signoff run $(REVD_CONFIG) --release --out build/signoff/release_$(DESIGN)_revd 2>&1 | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
+	grep -q "^SIGNOFF PASS" $$log
+
+# Whole sign-off of release 2.0: revision C from synthesis with its project checks, the RTL's own
+# tests, then the command on revision C's configuration and the power breakdown of that run
+.PHONY: signoff-2.0 release-2.0
+signoff-2.0: checks-rev-c revc-macro-clocks $(RTL_CHECKS)
 	@mkdir -p build/logs
 	@status=0; \
 	log=build/logs/signoff_$(DESIGN)_revc.log; \
-	echo "signoff: $(REVC_CONFIG), log in $$log"; \
+	echo "signoff-2.0: $(REVC_CONFIG), log in $$log"; \
 	signoff run $(REVC_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
 	grep -q "^SIGNOFF PASS" $$log || status=1; \
 	$(MAKE) -s power-breakdown POWER_RUN=build/signoff/$(DESIGN)_revc POWER_ACCESS= || status=1; \
 	$(MAKE) -s power-breakdown-selftest POWER_RUN=build/signoff/$(DESIGN)_revc || status=1; \
 	exit $$status
 
-# Release bars of revision C, on the build that make signoff left
-release:
+release-2.0:
 	@mkdir -p build/logs
 	@log=build/logs/release_$(DESIGN)_revc.log; \
-	echo "release: $(REVC_CONFIG), log in $$log"; \
+	echo "release-2.0: $(REVC_CONFIG), log in $$log"; \
 	signoff run $(REVC_CONFIG) --release --out build/signoff/release_$(DESIGN)_revc 2>&1 | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
 	grep -q "^SIGNOFF PASS" $$log
 
@@ -712,7 +736,6 @@ b1-signoff: checks-b1
 # constraints, in a build folder of its own. FLOW_REVISION=c selects its settings in the flow
 # (flow/config.tcl), so that no other build changes.
 REVC_DIR := build/revc
-REVC_CONFIG := signoff/$(DESIGN)_revc.toml
 REVC_SYNTH_DIR := $(REVC_DIR)/synth
 REVC_SYNTH_NETLIST := $(REVC_SYNTH_DIR)/$(DESIGN).v
 REVC_SDC := constraints/revb/func.sdc
@@ -893,7 +916,6 @@ checks-rev-c: revc revc-views revc-check-pin-view revc-lef revc-check-floorplan 
 # its own. FLOW_REVISION=d selects its settings in the flow (flow/config.tcl), so that no other
 # build changes.
 REVD_DIR := build/revd
-REVD_CONFIG := signoff/$(DESIGN)_revd.toml
 REVD_SYNTH_DIR := $(REVD_DIR)/synth
 REVD_SYNTH_NETLIST := $(REVD_SYNTH_DIR)/$(DESIGN).v
 REVD_SDC := constraints/revd/func.sdc
