@@ -7,7 +7,50 @@ fault that was shown with a failing case, the fix that the specification
 took, and the test or run that covers it. Rows 1 to 11 come from the first
 review of the plan, rows 12 to 15 from a second reading of it, rows 16
 to 19 from a reading of revision C's SRAM clock gating before its layout,
-and row 20 from a reading of revision D's plan.
+row 20 from a reading of revision D's plan, and rows 21 to 27 from a
+reading of revision D's changes before its layout was signed off.
+
+For rows 21 to 27 the changes since revision D's limits were taken in were
+read: its constraints and their generator, its sign-off configuration,
+``design.json`` and revision C's copy of it, the flow settings and the clock
+tree script, the clock report, the timing record script and its record of
+revision C's layout, the grant-latency check and the self-test changes, the
+Makefile and CI. The specification, the interface, the integration notes,
+the unit descriptions, the checks document, the requirements, the
+architecture plan (section Revision D) with its review (section Review of
+the revision D plan) and revision D's locked limits were read against them, and so were the layout and clock report logs of revision D's
+first two layouts and revision C's layout logs. The generator was run again
+and gave both copies byte for byte, both configurations pass ``signoff
+validate``, and the revision D targets were read with ``make -n``. No layout
+or sign-off run was made for this reading. Of revision D's project checks
+only the clock report had been run (its timing record, scan shift,
+equivalence, port report and self-test had not), revisions A and C were not
+rebuilt with the changed flow, and the RTL was read only where a crossing
+bound depends on it.
+
+Checked and held:
+
+- Every port budget against the locked limits in both modes (347, 267, 334
+  and 267 ps, APB 2.25 ns, scan 267 ps on ``clk`` and 2.25 ns on ``pclk``
+  in ``func``, 4.0 ns in ``shift``), with the stream and APB ports' shift
+  entries.
+- The crossing bounds of one ``clk`` period. The handshake word and its
+  request leave the same ``pclk`` edge, and the word is read two ``clk``
+  edges after the request is first caught. The reply word is read at least
+  a ``pclk`` period after the acknowledge is caught.
+- The reset lengths, which are counted in cycles of each clock and do not
+  depend on their ratio.
+- The clock report, which reads the 60 ps limit from the written
+  constraints and the slew at every tree pin in both modes at SS, TT and FF
+  (54.1 ps at worst on revision D's second layout, with insertion 283.6 to
+  318.2 ps and skew 34.5 ps at SS).
+- The SRAM gate ``ICGx8DC``, which has the state table and pins of
+  ``ICGx4`` and 3.7 fF more clock load.
+- The ``FLOW_REVISION`` guards, which leave revision A's and C's code paths
+  as they were (read, not shown by a rebuild).
+- The timing record's coverage of ``pclk``, the shift mode and the
+  ``set_max_delay`` paths.
+- The clock's high phase of 333 ps against pulse width limits near 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +234,113 @@ and row 20 from a reading of revision D's plan.
      - ``make grant-latency`` on the RTL (10 cycles for every beat), with a
        lane stage added and one removed as planted faults; the frame cycles
        at six lanes (11,019) in the locked bench.
+   * - 21
+     - Revision D is built and checked by no gate. CI builds revision C and
+       release 1.2 only, ``make signoff`` and ``make release`` run revision
+       C's configuration, and ``checks-rev-d`` leaves out
+       ``revd-macro-clocks``. Revision D's first layout had 85.6 ps of slew
+       at ``clk_root/A`` at SS, with 19 tree pins over the 60 ps clock-path
+       limit, and only a run of ``make revd-check-clocks`` by hand showed
+       it. That layout, or one that misses setup after routing, passes CI
+       and ``make signoff``. The README and CI text still say that ``make
+       bench`` runs revision C's configuration, which it no longer does.
+     - High
+     - Add revision D's layout through routing and its checks
+       (``checks-rev-d`` with ``revd-macro-clocks``) to CI, and let ``make
+       signoff`` rebuild revision D and run the command on its
+       configuration beside revision C's.
+     - CI and ``make signoff`` on a revision D build, with ``revd-selftest``
+       (``revd_clocks_slew``, ``revd_clocks_no_limit``) in CI.
+   * - 22
+     - The grant-to-output bound of 10 cycles fails at nine and ten lanes,
+       which the architecture accepts. The lanes then produce more than the
+       eight pixels a cycle that the output takes, beats queue in the buffer
+       with the output ready, and ``make grant-latency`` measured 10 to 14
+       cycles (23,509 and 24,333 of 24,576 workload beats over 10). The
+       specification now says that the bound holds up to eight lanes, which
+       narrows a fixed point of the architecture, and the check runs only at
+       the built lane count (six), so neither a gate nor an open item holds
+       the miss.
+     - Medium
+     - Open. The fix should make the bound hold at nine and ten lanes with
+       the output ready (for example by holding a group back while beats
+       wait in the buffer, which costs no throughput because the output
+       limits it there), or the architecture should narrow the accepted
+       lane range. Until then it stands as an open item.
+     - ``make grant-latency LANES=10`` and ``LANES=9``, which fail today.
+   * - 23
+     - The documents still describe the 1.35 GHz revisions only. The
+       specification's clock table gives 740.7 ps, the interface gives
+       ``clk`` as 1.35 GHz, and the integration notes list revisions A to C
+       with A's and B's budgets, say that the respin on B1's pins keeps B's
+       budgets, and give ``clk`` as 740.7 ps. An integrator of revision D
+       who follows them gives the top 385 ps of the input stream and 370 ps
+       of the output stream, where revision D was closed for 347 and
+       334 ps, so the top's budget is 38 and 36 ps optimistic, and 29 ps on
+       each ready signal. The checks document has no revision D section
+       (the ``revd-`` checks, the clock-path slew cases, the timing record),
+       and the hand-off notes name only revisions A's and B's view checks.
+     - Medium
+     - Give revision D's clock, port budgets and clock figures in the
+       specification, the interface and the integration notes, and its
+       checks in the checks document.
+     - Text only. ``make revd-check-views`` compares the hand-off
+       constraints and models with the routed timing.
+   * - 24
+     - Nothing remakes or compares revision D's constraints before a layout
+       or a sign-off run. Revision D's stamps hash the committed copies in
+       ``constraints/revd`` without depending on them, so the rule that
+       makes them from revision A's constraints runs only for the two
+       timing-record targets (revision B's stamp depends on its copies). A
+       change to revision A's functional constraints leaves revision D
+       built and signed off with the old copy. The generator also stops on
+       a leftover 740.7 but would copy a new line at 296 ps unchanged.
+     - Low
+     - Let revision D's stamps depend on the copies, as revision B's does,
+       and check in CI that the generator's output equals the committed
+       copies.
+     - A CI step that runs ``scripts/revd_sdc.tcl`` and fails on a
+       difference.
+   * - 25
+     - The timing record's cause rule adds the common path pessimism to the
+       hold skew instead of taking it off, because the timer gives it a
+       negative sign for hold. On the grant loop's worst hold path in the
+       record of revision C (launch 175.9 ps, capture 202.7 ps, pessimism
+       -24.7 ps) the rule reads 51.5 ps of skew where 2.1 ps remain, so a
+       failing hold path of that shape would be put down to clock skew
+       rather than a short path.
+     - Low
+     - Take the pessimism's magnitude off for both checks and print it as a
+       positive figure.
+     - A planted hold failure on a short path (a larger hold uncertainty in
+       a copy of the constraints) whose cause must read short path.
+   * - 26
+     - The timing record classes a path by the unit of its endpoint, so in
+       ``func`` mode a scan chain path is counted under the unit of its
+       capturing flop. The worst hold path of every class in the record of
+       revision C ends at a scan input, for example ``u_sched.pending[16]``
+       to ``u_sched.pending[17]/SI`` under the grant-and-retire loop and a
+       spare flop to a row writer flop under the row writer. A hold failure
+       on the chains would read as a grant loop, lane or crossbar failure.
+     - Low
+     - Class every path that ends at a scan input as a scan chain path in
+       both modes, and class the shift mode's other paths by unit.
+     - The record of revision D's layout (``make revd-timing-record``) with
+       the chain paths in a class of their own.
+   * - 27
+     - The specification bounds grant to output register at 10 cycles
+       because the row-release credit relies on it, but no document says
+       what that credit counts (the only credit described is the output
+       buffer's pixel credit, which does not depend on the latency).
+       ``make grant-latency`` judges each beat by the grant of the group that
+       completes it and leaves out pixels that wait for the rest of their
+       beat. In the workload run at six lanes 99,840 of the 196,608 pixels
+       wait, up to 42 cycles after their own grant with the output ready, so
+       the count that the bound is checked on cannot be traced to its
+       reason.
+     - Low
+     - State what the row-release credit counts, or that the bound is per
+       beat from the grant of its last pixel, and give the pixels' wait
+       beside the count.
+     - Text. ``make grant-latency`` already reports the wait (99,840
+       pixels, up to 42 cycles).
