@@ -12,21 +12,22 @@ reading of revision D's changes before its layout was signed off.
 
 For rows 21 to 27 the changes since revision D's limits were taken in were
 read: its constraints and their generator, its sign-off configuration,
-``design.json`` and revision C's copy of it, the flow settings and the clock
-tree script, the clock report, the timing record script and its record of
-revision C's layout, the grant-latency check and the self-test changes, the
-Makefile and CI. The specification, the interface, the integration notes,
-the unit descriptions, the checks document, the requirements, the
-architecture plan (section Revision D) with its review (section Review of
-the revision D plan) and revision D's locked limits were read against them, and so were the layout and clock report logs of revision D's
-first two layouts and revision C's layout logs. The generator was run again
-and gave both copies byte for byte, both configurations pass ``signoff
-validate``, and the revision D targets were read with ``make -n``. No layout
-or sign-off run was made for this reading. Of revision D's project checks
-only the clock report had been run (its timing record, scan shift,
-equivalence, port report and self-test had not), revisions A and C were not
-rebuilt with the changed flow, and the RTL was read only where a crossing
-bound depends on it.
+``design.json`` and revision C's copy of it, the flow settings and the
+clock tree script, the clock report, the timing record script and its
+record of revision C's layout, the grant-latency check and the self-test
+changes, the Makefile and CI. The specification, the interface, the
+integration notes, the unit descriptions, the checks document, the
+requirements, the architecture plan (section Revision D) with its review
+(section Review of the revision D plan) and revision D's locked limits were
+read against them, and so were the layout and clock report logs of revision
+D's first two layouts and revision C's layout logs. The generator was run
+again and gave both copies byte for byte, both configurations pass
+``signoff validate``, and the revision D targets were read with ``make
+-n``. No layout or sign-off run was made for this reading. Of revision D's
+project checks only the clock report had been run (its timing record, scan
+shift, equivalence, port report and self-test had not), revisions A and C
+were not rebuilt with the changed flow, and the RTL was read only where a
+crossing bound depends on it.
 
 Checked and held:
 
