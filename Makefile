@@ -935,6 +935,10 @@ constraints/revd/%.sdc: constraints/%.sdc scripts/revd_sdc.tcl FORCE
         revd-counter-sim revd-early revd-check-slack revd-picture revd-selftest revd-timing-record checks-rev-d
 
 # Synthesis of the current sources with revision D's constraints
+# The stamps hash the constraint copies, so each copy is made again from revision A's first
+build/stamps/revd_synth.sha build/stamps/revd_floorplan.sha build/stamps/revd_pdn.sha build/stamps/revd_place.sha \
+build/stamps/revd_cts.sha build/stamps/revd_route.sha build/stamps/revd_final.sha build/stamps/revd_views.sha: \
+    constraints/revd/func.sdc constraints/revd/shift.sdc
 REVD_FLOW_COMMON := flow/config.tcl flow/setup.tcl $(REVD_SDC) $(PNR_HOOK_FILES)
 $(eval $(call stamp,revd_synth,$(REVD_RTL_FILES) tools/synth.tcl $(REVD_SDC),,LANES=$(LANES)))
 $(eval $(call stamp,revd_floorplan,$(REVD_FLOW_COMMON) $(REVD_PIN_VIEW) flow/floorplan.tcl flow/scan.tcl,build/stamps/revd_synth.sha,))

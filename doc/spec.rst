@@ -76,14 +76,16 @@ last request.
 The pixel buffer is written 9 cycles after the grant. With the output ready,
 the beat that the group completes loads the output register at the next
 edge, so grant to output register takes 10 cycles. That is the whole bound
-of 10 that the row-release credit relies on, and no register stage may be
-added between the grant and the output register. A pixel that waits in the
-buffer for the rest of its beat leaves later. The bound holds up to eight
-lanes, where the lanes produce no more pixels a cycle than the output takes.
-At nine and ten lanes beats queue in the buffer even with the output ready,
-and the workload measured 10 to 14 cycles (``make grant-latency`` at
-``LANES=9`` and ``10``). The pipeline from cycle 1
-onward never stalls. The scheduler starts a group only when the output
+of 10 on which the pixel credit accounting below (the row-release credit)
+relies, and no register stage may be added between the grant and the output
+register. A pixel that waits in the buffer for the rest of its beat leaves
+later. At nine and ten lanes the lanes produce more pixels a cycle than the
+output takes, so beats queue in the buffer even with the output ready, and
+the workload measured 10 to 14 cycles (``make grant-latency`` at
+``LANES=9`` and ``10``). The bound is met at four to eight lanes, and the
+built slice has six.
+
+The pipeline from cycle 1 onward never stalls. The scheduler starts a group only when the output
 buffer's free pixel count covers the group's valid lanes. Credits are
 counted in pixels, because counting in groups or beats would stall at four
 lanes and overflow at ten.

@@ -47,6 +47,7 @@ set classes {
   apb_ports     "APB ports"
   scan_ports    "scan and test ports"
   spare_cells   "spare flops on the scan chains"
+  scan_chain    "scan inputs of functional flops (func mode)"
   scan_shift    "scan shift (shift mode)"
 }
 
@@ -116,6 +117,9 @@ if {[info exists ::env(RECORD_MODE)]} {
       }
     }
     set unit [unit_of $end]
+    if {[regexp {/SI$} $end_name] && $unit ne "spare cells"} {
+      return scan_chain
+    }
     if {[is_macro_pin $start] && $unit eq "u_xbar"} {
       return read_data
     }
@@ -233,7 +237,7 @@ if {[info exists ::env(RECORD_MODE)]} {
     set launch [dict get $facts launch]
     set capture [dict get $facts capture]
     if {$launch ne "" && $capture ne ""} {
-      set penalty [expr {($check eq "setup" ? $launch - $capture : $capture - $launch) - [dict get $facts crpr]}]
+      set penalty [expr {($check eq "setup" ? $launch - $capture : $capture - $launch) - abs([dict get $facts crpr])}]
       if {$penalty > 20.0} {
         return "clock skew"
       }
@@ -380,7 +384,7 @@ foreach {mode check} {func setup func hold shift setup shift hold} {
     set flavors [dict get $facts flavors]
     set skew [expr {[dict get $facts launch] ne "" && [dict get $facts capture] ne "" ? \
       [format "launch clock %.1f, capture clock %.1f, pessimism removed %.1f ps" [dict get $facts launch] \
-        [dict get $facts capture] [dict get $facts crpr]] : "a port at one end"}]
+        [dict get $facts capture] [expr {abs([dict get $facts crpr])}]] : "a port at one end"}]
     say [format "  %d cells (SLVT %d, LVT %d, RVT %d), data path %.1f ps, wires %.1f ps, largest fanout %d, %s%s" \
       [dict get $facts cells] [dict get $flavors SLVT] [dict get $flavors LVT] [dict get $flavors RVT] \
       [dict get $facts data] [dict get $facts wire] [dict get $facts fanout] $skew \
