@@ -20,7 +20,7 @@ set output [expr {[info exists ::env(RECORD_REPORT)] ? $::env(RECORD_REPORT) : "
 
 # Endpoints within this slack of failing are listed too, so that a class that meets timing shows its
 # worst slack
-set margin [expr {[info exists ::env(RECORD_MARGIN)] ? $::env(RECORD_MARGIN) : 50.0}]
+set margin [expr {[info exists ::env(RECORD_MARGIN)] ? $::env(RECORD_MARGIN) : 100.0}]
 
 foreach file [list $layout $parasitics $sdc_dir/func.sdc $sdc_dir/shift.sdc] {
   if {![file readable $file]} {
