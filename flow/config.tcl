@@ -106,3 +106,14 @@ if {$respin} {
     icg   ICGx2_ASAP7_75t_SL      1
   }
 }
+
+# Revision D scan order
+# Each chain strip is stitched flop to nearest flop, and a change of clock gate counts as 20 um of
+# extra distance. A link between flops under different gates shares little of the clock path, so
+# on-chip variation on the rest costs it its hold margin, and such links took about half of
+# revision C's hold buffers.
+set scan_order_by_gate 0
+if {$revision eq "d"} {
+  set scan_order_by_gate 1
+  set scan_gate_change_cost 20.0
+}

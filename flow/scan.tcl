@@ -115,6 +115,65 @@ proc scan_loop_order {flops} {
   return $order
 }
 
+# Name the clock gate that clocks a flop, or the clock net of an ungated one, looking through any
+# buffers and inverters on the clock net
+proc scan_clock_gate {inst} {
+  set iterm [$inst findITerm CLK]
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "flop [$inst getName] has no clock net"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$cell getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      error "flop [$inst getName] is clocked through $master [$cell getName]"
+    }
+    set iterm [$cell findITerm A]
+  }
+}
+
+# Order a strip of flops from the first of its loop, each time on to the nearest flop left, where a
+# change of clock gate counts as scan_gate_change_cost um of extra distance
+proc scan_gate_order {flops} {
+  global scan_gate_change_cost
+  set cost [expr {round($scan_gate_change_cost * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set left {}
+  foreach inst $flops {
+    lappend left [list $inst {*}[inst_center $inst] [scan_clock_gate $inst]]
+  }
+  set index [lsearch -exact -index 0 $left [lindex [scan_loop_order $flops] 0]]
+  set current [lindex $left $index]
+  set left [lreplace $left $index $index]
+  set order [list [lindex $current 0]]
+  while {[llength $left]} {
+    lassign $current inst x y gate
+    set best 0
+    set best_distance ""
+    set i 0
+    foreach candidate $left {
+      lassign $candidate other other_x other_y other_gate
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y) + ($other_gate eq $gate ? 0 : $cost)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+      incr i
+    }
+    set current [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend order [lindex $current 0]
+  }
+  return $order
+}
+
 # Name a timing cell as the database does
 proc db_name {cell} {
   set inst [[ord::get_db_block] findInst [get_full_name $cell]]
@@ -183,7 +242,7 @@ proc scan_out_drive {port net} {
 
 # Stitch the chains by location, one clock domain to a chain
 proc scan_stitch {} {
-  global scan_chains scan_clock_chains
+  global scan_chains scan_clock_chains scan_order_by_gate
   set block [ord::get_db_block]
   set domains [scan_domains]
   set total 0
@@ -265,7 +324,12 @@ proc scan_stitch {} {
     for {set i 0} {$i < $count} {incr i} {
       set first [expr {$i * [llength $points] / $count}]
       set last [expr {($i + 1) * [llength $points] / $count - 1}]
-      set order [scan_loop_order [lmap point [lrange $points $first $last] {lindex $point 0}]]
+      set strip [lmap point [lrange $points $first $last] {lindex $point 0}]
+      if {$scan_order_by_gate} {
+        set order [scan_gate_order $strip]
+      } else {
+        set order [scan_loop_order $strip]
+      }
 
       # Keep a synchronizer's first stage off the chain's end
       for {set j [expr {[llength $order] - 1}]} {$j >= 0} {incr j -1} {
@@ -294,6 +358,16 @@ proc scan_stitch {} {
       }
       scan_out_drive [$block findBTerm "scan_out\[$index\]"] $net
       puts [format "Scan: chain %2d on %s, %d flops" $index $clock [llength $order]]
+      if {$scan_order_by_gate} {
+        set changes 0
+        set gates [lmap inst $order {scan_clock_gate $inst}]
+        for {set j 1} {$j < [llength $gates]} {incr j} {
+          if {[lindex $gates $j] ne [lindex $gates $j-1]} {
+            incr changes
+          }
+        }
+        puts [format "Scan: %d clock gate changes along chain %d" $changes $index]
+      }
     }
   }
   puts "Scan: stitched $total flops into $scan_chains chains"
