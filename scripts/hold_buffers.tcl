@@ -110,23 +110,20 @@ proc net_driver {net} {
 }
 
 # Follow an input pin back through hold buffers, buffers and inverters to the pin that launches
-# the data, and count the hold buffers passed
+# the data
 proc source_of {iterm} {
-  set holds 0
   while 1 {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-      return [list NULL $holds]
+      return NULL
     }
     set driver [net_driver $net]
     if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} {
-      return [list $driver $holds]
+      return $driver
     }
     set inst [$driver getInst]
-    if {[is_hold $inst]} {
-      incr holds
-    } elseif {![regexp {^(BUF|INV)} [master_name $inst]] || [string match portbuf_* [$inst getName]]} {
-      return [list $driver $holds]
+    if {!([is_hold $inst] || [regexp {^(BUF|INV)} [master_name $inst]]) || [string match portbuf_* [$inst getName]]} {
+      return $driver
     }
     set iterm [$inst findITerm A]
   }
@@ -371,7 +368,7 @@ set links {}
 set lengths {}
 set unclocked {}
 foreach inst $scan_flops {
-  lassign [source_of [$inst findITerm SI]] driver holds
+  set driver [source_of [$inst findITerm SI]]
   set arrival_difference ""
   if {$driver eq "NULL"} {
     set relation unknown
