@@ -114,3 +114,14 @@ if {$respin} {
 if {$revision eq "d"} {
   set macro_gate_cell ICGx8DC_ASAP7_75t_SL
 }
+
+# Revision D scan order
+# Each chain strip is stitched flop to nearest flop, and a change of clock gate counts as 20 um of
+# extra distance. A link between flops under different gates shares little of the clock path, so
+# on-chip variation on the rest costs it its hold margin, and such links took about half of
+# revision C's hold buffers.
+set scan_order_by_gate 0
+if {$revision eq "d"} {
+  set scan_order_by_gate 1
+  set scan_gate_change_cost 20.0
+}
