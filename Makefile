@@ -1093,7 +1093,7 @@ revd-macro-clocks: $(REVD_DIR)/final/views.done
 
 checks-rev-d: revd revd-views revc-check-pin-view revd-lef revd-check-floorplan revd-check-clocks revd-check-targets \
               revd-check-slack revd-scan-shift revd-port-report revd-check-views revd-spare-report revd-lane-paths revd-eq \
-              revd-counter-sim revd-early revd-selftest
+              revd-counter-sim revd-early revd-selftest revd-timing-record revd-hold-buffers
 
 # Timing record: the failing endpoints of a routed layout at revision D's constraints, by unit and
 # path class, setup at SS and hold at FF in both modes. revc-timing-record times revision C's
