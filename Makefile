@@ -921,7 +921,7 @@ revc-macro-clocks: $(REVC_DIR)/final/views.done
 
 checks-rev-c: revc revc-views revc-check-pin-view revc-lef revc-check-floorplan revc-check-clocks revc-check-targets \
               revc-check-slack revc-scan-shift revc-port-report revc-check-views revc-spare-report revc-lane-paths revc-eq \
-              revc-counter-sim revc-early revc-selftest
+              revc-counter-sim revc-early revc-selftest revc-hold-buffers
 
 # Revision D
 # The 1.5 GHz respin of the current sources on fix B1's pins and outline, with revision D's

@@ -133,6 +133,7 @@ foreach clock [all_clocks] {
   set unclocked {}
   set memory_count 0
   set memory_arrivals {}
+  set memory_slews {}
   foreach pin $sinks {
     if {$name ni [lmap one [get_property $pin clocks] {get_name $one}]} {
       lappend unclocked [get_full_name $pin]
@@ -149,6 +150,7 @@ foreach clock [all_clocks] {
     if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
       incr memory_count
       lappend memory_arrivals $arrival
+      lappend memory_slews [get_property $pin slew_max]
     }
   }
   incr memory_sinks $memory_count
@@ -189,8 +191,9 @@ foreach clock [all_clocks] {
     $mode $corner $name [lindex $earliest 0] [lindex $latest 0] $max_insertion $skew $max_skew]
   puts [format "Clock report: %s %s %s: earliest at %s, latest at %s" $mode $corner $name [lindex $earliest 1] [lindex $latest 1]]
   if {[llength $memory_arrivals]} {
-    puts [format "Clock report: %s %s %s: SRAM clock pins at %.1f to %.1f ps" $mode $corner $name \
-      [tcl::mathfunc::min {*}$memory_arrivals] [tcl::mathfunc::max {*}$memory_arrivals]]
+    puts [format "Clock report: %s %s %s: SRAM clock pins at %.1f to %.1f ps, slew %.1f to %.1f ps" $mode $corner $name \
+      [tcl::mathfunc::min {*}$memory_arrivals] [tcl::mathfunc::max {*}$memory_arrivals] \
+      [tcl::mathfunc::min {*}$memory_slews] [tcl::mathfunc::max {*}$memory_slews]]
   }
   puts [format "Clock report: %s %s %s: largest slew %.1f ps at %s, %.1f ps at a sink (limit %s)" \
     $mode $corner $name $worst_slew $worst_pin $sink_slew [expr {$limit eq "" ? "none in the constraints" : "$limit ps"}]]

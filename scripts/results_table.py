@@ -4,7 +4,8 @@
 Reads the sign-off reports of both configurations and the output of make signoff,
 whose project checks print one section each, and fails on any figure it cannot find.
 The two layouts are revisions A and B, the metal-only fixes A1 and B1 (--fixes), or fix B1 of
-release 1.2 beside revision C (--revc), each with the output of its own make signoff run.
+release 1.2 beside revision C (--revc), or revision C beside revision D (--revd), each with the
+output of its own make signoff run.
 """
 
 import argparse
@@ -14,11 +15,12 @@ import sys
 
 
 CHECKS = {"check-clocks", "check-targets", "scan-shift", "port-report", "check-views", "views", "eq", "spare-report",
-          "masks", "fix-paths", "counter-sim", "lef"}
+          "masks", "fix-paths", "counter-sim", "lef", "hold-buffers", "check-floorplan", "macro-clocks", "selftest",
+          "check-slack", "timing-record"}
 BANNERS = ({"check-floorplan", "check-commands", "check-slack", "selftest", "early", "lanes", "reset-x",
-            "discard-proof", "slot-claims", "signoff", "revb", "a1", "b1", "base-check", "counter-proof", "revc"}
-           | CHECKS | {f"{prefix}-{name}" for prefix in ("revb", "a1", "b1", "revc") for name in CHECKS}
-           | {"revc-check-floorplan", "revc-macro-clocks", "revc-selftest", "revc-check-slack"})
+            "discard-proof", "slot-claims", "signoff", "signoff-2.0", "revb", "a1", "b1", "base-check", "counter-proof",
+            "revc", "revd", "grant-latency", "node-table", "macro-clocks", "bank-activity"}
+           | CHECKS | {f"{prefix}-{name}" for prefix in ("revb", "a1", "b1", "revc", "revd") for name in CHECKS})
 
 
 def sections(log):
@@ -26,7 +28,7 @@ def sections(log):
     parts = {}
     name = None
     for line in log.splitlines():
-        match = re.match(r"^((?:revb-|a1-|b1-|revc-)?[a-z][a-z0-9-]*): ", line)
+        match = re.match(r"^((?:revb-|a1-|b1-|revc-|revd-)?[a-z][a-z0-9.-]*): ", line)
         if match and match.group(1) in BANNERS:
             name = match.group(1)
         if name:
@@ -63,6 +65,9 @@ def main():
     parser.add_argument("--log", required=True, help="output of make signoff")
     parser.add_argument("--log-a", help="output of the first layout's own make signoff, with --revc")
     parser.add_argument("--revc", action="store_true", help="the reports are of fix B1 and revision C")
+    parser.add_argument("--revd", action="store_true", help="the reports are of revisions C and D")
+    parser.add_argument("--bus-power-a", help="power breakdown tables of the first layout's run, with --revd")
+    parser.add_argument("--bus-power-b", help="power breakdown tables of the second layout's run, with --revd")
     parser.add_argument("--run", required=True, help="name of the run, for the table's notes")
     parser.add_argument("--spares-a", required=True, help="revision A's spare report")
     parser.add_argument("--spares-b", required=True, help="revision B's spare report")
@@ -72,7 +77,12 @@ def main():
     parser.add_argument("--paths-a", help="fix A1's patched path report")
     parser.add_argument("--paths-b", help="fix B1's patched path report")
     args = parser.parse_args()
-    if args.revc:
+    if args.revd:
+        prefix = {"A": "revc-", "B": "revd-"}
+        heads = ("Revision C (release 2.0)", "Revision D")
+        if not (args.log_a and args.bus_power_a and args.bus_power_b):
+            sys.exit("results table: --revd needs --log-a, the output of make signoff-2.0, and both power breakdowns")
+    elif args.revc:
         prefix = {"A": "b1-", "B": "revc-"}
         heads = ("Fix B1 (release 1.2)", "Revision C")
         if not args.log_a:
@@ -95,7 +105,7 @@ def main():
     with open(args.log) as file:
         parts = sections(file.read())
     own = {"A": parts, "B": parts}
-    if args.revc:
+    if args.revc or args.revd:
         with open(args.log_a) as file:
             own["A"] = sections(file.read())
 
@@ -108,17 +118,37 @@ def main():
     rows = []
     row = rows.append
     slack = {rev: (figure(rev, "setup_slack_func_SS_ns", 1000), figure(rev, "hold_slack_ns", 1000)) for rev in "AB"}
-    row(("clk 1.35 GHz at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty", "setup slack >= 0",
-         f"+{slack['A'][0]} ps", f"+{slack['B'][0]} ps", "sign-off"))
-    row(("Hold at FF (and SS, TT), 8 ps hold uncertainty", "hold slack >= 0",
-         f"+{slack['A'][1]} ps", f"+{slack['B'][1]} ps", "sign-off"))
-    for label, target_a, target_b in (("s_axis data in", "input 296 ps", "input 385 ps"),
-                                      ("s_axis_tready out", "output 296 ps", "output 296 ps"),
-                                      ("m_axis data out", "output 296 ps", "output 370 ps"),
-                                      ("m_axis_tready in", "input 296 ps", "input 296 ps"),
-                                      ("APB in", "input 2.25 ns", "input 2.25 ns"),
-                                      ("APB out", "output 2.25 ns", "output 2.25 ns")):
-        target = target_a if target_a == target_b else f"{target_a} (B: {target_b})"
+    if args.revd:
+        row(("clk at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty", "setup slack >= 0 at 1.35 GHz (C), 1.5 GHz (D)",
+             f"+{slack['A'][0]} ps", f"+{slack['B'][0]} ps", "sign-off"))
+        row(("Hold at FF, func / shift mode, 8 ps hold uncertainty", "hold slack >= 0",
+             f"+{figure('A', 'hold_slack_func_FF_ns', 1000)} / +{figure('A', 'hold_slack_shift_FF_ns', 1000)} ps",
+             f"+{figure('B', 'hold_slack_func_FF_ns', 1000)} / +{figure('B', 'hold_slack_shift_FF_ns', 1000)} ps",
+             "sign-off"))
+        targets = (("s_axis data in", "input 385 ps", "input 347 ps"),
+                   ("s_axis_tready out", "output 296 ps", "output 267 ps"),
+                   ("m_axis data out", "output 370 ps", "output 334 ps"),
+                   ("m_axis_tready in", "input 296 ps", "input 267 ps"),
+                   ("APB in", "input 2.25 ns", "input 2.25 ns"),
+                   ("APB out", "output 2.25 ns", "output 2.25 ns"))
+    else:
+        row(("clk 1.35 GHz at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty", "setup slack >= 0",
+             f"+{slack['A'][0]} ps", f"+{slack['B'][0]} ps", "sign-off"))
+        row(("Hold at FF (and SS, TT), 8 ps hold uncertainty", "hold slack >= 0",
+             f"+{slack['A'][1]} ps", f"+{slack['B'][1]} ps", "sign-off"))
+        targets = (("s_axis data in", "input 296 ps", "input 385 ps"),
+                   ("s_axis_tready out", "output 296 ps", "output 296 ps"),
+                   ("m_axis data out", "output 296 ps", "output 370 ps"),
+                   ("m_axis_tready in", "input 296 ps", "input 296 ps"),
+                   ("APB in", "input 2.25 ns", "input 2.25 ns"),
+                   ("APB out", "output 2.25 ns", "output 2.25 ns"))
+    for label, target_a, target_b in targets:
+        if target_a == target_b:
+            target = target_a
+        elif args.revd:
+            target = f"C: {target_a}, D: {target_b}"
+        else:
+            target = f"{target_a} (B: {target_b})"
         row((f"{label}, setup / hold slack", target,
              port(own["A"].get(prefix["A"] + "port-report"), "func", label, f"{heads[0]} port report") + " ps",
              port(own["B"].get(prefix["B"] + "port-report"), "func", label, f"{heads[1]} port report") + " ps",
@@ -131,6 +161,22 @@ def main():
     row(("clk insertion from the pin, every mode and corner", "<= 380 ps",
          f"{insertion['A']:.1f} ps", f"{insertion['B']:.1f} ps", "clock report"))
     row(("clk skew, every mode and corner", "<= 60 ps", f"{skew['A']:.1f} ps", f"{skew['B']:.1f} ps", "clock report"))
+    if args.revd:
+        sram = {}
+        slew = {}
+        for rev, name in (("A", prefix["A"] + "check-clocks"), ("B", prefix["B"] + "check-clocks")):
+            text = own[rev].get(name)
+            sram[rev] = find(text, r"^Clock report: func ss clk: SRAM clock pins at ([\d.]+) to ([\d.]+) ps, slew "
+                                   r"([\d.]+) to ([\d.]+) ps", f"revision {rev} SRAM clock pins")
+            rows_slew = re.findall(r"^Clock report: \w+ \w+ \w+: largest slew ([\d.]+) ps", text or "", re.M)
+            if len(rows_slew) != 12:
+                sys.exit(f"results table: {len(rows_slew)} slew rows in revision {rev}'s clock report, not 12")
+            slew[rev] = max(float(value) for value in rows_slew)
+        row(("SRAM clock pins at SS: insertion, slew", "within the tree's limits",
+             f"{sram['A'][0]} to {sram['A'][1]} ps, slew up to {sram['A'][3]} ps",
+             f"{sram['B'][0]} to {sram['B'][1]} ps, slew up to {sram['B'][3]} ps", "clock report"))
+        row(("Clock-path transition, every tree pin, mode and corner", "<= 60 ps in revision D's constraints",
+             f"{slew['A']:.1f} ps (no limit set)", f"{slew['B']:.1f} ps", "clock report"))
     row(("Scan shift mode at 100 MHz", "setup and hold met",
          f"+{figure('A', 'setup_slack_shift_SS_ns', 1000)} / +{figure('A', 'hold_slack_shift_FF_ns', 1000)} ps",
          f"+{figure('B', 'setup_slack_shift_SS_ns', 1000)} / +{figure('B', 'hold_slack_shift_FF_ns', 1000)} ps",
@@ -177,11 +223,12 @@ def main():
         spares[rev] = f"{clusters} clusters, {int(cells):,} cells, within {float(reach):.1f} um"
     row(("Spare cells for metal-only fixes", "complete clusters, every row point within 30 um", spares["A"],
          spares["B"], "spare report"))
-    utilization = find(own["A"].get("check-floorplan"), r"starting utilization ([\d.]+)% \(", "starting utilization")[0]
+    utilization = find(own["A"].get(prefix["A"] + "check-floorplan" if args.revd else "check-floorplan"),
+                       r"starting utilization ([\d.]+)%", "starting utilization")[0]
     outline_b = f"{figure('B', 'die_width_um', 1, 3)} x {figure('B', 'die_height_um', 1, 3)} um"
-    if args.revc:
-        utilization_c = find(own["B"].get("revc-check-floorplan"), r"starting utilization ([\d.]+)%",
-                             "revision C starting utilization")[0]
+    if args.revc or args.revd:
+        utilization_c = find(own["B"].get(prefix["B"] + "check-floorplan"), r"starting utilization ([\d.]+)%",
+                             "second layout's starting utilization")[0]
         outline_b += f", {utilization_c}%"
     row(("Outline 1.6:1, 56% starting utilization, fixed at RTL freeze", "266.112 x 166.320 um",
          f"{figure('A', 'die_width_um', 1, 3)} x {figure('A', 'die_height_um', 1, 3)} um, {utilization}%",
@@ -225,9 +272,22 @@ def main():
         row(("Frozen base layers, ports, pins, outline, clock tree, M6 to M9", "unchanged",
              "pass" if reports["A"]["checks"]["frozen"]["status"] == "pass" else "FAIL",
              "pass" if reports["B"]["checks"]["frozen"]["status"] == "pass" else "FAIL", "sign-off frozen"))
-    elif args.revc:
-        row(("Power on the workload at TT, 1.35 GHz", "<= 135 mW", f"{figure('A', 'power_mw', 1, 2)} mW (estimate)",
-             f"{figure('B', 'power_mw', 1, 2)} mW (estimate)", "sign-off power"))
+    elif args.revc or args.revd:
+        if args.revd:
+            bus = {}
+            for rev, path in (("A", args.bus_power_a), ("B", args.bus_power_b)):
+                with open(path) as file:
+                    bus[rev] = float(find(file.read(), r"^   All macros(?:\s+[\d.]+){7}\s+([\d.]+)\s*$",
+                                          f"revision {rev} SRAM bus pin power")[0])
+            row(("Power on the workload at TT, at the signed-off clock", "<= 135 mW",
+                 f"{figure('A', 'power_mw', 1, 2)} mW at 1.35 GHz (estimate)",
+                 f"{figure('B', 'power_mw', 1, 2)} mW at 1.5 GHz (estimate)", "sign-off power"))
+            row(("Power with the SRAM bus pins that sign-off does not count", "",
+                 f"{float(figure('A', 'power_mw', 1, 2)) + bus['A']:.2f} mW (+{bus['A']:.2f})",
+                 f"{float(figure('B', 'power_mw', 1, 2)) + bus['B']:.2f} mW (+{bus['B']:.2f})", "power breakdown"))
+        else:
+            row(("Power on the workload at TT, 1.35 GHz", "<= 135 mW", f"{figure('A', 'power_mw', 1, 2)} mW (estimate)",
+                 f"{figure('B', 'power_mw', 1, 2)} mW (estimate)", "sign-off power"))
         for label, name in (("SRAM macros, 2.0 mW each included", "macro_power_mw"), ("clock tree", "clock_power_mw"),
                             ("registers", "sequential_power_mw"), ("combinational logic", "combinational_power_mw"),
                             ("leakage", "leakage_power_mw")):
@@ -239,7 +299,22 @@ def main():
         row(("Cells, placed standard-cell utilization", "<= 150,000",
              f"{figure('A', 'placed_cells', 1, 0)}, {figure('A', 'utilisation_pct', 1, 1)}%",
              f"{figure('B', 'placed_cells', 1, 0)}, {figure('B', 'utilisation_pct', 1, 1)}%", "sign-off"))
-        row(("Frozen ports, pins, pin order and outline", "fix B1's", "n/a",
+        if args.revd:
+            holds = {}
+            cycles = {}
+            for rev in "AB":
+                holds[rev] = find(own[rev].get(prefix[rev] + "hold-buffers"), r"^Hold buffers: (\d+) hold buffers",
+                                  f"revision {rev} hold buffers")[0]
+                found = re.findall(r"grant to output register with the output ready: (\d+) cycles x \d+",
+                                   own[rev].get("grant-latency") or "")
+                if not found:
+                    sys.exit(f"results table: no grant-to-output count in revision {rev}'s log")
+                cycles[rev] = max(int(value) for value in found)
+            row(("Hold buffers", "", f"{int(holds['A']):,}", f"{int(holds['B']):,}", "hold buffer report"))
+            row(("Grant to output register, output ready", "<= 10 cycles", f"{cycles['A']} cycles", f"{cycles['B']} cycles",
+                 "grant latency check"))
+        row(("Frozen ports, pins, pin order and outline", "fix B1's",
+             ("pass" if reports["A"]["checks"]["frozen"]["status"] == "pass" else "FAIL") if args.revd else "n/a",
              "pass" if reports["B"]["checks"]["frozen"]["status"] == "pass" else "FAIL", "sign-off frozen"))
     else:
         added = find(parts.get("revb"), r"^ECO: (\d+) cells added or moved", "ECO cell count")[0]
