@@ -225,9 +225,8 @@ if {[info exists ::env(RECORD_MODE)]} {
     if {$from ne "" && $to ne ""} {
       set distance [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
     }
-    set crpr [expr {[$path_end crpr] * 1e12}]
     return [list cells [llength $cells] data $data wire $wire fanout $fanout flavors $flavors \
-      launch $launch capture $capture crpr $crpr distance $distance]
+      launch $launch capture $capture crpr 0.0 distance $distance]
   }
 
   # The cause that the facts point to, by a fixed rule: skew first (the launch clock later than
@@ -280,10 +279,17 @@ if {[info exists ::env(RECORD_MODE)]} {
     if {![dict exists $seen $class]} {
       dict set seen $class 1
       set facts [facts_of $path_end $delay]
-      lappend line [cause_of $facts $check] $facts
       set report [file rootname $::env(RECORD_TSV)].$class.path
       report_checks -path_delay $delay -from $start -to $end -format full_clock_expanded -fields {fanout cap slew} \
         -digits 1 > $report
+
+      # Take the common path pessimism from the path's own report
+      set file [open $report]
+      if {[regexp -line {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} [read $file] -> crpr]} {
+        dict set facts crpr $crpr
+      }
+      close $file
+      lappend line [cause_of $facts $check] $facts
     }
     puts $file [join $line "\t"]
   }
