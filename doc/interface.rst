@@ -21,7 +21,9 @@ Ports
    * - ``clk``
      - in
      -
-     - Main clock, 1.35 GHz (740.7 ps).
+     - Main clock, 1.35 GHz (740.7 ps) in revisions A to C, 1.5 GHz
+       (666.6 ps) in revision D, which behaves cycle for cycle as
+       revision C.
    * - ``rst_n``
      - in
      - async
