@@ -1,10 +1,11 @@
 Integration notes
 =================
 
-The descan resampler is delivered as a hard block in two revisions. They
-differ only in where the output stream leaves the block and in the stream
-budgets that go with it; the logic, the clock tree and every other pin are
-the same.
+The descan resampler is delivered as a hard block in several revisions.
+Revisions A and B differ only in where the output stream leaves the block
+and in the stream budgets that go with it; the logic, the clock tree and
+every other pin are the same. Revisions C and D are new layouts on
+revision B's pins.
 
 - **Revision A**: the output stream on the east edge. ``make views`` writes
   its views to ``build/handoff/rev_a/``.
@@ -19,6 +20,10 @@ the same.
 - **Revision C** (release 2.0): the low-power respin, a new full-layer
   layout of the current RTL on fix B1's pins, pin order, outline and stream
   budgets. ``make revc-views`` writes its views to ``build/handoff/rev_c/``.
+- **Revision D** (release 3.0): the 1.5 GHz speed grade, a new full-layer
+  layout of revision C's RTL at a 666.6 ps clock, on the same pins, pin
+  order and outline, with budgets of its own. ``make revd-views`` writes its
+  views to ``build/handoff/rev_d/``.
 
 A1 and B1 replace A and B. Nothing changes at the pins: each fix's LEF is
 its base's byte for byte (``make a1-lef``, ``make b1-lef``), its pins,
@@ -47,6 +52,39 @@ the chip:
 - **Timing models.** The SRAM clock gates change no arc at the ports; the
   models and the SPEF are revision C's own.
 
+Revision D replaces revision C where the chip needs the faster speed grade,
+and revision C stays the 1.35 GHz grade. Both are built from the same RTL
+and behave alike cycle for cycle. Nothing changes at the pins: revision D's
+LEF carries fix B1's outline and pins byte for byte (``make revd-lef``), as
+revision C's does. Everything inside is laid out anew, so take every view
+from ``build/handoff/rev_d/``. What changes for the chip:
+
+- **Clock.** ``clk`` runs at 666.6 ps (1.5 GHz) at SS, 0.63 V and 100 C,
+  with the same 5% OCV and uncertainty as before. ``pclk`` (5 ns) and scan
+  shift (10 ns) are unchanged. Revision D's constraints limit the
+  transition on every clock path to 60 ps, and the block's clock trees
+  meet it at every corner.
+- **Port budgets.** The stream and scan budgets shrink with the period
+  (see the revision D column under Port budgets). A top that gives revision
+  D revision B's budgets is optimistic by 38 ps on the input stream, 36 ps
+  on the output stream and 29 ps on each ready signal.
+- **Latency.** No register stage is added. Every latency in ``clk`` cycles
+  is revision C's, and grant to output register stays 10 cycles with the
+  output ready (*Descan resampler specification*, section Pipeline).
+- **Power.** The goal stays 135 mW on the workload at TT, now at 1.5 GHz.
+  Power grows with the clock and with the speed-up's upsizing, so the
+  margin to the goal is smaller than revision C's (figures in *Revision D
+  figures* below).
+- **Timing models.** Use the Liberty models of ``build/handoff/rev_d/``:
+  ``func`` and ``shift`` at SS, TT and FF, six files, each written in a
+  session of its own for one corner from revision D's constraints and
+  routed layout. Revision C's models do not describe this layout. The
+  hand-off constraints in the same folder carry the new clock and budgets.
+- **Scan.** The 16 chains are stitched in another order than revision C's
+  (each flop to its nearest, a change of clock gate counted as 20 um of
+  distance), so take each chain's length and order from revision D's
+  stitching log.
+
 Figures below name the run that made them. Those marked *estimate* rest on
 the SRAM macro's typical view (timing and power from its Liberty only,
 timed with a 10% derate at every corner).
@@ -63,7 +101,7 @@ only its LEF.
    :header-rows: 1
 
    * - View
-     - File in ``build/handoff/rev_a/`` or ``rev_b/``
+     - File in ``build/handoff/rev_a/``, ``rev_b/``, ``rev_c/`` or ``rev_d/``
      - Use
    * - Layout
      - ``descan_resampler.gds``
@@ -362,8 +400,11 @@ The block meets these budgets at every corner (sign-off ``slack`` check).
 External delays count from the mean clock arrival at the block's registers,
 so in the top they count from the block's clock pin plus the insertion delay
 of the next section. Each port also assumes a ``BUFx2_ASAP7_75t_L`` driver
-and a 10 fF load. Budgets come from ``signoff/descan_resampler.limits.toml``
-and ``signoff/descan_resampler_revb.limits.toml``.
+and a 10 fF load. Budgets come from ``signoff/descan_resampler.limits.toml``,
+``signoff/descan_resampler_revb.limits.toml`` and
+``signoff/descan_resampler_revd.limits.toml``, and the scan and shift
+entries of revision D from ``signoff/descan_resampler_revd.toml``. Revision C
+has revision B's budgets.
 
 .. list-table::
    :header-rows: 1
@@ -371,35 +412,43 @@ and ``signoff/descan_resampler_revb.limits.toml``.
    * - Ports
      - Mode
      - Revision A: input, output delay (min, max)
-     - Revision B
+     - Revisions B and C
+     - Revision D
    * - ``s_axis_*`` data in
      - ``func``
      - 0, 296 ps
      - 0, **385 ps**
+     - 0, **347 ps**
    * - ``s_axis_tready`` out
      - ``func``
      - 0, 296 ps
      - 0, 296 ps
+     - 0, **267 ps**
    * - ``m_axis_*`` data out
      - ``func``
      - 0, 296 ps
      - 0, **370 ps**
+     - 0, **334 ps**
    * - ``m_axis_tready`` in
      - ``func``
      - 0, 296 ps
      - 0, 296 ps
+     - 0, **267 ps**
    * - APB, both ways, on ``pclk``
      - ``func``
+     - 0, 2.25 ns
      - 0, 2.25 ns
      - 0, 2.25 ns
    * - ``scan_in``, ``scan_out``
      - ``func`` / ``shift``
      - 0, 296 ps (chain 15: 2.25 ns) / 0, 4.0 ns
      - same
+     - 0, **267 ps** (chain 15: 2.25 ns) / 0, 4.0 ns
    * - Stream and APB ports
      - ``shift``
      - their ``func`` delays
      - same
+     - their ``func`` delays
 
 Slack left at the ports
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -466,6 +515,41 @@ of 0. Keep your minimum
 input delay at or above 0 from the mean clock arrival, or add delay on your
 side.
 
+Revision D's slack at its own budgets comes from the revision D build of
+commit 9218b12 (``make revd-port-report``, ``func`` mode, SS for setup and
+FF for hold, on the router's extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - D setup (SS)
+     - D hold (FF)
+   * - Input stream into the block
+     - +59.7 ps
+     - +18.9 ps
+   * - ``s_axis_tready`` out
+     - +165.5 ps
+     - +56.7 ps
+   * - Output stream out
+     - +56.3 ps
+     - +35.0 ps
+   * - ``m_axis_tready`` into the block
+     - +49.7 ps
+     - +35.8 ps
+   * - APB into the block
+     - +1947.8 ps
+     - +33.5 ps
+   * - APB out
+     - +2120.2 ps
+     - +72.0 ps
+   * - ``scan_in`` into the block
+     - +137.0 ps
+     - +9.7 ps
+   * - ``scan_out`` out
+     - +92.9 ps
+     - +52.6 ps
+
 Clocks and timing
 -----------------
 
@@ -506,8 +590,13 @@ A, 255.7 ps and 25.8 ps in B (``runs/release_1_1.rst``).
 The timing models' clock-to-output arcs hold this insertion already, so in
 the top they start at the block's clock pin.
 
-``clk`` runs at 740.7 ps (1.35 GHz) in ``func``; ``pclk`` at 5 ns,
-asynchronous to ``clk``. Both run at 10 ns in ``shift``. Uncertainty: 22 ps
+Revision D's insertion delay and skew are given under *Revision D figures*.
+Its tree meets the same limits, and its insertion differs from revision A's
+and B's, so balance your tree against the figures of the revision that you
+integrate.
+
+``clk`` runs at 740.7 ps (1.35 GHz) in ``func``, and at 666.6 ps (1.5 GHz)
+in revision D; ``pclk`` at 5 ns, asynchronous to ``clk``. Both run at 10 ns in ``shift``. Uncertainty: 22 ps
 setup, 8 ps hold. The SRAMs are timed with a 10% derate on their typical
 view, so every path through them, and the worst setup slack of the block
 (+18.7 ps at SS in A and +18.7 ps in B, ``runs/signoff.csv``), is an
@@ -562,6 +651,72 @@ banks more often takes more power. With every bank clocked in every cycle
 the banks' clock pins alone would add 37 mW (3.63 mW a bank at 1.35 GHz,
 against 1.32 mW in this workload).
 
+Revision D keeps the grid and the feed points as well. Its power, IR drop
+and supply current are given under *Revision D figures*.
+
+Revision D figures
+------------------
+
+The figures below come from the revision D build of commit 9218b12, which
+is not a release run: its project checks (``make checks-rev-d``) and a
+sign-off run of the ``slack``, ``clocks``, ``electrical``, ``power`` and
+``ir`` checks among others (``signoff run signoff/descan_resampler_revd.toml
+--only ...``), on the same routed layout. The clock figures include the 5%
+derate and are the same in both modes. Power and IR drop are *estimates*,
+as for the other revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision D
+     - Run
+   * - ``clk`` insertion, skew, SS
+     - 275.2 to 313.3 ps, 38.1 ps
+     - ``make revd-check-clocks`` on the hand-off SPEF
+   * - ``clk`` insertion, skew, TT
+     - 217.5 to 248.7 ps, 31.2 ps
+     - same
+   * - ``clk`` insertion, skew, FF
+     - 185.8 to 216.9 ps, 31.1 ps
+     - same
+   * - ``pclk`` insertion, skew, SS
+     - 174.6 to 190.4 ps, 15.8 ps
+     - same
+   * - ``pclk`` insertion, skew, TT
+     - 132.0 to 144.3 ps, 12.3 ps
+     - same
+   * - ``pclk`` insertion, skew, FF
+     - 106.4 to 119.0 ps, 12.6 ps
+     - same
+   * - Largest clock-path transition, SS
+     - 54.7 ps (an SRAM clock gate's input), SRAM clock pins 27.6 to
+       28.4 ps, limit 60 ps
+     - same
+   * - Worst setup slack, SS
+     - +17.2 ps (*estimate*)
+     - sign-off ``slack``
+   * - Worst hold slack, FF
+     - +5.2 ps
+     - sign-off ``slack``
+   * - Power on the workload, TT, 1.5 GHz
+     - 128.47 mW (*estimate*), goal 135 mW
+     - sign-off ``power``; activity of the workload's gate-level
+       simulation without cell delays; SRAM power from its Liberty and
+       2.0 mW for each macro
+   * - of which SRAMs, clock tree, leakage
+     - 62.07 mW (*estimate*), 17.71 mW, 2.53 mW
+     - sign-off ``power``
+   * - Static IR drop, worst rail
+     - 1.67%, 11.7 mV of 0.7 V (*estimate*)
+     - sign-off ``ir``; M8 feed as above; limit 3%
+   * - Supply current, each rail
+     - about 184 mA (*estimate*)
+     - power / 0.7 V
+
+The sign-off power leaves out the SRAM bus pins, which add about 1.1 mW
+(measured on revision C's layout at revision D's clock, ``runs/revd.rst``).
+
 Resets
 ------
 
@@ -589,7 +744,7 @@ Modes and test ports
    * - ``func``
      - 0
      - 0
-     - ``clk`` 1.35 GHz, ``pclk`` 200 MHz
+     - ``clk`` 1.35 GHz (revision D 1.5 GHz), ``pclk`` 200 MHz
      - ``descan_resampler.func.sdc``, timing models
    * - ``shift``
      - 1
