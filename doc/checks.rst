@@ -214,7 +214,8 @@ survive the sign-off bench (the last one since release 2.0), and
 ``make survivors`` runs them alone, without a layout. ``views_lib_c2o``
 times the SS corner and takes about two minutes of the run. Not planted: a
 throughput fault for ``make lanes``'s frame_cycles limit, and a clock-path
-slew fault, since the constraints set no clock slew limit.
+slew fault, since the constraints of revisions A to C set no clock slew limit
+(revision D's do, and its self-test plants one).
 
 On the current RTL (revisions C and D) at six lanes, ``make grant-latency``
 measured 10 cycles for every one of the 24,576 beats of each run, and its
@@ -263,6 +264,75 @@ all eight.
      - As for revision A, with the spare flops counted on the chains
      - A spare flop off its chain (``revc_scan_spare_off_chain``,
        ``revc_spares_off_chain``)
+
+Revision D
+----------
+
+Revision D runs the checks above through its ``revd-`` targets, which
+mirror revision C's on its own build folder (``build/revd``) with revision
+D's constraints (``constraints/revd``). ``make checks-rev-d`` runs them
+all, ``make revd-macro-clocks`` runs ``make macro-clocks`` on its routed
+netlist, and ``make signoff`` runs both. Revision D has no pin view of its
+own, so ``make revc-check-pin-view`` runs among its checks.
+``make revd-selftest`` plants nine faults in a copy of its build: revision
+C's cases but ``revc_pin_view``, run on revision D's layout, and the two
+clock-path slew cases below. On the revision D build of commit 9218b12 it
+caught all nine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Planted fault (self-test case)
+   * - ``make revd-lef``, ``revd-check-floorplan``, ``revd-check-targets``,
+       ``revd-scan-shift``, ``revd-spare-report``
+     - As for revision C, against fix B1's LEF and pin view
+     - The seven ``revc_`` cases, on revision D's build
+   * - ``make revd-check-clocks`` (``scripts/clock_report.tcl`` with
+       ``CLOCK_REPORT_SLEW_LIMIT=required``)
+     - As for revision A, and the slew at every pin of each clock tree
+       (buffers, gates and sinks, SRAM clock pins included), in both modes
+       at SS, TT and FF, against the clock-path transition limit of the
+       constraints (60 ps). A clock that the constraints give no such limit
+       fails.
+     - The limit lowered to 20 ps in a copy of the constraints, caught in
+       ``func`` at SS (``revd_clocks_slew``); the limit removed, caught in
+       ``shift`` at FF (``revd_clocks_no_limit``)
+   * - ``make revc-timing-record``, ``make revd-timing-record``
+       (``scripts/timing_record.tcl``)
+     - Times a routed layout with revision D's constraints, setup at SS and
+       hold at FF in both modes, each in a session of its own, and puts
+       every failing or nearly failing endpoint in one path class and one
+       unit. For the worst path of each class it gives the cells, the wire
+       share, the threshold mix, the clock arrivals and the distance, and
+       for a failing class the cause that they point to. It judges no
+       slack, but fails on a file that it cannot read, a path that it
+       cannot class or a mode that it cannot time. The record goes to
+       ``runs/timing_rev_c_at_revd.txt`` (revision C's layout) and
+       ``runs/timing_rev_d.txt``.
+     - None
+   * - ``make revc-hold-buffers``, ``make revd-hold-buffers``
+       (``scripts/hold_buffers.tcl``)
+     - Counts the hold buffers of a routed layout by the pins that they
+       drive, and times every scan chain link at FF in ``shift`` mode by
+       the clock branches of its two flops. It judges no limit, but fails
+       on a file that it cannot read. The report goes to
+       ``runs/hold_buffers_rev_c.txt`` and ``runs/hold_buffers_rev_d.txt``.
+     - None
+
+The checks of the RTL (``make grant-latency`` with its self-test, and
+``make survivors`` with the case ``conflict_full``) run on revision C's
+sources, which revision D shares. Note that the timing record and the hold
+buffer report have no planted fault, since neither judges a figure.
+
+The timing record and sign-off do not agree on every path. On the revision
+D build of commit 9218b12 the record gives one failing endpoint in ``func``
+setup, ``u_coord.span_y[29]`` at -12.3 ps (from ``u_coord.column_y[16]``),
+where sign-off's ``slack`` check times the same path at +30.9 ps and its
+worst setup slack at +17.2 ps. The cause of the difference has not been
+found, so read the record's slack as a guide to the classes, not as a
+sign-off figure.
 
 Spare cells
 -----------
