@@ -9,11 +9,12 @@ source position (x, y) = A (u, v) + b, where the affine map A, b is
 interpolated from a 16 x 16 table of nodes at the frame's scan position, and
 returns the bilinear interpolation of the four source pixels around (x, y).
 
-The block is one flat level, ``descan_resampler``, in ASAP7 at 1.35 GHz,
-with 18 SRAM macros. What you see at its ports and registers is given in
-*Descan resampler interface*, and the signals between its units in *Units
-and their interfaces*. This document gives the architecture, the sizes and
-margins behind it, the clocking and the floorplan.
+The block is one flat level, ``descan_resampler``, in ASAP7 at 1.35 GHz
+(revision D at 1.5 GHz), with 18 SRAM macros. What you see at its ports and
+registers is given in *Descan resampler interface*, and the signals between
+its units in *Units and their interfaces*. This document gives the
+architecture, the sizes and margins behind it, the clocking and the
+floorplan.
 
 Throughput
 ----------
@@ -23,7 +24,8 @@ pixels of one row are produced per cycle. The ideal frame time is
 65,536 / ``LANES`` cycles, which is 8,192 at eight lanes. The target is
 11,700 cycles at eight lanes, so 3,508 cycles are left for bank conflicts,
 row waits and the turnaround between frames. At 740.7 ps a cycle, 11,700
-cycles take 8.67 us, within the 10 us of the detector's 100 kHz frame rate.
+cycles take 8.67 us (7.80 us at revision D's 666.6 ps), within the 10 us of
+the detector's 100 kHz frame rate.
 Four lanes take about twice as long and carry 50 kHz frames.
 
 Pipeline
@@ -214,7 +216,7 @@ Clocks, resets and modes
      - Period in ``shift``
      - Domain
    * - ``clk``
-     - 740.7 ps
+     - 740.7 ps (revision D 666.6 ps)
      - 10 ns
      - Every SRAM and almost every register
    * - ``pclk``
@@ -292,17 +294,17 @@ Port timing
      - External delay
      - Internal budget
    * - Input stream data into its first register
-     - 296 ps (revision B 385 ps)
-     - 423 ps (revision B 334 ps)
+     - 296 ps (revision B 385 ps, D 347 ps)
+     - 423 ps (revision B 334 ps, D 297.6 ps)
    * - ``s_axis_tready`` from its register
-     - 296 ps
-     - 423 ps
+     - 296 ps (revision D 267 ps)
+     - 423 ps (revision D 377.6 ps)
    * - Output stream data from its register
-     - 296 ps (revision B 370 ps)
-     - 423 ps (revision B 349 ps)
+     - 296 ps (revision B 370 ps, D 334 ps)
+     - 423 ps (revision B 349 ps, D 310.6 ps)
    * - ``m_axis_tready`` to the output register's load enable
-     - 296 ps
-     - 423 ps, about 300 ps to a clock gate's enable
+     - 296 ps (revision D 267 ps)
+     - 423 ps, about 300 ps to a clock gate's enable (revision D 377.6 ps)
    * - APB, each way, on ``pclk``
      - 2.25 ns
      - 2.73 ns
@@ -382,6 +384,56 @@ ICGx4, which keeps the pin's slew within 60 ps at TT, and the clock tree
 puts no buffer below it, so the gate is the last level of the tree. The
 scheduler's bank request registers sit in the same channels, behind their
 own request and data gates.
+
+Revision D
+^^^^^^^^^^
+
+Revision D is laid out anew from the same sources, on the same pin view and
+with revision C's floorplan. The macros, the SRAM clock gates' places and
+every pin stay where revision C has them. Before any change, revision C's
+routed layout was timed with revision D's constraints (``make
+revc-timing-record``, ``runs/timing_rev_c_at_revd.txt``, ``runs/revd.rst``).
+Wires were 2 to 7 ps of every worst failing path, whose ends lay within
+28 um of each other, so placement did not limit the period. The misses came
+from cells that synthesis had chosen and sized for 740.7 ps and from the
+clock's gated branches. Moving macros or pins would have given up the data
+flow arrangement above for no gain, and the sign-off configuration
+freezes the pins.
+
+The layout differs from revision C's in four points, each selected by
+``FLOW_REVISION=d`` in ``flow/config.tcl``, ``flow/cts.tcl`` and
+``flow/scan.tcl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - Synthesis at the 666.6 ps clock
+     - Gate choice and sizing follow the period, and the repair steps of
+       the flow (after placement, after the tree and at global route, SLVT
+       allowed) start from logic that fits it.
+   * - Each SRAM's clock gate an ``ICGx8DC`` instead of an ``ICGx4``
+     - Revision D's constraints limit every clock-path transition to 60 ps.
+       An ``ICGx4`` gave the SRAM clock pin 71 ps at SS. The ``ICGx8DC`` has
+       the same function and pins and adds 3.7 fF to the tree, and the gate
+       stays the last level of the tree, beside its pin.
+   * - A ``BUFx24`` repeater halfway along the ``clk`` trunk, between the
+       southwest pin and the root
+     - The trunk alone gave the root's input 86 ps of transition at SS.
+   * - Scan chains ordered flop to nearest flop, a change of clock gate
+       counting as 20 um of distance
+     - A link between flops under different gates shares little of its
+       clock path, so on-chip variation on the rest takes its hold margin
+       and the link needs hold buffers. In revision C's routed layout 4,464
+       of its 8,644 hold buffers drive scan inputs
+       (``runs/hold_buffers_rev_c.txt``). Revision D's record has 474 of
+       4,962 (``runs/hold_buffers_rev_d.txt``). Each chain keeps its strip
+       of flops and its ports.
+
+No register stage is added and no RTL changes, so every cycle count of this
+document holds for revision D as it stands.
 
 Spare cells
 ^^^^^^^^^^^
@@ -670,6 +722,30 @@ Release 3.0: 1.5 GHz speed grade (revision D)
 Revision D closes revision C's function, interface and power budget at
 1.5 GHz (0.6666 ns). The grant-and-retire loop still closes in one cycle,
 and no register stage is added between the grant and the output register.
+
+The RTL is revision C's, unchanged. Revision D's constraints
+(``constraints/revd/func.sdc`` and ``shift.sdc``) are made by
+``scripts/revd_sdc.tcl`` from revision A's. They set ``clk`` to 666.6 ps
+and every ``set_max_delay`` of one ``clk`` period to 666.6 ps. The stream
+budgets keep their share of the period: data in 347 ps, data out 334 ps
+and each ready signal 267 ps. The scan ports on ``clk`` take 267 ps in
+``func`` as well. Chain 15 on ``pclk`` and the APB keep 2.25 ns. In ``shift`` the
+clocks run at 10 ns with 4.0 ns on the scan ports, and the stream and APB
+ports keep their ``func`` delays. A 60 ps limit on the transition of every
+clock path (``set_max_transition -clock_path``) is new. The locked limits
+are ``signoff/descan_resampler_revd.limits.toml``, and the sign-off
+configuration ``signoff/descan_resampler_revd.toml`` freezes the ports, pins,
+pin order and outline against fix B1's routed DEF. ``design.json`` now gives
+``clk`` as 0.6666 ns, and revision C keeps its copy at 0.7407 ns
+(``signoff/revc/design.json``).
+
+The layout changes are synthesis at the new clock, an ``ICGx8DC`` for each
+SRAM's clock gate, a repeater halfway along the ``clk`` trunk and the scan
+chains ordered by clock gate (section Floorplan, Revision D). The power
+goal stays 135 mW on the workload at TT, now at 1.5 GHz. Revision C's
+layout at the new period took 128.34 mW (sign-off power with revision D's
+constraints), which leaves 6.66 mW for the upsizing and SLVT that the
+speed grade needs.
 
 Section Pipeline gave the pixel buffer write (cycle 9) as the output
 register, which left one cycle of the bound apparently free. The count now
