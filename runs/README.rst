@@ -5,7 +5,8 @@ Each row is a run of the flow that decided something. Slack is the router's
 own figure after detailed routing (setup at SS, hold at FF, both with 5%
 OCV and the SDC's uncertainty), unless the stage says otherwise. Overflow
 is global-route overflow. Area is standard-cell area without fill. The
-record of each run is the ``.rst`` file named in the first column.
+record of each run is the ``.rst`` file named in the first column, or the
+generated report (``.txt``) that it names.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +171,73 @@ record of each run is the ``.rst`` file named in the first column.
      - 0
      - 83,188
      - 12,974
+   * - `revd <revd.rst>`_, revision C at revision D's constraints
+       (`timing_rev_c_at_revd.txt <timing_rev_c_at_revd.txt>`_)
+     - release 2.0's layout (commit 034b44d), ``make revc-timing-record``
+       and sign-off ``power`` with revision D's constraints
+     - timing record on the hand-off SPEF, sign-off power 128.34 mW
+     - -46.6 ps (338 endpoints)
+     - -5,547 ps
+     - +9.2 ps
+     - n/a
+     - n/a
+     - 83,188
+     - 12,974
+   * - `hold_buffers_rev_c <hold_buffers_rev_c.txt>`_
+     - release 2.0's layout, ``make revc-hold-buffers`` at commit 770fb43
+     - hold buffer report (FF, ``shift``): 8,644 hold buffers, 4,464 on
+       scan inputs
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 83,188
+     - 12,974
+   * - `hold_buffers_rev_d <hold_buffers_rev_d.txt>`_, chains ordered by
+       clock gate
+     - commit 770fb43, 4 threads, ``make revd-hold-buffers``
+     - routed; hold buffer report (FF, ``shift``): 4,962 hold buffers, 474
+       on scan inputs
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 80,162
+     - 12,755
+   * - `revd <revd.rst>`_, revision D
+     - the revision D build of commit 9218b12, 8 threads
+     - routed, GDS, project checks (``checks-rev-d``), partial sign-off
+       (power 128.47 mW)
+     - +12.9 ps (sign-off +17.2 ps)
+     - 0
+     - +5.4 ps (sign-off +5.2 ps)
+     - 0
+     - 0
+     - 79,808
+     - 12,761
+   * - `power_rev_d <power_rev_d.rst>`_
+     - ``make signoff`` of release 3.0 (power breakdown of its sign-off
+       run)
+     - not yet run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `release_3_0 <release_3_0.rst>`_, revision D
+     - clean clone, ``make signoff`` and ``make release``
+     - not yet run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Layout pictures
 ---------------
