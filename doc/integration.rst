@@ -713,6 +713,10 @@ as for the other revisions.
    * - Supply current, each rail
      - about 184 mA (*estimate*)
      - power / 0.7 V
+   * - Timing models against the routed timing
+     - clock-to-output within 1.5 ps, input setup and hold within 18.3 ps,
+       all six models
+     - ``make revd-check-views``
 
 The sign-off power leaves out the SRAM bus pins, which add about 1.1 mW
 (measured on revision C's layout at revision D's clock, ``runs/revd.rst``).
