@@ -218,16 +218,18 @@ generated report (``.txt``) that it names.
      - 79,808
      - 12,761
    * - `power_rev_d <power_rev_d.rst>`_
-     - ``make signoff`` of release 3.0 (power breakdown of its sign-off
-       run)
-     - not yet run
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - revision D builds of commits 628d976 and 770fb43, ``make
+       revd-power-estimate``; the breakdown comes from ``make signoff`` of
+       release 3.0
+     - clock tree stage, power estimates of three measures; sign-off
+       breakdown not yet run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `release_3_0 <release_3_0.rst>`_, revision D
      - clean clone, ``make signoff`` and ``make release``
      - not yet run
