@@ -186,7 +186,7 @@ position in units of 2^-17 pixel is
    X = a00 u + a01 v + b0 * 128
    Y = a10 u + a11 v + b1 * 128
 
-These sums are exact. |X| and |Y| stay below 2552 pixels, so the block
+These sums are exact. ``|X|`` and ``|Y|`` stay below 2552 pixels, so the block
 carries 13 integer bits (s12.17) and never wraps. Then
 
 .. code-block:: text
@@ -218,7 +218,7 @@ At each accepted SOF the block checks, on the interpolated map,
 
    a11 >= 0   and   255 |a10| <= 62 * 2^17     (|a10| <= 31868 in raw units)
 
-The span of source rows that one output row reads is 255 |a10| plus 2
+The span of source rows that one output row reads is 255 ``|a10|`` plus 2
 rows for the interpolation, and a span of at most 64 rows always fits the
 window. A frame whose map fails the check is still sent in full, with
 every pixel 0, and sets ``STATUS.MAP_REJECTED``.

@@ -136,8 +136,8 @@ Window margin
 ^^^^^^^^^^^^^
 
 With a11 >= 0, the rows that the current group can wait for lie at most
-255 |a10| + 2 rows above the mark. The range check admits a map when this
-span is at most 64 rows (|a10| up to 0.243, a rotation of about 14
+255 ``|a10|`` + 2 rows above the mark. The range check admits a map when this
+span is at most 64 rows (``|a10|`` up to 0.243, a rotation of about 14
 degrees), so the row that the scheduler waits for always has a free slot,
 and no admitted map can deadlock the window. At 3 degrees the span is
 15.4 rows, which leaves 48 rows for the input to run ahead and for the next
@@ -149,7 +149,7 @@ Formats
 -------
 
 Matrix coefficients are s2.17 and offsets s9.10, each 20 bits. A map can
-reach |x| = 4 x 255 x 2 + 512 = 2552, so source coordinates carry 13
+reach ``|x|`` = 4 x 255 x 2 + 512 = 2552, so source coordinates carry 13
 integer bits (s12.17, 30 bits) and never wrap. The bilinear weights keep the
 top eight fraction bits. The arithmetic is exact and is given bit for bit
 in *Descan resampler interface*, section Normal operation.
