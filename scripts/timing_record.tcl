@@ -284,11 +284,11 @@ if {[info exists ::env(RECORD_MODE)]} {
         -digits 1 > $report
 
       # Take the common path pessimism from the path's own report
-      set file [open $report]
-      if {[regexp -line {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} [read $file] -> crpr]} {
+      set path_file [open $report]
+      if {[regexp -line {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} [read $path_file] -> crpr]} {
         dict set facts crpr $crpr
       }
-      close $file
+      close $path_file
       lappend line [cause_of $facts $check] $facts
     }
     puts $file [join $line "\t"]
