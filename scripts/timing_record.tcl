@@ -261,9 +261,11 @@ if {[info exists ::env(RECORD_MODE)]} {
 
   set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $margin -sort_by_slack]
-  set file [open $::env(RECORD_TSV) w]
-  set seen {}
+  # Read every path before the first report, which starts a new search and frees the paths found
+  set lines {}
+  set worst {}
   set unclassed 0
+  set failing 0
   foreach path_end $ends {
     set start [get_property $path_end startpoint]
     set end [get_property $path_end endpoint]
@@ -273,29 +275,38 @@ if {[info exists ::env(RECORD_MODE)]} {
       incr unclassed
       continue
     }
-    set unit [unit_of $end]
-    set slack [get_property $path_end slack]
-    set line [list $class $unit [format %.1f $slack] [get_full_name $start] [get_full_name $end]]
-    if {![dict exists $seen $class]} {
-      dict set seen $class 1
-      set facts [facts_of $path_end $delay]
-      set report [file rootname $::env(RECORD_TSV)].$class.path
-      report_checks -path_delay $delay -from $start -to $end -format full_clock_expanded -fields {fanout cap slew} \
-        -digits 1 > $report
-
-      # Take the common path pessimism from the path's own report
-      set path_file [open $report]
-      if {[regexp -line {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} [read $path_file] -> crpr]} {
-        dict set facts crpr $crpr
-      }
-      close $path_file
-      lappend line [cause_of $facts $check] $facts
+    set slack [format %.1f [get_property $path_end slack]]
+    if {$slack < 0} {
+      incr failing
     }
+    lappend lines [list $class [unit_of $end] $slack [get_full_name $start] [get_full_name $end]]
+    if {![dict exists $worst $class]} {
+      dict set worst $class [list [llength $lines] $start $end [facts_of $path_end $delay]]
+    }
+  }
+  set count [llength $ends]
+
+  # Report the worst path of each class, and take its common path pessimism from the report
+  dict for {class found} $worst {
+    lassign $found index start end facts
+    set report [file rootname $::env(RECORD_TSV)].$class.path
+    report_checks -path_delay $delay -from $start -to $end -format full_clock_expanded -fields {fanout cap slew} \
+      -digits 1 > $report
+    set path_file [open $report]
+    if {[regexp -line {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} [read $path_file] -> crpr]} {
+      dict set facts crpr $crpr
+    }
+    close $path_file
+    set row [expr {$index - 1}]
+    lset lines $row [concat [lindex $lines $row] [list [cause_of $facts $check] $facts]]
+  }
+
+  set file [open $::env(RECORD_TSV) w]
+  foreach line $lines {
     puts $file [join $line "\t"]
   }
   close $file
-  set failing [llength [lmap path_end $ends {expr {[format %.1f [get_property $path_end slack]] < 0 ? 1 : [continue]}}]]
-  puts "Timing record: $mode $check: $failing failing endpoints, [llength $ends] within $margin ps"
+  puts "Timing record: $mode $check: $failing failing endpoints, $count within $margin ps"
   exit [expr {$unclassed ? 1 : 0}]
 }
 
