@@ -261,7 +261,8 @@ if {[info exists ::env(RECORD_MODE)]} {
 
   set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $margin -sort_by_slack]
-  # Read every path before the first report, which starts a new search and frees the paths found
+  # Read every path before any other query: a pin's arrival or a path report starts a new search,
+  # which frees the paths found
   set lines {}
   set worst {}
   set unclassed 0
@@ -281,14 +282,18 @@ if {[info exists ::env(RECORD_MODE)]} {
     }
     lappend lines [list $class [unit_of $end] $slack [get_full_name $start] [get_full_name $end]]
     if {![dict exists $worst $class]} {
-      dict set worst $class [list [llength $lines] $start $end [facts_of $path_end $delay]]
+      dict set worst $class [list [llength $lines] $start $end]
     }
   }
   set count [llength $ends]
 
-  # Report the worst path of each class, and take its common path pessimism from the report
+  # Find the worst path of each class again for its facts, report it, and take its common path
+  # pessimism from the report
   dict for {class found} $worst {
-    lassign $found index start end facts
+    lassign $found index start end
+    set path_end [lindex [find_timing_paths -path_delay $delay -from $start -to $end -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    set facts [facts_of $path_end $delay]
     set report [file rootname $::env(RECORD_TSV)].$class.path
     report_checks -path_delay $delay -from $start -to $end -format full_clock_expanded -fields {fanout cap slew} \
       -digits 1 > $report
