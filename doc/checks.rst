@@ -276,8 +276,7 @@ netlist, and ``make signoff`` runs both. Revision D has no pin view of its
 own, so ``make revc-check-pin-view`` runs among its checks.
 ``make revd-selftest`` plants nine faults in a copy of its build: revision
 C's cases but ``revc_pin_view``, run on revision D's layout, and the two
-clock-path slew cases below. On the revision D build of commit 9218b12 it
-caught all nine.
+clock-path slew cases below. In the release 3.0 run it caught all nine.
 
 .. list-table::
    :header-rows: 1
@@ -323,16 +322,18 @@ caught all nine.
 
 The checks of the RTL (``make grant-latency`` with its self-test, and
 ``make survivors`` with the case ``conflict_full``) run on revision C's
-sources, which revision D shares. Note that the timing record and the hold
-buffer report have no planted fault, since neither judges a figure.
+sources, which revision D shares. The timing record and the hold buffer
+report judge no figure, so they have no planted fault of a layout. Each was
+seen to fail on a file that it cannot read (a missing SPEF), and the timing
+record also on an endpoint that it could not class, the spare flops' scan
+inputs, before their class was added.
 
-The timing record and sign-off do not agree on every path. On the revision
-D build of commit 9218b12 the record gives one failing endpoint in ``func``
-setup, ``u_coord.span_y[29]`` at -12.3 ps (from ``u_coord.column_y[16]``),
-where sign-off's ``slack`` check times the same path at +30.9 ps and its
-worst setup slack at +17.2 ps. The cause of the difference has not been
-found, so read the record's slack as a guide to the classes, not as a
-sign-off figure.
+The timing record runs in openroad, whose timer sign-off uses. In the
+layout tool's timer, which the flow's repair uses, ASAP7's full adders take
+up to 28 ps more delay, and a first record made there failed
+``u_coord.span_y[29]`` at -12.3 ps, a path that sign-off times at +30.9 ps.
+In openroad the record of the same layout agrees with sign-off's worst
+setup slack, +17.2 ps.
 
 Spare cells
 -----------

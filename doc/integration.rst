@@ -515,9 +515,9 @@ of 0. Keep your minimum
 input delay at or above 0 from the mean clock arrival, or add delay on your
 side.
 
-Revision D's slack at its own budgets comes from the revision D build of
-commit 9218b12 (``make revd-port-report``, ``func`` mode, SS for setup and
-FF for hold, on the router's extraction).
+Revision D's slack at its own budgets comes from the release 3.0 run
+(``make revd-port-report`` in a clean clone of commit 3ce15ea, ``func``
+mode, SS for setup and FF for hold, on the router's extraction).
 
 .. list-table::
    :header-rows: 1
@@ -657,13 +657,11 @@ and supply current are given under *Revision D figures*.
 Revision D figures
 ------------------
 
-The figures below come from the revision D build of commit 9218b12, which
-is not a release run: its project checks (``make checks-rev-d``) and a
-sign-off run of the ``slack``, ``clocks``, ``electrical``, ``power`` and
-``ir`` checks among others (``signoff run signoff/descan_resampler_revd.toml
---only ...``), on the same routed layout. The clock figures include the 5%
-derate and are the same in both modes. Power and IR drop are *estimates*,
-as for the other revisions.
+The figures below come from the release 3.0 run (``make signoff`` in a
+clean clone of commit 3ce15ea, ``runs/release_3_0.rst``): its project checks
+(``make checks-rev-d``) and its sign-off run. The clock figures include the
+5% derate and are the same in both modes. Power and IR drop are
+*estimates*, as for the other revisions.
 
 .. list-table::
    :header-rows: 1
