@@ -175,9 +175,10 @@ generated report (``.txt``) that it names.
        (`timing_rev_c_at_revd.txt <timing_rev_c_at_revd.txt>`_)
      - release 2.0's layout (commit 034b44d), ``make revc-timing-record``
        and sign-off ``power`` with revision D's constraints
-     - timing record on the hand-off SPEF, sign-off power 128.34 mW
-     - -46.6 ps (338 endpoints)
-     - -5,547 ps
+     - timing record on the hand-off SPEF in openroad, sign-off power
+       128.34 mW
+     - -46.1 ps (312 endpoints)
+     - -4,933 ps
      - +9.2 ps
      - n/a
      - n/a
@@ -196,16 +197,17 @@ generated report (``.txt``) that it names.
      - 12,974
    * - `hold_buffers_rev_d <hold_buffers_rev_d.txt>`_, chains ordered by
        clock gate
-     - commit 770fb43, 4 threads, ``make revd-hold-buffers``
-     - routed; hold buffer report (FF, ``shift``): 4,962 hold buffers, 474
+     - release 3.0 run (clean clone of commit 3ce15ea), 8 threads,
+       ``make revd-hold-buffers``
+     - routed; hold buffer report (FF, ``shift``): 4,515 hold buffers, 518
        on scan inputs
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - 80,162
-     - 12,755
+     - +17.2 ps (sign-off)
+     - 0
+     - +5.2 ps (sign-off)
+     - 0
+     - 0
+     - 79,808
+     - 12,761
    * - `revd <revd.rst>`_, revision D
      - the revision D build of commit 9218b12, 8 threads
      - routed, GDS, project checks (``checks-rev-d``), partial sign-off
@@ -219,10 +221,10 @@ generated report (``.txt``) that it names.
      - 12,761
    * - `power_rev_d <power_rev_d.rst>`_
      - revision D builds of commits 628d976 and 770fb43, ``make
-       revd-power-estimate``; the breakdown comes from ``make signoff`` of
+       revd-power-estimate``; the breakdown from ``make signoff`` of
        release 3.0
      - clock tree stage, power estimates of three measures; sign-off
-       breakdown not yet run
+       breakdown of the release run, 128.47 mW
      - n/a
      - n/a
      - n/a
@@ -231,15 +233,15 @@ generated report (``.txt``) that it names.
      - n/a
      - n/a
    * - `release_3_0 <release_3_0.rst>`_, revision D
-     - clean clone, ``make signoff`` and ``make release``
-     - not yet run
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - clean clone of commit 3ce15ea
+     - routed, GDS, whole sign-off and release bars
+     - +17.2 ps (sign-off)
+     - 0
+     - +5.2 ps (sign-off)
+     - 0
+     - 0
+     - 79,808
+     - 12,761
 
 Layout pictures
 ---------------

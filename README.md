@@ -4,123 +4,127 @@ The descan resampler is one slice of a 4D-STEM acquisition processor. It
 takes one detector readout stream of 256 x 256 frames of 16-bit pixels and
 returns each frame resampled through an affine map that corrects the beam's
 descan error. The map is bilinearly interpolated once a frame from a 16 x 16
-node table at the frame's scan position. The block is one flat level,
-`descan_resampler`, in ASAP7 at 1.35 GHz, with 16 SRAM banks for a 64-row
-window and 2 for the node table. It is built with six lanes (`LANES = 6`).
+node table at the frame's scan position. The block is one flat level in
+ASAP7, with 16 SRAM banks for a 64-row window and 2 for the node table. It
+is built with six lanes (`LANES = 6`).
 
-Revision C (`descan_resampler_revc`) is the current design, a low-power
-respin laid out anew from the current RTL. Each SRAM macro is clocked only
-in the cycles in which it is read or written, which brings the slice within
-the 135 mW that each of the processor's four slices may take. It keeps
-revision B's interface: fix B1's ports, pins, pin order and outline, and
-revision B's stream budgets, and it replaces B1 for the next tapeout.
+Revision D (`descan_resampler_revd`) is the current design: the 1.5 GHz
+speed grade of the slice, with revision C's function, RTL and interface,
+laid out anew from synthesis at a clk period of 0.6666 ns on fix B1's
+ports, pins, pin order and outline. It keeps within the 135 mW that each of
+the processor's four slices may take, now at the faster clock. Revision C
+(`descan_resampler_revc`, release 2.0) stays the 1.35 GHz speed grade,
+buildable and signed off by targets of its own.
 
 Earlier layouts: revision A has the output stream on the east edge.
 Revision B, an I/O ECO on revision A's routed layout, moves it to the east
 half of the north edge and tightens both stream budgets. Release 1.2 made
 the two event counters saturate, as metal-only fixes A1 of revision A and
-B1 of revision B on spare cells.
+B1 of revision B on spare cells. Revision C clocks each SRAM macro only in
+the cycles in which it is read or written.
 
-![Floorplan of revision C as routed](runs/layout_rev_c.png)
+![Floorplan of revision D as routed](runs/layout_rev_d.png)
 
-Revision C as routed: SRAMs (B0 to B15 the row window's banks, C the node
+Revision D as routed: SRAMs (B0 to B15 the row window's banks, C the node
 table), standard-cell area in grey, the spare-cell clusters in green, the
-`clk` trunk on M6 and M7 from the southwest pin to the root, the `clk` and
-`pclk` trees without their leaf nets, and the pins by interface. Each SRAM's
-clock gate stands beside its clock pin, too small to show here. The
-router's view of all wires is
-[runs/layout_rev_c_routing.png](runs/layout_rev_c_routing.png); revision
-A's and B's pictures are in [runs/README.rst](runs/README.rst).
+`clk` trunk on M6 and M7 from the southwest pin to the root, with its
+repeater halfway, the `clk` and `pclk` trees without their leaf nets, and
+the pins by interface. Each SRAM's clock gate stands beside its clock pin,
+too small to show here. The router's view of all wires is
+[runs/layout_rev_d_routing.png](runs/layout_rev_d_routing.png); the other
+revisions' pictures are in [runs/README.rst](runs/README.rst).
 
-**This is release 2.0.** Revision C was signed off from a clean clone of
-commit 034b44d with an empty build folder. `make signoff
-SIGNOFF_ARGS=--record` built fix B1 (whose routed DEF its pin checks
-start from), built revision C from synthesis, ran its project checks and
-the RTL's tests, and gave SIGNOFF PASS on
-`signoff/descan_resampler_revc.toml` (29 checks passed), with 119.51 mW
-on the workload at TT against the goal of 135 mW (release 1.2's B1:
-166.98 mW), setup +28.0 ps at SS and hold +9.2 ps at FF. Its figures are
-recorded in `runs/signoff.csv` and the table below. Then `make release`
-ran the sign-off command with `--release`: SIGNOFF PASS (30 passed), the
-record check matching all 18 figures. Both took 85 minutes. The record is
-[runs/release_2_0.rst](runs/release_2_0.rst), and the power work is in
-[runs/power_rev_c.rst](runs/power_rev_c.rst).
+**This is release 3.0.** Revision D was signed off from a clean clone of
+commit 3ce15ea with an empty build folder. `make signoff
+SIGNOFF_ARGS=--record` built fix B1 (whose routed DEF its pin checks start
+from), built revision D from synthesis, ran its project checks and the
+RTL's tests, and gave SIGNOFF PASS on `signoff/descan_resampler_revd.toml`
+(29 checks passed), with 128.47 mW on the workload at TT at 1.5 GHz
+against the goal of 135 mW, setup +17.2 ps at SS and hold +5.2 ps at FF.
+Its figures are recorded in `runs/signoff.csv` and the table below. Then
+`make release` ran the sign-off command with `--release`: SIGNOFF PASS
+(30 passed), the record check matching all 18 figures. Both took 99.5
+minutes. The record is [runs/release_3_0.rst](runs/release_3_0.rst), the
+layout work is in [runs/revd.rst](runs/revd.rst) and the power in
+[runs/power_rev_d.rst](runs/power_rev_d.rst).
 
-Release 1.2 (fixes A1 and B1, figures from commit d691128,
-[runs/release_1_2.rst](runs/release_1_2.rst)) stays buildable in this
-checkout: `make signoff-1.2` rebuilds revisions A and B, checks them
-against release 1.1's checksums, makes both fixes with their checks and
-runs the sign-off command on both fixes' configurations, which now read
-release 1.2's sources through `rtl/release_1_2/design.json`, and
-`make release-1.2` runs the release bars on them. In the release 2.0 build, whose
-`make signoff` had rebuilt revisions A and B equal to release 1.1's
-checksums and made fix B1, a whole sign-off run of B1's configuration
-(`make synth-fix`, then the command alone) gave SIGNOFF PASS (30 passed),
-its record check matching release 1.2's 18 figures. Fix A1 was not made
-there; the CI run of commit 034b44d made both fixes and passed their
-equivalence, target, scan, counter, spare and mask checks, but
-`make signoff-1.2` as a whole has not been run in this checkout. Release 1.1 (spare cells,
-commit c4a4416, [runs/release_1_1.rst](runs/release_1_1.rst)) and release
-1.0 (commit 39b162b, [runs/release_1_0.rst](runs/release_1_0.rst)) are
-rebuilt by `make signoff` in a checkout of their commits.
+Release 2.0 (revision C, figures from commit 034b44d,
+[runs/release_2_0.rst](runs/release_2_0.rst)) stays buildable and signed
+off in this checkout: RELEASE20_SENTENCE Release 1.2 (fixes A1 and B1,
+commit d691128, [runs/release_1_2.rst](runs/release_1_2.rst)) is signed off
+by `make signoff-1.2`, which ran as a whole in a clone of commit d695825 of
+this work and gave SIGNOFF PASS on both fixes (30 passed each); it did not
+run in the release 3.0 checkout itself, for lack of machine time beside the
+release runs, but the release 3.0 run built revisions A and B and fix B1
+equal to it byte for byte. Release 1.1 (spare cells, commit c4a4416,
+[runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 (commit
+39b162b, [runs/release_1_0.rst](runs/release_1_0.rst)) are rebuilt by
+`make signoff` in a checkout of their commits.
 
-The specification's locked limits now include revision C's
-(`signoff/descan_resampler_revc.limits.toml`), which the checkouts of
-releases 1.0, 1.1 and 1.2 lack. Their sign-off from their own commits
-therefore stops at its first check, `lock`, with SIGNOFF FAIL (run here on
-each commit with `--only lock`): at 00d5bce (release 1.2) the revision C
-limits file is missing, and at c4a4416 and 39b162b (releases 1.1 and 1.0)
-the bench and model files differ from the locked ones as well, since the
-lock took release 1.2's bench. No other check runs in those checkouts.
+The specification's locked limits now include revision D's
+(`signoff/descan_resampler_revd.limits.toml`), which no earlier release's
+checkout holds. Their sign-off from their own commits therefore stops at
+its first check, `lock`, with SIGNOFF FAIL (run here on each commit with
+`--only lock`): at 034b44d (release 2.0) the revision D limits file is
+missing, at 00d5bce (release 1.2) the revision C and D limits files, and
+at c4a4416 and 39b162b (releases 1.1 and 1.0) the bench and model files
+differ from the locked ones as well, since the lock took release 1.2's
+bench. No other check runs in those checkouts. Releases 2.0 and 1.2 are
+signed off in this checkout instead, by `make signoff-2.0` and
+`make signoff-1.2`.
 
 ## Targets and results
 
-The Revision C column comes from the release 2.0 run (`make signoff` in a
-clean clone of commit 034b44d, [runs/release_2_0.rst](runs/release_2_0.rst))
-and the Fix B1 column from the release 1.2 run (`make signoff` in a clean
-clone of commit d691128, [runs/release_1_2.rst](runs/release_1_2.rst)):
-the sign-off report of each configuration and the project's checks that
-each `make signoff` ran on the same layout. Setup is timed at SS and hold at
-FF unless the row says otherwise. Paths through the SRAMs, the IR drop and
-power rest on the SRAM's typical view and are estimates. A port row gives
-the worst setup slack at SS and hold slack at FF of that interface in
-`func` mode, with revision B's stream budgets in both columns. In revision
-C the SRAM clock pins, which the insertion and skew rows include, are
-reached at 298.4 to 310.6 ps at SS, and the spare flip-flops are scan flops
-on the chains.
+Both columns come from the release 3.0 checkout (a clean clone of commit
+3ce15ea, [runs/release_3_0.rst](runs/release_3_0.rst)): revision D from
+`make signoff`, at 1.5 GHz with its own stream budgets, and revision C from
+`make signoff-2.0`, at 1.35 GHz with revision B's, each the sign-off report
+of its configuration and the project's checks that its run made on the
+same layout. Revision C's figures equal release 2.0's. Setup is timed at SS
+and hold at FF unless the row says otherwise. Paths through the SRAMs, the
+IR drop and power rest on the SRAM's typical view and are estimates. A port
+row gives the worst setup slack at SS and hold slack at FF of that
+interface in `func` mode. The clock-path transition of revision C is read
+against revision D's limit, which its own constraints do not set. The
+spare flip-flops are scan flops on the chains in both.
 
-<!-- Written by scripts/results_table.py from the make signoff runs of release 1.2 (B1, commit d691128) and release 2.0 (revision C, commit 034b44d). -->
-| Target | Limit | Fix B1 (release 1.2) | Revision C | Source |
+<!-- Written by scripts/results_table.py from the make signoff runs of release 3.0 (revision D) and make signoff-2.0 (revision C) in a clean clone of commit 3ce15ea. -->
+| Target | Limit | Revision C (release 2.0) | Revision D | Source |
 | --- | --- | --- | --- | --- |
-| clk 1.35 GHz at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack >= 0 | +22.4 ps | +28.0 ps | sign-off |
-| Hold at FF (and SS, TT), 8 ps hold uncertainty | hold slack >= 0 | +6.7 ps | +9.2 ps | sign-off |
-| s_axis data in, setup / hold slack | input 296 ps (B: input 385 ps) | +85.2 / +19.9 ps | +74.9 / +14.0 ps | port report |
-| s_axis_tready out, setup / hold slack | output 296 ps | +188.5 / +56.1 ps | +211.4 / +52.3 ps | port report |
-| m_axis data out, setup / hold slack | output 296 ps (B: output 370 ps) | +40.7 / +45.9 ps | +87.3 / +41.6 ps | port report |
-| m_axis_tready in, setup / hold slack | input 296 ps | +48.3 / +48.4 ps | +76.8 / +32.6 ps | port report |
-| APB in, setup / hold slack | input 2.25 ns | +1940.7 / +23.6 ps | +1901.3 / +22.3 ps | port report |
-| APB out, setup / hold slack | output 2.25 ns | +2301.5 / +54.4 ps | +2277.6 / +63.1 ps | port report |
+| clk at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack >= 0 at 1.35 GHz (C), 1.5 GHz (D) | +28.0 ps | +17.2 ps | sign-off |
+| Hold at FF, func / shift mode, 8 ps hold uncertainty | hold slack >= 0 | +9.2 / +9.2 ps | +5.2 / +5.2 ps | sign-off |
+| s_axis data in, setup / hold slack | C: input 385 ps, D: input 347 ps | +74.9 / +14.0 ps | +59.7 / +18.9 ps | port report |
+| s_axis_tready out, setup / hold slack | C: output 296 ps, D: output 267 ps | +211.4 / +52.3 ps | +165.5 / +56.7 ps | port report |
+| m_axis data out, setup / hold slack | C: output 370 ps, D: output 334 ps | +87.3 / +41.6 ps | +56.3 / +35.0 ps | port report |
+| m_axis_tready in, setup / hold slack | C: input 296 ps, D: input 267 ps | +76.8 / +32.6 ps | +49.7 / +35.8 ps | port report |
+| APB in, setup / hold slack | input 2.25 ns | +1901.3 / +22.3 ps | +1947.8 / +33.5 ps | port report |
+| APB out, setup / hold slack | output 2.25 ns | +2277.6 / +63.1 ps | +2120.2 / +72.0 ps | port report |
 | pclk 200 MHz, asynchronous | timed, crossings synchronized | pass | pass | sign-off slack, crossings |
-| clk insertion from the pin, every mode and corner | <= 380 ps | 289.0 ps | 310.6 ps | clock report |
-| clk skew, every mode and corner | <= 60 ps | 27.6 ps | 31.6 ps | clock report |
-| Scan shift mode at 100 MHz | setup and hold met | +5706.0 / +6.7 ps | +5698.6 / +9.2 ps | sign-off |
+| clk insertion from the pin, every mode and corner | <= 380 ps | 310.6 ps | 313.3 ps | clock report |
+| clk skew, every mode and corner | <= 60 ps | 31.6 ps | 38.1 ps | clock report |
+| SRAM clock pins at SS: insertion, slew | within the tree's limits | 298.4 to 310.6 ps, slew up to 53.4 ps | 281.6 to 304.2 ps, slew up to 28.4 ps | clock report |
+| Clock-path transition, every tree pin, mode and corner | <= 60 ps in revision D's constraints | 88.4 ps (no limit set) | 54.7 ps | clock report |
+| Scan shift mode at 100 MHz | setup and hold met | +5698.6 / +9.2 ps | +5685.0 / +5.2 ps | sign-off |
 | Full scan | every flop but the reset synchronizers on a chain | 16 chains shift | 16 chains shift | scan shift |
-| Clock gating throughout | SRAM read registers gated | 263 gates, 81.5% of registers | 314 gates, 89.5% of registers | design targets |
-| SLVT share of cells | <= 25% | 9.76%, 9.65% with spares | 8.65%, 8.58% with spares | design targets |
-| Spare cells for metal-only fixes | complete clusters, every row point within 30 um | 14 used in 2 clusters, 111 of 113 clusters complete, within 29.3 um | 113 clusters, 2,034 cells, within 27.8 um | spare report |
-| Outline 1.6:1, 56% starting utilization, fixed at RTL freeze | 266.112 x 166.320 um | 266.112 x 166.320 um, 56.00% | 266.112 x 166.320 um, 56.12% | sign-off, floorplan check |
+| Clock gating throughout | SRAM read registers gated | 314 gates, 89.5% of registers | 314 gates, 89.5% of registers | design targets |
+| SLVT share of cells | <= 25% | 8.65%, 8.58% with spares | 11.40%, 11.24% with spares | design targets |
+| Spare cells for metal-only fixes | complete clusters, every row point within 30 um | 113 clusters, 2,034 cells, within 27.8 um | 122 clusters, 2,196 cells, within 27.9 um | spare report |
+| Outline 1.6:1, 56% starting utilization, fixed at RTL freeze | 266.112 x 166.320 um | 266.112 x 166.320 um, 56.12% | 266.112 x 166.320 um, 56.25% | sign-off, floorplan check |
 | Signal layers | M1 to M7 | M8 0 um, M9 0 um | M8 0 um, M9 0 um | sign-off |
-| Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 1.86% (estimate) | 1.32% (estimate) | sign-off |
+| Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 1.32% (estimate) | 1.67% (estimate) | sign-off |
 | Throughput, cycles a frame | <= 11,700 at 8 lanes, scaled by the lane count | 11019 at 6 lanes (limit 15,600), 8264 scaled to 8 | 11019 at 6 lanes (limit 15,600), 8264 scaled to 8 | sign-off bench |
-| Power on the workload at TT, 1.35 GHz | <= 135 mW | 166.98 mW (estimate) | 119.51 mW (estimate) | sign-off power |
-| Power: SRAM macros, 2.0 mW each included |  | 104.14 mW | 59.76 mW | sign-off power |
-| Power: clock tree |  | 16.02 mW | 16.27 mW | sign-off power |
-| Power: registers |  | 25.31 mW | 22.49 mW | sign-off power |
-| Power: combinational logic |  | 21.52 mW | 21.00 mW | sign-off power |
-| Power: leakage |  | 2.49 mW | 2.49 mW | sign-off power |
-| Energy of the workload run |  | 4332 nJ in 25942 ns | 3100 nJ in 25942 ns | sign-off power |
-| Cells, placed standard-cell utilization | <= 150,000 | 79259, 60.4% | 83188, 61.3% | sign-off |
-| Frozen ports, pins, pin order and outline | fix B1's | n/a | pass | sign-off frozen |
+| Power on the workload at TT, at the signed-off clock | <= 135 mW | 119.51 mW at 1.35 GHz (estimate) | 128.47 mW at 1.5 GHz (estimate) | sign-off power |
+| Power with the SRAM bus pins that sign-off does not count |  | 120.51 mW (+1.00) | 129.58 mW (+1.11) | power breakdown |
+| Power: SRAM macros, 2.0 mW each included |  | 59.76 mW | 62.07 mW | sign-off power |
+| Power: clock tree |  | 16.27 mW | 17.71 mW | sign-off power |
+| Power: registers |  | 22.49 mW | 25.32 mW | sign-off power |
+| Power: combinational logic |  | 21.00 mW | 23.37 mW | sign-off power |
+| Power: leakage |  | 2.49 mW | 2.53 mW | sign-off power |
+| Energy of the workload run |  | 3100 nJ in 25942 ns | 3006 nJ in 23402 ns | sign-off power |
+| Cells, placed standard-cell utilization | <= 150,000 | 83188, 61.3% | 79808, 60.8% | sign-off |
+| Hold buffers |  | 8,644 | 4,515 | hold buffer report |
+| Grant to output register, output ready | <= 10 cycles | 10 cycles | 10 cycles | grant latency check |
+| Frozen ports, pins, pin order and outline | fix B1's | pass | pass | sign-off frozen |
 | Sign-off | SIGNOFF PASS | PASS | PASS | sign-off |
 
 ## RTL freeze
@@ -129,91 +133,84 @@ The RTL was frozen at commit 80a2cde. Two changes followed, each recorded
 with its reason in the specification's change record: release 1.2's
 saturating counters (commit 0e116ff), made in metal on revisions A and B,
 and release 2.0's SRAM clock gating (commit d1b93e1), laid out as revision
-C. The outline is fixed with the freeze: die 266.112 x 166.320 um (1.6:1),
+C. Release 3.0 changed no RTL: revision D is laid out from revision C's
+sources at the faster clock. The outline is fixed with the freeze: die 266.112 x 166.320 um (1.6:1),
 core 259.416 x 162.000 um, from a starting utilization of 56.00% in
 revision A (synthesized cells with scan flops, 10,894.5 um2, plus macros,
 12,640.0 um2, over the core). Revision C takes the same die and core from
-fix B1's pin view (`signoff/revc/b1_pins.def`), and its own cells give a
-starting utilization of 56.12%. The specification's locked limits hold the
+fix B1's pin view (`signoff/revc/b1_pins.def`), and their own cells give
+starting utilizations of 56.12% (C) and 56.25% (D). The specification's locked limits hold the
 die area, and the floorplan checks fail on any other die or core.
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 2.0, revision C. The power of fix B1 is broken down by unit and
-  kind by a committed script (`make power-breakdown`), and each SRAM's
-  share of accessed cycles comes from a simulation of the workload on the
-  RTL (`make bank-activity`): each bank is read or written in about 36% of
-  the workload's cycles and each node-table macro in 0.2%. The savings
-  expected before the change and measured after it are in
-  [runs/power_rev_c.rst](runs/power_rev_c.rst).
-- The RTL change: one clock gate per SRAM macro, enabled only by its
-  accesses, bank request registers that load only on an access and write
-  data only on a write, and a node table that holds its address and write
-  enable while idle. Release 1.2's copies of the three changed files are
-  kept in `rtl/release_1_2/`. The specification's change record, its
-  Memories and Clock gating sections and the units document say what the
-  gates do in operation, reset, scan shift and capture. The locked bench
-  passes all nine runs (frame cycles 11,019 at six lanes), the counter
-  proof, the protocol models (`make model`), the reset, lane, discard and
-  slot-claim tests pass, no register stage is added on any path (the
-  grant-and-retire loop still closes in one cycle and grant to output
-  register takes 10 cycles, 9 to the pixel buffer), and `make macro-clocks` shows on the RTL and on
-  the routed netlist that every access has its clock edge and that idle
-  macros are neither clocked nor see their inputs change, failing on seven
-  planted RTL faults and two netlist faults. The change was read before
-  the layout against the cases of the review table (rows 16 to 19): one
-  Medium finding, a node write meeting a node read, led to
-  `make node-table`, and three Low ones to corrected text.
-- Revision C's layout from synthesis on fix B1's pins, pin order and
-  outline, with the macros in revision A's places (the reason is in the
-  specification's floorplan section), each SRAM clock gate an ICGx4 beside
-  its macro's clock pin as the last level of the tree, full scan with the
-  spare flip-flops as scan flops on the chains (339, the resettable spare
-  flop replaced by a third scan flop), and the spare plan kept (every row
-  point within 27.8 um of a complete cluster). Two implementation power
-  measures were judged with the power estimate and not kept: an LVT clock
-  tree (0.2% less power, 530 more hold buffers) and power recovery at
-  placement (nothing recovered); [runs/revc.rst](runs/revc.rst) has the
-  runs.
-- Revision C's project checks, its hand-off views with the LEF's outline
-  and pins equal to B1's byte for byte, and its sign-off (see above).
+- Release 3.0, revision D. Revision C's routed layout was timed first at
+  revision D's constraints by a committed script (`make
+  revc-timing-record`, [runs/timing_rev_c_at_revd.txt](runs/timing_rev_c_at_revd.txt)):
+  312 endpoints failed setup, in the lanes (-46.1 ps), the row writer, the
+  coordinate generator, the coefficient interpolator, the scheduler, the
+  input stream unit and the APB counters, each read for its cause with
+  the fix planned and expected, and revision C's power at the new clock
+  was 128.34 mW, which left 6.66 mW for the speed grade
+  ([runs/revd.rst](runs/revd.rst)). Synthesis at the new period and the
+  flow's repair closed every class, with each class's slack before and
+  after in the same record, so no RTL change was made and no register
+  stage was added.
+- The grant-to-output-register count is checked on the RTL (`make
+  grant-latency`: 10 cycles for every beat with the output ready, and a
+  planted extra lane stage caught at 11), and the specification now names
+  the output register in its count. The locked bench passes its nine runs
+  at 0.6666 ns (frame cycles 11,019 at six lanes), and the counter,
+  discard and slot-claim proofs, protocol models, macro clock, node table,
+  reset, lane and scan tests pass. The changes were read before sign-off
+  against the cases of the review table (rows 20 to 27), and each finding
+  has its fix and test there.
+- Revision D's layout on fix B1's pins, pin order and outline, with the
+  macros in revision C's places (every worst path had under 10 ps of wire),
+  a repeater halfway along the clock trunk and an ICGx8DC gate at each SRAM
+  so that every pin of the trees keeps to the 60 ps clock-path transition
+  limit that revision D's constraints now set and the clock report fails
+  on, and the scan chains ordered by clock gate, which cut the hold
+  buffers on scan inputs from 4,464 in revision C to 518 and all hold
+  buffers from 8,644 to 4,515. An LVT clock tree and power recovery were
+  judged with the power estimate and not kept
+  ([runs/power_rev_d.rst](runs/power_rev_d.rst)).
+- The surviving conflict counter mutant is a committed case of `make
+  survivors`, which the counter proof catches.
+- Release 1.2 in this checkout: `make signoff-1.2` ran as a whole in a
+  clone of its own (commit d695825, 157 minutes) and gave SIGNOFF PASS on
+  both fixes, A1 (30 passed) and B1 (30 passed).
 
 Open, or passed with a known gap:
 
-- No further RTL change was made. The breakdown's other candidates (the
-  row writer's ungated registers, the lanes while their data is not
-  valid, the crossbar, the interpolator) are each expected to save under
-  1 mW ([runs/power_rev_c.rst](runs/power_rev_c.rst)), and the spare flops,
-  which are now on the scan chains, keep their clock.
+- The grant-to-output bound of 10 cycles is met at four to eight lanes.
+  At nine and ten lanes the lanes produce more than the output takes, and
+  the workload measured 10 to 14 cycles (review row 22). The slice is
+  built with six.
+- The layout tool's timer gives ASAP7's full adders up to 28 ps more delay
+  than sign-off's, so the flow repairs against a pessimistic view of those
+  paths. The timing record therefore runs in openroad.
+- About 3,000 hold buffers remain ahead of the SRAM inputs, whose model
+  holds 50 ps behind each macro's own clock gate. Moving the SRAM clock
+  earlier would cost the bank address path its setup.
 - The sign-off power counts no energy on the SRAMs' address and write data
-  pins, about 5.3 mW at B1's toggle rates and 1.0 mW at revision C's, so
-  the saving from holding an idle macro's inputs does not show in the
-  sign-off figure. Every power
-  figure rests on the SRAM's typical view and is an estimate, as are the
-  paths through the SRAMs and the IR drop.
-- The frozen check of revision C starts from fix B1's routed DEF rather
-  than from the committed pin view, because the check turns its start into
-  a netlist and stops on a DEF without cells. `make signoff` therefore
-  builds revisions A and B and fix B1 before it signs off revision C.
-- The slew at the SRAM clock pins (53.4 ps at SS, within the 60 ps that
-  sign-off holds register clock pins to) is printed by the clock report
-  but judged by no check, since sign-off judges register clock pins only
-  and the constraints set no clock slew limit.
+  pins (1.11 mW in revision D at its toggle rates), given beside the power
+  figure in the table. Every power figure rests on the SRAM's typical view
+  and is an estimate, as are the paths through the SRAMs and the IR drop.
+- The frozen check of revisions C and D starts from fix B1's routed DEF
+  rather than from the committed pin view, because the check turns its
+  start into a netlist and stops on a DEF without cells. `make signoff`
+  therefore builds revisions A and B and fix B1 before it signs off
+  revision D.
 - The macro clock checks run without delays, cycle by cycle, so gate skew,
-  glitches and the gates' enable setup are left to timing analysis. The
-  bank activity was simulated in the four-state simulator, while sign-off
-  takes its activity from Verilator; the counts agree with the activity
-  that sign-off used for B1.
-- The sign-off bench catches 26 of its 30 mutants in revision C (the bar
-  is 85%). Each of the four survivors is caught by a project check, listed
-  in [runs/release_2_0.rst](runs/release_2_0.rst); the new one, a bit left
-  out of the conflict counter's full count, is caught by the counter proof
-  in case `conflict_full` of `make survivors`. The
-  sign-off command's RTL comparison rests 22 of 46,262 points on random
+  glitches and the gates' enable setup are left to timing analysis.
+- The sign-off bench catches 26 of its 30 mutants (the bar is 85%). Each
+  of the four survivors is caught by a project check (reset-x, the discard
+  proof, the slot claims and, for the conflict counter, `make survivors`).
+  The sign-off command's RTL comparison rests some points on random
   cycles, and its DRC ran on 92 of the die's 459 windows.
-- Revision C has 8,644 hold buffers, most of them on scan paths.
 - The node table's held address and write enable save fewer pin toggles
   than their nine flip-flops cost (review row 19). They are kept because
   an idle macro's inputs must hold.
@@ -224,12 +221,13 @@ Open, or passed with a known gap:
   any revision. `make check-commands` does not read options passed in a
   list expanded with `{*}`, and the picture scripts have no planted-fault
   test.
-- A clean-clone CI run of commit 034b44d passed 47 of 47 steps in 81
-  minutes on 8 threads, beside the release run on the same machine,
-  within the 120 minutes set for this release but over the 30-minute aim.
-  Revision C's steps take about 30 minutes of it, the hand-off view
-  checks of all three layouts about 20 and the self-tests about 15.
-
+- A clean-clone CI run of commit 4dceb7e (later commits are documents and
+  records) passed 50 of 50 steps in 110 minutes on 8 threads, beside the
+  release runs on the same machine, within the 120 minutes set for this
+  release but over the 30-minute aim. Revision D's checks take about 24
+  minutes of it (the timing record in openroad 9 of them), the hand-off
+  view checks of revisions A and B about 21 and the self-test of revision
+  A about 11.
 
 ## Using the repository
 
@@ -241,26 +239,31 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 
 | Command | What it does |
 | --- | --- |
-| `make signoff` | From a clean checkout: revision C from synthesis with its views and project checks (fix B1 is built first, because the pin view check and the sign-off's frozen pins start from B1's routed DEF), the macro clock test on its routed netlist, the RTL's own tests, then the sign-off command on `signoff/descan_resampler_revc.toml` and the power breakdown of that run. It fails unless the command gives SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews revision C's rows of `runs/signoff.csv`. |
-| `make release` | The sign-off command's release bars on revision C, on the build that `make signoff` left. |
+| `make signoff` | From a clean checkout: revision D from synthesis with its views and project checks (fix B1 is built first, because the pin view check and the sign-off's frozen pins start from B1's routed DEF), the macro clock test on its routed netlist, the RTL's own tests, then the sign-off command on `signoff/descan_resampler_revd.toml` and the power breakdown of that run. It fails unless the command gives SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews revision D's rows of `runs/signoff.csv`. |
+| `make release` | The sign-off command's release bars on revision D, on the build that `make signoff` left. |
+| `make signoff-2.0`, `make release-2.0` | The same for release 2.0, revision C, on `signoff/descan_resampler_revc.toml`. |
 | `make signoff-1.2`, `make release-1.2` | The same for release 1.2: revisions A and B, their check against release 1.1, fixes A1 and B1 and the command on both fixes' configurations. |
-| `make revc`, `revc-views` | Revision C's layout in `build/revc/` and its hand-off views in `build/handoff/rev_c/`. |
-| `make checks-rev-c` | Revision C's project checks: `revc-check-pin-view`, `revc-lef`, `revc-check-floorplan`, `revc-check-clocks`, `revc-check-targets`, `revc-check-slack`, `revc-scan-shift`, `revc-port-report`, `revc-check-views`, `revc-spare-report`, `revc-lane-paths`, `revc-eq`, `revc-counter-sim`, `revc-early` and `revc-selftest`. |
+| `make revd`, `revd-views` | Revision D's layout in `build/revd/` and its hand-off views in `build/handoff/rev_d/`; `revc`, `revc-views` the same for revision C. |
+| `make checks-rev-d` | Revision D's project checks: `revc-check-pin-view`, `revd-lef`, `revd-check-floorplan`, `revd-check-clocks` (insertion, skew, and the transition at every pin of the trees against the constraints' clock-path limit), `revd-check-targets`, `revd-check-slack`, `revd-scan-shift`, `revd-port-report`, `revd-check-views`, `revd-spare-report`, `revd-lane-paths`, `revd-eq`, `revd-counter-sim`, `revd-early`, `revd-selftest`, `revd-timing-record` and `revd-hold-buffers`; `checks-rev-c` the same for revision C. |
+| `make revc-timing-record`, `revd-timing-record` | Every endpoint within 100 ps of failing at revision D's constraints, by path class and unit, with the facts and cause of each class's worst path, setup at SS and hold at FF in both modes, on revision C's or revision D's routed layout. |
+| `make revc-hold-buffers`, `revd-hold-buffers` | The hold buffers of a routed layout by the pins they drive, and its scan chain links by clock branch at FF. |
 | `make macro-clocks`, `node-table`, `bank-activity`, `power-breakdown` | The SRAM clock gates in every bench run and in reset, shift and capture (`NETLIST=` for a netlist, `revc-macro-clocks` on revision C's); the node table under colliding writes and reads; each macro's accesses in the workload; a sign-off run's power by unit and kind (`POWER_RUN=`). Each has a self-test target or planted faults of its own. |
 | `make test` | The test command of CI: the targets that `.ci/run` runs below. |
 | `make` | Revisions A and B with their views and pictures. `make a1`, `b1` and their `a1-`, `b1-` checks make and check the fixes of release 1.2. |
 | `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report`, `lane-paths` | The project's checks of revision A; the `revb-` and `revc-` targets run them on revisions B and C. [doc/checks.rst](doc/checks.rst) says what each holds. |
-| `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `counter-proof`, `slot-claims` | The sign-off bench on revision C's configuration; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the proof of the saturating counters, which must also fail on release 1.1's wrapping ones; the slot-claim check on every bench run. |
-| `make selftest`, `make survivors` | Each project check on a copy of revision A's build with one planted fault, which it must catch (39 cases, and 8 more for revision C in `revc-selftest`); the four mutants that the sign-off bench left in release 2.0, each on a copy of the RTL. |
+| `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `counter-proof`, `slot-claims` | The sign-off bench on revision D's configuration; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the proof of the saturating counters, which must also fail on release 1.1's wrapping ones; the slot-claim check on every bench run. |
+| `make selftest`, `make survivors` | Each project check on a copy of revision A's build with one planted fault, which it must catch (the cases of revisions C and D in `revc-selftest` and `revd-selftest`); the four mutants that the sign-off bench leaves, each on a copy of the RTL. |
 | `make grant-latency`, `grant-latency-selftest` | Each output beat of the bench's two throughput runs reaches the output register exactly 10 cycles after its group's last grant, with the output ready; the same check on copies of the RTL with a lane stage added and one removed, which it must catch. |
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
 
 CI (`.ci/run`) runs, one step each: the sign-off command's lock, design,
-bench, coverage and mutant checks on revision C's configuration; revision
-C's layout and views, its project checks, scan shift, equivalence, early
-sign-off run, counter test, macro clock test on the routed netlist and
-self-test; the node table, macro clock, bank activity and grant latency tests; then
-release 1.2's layouts: revision A with its checks, self-test, early run,
+bench, coverage and mutant checks on revision D's configuration; revision
+D's layout and views, its project checks with the timing record and the
+hold buffer report, scan shift, equivalence, early sign-off run, counter
+test, macro clock test on the routed netlist and self-test; revision C's
+layout and views with its LEF, equivalence and timing record; the node
+table, macro clock, bank activity and grant latency tests; then release
+1.2's layouts: revision A with its checks, self-test, early run,
 equivalence and the RTL tests, the revision B ECO with its checks, and the
 fixes A1 and B1 with theirs. It runs no whole sign-off, and
 `power-breakdown-selftest`, which needs a sign-off run, runs in
@@ -273,7 +276,7 @@ script across a hierarchy.
 
 - [doc/spec.rst](doc/spec.rst): architecture, sizes and margins, clocking, floorplan, power grid.
 - [doc/interface.rst](doc/interface.rst): ports, registers and behavior, enough to verify from.
-- [doc/integration.rst](doc/integration.rst): pins, budgets, clocks, power and views of revisions A, B and C and of the fixes A1 and B1.
+- [doc/integration.rst](doc/integration.rst): pins, budgets, clocks, power and views of revisions A to D and of the fixes A1 and B1.
 - [doc/units.rst](doc/units.rst): the units and the signals between them.
 - [doc/protocol.rst](doc/protocol.rst): the model-checked row-window protocol.
 - [doc/design_review.rst](doc/design_review.rst): the review table.
