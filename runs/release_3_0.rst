@@ -62,7 +62,16 @@ revision C from synthesis with its project checks and gave:
    SIGNOFF PASS descan_resampler_revc: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Revision C's routed DEF and netlist equal release 2.0's byte for byte, and
-its record check matched release 2.0's 18 figures. RELEASE20_RESULT
+its record check matched release 2.0's 18 figures. ``make release-2.0``
+then gave:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS descan_resampler_revc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The two took 82 minutes, beside ``make release``.
 
 Revision D beside revision C
 ----------------------------

@@ -50,13 +50,18 @@ layout work is in [runs/revd.rst](runs/revd.rst) and the power in
 
 Release 2.0 (revision C, figures from commit 034b44d,
 [runs/release_2_0.rst](runs/release_2_0.rst)) stays buildable and signed
-off in this checkout: RELEASE20_SENTENCE Release 1.2 (fixes A1 and B1,
+off in this checkout: in the release 3.0 clone, `make signoff-2.0` rebuilt
+revision C with a DEF and netlist equal to release 2.0's byte for byte and
+gave SIGNOFF PASS (30 passed, its record check matching release 2.0's 18
+figures), and `make release-2.0` gave SIGNOFF PASS (30 passed), in 82
+minutes beside `make release`. Release 1.2 (fixes A1 and B1,
 commit d691128, [runs/release_1_2.rst](runs/release_1_2.rst)) is signed off
 by `make signoff-1.2`, which ran as a whole in a clone of commit d695825 of
 this work and gave SIGNOFF PASS on both fixes (30 passed each); it did not
 run in the release 3.0 checkout itself, for lack of machine time beside the
-release runs, but the release 3.0 run built revisions A and B and fix B1
-equal to it byte for byte. Release 1.1 (spare cells, commit c4a4416,
+release runs, but the release 3.0 run built revisions A and B and fix B1,
+and the CI run of commit 4dceb7e fix A1, equal to it byte for byte (DEF
+checksums). Release 1.1 (spare cells, commit c4a4416,
 [runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 (commit
 39b162b, [runs/release_1_0.rst](runs/release_1_0.rst)) are rebuilt by
 `make signoff` in a checkout of their commits.
