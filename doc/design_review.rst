@@ -249,9 +249,15 @@ Checked and held:
      - Add revision D's layout through routing and its checks
        (``checks-rev-d`` with ``revd-macro-clocks``) to CI, and let ``make
        signoff`` rebuild revision D and run the command on its
-       configuration beside revision C's.
+       configuration beside revision C's. Made: CI runs revision D's
+       layout, ``checks-rev-d`` with the timing record and hold buffer
+       report, ``revd-macro-clocks`` and ``revd-selftest``; ``make
+       signoff`` and ``make release`` sign off revision D, and revision C
+       moved to ``make signoff-2.0`` and ``make release-2.0``.
      - CI and ``make signoff`` on a revision D build, with ``revd-selftest``
-       (``revd_clocks_slew``, ``revd_clocks_no_limit``) in CI.
+       (``revd_clocks_slew``, ``revd_clocks_no_limit``) in CI: the CI run
+       of commit 4dceb7e passed its 50 steps, and the release 3.0 run gave
+       SIGNOFF PASS.
    * - 22
      - The grant-to-output bound of 10 cycles fails at nine and ten lanes,
        which the architecture accepts. The lanes then produce more than the
@@ -284,7 +290,8 @@ Checked and held:
      - Medium
      - Give revision D's clock, port budgets and clock figures in the
        specification, the interface and the integration notes, and its
-       checks in the checks document.
+       checks in the checks document. Made, with the figures of the
+       release 3.0 run.
      - Text only. ``make revd-check-views`` compares the hand-off
        constraints and models with the routed timing.
    * - 24
@@ -299,9 +306,12 @@ Checked and held:
      - Low
      - Let revision D's stamps depend on the copies, as revision B's does,
        and check in CI that the generator's output equals the committed
-       copies.
-     - A CI step that runs ``scripts/revd_sdc.tcl`` and fails on a
-       difference.
+       copies. Made: every revision D stamp now depends on both copies, so
+       the generator runs first and a changed source reaches the layout.
+       A new line at 296 ps in revision A's constraints would still be
+       copied unchanged; that stays open.
+     - ``make -n revd`` runs the generator ahead of the stamps. No CI step
+       compares the copies, since each build remakes them.
    * - 25
      - The timing record's cause rule adds the common path pessimism to the
        hold skew instead of taking it off, because the timer gives it a
@@ -312,9 +322,11 @@ Checked and held:
        rather than a short path.
      - Low
      - Take the pessimism's magnitude off for both checks and print it as a
-       positive figure.
+       positive figure. Made, with the pessimism now read from each worst
+       path's own report.
      - A planted hold failure on a short path (a larger hold uncertainty in
-       a copy of the constraints) whose cause must read short path.
+       a copy of the constraints) whose cause must read short path. Not
+       made; the records of revisions C and D have no hold failure.
    * - 26
      - The timing record classes a path by the unit of its endpoint, so in
        ``func`` mode a scan chain path is counted under the unit of its
@@ -325,9 +337,12 @@ Checked and held:
        on the chains would read as a grant loop, lane or crossbar failure.
      - Low
      - Class every path that ends at a scan input as a scan chain path in
-       both modes, and class the shift mode's other paths by unit.
+       both modes, and class the shift mode's other paths by unit. Made
+       for the ``func`` mode (class "scan inputs of functional flops");
+       the ``shift`` mode keeps one class.
      - The record of revision D's layout (``make revd-timing-record``) with
-       the chain paths in a class of their own.
+       the chain paths in a class of their own: 14,821 endpoints within
+       100 ps of failing, the worst at +5.2 ps, in the release 3.0 run.
    * - 27
      - The specification bounds grant to output register at 10 cycles
        because the row-release credit relies on it, but no document says
@@ -342,6 +357,8 @@ Checked and held:
      - Low
      - State what the row-release credit counts, or that the bound is per
        beat from the grant of its last pixel, and give the pixels' wait
-       beside the count.
+       beside the count. Made in part: the specification now names the
+       pixel credit accounting as the row-release credit; what it counts
+       against the latency is not derived.
      - Text. ``make grant-latency`` already reports the wait (99,840
        pixels, up to 42 cycles).
