@@ -170,8 +170,9 @@ Closed:
   at 0.6666 ns (frame cycles 11,019 at six lanes), and the counter,
   discard and slot-claim proofs, protocol models, macro clock, node table,
   reset, lane and scan tests pass. The changes were read before sign-off
-  against the cases of the review table (rows 20 to 27), and each finding
-  has its fix and test there.
+  against the cases of the review table (rows 20 to 27), after the first
+  layouts and before the release run; each finding has its fix or its
+  open part and its test there.
 - Revision D's layout on fix B1's pins, pin order and outline, with the
   macros in revision C's places (every worst path had under 10 ps of wire),
   a repeater halfway along the clock trunk and an ICGx8DC gate at each SRAM
