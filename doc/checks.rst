@@ -298,6 +298,14 @@ clock-path slew cases below. In the release 3.0 run it caught all nine.
      - The limit lowered to 20 ps in a copy of the constraints, caught in
        ``func`` at SS (``revd_clocks_slew``); the limit removed, caught in
        ``shift`` at FF (``revd_clocks_no_limit``)
+   * - ``scripts/revd_sdc.tcl`` (run by make ahead of every revision D
+       stamp)
+     - Makes revision D's constraints from revision A's, and stops on a
+       line that it would otherwise carry over at the 1.35 GHz figures: a
+       leftover 740.7 ps, a ``func`` port budget against ``clk`` that it
+       gives no revision D share, or revision A's 296 ps budget
+     - A port budget of 296 ps added to a copy of revision A's functional
+       constraints (``revd_sdc_new_budget``)
    * - ``make revc-timing-record``, ``make revd-timing-record``
        (``scripts/timing_record.tcl``)
      - Times a routed layout with revision D's constraints, setup at SS and
@@ -310,7 +318,14 @@ clock-path slew cases below. In the release 3.0 run it caught all nine.
        cannot class or a mode that it cannot time. The record goes to
        ``runs/timing_rev_c_at_revd.txt`` (revision C's layout) and
        ``runs/timing_rev_d.txt``.
-     - None
+     - The cause rule only: ``make revd-hold-cause``
+       (``tests/hold_cause/run.sh``) raises the ``func`` hold uncertainty
+       from 8 to 48 ps in a copy of revision D's constraints, times hold at
+       FF in one session of the record, and requires the worst failing
+       path (a one-wire scan link) to read short path; the same run on a
+       copy of the record whose rule adds the common path pessimism, as the
+       rule did before review row 25, must read otherwise (it reads clock
+       skew). The classes and counts have no planted fault.
    * - ``make revc-hold-buffers``, ``make revd-hold-buffers``
        (``scripts/hold_buffers.tcl``)
      - Counts the hold buffers of a routed layout by the pins that they

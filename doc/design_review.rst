@@ -308,10 +308,16 @@ Checked and held:
        and check in CI that the generator's output equals the committed
        copies. Made: every revision D stamp now depends on both copies, so
        the generator runs first and a changed source reaches the layout.
-       A new line at 296 ps in revision A's constraints would still be
-       copied unchanged; that stays open.
+       The generator now also stops on a ``func`` port budget against
+       ``clk`` that it gives no revision D share, and on revision A's
+       296 ps budget on any line it does not replace; its output for the
+       committed sources is unchanged.
      - ``make -n revd`` runs the generator ahead of the stamps. No CI step
-       compares the copies, since each build remakes them.
+       compares the copies, since each build remakes them. The
+       ``revd_sdc_new_budget`` case of ``make revd-selftest`` adds a 296 ps
+       output budget to a copy of revision A's functional constraints,
+       which the generator must refuse; the generator before this change
+       passed it (seen MISSED).
    * - 25
      - The timing record's cause rule adds the common path pessimism to the
        hold skew instead of taking it off, because the timer gives it a
@@ -325,8 +331,13 @@ Checked and held:
        positive figure. Made, with the pessimism now read from each worst
        path's own report.
      - A planted hold failure on a short path (a larger hold uncertainty in
-       a copy of the constraints) whose cause must read short path. Not
-       made; the records of revisions C and D have no hold failure.
+       a copy of the constraints) whose cause must read short path. Made
+       after release 3.0 as ``make revd-hold-cause``: with 48 ps of hold
+       uncertainty in ``func`` on revision D's layout the worst path
+       (-34.8 ps, a one-wire scan link in lane 5, launch 179.7 ps, capture
+       206.8 ps, pessimism 23.6 ps) reads short path, and a copy of the
+       record whose rule adds the pessimism reads clock skew, which the
+       test requires.
    * - 26
      - The timing record classes a path by the unit of its endpoint, so in
        ``func`` mode a scan chain path is counted under the unit of its

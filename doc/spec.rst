@@ -737,7 +737,10 @@ are ``signoff/descan_resampler_revd.limits.toml``, and the sign-off
 configuration ``signoff/descan_resampler_revd.toml`` freezes the ports, pins,
 pin order and outline against fix B1's routed DEF. ``design.json`` now gives
 ``clk`` as 0.6666 ns, and revision C keeps its copy at 0.7407 ns
-(``signoff/revc/design.json``).
+(``signoff/revc/design.json``). The generator stops on a line of revision A's
+constraints that it does not know how to carry over: a leftover 740.7 ps,
+a ``func`` port budget against ``clk`` without its revision D share, or
+revision A's 296 ps budget on any line.
 
 The layout changes are synthesis at the new clock, an ``ICGx8DC`` for each
 SRAM's clock gate, a repeater halfway along the ``clk`` trunk and the scan

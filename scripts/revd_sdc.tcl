@@ -70,6 +70,25 @@ if {[llength $left]} {
   puts stderr "revd_sdc: $source_file still holds 740.7 at line [expr {[lindex $left 0] + 1}]"
   exit 1
 }
+# In the functional constraints every setup budget of a port against clk must have its revision D
+# share in the list above (the shift mode's clk stays at 10 ns), and in both no line may keep
+# revision A's 296 ps budget (40% of 740.7): a line added to revision A's constraints would
+# otherwise reach revision D with the slower clock's figure
+set new_lines {}
+foreach {old new counts} $changes {
+  lappend new_lines $new
+}
+set index 0
+foreach line $lines {
+  incr index
+  if {$line in $new_lines} {
+    continue
+  }
+  if {($column == 0 && [regexp {\$clk_outside\M.*-max\s} $line]) || [regexp {(^|[^\d.])296([^\d.]|$)} $line]} {
+    puts stderr "revd_sdc: $source_file line $index holds a clk budget with no revision D share: $line"
+    exit 1
+  }
+}
 
 # Title the copy and name its source
 set title [lindex $lines 0]

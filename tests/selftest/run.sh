@@ -30,7 +30,7 @@ check_views() {
 }
 design=descan_resampler
 cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim conflict_full commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained counters_wrap lane_path_missing masks_rectangle gds_byte fix_paths_tight spares_used_tied spares_used_open targets_spare_used_gate floorplan_spare_used scan_spare_used"}
-rtl_cases=" reset_x lanes reset_gate discard slot_claim conflict_full commands options counters_wrap "
+rtl_cases=" reset_x lanes reset_gate discard slot_claim conflict_full commands options counters_wrap revd_sdc_new_budget "
 passed=0
 failed=0
 
@@ -319,6 +319,13 @@ for case in $cases; do
       done
       expect $case "FAIL clk has no clock-path transition limit" env BUILD_DIR="$build" CLOCK_REPORT_SDC_DIR="$out/no_limit_sdc" \
         CLOCK_REPORT_SLEW_LIMIT=required CLOCK_REPORT_MODE=shift CLOCK_REPORT_CORNER=ff $PNR "$root/scripts/clock_report.tcl" ;;
+    revd_sdc_new_budget)
+      # A port budget added to revision A's functional constraints at the old clock's 296 ps
+      mkdir -p "$out/sdc_budget"
+      { cat "$root/constraints/func.sdc"
+        echo 'set_output_delay {*}$clk_outside -max 296 [get_ports m_axis_tlast]'; } > "$out/sdc_budget/func.sdc"
+      expect $case "holds a clk budget with no revision D share" \
+        tclsh "$root/scripts/revd_sdc.tcl" "$out/sdc_budget/func.sdc" "$out/sdc_budget/revd_func.sdc" ;;
     *)
       echo "selftest: unknown case $case"
       failed=$((failed + 1)) ;;

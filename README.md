@@ -185,6 +185,12 @@ Closed:
   ([runs/power_rev_d.rst](runs/power_rev_d.rst)).
 - The surviving conflict counter mutant is a committed case of `make
   survivors`, which the counter proof catches.
+- After release 3.0 (checks only, no change to the design or its
+  constraints): the generator of revision D's constraints now stops on a
+  `func` port budget against `clk` that it gives no revision D share and
+  on revision A's 296 ps budget (self-test case `revd_sdc_new_budget`), and
+  `make revd-hold-cause` tests the timing record's cause rule on a planted
+  hold failure (review rows 24 and 25).
 - Release 1.2 in this checkout: `make signoff-1.2` ran as a whole in a
   clone of its own (commit d695825, 157 minutes) and gave SIGNOFF PASS on
   both fixes, A1 (30 passed) and B1 (30 passed).
@@ -252,6 +258,7 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | `make revd`, `revd-views` | Revision D's layout in `build/revd/` and its hand-off views in `build/handoff/rev_d/`; `revc`, `revc-views` the same for revision C. |
 | `make checks-rev-d` | Revision D's project checks: `revc-check-pin-view`, `revd-lef`, `revd-check-floorplan`, `revd-check-clocks` (insertion, skew, and the transition at every pin of the trees against the constraints' clock-path limit), `revd-check-targets`, `revd-check-slack`, `revd-scan-shift`, `revd-port-report`, `revd-check-views`, `revd-spare-report`, `revd-lane-paths`, `revd-eq`, `revd-counter-sim`, `revd-early`, `revd-selftest`, `revd-timing-record` and `revd-hold-buffers`; `checks-rev-c` the same for revision C. |
 | `make revc-timing-record`, `revd-timing-record` | Every endpoint within 100 ps of failing at revision D's constraints, by path class and unit, with the facts and cause of each class's worst path, setup at SS and hold at FF in both modes, on revision C's or revision D's routed layout. |
+| `make revd-hold-cause` | The timing record's cause rule on a planted hold failure of revision D's layout (48 ps of hold uncertainty in a copy of its constraints): the worst path must read short path, and a copy of the record whose rule adds the common path pessimism must not. |
 | `make revc-hold-buffers`, `revd-hold-buffers` | The hold buffers of a routed layout by the pins they drive, and its scan chain links by clock branch at FF. |
 | `make macro-clocks`, `node-table`, `bank-activity`, `power-breakdown` | The SRAM clock gates in every bench run and in reset, shift and capture (`NETLIST=` for a netlist, `revc-macro-clocks` on revision C's); the node table under colliding writes and reads; each macro's accesses in the workload; a sign-off run's power by unit and kind (`POWER_RUN=`). Each has a self-test target or planted faults of its own. |
 | `make test` | The test command of CI: the targets that `.ci/run` runs below. |
@@ -266,7 +273,8 @@ CI (`.ci/run`) runs, one step each: the sign-off command's lock, design,
 bench, coverage and mutant checks on revision D's configuration; revision
 D's layout and views, its project checks with the timing record and the
 hold buffer report, scan shift, equivalence, early sign-off run, counter
-test, macro clock test on the routed netlist and self-test; revision C's
+test, macro clock test on the routed netlist, self-test and the timing
+record's hold cause test; revision C's
 layout and views with its LEF, equivalence and timing record; the node
 table, macro clock, bank activity and grant latency tests; then release
 1.2's layouts: revision A with its checks, self-test, early run,
