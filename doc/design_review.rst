@@ -273,7 +273,14 @@ Checked and held:
        the output ready (for example by holding a group back while beats
        wait in the buffer, which costs no throughput because the output
        limits it there), or the architecture should narrow the accepted
-       lane range. Until then it stands as an open item.
+       lane range. Until then it stands as an open item. A read of the
+       packing after release 3.0 (reasoning on the RTL, not a run) shows
+       that holding groups back cannot close it alone: a group of ten
+       pixels that arrives on six or more waiting pixels (nine pixels on
+       seven or more) completes two beats in one cycle, and with one beat leaving a cycle the second
+       reaches the output register 11 cycles after that group's grant
+       however empty the buffer was. A fix must also change how groups
+       are formed at nine and ten lanes, which the architecture fixes.
      - ``make grant-latency LANES=10`` and ``LANES=9``, which fail today.
    * - 23
      - The documents still describe the 1.35 GHz revisions only. The

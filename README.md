@@ -200,7 +200,9 @@ Open, or passed with a known gap:
 - The grant-to-output bound of 10 cycles is met at four to eight lanes.
   At nine and ten lanes the lanes produce more than the output takes, and
   the workload measured 10 to 14 cycles (review row 22). The slice is
-  built with six.
+  built with six. Holding groups back would not close it alone, since a
+  group of nine or ten pixels can complete two beats in one cycle
+  (reasoning on the RTL in the review table, not a run).
 - The layout tool's timer gives ASAP7's full adders up to 28 ps more delay
   than sign-off's, so the flow repairs against a pessimistic view of those
   paths. The timing record therefore runs in openroad.
