@@ -235,13 +235,18 @@ Open, or passed with a known gap:
   any revision. `make check-commands` does not read options passed in a
   list expanded with `{*}`, and the picture scripts have no planted-fault
   test.
-- A clean-clone CI run of commit 4dceb7e (later commits are documents and
-  records) passed 50 of 50 steps in 110 minutes on 8 threads, beside the
-  release runs on the same machine, within the 120 minutes set for this
-  release but over the 30-minute aim. Revision D's checks take about 24
-  minutes of it (the timing record in openroad 9 of them), the hand-off
-  view checks of revisions A and B about 21 and the self-test of revision
-  A about 11.
+- A clean-clone CI run of commit fe889b7 (later commits are documents)
+  passed 50 of 50 steps in 95 minutes on 8 threads, beside a CI run of
+  the commit before it (50 of 50, 92 minutes); its build folder held
+  9.9 GB at the end. That is within the 120 minutes set for release 3.0
+  but over the 30-minute aim. Revision D's checks take about 23 minutes
+  of it, revision A's self-test about 12, and the hand-off view checks
+  of revisions A and B about 13. The CI run of the release 3.0 submission
+  (commit 431c48b) failed in revision D's self-test with "No space left
+  on device": build folders of earlier runs had filled the machine's
+  disk. The checks were not at fault. CI now prints the free space for
+  its build folder at the start and the folder's size at the end, and
+  removes the self-tests' faulty layout copies once their steps have run.
 
 ## Using the repository
 
