@@ -1,7 +1,13 @@
 // Descan resampler top level
 
+// Lane count of a derivative, given by its design file, since the bench
+// instantiates the slice without a parameter override
+`ifndef DSR_LANES
+`define DSR_LANES 6
+`endif
+
 module descan_resampler #(
-    parameter LANES = 6
+    parameter LANES = `DSR_LANES
 ) (
     input  wire         clk,
     input  wire         rst_n,
