@@ -10,7 +10,15 @@ foreach key {top platform sdc out rtl} {
 set top [dict get $settings top]
 set out [dict get $settings out]
 file mkdir $out
-puts "synth: $top, LANES=[dict get $settings lanes], into $out"
+# A derivative gives its lane count as a define, which the top reads, and no parameter
+set defines [expr {[dict exists $settings defines] ? [dict get $settings defines] : {}}]
+if {[llength $defines]} {
+    set lane_options [concat {*}[lmap define $defines {list -define $define}]]
+    puts "synth: $top, defines $defines, into $out"
+} else {
+    set lane_options [list -parameter LANES=[dict get $settings lanes]]
+    puts "synth: $top, LANES=[dict get $settings lanes], into $out"
+}
 
 # Read the slow corner, LVT ahead of SLVT. The SRAM comes last because its library
 # is in ns and pF, and the first library sets the units.
@@ -43,7 +51,7 @@ set_clock_gating -off
 set_thread_count [dict get $settings threads]
 
 # Read the design
-read_rtl -top $top -parameter LANES=[dict get $settings lanes] {*}[dict get $settings rtl]
+read_rtl -top $top {*}$lane_options {*}[dict get $settings rtl]
 link_design $top
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 

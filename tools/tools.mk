@@ -12,6 +12,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC ?= constraints/func.sdc
+# Defines of a derivative, such as DSR_LANES=4, which take the place of the LANES parameter
+SYNTH_DEFINES ?=
 
 # Slow corner, LVT ahead of SLVT, and the SRAM last because its library is in ns and pF
 SS_LIBS := $(foreach vt,LVT SLVT,\
@@ -67,9 +69,9 @@ define synthesize
 $(1)/$(TOP).v: SHELL := /bin/bash
 $(1)/$(TOP).v: $(3)
 	@mkdir -p $(1)
-	@echo "synth: LANES=$$(LANES) into $(1), log in $(1)/synth.log"
+	@echo "synth: $$(if $$(SYNTH_DEFINES),$$(SYNTH_DEFINES),LANES=$$(LANES)) into $(1), log in $(1)/synth.log"
 	set -o pipefail; $$(GATESYN) tools/synth.tcl top $$(TOP) lanes $$(LANES) threads $$(THREADS) \
-	    platform $$(PLATFORM_DIR) sdc $$(FUNC_SDC) out $(1) rtl "$(2)" \
+	    platform $$(PLATFORM_DIR) sdc $$(FUNC_SDC) out $(1) rtl "$(2)" $$(if $$(SYNTH_DEFINES),defines "$$(SYNTH_DEFINES)") \
 	    2>&1 | tee $(1)/synth.log
 	$$(GATESYN) counts $$(addprefix --lib ,$$(SS_LIBS)) --top $$(TOP) -o $(1)/cells.txt $$@
 	@awk '/ cells$$$$/ && !total { total = $$$$1 } \
@@ -102,9 +104,9 @@ EQ_BUDGET_S ?= 3600
 .PHONY: eq
 eq: $(EQ_NETLIST)
 	@mkdir -p $(EQ_DIR)
-	@echo "eq: $(EQ_NETLIST) against the RTL at LANES=$(LANES), in $(EQ_DIR)"
+	@echo "eq: $(EQ_NETLIST) against the RTL at $(if $(SYNTH_DEFINES),$(SYNTH_DEFINES),LANES=$(LANES)), in $(EQ_DIR)"
 	real=$$(realpath $(EQ_DIR)) && rm -rf $$real/in && mkdir -p $$real/in && \
-	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) -G LANES=$(LANES) --remove-port scan_out \
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) $(if $(SYNTH_DEFINES),$(addprefix -D ,$(SYNTH_DEFINES)),-G LANES=$(LANES)) --remove-port scan_out \
 	    -o $$real/in/ref.v --findings $$real/in/findings.txt $(RTL_FILES) && \
 	tclsh tools/eq_job.tcl $$real "$(EQ_NETLIST)" "$(EQ_STAGES)" $(EQ_BUDGET_S) $(THREADS) $(EQ_LIBS) && \
 	cd $$real && $(EQCHECK) --config job.yaml
