@@ -3,13 +3,17 @@
 # Revision
 # FLOW_REVISION=c builds revision C, the full-layer respin on fix B1's pins and outline, with
 # the settings at the end of this file, and FLOW_REVISION=d revision D, the 1.5 GHz respin on the
-# same pins, with revision C's settings and its own after them. Every other build leaves it unset.
+# same pins, with revision C's settings and its own after them. FLOW_REVISION=l4 builds the
+# four-lane derivative, with revision C's and D's settings on an outline of its own. Every other
+# build leaves it unset.
 set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "a"}]
-if {$revision ni {a c d}} {
-  error "FLOW_REVISION is $revision, not c or d"
+if {$revision ni {a c d l4}} {
+  error "FLOW_REVISION is $revision, not c, d or l4"
 }
-# Revisions C and D are respins on fix B1's pins and outline
-set respin [expr {$revision in {c d}}]
+# Revisions C and D and the derivative take revision C's SRAM clock gates and spare scan flops,
+# and revisions C and D alone fix B1's outline and pins
+set respin [expr {$revision in {c d l4}}]
+set b1_outline [expr {$revision in {c d}}]
 
 # Platform
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
@@ -88,8 +92,11 @@ set spares_on_chains 0
 # ICGx4, whose clock input loads the tree no more. The spare flops are scan flops on the chains,
 # so that a metal-only fix can add a register without breaking full scan. ASAP7 has no scan flop
 # with an asynchronous set or reset, so a third SDFHx1 takes the place of DFFASRHQNx1.
+set b1_pin_view [file join [file dirname [file dirname [file normalize [info script]]]] signoff revc b1_pins.def]
+if {$b1_outline} {
+  set pin_view $b1_pin_view
+}
 if {$respin} {
-  set pin_view [file join [file dirname [file dirname [file normalize [info script]]]] signoff revc b1_pins.def]
   set output_edge north
   set macro_gate_cell ICGx4_ASAP7_75t_SL
   set spares_on_chains 1
@@ -111,7 +118,7 @@ if {$respin} {
 # At the 0.6666 ns clock every pin of the trees keeps to a 60 ps transition at SS. An ICGx4 gave
 # the SRAM clock pin 71 ps there, so each SRAM's gate is an ICGx8DC, whose clock input adds
 # 3.7 fF to the tree.
-if {$revision eq "d"} {
+if {$revision in {d l4}} {
   set macro_gate_cell ICGx8DC_ASAP7_75t_SL
 }
 
@@ -121,7 +128,18 @@ if {$revision eq "d"} {
 # on-chip variation on the rest costs it its hold margin, and such links took about half of
 # revision C's hold buffers.
 set scan_order_by_gate 0
-if {$revision eq "d"} {
+if {$revision in {d l4}} {
   set scan_order_by_gate 1
   set scan_gate_change_cost 20.0
+}
+
+# Four-lane derivative
+# The outline is sized by the specification's rule (scripts/outline.tcl) from the derivative's first
+# synthesis with scan flops, 8,554.5 um2 of cells and 12,640.3 um2 of macros, and fixed here so that
+# later changes of the logic do not move it. The pins keep fix B1's edges and order.
+if {$revision eq "l4"} {
+  set fixed_outline {
+    die  {252.288 157.680}
+    core {2.754 2.160 249.534 155.520}
+  }
 }

@@ -36,7 +36,7 @@ puts [format "Floorplan: cells %.1f um2 with scan flops, macros %.1f um2" [expr 
 # Take the outline from fix B1's pin view in revision C
 # The view also holds the supply pins, which the reader skips with a warning, because the power
 # grid makes them.
-if {$respin} {
+if {$b1_outline} {
   read_def -floorplan_initialize $pin_view
   source $platform_dir/openRoad/make_tracks.tcl
   set track_pitch [[$tech findLayer $pin_layer_hor] getPitch]
@@ -44,6 +44,18 @@ if {$respin} {
   set core_box [$block getCoreArea]
   set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
   set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+  lassign $core core_left core_bottom core_right core_top
+  set core_width [expr {$core_right - $core_left}]
+  set core_height [expr {$core_top - $core_bottom}]
+} elseif {[info exists fixed_outline]} {
+  # Take the outline that the settings fix
+  initialize_floorplan -site $place_site -die_area [concat 0 0 [dict get $fixed_outline die]] \
+    -core_area [dict get $fixed_outline core]
+  source $platform_dir/openRoad/make_tracks.tcl
+  set track_pitch [[$tech findLayer $pin_layer_hor] getPitch]
+  set margin [um $core_margin]
+  set die [list 0 0 {*}[lmap value [dict get $fixed_outline die] {um $value}]]
+  set core [lmap value [dict get $fixed_outline core] {um $value}]
   lassign $core core_left core_bottom core_right core_top
   set core_width [expr {$core_right - $core_left}]
   set core_height [expr {$core_top - $core_bottom}]
@@ -228,7 +240,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $min_row_gap
 
 # Place the pins along the data flow, except in revision C, whose pins came with the outline
-if {!$respin} {
+if {!$b1_outline} {
   # Place the pins along the data flow
   proc bus {name width} {
     set bits {}
@@ -270,6 +282,90 @@ if {!$respin} {
   foreach inst $coefs {
     set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
   }
+}
+if {!$b1_outline && $revision eq "l4"} {
+  # Read where fix B1 has each port, as an edge and a place along it
+  proc b1_pin_places {file} {
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set places {}
+    set name ""
+    foreach line $lines {
+      if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> width height]} {
+        continue
+      }
+      if {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+        continue
+      }
+      if {$name ne "" && [regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)} $line -> x y]} {
+        set reach [expr {$::dbu}]
+        if {$x <= $reach} {
+          dict set places $name [list west $y]
+        } elseif {$x >= $width - $reach} {
+          dict set places $name [list east $y]
+        } elseif {$y <= $reach} {
+          dict set places $name [list south $x]
+        } elseif {$y >= $height - $reach} {
+          dict set places $name [list north $x]
+        }
+        set name ""
+      }
+    }
+    return $places
+  }
+  set b1_places [b1_pin_places $b1_pin_view]
+
+  # Find the ports of an interface and put them in fix B1's order along its edge
+  proc b1_order {edge patterns} {
+    global b1_places
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          if {![dict exists $b1_places $name] || [lindex [dict get $b1_places $name] 0] ne $edge} {
+            error "port $name is not on the $edge edge of fix B1"
+          }
+          lappend found [list $name [lindex [dict get $b1_places $name] 1]]
+          break
+        }
+      }
+    }
+    if {![llength $found]} {
+      error "no port matches $patterns"
+    }
+    return [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
+  }
+
+  # Place the input stream on the west edge of the center band, and the APB below it
+  set apb_ports {psel penable pwrite paddr* pwdata* prdata* pready pslverr}
+  place_edge_pins west [b1_order west {s_axis_*}] $band_bottom $band_top
+  place_edge_pins west [b1_order west $apb_ports] $core_bottom $band_bottom
+
+  # Pack the output stream on the north edge toward the core's east end, above the output buffer
+  set stream [b1_order north {m_axis_*}]
+  set pitch [expr {round($pin_pitch * $dbu)}]
+  set last_x [expr {$core_right - $pitch}]
+  set x [expr {$last_x - ([llength $stream] - 1) * $pitch}]
+  if {$x < [lindex $die 2] / 2} {
+    error "the output stream does not fit on the east half of the north edge"
+  }
+  foreach name $stream {
+    place_pin -pin_name $name -layer $pin_layer_ver -force_to_die_boundary \
+      -location [list [expr {$x / double($dbu)}] [expr {[lindex $die 3] / double($dbu)}]]
+    set x [expr {$x + $pitch}]
+  }
+
+  # Place the clocks and resets at the southwest corner and the test ports on the west half of
+  # the south edge
+  set clock_end [expr {$core_left + 4 * $pin_pitch * $dbu}]
+  place_edge_pins south [b1_order south {clk rst_n pclk presetn}] $core_left $clock_end
+  place_edge_pins south [b1_order south {test_mode scan_en scan_in* scan_out*}] $clock_end \
+    [expr {[lindex $die 2] / 2 - $margin}] 1
+  puts [format "Floorplan: placed %d pins in fix B1's order on the derivative's outline" \
+    [llength [lsearch -all -inline -not [lmap bterm [$block getBTerms] {$bterm getSigType}] POWER]]]
+} elseif {!$b1_outline} {
   place_edge_pins west [stream s_axis] $band_bottom $band_top
 
   # Pack the output stream toward the northeast, where the output buffer is to sit, so that the
