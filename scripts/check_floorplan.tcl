@@ -114,6 +114,12 @@ verdict {[um $die_width] eq $frozen_die_width && [um $die_height] eq $frozen_die
   "die [um $die_width] x [um $die_height] um, fixed at RTL freeze as $frozen_die_width x $frozen_die_height"
 verdict {$core_width eq $frozen_core_width && $core_height eq $frozen_core_height} \
   "core $core_width x $core_height um, fixed at RTL freeze as $frozen_core_width x $frozen_core_height"
+# FROZEN_CORE_ORIGIN, where given, also fixes the core's southwest corner, in um
+if {[info exists ::env(FROZEN_CORE_ORIGIN)]} {
+  lassign [lmap value $::env(FROZEN_CORE_ORIGIN) {format %.3f $value}] frozen_left frozen_bottom
+  verdict {[um $core_left] eq $frozen_left && [um $core_bottom] eq $frozen_bottom} \
+    "core from ([um $core_left], [um $core_bottom]) um, fixed as ($frozen_left, $frozen_bottom)"
+}
 
 set banks {}
 set coefs {}
@@ -383,6 +389,43 @@ if {[info exists pin_view]} {
   }
   verdict {$compared > 0 && [llength $moved] == 0 && [llength $extra] == 0} \
     "all $compared signal pins have the shapes of [file tail $pin_view] [lrange $moved 0 4] [lrange $extra 0 4]"
+  set block $placed
+  set tech $placed_tech
+}
+
+# Every pin on fix B1's edge and in its order along that edge, in the four-lane derivative
+if {$revision eq "l4"} {
+  set placed $block
+  set placed_tech $tech
+  set view [load_def view $b1_pin_view]
+  set die_width [[$view getDieArea] dx]
+  set die_height [[$view getDieArea] dy]
+  set b1_edges {}
+  foreach bterm [$view getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lassign [lindex [pin_side $bterm] 0] side position
+      dict lappend b1_edges $side [list [$bterm getName] $position]
+    }
+  }
+  set die_width [[$placed getDieArea] dx]
+  set die_height [[$placed getDieArea] dy]
+  set own_edges {}
+  foreach bterm [$placed getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lassign [lindex [pin_side $bterm] 0] side position
+      dict lappend own_edges $side [list [$bterm getName] $position]
+    }
+  }
+  set differ {}
+  foreach side [lsort -unique [concat [dict keys $b1_edges] [dict keys $own_edges]]] {
+    set theirs [expr {[dict exists $b1_edges $side] ? [lmap entry [lsort -integer -index 1 [dict get $b1_edges $side]] {lindex $entry 0}] : {}}]
+    set ours [expr {[dict exists $own_edges $side] ? [lmap entry [lsort -integer -index 1 [dict get $own_edges $side]] {lindex $entry 0}] : {}}]
+    if {$theirs ne $ours} {
+      lappend differ $side
+    }
+  }
+  verdict {[dict size $b1_edges] > 0 && [llength $differ] == 0} \
+    "every signal pin on fix B1's edge and in its order along it ([join [lmap side [lsort [dict keys $own_edges]] {format "%s %d" $side [llength [dict get $own_edges $side]]}] {, }]) [join $differ]"
   set block $placed
   set tech $placed_tech
 }

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Check the hand-off views of one revision against the layout and the routed timing.
 
-  check_views.py --rev a|b --build BUILD --handoff FOLDER --sdc-dir CONSTRAINTS [options]
+  check_views.py --rev a|b|l4 --build BUILD --handoff FOLDER --sdc-dir CONSTRAINTS [options]
 
 LEF abstract
   Every top-level port of the routed netlist has a pin, with the netlist's direction, on the
@@ -747,7 +747,7 @@ def mode_timing(sdc_dir, mode, work):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--rev", required=True, choices=["a", "b"])
+    parser.add_argument("--rev", required=True, choices=["a", "b", "l4"])
     parser.add_argument("--build", required=True, help="the revision's build folder, with final/ in it")
     parser.add_argument("--handoff", required=True, help="the revision's hand-off folder")
     parser.add_argument("--sdc-dir", required=True, help="the folder of the revision's func.sdc and shift.sdc")

@@ -35,6 +35,7 @@ Kinds:
   macro_clock_buffer  revision C: a buffer is put between the first bank's clock gate and
                the macro's clock pin in a DEF
   pin_shifted  m_axis_tvalid of a DEF moves one pin pitch (0.432 um) along its edge
+  pins_swapped s_axis_tdata[0] and s_axis_tdata[1] of a DEF trade places
   setup_slack  the slow corner's routed setup slack in a route log becomes -3.0 ps
   router_drc   the router's count in a route log becomes 7 violations
   no_valid_reset  out_buffer.v no longer resets m_axis_tvalid
@@ -405,6 +406,23 @@ def pin_shifted(lines):
     sys.exit("faults: no placed pin m_axis_tvalid")
 
 
+def pins_swapped(lines):
+    places = {}
+    for i, line in enumerate(lines):
+        name = re.match(r"^    - (s_axis_tdata\[[01]\]) \+ NET ", line)
+        if name:
+            for j in range(i + 1, i + 6):
+                if re.match(r"^\s*\+ (?:FIXED|PLACED) \( ", lines[j]):
+                    places[name.group(1)] = j
+                    break
+    if len(places) != 2:
+        sys.exit("faults: s_axis_tdata[0] and [1] are not both placed")
+    first, second = places["s_axis_tdata[0]"], places["s_axis_tdata[1]"]
+    lines[first], lines[second] = lines[second], lines[first]
+    print("faults: s_axis_tdata[0] and s_axis_tdata[1] traded places")
+    return lines
+
+
 SPARE_FAULTS = {
     "spare_input_open": spare_input_open,
     "spare_gate_clocks": spare_gate_clocks,
@@ -418,6 +436,7 @@ SPARE_FAULTS = {
     "spare_off_chain_netlist": spare_off_chain_netlist,
     "macro_clock_buffer": macro_clock_buffer,
     "pin_shifted": pin_shifted,
+    "pins_swapped": pins_swapped,
 }
 
 

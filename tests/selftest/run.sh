@@ -15,6 +15,8 @@
 # and are left out of the default list. They also run on revision D's build
 # with FLOW_REVISION=d and RESPIN_SDC_DIR naming its constraints, with the
 # revd_* cases, which need a clock-path transition limit in those constraints.
+# The l4_* cases take the four-lane derivative's build, with FLOW_REVISION=l4
+# and its outline in FROZEN_OUTLINE and FROZEN_CORE_ORIGIN.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/selftest
@@ -298,6 +300,19 @@ for case in $cases; do
       fault pin_shifted "$build/place/$design.def" "$out/pin_shifted/place/$design.def" || { miss $case "no faulty DEF"; continue; }
       expect $case "FAIL  all [0-9]* signal pins have the shapes of b1_pins.def m_axis_tvalid" \
         env FLOW_REVISION=$respin BUILD_DIR="$out/pin_shifted" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
+    l4_floorplan_pin_order)
+      mkdir -p "$out/pins_swapped/place"
+      ln -sfn "$build/floorplan" "$out/pins_swapped/floorplan"
+      fault pins_swapped "$build/place/$design.def" "$out/pins_swapped/place/$design.def" || { miss $case "no faulty DEF"; continue; }
+      expect $case "FAIL  every signal pin on fix B1's edge and in its order along it .* west" \
+        env FLOW_REVISION=l4 BUILD_DIR="$out/pins_swapped" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
+    l4_floorplan_origin)
+      expect $case "FAIL  core from (2.754, 2.160) um, fixed as (2.808, 2.160)" \
+        env FLOW_REVISION=l4 BUILD_DIR="$build" FROZEN_CORE_ORIGIN="2.808 2.160" $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
+    l4_floorplan_outline)
+      expect $case "FAIL  die 252.288 x 157.680 um, fixed at RTL freeze as 266.112 x 166.320" \
+        env FLOW_REVISION=l4 BUILD_DIR="$build" FROZEN_OUTLINE="266.112 166.320 259.416 162.000" \
+        $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
     revc_lef_pins)
       fault pin_moved "$build/final/$design.lef" "$out/pin_moved_revc.lef" || { miss $case "no faulty LEF"; continue; }
       expect $case "lef-pins: FAIL" python3 "$root/scripts/lef_pins.py" "$build/final/$design.lef" "$out/pin_moved_revc.lef" ;;
