@@ -67,3 +67,105 @@ under 40 ps and the 60 ps clock-path limit kept, the trunk being about
 12 um shorter; workload power near the plan's 97 mW; routing easier than
 revision C's, with about 24% fewer cells on a core 12% smaller, but the
 center band narrower by 8.6 um, where the crossbar's wires run.
+
+Measured (``make l4`` at commit a10207c, with the flow files of commit
+1242dab): the layout routed with no violation and no global-route
+overflow (86 gcell edges over the 25% adjusted capacity, all with free
+tracks; revision D had 91). The router's extraction gave setup +18.5 ps
+at SS and hold +6.1 ps at FF; 60,955 cells (19.1% SLVT); workload power
+96.47 mW (``signoff run ... --only power``). The center band carries the
+lanes and the crossbar between the bank rows, and the routing picture
+shows no hot spot beyond the bank channels that revision D has too.
+
+The clock report failed. The trunk had no repeater: the flow's repeater
+was switched on for revision D alone, so the root's input saw 87.9 ps at
+SS against the 60 ps limit, as the plan's review foresaw for an
+unrepeated trunk. Seven leaf buffers of the tree below the scheduler's
+wait gate (``u_sched.u_wait_gate``, 448 registers) also saw 60.3 to
+63.4 ps at their inputs: the builder hung 19 leaf buffers on one BUFx24
+whose net spans 72.9 x 44.0 um. Insertion at SS was 247.3 to 282.4 ps,
+skew 35.1 ps, and the SRAM clock pins 27.7 to 28.4 ps of slew.
+
+The timing record (``make l4-timing-record``, openroad's timer) put the
+worst setup path at +22.1 ps, in the coordinate generator. As in revision
+D, the worst path of every class launches after it captures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Slack (ps)
+     - Launch clock (ps)
+     - Capture clock (ps)
+     - Launch after capture (ps)
+     - Pessimism removed (ps)
+   * - Coordinate generator
+     - 22.1
+     - 274.1
+     - 213.0
+     - 61.1
+     - 17.8
+   * - Lanes
+     - 35.8
+     - 261.5
+     - 228.4
+     - 33.1
+     - 13.3
+   * - Row writer
+     - 49.2
+     - 252.0
+     - 231.2
+     - 20.8
+     - 13.3
+   * - Coefficient interpolator
+     - 58.3
+     - 259.4
+     - 220.9
+     - 38.5
+     - 33.8
+   * - APB counters
+     - 61.5
+     - 260.6
+     - 222.4
+     - 38.2
+     - 37.5
+   * - Grant-and-retire loop
+     - 77.2
+     - 270.1
+     - 218.9
+     - 51.2
+     - 13.3
+   * - Output buffer
+     - 88.9
+     - 266.1
+     - 231.4
+     - 34.7
+     - 21.1
+   * - Crossbar
+     - 94.8
+     - 261.6
+     - 233.1
+     - 28.5
+     - 16.8
+   * - Bank address
+     - 99.2
+     - 266.7
+     - 223.8
+     - 42.9
+     - 16.8
+
+Second layout: trunk repeater and shorter tree nets
+---------------------------------------------------
+
+Plan, written before the run: switch the trunk's repeater on for the
+derivative as for revision D (``flow/cts.tcl``), and bound the way
+between two cells of each gate's tree to 40 um
+(``-distance_between_buffers``), for the derivative alone, so that no
+tree net spans as far as the wait gate's did.
+
+Expected: the root's input under 60 ps at SS, as the repeater gave
+revision D (86 to under 55 ps); the leaf inputs under the wait gate under
+50 ps, from an added level on its widest branches, at a few picoseconds
+more insertion there; about 20 to 40 more tree buffers, under 0.3 mW; the
+data paths about as before, since the tree's depth changes only on the
+split branches.
