@@ -73,9 +73,9 @@ set drive [clock_buffer clk_trunk_drive $trunk_cell $drive_x $drive_y $clk_net $
 set trunk_nets clk_trunk
 set trunk_cells [list $drive]
 
-# Repeat the trunk halfway in revision D
+# Repeat the trunk halfway in revision D and the derivative
 # The trunk alone gave the root's input 86 ps of slew at SS, over the 60 ps clock-path limit.
-if {$revision eq "d"} {
+if {$revision in {d l4}} {
   set far_net [odb::dbNet_create $block clk_trunk_far]
   set half [expr {(abs($center_x - $drive_x) + abs($center_y - $drive_y)) / 2}]
   set rise [expr {abs($center_y - $drive_y)}]

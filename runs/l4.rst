@@ -169,3 +169,29 @@ revision D (86 to under 55 ps); the leaf inputs under the wait gate under
 more insertion there; about 20 to 40 more tree buffers, under 0.3 mW; the
 data paths about as before, since the tree's depth changes only on the
 split branches.
+
+Measured (commit ba8493e with the change in ``flow/cts.tcl``): the run
+stopped at global route with setup at -47.0 ps, over the flow's 5% limit
+(37.0 ps). The worst path ran from an ungated crossbar register
+(``u_xbar.bank_c3[5]``, clock at 330.6 ps through six buffers below the
+root) to a gated one (``u_xbar.g_neighbor[1].word[7]``, 278.2 ps through
+the neighbor's word gate), so it launched 52 ps after it captured. The
+distance bound had added levels to the gates' trees, and the tree above
+them, built to balance them, took the ungated crossbar branch deeper than
+in the first run. The clock builder put the spread of ``clk`` at 78.0 ps
+with the derates (69.0 ps in the first run). The bound is withdrawn; the
+repeater stays.
+
+Third layout: the trunk repeater alone
+--------------------------------------
+
+Plan, written while the run started: the first layout's flow with the
+trunk repeater alone, to separate its effect from the distance bound's.
+The gates' trees are built before the trunk is timed and so come out as in
+the first run.
+
+Expected: the root's input under 60 ps; every gate's tree, the wait
+gate's 60 to 63 ps leaf inputs included, as in the first run; the rest of
+the tree a level of about 35 ps later from the root, which shifts every
+register alike and leaves the data paths' slack as in the first run
+(+18.5 ps setup at the router's extraction).
