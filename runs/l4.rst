@@ -195,3 +195,29 @@ gate's 60 to 63 ps leaf inputs included, as in the first run; the rest of
 the tree a level of about 35 ps later from the root, which shifts every
 register alike and leaves the data paths' slack as in the first run
 (+18.5 ps setup at the router's extraction).
+
+Measured (commit of this record's previous entry): routed clean, setup
++15.3 ps at SS and hold +6.9 ps at FF (router's extraction), global route
++3.7 ps before repair. The root's input met the limit; insertion at SS
+255.9 to 290.1 ps, skew 34.2 ps. The clock report still failed at SS
+alone, at four leaf inputs below the wait gate (60.6 to 63.4 ps; TT and FF
+kept under 57 ps). Timed on the tree stage with the placement estimate,
+the same pins read 60.7 to 67.2 ps, with the wait gate's net the only one
+over 62 ps and one leaf of the enter gate's tree (``_013725_``) at 61.1 ps:
+the estimate flags the routed layout's misses, with about 4 ps to spare.
+
+Fourth layout: split the slow tree nets below the gates
+-------------------------------------------------------
+
+Plan, written before the run: once the gates' trees are built, time them
+with the placement estimate, and give every tree buffer whose loads see
+more than 55 ps at SS a twin beside it, which takes the loads east of the
+median (``flow/cts.tcl``, ``tree_slew_target`` in ``flow/config.tcl``,
+for the derivative alone). The tree above the gates is built afterwards
+and balances the split branches with the rest.
+
+Expected: the wait gate's level-one net split in two of about ten leaf
+buffers each, and perhaps the enter gate's; the leaf inputs there under
+50 ps, so the clock report passes at every corner and mode; two or three
+buffers more, a few picoseconds less delay on the split branches; the
+data paths as in the third run.
