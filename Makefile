@@ -12,10 +12,10 @@ A1_CONFIG := signoff/$(DESIGN)_a1.toml
 B1_CONFIG := signoff/$(DESIGN)_b1.toml
 SDC := constraints/func.sdc
 
-# Sources of each release. Revision C's are the current files. Release 1.2's saturating counters,
-# which the metal-only fixes implement, take the kept copies of the files that revision C changed,
-# and release 1.1's bases take its register file as well.
-REVD_RTL_FILES := $(sort $(wildcard rtl/*.v))
+# Sources of each release. Revisions C and D take release 3.0's kept copies of the files changed
+# since. Release 1.2's saturating counters, which the metal-only fixes implement, take the kept
+# copies of the files that revision C changed, and release 1.1's bases take its register file as well.
+REVD_RTL_FILES := $(foreach file,$(sort $(wildcard rtl/*.v)),$(firstword $(wildcard rtl/release_3_0/$(notdir $(file))) $(file)))
 REVC_RTL_FILES := $(REVD_RTL_FILES)
 FIX_RTL_FILES := $(foreach file,$(REVC_RTL_FILES),$(firstword $(wildcard rtl/release_1_2/$(notdir $(file))) $(file)))
 RTL_FILES := $(patsubst rtl/apb_regs.v,rtl/release_1_1/apb_regs.v,$(FIX_RTL_FILES))
