@@ -40,6 +40,8 @@ module coord_gen #(
     localparam [31:0] LAST_SETUP_WIDE = LANES - 1;
     localparam [3:0] LAST_SETUP = LAST_SETUP_WIDE[3:0];
     localparam [LANES-1:0] LAST_MASK = {LANES{1'b1}} >> (LANES - LAST_LANES);
+    localparam [31:0] LANES_WIDE = LANES;
+    localparam [3:0] FULL_WIDTH = LANES_WIDE[3:0];
 
     localparam [1:0] STATE_IDLE  = 2'd0;
     localparam [1:0] STATE_SETUP = 2'd1;
@@ -79,6 +81,7 @@ module coord_gen #(
     wire        advance;
     wire        row_done;
     wire        frame_done;
+    wire [LANES-1:0] next_lane_valid;
     wire [29:0] b0_wide;
     wire [29:0] b1_wide;
     wire [29:0] row_x_next;
@@ -90,11 +93,12 @@ module coord_gen #(
     wire        position_clk;
     wire        group_clk;
 
+    genvar      lane;
+
     assign map_take = map_valid & (state == STATE_IDLE);
     assign setup = (state == STATE_SETUP);
     assign setup_done = setup & (setup_count == LAST_SETUP);
     assign advance = (state == STATE_RUN) & (~group_valid | group_take);
-    assign row_done = (group_index == LAST_GROUP);
     assign frame_done = row_done & (row_index == 8'd255);
 
     // Step through setup, the frame's groups, and the wait for its last grant
@@ -199,9 +203,79 @@ module coord_gen #(
         end
     end
 
+    // Size each group, and step to the next by its width
+    generate
+        if (LANES > 8) begin : g_beat_split
+            // Split a group that would complete two output beats in one cycle,
+            // because the output takes one beat a cycle and the second would
+            // miss the bound. The first part ends a pixel short of the second
+            // beat, and the rest keeps the group's end. Rows are whole beats,
+            // so the beat offset is the column's low three bits.
+            reg  [7:0]  column;
+            reg         split;
+            reg  [3:0]  rest;
+            reg  [24:0] width_x;
+            reg  [24:0] width_y;
+            wire [8:0]  row_left;
+            wire [3:0]  full_width;
+            wire [3:0]  beat_room;
+            wire        cut;
+            wire [3:0]  group_width;
+            wire [8:0]  column_next;
+            integer     width;
+
+            assign row_left = 9'd256 - {1'b0, column};
+            assign full_width = (row_left < {5'd0, FULL_WIDTH}) ? row_left[3:0] : FULL_WIDTH;
+            assign beat_room = 4'd15 - {1'b0, column[2:0]};
+            assign cut = ~split & (beat_room < full_width);
+            assign group_width = split ? rest : cut ? beat_room : full_width;
+            assign column_next = {1'b0, column} + {5'd0, group_width};
+            assign row_done = column_next[8];
+
+            always @(posedge clk) begin
+                if (reset || state == STATE_IDLE) begin
+                    column <= 8'd0;
+                    split <= 1'b0;
+                end else if (advance) begin
+                    column <= column_next[7:0];
+                    split <= cut;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (advance) begin
+                    rest <= full_width - beat_room;
+                end
+            end
+
+            for (lane = 0; lane < LANES; lane = lane + 1) begin : lane_width
+                assign next_lane_valid[lane] = (lane < group_width);
+            end
+
+            // Step by the widths that a group can have before a row's end:
+            // whole, a first part of 8 or more, or a rest of up to LANES - 8
+            always @(*) begin
+                width_x = sum_x;
+                width_y = sum_y;
+                for (width = 1; width < LANES; width = width + 1) begin
+                    if ((width <= LANES - 8 || width >= 8) && {28'd0, group_width} == width) begin
+                        width_x = lane_x[width];
+                        width_y = lane_y[width];
+                    end
+                end
+            end
+
+            assign step_x = {{5{width_x[24]}}, width_x};
+            assign step_y = {{5{width_y[24]}}, width_y};
+        end else begin : g_full
+            assign row_done = (group_index == LAST_GROUP);
+            assign next_lane_valid = row_done ? LAST_MASK : {LANES{1'b1}};
+            assign step_x = {{5{sum_x[24]}}, sum_x};
+            assign step_y = {{5{sum_y[24]}}, sum_y};
+        end
+    endgenerate
+
     // Move the position: setup, next group, or next row
-    assign step_x = {{5{sum_x[24]}}, sum_x};
-    assign step_y = {{5{sum_y[24]}}, sum_y};
     assign row_x_next = row_x + step_row_x;
     assign row_y_next = row_y + step_row_y;
 
@@ -246,7 +320,6 @@ module coord_gen #(
         .gated_clk  (group_clk)
     );
 
-    genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lane_sum
             always @(posedge group_clk) begin
@@ -257,7 +330,7 @@ module coord_gen #(
     endgenerate
 
     always @(posedge group_clk) begin
-        group_lane_valid <= row_done ? LAST_MASK : {LANES{1'b1}};
+        group_lane_valid <= next_lane_valid;
         group_first <= (group_index == 6'd0) && (row_index == 8'd0);
         group_last <= frame_done;
         group_floor_start <= start_y[29:17];

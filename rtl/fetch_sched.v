@@ -202,7 +202,27 @@ module fetch_sched #(
 
     // Bound the rows that the group reads by its first and last valid lanes, since y is linear in u
     assign floor_first = lane_floor[0];
-    assign floor_last = group_lane_valid[LANES-1] ? lane_floor[LANES-1] : lane_floor[LAST_LANES-1];
+
+    generate
+        if (LANES > 8) begin : g_any_last
+            // Groups cut short at an output beat can end at any lane
+            reg [12:0] last_floor;
+            integer    m;
+
+            always @(*) begin
+                last_floor = lane_floor[0];
+                for (m = 1; m < LANES; m = m + 1) begin
+                    if (group_lane_valid[m]) begin
+                        last_floor = lane_floor[m];
+                    end
+                end
+            end
+
+            assign floor_last = last_floor;
+        end else begin : g_row_last
+            assign floor_last = group_lane_valid[LANES-1] ? lane_floor[LANES-1] : lane_floor[LAST_LANES-1];
+        end
+    endgenerate
 
     // Reduce the mark terms in pairs
     assign next_floor_row = ($signed(group_floor_start) < $signed(group_floor_end)) ? group_floor_start : group_floor_end;
