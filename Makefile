@@ -513,17 +513,23 @@ node-table:
 	@echo "node-table: node writes and reads in adjacent cycles, and an idle table's held inputs"
 	BENCH_SIM="$(BENCH_SIM)" tests/node_table/run.sh
 
-# Grant to output register cycles on the RTL at the built lane count, with the output always
-# ready, and the planted lane stages, one added and one removed, that the check must catch
-.PHONY: grant-latency grant-latency-selftest
+# Grant to output register cycles on the RTL at every accepted lane count, with the output always
+# ready, and the faults that the check must catch: the planted lane stages, one added and one
+# removed, and release 3.0's sources at nine and ten lanes
+.PHONY: grant-latency grant-latency-selftest grant-latency-released
+GRANT_LATENCY_LANES ?= 4 6 8 9 10
 
 grant-latency:
-	@echo "grant-latency: each beat reaches the output register exactly 10 cycles after its grant"
-	BENCH_SIM="$(BENCH_SIM)" LANES_LIST="$(LANES)" tests/grant_latency/run.sh
+	@echo "grant-latency: each beat reaches the output register exactly 10 cycles after its grant, at LANES $(GRANT_LATENCY_LANES)"
+	BENCH_SIM="$(BENCH_SIM)" LANES_LIST="$(GRANT_LATENCY_LANES)" tests/grant_latency/run.sh
 
 grant-latency-selftest:
-	@echo "grant-latency-selftest: a register stage added to every lane, and one removed, which grant-latency must catch"
-	BENCH_SIM="$(BENCH_SIM)" LANES_LIST="$(LANES)" tests/grant_latency/selftest.sh
+	@echo "grant-latency-selftest: a register stage added to every lane, one removed, and release 3.0 at 9 and 10 lanes, which grant-latency must catch"
+	BENCH_SIM="$(BENCH_SIM)" LANES_LIST="$(LANES)" RELEASED_RTL_FILES="$(REVD_RTL_FILES)" tests/grant_latency/selftest.sh
+
+grant-latency-released:
+	@echo "grant-latency-released: release 3.0's sources at 9 and 10 lanes, where grant-latency must fail"
+	BENCH_SIM="$(BENCH_SIM)" RELEASED_RTL_FILES="$(REVD_RTL_FILES)" CASES=released_sources tests/grant_latency/selftest.sh
 
 # Saturating counters of the register file, proven on the current RTL and caught wrapping
 # in release 1.1's kept copy

@@ -6,8 +6,9 @@
 # register loads must arrive exactly 10 clk edges after the grant cycle of the
 # group that completed it. BENCH_SIM is the simulator command, given the top
 # module, then the sources and plusargs; tools/ sets it. LANES_LIST and RUNS
-# choose lane counts and bench runs, RTL_DIR other RTL, OUT_DIR another build
-# folder.
+# choose lane counts and bench runs, RTL_DIR other RTL, RTL_FILES a list of
+# RTL files in its place (such as a release's kept copies), OUT_DIR another
+# build folder.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/grant_latency
@@ -30,11 +31,21 @@ give_up() {
 for tool in grep timeout ${BENCH_SIM%% *}; do
   command -v $tool > /dev/null || give_up "$tool is not installed"
 done
-for file in fetch_sched.v out_buffer.v descan_resampler.v; do
-  [ -r "$rtl_dir/$file" ] || give_up "missing $rtl_dir/$file"
+if [ -n "${RTL_FILES:-}" ]; then
+  read -r -a rtl_files <<< "$RTL_FILES"
+  rtl_text="RTL files $RTL_FILES"
+else
+  rtl_files=("$rtl_dir"/*.v)
+  rtl_text="RTL in $rtl_dir"
+fi
+for file in "${rtl_files[@]}"; do
+  [ -r "$file" ] || give_up "missing $file"
+done
+for name in fetch_sched.v out_buffer.v descan_resampler.v; do
+  printf '%s\n' "${rtl_files[@]}" | grep -q "/$name\$\|^$name\$" || give_up "no $name among the RTL files"
 done
 mkdir -p "$out" || give_up "cannot make $out"
-echo "grant_latency: RTL in $rtl_dir, lanes $lanes_list, runs $runs"
+echo "grant_latency: $rtl_text, lanes $lanes_list, runs $runs"
 
 for lanes in $lanes_list; do
   # Write a top that sets the lane count
@@ -51,7 +62,7 @@ EOF
     log=$out/${run}_$lanes.log
     echo "grant_latency: lanes $lanes, $run running, log in $log"
     start=$(date +%s)
-    timeout 1200 $BENCH_SIM "$top" "$cell_dir"/*.v "$rtl_dir"/*.v "$root/model/dsr_model_pkg.sv" \
+    timeout 1200 $BENCH_SIM "$top" "$cell_dir"/*.v "${rtl_files[@]}" "$root/model/dsr_model_pkg.sv" \
       "$root/tb/dsr_bench.sv" "$root/tests/lanes/descan_resampler_lanes_tb.sv" "$out/$top.sv" \
       "$here/grant_latency_check.sv" +test=$run +period_ns=0.7407 > "$log" 2>&1
     status=$?

@@ -1,11 +1,13 @@
 #!/bin/bash
 # Planted faults of the grant latency check
 #
-# Each case copies the RTL into the build folder, adds or removes one register
-# stage in every bilinear lane and runs the check on the workload run. A case
-# passes only when the check fails with a beat that reached the output
-# register 11 (or 9) cycles after its grant. CASES names some of the cases.
-# BENCH_SIM and LANES_LIST are passed on to run.sh.
+# Each lane case copies the RTL into the build folder, adds or removes one
+# register stage in every bilinear lane and runs the check on the workload run.
+# The case released_sources runs it on release 3.0's sources, which
+# RELEASED_RTL_FILES lists, at nine and ten lanes, where a group can complete
+# two beats in one cycle. A case passes only when the check fails with a beat
+# that reached the output register 11 (or 9) cycles after its grant. CASES
+# names some of the cases. BENCH_SIM and LANES_LIST are passed on to run.sh.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT_DIR:-$root/build/tests/grant_latency/selftest}
@@ -63,6 +65,38 @@ for entry in "${cases[@]}"; do
     failed=$((failed + 1))
   fi
 done
+
+# Run the check on release 3.0's sources, which must miss at both lane counts
+name=released_sources
+if [ -z "${CASES:-}" ] || [[ " $CASES " == *" $name "* ]]; then
+  case_dir=$out/$name
+  rm -rf "$case_dir"
+  mkdir -p "$case_dir"
+  if [ -z "${RELEASED_RTL_FILES:-}" ]; then
+    echo "grant_latency_selftest: $name FAILED, RELEASED_RTL_FILES is not set"
+    failed=$((failed + 1))
+  else
+    echo "grant_latency_selftest: $name on $(printf '%s\n' $RELEASED_RTL_FILES | grep -c release_3_0) kept copies of release 3.0"
+    RTL_FILES=$RELEASED_RTL_FILES LANES_LIST="9 10" OUT_DIR=$case_dir RUNS=workload \
+      "$root/tests/grant_latency/run.sh" > "$case_dir/run.txt" 2>&1
+    status=$?
+    missed=""
+    for lanes in 9 10; do
+      caught=$(grep -m1 "^GRANT LATENCY MISS .*over the specified 10" "$case_dir/workload_$lanes.log" 2> /dev/null)
+      if [ -n "$caught" ]; then
+        echo "grant_latency_selftest: $name at $lanes lanes caught: ${caught#GRANT LATENCY MISS }"
+      else
+        missed="$missed $lanes"
+      fi
+    done
+    if [ $status -ne 0 ] && [ -z "$missed" ]; then
+      passed=$((passed + 1))
+    else
+      echo "grant_latency_selftest: $name FAILED, not caught (exit $status, no miss at lanes${missed:- none}), output in $case_dir/run.txt"
+      failed=$((failed + 1))
+    fi
+  fi
+fi
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]
