@@ -21,11 +21,12 @@ Throughput
 
 The sizing parameter ``LANES`` (4 to 10) sets how many adjacent output
 pixels of one row are produced per cycle. The ideal frame time is
-65,536 / ``LANES`` cycles, which is 8,192 at eight lanes. The target is
-11,700 cycles at eight lanes, so 3,508 cycles are left for bank conflicts,
-row waits and the turnaround between frames. At 740.7 ps a cycle, 11,700
-cycles take 8.67 us (7.80 us at revision D's 666.6 ps), within the 10 us of
-the detector's 100 kHz frame rate.
+65,536 / ``LANES`` cycles, which is 8,192 at eight lanes. Above eight lanes
+it stays 8,192 cycles, because the output stream takes eight pixels a
+cycle. The target is 11,700 cycles at eight lanes, so 3,508 cycles are
+left for bank conflicts, row waits and the turnaround between frames. At
+740.7 ps a cycle, 11,700 cycles take 8.67 us (7.80 us at revision D's
+666.6 ps), within the 10 us of the detector's 100 kHz frame rate.
 Four lanes take about twice as long and carry 50 kHz frames.
 
 Pipeline
@@ -33,9 +34,10 @@ Pipeline
 
 A group is up to ``LANES`` adjacent output pixels of one row. Groups end at
 the end of a row, so the last group of a row carries a lane-valid mask when
-256 is not a multiple of ``LANES`` (43 groups a row at six lanes, 26 at
-ten). Cycle 0 is the cycle in which the fetch scheduler grants a group's
-last request.
+256 is not a multiple of ``LANES`` (43 groups a row at six lanes). At nine
+and ten lanes some groups are split in two, as described below, which gives
+32 groups a row. Cycle 0 is the cycle in which the fetch scheduler grants a
+group's last request.
 
 .. list-table::
    :header-rows: 1
@@ -81,11 +83,20 @@ edge, so grant to output register takes 10 cycles. That is the whole bound
 of 10 on which the pixel credit accounting below (the row-release credit)
 relies, and no register stage may be added between the grant and the output
 register. A pixel that waits in the buffer for the rest of its beat leaves
-later. At nine and ten lanes the lanes produce more pixels a cycle than the
-output takes, so beats queue in the buffer even with the output ready, and
-the workload measured 10 to 14 cycles (``make grant-latency`` at
-``LANES=9`` and ``10``). The bound is met at four to eight lanes, and the
-built slice has six.
+later.
+
+The output register takes one beat a cycle, so the bound holds only while
+no group completes two beats. A group of eight pixels or fewer never does.
+At nine and ten lanes a group that arrives on enough waiting pixels would
+(six or more at ten lanes, seven or more at nine), so ``coord_gen`` splits
+it in two. The first part ends one pixel short of the second beat's end and
+completes the first beat. The rest, one pixel, follows as a group of its
+own, which the scheduler grants in a later cycle, and it completes the
+second beat. The next group starts where it would have, so every other
+group keeps its pixels. Rows are whole beats, so the number of waiting
+pixels is the group's first column modulo 8, and the split depends on the
+column alone. Every beat then reaches the output register exactly 10 cycles
+after its grant at every lane count from 4 to 10.
 
 The pipeline from cycle 1 onward never stalls. The scheduler starts a group only when the output
 buffer's free pixel count covers the group's valid lanes. Credits are
@@ -755,3 +766,77 @@ register, which left one cycle of the bound apparently free. The count now
 names the output register, loaded 10 cycles after the grant with the output
 ready, and ``make grant-latency`` checks it on the RTL.
 
+Grant-to-output bound at nine and ten lanes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The specification accepts 4 to 10 lanes and fixes grant to output register
+at 10 cycles, but release 3.0's RTL missed the bound at nine and ten lanes.
+With the output ready ``make grant-latency`` measured 10 to 14 cycles on the
+workload, and 23,509 (nine lanes) and 24,333 (ten lanes) of the 24,576
+beats were late. Holding groups back while beats wait in the buffer could
+not close it alone. A group of nine pixels that arrives on seven waiting
+pixels, or one of ten on six or more, completes two beats in one cycle, and
+the second beat reaches the output register a cycle late however empty the
+buffer is.
+
+At nine and ten lanes the coordinate generator now splits such a group
+(section Pipeline). The split changes no stage between the grant and the
+output register and leaves the grant-and-retire loop as it was. The
+scheduler bounds the rows that a group reads by its last valid lane,
+wherever the group ends, instead of assuming that only the last group of a
+row is short. Both changes sit in a generate branch for ``LANES`` above
+eight, so at four to eight lanes the logic is the released one. Synthesis
+at four and six lanes gives netlists equal to release 3.0's byte for byte,
+and the port traces of the two RTL versions were compared cycle by cycle in
+six bench runs at each of four to eight lanes with no difference (a
+simulation made for this change, not a project check). Revisions C and D
+keep release 3.0's sources in ``rtl/release_3_0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Now
+   * - Cells at six lanes (synthesis of the RTL)
+     - 63,885
+     - 63,885, the same netlist
+   * - Cells at four lanes
+     - 49,004
+     - 49,004, the same netlist
+   * - Cells at nine lanes
+     - 91,784
+     - 91,161 (13 more flip-flops)
+   * - Cells at ten lanes
+     - 99,466
+     - 100,189 (13 more flip-flops)
+   * - Frame cycles at 4, 6 and 8 lanes (workload)
+     - 16,393, 11,019 and 8,445
+     - unchanged
+   * - Frame cycles at nine lanes
+     - 8,203
+     - 8,226
+   * - Frame cycles at ten lanes
+     - 8,204
+     - 8,209
+   * - Grant to output register at nine and ten lanes
+     - 10 to 14 cycles
+     - 10 cycles for every beat
+
+The cell counts come from synthesis of the RTL alone with the functional
+constraints at 740.7 ps, and no layout was made at nine or ten lanes. The
+frame cycles come from the locked bench's workload run, with the lane count
+set by ``DSR_LANES``. At nine and
+ten lanes a row now takes 32 groups (29 and 26 before), as at eight lanes,
+and the output sets the frame time either way.
+
+With no row write in the way, a split can only lower ``CONFLICT_COUNT``
+against a count over whole groups. The first part's reads are granted in
+the same cycles as in the whole group, because a read waits only for lower
+ones, and the one pixel of the rest never conflicts with itself. A cycle in
+which only the split-off pixel's reads were still waiting is therefore no
+longer counted. Within the
+throughput range a group's reads never conflict with each other, so the
+count is the same there. The bench's frame read after its input, which is
+built to conflict, gave the model's count at nine and ten lanes (2,893 and
+2,615).

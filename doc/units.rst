@@ -173,7 +173,11 @@ Fetch scheduler
 ---------------
 
 A group is up to ``LANES`` adjacent output pixels of one row. Groups end at
-the row's end, so the last group of a row carries a lane-valid mask. Lane i
+the row's end, so the last group of a row carries a lane-valid mask. At nine
+and ten lanes ``coord_gen`` also splits a group that would complete two
+output beats in one cycle (*Descan resampler specification*, section
+Pipeline), so a group can end at any lane, and the scheduler bounds the
+rows that a group reads by its first and last valid lanes. Lane i
 of a group needs its four neighbors n = 4i + k, with k = 0 for (x0, y0),
 1 for (x0+1, y0), 2 for (x0, y0+1) and 3 for (x0+1, y0+1). A neighbor
 outside the frame, or in a row that the frame's input never completed,
@@ -266,10 +270,11 @@ and the pipeline from cycle 1 onward never stalls.
 The pixel buffer write is therefore 9 cycles after the grant, and with the
 output ready the completed beat loads the output register at the next edge,
 10 cycles after the grant. That is the whole bound that the row-release
-credit relies on. An assertion in ``out_buffer`` checks that every
+credit relies on, and it holds because no group completes more than one
+beat. An assertion in ``out_buffer`` checks that every
 ``grp_done`` reaches the pixel buffer exactly 8 cycles after the bank
 request registers, and ``make grant-latency`` measures the count from the
-grant to the output register.
+grant to the output register at 4, 6, 8, 9 and 10 lanes.
 
 Control and status
 ------------------
