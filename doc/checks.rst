@@ -185,8 +185,9 @@ CI, in ``make test`` and in ``make signoff``.
      - ``make bank-activity-selftest``: no macro found, a macro never
        accessed
    * - ``make grant-latency`` (``tests/grant_latency``)
-     - In the bench's ``workload`` and ``corner_neg`` runs on the RTL at
-       the built lane count, whose output is always ready: a checker bound
+     - In the bench's ``workload`` and ``corner_neg`` runs on the RTL at 4,
+       6, 8, 9 and 10 lanes (``GRANT_LATENCY_LANES``), whose output is always
+       ready: a checker bound
        into the block notes the cycle of each group's last grant in
        ``u_sched`` (``grant_done``, with the read requests of ``grant``),
        follows the group's pixels in order into the output beats, and
@@ -197,8 +198,10 @@ CI, in ``make test`` and in ``make signoff``.
        judged, on no read traced, or when the granted pixels and the
        loaded beats do not match.
      - ``make grant-latency-selftest``: one more register stage in every
-       lane, caught at 11 cycles (``lane_stage_added``), and the vertical
-       stage removed, caught at 9 (``lane_stage_removed``)
+       lane, caught at 11 cycles (``lane_stage_added``), the vertical
+       stage removed, caught at 9 (``lane_stage_removed``), and release
+       3.0's kept sources at nine and ten lanes, caught at 11
+       (``released_sources``, also ``make grant-latency-released``)
    * - ``make power-breakdown`` (``scripts/power_breakdown.py``)
      - Splits a sign-off run's power by unit and kind. It fails on a
        missing file, an unparsed line, a macro whose pin parts do not add
@@ -217,14 +220,14 @@ throughput fault for ``make lanes``'s frame_cycles limit, and a clock-path
 slew fault, since the constraints of revisions A to C set no clock slew limit
 (revision D's do, and its self-test plants one).
 
-On the current RTL (revisions C and D) at six lanes, ``make grant-latency``
-measured 10 cycles for every one of the 24,576 beats of each run, and its
-self-test caught both faults. ``LANES_LIST`` (or ``LANES``) runs it at other lane
-counts. At four and eight lanes every beat took 10 cycles as well. At nine
-and ten lanes the lanes produce more than the eight pixels a cycle that the
-output takes, so beats queue in the buffer and the workload run measured 10
-to 14 cycles, which the check fails (23,509 and 24,333 of 24,576 beats
-missed).
+On the current RTL, ``make grant-latency`` measured 10 cycles for every one
+of the 24,576 beats of each run at 4, 6, 8, 9 and 10 lanes, and its
+self-test caught all three faults. On release 3.0's sources, which
+revisions C and D keep, the bound holds at four to eight lanes, but at nine
+and ten lanes a group can complete two beats in one cycle and beats queue
+in the buffer. There the workload run measured 10 to 14 cycles, with 23,509
+and 24,333 of the 24,576 beats late, and the case ``released_sources``
+passes only while the check fails there.
 
 Revision C
 ----------
@@ -335,9 +338,11 @@ clock-path slew cases below. In the release 3.0 run it caught all nine.
        ``runs/hold_buffers_rev_c.txt`` and ``runs/hold_buffers_rev_d.txt``.
      - None
 
-The checks of the RTL (``make grant-latency`` with its self-test, and
-``make survivors`` with the case ``conflict_full``) run on revision C's
-sources, which revision D shares. The timing record and the hold buffer
+The checks of the RTL run on the current sources: ``make grant-latency``,
+whose self-test runs release 3.0's kept sources as well, and ``make
+survivors`` with the case ``conflict_full``. Revisions C and D share
+release 3.0's sources, whose logic at four to eight lanes is the current
+one. The timing record and the hold buffer
 report judge no figure, so they have no planted fault of a layout. Each was
 seen to fail on a file that it cannot read (a missing SPEF), and the timing
 record also on an endpoint that it could not class, the spare flops' scan

@@ -269,19 +269,26 @@ Checked and held:
        the built lane count (six), so neither a gate nor an open item holds
        the miss.
      - Medium
-     - Open. The fix should make the bound hold at nine and ten lanes with
-       the output ready (for example by holding a group back while beats
-       wait in the buffer, which costs no throughput because the output
-       limits it there), or the architecture should narrow the accepted
-       lane range. Until then it stands as an open item. A read of the
-       packing after release 3.0 (reasoning on the RTL, not a run) shows
-       that holding groups back cannot close it alone: a group of ten
-       pixels that arrives on six or more waiting pixels (nine pixels on
-       seven or more) completes two beats in one cycle, and with one beat leaving a cycle the second
-       reaches the output register 11 cycles after that group's grant
-       however empty the buffer was. A fix must also change how groups
-       are formed at nine and ten lanes, which the architecture fixes.
-     - ``make grant-latency LANES=10`` and ``LANES=9``, which fail today.
+     - Fixed in the current RTL; revisions C and D keep the released
+       sources. Holding groups back could not close it alone, because a
+       group of ten pixels that arrives on six or more waiting pixels
+       (nine pixels on seven or more) completes two beats in one cycle,
+       and the second reaches the output register a cycle late however
+       empty the buffer is. At nine and ten lanes the coordinate
+       generator now splits such a group: the first part ends one pixel
+       short of the second beat and the rest, one pixel, is granted as a
+       group of its own in a later cycle. Every other group keeps its
+       pixels, and at four to eight lanes the logic is the released one
+       (the same netlists at four and six lanes). Frame cycles went from
+       8,203 to 8,226 at nine lanes and from 8,204 to 8,209 at ten. The
+       specification's change record gives the reason and cost, and
+       release 3.0's sources stay in ``rtl/release_3_0`` for revisions C
+       and D.
+     - ``make grant-latency`` at 4, 6, 8, 9 and 10 lanes: 10 cycles for
+       every beat. Its self-test case ``released_sources`` (``make
+       grant-latency-released``) passes only when the check fails on
+       release 3.0's sources at nine and ten lanes, where 23,509 and
+       24,333 of the 24,576 workload beats are late.
    * - 23
      - The documents still describe the 1.35 GHz revisions only. The
        specification's clock table gives 740.7 ps, the interface gives

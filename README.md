@@ -139,7 +139,11 @@ with its reason in the specification's change record: release 1.2's
 saturating counters (commit 0e116ff), made in metal on revisions A and B,
 and release 2.0's SRAM clock gating (commit d1b93e1), laid out as revision
 C. Release 3.0 changed no RTL: revision D is laid out from revision C's
-sources at the faster clock. The outline is fixed with the freeze: die 266.112 x 166.320 um (1.6:1),
+sources at the faster clock. After release 3.0 the coordinate generator
+splits a group that would complete two output beats in one cycle at nine
+and ten lanes (commit d68a514, review row 22). It is in no release, leaves
+the logic at four to eight lanes as it was, and revisions C and D keep
+release 3.0's sources in `rtl/release_3_0`. The outline is fixed with the freeze: die 266.112 x 166.320 um (1.6:1),
 core 259.416 x 162.000 um, from a starting utilization of 56.00% in
 revision A (synthesized cells with scan flops, 10,894.5 um2, plus macros,
 12,640.0 um2, over the core). Revision C takes the same die and core from
@@ -191,18 +195,17 @@ Closed:
   on revision A's 296 ps budget (self-test case `revd_sdc_new_budget`), and
   `make revd-hold-cause` tests the timing record's cause rule on a planted
   hold failure (review rows 24 and 25).
+- The grant-to-output bound of 10 cycles now holds at every accepted lane
+  count: `make grant-latency` runs at 4, 6, 8, 9 and 10 lanes, and its
+  self-test requires the check to fail on release 3.0's sources at nine
+  and ten lanes (review row 22). Frame cycles at nine and ten lanes went
+  from 8,203 and 8,204 to 8,226 and 8,209.
 - Release 1.2 in this checkout: `make signoff-1.2` ran as a whole in a
   clone of its own (commit d695825, 157 minutes) and gave SIGNOFF PASS on
   both fixes, A1 (30 passed) and B1 (30 passed).
 
 Open, or passed with a known gap:
 
-- The grant-to-output bound of 10 cycles is met at four to eight lanes.
-  At nine and ten lanes the lanes produce more than the output takes, and
-  the workload measured 10 to 14 cycles (review row 22). The slice is
-  built with six. Holding groups back would not close it alone, since a
-  group of nine or ten pixels can complete two beats in one cycle
-  (reasoning on the RTL in the review table, not a run).
 - The layout tool's timer gives ASAP7's full adders up to 28 ps more delay
   than sign-off's, so the flow repairs against a pessimistic view of those
   paths. The timing record therefore runs in openroad.
@@ -273,7 +276,7 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report`, `lane-paths` | The project's checks of revision A; the `revb-` and `revc-` targets run them on revisions B and C. [doc/checks.rst](doc/checks.rst) says what each holds. |
 | `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `counter-proof`, `slot-claims` | The sign-off bench on revision D's configuration; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the proof of the saturating counters, which must also fail on release 1.1's wrapping ones; the slot-claim check on every bench run. |
 | `make selftest`, `make survivors` | Each project check on a copy of revision A's build with one planted fault, which it must catch (the cases of revisions C and D in `revc-selftest` and `revd-selftest`); the four mutants that the sign-off bench leaves, each on a copy of the RTL. |
-| `make grant-latency`, `grant-latency-selftest` | Each output beat of the bench's two throughput runs reaches the output register exactly 10 cycles after its group's last grant, with the output ready; the same check on copies of the RTL with a lane stage added and one removed, which it must catch. |
+| `make grant-latency`, `grant-latency-selftest`, `grant-latency-released` | Each output beat of the bench's two throughput runs reaches the output register exactly 10 cycles after its group's last grant, with the output ready, at 4, 6, 8, 9 and 10 lanes; the same check on copies of the RTL with a lane stage added and one removed, and on release 3.0's sources at nine and ten lanes, which it must catch. |
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
 
 CI (`.ci/run`) runs, one step each: the sign-off command's lock, design,
