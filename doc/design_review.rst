@@ -7,8 +7,10 @@ fault that was shown with a failing case, the fix that the specification
 took, and the test or run that covers it. Rows 1 to 11 come from the first
 review of the plan, rows 12 to 15 from a second reading of it, rows 16
 to 19 from a reading of revision C's SRAM clock gating before its layout,
-row 20 from a reading of revision D's plan, and rows 21 to 27 from a
-reading of revision D's changes before its layout was signed off.
+row 20 from a reading of revision D's plan, rows 21 to 27 from a
+reading of revision D's changes before its layout was signed off, and row
+28 from a reading of the group split at nine and ten lanes after release
+3.0.
 
 For rows 21 to 27 the changes since revision D's limits were taken in were
 read: its constraints and their generator, its sign-off configuration,
@@ -387,3 +389,101 @@ Checked and held:
        against the latency is not derived.
      - Text. ``make grant-latency`` already reports the wait (99,840
        pixels, up to 42 cycles).
+
+Group split at nine and ten lanes
+---------------------------------
+
+For row 28 commits 47e2009 to fcf67f3 were read, the change that splits a
+group at nine and ten lanes so that no group completes two output beats.
+The diff of the RTL, the tests and the documents was read against the
+specification, the interface, the unit descriptions and the architecture
+plan, and so were the Makefile's source lists, ``design.json`` and
+``signoff/revc/design.json``. With the simulator, all seven bench runs were
+made at 4 to 10 lanes on the current RTL and on release 3.0's kept sources,
+``make grant-latency`` (also at five and seven lanes) and its self-test were
+run, the lanes testbench was run at nine and ten lanes with the grant
+latency checker bound in and with six planted faults of the split, and the
+four-state reset simulation was run at 6, 9 and 10 lanes. Both sets of
+sources were synthesized at 4, 6, 9 and 10 lanes. No layout and no sign-off
+run were made, and the new logic was not timed beyond synthesis.
+
+Checked and held:
+
+- The split rule. At nine lanes a group is cut only at beat offset 7 (parts
+  of 8 and 1 pixels), at ten lanes only at offset 6 (9 and 1), which gives
+  32 groups a row, covers every pixel once and never completes two beats
+  in a group.
+- Grant to output register with the output ready. Every beat took 10
+  cycles in the workload and ``corner_neg`` runs at 4 to 10 lanes, and in
+  the ``maps``, ``framing``, ``resets`` and ``apb`` runs at nine and ten
+  lanes.
+- No register stage between the grant and the output register. The
+  netlists at nine and ten lanes add 13 flip-flops, all of them the
+  generator's ``column``, ``split`` and ``rest``. The grant-and-retire loop
+  is unchanged, and the scheduler's new row bound lies before the wait
+  register.
+- Four to eight lanes. The bench logs of all seven runs at 4, 5, 6, 7 and 8
+  lanes are equal byte for byte between the two sets of sources, and
+  synthesis at four and six lanes gives equal netlists (49,004 and 63,885
+  cells). The recorded cell counts at nine and ten lanes (91,161 and
+  100,189) and frame cycles (16,393, 11,019, 8,445, 8,226 and 8,209 at 4,
+  6, 8, 9 and 10 lanes) were measured again.
+- Credits. A split group spends its valid lanes and is checked against a
+  full group, and a partial beat holds at most 7 of the 128 credits, so the
+  rest cannot wait forever. The ``random_stalls`` runs with seeds 1 to 4
+  pass at nine and ten lanes with the buffer's overflow assertion.
+- Row release. The mark terms are taken at each group's own first column,
+  and the scheduler bounds the rows by the last valid lane. The released
+  bound planted in the current scheduler is caught at nine lanes, though it
+  passes all seven runs at ten.
+- Resets and modes. ``column`` and ``split`` clear in reset and in the idle
+  state, the reset simulation passes at nine and ten lanes, and so do the
+  ``resets`` runs and ``corner_neg`` with ``test_mode``.
+- Revisions C and D. Both design files and the Makefile's lists (and the
+  lists of the fixes and their bases, which derive from them) name the two
+  kept copies. The copies equal the files of commit 1ad955b byte for byte,
+  which have not changed since release 2.0, and both configurations pass
+  ``signoff validate``.
+- The tests against a broken split. A rest one pixel short fails ``make
+  grant-latency`` at both lane counts (a group with no valid lane, pixels
+  and beats apart) and the bench. A wrong step after the first part or
+  after the rest at nine lanes fails the bench's pixel check, which the
+  check requires, although its latency verdict passes.
+- The conflict count with no row write in the way. A split group counts at
+  most the cycles of the whole group, because a read waits only for lower
+  reads and the four reads of one lane never conflict. Row 28 shows where
+  this differs from the bench's model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - At nine and ten lanes ``CONFLICT_COUNT`` counts the groups as split,
+       while the bench's model predicts it over whole groups of ``LANES``
+       pixels, and the interface's register table does not say that groups
+       are split. The claim that the count stays the model's rests on the
+       ``apb`` run's conflict frame, whose split-off pixels at nine lanes
+       (columns 71, 143 and 215) read only outside the frame, so that run
+       cannot see a difference there. Moved 231 pixels left (``b0`` =
+       -236,544, the rest of the map as in the bench), the same frame
+       raises the count by 3,245 against 3,444 predicted at nine lanes and
+       by 3,132 against 3,143 at ten, and the run fails. Release 3.0's
+       sources give the predicted counts, and both sets of sources give
+       2,434 at eight lanes.
+     - Low
+     - State in the interface's ``CONFLICT_COUNT`` entry that at nine and
+       ten lanes the count is taken over the split groups (section
+       Pipeline of the specification), and correct the change record's
+       evidence. The model's own ``group_conflict_cycles`` applied to the
+       split groups gives 3,245 and 3,132, the RTL's counts (a calculation
+       made for this review). Not made in this review.
+     - None yet. ``make lanes`` runs neither nine lanes nor the ``apb``
+       run. A project run at nine and ten lanes of a conflict frame whose
+       split groups read inside the frame, predicted over the split groups,
+       would cover it.
