@@ -136,8 +136,11 @@ if {$revision in {d l4}} {
 # Four-lane derivative
 # The outline is sized by the specification's rule (scripts/outline.tcl) from the derivative's first
 # synthesis with scan flops, 8,554.5 um2 of cells and 12,640.3 um2 of macros, and fixed here so that
-# later changes of the logic do not move it. The pins keep fix B1's edges and order.
+# later changes of the logic do not move it. The pins keep fix B1's edges and order. A tree net
+# whose loads see more than tree_slew_target (ps, SS, placement estimate) is split in two below the
+# gates; the estimate read 67 ps where the routed layout gave 63 ps.
 if {$revision eq "l4"} {
+  set tree_slew_target 55.0
   set fixed_outline {
     die  {252.288 157.680}
     core {2.754 2.160 249.534 155.520}

@@ -142,6 +142,64 @@ foreach gate $clock_gates {
 # Build the gates' trees first, so that the trees above them balance each gate by the delay behind it
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells {*}[tree_skew_bound 20]
 
+# Split a tree net whose loads see too slow an edge
+# The builder hung up to 19 leaf buffers on one BUFx24 below a gate, over a net 73 um wide, and
+# their inputs saw 63 ps at SS once routed. Each such driver gets a twin beside it, which takes the
+# loads east of the median. The whole tree must stand first, because the slews below a gate follow
+# the edge that reaches the gate; the twin is legalized with the repair below.
+proc split_slow_tree_nets {limit} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set split {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] eq "input"} {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    if {$worst > $limit && [llength $loads] >= 4} {
+      lappend split [list $inst $net $loads $worst]
+    }
+  }
+  foreach entry $split {
+    lassign $entry inst net loads worst
+    set order [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] 1]}]]
+    set east [lrange $order [expr {[llength $order] / 2}] end]
+    set name [$inst getName]_twin
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    $twin setLocation {*}[$inst getLocation]
+    $twin setOrient [$inst getOrient]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    foreach item $east {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    puts [format "Clock tree: %s drove %d loads at up to %.1f ps, %d of them moved to %s" \
+      [$inst getName] [llength $loads] $worst [llength $east] $name]
+  }
+  return [llength $split]
+}
+
 # Build the H-tree below the root
 clock_tree_synthesis -clk_nets clk_tree -buf_list $tree_cells -root_buf $trunk_cell {*}[tree_skew_bound 40]
 report_cts
@@ -185,6 +243,11 @@ puts [format "Clock tree: clk_root at (%.1f, %.1f)" [expr {[lindex $location 0] 
 set pclk_net [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $pclk_net -buf_list $pclk_cells {*}[tree_skew_bound 40]
 report_cts
+
+# Split the derivative's slow tree nets
+if {$revision eq "l4"} {
+  split_slow_tree_nets $tree_slew_target
+}
 
 # Hold the spare flops and clock gates again now that they hang on the trees
 spare_hold

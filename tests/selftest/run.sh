@@ -32,7 +32,7 @@ check_views() {
 }
 design=descan_resampler
 cases=${CASES:-"slack_setup slack_router targets_slvt targets_gate clocks_skew clocks_insertion floorplan_outline floorplan_utilization floorplan_spare_scan scan_enable scan_crossed reset_x lanes reset_gate discard slot_claim conflict_full commands options ports views_pin_moved views_pin_missing views_pin_layer views_lib_port views_lib_c2o views_shift_c2o spares_input_open targets_spare_gate scan_spare_chained counters_wrap lane_path_missing masks_rectangle gds_byte fix_paths_tight spares_used_tied spares_used_open targets_spare_used_gate floorplan_spare_used scan_spare_used"}
-rtl_cases=" reset_x lanes reset_gate discard slot_claim conflict_full commands options counters_wrap revd_sdc_new_budget "
+rtl_cases=" releases_check reset_x lanes reset_gate discard slot_claim conflict_full commands options counters_wrap revd_sdc_new_budget "
 passed=0
 failed=0
 
@@ -313,6 +313,10 @@ for case in $cases; do
       expect $case "FAIL  die 252.288 x 157.680 um, fixed at RTL freeze as 266.112 x 166.320" \
         env FLOW_REVISION=l4 BUILD_DIR="$build" FROZEN_OUTLINE="266.112 166.320 259.416 162.000" \
         $OPENROAD "$root/scripts/check_floorplan.tcl" ;;
+    releases_check)
+      awk '!/^#/ && !done { $1 = "0000000000000000000000000000000000000000000000000000000000000000"; done = 1 } { print }' \
+        "$root/runs/releases_c_d.sha256" > "$out/releases_c_d.sha256"
+      expect $case "releases-check: FAIL" make -s -C "$root" releases-check RELEASE_SUMS="$out/releases_c_d.sha256" ;;
     revc_lef_pins)
       fault pin_moved "$build/final/$design.lef" "$out/pin_moved_revc.lef" || { miss $case "no faulty LEF"; continue; }
       expect $case "lef-pins: FAIL" python3 "$root/scripts/lef_pins.py" "$build/final/$design.lef" "$out/pin_moved_revc.lef" ;;
