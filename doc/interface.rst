@@ -326,8 +326,10 @@ Every register is 32 bits wide at a word address. Unlisted addresses read
      - ``CONFLICT_COUNT``
      - RO
      - ``clk`` cycles in which the fetch scheduler held read requests of a
-       group that it could not grant in that cycle. Saturates at
-       0xFFFFFFFF and holds that value until ``rst_n`` resets it.
+       group that it could not grant in that cycle. At nine and ten lanes
+       a group that would complete two output beats at once is split, and
+       the count is over the split groups. Saturates at 0xFFFFFFFF and
+       holds that value until ``rst_n`` resets it.
 
 The ``pclk`` registers (``ID``, ``PARAM``, ``CTRL``, ``NODE_ADDR``,
 ``NODE_DATA*``) and reads of ``STATUS`` complete without wait states.

@@ -830,13 +830,17 @@ set by ``DSR_LANES``. At nine and
 ten lanes a row now takes 32 groups (29 and 26 before), as at eight lanes,
 and the output sets the frame time either way.
 
-With no row write in the way, a split can only lower ``CONFLICT_COUNT``
-against a count over whole groups. The first part's reads are granted in
+At nine and ten lanes ``CONFLICT_COUNT`` is counted over the groups as
+split (*Descan resampler interface*, register table). With no row write in
+the way, a split can only lower it against a count over whole groups. The first part's reads are granted in
 the same cycles as in the whole group, because a read waits only for lower
 ones, and the one pixel of the rest never conflicts with itself. A cycle in
 which only the split-off pixel's reads were still waiting is therefore no
 longer counted. Within the
 throughput range a group's reads never conflict with each other, so the
 count is the same there. The bench's frame read after its input, which is
-built to conflict, gave the model's count at nine and ten lanes (2,893 and
-2,615).
+built to conflict, gave the whole-group count at nine and ten lanes (2,893
+and 2,615), but only because its split-off pixels at nine lanes read
+outside the frame. Moved 231 pixels left, the same frame gives 3,245 and
+3,132 against 3,444 and 3,143 over whole groups (review row 28), which is
+the count over the split groups.
