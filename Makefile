@@ -531,6 +531,24 @@ grant-latency-released:
 	@echo "grant-latency-released: release 3.0's sources at 9 and 10 lanes, where grant-latency must fail"
 	BENCH_SIM="$(BENCH_SIM)" RELEASED_RTL_FILES="$(REVD_RTL_FILES)" CASES=released_sources tests/grant_latency/selftest.sh
 
+# CONFLICT_COUNT over the groups as split at nine and ten lanes, and over whole groups at eight, on
+# the bench's conflict frame and the same frame 231 pixels left; the self-test runs release 3.0's
+# sources, which count over whole groups and must fail, and a truncating lane
+.PHONY: conflict-split conflict-split-selftest conflict-split-released
+CONFLICT_SPLIT_LANES ?= 8 9 10
+
+conflict-split:
+	@echo "conflict-split: CONFLICT_COUNT over split groups at LANES $(CONFLICT_SPLIT_LANES)"
+	BENCH_SIM="$(BENCH_SIM)" LANES_LIST="$(CONFLICT_SPLIT_LANES)" tests/conflict_split/run.sh
+
+conflict-split-selftest:
+	@echo "conflict-split-selftest: release 3.0 at 9 and 10 lanes and a truncating lane, which conflict-split must catch"
+	BENCH_SIM="$(BENCH_SIM)" RELEASED_RTL_FILES="$(REVD_RTL_FILES)" tests/conflict_split/selftest.sh
+
+conflict-split-released:
+	@echo "conflict-split-released: release 3.0's sources at 9 and 10 lanes, where conflict-split must fail"
+	BENCH_SIM="$(BENCH_SIM)" RELEASED_RTL_FILES="$(REVD_RTL_FILES)" CASES=released_sources tests/conflict_split/selftest.sh
+
 # Saturating counters of the register file, proven on the current RTL and caught wrapping
 # in release 1.1's kept copy
 .PHONY: counter-proof
