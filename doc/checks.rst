@@ -202,6 +202,23 @@ CI, in ``make test`` and in ``make signoff``.
        stage removed, caught at 9 (``lane_stage_removed``), and release
        3.0's kept sources at nine and ten lanes, caught at 11
        (``released_sources``, also ``make grant-latency-released``)
+   * - ``make conflict-split`` (``tests/conflict_split``)
+     - At 8, 9 and 10 lanes (``CONFLICT_SPLIT_LANES``), a testbench of its
+       own streams two frames that read only rows 254 and 255, so that no
+       row write meets their reads: the ``apb`` run's conflict frame and the
+       same frame moved 231 pixels left (``b0`` = -236,544). The rise of
+       ``CONFLICT_COUNT`` over each frame must equal the model's
+       ``group_conflict_cycles`` summed over the groups as section Pipeline
+       of the specification splits them at nine and ten lanes, and over
+       whole groups at eight, and every output beat must equal the model's.
+       A run also fails without a verdict or with fewer than two frames
+       counted.
+     - ``make conflict-split-selftest``: release 3.0's kept sources at nine
+       and ten lanes, which count over whole groups and must miss on the
+       moved frame (``released_sources``, also ``make
+       conflict-split-released``), and every lane truncating its result
+       instead of rounding it, caught by the pixel check
+       (``lane_truncation``)
    * - ``make power-breakdown`` (``scripts/power_breakdown.py``)
      - Splits a sign-off run's power by unit and kind. It fails on a
        missing file, an unparsed line, a macro whose pin parts do not add
@@ -228,6 +245,54 @@ and ten lanes a group can complete two beats in one cycle and beats queue
 in the buffer. There the workload run measured 10 to 14 cycles, with 23,509
 and 24,333 of the 24,576 beats late, and the case ``released_sources``
 passes only while the check fails there.
+
+``make conflict-split`` gave the counts below on the current RTL, each
+equal to its prediction over the split groups, and its self-test caught
+both faults. On release 3.0's sources the moved frame rose by the
+whole-group counts, 3,444 at nine lanes and 3,143 at ten, so
+``released_sources`` passes only while the check fails there. The bench's
+own frame cannot tell the two rules apart, because its split-off pixels at
+nine lanes read outside the frame, and at ten lanes its split groups give
+the same count as the whole ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Frame
+     - ``CONFLICT_COUNT`` rise
+     - Predicted over split groups
+     - Predicted over whole groups
+   * - 8
+     - ``apb`` run's
+     - 2,025
+     - 2,025
+     - 2,025
+   * - 8
+     - Moved 231 pixels left
+     - 2,434
+     - 2,434
+     - 2,434
+   * - 9
+     - ``apb`` run's
+     - 2,893
+     - 2,893
+     - 2,893
+   * - 9
+     - Moved 231 pixels left
+     - 3,245
+     - 3,245
+     - 3,444
+   * - 10
+     - ``apb`` run's
+     - 2,615
+     - 2,615
+     - 2,615
+   * - 10
+     - Moved 231 pixels left
+     - 3,132
+     - 3,132
+     - 3,143
 
 Revision C
 ----------
