@@ -277,6 +277,7 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `counter-proof`, `slot-claims` | The sign-off bench on revision D's configuration; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the proof of the saturating counters, which must also fail on release 1.1's wrapping ones; the slot-claim check on every bench run. |
 | `make selftest`, `make survivors` | Each project check on a copy of revision A's build with one planted fault, which it must catch (the cases of revisions C and D in `revc-selftest` and `revd-selftest`); the four mutants that the sign-off bench leaves, each on a copy of the RTL. |
 | `make grant-latency`, `grant-latency-selftest`, `grant-latency-released` | Each output beat of the bench's two throughput runs reaches the output register exactly 10 cycles after its group's last grant, with the output ready, at 4, 6, 8, 9 and 10 lanes; the same check on copies of the RTL with a lane stage added and one removed, and on release 3.0's sources at nine and ten lanes, which it must catch. |
+| `make conflict-split`, `conflict-split-selftest`, `conflict-split-released` | `CONFLICT_COUNT` over two frames that no row write meets, at 8, 9 and 10 lanes, against the model's count over the groups as split at nine and ten lanes and over whole groups at eight, with every output beat checked; release 3.0's sources at nine and ten lanes, which count over whole groups, and a truncating lane, which it must catch. |
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
 
 CI (`.ci/run`) runs, one step each: the sign-off command's lock, design,
