@@ -482,8 +482,13 @@ Checked and held:
        Pipeline of the specification), and correct the change record's
        evidence. The model's own ``group_conflict_cycles`` applied to the
        split groups gives 3,245 and 3,132, the RTL's counts (a calculation
-       made for this review). Not made in this review.
-     - None yet. ``make lanes`` runs neither nine lanes nor the ``apb``
-       run. A project run at nine and ten lanes of a conflict frame whose
-       split groups read inside the frame, predicted over the split groups,
-       would cover it.
+       made for this review). Made: the interface's entry and the change
+       record now say so, with this case.
+     - ``make conflict-split`` runs the ``apb`` run's conflict frame and
+       the frame moved 231 pixels left at 8, 9 and 10 lanes and predicts
+       the count over the groups as the specification splits them. On the
+       current RTL the moved frame rose by 3,245 and 3,132, equal to the
+       prediction, and both frames matched at eight lanes (2,025 and
+       2,434, whole groups). ``make conflict-split-released`` requires the
+       check to fail on release 3.0's sources, which gave 3,444 and 3,143
+       on the moved frame (seen failing at both lane counts).
