@@ -296,7 +296,7 @@ checks-rev-b: revb revb-views revb-eq revb-check-clocks revb-check-targets revb-
 REVC_CONFIG := signoff/$(DESIGN)_revc.toml
 REVD_CONFIG := signoff/$(DESIGN)_revd.toml
 RTL_CHECKS := reset-x lanes discard-proof counter-proof slot-claims counter-sim node-table macro-clocks \
-              macro-clocks-selftest bank-activity grant-latency grant-latency-selftest
+              macro-clocks-selftest bank-activity grant-latency grant-latency-selftest conflict-split conflict-split-selftest
 
 signoff: checks-rev-d revd-macro-clocks $(RTL_CHECKS)
 	@mkdir -p build/logs
