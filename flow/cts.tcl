@@ -201,7 +201,10 @@ proc split_slow_tree_nets {limit} {
 }
 
 # Build the H-tree below the root
-clock_tree_synthesis -clk_nets clk_tree -buf_list $tree_cells -root_buf $trunk_cell {*}[tree_skew_bound 40]
+# In the derivative the bound is 25 ps: at 40 ps the builder left a gate with a level more below it
+# than its neighbors uncompensated, and the lanes' worst path launched 36 ps after it captured.
+set tree_skew [expr {$revision eq "l4" ? 25 : 40}]
+clock_tree_synthesis -clk_nets clk_tree -buf_list $tree_cells -root_buf $trunk_cell {*}[tree_skew_bound $tree_skew]
 report_cts
 
 # Move the trunk's root onto the builder's own root buffer, which it then replaces

@@ -221,3 +221,84 @@ buffers each, and perhaps the enter gate's; the leaf inputs there under
 50 ps, so the clock report passes at every corner and mode; two or three
 buffers more, a few picoseconds less delay on the split branches; the
 data paths as in the third run.
+
+Measured (commit 71048a8): the first try split nothing, because the nets
+were timed before the tree above the gates stood, with the clocks still
+ideal; the split now runs once the whole tree is built. Then three nets
+were split (the wait gate's at 67.2 ps, the enter gate's at 60.4 ps and a
+third at 61.1 ps, each into halves of 7 to 10 loads). The clock report
+passed at every corner and mode: largest slew 51.3 ps at SS, insertion
+256.2 to 292.0 ps, skew 35.8 ps (SS), 28.5 ps (TT), 26.0 ps (FF). The
+layout routed clean with setup +9.2 ps at SS and hold +6.6 ps at FF
+(router's extraction); global route started at -33.2 ps before repair,
+since the split branches now arrive a few picoseconds early, and repair
+closed it. The timing record (openroad's timer) gives +15.0 ps at worst,
+in the lanes:
+
+.. code-block:: text
+
+   lanes' interpolation and rounding: worst 15.0 ps,
+     g_lane[2].u_lane.top_carry[0] -> g_lane[2].u_lane.vertical_rows[16]
+     18 cells, data path 583.0 ps, launch clock 271.5, capture clock 235.8,
+     pessimism removed 14.7 ps
+
+Every class's worst path still launches after it captures, by 23.0 to
+51.2 ps with the derates and 14.7 to 42.1 ps of pessimism removed.
+
+Power measures judged on the tree stage
+---------------------------------------
+
+``make l4-power-estimate POWER_STAGE=cts`` times the tree stage at TT with
+the workload's activity from the first layout's sign-off power run. On the
+fourth layout it gives 59.47 mW for the cells and macro pins, which with
+the SRAMs' fixed 36.00 mW is 95.47 mW, against 96.47 mW that sign-off
+measured on the first. By kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - mW
+   * - Clock buffers
+     - 1,059
+     - 10.93
+   * - Clock gates
+     - 292
+     - 0.80
+   * - Hold buffers
+     - 2,340
+     - 0.22
+   * - Spare cells
+     - 1,710
+     - 0.56
+
+Each measure was judged on these figures:
+
+- Hold buffers: 0.22 mW in all, so no measure on them can pay for a run.
+- RVT where SLVT is not needed: the first layout's 11,415 SLVT cells leak
+  0.190 mW, and their LVT twins would leak 0.040 mW (sign-off breakdown),
+  so at most 0.15 mW is at stake, against setup paths whose worst cells
+  are mostly SLVT. Not taken.
+- Sizing on paths with slack: ``repair_timing -recover_power 100`` on the
+  tree stage resized no cell and left power as it was, since the repair
+  after global route already sizes every cell for slack and area. Not
+  taken.
+- The tree's buffers: 10.93 mW, the one kind worth a run; judged below.
+
+Fifth layout: a tighter skew bound on the tree above the gates
+--------------------------------------------------------------
+
+Plan, written before the run: the lanes' worst path launches through the
+horizontal gate of lane 2, whose 104 registers spread over about 90 um and
+take three buffer levels below the gate, and captures through the
+vertical gate, with two levels below it. The tree above the gates was
+built with a skew bound of 40 ps and used 35.8 ps of it, so it left that
+level uncompensated. For the derivative alone the bound on the tree above
+the gates becomes 25 ps (``flow/cts.tcl``), so that the builder delays the
+early gates' branches.
+
+Expected: skew at SS from 35.8 to under 28 ps; the launch-after-capture
+gap of the lanes' path about 10 ps smaller, and its slack up by as much;
+insertion up to about 300 ps at SS; a few tens of delay buffers more,
+about 0.3 mW.
