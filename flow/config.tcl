@@ -138,9 +138,11 @@ if {$revision in {d l4}} {
 # synthesis with scan flops, 8,554.5 um2 of cells and 12,640.3 um2 of macros, and fixed here so that
 # later changes of the logic do not move it. The pins keep fix B1's edges and order. A tree net
 # whose loads see more than tree_slew_target (ps, SS, placement estimate) is split in two below the
-# gates; the estimate read 67 ps where the routed layout gave 63 ps.
+# gates; the estimate read 67 ps where the routed layout gave 63 ps. A clock gate more than
+# gate_move_distance (um) from the centroid of its registers is moved there before the trees are built.
 if {$revision eq "l4"} {
   set tree_slew_target 55.0
+  set gate_move_distance 20.0
   set fixed_outline {
     die  {252.288 157.680}
     core {2.754 2.160 249.534 155.520}

@@ -132,6 +132,43 @@ foreach gate $clock_gates {
 }
 puts "Clock tree: [llength $gated_nets] clock gates[expr {[dict size $macro_gates] ? ", [dict size $macro_gates] SRAM clock gates without a tree" : ""}]"
 
+# Move each of the derivative's clock gates that stands far from its registers to their centroid
+# Placement puts a gate beside the logic of its enable, and lane 2's horizontal gate stood 57 um
+# west of its 104 registers, which took a level of buffers more below it than the vertical gate's,
+# so the lanes' worst path launched late. The enable path takes the distance instead, where repair
+# can buffer and size it against the data timing.
+if {$revision eq "l4"} {
+  set moved 0
+  foreach gate $clock_gates {
+    set inst [$block findInst [get_full_name $gate]]
+    set output [$inst findITerm GCLK]
+    lassign [$output getAvgXY] found gate_x gate_y
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    set center_x [expr {$sum_x / $sinks}]
+    set center_y [expr {$sum_y / $sinks}]
+    if {abs($center_x - $gate_x) + abs($center_y - $gate_y) > $gate_move_distance * $dbu} {
+      set master [$inst getMaster]
+      $inst setLocation [expr {$center_x - [$master getWidth] / 2}] [expr {$center_y - [$master getHeight] / 2}]
+      incr moved
+    }
+  }
+  detailed_placement
+  puts "Clock tree: moved $moved clock gates to the centroid of their registers"
+}
+
 # Swap the clock gates to SLVT, because the slowest gated branch sets the depth of the whole tree
 foreach gate $clock_gates {
   if {[regsub {_ASAP7_75t_L$} [get_property $gate ref_name] {_ASAP7_75t_SL} faster]} {
@@ -201,10 +238,7 @@ proc split_slow_tree_nets {limit} {
 }
 
 # Build the H-tree below the root
-# In the derivative the bound is 25 ps: at 40 ps the builder left a gate with a level more below it
-# than its neighbors uncompensated, and the lanes' worst path launched 36 ps after it captured.
-set tree_skew [expr {$revision eq "l4" ? 25 : 40}]
-clock_tree_synthesis -clk_nets clk_tree -buf_list $tree_cells -root_buf $trunk_cell {*}[tree_skew_bound $tree_skew]
+clock_tree_synthesis -clk_nets clk_tree -buf_list $tree_cells -root_buf $trunk_cell {*}[tree_skew_bound 40]
 report_cts
 
 # Move the trunk's root onto the builder's own root buffer, which it then replaces

@@ -302,3 +302,32 @@ Expected: skew at SS from 35.8 to under 28 ps; the launch-after-capture
 gap of the lanes' path about 10 ps smaller, and its slack up by as much;
 insertion up to about 300 ps at SS; a few tens of delay buffers more,
 about 0.3 mW.
+
+Measured (commit 8b1a9c5 and the bound in ``flow/cts.tcl``): no change.
+The routed layout equals the fourth run's (setup +9.2 ps, hold +6.6 ps at
+the router's extraction). The builder's bound limits only the skew that it
+spends on purpose: it reported the tree above the gates balanced, with 30.3
+ps of skew by its own estimate and 33 ps kept back for what routing may
+add, so a bound of 25 ps changed nothing in what it built. The bound is
+withdrawn.
+
+Sixth layout: clock gates at the centroid of their registers
+-------------------------------------------------------------
+
+Plan, written before the run: placement puts each clock gate beside the
+logic of its enable. Lane 2's horizontal gate stands at x = 118.1 um, the
+west end of its 104 registers (x = 122.2 to 183.9 um, centroid 174.0 um),
+which is why its tree needs the extra level. 90 of the 274 functional
+gates stand more than 20 um from the centroid of their registers, and
+some of the bank request data gates over 100 um, since their registers sit
+in the bank channels. For the derivative, each such gate is moved to the
+centroid of its registers before the trees are built (``flow/cts.tcl``,
+``gate_move_distance`` in ``flow/config.tcl``), and the enable paths take
+the distance, where repair can buffer them.
+
+Expected: the gates' trees one level shallower where the gate stood far
+away, so the lanes' path launches about 10 ps earlier; shorter clock wires
+and perhaps 0.5 mW less clock power; enable paths to the moved gates 10 to
+30 ps longer, which the 45 ps of the worst enable path's slack should
+absorb; setup at least as good as the fourth run's +15.0 ps at sign-off's
+timer.
