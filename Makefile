@@ -227,6 +227,16 @@ scan-shift: build/final/$(DESIGN).odb
 	@echo "scan-shift: shift through all 16 chains of the routed netlist"
 	SCAN_SIM="$(SCAN_SIM)" STITCH_LOG=build/logs/place.log tests/scan/run.sh
 
+# The self-test cases that need no layout of revision A (RTL copies, generators, the command check
+# and the release checksums), for CI, which no longer builds revision A's checks
+SELFTEST_RTL_CASES := releases_check reset_x lanes reset_gate discard slot_claim conflict_full commands options \
+                      counters_wrap revd_sdc_new_budget
+.PHONY: selftest-rtl
+selftest-rtl:
+	@echo "selftest-rtl: the checks that need no layout of revision A, on faulty copies"
+	PNR="$(PNR)" OPENROAD="openroad -no_splash -exit" SCAN_SIM="$(SCAN_SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
+	    BENCH_SIM="$(BENCH_SIM)" OUT_DIR=build/selftest_rtl CASES="$(SELFTEST_RTL_CASES)" tests/selftest/run.sh
+
 # Each project check on a copy of the build with one deliberate fault, which it must catch
 selftest: build/final/views.done
 	@echo "selftest: every project check on a faulty copy of the build"
@@ -270,19 +280,20 @@ macro-clocks-selftest:
 	@echo "macro-clocks-selftest: planted gate faults that the macro clock checks must catch"
 	BENCH_SIM="$(BENCH_SIM)" NETLIST="$(NETLIST)" tests/macro_clocks/selftest.sh
 
-test: macro-clocks macro-clocks-selftest node-table bank-activity bank-activity-selftest checks-rev-c revc-macro-clocks \
-      grant-latency grant-latency-selftest
-
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model/protocol all
 
-# The test command of CI
-test: bench final views check-floorplan check-commands check-targets check-clocks check-slack scan-shift selftest early \
-      eq-final reset-x counter-sim lanes discard-proof counter-proof slot-claims port-report check-views spare-report revb revb-eq \
-      revb-check-clocks revb-check-targets revb-port-report revb-check-views revb-spare-report lane-paths revb-lane-paths \
-      synth-fix a1 a1-views a1-lef a1-eq a1-check-targets a1-scan-shift a1-counter-sim a1-spare-report a1-masks \
-      b1 b1-views b1-lef b1-eq b1-check-targets b1-scan-shift b1-counter-sim b1-spare-report b1-masks
+# The test command of CI: the targets that .ci/run runs, one step each
+test: bench l4-bench revd revd-views revc-check-pin-view revd-lef revd-check-floorplan revd-check-clocks revd-check-targets \
+      revd-check-slack revd-port-report revd-check-views revd-spare-report revd-lane-paths revd-timing-record revd-hold-buffers \
+      revd-scan-shift revd-eq revd-early revd-counter-sim revd-macro-clocks revd-selftest revd-hold-cause \
+      revc revc-views revc-lef revc-eq revc-timing-record releases-check \
+      l4 l4-views l4-check-floorplan l4-check-clocks l4-check-targets l4-check-slack l4-port-report l4-check-views \
+      l4-spare-report l4-lane-paths l4-timing-record l4-hold-buffers l4-scan-shift l4-eq l4-early l4-counter-sim \
+      l4-macro-clocks l4-selftest node-table macro-clocks macro-clocks-selftest bank-activity bank-activity-selftest \
+      grant-latency grant-latency-selftest conflict-split conflict-split-selftest lanes reset-x discard-proof \
+      counter-proof counter-sim slot-claims check-commands selftest-rtl
 
 # Project checks of each revision
 checks-rev-a: final views check-floorplan check-commands check-clocks check-targets check-slack scan-shift selftest early \

@@ -57,9 +57,9 @@ l4: $(L4_DIR)/final/$(DESIGN).odb
 L4_OUTLINE := 252.288 157.680 246.780 153.360
 L4_CORE_ORIGIN := 2.754 2.160
 
-.PHONY: l4-views l4-check-floorplan l4-check-clocks l4-check-targets l4-check-slack l4-scan-shift l4-port-report \
+.PHONY: signoff-l4 release-l4 l4-views l4-check-floorplan l4-check-clocks l4-check-targets l4-check-slack l4-scan-shift l4-port-report \
         l4-check-views l4-spare-report l4-lane-paths l4-hold-buffers l4-timing-record l4-eq l4-counter-sim \
-        l4-macro-clocks l4-early l4-picture l4-selftest l4-grant-latency l4-power-estimate checks-l4 signoff-l4 release-l4
+        l4-macro-clocks l4-early l4-picture l4-selftest l4-power-estimate checks-l4
 
 # Hand-off views
 l4-views: $(L4_DIR)/final/views.done
@@ -180,3 +180,31 @@ l4-selftest: $(L4_DIR)/final/views.done
 checks-l4: l4 l4-views l4-check-floorplan l4-check-clocks l4-check-targets l4-check-slack l4-scan-shift l4-port-report \
            l4-check-views l4-spare-report l4-lane-paths l4-eq l4-counter-sim l4-early l4-selftest l4-timing-record \
            l4-hold-buffers l4-macro-clocks
+
+# Sign-off bench, design rules and lock of the derivative's configuration, at its define
+.PHONY: l4-bench
+l4-bench:
+	@echo "l4-bench: lock, design and bench checks of the derivative"
+	signoff run $(L4_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/l4_bench
+
+# Whole sign-off of the derivative: built from synthesis with its project checks, the RTL's own
+# tests, then the command on its configuration and the power breakdown of that run. Only SIGNOFF
+# PASS passes.
+signoff-l4: checks-l4 $(RTL_CHECKS)
+	@mkdir -p build/logs
+	@status=0; \
+	log=build/logs/signoff_$(DESIGN)_l4.log; \
+	echo "signoff-l4: $(L4_CONFIG), log in $$log"; \
+	signoff run $(L4_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
+	grep -q "^SIGNOFF PASS" $$log || status=1; \
+	$(MAKE) -s power-breakdown POWER_RUN=build/signoff/$(DESIGN)_l4 POWER_LIMITS=signoff/$(DESIGN)_l4.limits.toml \
+	    POWER_ACCESS= POWER_RECORD=runs/power_l4.rst || status=1; \
+	exit $$status
+
+# Release bars of the derivative, on the build that make signoff-l4 left
+release-l4:
+	@mkdir -p build/logs
+	@log=build/logs/release_$(DESIGN)_l4.log; \
+	echo "release-l4: $(L4_CONFIG), log in $$log"; \
+	signoff run $(L4_CONFIG) --release --out build/signoff/release_$(DESIGN)_l4 2>&1 | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
+	grep -q "^SIGNOFF PASS" $$log
