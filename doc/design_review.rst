@@ -8,9 +8,10 @@ took, and the test or run that covers it. Rows 1 to 11 come from the first
 review of the plan, rows 12 to 15 from a second reading of it, rows 16
 to 19 from a reading of revision C's SRAM clock gating before its layout,
 row 20 from a reading of revision D's plan, rows 21 to 27 from a
-reading of revision D's changes before its layout was signed off, and row
+reading of revision D's changes before its layout was signed off, row
 28 from a reading of the group split at nine and ten lanes after release
-3.0.
+3.0, and rows 29 and 30 from the reading of the plan's four-lane
+derivative before its layout.
 
 For rows 21 to 27 the changes since revision D's limits were taken in were
 read: its constraints and their generator, its sign-off configuration,
@@ -492,3 +493,59 @@ Checked and held:
        2,434, whole groups). ``make conflict-split-released`` requires the
        check to fail on release 3.0's sources, which gave 3,444 and 3,143
        on the moved frame (seen failing at both lane counts).
+
+Four-lane derivative
+--------------------
+
+Rows 29 and 30 come from the reading of the architecture plan's section
+Four-lane derivative, its locked limits and the records of revisions C and
+D, before the derivative was built. The plan was corrected for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Fault and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The plan set the lane count by the level's design file with the same
+       RTL, but the design file has no key for parameters and the locked
+       bench instantiates the slice without an override. Sign-off's bench,
+       coverage, mutants and RTL comparison would run the top at its
+       default of six lanes against a netlist synthesized at four: the
+       bench prints ``FIGURE lanes 6``, the locked ``bench_lanes`` goal (4)
+       fails, and the RTL comparison finds lanes 4 and 5 and 8 of the 24
+       crossbar neighbor words unmatched.
+     - High
+     - The top takes the default of ``LANES`` from the define
+       ``DSR_LANES``, 6 where it is unset. The derivative's design file
+       (``signoff/l4/design.json``) sets it to 4 under ``defines``, and
+       synthesis (``make l4-synth``), equivalence (``make l4-eq``) and the
+       derivative's checks use the same define. Made.
+     - The derivative's sign-off bench (``make l4-bench``) prints
+       ``FIGURE lanes 4`` and 16,393 frame cycles; the whole sign-off run
+       passes its goals and RTL comparison (``runs/signoff_l4.rst``).
+       ``make releases-check`` finds revisions C and D, which leave the
+       define unset, equal to releases 2.0 and 3.0 byte for byte.
+   * - 30
+     - The plan took revision D's 60 ps clock-path transition limit but
+       only revision C's clock items. Revision C's tree measured 88.4 ps,
+       71 ps at an SRAM clock pin behind an ``ICGx4``, and the derivative's
+       unrepeated trunk (about 204 um from the southwest pin to the
+       center) would reach about 77 ps at the root. The derivative's
+       first layout, built before its trunk took the repeater, saw
+       87.9 ps at the root's input at SS.
+     - Low
+     - The derivative takes revision D's clock work at 1.35 GHz: the trunk
+       repeater, an ``ICGx8DC`` at each SRAM and scan chains ordered by
+       clock gate (``FLOW_REVISION=l4`` in ``flow/config.tcl`` and
+       ``flow/cts.tcl``). Its layout also needed a split of the slow tree
+       nets below the gates (``runs/l4.rst``). Made.
+     - ``make l4-check-clocks`` reads every pin of the trees at SS, TT and
+       FF in both modes against the constraints' clock-path limit
+       (``runs/l4.rst``); ``make l4-selftest`` plants a tighter limit and
+       a missing one, which it catches.
+

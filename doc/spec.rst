@@ -446,6 +446,115 @@ The layout differs from revision C's in four points, each selected by
 No register stage is added and no RTL changes, so every cycle count of this
 document holds for revision D as it stands.
 
+Four-lane derivative
+^^^^^^^^^^^^^^^^^^^^
+
+The four-lane derivative (``descan_resampler_l4``) is the slice for the
+processor's 50 kHz product: revision C's function, ports and registers at
+``LANES`` = 4, at 1.35 GHz, on an outline of its own. The top reads its
+lane count from the define ``DSR_LANES`` (6 where it is unset), and the
+derivative's design file, synthesis and every check set it to 4, so the
+bench runs the slice as built. The memories stay, because the 64-row
+window and the node table are set by the frame and the map, so only the
+logic shrinks.
+
+The outline follows the rule above, computed by ``make l4-outline``
+(``scripts/outline.tcl``) from the derivative's first synthesis with scan
+flops. The same script gives revision A's frozen outline from revision A's
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cells, with the scan twins of 12,557 flops
+     - 8,554.5 um2 (915.4 um2 for scan)
+   * - Macros (18 x 16.72 x 42.0 um)
+     - 12,640.3 um2
+   * - Core for 56% starting utilization
+     - 37,847.9 um2
+   * - Core height, 71 steps of 2.160 um (eight rows on the M4 track pitch)
+     - 153.360 um
+   * - Core width, 4,570 sites of 0.054 um
+     - 246.780 um
+   * - Die at 1.6:1, core margin 2.16 um top and bottom
+     - 252.288 x 157.680 um, core from (2.754, 2.160) um
+   * - Starting utilization
+     - 56.00% (cells and macros over the core)
+
+The plan expected 8,300 to 8,550 um2 of cells and a die of about 251 x
+157 um. The cells came out at the top of that range, where the plan scaled
+by flip-flops as well as by cells. The outline is fixed in
+``flow/config.tcl`` from this synthesis, and ``make l4-check-floorplan``
+fails on any other die, core size or core corner.
+
+The banks keep revision A's arrangement, two rows of four facing pairs
+flush with the north, south and east core edges (193.8 um wide). The
+west region is then 53.0 um wide, more than a facing pair's 48.4 um, so
+the coefficient pair stands in the northwest corner as in revision A, its
+pins toward the logic, and the 4.6 um gap to the first bank pair is
+blocked. Both macro rows are 42.0 um high, so the center band narrows
+from 78.0 um to 69.4 um. The band still carries the data flow from the
+input stream in the west to the output buffer in the northeast.
+
+Every pin keeps fix B1's edge and order, found by query from fix B1's pin
+view, at positions fitted to the new outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+     - Span of pin centers (um)
+     - Pitch (um)
+   * - Input stream (``s_axis_*``)
+     - West, center band
+     - 148
+     - y = 47.100 to 110.604
+     - 0.432
+   * - APB (``p*``)
+     - West, below the band
+     - 81
+     - y = 5.868 to 40.428
+     - 0.432
+   * - Output stream (``m_axis_*``)
+     - North, packed to the core's east end
+     - 148
+     - x = 185.580 to 249.084
+     - 0.432
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - South, southwest corner
+     - 4
+     - x = 2.988 to 4.284
+     - 0.432
+   * - Test (``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``)
+     - South, west half
+     - 34
+     - x = 6.252 to 122.220
+     - 3.504 to 3.552
+
+The clock work is revision D's at 1.35 GHz: a ``BUFx24`` repeater halfway
+along the ``clk`` trunk, an ``ICGx8DC`` as each SRAM's gate beside its
+clock pin, and scan chains ordered by clock gate. The constraints
+(``constraints/l4``, made by ``scripts/l4_sdc.tcl``) are revision C's
+with revision D's 60 ps limit on every clock-path transition. Two steps
+are the derivative's own (``FLOW_REVISION=l4``):
+
+- Before the trees are built, each clock gate that stands more than 20 um
+  from the centroid of its registers is moved there. Placement puts a
+  gate beside the logic of its enable, and a gate far from its registers
+  needs a level of buffers more below it than its neighbors, which the
+  tree above does not make up.
+- Once the whole tree stands, a tree buffer whose loads see more than
+  55 ps at SS by the placement estimate gets a twin beside it, which
+  drives the loads east of the median. The builder had hung 19 leaf
+  buffers on one ``BUFx24`` over a net 73 um wide.
+
+``runs/l4.rst`` records each layout with its plan, and the figures of the
+signed-off layout are in the README.
+
 Spare cells
 ^^^^^^^^^^^
 
@@ -844,3 +953,20 @@ and 2,615), but only because its split-off pixels at nine lanes read
 outside the frame. Moved 231 pixels left, the same frame gives 3,245 and
 3,132 against 3,444 and 3,143 over whole groups (review row 28), which is
 the count over the split groups.
+
+Four-lane derivative (in progress)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 50 kHz product takes a smaller slice: four lanes, which the
+specification accepts, at 1.35 GHz, within 110 mW on the workload at TT
+(four slices in 440 mW). It is built from the current sources with
+``DSR_LANES`` = 4 on an outline of its own (section Floorplan, Four-lane
+derivative), and signed off by ``signoff/descan_resampler_l4.toml`` on the
+specification's limits in ``signoff/descan_resampler_l4.limits.toml``. Its
+frame takes 16,393 cycles (8,196.5 scaled to eight lanes, against 11,700),
+12.1 us at 740.7 ps, which carries 82 kHz frames. The group split of nine
+and ten lanes changes nothing at four lanes: the derivative's netlist from
+the current sources equals the one from release 3.0's sources byte for
+byte. It is not a release: its outline is to be taken into the locked
+limits as a die-area goal first.
+

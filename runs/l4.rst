@@ -196,7 +196,7 @@ the tree a level of about 35 ps later from the root, which shifts every
 register alike and leaves the data paths' slack as in the first run
 (+18.5 ps setup at the router's extraction).
 
-Measured (commit of this record's previous entry): routed clean, setup
+Measured (commit 263ef39): routed clean, setup
 +15.3 ps at SS and hold +6.9 ps at FF (router's extraction), global route
 +3.7 ps before repair. The root's input met the limit; insertion at SS
 255.9 to 290.1 ps, skew 34.2 ps. The clock report still failed at SS
@@ -303,7 +303,7 @@ gap of the lanes' path about 10 ps smaller, and its slack up by as much;
 insertion up to about 300 ps at SS; a few tens of delay buffers more,
 about 0.3 mW.
 
-Measured (commit 8b1a9c5 and the bound in ``flow/cts.tcl``): no change.
+Measured (commit 496c5ba): no change.
 The routed layout equals the fourth run's (setup +9.2 ps, hold +6.6 ps at
 the router's extraction). The builder's bound limits only the skew that it
 spends on purpose: it reported the tree above the gates balanced, with 30.3
@@ -331,3 +331,60 @@ and perhaps 0.5 mW less clock power; enable paths to the moved gates 10 to
 30 ps longer, which the 45 ps of the worst enable path's slack should
 absorb; setup at least as good as the fourth run's +15.0 ps at sign-off's
 timer.
+
+Measured (commit aa15785): 90 gates moved. Global route started at
+-24.7 ps before repair (fourth run -33.2 ps) and was repaired to +15.9 ps;
+the layout routed clean with setup +17.7 ps at SS and hold +5.5 ps at FF
+(router's extraction). The clock report passed at every corner and mode:
+insertion 264.6 to 302.1 ps at SS, skew 37.5 ps, largest transition
+52.2 ps (an SRAM read gate's clock input). Workload power 96.24 mW
+(``signoff run ... --only power``), against 96.47 mW on the first layout.
+
+The timing record (openroad's timer) before and after, func setup, worst
+path of each class with its launch and capture clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Fourth run: slack, launch, capture (ps)
+     - Sixth run: slack, launch, capture (ps)
+   * - Lanes
+     - 15.0, 271.5, 235.8
+     - 36.4, 292.2, 238.4
+   * - Coefficient interpolator
+     - 21.2, 266.8, 227.6
+     - 23.2, 290.2, 247.5
+   * - Row writer
+     - 26.0, 272.2, 231.2
+     - 49.6, 284.3, 244.9
+   * - Coordinate generator
+     - 28.5, 277.3, 226.1
+     - 33.5, 287.7, 239.6
+   * - Rest of the scheduler
+     - 44.9, a gate's enable
+     - 91.3, 283.7, 244.2
+   * - Grant-and-retire loop
+     - 48.6, 276.7, 236.5
+     - over 100
+   * - APB counters
+     - 52.5, 284.3, 241.5
+     - 53.6, 293.9, 251.0
+   * - Bank address
+     - 57.0, 276.7, 235.0
+     - over 100
+
+Endpoints within 100 ps of failing fell from 1,434 to 209. The lanes' path
+gained 21.4 ps: its launch gate now stands among its registers, and the
+two lanes' gates share more of their clock path (29.1 ps of pessimism
+removed, against 14.7 ps), though the path still launches 53.8 ps after
+it captures with the derates. The worst path is now the coefficient
+interpolator's multiplier (+23.2 ps), whose 15 cells take 611 ps of data
+path; its launch and capture sit under one gate's tree and share most of
+it (38.0 ps removed). The tree above the gates stays as the builder
+balanced it. Every path class meets with at least 23 ps, so no path's
+margin is left to the tree, and the skew is not spent on purpose. Hold at
+FF: worst +6.9 ps (bank request data into an SRAM and an APB write data
+port), +7.2 ps on the scan inputs of functional flops.
+
+This layout is the derivative's.
