@@ -420,6 +420,53 @@ up to 28 ps more delay, and a first record made there failed
 In openroad the record of the same layout agrees with sign-off's worst
 setup slack, +17.2 ps.
 
+Four-lane derivative
+--------------------
+
+The derivative runs the checks above through its ``l4-`` targets on its
+own build folder (``build/l4``) with its constraints (``constraints/l4``,
+revision C's with revision D's clock-path limit, made by
+``scripts/l4_sdc.tcl``). ``make checks-l4`` runs them all, and ``make
+signoff-l4`` runs them with the RTL's own checks ahead of the sign-off
+command. Synthesis and equivalence take the define ``DSR_LANES=4`` in place
+of the ``LANES`` parameter. ``make l4-selftest`` plants ten faults in a
+copy of its build: the three below and revision C's and D's cases on
+spares, SRAM clock gates and clock-path slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Planted fault (self-test case)
+   * - ``make l4-check-floorplan`` (``scripts/check_floorplan.tcl`` with
+       ``FLOW_REVISION=l4``)
+     - As for revision A, with the derivative's die and core
+       (``FROZEN_OUTLINE``) and the core's southwest corner
+       (``FROZEN_CORE_ORIGIN``), and every signal pin on fix B1's edge and
+       in fix B1's order along that edge
+     - Two input stream pins traded in a copy of the placed DEF
+       (``l4_floorplan_pin_order``); another core corner
+       (``l4_floorplan_origin``); revision A's outline
+       (``l4_floorplan_outline``)
+   * - ``make l4-outline`` (``scripts/outline.tcl``)
+     - Sizes the outline by the specification's rule from a synthesized
+       netlist; it judges nothing, and on revision A's netlist it gives
+       revision A's frozen outline
+     - None
+   * - ``make l4-check-views`` (``scripts/check_views.py --rev l4``)
+     - As for revision A, with the derivative's rows of the pin plan
+     - The view cases of revision A
+   * - ``make releases-check``
+     - Revisions C and D rebuilt from their kept sources have the
+       synthesized and routed netlists and the routed DEFs of releases 2.0
+       and 3.0 byte for byte (``runs/releases_c_d.sha256``)
+     - One checksum replaced in a copy of the list (``releases_check``)
+
+``make selftest-rtl`` runs the self-test cases that need no layout of
+revision A (the RTL copies, the constraint generator, the command check
+and the release checksums), which CI runs in place of ``make selftest``.
+
 Spare cells
 -----------
 

@@ -108,9 +108,11 @@ l4-spare-report: $(L4_DIR)/final/$(DESIGN).odb
 	@grep "^Spare report" $(L4_DIR)/logs/spares.log
 	@{ echo "$(call SPARE_NOTE,l4-spare-report,l4)"; echo; cat $(L4_DIR)/final/spares.txt; } > runs/spares_l4.txt
 
+# The named path is revision A's lane path in the last of the four lanes
 l4-lane-paths: $(L4_DIR)/final/$(DESIGN).spef
 	@echo "l4-lane-paths: lane setup paths of the derivative's routed layout at SS"
 	@BUILD_DIR=$(L4_DIR) LANE_PATHS_SDC=$(L4_SDC) LANE_PATHS_REPORT=$(L4_DIR)/final/lane_paths.txt \
+	    LANE_PATH_FROM='g_lane[3].u_lane.vertical_rows[65]' LANE_PATH_TO='g_lane[3].u_lane.result[15]' \
 	    $(PNR) scripts/lane_paths.tcl > $(L4_DIR)/logs/lane_paths.log 2>&1 \
 	    || { grep -E "^(Lane paths|Error)" $(L4_DIR)/logs/lane_paths.log; exit 1; }
 	@grep "^Lane paths" $(L4_DIR)/logs/lane_paths.log
