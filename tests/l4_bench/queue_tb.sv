@@ -153,30 +153,40 @@ module queue_tb;
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
-  // APB master, one access at a time
+  // APB master, one access at a time. Inputs change 1 ns after a rising edge and the
+  // response is sampled at the falling edge, so that no simulator orders them against the
+  // design's own edge.
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                             output bit [31:0] rdata);
     int waits;
+    bit ready;
+    bit error;
     @(posedge pclk);
-    paddr <= addr;
-    pwrite <= write;
-    pwdata <= wdata;
-    psel <= 1'b1;
-    penable <= 1'b0;
+    #1.0;
+    paddr = addr;
+    pwrite = write;
+    pwdata = wdata;
+    psel = 1'b1;
+    penable = 1'b0;
     @(posedge pclk);
-    penable <= 1'b1;
+    #1.0;
+    penable = 1'b1;
     waits = 0;
     do begin
+      @(negedge pclk);
+      ready = (pready === 1'b1);
+      error = (pslverr !== 1'b0);
+      rdata = prdata;
       @(posedge pclk);
       waits++;
-    end while (pready !== 1'b1 && waits < APB_WAIT_LIMIT);
-    rdata = prdata;
-    if (pready !== 1'b1)
+    end while (!ready && waits < APB_WAIT_LIMIT);
+    if (!ready)
       fail($sformatf("APB access to %h not done in %0d pclk cycles", addr, APB_WAIT_LIMIT));
-    else if (pslverr !== 1'b0)
+    else if (error)
       fail($sformatf("APB access to %h ended with pslverr", addr));
-    psel <= 1'b0;
-    penable <= 1'b0;
+    #1.0;
+    psel = 1'b0;
+    penable = 1'b0;
   endtask
 
   task automatic apb_write(input bit [11:0] addr, input bit [31:0] data);
@@ -229,6 +239,7 @@ module queue_tb;
     dsr_frame   frame;
     bit [127:0] data;
     int         number;
+    bit         moved;
     number = frames_sent;
     frame = new(number, scan);
     frames[number] = frame;
@@ -251,9 +262,11 @@ module queue_tb;
       s_axis_tuser <= {(k == 0) ? scan : 16'(random32()), k == 0};
       s_axis_tlast <= (k % ROW_BEATS) == ROW_BEATS - 1;
       frame.place_beat(data);
-      do
+      do begin
+        @(negedge clk);
+        moved = (s_axis_tready === 1'b1);
         @(posedge clk);
-      while (s_axis_tready !== 1'b1);
+      end while (!moved);
     end
     s_axis_tvalid <= 1'b0;
   endtask
@@ -288,8 +301,8 @@ module queue_tb;
     end
   endfunction
 
-  // Output monitor and watchdog
-  always @(posedge clk) begin
+  // Output monitor and watchdog, at the falling edge before the edge that moves a beat
+  always @(negedge clk) begin
     cycle++;
     if (rst_n === 1'b1) begin
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
