@@ -52,6 +52,22 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Row write queues filled behind held banks, which the design's own bench seldom reaches at four
+# lanes. It counts for the mutant check, not at a release.
+[[extra_bench]]
+top = "queue_tb"
+files = ["model/dsr_model_pkg.sv", "tests/l4_bench/queue_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=held_rows +seed=1",
+    "+test=held_rows +seed=2 +burst_permille=20",
+    "+test=held_rows +seed=3 +burst_permille=5 +burst_max=64",
+    "+test=dead_words +seed=1",
+    "+test=dead_words +seed=2 +burst_permille=10",
+    "+test=wide +seed=1",
+    "+test=wide +seed=2 +burst_permille=10",
+]
+
 # Row window and node table
 [[macro]]
 name = "fakeram_256x64"
