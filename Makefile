@@ -560,6 +560,18 @@ conflict-split-released:
 	@echo "conflict-split-released: release 3.0's sources at 9 and 10 lanes, where conflict-split must fail"
 	BENCH_SIM="$(BENCH_SIM)" RELEASED_RTL_FILES="$(REVD_RTL_FILES)" CASES=released_sources tests/conflict_split/selftest.sh
 
+# The derivative's row write queue testbench at its define, with the runs of its extra bench entry
+# in the derivative's sign-off configuration; the self-test plants a lost word of a full queue
+.PHONY: l4-queue-bench l4-queue-bench-selftest
+
+l4-queue-bench:
+	@echo "l4-queue-bench: row write queues behind held banks at $(L4_DEFINES)"
+	BENCH_SIM="$(BENCH_SIM)" DEFINES="$(L4_DEFINES)" tests/l4_bench/run.sh
+
+l4-queue-bench-selftest:
+	@echo "l4-queue-bench-selftest: a lost word of a full write queue, which l4-queue-bench must catch"
+	BENCH_SIM="$(BENCH_SIM)" tests/l4_bench/selftest.sh
+
 # Saturating counters of the register file, proven on the current RTL and caught wrapping
 # in release 1.1's kept copy
 .PHONY: counter-proof
