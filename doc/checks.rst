@@ -462,6 +462,24 @@ spares, SRAM clock gates and clock-path slew.
        synthesized and routed netlists and the routed DEFs of releases 2.0
        and 3.0 byte for byte (``runs/releases_c_d.sha256``)
      - One checksum replaced in a copy of the list (``releases_check``)
+   * - ``make l4-queue-bench`` (``tests/l4_bench``)
+     - A testbench of its own (``queue_tb``) at ``DSR_LANES=4`` fills the
+       row writer's write queues through the ports. Frames that read only
+       two of their last rows, with ``a11`` = 0 and the source column moving
+       half a pixel per output row, hold two banks of one or two bank
+       columns in every cycle while the next frame's first rows arrive at
+       full rate, so those rows' writes wait until their queues are full.
+       Other runs hold a frame's input after its first rows until its output
+       is nearly done, so that words of its unread rows still wait at its
+       last grant, and stream frames at a scale of 3.9, and at a scale of
+       2 with ``a10`` near the range check's limit. The output is ready,
+       or low in random bursts, and every output beat must equal the
+       model's. It takes its seven runs from its entry in the derivative's
+       sign-off configuration.
+     - ``make l4-queue-bench-selftest``: entry 2 of bank column 1's queue
+       takes the word on the input instead of entry 3's at every pop
+       (mutant 19 of the derivative's draw), which each ``held_rows`` run
+       must catch by a pixel mismatch (``full_queue_pop``)
 
 ``make selftest-rtl`` runs the self-test cases that need no layout of
 revision A (the RTL copies, the constraint generator, the command check
@@ -692,6 +710,32 @@ that looks inside instead.
 
 None of these checks counts in the sign-off command's mutant score, which
 runs the sign-off bench alone.
+
+At four lanes a group's reads take fewer banks, so the row writer's queues
+seldom reach four words, and the sign-off bench catches 25 of the
+derivative's 30 mutants, below the bar of 26. The derivative's sign-off
+configuration therefore runs ``queue_tb`` as an extra bench. It catches
+mutant 19 (``rtl/row_writer.v`` line 162, entry 2 of bank column 1 takes
+the input word while the queue pops with four words) and the control
+mutant 101 (line 147, the load of that entry inverted). With it, the run
+``signoff run signoff/descan_resampler_l4.toml --only
+design,bench,coverage,mutants`` gave 26 of 30 (86.7%) and 19 of 20 in
+control logic (95%). An extra bench counts for the coverage and mutant
+checks but not at a release, where the sign-off bench alone binds. That
+still gives 25 of 30 (83.3%) at four lanes, so a release run of the
+derivative misses the mutant bar.
+
+On the current RTL ``make l4-queue-bench`` passed all seven runs, and its
+self-test's fault failed the three ``held_rows`` runs and both ``wide``
+runs with pixel mismatches, while the two ``dead_words`` runs passed it,
+since their filled queues belong to rows that no frame reads.
+
+Mutants 15 and 16 survive the extra bench as well. Read from the RTL, a
+queue's dead words leave one a cycle from the cycle in which their frame is
+marked read, and a held SOF of the next frame of the same tag starts that
+frame three cycles later at the earliest, so a lost dead flag would show
+only with five dead words in a queue of four. A slot is never released
+below the mark while a beat of its row still arrives.
 
 The equivalence rule in ``tools/`` is the equivalence checker's own verdict,
 and the protocol models have their own broken variants (see the protocol
