@@ -181,7 +181,7 @@ l4-selftest: $(L4_DIR)/final/views.done
 
 checks-l4: l4 l4-views l4-check-floorplan l4-check-clocks l4-check-targets l4-check-slack l4-scan-shift l4-port-report \
            l4-check-views l4-spare-report l4-lane-paths l4-eq l4-counter-sim l4-early l4-selftest l4-timing-record \
-           l4-hold-buffers l4-macro-clocks
+           l4-hold-buffers l4-macro-clocks l4-queue-bench l4-queue-bench-selftest
 
 # Sign-off bench, design rules and lock of the derivative's configuration, at its define
 .PHONY: l4-bench
