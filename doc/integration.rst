@@ -24,6 +24,10 @@ revision B's pins.
   layout of revision C's RTL at a 666.6 ps clock, on the same pins, pin
   order and outline, with budgets of its own. ``make revd-views`` writes its
   views to ``build/handoff/rev_d/``.
+- **Four-lane derivative** (in progress, not a release): revision C's
+  function at four lanes on an outline of its own, for the 50 kHz product
+  (section Four-lane derivative). ``make l4-views`` writes its views to
+  ``build/handoff/l4/``.
 
 A1 and B1 replace A and B. Nothing changes at the pins: each fix's LEF is
 its base's byte for byte (``make a1-lef``, ``make b1-lef``), its pins,
@@ -718,6 +722,139 @@ clean clone of commit 3ce15ea, ``runs/release_3_0.rst``): its project checks
 
 The sign-off power leaves out the SRAM bus pins, which add about 1.1 mW
 (measured on revision C's layout at revision D's clock, ``runs/revd.rst``).
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative (``descan_resampler_l4``) is the slice for the
+50 kHz product's top. It is work in progress, not a release: its outline is
+to be taken into the specification's locked limits first. Its function,
+ports, registers and modes are revision C's, at four lanes (``PARAM``
+reads 4), so the software and the stream protocol are the same. Take every
+view from ``build/handoff/l4/`` (``make l4-views``). What the top needs,
+and what differs from revision C:
+
+- **Outline.** Die 252.288 x 157.680 um, core from (2.754, 2.160) to
+  (249.534, 155.520) um, 39,781 um2 against revision C's 44,259 um2. It is
+  not a drop-in for revision C: the pins keep fix B1's edges and order but
+  sit at new positions (table below). The LEF carries them
+  (``build/handoff/l4/descan_resampler.lef``).
+- **Budgets.** Revision C's, at 1.35 GHz: input stream data in 385 ps and
+  ``s_axis_tready`` out 296 ps, output stream data out 370 ps and
+  ``m_axis_tready`` in 296 ps, APB 2.25 ns each way, scan ports 296 ps in
+  ``func`` (chain 15 on ``pclk``: 2.25 ns) and 4.0 ns in ``shift``; each
+  port assumes a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load
+  (``signoff/descan_resampler_l4.limits.toml`` and
+  ``signoff/descan_resampler_l4.toml``).
+- **Clock.** ``clk`` at 740.7 ps (1.35 GHz) at SS, ``pclk`` at 5 ns
+  asynchronous, both at 10 ns in ``shift``. The constraints limit every
+  clock-path transition to 60 ps, as revision D's do. Balance your tree
+  against the insertion below.
+- **Frame rate.** 16,393 cycles a frame on the bench's workload at four
+  lanes, 12.14 us at 740.7 ps, so up to 82 kHz frames against the 50 kHz
+  that the product needs (revision C: 11,019 cycles). Grant to output
+  register stays 10 cycles.
+- **Power.** At most 110 mW on the workload at TT at 1.35 GHz, four slices
+  within 440 mW. Figures below.
+- **Liberty.** ``descan_resampler_ss.lib``, ``_tt.lib`` and ``_ff.lib``
+  for ``func``, and the ``_shift_`` ones for ``shift``, each written in a
+  session of its own for one corner from the derivative's constraints and
+  routed layout; revision C's models do not describe this layout.
+- **Scan.** 16 chains, 15 on ``clk`` and chain 15 on ``pclk``, stitched by
+  clock gate as in revision D; take each chain's length and order from the
+  derivative's stitching log (chains 0 to 13 hold 834 flops, chain 14 835,
+  chain 15 331).
+
+Pins, from the derivative's placed layout (``make l4-check-floorplan``
+holds them to fix B1's edges and order):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+     - Span of pin centers (um)
+     - Pitch (um)
+   * - Input stream (``s_axis_*``)
+     - West, between the macro rows
+     - 148
+     - y = 47.100 to 110.604
+     - 0.432
+   * - APB (``p*``)
+     - West, below the input stream
+     - 81
+     - y = 5.868 to 40.428
+     - 0.432
+   * - Output stream (``m_axis_*``)
+     - North, packed to the core's east end
+     - 148
+     - x = 185.580 to 249.084
+     - 0.432
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - South, southwest corner
+     - 4
+     - x = 2.988 to 4.284
+     - 0.432
+   * - Test (``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``)
+     - South, west half
+     - 34
+     - x = 6.252 to 122.220
+     - 3.504 to 3.552
+
+Horizontal pins are on M4 and vertical ones on M5, as in the other
+revisions. The power feed points for the top's M8 straps (21.6 um pitch
+per net, VDD from 5.4 um and VSS from 16.2 um above the core's lower edge)
+are listed in ``signoff/descan_resampler_l4.toml``.
+
+Figures of the derivative's layout (``make l4`` at commit aa15785, with its
+checks and the sign-off command's run, ``runs/signoff_l4.rst``). The clock
+figures include the 5% derate and are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four-lane derivative
+     - Run
+   * - ``clk`` insertion, skew, SS
+     - 264.6 to 302.1 ps, 37.5 ps
+     - ``make l4-check-clocks`` on the hand-off SPEF
+   * - ``clk`` insertion, skew, TT
+     - 209.6 to 238.8 ps, 29.3 ps
+     - same
+   * - ``clk`` insertion, skew, FF
+     - 180.6 to 206.8 ps, 26.3 ps
+     - same
+   * - ``pclk`` insertion, skew, SS
+     - 191.1 to 203.5 ps, 12.4 ps
+     - same
+   * - ``pclk`` insertion, skew, TT
+     - 143.6 to 152.9 ps, 9.3 ps
+     - same
+   * - ``pclk`` insertion, skew, FF
+     - 115.9 to 125.0 ps, 9.2 ps
+     - same
+   * - Largest clock-path transition, SS
+     - 52.2 ps (an SRAM read gate's input), SRAM clock pins 27.8 to
+       28.3 ps, limit 60 ps
+     - same
+   * - Worst setup slack, SS
+     - +23.2 ps (*estimate*)
+     - sign-off ``slack``
+   * - Worst hold slack, FF
+     - +5.2 ps
+     - sign-off ``slack``
+   * - Power on the workload, TT, 1.35 GHz
+     - 96.24 mW (*estimate*), goal 110 mW
+     - sign-off ``power``; SRAM power from its Liberty and 2.0 mW for
+       each macro
+   * - Static IR drop, worst rail
+     - 1.49%, 10.5 mV of 0.7 V (*estimate*)
+     - sign-off ``ir``; limit 3%
+   * - Supply current, each rail
+     - about 137 mA (*estimate*)
+     - power / 0.7 V
 
 Resets
 ------

@@ -499,41 +499,12 @@ from 78.0 um to 69.4 um. The band still carries the data flow from the
 input stream in the west to the output buffer in the northeast.
 
 Every pin keeps fix B1's edge and order, found by query from fix B1's pin
-view, at positions fitted to the new outline:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Edge
-     - Pins
-     - Span of pin centers (um)
-     - Pitch (um)
-   * - Input stream (``s_axis_*``)
-     - West, center band
-     - 148
-     - y = 47.100 to 110.604
-     - 0.432
-   * - APB (``p*``)
-     - West, below the band
-     - 81
-     - y = 5.868 to 40.428
-     - 0.432
-   * - Output stream (``m_axis_*``)
-     - North, packed to the core's east end
-     - 148
-     - x = 185.580 to 249.084
-     - 0.432
-   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - South, southwest corner
-     - 4
-     - x = 2.988 to 4.284
-     - 0.432
-   * - Test (``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``)
-     - South, west half
-     - 34
-     - x = 6.252 to 122.220
-     - 3.504 to 3.552
+view, at positions fitted to the new outline: the input stream and the APB
+at 0.432 um pitch on the west edge, the output stream at 0.432 um packed to
+the core's east end of the north edge, the clocks and resets at the
+southwest corner and the test ports spread over the west half of the south
+edge (spans in *Integration notes*, section Four-lane
+derivative).
 
 The clock work is revision D's at 1.35 GHz: a ``BUFx24`` repeater halfway
 along the ``clk`` trunk, an ``ICGx8DC`` as each SRAM's gate beside its
