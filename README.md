@@ -16,6 +16,11 @@ the processor's four slices may take, now at the faster clock. Revision C
 (`descan_resampler_revc`, release 2.0) stays the 1.35 GHz speed grade,
 buildable and signed off by targets of its own.
 
+The four-lane derivative (`descan_resampler_l4`) is work in progress, not a
+release: revision C's function and interface at four lanes, for the
+processor's 50 kHz product, laid out at 1.35 GHz on an outline of its own
+with revision D's clock work. Its section below gives where it stands.
+
 Earlier layouts: revision A has the output stream on the east edge.
 Revision B, an I/O ECO on revision A's routed layout, moves it to the east
 half of the north edge and tightens both stream budgets. Release 1.2 made
