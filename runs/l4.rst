@@ -388,3 +388,20 @@ FF: worst +6.9 ps (bank request data into an SRAM and an APB write data
 port), +7.2 ps on the scan inputs of functional flops.
 
 This layout is the derivative's.
+
+Placement and routing of the signed-off layout
+----------------------------------------------
+
+Placement ended at an overflow of 0.099 with a target density of 0.50; the
+standard cells fill the center band and the south row's bank channels, and
+the northwest corner around the coefficient macros is sparse, as the
+picture shows (``runs/layout_l4.png``). At global route 105 gcell edges
+exceeded the capacity less its 25% adjustment before repair and 95 after,
+every one with free tracks, so nothing overflowed. 80 of the 84 reported
+spots after repair are horizontal and lie between x = 125 and 175 um and
+y = 25 and 75 um: over the south bank pairs B10 and B11 and B12 and B13,
+whose channels hold the request and read data registers, and in the band
+just above them, where the crossbar's words cross to the lanes. Detailed
+routing left no violation. The routing picture
+(``runs/layout_l4_routing.png``) shows the densest M4 to M6 wires over
+those two pairs' channels, as in revision D.
