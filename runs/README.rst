@@ -243,19 +243,56 @@ generated report (``.txt``) that it names.
      - 79,808
      - 12,761
 
+   * - `l4 <l4.rst>`_, four-lane derivative, first layout
+     - ``make l4`` at commit a10207c
+     - routed, clock report failing
+     - +18.5 ps (router)
+     - 0
+     - +6.1 ps (router)
+     - 0
+     - 0
+     - 60,955
+     - n/a
+   * - `l4 <l4.rst>`_, four-lane derivative, sixth layout
+     - ``make l4`` at commit aa15785, again in a clean clone
+       (``runs/signoff_l4.rst``)
+     - routed, GDS, whole sign-off
+     - +23.2 ps (sign-off)
+     - 0
+     - +5.2 ps (sign-off)
+     - 0
+     - 0
+     - 61,072
+     - 10,025
+
+   * - `timing_l4 <timing_l4.txt>`_, `hold_buffers_l4 <hold_buffers_l4.txt>`_,
+       `lane_paths_l4 <lane_paths_l4.txt>`_, `spares_l4 <spares_l4.txt>`_,
+       `power_l4 <power_l4.rst>`_
+     - the derivative's sixth layout, its checks in ``make signoff-l4``
+     - timing record, hold buffers (3,029, 421 on scan inputs), lane
+       paths, spare clusters, power by unit and kind
+     - +23.2 ps (timing record)
+     - 0
+     - +6.9 ps (timing record, func)
+     - 0
+     - 0
+     - 61,072
+     - 10,025
+
 Layout pictures
 ---------------
 
-The six pictures here are generated: ``make picture`` draws
+The pictures here are generated: ``make picture`` draws
 ``layout_rev_a.png`` and ``layout_rev_a_routing.png`` from the routed DEF,
-``make revb-picture`` draws the two of revision B and ``make revc-picture``
-the two of revision C.
+``make revb-picture`` draws the two of revision B, ``make revc-picture``
+the two of revision C, ``make revd-picture`` the two of revision D and
+``make l4-picture`` the two of the four-lane derivative.
 
-``layout_rev_a.png``, ``layout_rev_b.png`` and ``layout_rev_c.png`` show the floorplan, the spare-cell clusters, the clock
+``layout_rev_a.png`` to ``layout_rev_d.png`` and ``layout_l4.png`` show the floorplan, the spare-cell clusters, the clock
 trees and the pins by interface, with their own legend. The clock nets that
 feed only registers and SRAMs are left out of them.
 
-``layout_rev_a_routing.png``, ``layout_rev_b_routing.png`` and ``layout_rev_c_routing.png`` are the router's
+The ``_routing`` pictures of each are the router's
 view of every signal wire, with the power grid hidden. The layers are M1 grey,
 M2 blue, M3 green, M4 cyan, M5 red, M6 violet and M7 yellow. The SRAMs show as
 their M4 blockage in cyan, and the red triangles are the markers of the pins on

@@ -137,6 +137,68 @@ spare flip-flops are scan flops on the chains in both.
 | Frozen ports, pins, pin order and outline | fix B1's | pass | pass | sign-off frozen |
 | Sign-off | SIGNOFF PASS | PASS | PASS | sign-off |
 
+## Four-lane derivative (work in progress)
+
+The derivative is the slice for the processor's 50 kHz product: four
+lanes, 1.35 GHz, at most 110 mW on the workload at TT. It is built from
+the current sources with the define `DSR_LANES=4`, which its design file
+(`signoff/l4/design.json`), synthesis and every check take, on an outline
+sized by the specification's rule from its first synthesis (die 252.288 x
+157.680 um), with fix B1's pin edges and order and revision D's clock
+work. It is not a release. Its layout work, with each measure's plan
+written before its run, is in [runs/l4.rst](runs/l4.rst), and its
+integration notes in [doc/integration.rst](doc/integration.rst), section
+Four-lane derivative.
+
+@@SIGNOFF@@
+
+Its figures beside revision C's (release 2.0, from the release 3.0 run
+as in the table below). The derivative's come from the routed layout of
+commit aa15785 (built again byte for byte by @@RUN@@): the sign-off
+report of that run, and its project checks (`make checks-l4`) on the same
+layout. Paths through the SRAMs, IR drop and power are estimates.
+
+| Target | Limit | Revision C (release 2.0) | Four-lane derivative | Source |
+| --- | --- | --- | --- | --- |
+| Lanes, clk | derivative: 4 lanes (goal `bench_lanes`) | 6 lanes, 1.35 GHz | 4 lanes, 1.35 GHz | sign-off bench |
+| Setup at SS, func / shift | setup slack >= 0 | +28.0 ps / +5698.6 ps | +23.2 ps / +5695.1 ps | sign-off |
+| Hold at FF, func / shift | hold slack >= 0 | +9.2 / +9.2 ps | +5.2 / +5.2 ps | sign-off |
+| s_axis data in, setup / hold | input 385 ps | +74.9 / +14.0 ps | +93.3 / +19.6 ps | port report |
+| s_axis_tready out, setup / hold | output 296 ps | +211.4 / +52.3 ps | +200.5 / +56.4 ps | port report |
+| m_axis data out, setup / hold | output 370 ps | +87.3 / +41.6 ps | +87.6 / +40.2 ps | port report |
+| m_axis_tready in, setup / hold | input 296 ps | +76.8 / +32.6 ps | +106.7 / +34.9 ps | port report |
+| APB in, setup / hold | input 2.25 ns | +1901.3 / +22.3 ps | +1917.1 / +7.8 ps | port report |
+| APB out, setup / hold | output 2.25 ns | +2277.6 / +63.1 ps | +2416.1 / +49.0 ps | port report |
+| clk insertion from the pin, every mode and corner | <= 380 ps | 310.6 ps | 302.1 ps | clock report |
+| clk skew, every mode and corner | <= 60 ps | 31.6 ps | 37.5 ps | clock report |
+| SRAM clock pins at SS: insertion, slew | within the tree's limits | 298.4 to 310.6 ps, up to 53.4 ps | 273.1 to 302.1 ps, up to 28.3 ps | clock report |
+| Clock-path transition, every tree pin, mode and corner | <= 60 ps (derivative's constraints) | 88.4 ps (no limit set) | 52.2 ps | clock report |
+| SLVT share of cells | <= 25% | 8.65%, 8.58% with spares | 18.92%, 18.55% with spares | design targets |
+| Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 1.32% | 1.49% | sign-off |
+| Power on the workload at TT, 1.35 GHz | C: <= 135 mW, derivative: <= 110 mW | 119.51 mW | 96.24 mW | sign-off power |
+| Power with the SRAM bus pins | | 120.51 mW (+1.00) | @@BUS@@ | power breakdown |
+| Power: SRAM macros, 2.0 mW each included | | 59.76 mW | 55.01 mW | sign-off power |
+| Power: clock tree | | 16.27 mW | 10.83 mW | sign-off power |
+| Power: registers | | 22.49 mW | 16.47 mW | sign-off power |
+| Power: combinational logic | | 21.00 mW | 13.93 mW | sign-off power |
+| Power: leakage, in the rows above | | 2.49 mW | 2.53 mW | sign-off power |
+| Energy of the workload run | | 3100 nJ in 25942 ns | 3643 nJ in 37857 ns | sign-off power |
+| Energy per frame (power x steady frame time) | | 975 nJ (11,019 cycles) | 1,169 nJ (16,393 cycles) | from the rows above |
+| Cells, placed standard-cell utilization | C: <= 150,000, derivative: <= 120,000 | 83188, 61.3% | 61072, 60.3% | sign-off |
+| Die, area, starting utilization | 1.6:1, 56% | 266.112 x 166.320 um, 44,260 um2, 56.12% | 252.288 x 157.680 um, 39,781 um2, 56.02% | floorplan check |
+| Hold buffers | | 8,644 | 3,029 | hold buffer report |
+| Grant to output register, output ready | 10 cycles | 10 cycles | 10 cycles | grant latency check (4 lanes) |
+| Frame cycles | <= 11,700 at 8 lanes, scaled | 11,019 (8,264 scaled to 8) | 16,393 (8,196.5 scaled to 8) | sign-off bench |
+
+Power by unit, beside revision C's, is in
+[runs/power_l4.rst](runs/power_l4.rst) and
+[runs/power_rev_c.rst](runs/power_rev_c.rst). The derivative's SLVT
+share is higher than revision C's because the flow's repair at 1.35 GHz
+on the smaller outline chose SLVT on the lanes, the coefficient
+interpolator and the counters, whose worst paths are mostly SLVT in the
+timing record; its leakage is 0.19 mW, so LVT in their place would save
+at most 0.15 mW (runs/l4.rst, Power measures judged on the tree stage).
+
 ## RTL freeze
 
 The RTL was frozen at commit 80a2cde. Two changes followed, each recorded
@@ -208,8 +270,44 @@ Closed:
 - Release 1.2 in this checkout: `make signoff-1.2` ran as a whole in a
   clone of its own (commit d695825, 157 minutes) and gave SIGNOFF PASS on
   both fixes, A1 (30 passed) and B1 (30 passed).
+- A read of the group split at nine and ten lanes (review row 28) found
+  that `CONFLICT_COUNT` is then counted over the split groups, not over
+  whole groups as the bench's model counts it. The interface and the
+  change record now say so, and `make conflict-split` checks the count
+  against a prediction over the split groups at 8, 9 and 10 lanes, and
+  fails on release 3.0's sources.
+- Four-lane derivative: its locked limits, the define `DSR_LANES` (6 where
+  unset; review row 29), its design file and sign-off configuration, its
+  outline by the sizing rule (`make l4-outline`, which gives revision A's
+  frozen outline from revision A's netlist), its pins in fix B1's order
+  found by query, its floorplan, revision D's clock work (review row 30),
+  the split of slow tree nets and the clock gates moved to their
+  registers' centroid (six layouts, each planned before its run in
+  [runs/l4.rst](runs/l4.rst)), its hand-off views and integration notes,
+  `make signoff-l4` and `make release-l4`. Revisions C and D rebuilt after
+  every change of the flow and RTL with netlists and DEFs equal to
+  releases 2.0 and 3.0 byte for byte (`make releases-check`, in CI).
+  Revision D's record wrote its plan after the build that it planned, as
+  it says; the derivative's record writes each measure's plan and expected
+  effect before the run that tests it, and the measured effect after.
 
 Open, or passed with a known gap:
+
+- The derivative's mutant check passes with 26 of 30 only because of the
+  project's extra bench (`tests/l4_bench/queue_tb.sv`, listed as
+  `[[extra_bench]]` in its configuration), which catches one survivor that
+  the sign-off bench leaves at four lanes (a full row write queue that
+  pops). The sign-off bench alone catches 25 of 30 at four lanes, and an
+  extra bench does not count at a release, so `make release-l4` would
+  fail the mutant bar as things stand. Three survivors of the row writer
+  and the output buffer's reset gate remain (15, 16 and 5 of the draw), as
+  does the conflict counter's saturation mutant.
+- The derivative's outline is not yet a die-area goal of the locked
+  limits, which release 4.0 waits for.
+- At nine and ten lanes `make lanes` runs no nine-lane case and no APB
+  run, grant-latency stops judging a run after the first output stall,
+  and the new split logic is timed by no layout (none is made at nine or
+  ten lanes).
 
 - The layout tool's timer gives ASAP7's full adders up to 28 ps more delay
   than sign-off's, so the flow repairs against a pessimistic view of those
@@ -276,6 +374,9 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | `make revd-hold-cause` | The timing record's cause rule on a planted hold failure of revision D's layout (48 ps of hold uncertainty in a copy of its constraints): the worst path must read short path, and a copy of the record whose rule adds the common path pessimism must not. |
 | `make revc-hold-buffers`, `revd-hold-buffers` | The hold buffers of a routed layout by the pins they drive, and its scan chain links by clock branch at FF. |
 | `make macro-clocks`, `node-table`, `bank-activity`, `power-breakdown` | The SRAM clock gates in every bench run and in reset, shift and capture (`NETLIST=` for a netlist, `revc-macro-clocks` on revision C's); the node table under colliding writes and reads; each macro's accesses in the workload; a sign-off run's power by unit and kind (`POWER_RUN=`). Each has a self-test target or planted faults of its own. |
+| `make signoff-l4`, `make release-l4` | The four-lane derivative from synthesis with its views and project checks (`make checks-l4`), the RTL's own tests, then the sign-off command on `signoff/descan_resampler_l4.toml` and the power breakdown of that run into [runs/power_l4.rst](runs/power_l4.rst); it fails unless the command gives SIGNOFF PASS. `release-l4` runs the release bars on that build. |
+| `make l4`, `l4-views`, `checks-l4` | The derivative's layout in `build/l4/`, its hand-off views in `build/handoff/l4/`, and its checks: the `l4-` versions of revision D's checks, with `l4-check-floorplan` holding its outline and fix B1's pin order, `l4-selftest` with its planted faults, and the write queue bench `l4-queue-bench` with its self-test. `l4-outline` sizes the outline from a synthesis, and `l4-power-estimate` estimates a stage's power. |
+| `make releases-check` | Revisions C and D rebuilt from their kept sources against the checksums of releases 2.0 and 3.0 (`runs/releases_c_d.sha256`). |
 | `make test` | The test command of CI: the targets that `.ci/run` runs below. |
 | `make` | Revisions A and B with their views and pictures. `make a1`, `b1` and their `a1-`, `b1-` checks make and check the fixes of release 1.2. |
 | `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report`, `lane-paths` | The project's checks of revision A; the `revb-` and `revc-` targets run them on revisions B and C. [doc/checks.rst](doc/checks.rst) says what each holds. |
