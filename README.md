@@ -150,11 +150,23 @@ written before its run, is in [runs/l4.rst](runs/l4.rst), and its
 integration notes in [doc/integration.rst](doc/integration.rst), section
 Four-lane derivative.
 
-@@SIGNOFF@@
+**Sign-off.** `make signoff-l4 SIGNOFF_ARGS=--record` in a clean clone of
+commit 12f0cd1 with an empty build folder built the derivative from
+synthesis, ran its project checks and the RTL's own checks, and gave
+SIGNOFF PASS on `signoff/descan_resampler_l4.toml` (28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record) with its
+goals met: 96.24 mW on the workload at TT at 1.35 GHz against 110 mW,
+`FIGURE lanes 4`, and 16,393 frame cycles (8,196.5 scaled to eight lanes
+against 11,700). Setup +23.2 ps at SS, hold +5.2 ps at FF. It took 45
+minutes, and its routed DEF equals that of the sixth layout in
+[runs/l4.rst](runs/l4.rst) byte for byte. The record is
+[runs/signoff_l4.rst](runs/signoff_l4.rst), and its 16 figures are in
+`runs/signoff.csv`. The mutant check passed only with the project's extra
+bench (see Open below).
 
 Its figures beside revision C's (release 2.0, from the release 3.0 run
 as in the table below). The derivative's come from the routed layout of
-commit aa15785 (built again byte for byte by @@RUN@@): the sign-off
+commit aa15785 (built again byte for byte by that run): the sign-off
 report of that run, and its project checks (`make checks-l4`) on the same
 layout. Paths through the SRAMs, IR drop and power are estimates.
 
@@ -176,7 +188,7 @@ layout. Paths through the SRAMs, IR drop and power are estimates.
 | SLVT share of cells | <= 25% | 8.65%, 8.58% with spares | 18.92%, 18.55% with spares | design targets |
 | Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 1.32% | 1.49% | sign-off |
 | Power on the workload at TT, 1.35 GHz | C: <= 135 mW, derivative: <= 110 mW | 119.51 mW | 96.24 mW | sign-off power |
-| Power with the SRAM bus pins | | 120.51 mW (+1.00) | @@BUS@@ | power breakdown |
+| Power with the SRAM bus pins | | 120.51 mW (+1.00) | 96.91 mW (+0.68) | power breakdown |
 | Power: SRAM macros, 2.0 mW each included | | 59.76 mW | 55.01 mW | sign-off power |
 | Power: clock tree | | 16.27 mW | 10.83 mW | sign-off power |
 | Power: registers | | 22.49 mW | 16.47 mW | sign-off power |
@@ -387,18 +399,25 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | `make model` | The protocol models of the row window (outside CI; needs Debian's `rumur`). |
 
 CI (`.ci/run`) runs, one step each: the sign-off command's lock, design,
-bench, coverage and mutant checks on revision D's configuration; revision
-D's layout and views, its project checks with the timing record and the
-hold buffer report, scan shift, equivalence, early sign-off run, counter
-test, macro clock test on the routed netlist, self-test and the timing
-record's hold cause test; revision C's
-layout and views with its LEF, equivalence and timing record; the node
-table, macro clock, bank activity and grant latency tests; then release
-1.2's layouts: revision A with its checks, self-test, early run,
-equivalence and the RTL tests, the revision B ECO with its checks, and the
-fixes A1 and B1 with theirs. It runs no whole sign-off, and
-`power-breakdown-selftest`, which needs a sign-off run, runs in
-`make signoff` only.
+bench, coverage and mutant checks on revision D's and on the derivative's
+configuration; revision D's layout and views, its project checks with the
+timing record and the hold buffer report, scan shift, equivalence, early
+sign-off run, counter test, macro clock test on the routed netlist,
+self-test and the timing record's hold cause test; revision C's layout
+and views with its LEF, equivalence and timing record; `releases-check`;
+the derivative's layout and views, its project checks, scan shift,
+equivalence, early run, counter and macro clock tests, self-test and
+write queue bench; then the RTL's own checks (node table, macro clocks,
+bank activity, grant latency, conflict split, lanes, reset-x, the proofs,
+the counter and slot-claim tests), `check-commands` and the self-test
+cases that need no layout of revision A (`make selftest-rtl`). Fix B1 is
+built because revisions C and D take their pins from it. Release 1.2's
+own checks of revisions A and B and the fixes A1 and B1 (their views,
+self-test, early runs, equivalence and ECO checks) left CI so that it stays
+within 120 minutes with the derivative in it; `make checks-rev-a`,
+`checks-rev-b`, `checks-a1` and `checks-b1`, or `make signoff-1.2`, run
+them. CI runs no whole sign-off, and `power-breakdown-selftest`, which
+needs a sign-off run, runs in `make signoff` only.
 
 The design is flat, so there is one sign-off level and no flat-timing
 script across a hierarchy.
