@@ -284,7 +284,9 @@ Each measure was judged on these figures:
   tree stage resized no cell and left power as it was, since the repair
   after global route already sizes every cell for slack and area. Not
   taken.
-- The tree's buffers: 10.93 mW, the one kind worth a run; judged below.
+- The tree's buffers: 10.93 mW, the one kind worth a run. The sixth
+  layout's move of the clock gates to their registers shortened the gates'
+  trees; its effect is given there.
 
 Fifth layout: a tighter skew bound on the tree above the gates
 --------------------------------------------------------------
@@ -386,6 +388,13 @@ balanced it. Every path class meets with at least 23 ps, so no path's
 margin is left to the tree, and the skew is not spent on purpose. Hold at
 FF: worst +6.9 ps (bank request data into an SRAM and an APB write data
 port), +7.2 ps on the scan inputs of functional flops.
+
+The move also served the tree's power: the sign-off power run put the
+clock tree at 10.83 mW against 11.23 mW on the first layout, and the
+workload at 96.24 mW against 96.47 mW. No other measure on the tree's
+buffers was run: with 13.8 mW left under the goal, a smaller buffer set
+would have traded the clock-path transition margin (52.2 ps against
+60 ps) for a fraction of a milliwatt.
 
 This layout is the derivative's.
 

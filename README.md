@@ -426,7 +426,7 @@ script across a hierarchy.
 
 - [doc/spec.rst](doc/spec.rst): architecture, sizes and margins, clocking, floorplan, power grid.
 - [doc/interface.rst](doc/interface.rst): ports, registers and behavior, enough to verify from.
-- [doc/integration.rst](doc/integration.rst): pins, budgets, clocks, power and views of revisions A to D and of the fixes A1 and B1.
+- [doc/integration.rst](doc/integration.rst): pins, budgets, clocks, power and views of revisions A to D, of the fixes A1 and B1 and of the four-lane derivative.
 - [doc/units.rst](doc/units.rst): the units and the signals between them.
 - [doc/protocol.rst](doc/protocol.rst): the model-checked row-window protocol.
 - [doc/design_review.rst](doc/design_review.rst): the review table.
