@@ -353,18 +353,18 @@ Open, or passed with a known gap:
   any revision. `make check-commands` does not read options passed in a
   list expanded with `{*}`, and the picture scripts have no planted-fault
   test.
-- A clean-clone CI run of commit fe889b7 (later commits are documents)
-  passed 50 of 50 steps in 95 minutes on 8 threads, beside a CI run of
-  the commit before it (50 of 50, 92 minutes); its build folder held
-  9.9 GB at the end. That is within the 120 minutes set for release 3.0
-  but over the 30-minute aim. Revision D's checks take about 23 minutes
-  of it, revision A's self-test about 12, and the hand-off view checks
-  of revisions A and B about 13. The CI run of the release 3.0 submission
-  (commit 431c48b) failed in revision D's self-test with "No space left
-  on device": build folders of earlier runs had filled the machine's
-  disk. The checks were not at fault. CI now prints the free space for
-  its build folder at the start and the folder's size at the end, and
-  removes the self-tests' faulty layout copies once their steps have run.
+- A clean-clone CI run of commit ec44b65 (later commits are documents and
+  run records) passed 35 of 35 steps in 89 minutes on 8 threads, beside
+  the derivative's clean-clone sign-off for 45 of them; its build folder
+  held 9.4 GB at the end. That is within the 120 minutes set with the
+  derivative in CI, and over the 30-minute aim. Revision D's steps take
+  about 52 minutes of it (its checks 26, with fix B1, which they need; its
+  self-test 7, which builds revision C for the release checksum case), the
+  derivative's about 26, and revision C's about 9. Release 1.2's own checks left CI
+  for their make targets, as the CI paragraph below says. The CI run of
+  the release 3.0 submission (commit 431c48b) had failed with "No space
+  left on device" from build folders of earlier runs; CI prints the free
+  space for its build folder at the start and its size at the end.
 
 ## Using the repository
 
