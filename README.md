@@ -222,7 +222,10 @@ sources at the faster clock. After release 3.0 the coordinate generator
 splits a group that would complete two output beats in one cycle at nine
 and ten lanes (commit d68a514, review row 22). It is in no release, leaves
 the logic at four to eight lanes as it was, and revisions C and D keep
-release 3.0's sources in `rtl/release_3_0`. The outline is fixed with the freeze: die 266.112 x 166.320 um (1.6:1),
+release 3.0's sources in `rtl/release_3_0`. The top also takes the
+default of `LANES` from the define `DSR_LANES`, 6 where it is unset
+(commit 1ad955b), so that the four-lane derivative's design file can set
+it; revisions C and D leave it unset and rebuild equal to their releases. The outline is fixed with the freeze: die 266.112 x 166.320 um (1.6:1),
 core 259.416 x 162.000 um, from a starting utilization of 56.00% in
 revision A (synthesized cells with scan flops, 10,894.5 um2, plus macros,
 12,640.0 um2, over the core). Revision C takes the same die and core from
