@@ -220,7 +220,7 @@ bench:
 
 # Project tests outside the sign-off bench
 lanes:
-	@echo "lanes: bench at LANES 4, 6 and 10"
+	@echo "lanes: bench at LANES 4, 6, 9 and 10"
 	BENCH_SIM="$(BENCH_SIM)" tests/lanes/run.sh
 
 scan-shift: build/final/$(DESIGN).odb

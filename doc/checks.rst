@@ -148,8 +148,8 @@ CI, in ``make test`` and in ``make signoff``.
      - Release 1.1's register file, whose counters wrap
        (``counters_wrap``)
    * - ``make lanes`` (``tests/lanes``)
-     - The bench at LANES 4, 6 and 10, and frame_cycles x lanes / 8 within
-       11,700 on the workload
+     - The bench's runs but the test-mode one at LANES 4, 6, 9 and 10, and
+       frame_cycles x lanes / 8 within 11,700 on the workload
      - The lane's rounding constant dropped, which the bench sees as a
        pixel one below the model's (``lanes``)
    * - ``make macro-clocks`` (``tests/macro_clocks``)

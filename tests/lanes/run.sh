@@ -8,8 +8,8 @@
 # lane count and keep the frame time within 11,700 cycles scaled by 8 / LANES.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-lanes_list=${LANES_LIST:-"4 6 10"}
-runs=${RUNS:-"workload corner_neg random_stalls framing maps"}
+lanes_list=${LANES_LIST:-"4 6 9 10"}
+runs=${RUNS:-"workload corner_neg random_stalls framing maps resets apb"}
 rtl_dir=${RTL_DIR:-$root/rtl}
 cell_dir=${CELL_DIR:-$root/model/cells}
 out=${OUT_DIR:-$root/build/tests/lanes}

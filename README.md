@@ -319,11 +319,10 @@ Open, or passed with a known gap:
   does the conflict counter's saturation mutant.
 - The derivative's outline is not yet a die-area goal of the locked
   limits, which release 4.0 waits for.
-- At nine and ten lanes `make lanes` runs no nine-lane case and no APB
-  run, grant-latency stops judging a run after the first output stall,
-  and the new split logic is timed by no layout (none is made at nine or
-  ten lanes).
-
+- At nine and ten lanes grant-latency stops judging a run after the first
+  output stall, and the new split logic is timed by no layout (none is
+  made at nine or ten lanes). `make lanes` now runs the bench's runs but
+  the test-mode one at 4, 6, 9 and 10 lanes (28 runs pass).
 - The layout tool's timer gives ASAP7's full adders up to 28 ps more delay
   than sign-off's, so the flow repairs against a pessimistic view of those
   paths. The timing record therefore runs in openroad.
@@ -395,7 +394,7 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | `make test` | The test command of CI: the targets that `.ci/run` runs below. |
 | `make` | Revisions A and B with their views and pictures. `make a1`, `b1` and their `a1-`, `b1-` checks make and check the fixes of release 1.2. |
 | `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report`, `lane-paths` | The project's checks of revision A; the `revb-` and `revc-` targets run them on revisions B and C. [doc/checks.rst](doc/checks.rst) says what each holds. |
-| `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `counter-proof`, `slot-claims` | The sign-off bench on revision D's configuration; the bench at LANES 4, 6 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the proof of the saturating counters, which must also fail on release 1.1's wrapping ones; the slot-claim check on every bench run. |
+| `make bench`, `lanes`, `reset-x`, `scan-shift`, `discard-proof`, `counter-proof`, `slot-claims` | The sign-off bench on revision D's configuration; the bench's runs but the test-mode one at LANES 4, 6, 9 and 10; the four-state reset simulation; the scan shift through all 16 chains; the proof that no discarded word is written; the proof of the saturating counters, which must also fail on release 1.1's wrapping ones; the slot-claim check on every bench run. |
 | `make selftest`, `make survivors` | Each project check on a copy of revision A's build with one planted fault, which it must catch (the cases of revisions C and D in `revc-selftest` and `revd-selftest`); the four mutants that the sign-off bench leaves, each on a copy of the RTL. |
 | `make grant-latency`, `grant-latency-selftest`, `grant-latency-released` | Each output beat of the bench's two throughput runs reaches the output register exactly 10 cycles after its group's last grant, with the output ready, at 4, 6, 8, 9 and 10 lanes; the same check on copies of the RTL with a lane stage added and one removed, and on release 3.0's sources at nine and ten lanes, which it must catch. |
 | `make conflict-split`, `conflict-split-selftest`, `conflict-split-released` | `CONFLICT_COUNT` over two frames that no row write meets, at 8, 9 and 10 lanes, against the model's count over the groups as split at nine and ten lanes and over whole groups at eight, with every output beat checked; release 3.0's sources at nine and ten lanes, which count over whole groups, and a truncating lane, which it must catch. |
