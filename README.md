@@ -355,10 +355,10 @@ Open, or passed with a known gap:
   any revision. `make check-commands` does not read options passed in a
   list expanded with `{*}`, and the picture scripts have no planted-fault
   test.
-- A clean-clone CI run of commit ec44b65 (later commits are documents and
-  run records) passed 35 of 35 steps in 89 minutes on 8 threads, beside
-  the derivative's clean-clone sign-off for 45 of them; its build folder
-  held 9.4 GB at the end. That is within the 120 minutes set with the
+- A clean-clone CI run of commit 7768d40 (later commits are documents)
+  passed 35 of 35 steps in 83 minutes on 8 threads, alone on the machine;
+  its build folder held 9.4 GB at the end. One of commit ec44b65 passed
+  35 of 35 in 89 minutes beside the derivative's clean-clone sign-off. That is within the 120 minutes set with the
   derivative in CI, and over the 30-minute aim. Revision D's steps take
   about 52 minutes of it (its checks 26, with fix B1, which they need; its
   self-test 7, which builds revision C for the release checksum case), the
