@@ -12,12 +12,13 @@ A1_CONFIG := signoff/$(DESIGN)_a1.toml
 B1_CONFIG := signoff/$(DESIGN)_b1.toml
 SDC := constraints/func.sdc
 
-# Sources of each release. Revisions C and D take release 3.0's kept copies of the files changed
-# since. Release 1.2's saturating counters, which the metal-only fixes implement, take the kept
-# copies of the files that revision C changed, and release 1.1's bases take its register file as well.
-REVD_RTL_FILES := $(foreach file,$(sort $(wildcard rtl/*.v)),$(firstword $(wildcard rtl/release_3_0/$(notdir $(file))) $(file)))
+# Sources of each release. Revisions C and D and the derivative build the current files. Release
+# 1.2's saturating counters, which the metal-only fixes implement, take release 3.0's kept copies with
+# the kept copies of the files that revision C changed, and release 1.1's bases take its register file as well.
+RELEASE_3_0_RTL_FILES := $(foreach file,$(sort $(wildcard rtl/*.v)),$(firstword $(wildcard rtl/release_3_0/$(notdir $(file))) $(file)))
+REVD_RTL_FILES := $(sort $(wildcard rtl/*.v))
 REVC_RTL_FILES := $(REVD_RTL_FILES)
-FIX_RTL_FILES := $(foreach file,$(REVC_RTL_FILES),$(firstword $(wildcard rtl/release_1_2/$(notdir $(file))) $(file)))
+FIX_RTL_FILES := $(foreach file,$(RELEASE_3_0_RTL_FILES),$(firstword $(wildcard rtl/release_1_2/$(notdir $(file))) $(file)))
 RTL_FILES := $(patsubst rtl/apb_regs.v,rtl/release_1_1/apb_regs.v,$(FIX_RTL_FILES))
 
 include tools/tools.mk
@@ -536,11 +537,11 @@ grant-latency:
 
 grant-latency-selftest:
 	@echo "grant-latency-selftest: a register stage added to every lane, one removed, and release 3.0 at 9 and 10 lanes, which grant-latency must catch"
-	BENCH_SIM="$(BENCH_SIM)" LANES_LIST="$(LANES)" RELEASED_RTL_FILES="$(REVD_RTL_FILES)" tests/grant_latency/selftest.sh
+	BENCH_SIM="$(BENCH_SIM)" LANES_LIST="$(LANES)" RELEASED_RTL_FILES="$(RELEASE_3_0_RTL_FILES)" tests/grant_latency/selftest.sh
 
 grant-latency-released:
 	@echo "grant-latency-released: release 3.0's sources at 9 and 10 lanes, where grant-latency must fail"
-	BENCH_SIM="$(BENCH_SIM)" RELEASED_RTL_FILES="$(REVD_RTL_FILES)" CASES=released_sources tests/grant_latency/selftest.sh
+	BENCH_SIM="$(BENCH_SIM)" RELEASED_RTL_FILES="$(RELEASE_3_0_RTL_FILES)" CASES=released_sources tests/grant_latency/selftest.sh
 
 # CONFLICT_COUNT over the groups as split at nine and ten lanes, and over whole groups at eight, on
 # the bench's conflict frame and the same frame 231 pixels left; the self-test runs release 3.0's
@@ -554,11 +555,11 @@ conflict-split:
 
 conflict-split-selftest:
 	@echo "conflict-split-selftest: release 3.0 at 9 and 10 lanes and a truncating lane, which conflict-split must catch"
-	BENCH_SIM="$(BENCH_SIM)" RELEASED_RTL_FILES="$(REVD_RTL_FILES)" tests/conflict_split/selftest.sh
+	BENCH_SIM="$(BENCH_SIM)" RELEASED_RTL_FILES="$(RELEASE_3_0_RTL_FILES)" tests/conflict_split/selftest.sh
 
 conflict-split-released:
 	@echo "conflict-split-released: release 3.0's sources at 9 and 10 lanes, where conflict-split must fail"
-	BENCH_SIM="$(BENCH_SIM)" RELEASED_RTL_FILES="$(REVD_RTL_FILES)" CASES=released_sources tests/conflict_split/selftest.sh
+	BENCH_SIM="$(BENCH_SIM)" RELEASED_RTL_FILES="$(RELEASE_3_0_RTL_FILES)" CASES=released_sources tests/conflict_split/selftest.sh
 
 # The derivative's row write queue testbench at its define, with the runs of its extra bench entry
 # in the derivative's sign-off configuration; the self-test plants a lost word of a full queue

@@ -11,8 +11,8 @@
     "rtl/row_writer.v",
     "rtl/coef_table.v",
     "rtl/coef_interp.v",
-    "rtl/release_3_0/coord_gen.v",
-    "rtl/release_3_0/fetch_sched.v",
+    "rtl/coord_gen.v",
+    "rtl/fetch_sched.v",
     "rtl/read_xbar.v",
     "rtl/bilinear_lane.v",
     "rtl/out_buffer.v",
