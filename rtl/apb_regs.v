@@ -328,54 +328,55 @@ module apb_regs #(
       node_data3 <= pwdata[23:0];
   end
 
-  // Read the clk-domain status bits one synchronizer per bit
+  // Read the clk-domain status bits one synchronizer per bit. The synchronizers are
+  // not reset, so that a STATUS read just after a pclk reset sees the kept bits.
   sync_bit u_no_sof_sync (
     .clk   (pclk),
-    .reset (pclk_reset),
+    .reset (1'b0),
     .d     (sticky[0]),
     .q     (status_seen[0])
   );
 
   sync_bit u_long_frame_sync (
     .clk   (pclk),
-    .reset (pclk_reset),
+    .reset (1'b0),
     .d     (sticky[1]),
     .q     (status_seen[1])
   );
 
   sync_bit u_short_frame_sync (
     .clk   (pclk),
-    .reset (pclk_reset),
+    .reset (1'b0),
     .d     (sticky[2]),
     .q     (status_seen[2])
   );
 
   sync_bit u_tlast_missing_sync (
     .clk   (pclk),
-    .reset (pclk_reset),
+    .reset (1'b0),
     .d     (sticky[3]),
     .q     (status_seen[3])
   );
 
   sync_bit u_tlast_early_sync (
     .clk   (pclk),
-    .reset (pclk_reset),
+    .reset (1'b0),
     .d     (sticky[4]),
     .q     (status_seen[4])
   );
 
   sync_bit u_map_rejected_sync (
     .clk   (pclk),
-    .reset (pclk_reset),
+    .reset (1'b0),
     .d     (sticky[5]),
     .q     (status_seen[5])
   );
 
-  // Start CLK_RESET clear after a pclk reset, so that an access in the first
-  // cycle waits for the handshake instead of failing
+  // Follow the clk reset through a pclk reset too, so that CLK_RESET reads 1 whenever
+  // the clk domain is in reset
   sync_bit u_clk_reset_sync (
     .clk   (pclk),
-    .reset (pclk_reset),
+    .reset (1'b0),
     .d     (clk_reset),
     .q     (clk_reset_seen)
   );
@@ -463,13 +464,14 @@ module apb_regs #(
       conflict_count <= conflict_count + 32'd1;
   end
 
-  // Sample a counter for the reply, held until the next request
+  // Sample a counter for the reply, held until the next request. The pclk side may load
+  // the reply in the first pclk cycles of a clk reset, so the gate stays closed in reset.
   assign snapshot_load = request_valid & request_op[1];
 
   clock_gate u_snapshot_gate (
     .clk        (clk),
     .enable     (snapshot_load),
-    .force_open (clk_reset),
+    .force_open (1'b0),
     .scan_en    (scan_en),
     .gated_clk  (snapshot_clk)
   );

@@ -4,9 +4,11 @@ module coef_interp (
   input  wire         clk,
   input  wire         reset,
   input  wire         scan_en,
+  input  wire         map_request,
+  input  wire [15:0]  map_request_index,
   input  wire         frame_start,
-  input  wire [15:0]  frame_scan_index,
   output wire         next_free,
+  output wire         hold_writes,
   output wire         table_rd_valid,
   output wire [7:0]   table_rd_addr,
   input  wire [119:0] table_rd_data,
@@ -26,9 +28,15 @@ module coef_interp (
   // Largest |a10| that keeps one output row within 62 source rows
   localparam signed [19:0] A10_LIMIT = 20'sd31868;
 
+  // Requests waiting for the datapath, two at most
+  reg  [1:0]   pending_count;
+  reg  [15:0]  pending_index0;
+  reg  [15:0]  pending_index1;
+
   // Sequence state
   reg          computing;
   reg          holding;
+  reg          open_pending;
   reg          check_pending;
   reg          ok_reg;
   reg          err_reg;
@@ -63,7 +71,30 @@ module coef_interp (
   reg  signed [19:0] result_b0;
   reg  signed [19:0] result_b1;
 
+  // Finished maps in frame order, the first one offered to the coordinate generator
+  reg          first_valid;
+  reg          first_ok;
+  reg  [15:0]  first_scan_index;
+  reg  [119:0] first_map;
+  reg          second_valid;
+  reg          second_ok;
+  reg  [15:0]  second_scan_index;
+  reg  [119:0] second_map;
+
   wire         start;
+  wire         pending_push;
+  wire         pending_pop;
+  wire [15:0]  pending_head;
+  wire         pending_clk;
+  wire         first_free;
+  wire         first_from_second;
+  wire         first_from_result;
+  wire         second_free;
+  wire         second_from_result;
+  wire         result_moves;
+  wire [119:0] result_map;
+  wire         first_clk;
+  wire         second_clk;
   wire         issue_final;
   wire [1:0]   next_node;
   wire [3:0]   node_i;
@@ -87,7 +118,39 @@ module coef_interp (
   wire         result_clk;
   wire         index_clk;
 
-  assign start = frame_start & next_free;
+  // Queue the map requests of frames accepted at the port
+  assign pending_push = map_request;
+  assign pending_pop  = start;
+  assign pending_head = pending_index0;
+
+  always @(posedge clk) begin
+    if (reset)
+      pending_count <= 2'd0;
+    else
+      pending_count <= pending_count + {1'b0, pending_push} - {1'b0, pending_pop};
+  end
+
+  clock_gate u_pending_gate (
+    .clk        (clk),
+    .enable     (pending_push | pending_pop),
+    .force_open (reset),
+    .scan_en    (scan_en),
+    .gated_clk  (pending_clk)
+  );
+
+  always @(posedge pending_clk) begin
+    if (pending_pop)
+      pending_index0 <= (pending_count == 2'd2) ? pending_index1 : map_request_index;
+    else if (pending_count == 2'd0)
+      pending_index0 <= map_request_index;
+    pending_index1 <= map_request_index;
+  end
+
+  // Start a map once the datapath and the result registers are free
+  assign start = (pending_count != 2'd0) & ~computing & ~holding;
+
+  // Hold node writes from a frame's acceptance until its map has read the table
+  assign hold_writes = map_request | (pending_count != 2'd0);
 
   // Split the scan position into node and fraction
   assign node_i  = scan_index[7:4];
@@ -187,7 +250,7 @@ module coef_interp (
   );
 
   always @(posedge datapath_clk) begin
-    read_addr <= start ? {frame_scan_index[15:12], frame_scan_index[7:4]} : next_addr;
+    read_addr <= start ? {pending_head[15:12], pending_head[7:4]} : next_addr;
     coef      <= coef_select;
     weight    <= weight_full;
     product   <= product_full;
@@ -224,10 +287,10 @@ module coef_interp (
   );
 
   always @(posedge index_clk) begin
-    scan_index <= frame_scan_index;
+    scan_index <= pending_head;
   end
 
-  // Check the range and hold the map until it is taken
+  // Check the range and hold the map in the result registers until it moves on
   assign range_ok = ~result_a11[19] & (result_a10 <= A10_LIMIT) & (result_a10 >= -A10_LIMIT);
 
   always @(posedge clk) begin
@@ -242,22 +305,80 @@ module coef_interp (
       if (check_pending) begin
         holding <= 1'b1;
         ok_reg  <= range_ok;
-      end else if (holding & map_take) begin
+      end else if (result_moves) begin
         holding <= 1'b0;
       end
     end
   end
 
-  assign next_free      = ~computing & ~holding;
-  assign map_valid      = holding;
-  assign map_ok         = ok_reg;
+  // Move finished maps forward, keeping their order
+  assign first_free         = ~first_valid | map_take;
+  assign first_from_second  = first_free & second_valid;
+  assign first_from_result  = first_free & ~second_valid & holding;
+  assign second_free        = ~second_valid | first_from_second;
+  assign second_from_result = second_free & holding & ~first_from_result;
+  assign result_moves       = first_from_result | second_from_result;
+  assign result_map         = {result_b1, result_b0, result_a11, result_a10, result_a01, result_a00};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      first_valid  <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      first_valid  <= first_from_second | first_from_result | (first_valid & ~map_take);
+      second_valid <= second_from_result | (second_valid & ~first_from_second);
+    end
+  end
+
+  clock_gate u_first_gate (
+    .clk        (clk),
+    .enable     (first_from_second | first_from_result),
+    .force_open (reset),
+    .scan_en    (scan_en),
+    .gated_clk  (first_clk)
+  );
+
+  always @(posedge first_clk) begin
+    first_ok         <= second_valid ? second_ok : ok_reg;
+    first_scan_index <= second_valid ? second_scan_index : scan_index;
+    first_map        <= second_valid ? second_map : result_map;
+  end
+
+  clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (second_from_result),
+    .force_open (reset),
+    .scan_en    (scan_en),
+    .gated_clk  (second_clk)
+  );
+
+  always @(posedge second_clk) begin
+    second_ok         <= ok_reg;
+    second_scan_index <= scan_index;
+    second_map        <= result_map;
+  end
+
+  // Offer the first map once its frame has opened at the input, and open the next frame
+  // only after the opened one has taken its map
+  always @(posedge clk) begin
+    if (reset)
+      open_pending <= 1'b0;
+    else if (frame_start)
+      open_pending <= 1'b1;
+    else if (map_take)
+      open_pending <= 1'b0;
+  end
+
+  assign next_free      = ~open_pending;
+  assign map_valid      = first_valid & open_pending;
+  assign map_ok         = first_ok;
   assign err_map        = err_reg;
-  assign map_scan_index = scan_index;
-  assign map_a00        = result_a00;
-  assign map_a01        = result_a01;
-  assign map_a10        = result_a10;
-  assign map_a11        = result_a11;
-  assign map_b0         = result_b0;
-  assign map_b1         = result_b1;
+  assign map_scan_index = first_scan_index;
+  assign map_a00        = first_map[19:0];
+  assign map_a01        = first_map[39:20];
+  assign map_a10        = first_map[59:40];
+  assign map_a11        = first_map[79:60];
+  assign map_b0         = first_map[99:80];
+  assign map_b1         = first_map[119:100];
 
 endmodule

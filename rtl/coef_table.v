@@ -9,10 +9,12 @@ module coef_table (
   input  wire [7:0]   node_wr_addr,
   input  wire [119:0] node_wr_data,
   input  wire         rd_valid,
+  input  wire         hold_writes,
   input  wire [7:0]   rd_addr,
   output wire [119:0] rd_data
 );
 
+  wire        write_valid;
   wire        ce;
   wire        we;
   wire [7:0]  addr;
@@ -28,12 +30,14 @@ module coef_table (
   wire [63:0] high_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Give the interpolator's read priority over a node write
-  assign node_wr_ready = ~rd_valid;
-  assign ce = rd_valid | node_wr_valid;
+  // Give the interpolator's reads priority over a node write, and hold the write while
+  // an accepted frame still has to read its map
+  assign write_valid = node_wr_valid & ~hold_writes;
+  assign node_wr_ready = ~rd_valid & ~hold_writes;
+  assign ce = rd_valid | write_valid;
 
   // Hold the write enable and address of the last access while both macros are idle
-  assign we   = ce ? ~rd_valid & node_wr_valid : held_we;
+  assign we   = ce ? ~rd_valid & write_valid : held_we;
   assign addr = ce ? (rd_valid ? rd_addr : node_wr_addr) : held_addr;
 
   clock_gate u_hold_gate (

@@ -118,7 +118,10 @@ module descan_resampler #(
     wire [7:0]   beat_row;
     wire [4:0]   beat_index;
     wire         frame_start;
-    wire [15:0]  frame_scan_index;
+    wire         map_request;
+    wire [15:0]  map_request_index;
+    wire         hold_writes;
+    wire         map_take;
     wire         frame_end;
     wire [8:0]   frame_rows;
 
@@ -133,13 +136,15 @@ module descan_resampler #(
         .s_axis_tlast      (s_axis_tlast),
         .enable            (enable),
         .next_free         (next_free),
+        .map_take          (map_take),
         .beat_valid        (beat_valid),
         .beat_ready        (beat_ready),
         .beat_data         (beat_data),
         .beat_row          (beat_row),
         .beat_index        (beat_index),
         .frame_start       (frame_start),
-        .frame_scan_index  (frame_scan_index),
+        .map_request       (map_request),
+        .map_request_index (map_request_index),
         .frame_end         (frame_end),
         .frame_rows        (frame_rows),
         .err_no_sof        (err_no_sof),
@@ -155,7 +160,6 @@ module descan_resampler #(
     wire [7:0]   table_rd_addr;
     wire [119:0] table_rd_data;
     wire         map_valid;
-    wire         map_take;
     wire [19:0]  map_a00;
     wire [19:0]  map_a01;
     wire [19:0]  map_a10;
@@ -174,31 +178,34 @@ module descan_resampler #(
         .node_wr_addr  (node_wr_addr),
         .node_wr_data  (node_wr_data),
         .rd_valid      (table_rd_valid),
+        .hold_writes   (hold_writes),
         .rd_addr       (table_rd_addr),
         .rd_data       (table_rd_data)
     );
 
     coef_interp u_coef (
-        .clk              (clk),
-        .reset            (clk_reset),
-        .scan_en          (scan_en),
-        .frame_start      (frame_start),
-        .frame_scan_index (frame_scan_index),
-        .next_free        (next_free),
-        .table_rd_valid   (table_rd_valid),
-        .table_rd_addr    (table_rd_addr),
-        .table_rd_data    (table_rd_data),
-        .map_valid        (map_valid),
-        .map_take         (map_take),
-        .map_a00          (map_a00),
-        .map_a01          (map_a01),
-        .map_a10          (map_a10),
-        .map_a11          (map_a11),
-        .map_b0           (map_b0),
-        .map_b1           (map_b1),
-        .map_ok           (map_ok),
-        .map_scan_index   (map_scan_index),
-        .err_map          (err_map)
+        .clk               (clk),
+        .reset             (clk_reset),
+        .scan_en           (scan_en),
+        .map_request       (map_request),
+        .map_request_index (map_request_index),
+        .frame_start       (frame_start),
+        .next_free         (next_free),
+        .hold_writes       (hold_writes),
+        .table_rd_valid    (table_rd_valid),
+        .table_rd_addr     (table_rd_addr),
+        .table_rd_data     (table_rd_data),
+        .map_valid         (map_valid),
+        .map_take          (map_take),
+        .map_a00           (map_a00),
+        .map_a01           (map_a01),
+        .map_a10           (map_a10),
+        .map_a11           (map_a11),
+        .map_b0            (map_b0),
+        .map_b1            (map_b1),
+        .map_ok            (map_ok),
+        .map_scan_index    (map_scan_index),
+        .err_map           (err_map)
     );
 
     // Row writer

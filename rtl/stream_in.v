@@ -11,13 +11,15 @@ module stream_in (
     input  wire         s_axis_tlast,
     input  wire         enable,
     input  wire         next_free,
+    input  wire         map_take,
     output reg          beat_valid,
     input  wire         beat_ready,
     output reg  [127:0] beat_data,
     output reg  [7:0]   beat_row,
     output reg  [4:0]   beat_index,
     output reg          frame_start,
-    output reg  [15:0]  frame_scan_index,
+    output reg          map_request,
+    output reg  [15:0]  map_request_index,
     output reg          frame_end,
     output reg  [8:0]   frame_rows,
     output reg          err_no_sof,
@@ -43,8 +45,11 @@ module stream_in (
 
     // Skid queue
     reg [1:0]   queue_count;
-    reg [145:0] queue_head;
-    reg [145:0] queue_tail;
+    reg [146:0] queue_head;
+    reg [146:0] queue_tail;
+
+    // Maps of accepted frames not yet taken by the coordinate generator
+    reg [1:0]   map_count;
 
     // Frame state
     reg [1:0]   frame_state;
@@ -52,12 +57,13 @@ module stream_in (
     reg         frame_open;
 
     wire         port_valid;
-    wire [145:0] port_word;
+    wire         port_accept;
+    wire [146:0] port_word;
     wire         queue_empty;
-    wire [145:0] head_word;
+    wire [146:0] head_word;
     wire         head_valid;
     wire         head_sof;
-    wire [15:0]  head_scan;
+    wire         head_kept;
     wire         head_last;
     wire         out_free;
     wire         ends_frame;
@@ -71,11 +77,12 @@ module stream_in (
     wire         head_load;
     wire         tail_load;
     wire [1:0]   queue_count_next;
+    wire [1:0]   map_count_next;
     wire         tready_next;
     wire         out_clk;
     wire         head_clk;
     wire         tail_clk;
-    wire         scan_clk;
+    wire         request_clk;
 
     // Sample every input at the port
     always @(posedge clk) begin
@@ -95,22 +102,27 @@ module stream_in (
     end
 
     assign port_valid = port_tvalid & port_tready;
-    assign port_word = {port_last, port_user, port_data};
+
+    // Accept or discard a frame by the enable bit as its SOF beat moves, and keep the
+    // decision with the beat, which can wait in the queue for up to a frame time
+    assign port_accept = port_valid & port_user[0] & enable;
+    assign port_word = {enable, port_last, port_user, port_data};
 
     // Pick the oldest beat, bypassing an empty queue
     assign queue_empty = (queue_count == 2'd0);
     assign head_word = queue_empty ? port_word : queue_head;
     assign head_valid = ~queue_empty | port_valid;
     assign head_sof = head_word[128];
-    assign head_scan = head_word[144:129];
     assign head_last = head_word[145];
+    assign head_kept = head_word[146];
 
-    // Classify the oldest beat. The interpolator reports its next place taken only from the
-    // cycle after frame_start, so no SOF is accepted in that cycle.
+    // Classify the oldest beat. An accepted frame opens once the frame before it has taken
+    // its map. The interpolator reports that place taken only from the cycle after
+    // frame_start, so no SOF is accepted in that cycle.
     assign out_free = ~beat_valid | beat_ready;
     assign ends_frame = head_valid & head_sof & frame_open;
-    assign sof_discard = head_valid & head_sof & ~enable;
-    assign sof_accept = head_valid & head_sof & enable & next_free & ~frame_start & out_free;
+    assign sof_discard = head_valid & head_sof & ~head_kept;
+    assign sof_accept = head_valid & head_sof & head_kept & next_free & ~frame_start & out_free;
     assign beat_accept = head_valid & ~head_sof & frame_open & out_free;
     assign beat_drop = head_valid & ~head_sof & ~frame_open;
     assign head_take = sof_discard | sof_accept | beat_accept | beat_drop;
@@ -122,15 +134,22 @@ module stream_in (
     assign tail_load = (queue_count == 2'd1) & ~head_take & port_valid;
     assign queue_count_next = queue_count + {1'b0, port_valid} - {1'b0, head_take};
 
-    // Keep room for the beat in the port register and the one that a raised ready can still bring
-    assign tready_next = ({1'b0, queue_count_next} + {2'b00, s_axis_tready}) <= 3'd1;
+    // Count the maps held for accepted frames, three at most
+    assign map_count_next = map_count + {1'b0, port_accept} - {1'b0, map_take};
+
+    // Keep room for the beat in the port register and the one that a raised ready can still
+    // bring, in the queue and among the map places, because either beat can be an SOF
+    assign tready_next = (({1'b0, queue_count_next} + {2'b00, s_axis_tready}) <= 3'd1)
+                       & (({1'b0, map_count_next} + {2'b00, s_axis_tready}) <= 3'd2);
 
     always @(posedge clk) begin
         if (reset) begin
             queue_count <= 2'd0;
+            map_count <= 2'd0;
             s_axis_tready <= 1'b0;
         end else begin
             queue_count <= queue_count_next;
+            map_count <= map_count_next;
             s_axis_tready <= tready_next;
         end
     end
@@ -205,16 +224,25 @@ module stream_in (
         beat_index <= place[4:0];
     end
 
-    clock_gate u_scan_gate (
+    // Request the map of an accepted frame as its SOF beat moves
+    always @(posedge clk) begin
+        if (reset) begin
+            map_request <= 1'b0;
+        end else begin
+            map_request <= port_accept;
+        end
+    end
+
+    clock_gate u_request_gate (
         .clk        (clk),
-        .enable     (sof_accept),
+        .enable     (port_accept),
         .force_open (reset),
         .scan_en    (scan_en),
-        .gated_clk  (scan_clk)
+        .gated_clk  (request_clk)
     );
 
-    always @(posedge scan_clk) begin
-        frame_scan_index <= head_scan;
+    always @(posedge request_clk) begin
+        map_request_index <= port_user[16:1];
     end
 
     // Report frame events

@@ -14,13 +14,18 @@ module reset_gate_check (
   logic    apb_reset;
   bit      exempt;
 
-  // Leave out the handshake's word gate, which holds its word through a reset on purpose
+  // Leave out the gates of the handshake's request word and of the counter reply word,
+  // which hold their words through a reset on purpose
   initial begin
     string path;
-    string tail;
+    string tails [2];
     path = $sformatf("%m");
-    tail = "u_handshake.u_word_gate.u_reset_gate_check";
-    exempt = path.len() >= tail.len() && path.substr(path.len() - tail.len(), path.len() - 1) == tail;
+    tails[0] = "u_handshake.u_word_gate.u_reset_gate_check";
+    tails[1] = "u_apb.u_snapshot_gate.u_reset_gate_check";
+    exempt = 1'b0;
+    foreach (tails[k])
+      if (path.len() >= tails[k].len() && path.substr(path.len() - tails[k].len(), path.len() - 1) == tails[k])
+        exempt = 1'b1;
   end
 
   always @(posedge reset_x_tb.clk) main_edge = $realtime;
