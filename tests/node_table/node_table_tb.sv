@@ -10,6 +10,7 @@ module node_table_tb;
   logic [7:0]   node_addr = 8'd0;
   logic [119:0] node_data = '0;
   logic         rd_valid = 1'b0;
+  logic         hold_writes = 1'b0;
   logic [7:0]   rd_addr = 8'd0;
   wire          node_wr_valid = node_pending & ~reset;
   wire          new_ready;
@@ -19,7 +20,7 @@ module node_table_tb;
   coef_table u_new (
     .clk(clk), .reset(reset), .scan_en(scan_en),
     .node_wr_valid(node_wr_valid), .node_wr_ready(new_ready), .node_wr_addr(node_addr), .node_wr_data(node_data),
-    .rd_valid(rd_valid), .rd_addr(rd_addr), .rd_data(new_data));
+    .rd_valid(rd_valid), .hold_writes(hold_writes), .rd_addr(rd_addr), .rd_data(new_data));
 
   always #0.37035 clk = ~clk;
 
@@ -30,7 +31,7 @@ module node_table_tb;
   logic [7:0]   last_rd_addr;
   logic         last_wr = 1'b0;
   int errors = 0, reads_checked = 0, writes = 0, held_writes = 0, write_then_read = 0, read_then_write = 0;
-  int idle_then_read = 0, reset_reads = 0, reset_held_writes = 0, scan_cycles = 0;
+  int idle_then_read = 0, reset_reads = 0, reset_held_writes = 0, scan_cycles = 0, request_held_writes = 0;
 
   task automatic error(input string text);
     errors++;
@@ -45,8 +46,8 @@ module node_table_tb;
       if (written[last_rd_addr] && new_data !== table_ref[last_rd_addr])
         error($sformatf("read of node %0d: new %h expected %h", last_rd_addr, new_data, table_ref[last_rd_addr]));
     end
-    if (new_ready !== ~rd_valid)
-      error("node_wr_ready is not the inverse of the read");
+    if (new_ready !== (~rd_valid & ~hold_writes))
+      error("node_wr_ready is not low exactly while a read or a held request waits");
   end
 
   // Check that an idle table holds its address and write enable
@@ -71,7 +72,8 @@ module node_table_tb;
   always @(posedge clk) begin
     if (scan_en) scan_cycles++;
     if (node_wr_valid && rd_valid) held_writes++;
-    if (node_wr_valid && !rd_valid) begin
+    if (node_wr_valid && !rd_valid && hold_writes) request_held_writes++;
+    if (node_wr_valid && !rd_valid && !hold_writes) begin
       writes++;
       table_ref[node_addr] <= node_data;
       written[node_addr] <= 1'b1;
@@ -81,16 +83,24 @@ module node_table_tb;
     if (rd_valid && !last_rd && !last_wr) idle_then_read++;
     if (reset && rd_valid) reset_reads++;
     if (reset && node_pending) reset_held_writes++;
-    last_wr <= node_wr_valid && !rd_valid;
+    last_wr <= node_wr_valid && !rd_valid && !hold_writes;
     last_rd <= rd_valid;
     last_rd_addr <= rd_addr;
   end
 
-  // Interpolator reads: bursts of 24 cycles with random gaps
+  // Interpolator reads: bursts of 24 cycles with random gaps, some behind a few cycles of
+  // held writes, as between a map request and its first read
   initial begin
     @(negedge reset);
     forever begin
       repeat ($urandom_range(0, 12)) @(posedge clk);
+      if ($urandom_range(0, 1) == 0) begin
+        #0.05;
+        hold_writes = 1'b1;
+        repeat ($urandom_range(1, 4)) @(posedge clk);
+      end
+      #0.05;
+      hold_writes = 1'b0;
       for (int k = 0; k < 24; k++) begin
         #0.05;
         rd_valid = 1'b1;
@@ -132,14 +142,14 @@ module node_table_tb;
       end
       scan_en = ($urandom_range(0, 999) < scan_pct);
     end
-    $display("node_table: %0d reads checked, %0d node writes, %0d cycles a write waited behind a read, %0d writes right after a read, %0d reads right after a write, %0d reads after an idle cycle, %0d reads at a reset edge, %0d reset edges with a write pending, %0d scan_en cycles, %0d idle cycles",
-             reads_checked, writes, held_writes, read_then_write, write_then_read, idle_then_read, reset_reads, reset_held_writes, scan_cycles, idle_cycles);
+    $display("node_table: %0d reads checked, %0d node writes, %0d cycles a write waited behind a read, %0d behind a held request, %0d writes right after a read, %0d reads right after a write, %0d reads after an idle cycle, %0d reads at a reset edge, %0d reset edges with a write pending, %0d scan_en cycles, %0d idle cycles",
+             reads_checked, writes, held_writes, request_held_writes, read_then_write, write_then_read, idle_then_read, reset_reads, reset_held_writes, scan_cycles, idle_cycles);
     for (int a = 0; a < 16; a++)
       if (written[a] && {u_new.u_node_high.u_macro.memory[a][55:0], u_new.u_node_low.u_macro.memory[a]} !== table_ref[a])
         error($sformatf("table entry %0d differs from the reference at the end", a));
 
     // Fail a run that never made the cases it is for
-    if (held_writes == 0 || read_then_write == 0 || write_then_read == 0 || reset_reads == 0 || idle_cycles == 0)
+    if (held_writes == 0 || request_held_writes == 0 || read_then_write == 0 || write_then_read == 0 || reset_reads == 0 || idle_cycles == 0)
       error("a collision case never occurred");
     if (errors == 0)
       $display("node_table: PASS");

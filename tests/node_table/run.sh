@@ -3,7 +3,8 @@
 #
 # Runs node_table_tb on the RTL's coef_table for three seeds, then on two
 # faulty copies that it must catch: a node write that ignores a read in the
-# same cycle, the low macro's clock gate enabled by reads alone, and an idle
+# same cycle, one that ignores a held map request, the low macro's clock gate
+# enabled by reads alone, and an idle
 # table that follows the node write address instead of holding its own.
 # BENCH_SIM is the simulator command, given the top module and the sources.
 set -u
@@ -64,9 +65,10 @@ for seed in 1 2 3; do
 done
 
 # Check that each planted fault is caught
-for case in write_over_read gate_on_read no_hold; do
+for case in write_over_read write_over_request gate_on_read no_hold; do
   case $case in
-    write_over_read) copy=$(plant $case "ce ? ~rd_valid \& node_wr_valid" "ce ? node_wr_valid") ;;
+    write_over_read) copy=$(plant $case "ce ? ~rd_valid \& write_valid" "ce ? write_valid") ;;
+    write_over_request) copy=$(plant $case "node_wr_valid \& ~hold_writes;" "node_wr_valid;") ;;
     no_hold)         copy=$(plant $case ") : held_addr;" ") : node_wr_addr;") ;;
     gate_on_read)    copy=$(sed -n '/u_low_gate/,/gated_clk/p' "$rtl_dir/coef_table.v" | grep -q "enable *(ce)" && \
                             sed '/u_low_gate/,/gated_clk/s/\.enable *(ce)/.enable     (rd_valid)/' "$rtl_dir/coef_table.v" \
