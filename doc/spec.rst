@@ -154,7 +154,7 @@ and no admitted map can deadlock the window. At 3 degrees the span is
 15.4 rows, which leaves 48 rows for the input to run ahead and for the next
 frame's first rows. A rotation of 15 degrees needs about 68 rows and a
 vertical flip needs row 255 first, so both are rejected and output as zero
-frames at full rate.
+frames at the rate that the interface gives in Map range check.
 
 Formats
 -------
@@ -274,9 +274,9 @@ registers, the lane pipelines, the pixel buffer and output register, the
 coefficient registers and the APB registers. The gate's test enable is
 ``scan_en``. The gate is forced open while its domain's reset is asserted,
 because a synchronous reset never reaches a register whose clock is stopped.
-The one exception is the word register of each handshake, which must keep
-the word that the other domain may still read, so its gate stays closed in
-reset.
+The exceptions are the word register of each handshake and the counter
+reply word of the register file, which must keep the word that the other
+domain may still read, so their gates stay closed in reset.
 
 The SRAM clock gates follow the same rules. While ``scan_en`` is 1 every
 gate is open, so the macros are clocked on each shift edge with whatever the

@@ -94,22 +94,31 @@ Frame flow
 ``stream_in`` places every beat of an accepted frame and hands it to
 ``row_writer`` as ``beat_valid``, ``beat_ready``, ``beat_data[127:0]``,
 ``beat_row[7:0]`` and ``beat_index[4:0]``. Dropped and discarded beats never
-reach it. An accepted SOF beat raises ``frame_start`` for one cycle, with
-``frame_scan_index[15:0]``, toward ``coef_interp`` and ``row_writer``. The
-end of an accepted frame (its 8,192nd beat, or the SOF that ends it early)
-raises ``frame_end`` with ``frame_rows[8:0]``, its number of complete rows.
-``stream_in`` accepts an SOF beat only while ``coef_interp`` reports
-``next_free``, and it ends the previous frame as soon as the SOF beat is
-seen.
+reach it. The port accepts or discards a frame by ``enable`` in the cycle
+after its SOF beat moves, keeps that decision with the beat in its queue,
+and for an accepted frame raises ``map_request`` for one cycle with
+``map_request_index[15:0]`` toward ``coef_interp``. When an accepted SOF
+beat reaches the head of the queue and ``coef_interp`` reports
+``next_free``, the frame opens: ``frame_start`` rises for one cycle toward
+``coef_interp`` and ``row_writer``. The end of an accepted frame (its
+8,192nd beat, or the SOF that ends it early) raises ``frame_end`` with
+``frame_rows[8:0]``, its number of complete rows. The previous frame ends as
+soon as the SOF beat reaches the head of the queue. The port counts the
+maps of accepted frames that ``coord_gen`` has not taken (``map_take``),
+three at most, and lowers ``s_axis_tready`` before a fourth SOF beat can
+move.
 
-``coef_interp`` reads the four nodes, interpolates the map, checks its
-range and holds it as the next map: ``map_valid``, ``map_take``,
+``coef_interp`` queues up to two requests, reads the four nodes of each in
+turn, interpolates the map, checks its range and keeps up to three finished
+maps in frame order. The oldest is offered as ``map_valid``, ``map_take``,
 ``map_a00`` to ``map_b1`` (20 bits each), ``map_ok`` and
-``map_scan_index[15:0]``. ``next_free`` is 1 while it neither holds nor
-computes a map. ``coord_gen`` takes the map when the previous frame's last
-group has been granted.
+``map_scan_index[15:0]`` once its frame has opened. ``next_free`` is 1
+while no opened frame waits for ``coord_gen`` to take its map.
+``coord_gen`` takes the map when the previous frame's last group has been
+granted. ``hold_writes`` holds node writes in ``coef_table`` from a request
+until its map has read the table.
 
-At most two frames are in flight, so ``row_writer`` and ``fetch_sched``
+At most two frames are open at a time, so ``row_writer`` and ``fetch_sched``
 keep two frame contexts, selected by a one-bit frame tag. A context holds
 the number of complete rows of its frame, whether its input has ended, and
 whether its output has been fully read. Once a frame has been fully read,

@@ -50,6 +50,7 @@ module stream_in (
 
     // Maps of accepted frames not yet taken by the coordinate generator
     reg [1:0]   map_count;
+    reg         map_taken;
 
     // Frame state
     reg [1:0]   frame_state;
@@ -134,8 +135,9 @@ module stream_in (
     assign tail_load = (queue_count == 2'd1) & ~head_take & port_valid;
     assign queue_count_next = queue_count + {1'b0, port_valid} - {1'b0, head_take};
 
-    // Count the maps held for accepted frames, three at most
-    assign map_count_next = map_count + {1'b0, port_accept} - {1'b0, map_take};
+    // Count the maps held for accepted frames, three at most. A taken map is counted off a
+    // cycle late, which keeps the coordinate generator's state off the path to s_axis_tready.
+    assign map_count_next = map_count + {1'b0, port_accept} - {1'b0, map_taken};
 
     // Keep room for the beat in the port register and the one that a raised ready can still
     // bring, in the queue and among the map places, because either beat can be an SOF
@@ -146,10 +148,12 @@ module stream_in (
         if (reset) begin
             queue_count <= 2'd0;
             map_count <= 2'd0;
+            map_taken <= 1'b0;
             s_axis_tready <= 1'b0;
         end else begin
             queue_count <= queue_count_next;
             map_count <= map_count_next;
+            map_taken <= map_take;
             s_axis_tready <= tready_next;
         end
     end
