@@ -1185,3 +1185,4 @@ releases-check: $(REVC_DIR)/final/views.done $(REVD_DIR)/final/views.done
 	    || { echo "releases-check: FAIL, a rebuilt revision differs from its release"; exit 1; }
 
 include mk/l4.mk
+include mk/rules.mk
