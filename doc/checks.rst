@@ -294,6 +294,176 @@ the same count as the whole ones.
      - 3,132
      - 3,143
 
+Frame acceptance, STATUS and counter replies
+--------------------------------------------
+
+Three testbenches of their own hold rules of the interface that the sign-off
+bench does not reach with its random stimulus: when a frame is accepted and
+which map it takes, what ``STATUS`` reads across ``presetn``, and that the
+counter reply holds still when ``rst_n`` falls into a counter read. Each one
+runs on the files in ``rtl/``, or on the list that ``RULES_RTL_FILES`` gives,
+and builds and passes under Verilator with ``--binary --timing`` as well.
+``make rules-released`` runs each one on release 3.0's kept sources
+(``RELEASE_3_0_RTL_FILES``), where every case must fail in the way named
+below, and it passes only when all of them do. Release 3.0 is the fault
+that these tests are seen to fail on.
+
+``make port-accept``
+^^^^^^^^^^^^^^^^^^^^
+
+``tests/port_accept`` runs five cases at 4, 6 and 10 lanes
+(``PORT_ACCEPT_LANES``), with ``clk`` at 703 ps and ``pclk`` at 5 ns. In
+cases a to d, frame A (an SOF beat and one more) waits to be output behind a
+stalled output, frame B follows about 160 cycles later as the next frame, and
+frame C about 190 cycles after B. C's SOF beat must move at the first edge
+at which it is offered. The output is released about 5,000 cycles later, and
+frame G is sent once the input is idle. The nodes of A, B, C and G hold one
+admitted map that reads only rows above the frame, so that G comes out
+although no SOF beat ends it.
+
+The testbench decides each frame by ``CTRL.ENABLE`` as its SOF beat moves,
+and takes its map from the node table as written at that edge. It compares
+every output beat with the model package (data, scan index, SOF and
+``m_axis_tlast``), checks that a held output beat stays unchanged, and
+requires the accepted frames to come out whole, in order and alone. A run
+also fails when one of its own ``CTRL`` writes, ``presetn`` pulses or node
+writes falls in a window where the interface leaves the order free, since
+such a run would prove nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Must come out
+     - Release 3.0's sources
+   * - a
+     - ``CTRL`` written 0 about 300 cycles after C's SOF beat moved, and 1
+       again before G
+     - A, B, C, G
+     - C is lost (A, B, G)
+   * - b
+     - ``CTRL`` written 0 before C is offered, and 1 about 300 cycles after
+       C's SOF beat moved
+     - A, B, G
+     - C comes out (A, B, C, G)
+   * - c
+     - ``presetn`` low for 4 ``pclk`` cycles about 300 cycles after C's SOF
+       beat moved
+     - A, B, C, G
+     - C is lost (A, B, G)
+   * - d
+     - C carries rows 0 and 1, 65535 in columns 0 to 37 and 0 beyond, with
+       the map ``a00`` = 1.0 and ``b1`` = 0.5 row. Its nodes are rewritten
+       with an x offset of 37.25 pixels about 400 cycles after its SOF beat
+       moved.
+     - A, B, C, G, with C's pixels from the first map
+     - C takes the rewritten map, pixel (0, 0) is 49151 instead of 65535,
+       and 1,280 of its beats are wrong
+   * - e
+     - One-beat frames A and B, then five one-beat frames C to G offered
+       back to back. After 2,000 stalled cycles the nodes of C and D are
+       rewritten with a map that the range check rejects.
+     - At most two SOF beats after B's while the output is stalled, then
+       A to G, with ``STATUS.MAP_REJECTED`` still 0
+     - ``STATUS`` reads 0x024, since the maps of C and D were read after
+       the rewrite
+
+On the current RTL all 15 runs pass, and on release 3.0's sources all 15
+fail as the table gives, at each lane count. Note that release 3.0 also
+lets exactly two SOF beats move after B's, because its two-entry port queue
+holds them behind the SOF beat that waits at its head, so the bound alone
+cannot tell the two apart and case e catches release 3.0 by the maps of C
+and D. A fourth map place planted in a copy of the current port still gave
+two, for the same reason, so no fault has been seen to break the bound
+alone.
+
+``make status-presetn``
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``tests/status_presetn`` runs two inputs with ``clk`` at 741 ps and ``pclk``
+at 5 ns. Input ``sticky`` sends a full frame with ``s_axis_tlast`` early in
+row 3 and then a frame of 8,193 beats, so that ``STATUS`` reads 0x012
+(``TLAST_EARLY`` and ``LONG_FRAME``). It then holds ``presetn`` low for 4
+``pclk`` cycles 24 times, with both edges 0.3, 0.9, 2.5 or 4.2 ns after a
+``pclk`` edge, and starts a ``STATUS`` read while ``presetn`` is low or 0, 1
+or 2 ``pclk`` cycles after it rises. The master holds each access until
+``pready``, as one that does not see the reset would. Every read must
+return 0x012 without ``pslverr``.
+
+Input ``clk_reset`` holds ``rst_n`` low for 60 ``pclk`` cycles six times,
+pulses ``presetn`` for its minimum length inside it, and starts a
+``STATUS`` read in each of the three ``pclk`` cycles in which ``presetn`` is
+low, at two phases. Each read must end while ``rst_n`` is still low and
+return 0x100 (``CLK_RESET``), and a read 12 ``pclk`` cycles after ``rst_n``
+rises must return 0.
+
+On the current RTL no read is wrong. On release 3.0's sources, whose
+synchronizers of the sticky bits and of ``CLK_RESET`` are cleared by
+``presetn``, all 24 reads of input ``sticky`` and the 6 reads inside
+``rst_n`` return 0x000. Those reads end 15.8 to 19.7 ns after ``presetn``
+rose.
+
+``make reply-hold``
+^^^^^^^^^^^^^^^^^^^
+
+``tests/reply_hold`` runs with ``clk`` at 666.6 ps and ``pclk`` at 5 ns. The
+output is stopped and one-beat frames are offered in every cycle, so that the
+port holds ``s_axis_tready`` low while ``s_axis_tvalid`` is high and
+``STALL_COUNT`` moves in every cycle. The testbench then makes 400
+``STALL_COUNT`` reads, each after an ``ID`` read so that every load of the
+reply changes ``u_apb.prdata_reg``. ``rst_n`` falls 12.000 to 21.177 ns
+after each read starts, 23 ps later each time, and is released after its
+minimum length. The testbench notes every change of ``u_apb.snapshot`` and
+the ``pclk`` edge of every load of ``u_apb.prdata_reg``. A run fails when a
+load comes less than one ``clk`` period after the snapshot changed, when a
+served read returns a value that ``u_apb.stall_count`` held at no ``clk``
+edge of the access, or when no read saw ``rst_n`` fall between the loads of
+the snapshot and of the reply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Reads served
+     - Loads less than a ``clk`` period after a change
+     - Closest load after a change
+     - ``rst_n`` between the two loads
+   * - Current RTL
+     - 400
+     - 0
+     - 13.0 ns
+     - 305
+   * - Release 3.0
+     - 400
+     - 58 (``rst_n`` at 15.7 to 17.4 ns)
+     - 0.0 ns
+     - 305
+
+Release 3.0 forces the snapshot's gate open in reset, so the snapshot takes
+the count and then the cleared count at the first ``clk`` edges of the reset.
+Its replies still pass the value check, because 0 is the count at an edge
+inside the access once ``rst_n`` has cleared it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Time on the current RTL
+   * - ``make port-accept``
+     - 15 (5 cases at 3 lane counts)
+     - 14 s
+   * - ``make status-presetn``
+     - 2
+     - 2 s
+   * - ``make reply-hold``
+     - 1 (400 reads)
+     - 1 s
+   * - ``make rules-released``
+     - 18 on release 3.0's sources
+     - 13 s
+
 Revision C
 ----------
 
