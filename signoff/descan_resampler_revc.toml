@@ -47,6 +47,14 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Frames accepted by the enable bit and their maps read as their SOF beats move, and the maps of
+# frames queued behind the next one, which the design's own bench never reaches
+[[extra_bench]]
+top = "port_accept_extra_tb"
+files = ["model/dsr_model_pkg.sv", "tests/port_accept/extra_tb.sv", "tests/port_accept/port_accept_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=d", "+case=e"]
+
 # Row window and node table
 [[macro]]
 name = "fakeram_256x64"
@@ -99,7 +107,7 @@ reason = "the request word is held from before the request until the acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.snapshot*"]
-reason = "the counter snapshot is held from its load until the next request, and pclk logic loads it only with the synchronized acknowledge"
+reason = "the counter snapshot is held from its load until the next request, through a clk reset too, and pclk logic loads it only with the synchronized acknowledge"
 
 # Feed points where the top's M8 straps (21.6 um pitch per net) cross the
 # block's M7 straps, as in revision A, whose outline and grid are kept.

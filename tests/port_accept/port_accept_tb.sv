@@ -6,7 +6,7 @@ module port_accept_tb #(parameter int LANES = 6);
 
   import dsr_model_pkg::*;
 
-  localparam real CLK_PERIOD = 0.703;
+  real clk_period = 0.703;
   localparam real PCLK_PERIOD = 5.0;
   localparam int  APB_WAIT_LIMIT = 64;
   localparam int  SHOWN = 12;
@@ -38,7 +38,12 @@ module port_accept_tb #(parameter int LANES = 6);
   logic         pslverr;
   logic [15:0]  scan_out;
 
+  // Leave the lane count to the design where a sign-off run reads it with its parameters set
+`ifdef PORT_ACCEPT_DESIGN_LANES
+  descan_resampler dut (
+`else
   descan_resampler #(.LANES(LANES)) dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (pclk),
@@ -185,8 +190,11 @@ module port_accept_tb #(parameter int LANES = 6);
 
   // Clocks
   initial begin
+    // Take the clk period that a sign-off bench run gives
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.703;
     clk = 1'b0;
-    forever #(CLK_PERIOD / 2.0) clk = ~clk;
+    forever #(clk_period / 2.0) clk = ~clk;
   end
 
   initial begin
@@ -296,7 +304,7 @@ module port_accept_tb #(parameter int LANES = 6);
     in_moved = 0;
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
       in_moved = 1;
-      take_input_beat(in_beat, cycle + 1, $realtime + CLK_PERIOD / 2.0);
+      take_input_beat(in_beat, cycle + 1, $realtime + clk_period / 2.0);
     end
     if (rst_n === 1'b1 && $isunknown({s_axis_tready, m_axis_tvalid}))
       fail("s_axis_tready or m_axis_tvalid is unknown");
@@ -391,7 +399,7 @@ module port_accept_tb #(parameter int LANES = 6);
     apb_access(1'b1, REG_CTRL, 32'(value), ignored, change.begins, change.settled);
     ctrl_value = value;
     change.value = value;
-    change.settled = change.settled + ENABLE_WINDOW * CLK_PERIOD;
+    change.settled = change.settled + ENABLE_WINDOW * clk_period;
     change.what = $sformatf("the CTRL write of %0d", value);
     enable_events.push_back(change);
     note($sformatf("CTRL.ENABLE written %0d at cycle %0d", value, cycle));
@@ -413,9 +421,9 @@ module port_accept_tb #(parameter int LANES = 6);
     foreach (accepted[k])
       for (int p = 0; p < 4; p++)
         if (accepted[k].nodes[p] == index && ended > accepted[k].move_time &&
-            ended <= accepted[k].move_time + NODE_WINDOW * CLK_PERIOD)
+            ended <= accepted[k].move_time + NODE_WINDOW * clk_period)
           test_fault($sformatf("node %0d written %0.1f cycles after the SOF beat of frame %s moved", index,
-                               (ended - accepted[k].move_time) / CLK_PERIOD, accepted[k].name));
+                               (ended - accepted[k].move_time) / clk_period, accepted[k].name));
   endtask
 
   task automatic load_map(input bit [15:0] scan, input dsr_map_t map);
@@ -442,7 +450,7 @@ module port_accept_tb #(parameter int LANES = 6);
     presetn = 1'b1;
     ctrl_value = 1'b0;
     change.value = 1'b0;
-    change.settled = $realtime + 4 * PCLK_PERIOD + ENABLE_WINDOW * CLK_PERIOD;
+    change.settled = $realtime + 4 * PCLK_PERIOD + ENABLE_WINDOW * clk_period;
     change.what = "presetn";
     enable_events.push_back(change);
     note($sformatf("presetn held low for 4 pclk cycles, released at cycle %0d", cycle));
@@ -676,8 +684,10 @@ module port_accept_tb #(parameter int LANES = 6);
       fail($sformatf("%0d output beats beyond the accepted frames", extra_beats));
     if (errors == 0) begin
       $display("PORT ACCEPT PASS");
+      $display("BENCH PASS");
     end else begin
       $display("PORT ACCEPT FAIL: %0d errors, %0d of them testbench faults", errors, test_faults);
+      $display("BENCH FAIL");
       $error("port acceptance test failed");
     end
     $finish;
@@ -713,7 +723,7 @@ module port_accept_tb #(parameter int LANES = 6);
     if (!$value$plusargs("case=%s", case_name))
       case_name = "a";
     watchdog_limit = 12000 + 8 * (65536 / LANES + 3000);
-    note($sformatf("case %s, %0d lanes, clk %0.3f ns, pclk %0.1f ns", case_name, LANES, CLK_PERIOD, PCLK_PERIOD));
+    note($sformatf("case %s, %0d lanes, clk %0.3f ns, pclk %0.1f ns", case_name, LANES, clk_period, PCLK_PERIOD));
 
     // Hold both resets for their minimum length
     fork
