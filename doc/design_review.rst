@@ -173,9 +173,13 @@ Checked and held:
        SOF found the single held map in use, so a map and scan index were
        overwritten.
      - High
-     - An SOF beat is held at the port while the next map's place is
-       taken; the previous frame still ends when the SOF is seen.
-     - Bench run ``framing`` (short frames under a stalled output).
+     - Each frame is accepted or discarded, and its map requested, as its
+       SOF beat moves. The interpolator keeps up to three maps in frame
+       order, and the port lowers ``s_axis_tready`` before an accepted SOF
+       beat can find no place. The previous frame still ends when the SOF
+       is seen.
+     - Bench run ``framing`` (short frames under a stalled output);
+       ``make port-accept`` and ``make rules-released``.
    * - 15
      - Clearing the enable in mid-frame had three readings, which give
        different pixels or a stopped stream.

@@ -56,7 +56,8 @@ Ports
    * - ``s_axis_tlast``
      - in
      - ``clk``
-     - End of a row. Checked, but never used to place a beat.
+     - End of a row. Checked, but never used to place a beat. Dropped
+       beats are not checked.
    * - ``m_axis_tvalid``
      - out
      - ``clk``
@@ -117,10 +118,15 @@ input port counts beats itself: the beat count since the last SOF alone
 gives each beat's row and position. ``s_axis_tlast`` is only checked
 against that count.
 
-The enable bit (``CTRL.ENABLE``) is sampled at each SOF beat. A frame
-whose SOF beat sees the enable bit set is accepted, and it always runs to
-its end, whatever the enable bit does later. A frame whose SOF beat sees it
-clear is discarded: its beats are taken at full rate and produce nothing.
+The enable bit (``CTRL.ENABLE``) is sampled as each SOF beat moves at the
+port. A frame whose SOF beat sees the enable bit set is accepted, and it
+always runs to its end, whatever the enable bit or ``presetn`` does later.
+Its map is interpolated from the node table as it stands when the SOF beat
+moves (see Where requests meet). A frame whose SOF beat sees the enable bit
+clear is discarded: its beats are taken and produce nothing. The input port
+holds up to two beats that wait for the row window, or for the frame being
+output (see Framing errors), so the beats of any frame, a discarded one
+too, can wait behind them.
 
 Coefficient map
 ^^^^^^^^^^^^^^^
@@ -221,7 +227,9 @@ At each accepted SOF the block checks, on the interpolated map,
 The span of source rows that one output row reads is 255 ``|a10|`` plus 2
 rows for the interpolation, and a span of at most 64 rows always fits the
 window. A frame whose map fails the check is still sent in full, with
-every pixel 0, and sets ``STATUS.MAP_REJECTED``.
+every pixel 0, at one group a cycle (256 x ceil(256 / ``LANES``) cycles a
+frame with the output ready, 8,192 above eight lanes), and sets
+``STATUS.MAP_REJECTED``.
 
 Throughput
 ^^^^^^^^^^
@@ -262,11 +270,20 @@ frame, or a discarded frame. Reset leaves it with no open frame.
 Framing errors are never a reason to stall, and never write outside the
 frame's own rows.
 
-The block keeps at most two frames in flight: the one being output and the
-next one. An SOF beat that arrives while the next frame's place is taken
-is held at the port, with ``s_axis_tready`` low, until the frame being
-output has been fully read. The previous input frame still ends as soon as
-that SOF beat is seen.
+At most two frames are open at a time: the one being output and the next
+one, whose input can run while the frame before it is output. A frame's
+output starts when the last group of the frame before it has read the row
+window (that frame's last beats can still be in the output buffer). The
+block keeps the maps of up to three accepted frames whose output has not
+started: the next frame and two more, whose beats wait in the input port
+until the next frame's output starts. Because ``s_axis_tready`` is a
+register, the port lowers it while a beat that can still move might find no
+place. With the next frame's place taken, at most two more SOF beats move
+before ``s_axis_tready`` falls, and an SOF beat that arrives once the three
+places are taken is held at the port, with ``s_axis_tready`` low, until the
+last group of the frame being output has read the row window. The previous
+input frame ends as soon as the SOF beat that follows it has passed the
+beats ahead of it in the port.
 
 Registers
 ---------
@@ -301,7 +318,15 @@ Every register is 32 bits wide at a word address. Unlisted addresses read
        ``LONG_FRAME``, bit 2 ``SHORT_FRAME``, bit 3 ``TLAST_MISSING``,
        bit 4 ``TLAST_EARLY``, bit 5 ``MAP_REJECTED``. Bit 8
        ``CLK_RESET`` (read only) is 1 while the ``clk`` domain is in
-       reset.
+       reset. A framing error's bit is set when its beat leaves the input
+       port's queue, which is at once unless ``s_axis_tready`` is low, and
+       ``MAP_REJECTED`` within 35 ``clk`` cycles after the SOF beat moves,
+       plus 30 for each earlier frame whose map is still being computed (95
+       at most). A bit that is set shows in a read that starts 4 ``pclk``
+       cycles plus 6 ``clk`` cycles later. ``CLK_RESET`` reads 1 in a read
+       that starts 3 ``pclk`` cycles or more after ``rst_n`` falls and ends
+       before it rises, and 0 in one that starts 3 ``pclk`` cycles or more
+       after ``rst_n`` rises.
    * - 0x010
      - ``NODE_ADDR``
      - RW
@@ -313,7 +338,7 @@ Every register is 32 bits wide at a word address. Unlisted addresses read
        119:96.
    * - 0x024
      - ``NODE_WRITE``
-     - WO
+     - WO, reads 0
      - Any write copies ``NODE_DATA0`` to ``NODE_DATA3`` into the node at
        ``NODE_ADDR``.
    * - 0x028
@@ -321,7 +346,8 @@ Every register is 32 bits wide at a word address. Unlisted addresses read
      - RO
      - ``clk`` cycles in which ``s_axis_tvalid`` was 1 and
        ``s_axis_tready`` was 0. Saturates at 0xFFFFFFFF and holds
-       that value until ``rst_n`` resets it.
+       that value until ``rst_n`` resets it. Cycles up to the third ``clk``
+       edge after ``rst_n`` rises may or may not be counted.
    * - 0x02C
      - ``CONFLICT_COUNT``
      - RO
@@ -336,7 +362,10 @@ The ``pclk`` registers (``ID``, ``PARAM``, ``CTRL``, ``NODE_ADDR``,
 Writes of ``STATUS`` and ``NODE_WRITE``, and reads of the two counters,
 need the ``clk`` domain. They hold ``pready`` low while a request and
 acknowledge handshake crosses to ``clk`` and back, which takes up to 4
-``pclk`` cycles plus 6 ``clk`` cycles. An access of this kind that starts while ``rst_n`` is low, with
+``pclk`` cycles plus 6 ``clk`` cycles. A ``NODE_WRITE`` can take up to 120
+``clk`` cycles more, while the interpolator reads the node table for frames
+accepted before the write completes (24 cycles of reads a frame, 30 cycles
+apart, for at most four frames in a row). An access of this kind that starts while ``rst_n`` is low, with
 ``rst_n`` still low 6 ``pclk`` cycles later, ends after 6 wait states with
 ``pslverr`` set and no effect. One that starts after ``rst_n`` has risen
 is served normally, with up to 5 more wait states while the APB side sees
@@ -370,11 +399,12 @@ Where requests meet
      - The request of the lower lane is granted and the other retries.
        Equal words are read once for all lanes that need them.
    * - A ``NODE_WRITE`` and the interpolator's read of the table
-     - A node write that completes before a frame's SOF beat is accepted is
-       used by that frame's map. One that completes more than 32 ``clk``
-       cycles after that acceptance is not. Between the two the order is
-       free, node by node.
-   * - An APB access to a ``clk``-domain resource during ``rst_n``
+     - A node write that completes before a frame's SOF beat moves is used
+       by that frame's map. One that completes more than 32 ``clk`` cycles
+       after that move is not. Between the two the order is free, node by
+       node.
+   * - An APB access that needs the ``clk`` domain (see Registers) during
+       ``rst_n``
      - Ends with ``pslverr`` (see Registers for the in-flight node write).
        A ``STATUS`` read still completes, with ``CLK_RESET`` set.
    * - A counter read while the counter counts
@@ -382,8 +412,10 @@ Where requests meet
    * - A ``STATUS`` write of 1 to a bit that an error sets in the same cycle
      - The order is free: the bit ends set or clear.
    * - A ``CTRL.ENABLE`` change and an SOF beat
-     - An SOF beat accepted 8 ``clk`` cycles or more after the write's last
-       ``pclk`` edge sees the new value. Before that, the order is free.
+     - An SOF beat that moves 8 ``clk`` cycles or more after the write's
+       last ``pclk`` edge sees the new value. Before that, the order is
+       free. ``presetn`` clears the enable bit at its third ``pclk`` edge,
+       which counts here as the write's last ``pclk`` edge.
    * - SOF during a frame
      - Ends the frame as a short frame (see Framing errors).
 
@@ -414,11 +446,13 @@ edges.
      - 4 ``pclk`` cycles and 16 ``clk`` cycles
      - Clears the ``pclk`` registers (``CTRL``, ``NODE_ADDR``,
        ``NODE_DATA*``) and abandons an access in progress, whose effect in
-       the ``clk`` domain may or may not occur. ``pready`` is 0 while it is
-       asserted and for the two ``pclk`` edges after ``presetn`` rises,
-       while the synchronizer releases the domain. An access that starts
-       in that time waits and is then served normally. Frames already
-       accepted run to their end. Sticky bits and counters are kept.
+       the ``clk`` domain may or may not occur. ``pready`` is 0 from the
+       third ``pclk`` edge of ``presetn`` until it ends, and for the two
+       ``pclk`` edges after it rises, while the synchronizer releases the
+       domain. An access that starts in that time waits and is then served
+       normally, with its setup phase taken to end at the third ``pclk``
+       edge after ``presetn`` rises. Frames already accepted run to their
+       end. Sticky bits and counters are kept.
 
 Asserted together, the two resets clear the whole block. A reset shorter
 than its minimum length is not supported. An access or a beat in the first
