@@ -19,7 +19,7 @@ RELEASE_3_0_RTL_FILES := $(foreach file,$(sort $(wildcard rtl/*.v)),$(firstword 
 REVD_RTL_FILES := $(sort $(wildcard rtl/*.v))
 REVC_RTL_FILES := $(REVD_RTL_FILES)
 FIX_RTL_FILES := $(foreach file,$(RELEASE_3_0_RTL_FILES),$(firstword $(wildcard rtl/release_1_2/$(notdir $(file))) $(file)))
-RTL_FILES := $(patsubst rtl/apb_regs.v,rtl/release_1_1/apb_regs.v,$(FIX_RTL_FILES))
+RTL_FILES := $(patsubst rtl/release_3_0/apb_regs.v,rtl/release_1_1/apb_regs.v,$(FIX_RTL_FILES))
 
 include tools/tools.mk
 
