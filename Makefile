@@ -290,7 +290,7 @@ test: bench l4-bench revd revd-views revc-check-pin-view revd-lef revd-check-flo
       revd-check-slack revd-port-report revd-check-views revd-spare-report revd-lane-paths revd-timing-record revd-hold-buffers \
       revd-scan-shift revd-eq revd-early revd-counter-sim revd-macro-clocks revd-selftest revd-hold-cause \
       revc revc-views revc-lef revc-eq revc-timing-record releases-check \
-      l4 l4-views l4-check-floorplan l4-check-clocks l4-check-targets l4-check-slack l4-port-report l4-check-views \
+      l4 l4-views l4-layout-check l4-check-floorplan l4-check-clocks l4-check-targets l4-check-slack l4-port-report l4-check-views \
       l4-spare-report l4-lane-paths l4-timing-record l4-hold-buffers l4-scan-shift l4-eq l4-early l4-counter-sim \
       l4-macro-clocks l4-selftest l4-queue-bench l4-queue-bench-selftest node-table macro-clocks macro-clocks-selftest bank-activity bank-activity-selftest \
       grant-latency grant-latency-selftest conflict-split conflict-split-selftest lanes reset-x discard-proof \

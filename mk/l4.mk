@@ -210,3 +210,11 @@ release-l4:
 	echo "release-l4: $(L4_CONFIG), log in $$log"; \
 	signoff run $(L4_CONFIG) --release --out build/signoff/release_$(DESIGN)_l4 2>&1 | tee $$log | grep -E "^(FAIL|OPEN|SIGNOFF)"; \
 	grep -q "^SIGNOFF PASS" $$log
+
+# The derivative rebuilt against the checksums of its signed-off layout and netlists
+L4_SUMS ?= runs/layouts_l4.sha256
+.PHONY: l4-layout-check
+l4-layout-check: $(L4_DIR)/final/views.done
+	@echo "l4-layout-check: the derivative against the checksums of its signed-off layout"
+	@grep -v "^#" $(L4_SUMS) | sha256sum -c --strict - \
+	    || { echo "l4-layout-check: FAIL, the rebuilt derivative differs from its signed-off layout"; exit 1; }
