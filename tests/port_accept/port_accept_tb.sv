@@ -435,6 +435,32 @@ module port_accept_tb #(parameter int LANES = 6);
       write_node(nodes[p], map_to_node(map));
   endtask
 
+  // Split the nodes of a scan index by row. One row takes a11 = 1.0 and the other a negative a11,
+  // so that the frame's map passes the range check at this index and fails it with bit 9 (bit 1
+  // of fy) inverted. The inversion raises the negative row's weight from weight to weight + 2
+  // sixteenths, and its a11 lies halfway between the bounds that the two weights give.
+  task automatic load_split_map(input bit [15:0] scan, input dsr_map_t base);
+    int       nodes [4];
+    int       fx;
+    int       fy;
+    int       weight;
+    int       unused [4];
+    dsr_map_t positive;
+    dsr_map_t negative;
+    scan_nodes(scan, nodes, fx, fy);
+    weight = scan[9] ? 16 - fy : fy;
+    if (weight < 4 || weight > 14 || nodes[0] == nodes[2])
+      test_fault($sformatf("no map of scan %h can turn on its bit 9", scan));
+    positive = base;
+    positive.a11 = 131072;
+    negative = base;
+    negative.a11 = -(131072 * ((16 - weight) * (weight + 2) + (14 - weight) * weight)) / (2 * weight * (weight + 2));
+    foreach (nodes[p])
+      write_node(nodes[p], map_to_node(((p >= 2) != scan[9]) ? negative : positive));
+    if (!map_in_range(map_of(scan, unused)) || map_in_range(map_of(scan ^ 16'h0200, unused)))
+      test_fault($sformatf("the range check does not turn on bit 9 of scan %h", scan));
+  endtask
+
   // Hold presetn low for its minimum length, which clears CTRL.ENABLE
   task automatic pulse_presetn();
     enable_event_t change;
@@ -558,6 +584,10 @@ module port_accept_tb #(parameter int LANES = 6);
     frame_record next;
     frame_record c;
     frame_record late [5];
+    frame_record queued [4];
+    bit [15:0]   queued_scans [4];
+    string       moves;
+    int          moved;
     int          after_b;
 
     // Scan indices a, b, c and g, and three more for case e, each on nodes of its own
@@ -569,6 +599,13 @@ module port_accept_tb #(parameter int LANES = 6);
     scans[5] = {8'(16 * 6 + 10), 8'(16 * 4 + 1)};
     scans[6] = {8'(16 * 6 + 7), 8'(16 * 7 + 14)};
 
+    // Scan indices of case f: B inverts every bit of A, and D every bit of C but bit 9, which is 0
+    // in both, because the maps of C and D wait in the interpolator's second request place
+    queued_scans[0] = 16'h2C3B;
+    queued_scans[1] = 16'hD3C4;
+    queued_scans[2] = 16'h5569;
+    queued_scans[3] = 16'hA896;
+
     // The admitted map reads only rows above the frame, so that a frame that stays open still comes out
     outside = '{a00: 131072, a01: 0, a10: 0, a11: 131072, b0: 0, b1: to_s9_10(-300.0)};
     old_map = '{a00: 131072, a01: 0, a10: 0, a11: 0, b0: 0, b1: to_s9_10(0.5)};
@@ -577,11 +614,17 @@ module port_accept_tb #(parameter int LANES = 6);
     rejected = outside;
     rejected.a11 = -131072;
 
-    note($sformatf("loading the nodes of a, b, c and g, %s", map_text(outside)));
-    load_map(scans[0], outside);
-    load_map(scans[1], outside);
-    load_map(scans[2], (name == "d") ? old_map : outside);
-    load_map(scans[3], outside);
+    if (name == "f") begin
+      note($sformatf("loading the nodes of A to D by row, %s with a11 1.0 or negative", map_text(outside)));
+      foreach (queued_scans[k])
+        load_split_map(queued_scans[k], outside);
+    end else begin
+      note($sformatf("loading the nodes of a, b, c and g, %s", map_text(outside)));
+      load_map(scans[0], outside);
+      load_map(scans[1], outside);
+      load_map(scans[2], (name == "d") ? old_map : outside);
+      load_map(scans[3], outside);
+    end
     if (name == "e") begin
       load_map(scans[4], outside);
       load_map(scans[5], outside);
@@ -647,6 +690,27 @@ module port_accept_tb #(parameter int LANES = 6);
         release_output();
         wait_input_idle();
       end
+      "f": begin
+        // Offer four one-beat frames back to back from an idle block. The port takes three SOF
+        // beats in three cycles, so C's map request waits behind B's while A's map is computed,
+        // and D's SOF beat moves once A's map has been taken, while B's is computed.
+        foreach (queued[k])
+          queued[k] = offer($sformatf("%c", 8'd65 + 8'(k)), queued_scans[k], 1);
+        repeat (2000) @(posedge clk);
+        moved = 0;
+        moves = "";
+        foreach (queued[k])
+          if (queued[k].moved) begin
+            moved++;
+            moves = {moves, $sformatf(" %0d", queued[k].move_edge - queued[0].move_edge)};
+          end
+        note($sformatf("%0d SOF beats moved with the output stalled, at cycles%s from A's, s_axis_tready %b",
+                       moved, moves, s_axis_tready));
+        if (out_frame != 0 || out_index != 0)
+          fail("an output beat left while m_axis_tready was 0");
+        release_output();
+        wait_input_idle();
+      end
       default:
         fail($sformatf("unknown case %s", name));
     endcase
@@ -658,6 +722,7 @@ module port_accept_tb #(parameter int LANES = 6);
       "a", "c", "d": return " A B C G";
       "b":           return " A B G";
       "e":           return " A B C D E F G";
+      "f":           return " A B C D";
       default:       return "";
     endcase
   endfunction
@@ -743,12 +808,14 @@ module port_accept_tb #(parameter int LANES = 6);
     wait_output_done();
     repeat (500) @(posedge clk);
 
-    // No accepted frame of case e may have taken the rejected map
-    if (case_name == "e") begin
+    // No accepted frame of case e may have taken the rejected map, nor one of case f a map
+    // interpolated at another scan index
+    if (case_name == "e" || case_name == "f") begin
       apb_read(REG_STATUS, value);
       note($sformatf("STATUS %h after every frame", value));
       if (value[MAP_REJECTED])
-        fail("STATUS.MAP_REJECTED set: a map was read from nodes written after its SOF beat moved");
+        fail((case_name == "e") ? "STATUS.MAP_REJECTED set: a map was read from nodes written after its SOF beat moved"
+                                : "STATUS.MAP_REJECTED set: a map was interpolated at another scan index");
     end
 
     // Report C's first pixel against both maps in case d

@@ -3,9 +3,10 @@
 #
 # Runs port_accept_tb.sv once for each case and lane count. Cases a to c
 # change CTRL.ENABLE or pulse presetn while an accepted frame waits behind a
-# stalled output, case d rewrites the nodes of such a frame, and case e sends
-# one-beat frames behind the frame being output and the next one. Every run
-# must end with PORT ACCEPT PASS. BENCH_SIM is the simulator command, given
+# stalled output, case d rewrites the nodes of such a frame, case e sends
+# one-beat frames behind the frame being output and the next one, and case f
+# sends four one-beat frames back to back from an idle block. Every run must
+# end with PORT ACCEPT PASS. BENCH_SIM is the simulator command, given
 # the top module, then the sources and plusargs; tools/ sets it. LANES_LIST
 # and CASES choose lane counts and cases, RTL_DIR other RTL, RTL_FILES a list
 # of RTL files in its place (such as a release's kept copies), OUT_DIR
@@ -17,7 +18,7 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 cell_dir=${CELL_DIR:-$root/model/cells}
 out=${OUT_DIR:-$root/build/tests/port_accept}
 lanes_list=${LANES_LIST:-6}
-cases=${CASES:-"a b c d e"}
+cases=${CASES:-"a b c d e f"}
 passed=0
 failed=0
 
