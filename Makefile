@@ -294,7 +294,7 @@ test: bench l4-bench revd revd-views revc-check-pin-view revd-lef revd-check-flo
       l4-spare-report l4-lane-paths l4-timing-record l4-hold-buffers l4-scan-shift l4-eq l4-early l4-counter-sim \
       l4-macro-clocks l4-selftest l4-queue-bench l4-queue-bench-selftest node-table macro-clocks macro-clocks-selftest bank-activity bank-activity-selftest \
       grant-latency grant-latency-selftest conflict-split conflict-split-selftest lanes reset-x discard-proof \
-      counter-proof counter-sim slot-claims port-accept status-presetn reply-hold rules-released check-commands selftest-rtl
+      counter-proof counter-sim slot-claims port-accept port-accept-selftest status-presetn reply-hold rules-released check-commands selftest-rtl
 
 # Project checks of each revision
 checks-rev-a: final views check-floorplan check-commands check-clocks check-targets check-slack scan-shift selftest early \
@@ -309,7 +309,7 @@ REVC_CONFIG := signoff/$(DESIGN)_revc.toml
 REVD_CONFIG := signoff/$(DESIGN)_revd.toml
 RTL_CHECKS := reset-x lanes discard-proof counter-proof slot-claims counter-sim node-table macro-clocks \
               macro-clocks-selftest bank-activity grant-latency grant-latency-selftest conflict-split conflict-split-selftest \
-              port-accept status-presetn reply-hold rules-released
+              port-accept port-accept-selftest status-presetn reply-hold rules-released
 
 signoff: checks-rev-d revd-macro-clocks $(RTL_CHECKS)
 	@mkdir -p build/logs
