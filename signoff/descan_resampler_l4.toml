@@ -68,13 +68,14 @@ plusargs = [
     "+test=wide +seed=2 +burst_permille=10",
 ]
 
-# Frames accepted by the enable bit and their maps read as their SOF beats move, and the maps of
-# frames queued behind the next one, which the design's own bench never reaches
+# Frames accepted by the enable bit and their maps read as their SOF beats move, the maps of
+# frames queued behind the next one, and map requests queued two deep from an idle block, which
+# the design's own bench never reaches
 [[extra_bench]]
 top = "port_accept_extra_tb"
 files = ["model/dsr_model_pkg.sv", "tests/port_accept/extra_tb.sv", "tests/port_accept/port_accept_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=d", "+case=e"]
+plusargs = ["+case=d", "+case=e", "+case=f"]
 
 # Row window and node table
 [[macro]]
