@@ -306,12 +306,13 @@ and builds and passes under Verilator with ``--binary --timing`` as well.
 ``make rules-released`` runs each one on release 3.0's kept sources
 (``RELEASE_3_0_RTL_FILES``), where every case must fail in the way named
 below, and it passes only when all of them do. Release 3.0 is the fault
-that these tests are seen to fail on.
+that these tests are seen to fail on, except for case f of ``make
+port-accept``, which passes there and has a planted fault of its own.
 
 ``make port-accept``
 ^^^^^^^^^^^^^^^^^^^^
 
-``tests/port_accept`` runs five cases at 4, 6 and 10 lanes
+``tests/port_accept`` runs six cases at 4, 6 and 10 lanes
 (``PORT_ACCEPT_LANES``), with ``clk`` at 703 ps and ``pclk`` at 5 ns. In
 cases a to d, frame A (an SOF beat and one more) waits to be output behind a
 stalled output, frame B follows about 160 cycles later as the next frame, and
@@ -368,15 +369,77 @@ such a run would prove nothing.
        A to G, with ``STATUS.MAP_REJECTED`` still 0
      - ``STATUS`` reads 0x024, since the maps of C and D were read after
        the rewrite
+   * - f
+     - One-beat frames A to D offered back to back from an idle block, with
+       the output stalled for 2,000 cycles. The port takes the SOF beats
+       of A, B and C in three cycles, and D's once A's map has been taken
+       (35 cycles after A's on the current RTL).
+     - A, B, C, D, each with its own scan index, with
+       ``STATUS.MAP_REJECTED`` still 0
+     - Passes, so it is left out of ``make rules-released``
 
-On the current RTL all 15 runs pass, and on release 3.0's sources all 15
-fail as the table gives, at each lane count. Note that release 3.0 also
-lets exactly two SOF beats move after B's, because its two-entry port queue
-holds them behind the SOF beat that waits at its head, so the bound alone
-cannot tell the two apart and case e catches release 3.0 by the maps of C
-and D. A fourth map place planted in a copy of the current port still gave
-two, for the same reason, so no fault has been seen to break the bound
-alone.
+Case f is the only one in which map requests queue two deep in the
+coefficient interpolator. C's request arrives while B's waits and A's map is
+computed, and D's arrives while C's waits and B's map is computed, so both
+pass through the interpolator's second request place (``pending_index1``).
+The scan indices are 0x2C3B, 0xD3C4, 0x5569 and 0xA896. B inverts every bit
+of A, and D every bit of C except bit 9, which is 0 in both. The nodes of
+each frame are split by row, with ``a11`` = 1.0 in one row and a negative
+``a11`` in the other, chosen so that the frame's map passes the range check
+at its own scan index and fails it with bit 9 (bit 1 of fy) inverted. A
+wrong bit 9 in that place therefore shows twice, in ``m_axis_tuser[16:1]``
+and as ``STATUS.MAP_REJECTED``. The admitted maps read only rows above the
+frame, so D comes out although no SOF beat ends it, and every pixel of the
+four frames is 0.
+
+On the current RTL all 18 runs pass. On release 3.0's sources the 15 runs
+of cases a to e fail as the table gives, at each lane count, and case f
+passes at 4, 6 and 10 lanes, because release 3.0 reads a map only when its
+frame opens and keeps no request queue. ``make port-accept-selftest``
+(case ``pending_bit9`` of ``tests/port_accept/selftest.sh``) therefore runs
+case f on a copy of ``rtl/coef_interp.v`` in which ``pending_index1``
+stores bit 9 as 1. At each lane count C and D then come out as scan
+indices 0x5769 and 0xAA96, ``STATUS`` reads 0x024, and the run fails.
+
+Note that release 3.0 also lets exactly two SOF beats move after B's,
+because its two-entry port queue holds them behind the SOF beat that waits
+at its head, so the bound alone cannot tell the two apart and case e catches
+release 3.0 by the maps of C and D. A fourth map place planted in a copy of
+the current port still gave two, for the same reason, so no fault has been
+seen to break the bound alone.
+
+The sign-off configurations of revisions C and D and of the derivative run
+cases d, e and f as an extra bench (``port_accept_extra_tb`` in
+``tests/port_accept/extra_tb.sv``), at the design's lane count and the
+``clk`` period of the run. An extra bench counts for the coverage and
+mutant checks, not at a release. Case f takes about a second there, and it
+catches mutant 2 of revision D (``rtl/coef_interp.v`` line 141, bit 9 of
+``pending_index1`` stuck at 1), which the sign-off bench and cases d and e
+leave. The run ``signoff run signoff/descan_resampler_revd.toml --only
+bench,coverage,mutants`` gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra bench
+     - Mutants caught
+     - In control logic
+     - Survivors
+     - Mutant check
+   * - Cases d and e
+     - 25 of 30 (83.3%)
+     - 20 of 20
+     - 2, 5, 9, 15, 16
+     - Fails (at least 85%)
+   * - Cases d, e and f
+     - 26 of 30 (86.7%)
+     - 20 of 20
+     - 5, 9, 15, 16
+     - Passes
+
+The sign-off bench alone still catches 25 of 30 (83.3%), and that figure
+binds at a release. Mutants 5, 9, 15 and 16 are the four of Surviving
+mutants below, each caught by a project check.
 
 ``make status-presetn``
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -452,8 +515,11 @@ inside the access once ``rst_n`` has cleared it.
      - Runs
      - Time on the current RTL
    * - ``make port-accept``
-     - 15 (5 cases at 3 lane counts)
-     - 14 s
+     - 18 (6 cases at 3 lane counts)
+     - 17 s
+   * - ``make port-accept-selftest``
+     - 3 (case f at 3 lane counts)
+     - 3 s
    * - ``make status-presetn``
      - 2
      - 2 s
