@@ -16,7 +16,9 @@ CI, in ``make test`` and in ``make signoff``.
      - Planted fault (self-test case)
    * - ``make check-floorplan`` (``scripts/check_floorplan.tcl``)
      - The flow's settings, the starting utilization (56% within 0.5
-       points), the outline fixed at RTL freeze, macro places and
+       points where the outline is sized, reported only for revisions C
+       and D on fix B1's frozen outline), the outline fixed at RTL freeze,
+       macro places and
        orientation, pin sides, routing layers, taps, and the scan chains
        (16, by clock, none ending on a synchronizer's first stage,
        ``scan_en`` buffered)

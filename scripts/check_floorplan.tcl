@@ -91,7 +91,14 @@ foreach inst [$block getInsts] {
 }
 lassign [rows_box $block] x0 y0 x1 y1
 set utilization [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]
-verdict {abs($utilization - 56.0) <= 0.5} [format "starting utilization %.2f%% (cells with scan flops and macros over the core, 56%% within 0.5)" $utilization]
+
+# Hold a sized outline to its rule. Revisions C and D keep fix B1's outline, which was sized at
+# RTL freeze and is held below as frozen, so their figure follows their RTL and is only reported.
+if {$b1_outline} {
+  puts [format "  note  starting utilization %.2f%% (cells with scan flops and macros over the core) on fix B1's frozen outline, sized for 56%% at RTL freeze" $utilization]
+} else {
+  verdict {abs($utilization - 56.0) <= 0.5} [format "starting utilization %.2f%% (cells with scan flops and macros over the core, 56%% within 0.5)" $utilization]
+}
 
 # The placed design
 puts "Outline and macros"
