@@ -790,9 +790,9 @@ Each counter now stops at 2^32 - 1 (0xFFFFFFFF) and holds that value until
 nothing else changes. The register table of *Descan resampler interface*
 gives the new behavior.
 
-This is the one RTL change after the freeze. It is made in metal and vias
-alone, with the spare cells, on both revisions: revision A1 on revision A's
-routed layout and revision B1 on revision B's.
+It is made in metal and vias alone, with the spare cells, on both
+revisions: revision A1 on revision A's routed layout and revision B1 on
+revision B's.
 
 Release 2.0: SRAM clock gating (revision C)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -936,8 +936,35 @@ derivative), and signed off by ``signoff/descan_resampler_l4.toml`` on the
 specification's limits in ``signoff/descan_resampler_l4.limits.toml``. Its
 frame takes 16,393 cycles (8,196.5 scaled to eight lanes, against 11,700),
 12.1 us at 740.7 ps, which carries 82 kHz frames. The group split of nine
-and ten lanes changes nothing at four lanes: the derivative's netlist from
-the current sources equals the one from release 3.0's sources byte for
-byte. It is not a release: its outline is to be taken into the locked
+and ten lanes changes nothing at four lanes: with release 3.0's other
+sources, the four-lane netlist is the same with and without it. It is not
+a release: its outline is to be taken into the locked
 limits as a die-area goal first.
 
+Frame acceptance, STATUS across presetn and the counter reply
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three changes make the RTL keep rules that the interface states, and
+revisions C and D and the four-lane derivative are laid out anew from it.
+
+- Each frame is accepted or discarded by the enable bit as its SOF beat
+  moves at the port, and its map request leaves the port then, so that a
+  frame whose SOF beat waits in the port's queue keeps that decision and
+  the node table as it stood at that edge. The interpolator queues up to
+  two requests, keeps up to three finished maps in frame order, and holds a
+  node write while an accepted frame still has to read the table. The port
+  lowers ``s_axis_tready`` before an accepted SOF beat can find no place
+  (*Descan resampler interface*, Framing errors). This adds about 300
+  flip-flops (two map registers, the request queue and the count of places).
+- The synchronizers of the sticky error bits and of the ``clk`` reset in
+  the ``pclk`` domain are no longer reset by ``presetn``, so that a
+  ``STATUS`` read just after ``presetn`` returns the kept bits and
+  ``CLK_RESET`` follows ``rst_n`` throughout.
+- The counter reply word's clock gate stays closed in reset, as the request
+  word's does (section Clock gating and scan), so that the word that the
+  ``pclk`` side may still load holds still while ``rst_n`` is asserted.
+
+The frame cycles of the workload stay 11,019 at six lanes and 16,393 at
+four. The tests are ``make port-accept``, ``make status-presetn`` and
+``make reply-hold``, and ``make rules-released`` requires each case to fail
+on release 3.0's sources.
