@@ -97,17 +97,17 @@ descan_resampler_revc,timed_endpoints,63522
 descan_resampler_revc,wire_length_um,770039
 descan_resampler_revd,bench_frame_cycles,11019
 descan_resampler_revd,bench_lanes,6
-descan_resampler_revd,cell_area_um2,12760.5
+descan_resampler_revd,cell_area_um2,12846.5
 descan_resampler_revd,core_area_um2,42025.4
 descan_resampler_revd,die_area_um2,44259.7
-descan_resampler_revd,excepted_endpoints,3504
+descan_resampler_revd,excepted_endpoints,3498
 descan_resampler_revd,exceptions,26
 descan_resampler_revd,frame_cycles_at_8_lanes,8264.25
-descan_resampler_revd,hold_slack_ns,0.005195
+descan_resampler_revd,hold_slack_ns,0.005118
 descan_resampler_revd,max_delays_ns,15.6666
 descan_resampler_revd,period_ns,0.6666
-descan_resampler_revd,power_mw,128.466
-descan_resampler_revd,setup_slack_ns,0.017246
-descan_resampler_revd,synth_cells,64001
-descan_resampler_revd,timed_endpoints,63576
-descan_resampler_revd,wire_length_um,765838
+descan_resampler_revd,power_mw,127.752
+descan_resampler_revd,setup_slack_ns,0.014039
+descan_resampler_revd,synth_cells,64416
+descan_resampler_revd,timed_endpoints,64698
+descan_resampler_revd,wire_length_um,811904
