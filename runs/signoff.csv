@@ -81,20 +81,20 @@ descan_resampler_revb,timed_endpoints,62706
 descan_resampler_revb,wire_length_um,754263
 descan_resampler_revc,bench_frame_cycles,11019
 descan_resampler_revc,bench_lanes,6
-descan_resampler_revc,cell_area_um2,12973.9
+descan_resampler_revc,cell_area_um2,13104.3
 descan_resampler_revc,core_area_um2,42025.4
 descan_resampler_revc,die_area_um2,44259.7
-descan_resampler_revc,excepted_endpoints,3504
+descan_resampler_revc,excepted_endpoints,3498
 descan_resampler_revc,exceptions,26
 descan_resampler_revc,frame_cycles_at_8_lanes,8264.25
-descan_resampler_revc,hold_slack_ns,0.009206
+descan_resampler_revc,hold_slack_ns,0.006854
 descan_resampler_revc,max_delays_ns,15.7407
 descan_resampler_revc,period_ns,0.7407
-descan_resampler_revc,power_mw,119.515
-descan_resampler_revc,setup_slack_ns,0.02798
-descan_resampler_revc,synth_cells,63580
-descan_resampler_revc,timed_endpoints,63522
-descan_resampler_revc,wire_length_um,770039
+descan_resampler_revc,power_mw,119.108
+descan_resampler_revc,setup_slack_ns,0.018271
+descan_resampler_revc,synth_cells,63961
+descan_resampler_revc,timed_endpoints,64698
+descan_resampler_revc,wire_length_um,762797
 descan_resampler_revd,bench_frame_cycles,11019
 descan_resampler_revd,bench_lanes,6
 descan_resampler_revd,cell_area_um2,12846.5
