@@ -654,9 +654,9 @@ inputs, before their class was added.
 The timing record runs in openroad, whose timer sign-off uses. In the
 layout tool's timer, which the flow's repair uses, ASAP7's full adders take
 up to 28 ps more delay, and a first record made there failed
-``u_coord.span_y[29]`` at -12.3 ps, a path that sign-off times at +30.9 ps.
-In openroad the record of the same layout agrees with sign-off's worst
-setup slack, +17.2 ps.
+``u_coord.span_y[29]`` at -12.3 ps in release 3.0's layout, a path that
+sign-off timed at +30.9 ps. In openroad the record agrees with sign-off's
+worst setup slack, +14.0 ps on revision D's current layout.
 
 Four-lane derivative
 --------------------

@@ -519,9 +519,10 @@ of 0. Keep your minimum
 input delay at or above 0 from the mean clock arrival, or add delay on your
 side.
 
-Revision D's slack at its own budgets comes from the release 3.0 run
-(``make revd-port-report`` in a clean clone of commit 3ce15ea, ``func``
-mode, SS for setup and FF for hold, on the router's extraction).
+Revision D's slack at its own budgets comes from its sign-off from the
+current sources (``make revd-port-report`` in ``make signoff`` at commit
+32c05e2, ``func`` mode, SS for setup and FF for hold, on the router's
+extraction).
 
 .. list-table::
    :header-rows: 1
@@ -530,29 +531,29 @@ mode, SS for setup and FF for hold, on the router's extraction).
      - D setup (SS)
      - D hold (FF)
    * - Input stream into the block
-     - +59.7 ps
-     - +18.9 ps
+     - +42.2 ps
+     - +23.7 ps
    * - ``s_axis_tready`` out
-     - +165.5 ps
-     - +56.7 ps
+     - +194.8 ps
+     - +43.3 ps
    * - Output stream out
-     - +56.3 ps
-     - +35.0 ps
+     - +65.1 ps
+     - +41.2 ps
    * - ``m_axis_tready`` into the block
-     - +49.7 ps
-     - +35.8 ps
+     - +39.0 ps
+     - +40.7 ps
    * - APB into the block
-     - +1947.8 ps
-     - +33.5 ps
+     - +1984.6 ps
+     - +20.6 ps
    * - APB out
-     - +2120.2 ps
-     - +72.0 ps
+     - +2320.5 ps
+     - +62.5 ps
    * - ``scan_in`` into the block
-     - +137.0 ps
-     - +9.7 ps
+     - +111.3 ps
+     - +22.9 ps
    * - ``scan_out`` out
-     - +92.9 ps
-     - +52.6 ps
+     - +89.3 ps
+     - +60.0 ps
 
 Clocks and timing
 -----------------
@@ -643,12 +644,13 @@ their drops add.
      - about 240 mA (*estimate*)
      - power / 0.7 V
 
-Revision C keeps the grid and the feed points. Its release 2.0 run
-(``runs/release_2_0.rst``) gave 119.51 mW on the workload at TT
-(*estimate*), of which 59.76 mW in the SRAMs (36.0 mW of it the 2.0 mW for
-each macro that the specification assumes), 16.27 mW in the clock tree and
-2.49 mW of leakage. Its worst static IR drop is 1.32% (9.2 mV), and the
-supply current about 171 mA a rail. The SRAMs' share depends on the
+Revision C keeps the grid and the feed points. Its sign-off from the
+current sources (``make signoff-2.0`` at commit ba366a3,
+``runs/mended_sources.rst``) gave 119.11 mW on the workload at TT
+(*estimate*), of which 59.73 mW in the SRAMs (36.0 mW of it the 2.0 mW for
+each macro that the specification assumes), 15.75 mW in the clock tree and
+2.50 mW of leakage. Its worst static IR drop is 1.87% (13.1 mV), and the
+supply current about 170 mA a rail. The SRAMs' share depends on the
 workload: each bank's clock runs only in the cycles that read or write it
 (about 36% of the workload's cycles), so a workload that accesses the
 banks more often takes more power. With every bank clocked in every cycle
@@ -661,11 +663,12 @@ and supply current are given under *Revision D figures*.
 Revision D figures
 ------------------
 
-The figures below come from the release 3.0 run (``make signoff`` in a
-clean clone of commit 3ce15ea, ``runs/release_3_0.rst``): its project checks
-(``make checks-rev-d``) and its sign-off run. The clock figures include the
-5% derate and are the same in both modes. Power and IR drop are
-*estimates*, as for the other revisions.
+The figures below come from revision D's sign-off from the current sources
+(``make signoff SIGNOFF_ARGS=--record`` at commit 32c05e2,
+``runs/mended_sources.rst``): its project checks (``make checks-rev-d``)
+and its sign-off run. The clock figures include the 5% derate and are the
+same in both modes. Power and IR drop are *estimates*, as for the other
+revisions.
 
 .. list-table::
    :header-rows: 1
@@ -674,49 +677,49 @@ clean clone of commit 3ce15ea, ``runs/release_3_0.rst``): its project checks
      - Revision D
      - Run
    * - ``clk`` insertion, skew, SS
-     - 275.2 to 313.3 ps, 38.1 ps
+     - 279.8 to 312.2 ps, 32.4 ps
      - ``make revd-check-clocks`` on the hand-off SPEF
    * - ``clk`` insertion, skew, TT
-     - 217.5 to 248.7 ps, 31.2 ps
+     - 222.7 to 251.0 ps, 28.3 ps
      - same
    * - ``clk`` insertion, skew, FF
-     - 185.8 to 216.9 ps, 31.1 ps
+     - 191.7 to 220.0 ps, 28.3 ps
      - same
    * - ``pclk`` insertion, skew, SS
-     - 174.6 to 190.4 ps, 15.8 ps
+     - 181.6 to 196.3 ps, 14.6 ps
      - same
    * - ``pclk`` insertion, skew, TT
-     - 132.0 to 144.3 ps, 12.3 ps
+     - 137.2 to 148.4 ps, 11.2 ps
      - same
    * - ``pclk`` insertion, skew, FF
-     - 106.4 to 119.0 ps, 12.6 ps
+     - 111.5 to 121.4 ps, 9.8 ps
      - same
    * - Largest clock-path transition, SS
-     - 54.7 ps (an SRAM clock gate's input), SRAM clock pins 27.6 to
-       28.4 ps, limit 60 ps
+     - 57.9 ps (a leaf buffer's input), SRAM clock pins 27.7 to 28.3 ps,
+       limit 60 ps
      - same
    * - Worst setup slack, SS
-     - +17.2 ps (*estimate*)
+     - +14.0 ps (*estimate*)
      - sign-off ``slack``
    * - Worst hold slack, FF
-     - +5.2 ps
+     - +5.1 ps
      - sign-off ``slack``
    * - Power on the workload, TT, 1.5 GHz
-     - 128.47 mW (*estimate*), goal 135 mW
+     - 127.75 mW (*estimate*), goal 135 mW
      - sign-off ``power``; activity of the workload's gate-level
        simulation without cell delays; SRAM power from its Liberty and
        2.0 mW for each macro
    * - of which SRAMs, clock tree, leakage
-     - 62.07 mW (*estimate*), 17.71 mW, 2.53 mW
+     - 62.05 mW (*estimate*), 16.35 mW, 2.53 mW
      - sign-off ``power``
    * - Static IR drop, worst rail
-     - 1.67%, 11.7 mV of 0.7 V (*estimate*)
+     - 1.73%, 12.1 mV of 0.7 V (*estimate*)
      - sign-off ``ir``; M8 feed as above; limit 3%
    * - Supply current, each rail
-     - about 184 mA (*estimate*)
+     - about 183 mA (*estimate*)
      - power / 0.7 V
    * - Timing models against the routed timing
-     - clock-to-output within 1.5 ps, input setup and hold within 18.3 ps,
+     - clock-to-output within 3.1 ps, input setup and hold within 18.4 ps,
        all six models
      - ``make revd-check-views``
 

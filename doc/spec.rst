@@ -437,10 +437,10 @@ The layout differs from revision C's in four points, each selected by
        counting as 20 um of distance
      - A link between flops under different gates shares little of its
        clock path, so on-chip variation on the rest takes its hold margin
-       and the link needs hold buffers. In revision C's routed layout 4,464
-       of its 8,644 hold buffers drive scan inputs
-       (``runs/hold_buffers_rev_c.txt``). Revision D's record has 474 of
-       4,962 (``runs/hold_buffers_rev_d.txt``). Each chain keeps its strip
+       and the link needs hold buffers. In revision C's routed layout 4,692
+       of its 8,997 hold buffers drive scan inputs
+       (``runs/hold_buffers_rev_c.txt``), and in revision D's 483 of
+       4,081 (``runs/hold_buffers_rev_d.txt``). Each chain keeps its strip
        of flops and its ports.
 
 No register stage is added and no RTL changes, so every cycle count of this

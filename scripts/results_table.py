@@ -79,7 +79,7 @@ def main():
     args = parser.parse_args()
     if args.revd:
         prefix = {"A": "revc-", "B": "revd-"}
-        heads = ("Revision C (release 2.0)", "Revision D")
+        heads = ("Revision C", "Revision D")
         if not (args.log_a and args.bus_power_a and args.bus_power_b):
             sys.exit("results table: --revd needs --log-a, the output of make signoff-2.0, and both power breakdowns")
     elif args.revc:

@@ -13,8 +13,11 @@ speed grade of the slice, with revision C's function, RTL and interface,
 laid out anew from synthesis at a clk period of 0.6666 ns on fix B1's
 ports, pins, pin order and outline. It keeps within the 135 mW that each of
 the processor's four slices may take, now at the faster clock. Revision C
-(`descan_resampler_revc`, release 2.0) stays the 1.35 GHz speed grade,
-buildable and signed off by targets of its own.
+(`descan_resampler_revc`) stays the 1.35 GHz speed grade, buildable and
+signed off by targets of its own. Both are built from the current sources,
+in which the input port accepts each frame and reads its map as its SOF
+beat moves, and they are laid out anew from them after releases 3.0 and
+2.0 (section Sign-off below).
 
 The four-lane derivative (`descan_resampler_l4`) is work in progress, not a
 release: revision C's function and interface at four lanes, for the
@@ -39,34 +42,35 @@ too small to show here. The router's view of all wires is
 [runs/layout_rev_d_routing.png](runs/layout_rev_d_routing.png); the other
 revisions' pictures are in [runs/README.rst](runs/README.rst).
 
-**This is release 3.0.** Revision D was signed off from a clean clone of
-commit 3ce15ea with an empty build folder. `make signoff
-SIGNOFF_ARGS=--record` built fix B1 (whose routed DEF its pin checks start
-from), built revision D from synthesis, ran its project checks and the
-RTL's tests, and gave SIGNOFF PASS on `signoff/descan_resampler_revd.toml`
-(29 checks passed), with 128.47 mW on the workload at TT at 1.5 GHz
-against the goal of 135 mW, setup +17.2 ps at SS and hold +5.2 ps at FF.
-Its figures are recorded in `runs/signoff.csv` and the table below. Then
-`make release` ran the sign-off command with `--release`: SIGNOFF PASS
-(30 passed), the record check matching all 18 figures. Both took 99.5
-minutes. The record is [runs/release_3_0.rst](runs/release_3_0.rst), the
-layout work is in [runs/revd.rst](runs/revd.rst) and the power in
-[runs/power_rev_d.rst](runs/power_rev_d.rst).
+**Sign-off.** Revisions D and C were laid out from the sources of commit
+1c595ee and signed off in the working checkout: `make signoff
+SIGNOFF_ARGS=--record` at commit 32c05e2 built fix B1 (whose routed DEF
+the pin checks start from), ran revision D's project checks and the RTL's
+tests, and gave SIGNOFF PASS on `signoff/descan_resampler_revd.toml` (29
+checks passed), with 127.75 mW on the workload at TT at 1.5 GHz against the
+goal of 135 mW, setup +14.0 ps at SS and hold +5.1 ps at FF. `make
+signoff-2.0 SIGNOFF_ARGS=--record` at commit ba366a3 gave SIGNOFF PASS on
+`signoff/descan_resampler_revc.toml` (29 passed), 119.11 mW at 1.35 GHz,
+setup +18.3 ps, hold +6.9 ps. Their figures are in `runs/signoff.csv` and
+the table below, and the record is
+[runs/mended_sources.rst](runs/mended_sources.rst). Their mutant check
+passes with 26 of 30 only with the project's port acceptance bench as an
+extra bench, so no release bar was run (see Open below): these layouts are
+signed off, not released.
 
-Release 2.0 (revision C, figures from commit 034b44d,
-[runs/release_2_0.rst](runs/release_2_0.rst)) stays buildable and signed
-off in this checkout: in the release 3.0 clone, `make signoff-2.0` rebuilt
-revision C with a DEF and netlist equal to release 2.0's byte for byte and
-gave SIGNOFF PASS (30 passed, its record check matching release 2.0's 18
-figures), and `make release-2.0` gave SIGNOFF PASS (30 passed), in 82
-minutes beside `make release`. Release 1.2 (fixes A1 and B1,
-commit d691128, [runs/release_1_2.rst](runs/release_1_2.rst)) is signed off
-by `make signoff-1.2`, which ran as a whole in a clone of commit d695825 of
-this work and gave SIGNOFF PASS on both fixes (30 passed each); it did not
-run in the release 3.0 checkout itself, for lack of machine time beside the
-release runs, but the release 3.0 run built revisions A and B and fix B1,
-and the CI run of commit 4dceb7e fix A1, equal to it byte for byte (DEF
-checksums). Release 1.1 (spare cells, commit c4a4416,
+Releases 3.0 (revision D, commit 3ce15ea,
+[runs/release_3_0.rst](runs/release_3_0.rst)) and 2.0 (revision C, commit
+034b44d, [runs/release_2_0.rst](runs/release_2_0.rst)) were built from
+release 3.0's sources, which have the three faults that the mended sources
+correct. At commit 2864dd6 `make releases-check` rebuilds both against
+their released checksums. Release 1.2 (fixes A1 and B1, commit d691128,
+[runs/release_1_2.rst](runs/release_1_2.rst)) is signed off by `make
+signoff-1.2`, which ran as a whole in a clone of commit d695825 and gave
+SIGNOFF PASS on both fixes (30 passed each). Revisions A and B and the
+fixes keep their sources (release 3.0's kept copies in `rtl/release_3_0`
+with those in `rtl/release_1_2` and `rtl/release_1_1`), and `make
+base-check` found revisions A and B equal to release 1.1 byte for byte in
+this checkout. Release 1.1 (spare cells, commit c4a4416,
 [runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 (commit
 39b162b, [runs/release_1_0.rst](runs/release_1_0.rst)) are rebuilt by
 `make signoff` in a checkout of their commits.
@@ -74,65 +78,65 @@ checksums). Release 1.1 (spare cells, commit c4a4416,
 The specification's locked limits now include revision D's
 (`signoff/descan_resampler_revd.limits.toml`), which no earlier release's
 checkout holds. Their sign-off from their own commits therefore stops at
-its first check, `lock`, with SIGNOFF FAIL (run here on each commit with
+its first check, `lock`, with SIGNOFF FAIL (run on each commit with
 `--only lock`): at 034b44d (release 2.0) the revision D limits file is
 missing, at 00d5bce (release 1.2) the revision C and D limits files, and
 at c4a4416 and 39b162b (releases 1.1 and 1.0) the bench and model files
 differ from the locked ones as well, since the lock took release 1.2's
-bench. No other check runs in those checkouts. Releases 2.0 and 1.2 are
-signed off in this checkout instead, by `make signoff-2.0` and
-`make signoff-1.2`.
+bench. No other check runs in those checkouts.
 
 ## Targets and results
 
-Both columns come from the release 3.0 checkout (a clean clone of commit
-3ce15ea, [runs/release_3_0.rst](runs/release_3_0.rst)): revision D from
-`make signoff`, at 1.5 GHz with its own stream budgets, and revision C from
-`make signoff-2.0`, at 1.35 GHz with revision B's, each the sign-off report
-of its configuration and the project's checks that its run made on the
-same layout. Revision C's figures equal release 2.0's. Setup is timed at SS
-and hold at FF unless the row says otherwise. Paths through the SRAMs, the
-IR drop and power rest on the SRAM's typical view and are estimates. A port
+Both columns come from the working checkout's sign-off runs above:
+revision D from `make signoff` at commit 32c05e2, at 1.5 GHz with its own
+stream budgets, and revision C from `make signoff-2.0` at commit ba366a3,
+at 1.35 GHz with revision B's, each the sign-off report of its
+configuration and the project's checks that its run made on the same
+layout, built from the sources of commit 1c595ee. Setup is timed at SS and
+hold at FF unless the row says otherwise. Paths through the SRAMs, the IR
+drop and power rest on the SRAM's typical view and are estimates. A port
 row gives the worst setup slack at SS and hold slack at FF of that
 interface in `func` mode. The clock-path transition of revision C is read
 against revision D's limit, which its own constraints do not set. The
-spare flip-flops are scan flops on the chains in both.
+spare flip-flops are scan flops on the chains in both. The starting
+utilization of both is reported on fix B1's frozen outline, which the 56%
+rule sized at RTL freeze.
 
-<!-- Written by scripts/results_table.py from the make signoff runs of release 3.0 (revision D) and make signoff-2.0 (revision C) in a clean clone of commit 3ce15ea. -->
-| Target | Limit | Revision C (release 2.0) | Revision D | Source |
+<!-- Written by scripts/results_table.py from the make signoff run of revision D at commit 32c05e2 and the make signoff-2.0 run of revision C at commit ba366a3, both in the working checkout, from the sources of commit 1c595ee. -->
+| Target | Limit | Revision C | Revision D | Source |
 | --- | --- | --- | --- | --- |
-| clk at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack >= 0 at 1.35 GHz (C), 1.5 GHz (D) | +28.0 ps | +17.2 ps | sign-off |
-| Hold at FF, func / shift mode, 8 ps hold uncertainty | hold slack >= 0 | +9.2 / +9.2 ps | +5.2 / +5.2 ps | sign-off |
-| s_axis data in, setup / hold slack | C: input 385 ps, D: input 347 ps | +74.9 / +14.0 ps | +59.7 / +18.9 ps | port report |
-| s_axis_tready out, setup / hold slack | C: output 296 ps, D: output 267 ps | +211.4 / +52.3 ps | +165.5 / +56.7 ps | port report |
-| m_axis data out, setup / hold slack | C: output 370 ps, D: output 334 ps | +87.3 / +41.6 ps | +56.3 / +35.0 ps | port report |
-| m_axis_tready in, setup / hold slack | C: input 296 ps, D: input 267 ps | +76.8 / +32.6 ps | +49.7 / +35.8 ps | port report |
-| APB in, setup / hold slack | input 2.25 ns | +1901.3 / +22.3 ps | +1947.8 / +33.5 ps | port report |
-| APB out, setup / hold slack | output 2.25 ns | +2277.6 / +63.1 ps | +2120.2 / +72.0 ps | port report |
+| clk at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack >= 0 at 1.35 GHz (C), 1.5 GHz (D) | +18.3 ps | +14.0 ps | sign-off |
+| Hold at FF, func / shift mode, 8 ps hold uncertainty | hold slack >= 0 | +6.9 / +6.9 ps | +5.1 / +5.1 ps | sign-off |
+| s_axis data in, setup / hold slack | C: input 385 ps, D: input 347 ps | +73.7 / +23.4 ps | +42.2 / +23.7 ps | port report |
+| s_axis_tready out, setup / hold slack | C: output 296 ps, D: output 267 ps | +141.9 / +76.6 ps | +194.8 / +43.3 ps | port report |
+| m_axis data out, setup / hold slack | C: output 370 ps, D: output 334 ps | +81.1 / +29.4 ps | +65.1 / +41.2 ps | port report |
+| m_axis_tready in, setup / hold slack | C: input 296 ps, D: input 267 ps | +84.4 / +34.2 ps | +39.0 / +40.7 ps | port report |
+| APB in, setup / hold slack | input 2.25 ns | +1992.2 / +29.4 ps | +1984.6 / +20.6 ps | port report |
+| APB out, setup / hold slack | output 2.25 ns | +2381.2 / +75.6 ps | +2320.5 / +62.5 ps | port report |
 | pclk 200 MHz, asynchronous | timed, crossings synchronized | pass | pass | sign-off slack, crossings |
-| clk insertion from the pin, every mode and corner | <= 380 ps | 310.6 ps | 313.3 ps | clock report |
-| clk skew, every mode and corner | <= 60 ps | 31.6 ps | 38.1 ps | clock report |
-| SRAM clock pins at SS: insertion, slew | within the tree's limits | 298.4 to 310.6 ps, slew up to 53.4 ps | 281.6 to 304.2 ps, slew up to 28.4 ps | clock report |
-| Clock-path transition, every tree pin, mode and corner | <= 60 ps in revision D's constraints | 88.4 ps (no limit set) | 54.7 ps | clock report |
-| Scan shift mode at 100 MHz | setup and hold met | +5698.6 / +9.2 ps | +5685.0 / +5.2 ps | sign-off |
+| clk insertion from the pin, every mode and corner | <= 380 ps | 312.2 ps | 312.2 ps | clock report |
+| clk skew, every mode and corner | <= 60 ps | 37.7 ps | 32.4 ps | clock report |
+| SRAM clock pins at SS: insertion, slew | within the tree's limits | 299.9 to 312.2 ps, slew up to 53.8 ps | 283.8 to 309.2 ps, slew up to 28.3 ps | clock report |
+| Clock-path transition, every tree pin, mode and corner | <= 60 ps in revision D's constraints | 90.7 ps (no limit set) | 57.9 ps | clock report |
+| Scan shift mode at 100 MHz | setup and hold met | +5676.4 / +6.9 ps | +5702.4 / +5.1 ps | sign-off |
 | Full scan | every flop but the reset synchronizers on a chain | 16 chains shift | 16 chains shift | scan shift |
-| Clock gating throughout | SRAM read registers gated | 314 gates, 89.5% of registers | 314 gates, 89.5% of registers | design targets |
-| SLVT share of cells | <= 25% | 8.65%, 8.58% with spares | 11.40%, 11.24% with spares | design targets |
-| Spare cells for metal-only fixes | complete clusters, every row point within 30 um | 113 clusters, 2,034 cells, within 27.8 um | 122 clusters, 2,196 cells, within 27.9 um | spare report |
-| Outline 1.6:1, 56% starting utilization, fixed at RTL freeze | 266.112 x 166.320 um | 266.112 x 166.320 um, 56.12% | 266.112 x 166.320 um, 56.25% | sign-off, floorplan check |
+| Clock gating throughout | SRAM read registers gated | 317 gates, 89.7% of registers | 317 gates, 89.7% of registers | design targets |
+| SLVT share of cells | <= 25% | 8.84%, 8.76% with spares | 11.76%, 11.60% with spares | design targets |
+| Spare cells for metal-only fixes | complete clusters, every row point within 30 um | 118 clusters, 2,124 cells, within 27.8 um | 118 clusters, 2,124 cells, within 27.9 um | spare report |
+| Outline 1.6:1, 56% starting utilization, fixed at RTL freeze | 266.112 x 166.320 um | 266.112 x 166.320 um, 56.36% | 266.112 x 166.320 um, 56.50% | sign-off, floorplan check |
 | Signal layers | M1 to M7 | M8 0 um, M9 0 um | M8 0 um, M9 0 um | sign-off |
-| Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 1.32% (estimate) | 1.67% (estimate) | sign-off |
+| Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 1.87% (estimate) | 1.73% (estimate) | sign-off |
 | Throughput, cycles a frame | <= 11,700 at 8 lanes, scaled by the lane count | 11019 at 6 lanes (limit 15,600), 8264 scaled to 8 | 11019 at 6 lanes (limit 15,600), 8264 scaled to 8 | sign-off bench |
-| Power on the workload at TT, at the signed-off clock | <= 135 mW | 119.51 mW at 1.35 GHz (estimate) | 128.47 mW at 1.5 GHz (estimate) | sign-off power |
-| Power with the SRAM bus pins that sign-off does not count |  | 120.51 mW (+1.00) | 129.58 mW (+1.11) | power breakdown |
-| Power: SRAM macros, 2.0 mW each included |  | 59.76 mW | 62.07 mW | sign-off power |
-| Power: clock tree |  | 16.27 mW | 17.71 mW | sign-off power |
-| Power: registers |  | 22.49 mW | 25.32 mW | sign-off power |
-| Power: combinational logic |  | 21.00 mW | 23.37 mW | sign-off power |
-| Power: leakage |  | 2.49 mW | 2.53 mW | sign-off power |
-| Energy of the workload run |  | 3100 nJ in 25942 ns | 3006 nJ in 23402 ns | sign-off power |
-| Cells, placed standard-cell utilization | <= 150,000 | 83188, 61.3% | 79808, 60.8% | sign-off |
-| Hold buffers |  | 8,644 | 4,515 | hold buffer report |
+| Power on the workload at TT, at the signed-off clock | <= 135 mW | 119.11 mW at 1.35 GHz (estimate) | 127.75 mW at 1.5 GHz (estimate) | sign-off power |
+| Power with the SRAM bus pins that sign-off does not count |  | 120.11 mW (+1.00) | 128.86 mW (+1.11) | power breakdown |
+| Power: SRAM macros, 2.0 mW each included |  | 59.73 mW | 62.05 mW | sign-off power |
+| Power: clock tree |  | 15.75 mW | 16.35 mW | sign-off power |
+| Power: registers |  | 22.56 mW | 25.42 mW | sign-off power |
+| Power: combinational logic |  | 21.06 mW | 23.94 mW | sign-off power |
+| Power: leakage |  | 2.50 mW | 2.53 mW | sign-off power |
+| Energy of the workload run |  | 3090 nJ in 25942 ns | 2990 nJ in 23402 ns | sign-off power |
+| Cells, placed standard-cell utilization | <= 150,000 | 83739, 61.7% | 80164, 61.0% | sign-off |
+| Hold buffers |  | 8,997 | 4,081 | hold buffer report |
 | Grant to output register, output ready | <= 10 cycles | 10 cycles | 10 cycles | grant latency check |
 | Frozen ports, pins, pin order and outline | fix B1's | pass | pass | sign-off frozen |
 | Sign-off | SIGNOFF PASS | PASS | PASS | sign-off |
@@ -213,29 +217,65 @@ at most 0.15 mW (runs/l4.rst, Power measures judged on the tree stage).
 
 ## RTL freeze
 
-The RTL was frozen at commit 80a2cde. Two changes followed, each recorded
-with its reason in the specification's change record: release 1.2's
-saturating counters (commit 0e116ff), made in metal on revisions A and B,
-and release 2.0's SRAM clock gating (commit d1b93e1), laid out as revision
-C. Release 3.0 changed no RTL: revision D is laid out from revision C's
-sources at the faster clock. After release 3.0 the coordinate generator
-splits a group that would complete two output beats in one cycle at nine
-and ten lanes (commit d68a514, review row 22). It is in no release, leaves
-the logic at four to eight lanes as it was, and revisions C and D keep
-release 3.0's sources in `rtl/release_3_0`. The top also takes the
-default of `LANES` from the define `DSR_LANES`, 6 where it is unset
-(commit 1ad955b), so that the four-lane derivative's design file can set
-it; revisions C and D leave it unset and rebuild equal to their releases. The outline is fixed with the freeze: die 266.112 x 166.320 um (1.6:1),
+The RTL was frozen at commit 80a2cde. The changes that followed are each
+recorded with its reason in the specification's change record: release
+1.2's saturating counters (commit 0e116ff), made in metal on revisions A
+and B, and release 2.0's SRAM clock gating (commit d1b93e1), laid out as
+revision C. Release 3.0 changed no RTL: revision D is laid out from
+revision C's sources at the faster clock. After release 3.0 the coordinate
+generator splits a group that would complete two output beats in one cycle
+at nine and ten lanes (commit d68a514, review row 22), which leaves the
+logic at four to eight lanes as it was, and the top takes the default of
+`LANES` from the define `DSR_LANES`, 6 where it is unset (commit 1ad955b),
+so that the four-lane derivative's design file can set it. Then the input
+port, the interpolator, the node table and the register file were mended
+(commits c576bdb and 1c595ee): each frame is accepted and its map read as
+its SOF beat moves, `STATUS` keeps its bits across `presetn`, and the
+counter reply word holds in reset. Revisions C and D and the derivative
+are laid out anew from these sources, and release 3.0's copies of the
+changed files stay in `rtl/release_3_0` for release 1.2's layouts and the
+checks that must fail on them.
+
+The outline is fixed with the freeze: die 266.112 x 166.320 um (1.6:1),
 core 259.416 x 162.000 um, from a starting utilization of 56.00% in
 revision A (synthesized cells with scan flops, 10,894.5 um2, plus macros,
-12,640.0 um2, over the core). Revision C takes the same die and core from
-fix B1's pin view (`signoff/revc/b1_pins.def`), and their own cells give
-starting utilizations of 56.12% (C) and 56.25% (D). The specification's locked limits hold the
-die area, and the floorplan checks fail on any other die or core.
+12,640.0 um2, over the core). Revisions C and D take the same die and core
+from fix B1's pin view (`signoff/revc/b1_pins.def`), and their own cells
+give starting utilizations of 56.36% (C) and 56.50% (D) on it. The
+specification's locked limits hold the die area, and the floorplan checks
+fail on any other die or core.
 
 ## What is closed and what is open
 
 Closed:
+
+- Frame acceptance, `STATUS` across `presetn` and the counter reply word.
+  The input port decides each frame by the enable bit as its SOF beat
+  moves and sends its map request then, the interpolator keeps up to three
+  maps in frame order and holds node writes for the queued requests, and
+  the port lowers `s_axis_tready` before an accepted SOF beat can find no
+  place. The sticky-bit and `clk`-reset synchronizers on `pclk` have no
+  reset, and the snapshot's clock gate stays closed in reset. `make
+  port-accept` (cases a to f at 4, 6 and 10 lanes), `make status-presetn`
+  and `make reply-hold` pass, `make rules-released` requires each of their
+  cases but f to fail on release 3.0's sources, and case f has a planted
+  fault of its own (`make port-accept-selftest`). The interface, the
+  specification's gate rule, the units and the review table say how the
+  block now works ([runs/mended_sources.rst](runs/mended_sources.rst)).
+- Revisions D and C and the four-lane derivative laid out anew from the
+  mended sources, with the flow unchanged, and signed off (SIGNOFF PASS)
+  by `make signoff`, `make signoff-2.0` and `make signoff-l4`. `make
+  releases-check` and `make l4-layout-check` hold the rebuilt layouts to
+  the checksums of the signed-off ones, and a clean-clone CI run of commit
+  60753e9 reproduced all three.
+- The interface states, in their places, that the input port can hold
+  beats of any frame behind beats that wait, when a `NODE_WRITE` can wait
+  longer and by how much, when each `STATUS` bit is set and seen, when
+  `CLK_RESET` reads 1 and 0, how `presetn`'s edges count for `pready`, an
+  access's setup and the enable bit, a rejected frame's rate, that dropped
+  beats are not checked and `NODE_WRITE` reads 0, that only accesses that
+  need the `clk` domain end with `pslverr` in `rst_n`, and that stalled
+  cycles just after `rst_n` may or may not be counted.
 
 - Release 3.0, revision D. Revision C's routed layout was timed first at
   revision D's constraints by a committed script (`make
@@ -300,23 +340,35 @@ Closed:
   registers' centroid (six layouts, each planned before its run in
   [runs/l4.rst](runs/l4.rst)), its hand-off views and integration notes,
   `make signoff-l4` and `make release-l4`. Revisions C and D rebuilt after
-  every change of the flow and RTL with netlists and DEFs equal to
-  releases 2.0 and 3.0 byte for byte (`make releases-check`, in CI).
+  every change of the flow and RTL up to commit 2864dd6 with netlists and
+  DEFs equal to releases 2.0 and 3.0 byte for byte (`make releases-check`
+  at that commit).
   Revision D's record wrote its plan after the build that it planned, as
   it says; the derivative's record writes each measure's plan and expected
   effect before the run that tests it, and the measured effect after.
 
 Open, or passed with a known gap:
 
-- The derivative's mutant check passes with 26 of 30 only because of the
-  project's extra bench (`tests/l4_bench/queue_tb.sv`, listed as
-  `[[extra_bench]]` in its configuration), which catches one survivor that
-  the sign-off bench leaves at four lanes (a full row write queue that
-  pops). The sign-off bench alone catches 25 of 30 at four lanes, and an
-  extra bench does not count at a release, so `make release-l4` would
-  fail the mutant bar as things stand. Three survivors of the row writer
-  and the output buffer's reset gate remain (15, 16 and 5 of the draw), as
-  does the conflict counter's saturation mutant.
+- No layout of the mended sources is a release. The mutant draw now holds
+  a mutant of the interpolator's second request place
+  (`u_coef.pending_index1[9]` stuck at 1), which needs three accepted SOF
+  beats within about 30 cycles and which no run of the locked bench
+  reaches. Case f of the port acceptance bench, an extra bench of revisions
+  C and D and the derivative, catches it, and their mutant checks pass
+  with 26 of 30. The locked bench alone catches 25 of 30, and an extra
+  bench does not count at a release, so `make release`, `release-2.0` and
+  `release-l4` would fail the mutant bar; none was run. The derivative
+  also needs its own extra bench (`tests/l4_bench/queue_tb.sv`) for a full
+  row write queue that pops. The survivors of the row writer (15, 16), the
+  output buffer's reset gate (5) and the conflict counter's saturation (9)
+  remain, each caught by a project check (reset-x, the discard proof, the
+  slot claims and `make survivors`).
+- The floorplan check holds the starting utilization to 56% within 0.5
+  points only where an outline is sized (revision A and the derivative).
+  For revisions C and D, on fix B1's frozen outline, it reports the figure
+  (56.36% and 56.50%), because the mended sources' added flip-flops put
+  revision D 0.003 points above the band that the check had held for every
+  revision.
 - The derivative's outline is not yet a die-area goal of the locked
   limits, which release 4.0 waits for.
 - At nine and ten lanes grant-latency stops judging a run after the first
@@ -340,11 +392,9 @@ Open, or passed with a known gap:
   revision D.
 - The macro clock checks run without delays, cycle by cycle, so gate skew,
   glitches and the gates' enable setup are left to timing analysis.
-- The sign-off bench catches 26 of its 30 mutants (the bar is 85%). Each
-  of the four survivors is caught by a project check (reset-x, the discard
-  proof, the slot claims and, for the conflict counter, `make survivors`).
-  The sign-off command's RTL comparison rests some points on random
-  cycles, and its DRC ran on 92 of the die's 459 windows.
+- The sign-off command's RTL comparison rests some points on random
+  cycles, and its DRC ran on 92 of the die's 459 windows in revisions C
+  and D.
 - The node table's held address and write enable save fewer pin toggles
   than their nine flip-flops cost (review row 19). They are kept because
   an idle macro's inputs must hold.
@@ -379,8 +429,8 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | Command | What it does |
 | --- | --- |
 | `make signoff` | From a clean checkout: revision D from synthesis with its views and project checks (fix B1 is built first, because the pin view check and the sign-off's frozen pins start from B1's routed DEF), the macro clock test on its routed netlist, the RTL's own tests, then the sign-off command on `signoff/descan_resampler_revd.toml` and the power breakdown of that run. It fails unless the command gives SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews revision D's rows of `runs/signoff.csv`. |
-| `make release` | The sign-off command's release bars on revision D, on the build that `make signoff` left. |
-| `make signoff-2.0`, `make release-2.0` | The same for release 2.0, revision C, on `signoff/descan_resampler_revc.toml`. |
+| `make release` | The sign-off command's release bars on revision D, on the build that `make signoff` left (the current layout would fail their mutant bar, see Open). |
+| `make signoff-2.0`, `make release-2.0` | The same for revision C, the 1.35 GHz speed grade, on `signoff/descan_resampler_revc.toml`. |
 | `make signoff-1.2`, `make release-1.2` | The same for release 1.2: revisions A and B, their check against release 1.1, fixes A1 and B1 and the command on both fixes' configurations. |
 | `make revd`, `revd-views` | Revision D's layout in `build/revd/` and its hand-off views in `build/handoff/rev_d/`; `revc`, `revc-views` the same for revision C. |
 | `make checks-rev-d` | Revision D's project checks: `revc-check-pin-view`, `revd-lef`, `revd-check-floorplan`, `revd-check-clocks` (insertion, skew, and the transition at every pin of the trees against the constraints' clock-path limit), `revd-check-targets`, `revd-check-slack`, `revd-scan-shift`, `revd-port-report`, `revd-check-views`, `revd-spare-report`, `revd-lane-paths`, `revd-eq`, `revd-counter-sim`, `revd-early`, `revd-selftest`, `revd-timing-record` and `revd-hold-buffers`; `checks-rev-c` the same for revision C. |
@@ -390,7 +440,8 @@ OpenROAD, Yosys with SBY and Yices, and KLayout. Build results go to
 | `make macro-clocks`, `node-table`, `bank-activity`, `power-breakdown` | The SRAM clock gates in every bench run and in reset, shift and capture (`NETLIST=` for a netlist, `revc-macro-clocks` on revision C's); the node table under colliding writes and reads; each macro's accesses in the workload; a sign-off run's power by unit and kind (`POWER_RUN=`). Each has a self-test target or planted faults of its own. |
 | `make signoff-l4`, `make release-l4` | The four-lane derivative from synthesis with its views and project checks (`make checks-l4`), the RTL's own tests, then the sign-off command on `signoff/descan_resampler_l4.toml` and the power breakdown of that run into [runs/power_l4.rst](runs/power_l4.rst); it fails unless the command gives SIGNOFF PASS. `release-l4` runs the release bars on that build. |
 | `make l4`, `l4-views`, `checks-l4` | The derivative's layout in `build/l4/`, its hand-off views in `build/handoff/l4/`, and its checks: the `l4-` versions of revision D's checks, with `l4-check-floorplan` holding its outline and fix B1's pin order, `l4-selftest` with its planted faults, and the write queue bench `l4-queue-bench` with its self-test. `l4-outline` sizes the outline from a synthesis, and `l4-power-estimate` estimates a stage's power. |
-| `make releases-check` | Revisions C and D rebuilt from their kept sources against the checksums of releases 2.0 and 3.0 (`runs/releases_c_d.sha256`). |
+| `make releases-check`, `l4-layout-check` | Revisions C and D, and the derivative, rebuilt against the checksums of their signed-off layouts and netlists (`runs/releases_c_d.sha256`, `runs/layouts_l4.sha256`). |
+| `make port-accept`, `status-presetn`, `reply-hold`, `rules-released`, `port-accept-selftest` | Frames accepted or discarded and their maps read as their SOF beats move, and the port's three map places, at 4, 6 and 10 lanes; `STATUS` and `CLK_RESET` read in and just after `presetn`; the counter reply word held while `rst_n` falls into a read; every case but one again on release 3.0's sources, where each must fail; and case f on a planted fault. |
 | `make test` | The test command of CI: the targets that `.ci/run` runs below. |
 | `make` | Revisions A and B with their views and pictures. `make a1`, `b1` and their `a1-`, `b1-` checks make and check the fixes of release 1.2. |
 | `make check-floorplan`, `check-commands`, `check-targets`, `check-clocks`, `check-slack`, `port-report`, `check-views`, `spare-report`, `lane-paths` | The project's checks of revision A; the `revb-` and `revc-` targets run them on revisions B and C. [doc/checks.rst](doc/checks.rst) says what each holds. |
@@ -407,11 +458,12 @@ timing record and the hold buffer report, scan shift, equivalence, early
 sign-off run, counter test, macro clock test on the routed netlist,
 self-test and the timing record's hold cause test; revision C's layout
 and views with its LEF, equivalence and timing record; `releases-check`;
-the derivative's layout and views, its project checks, scan shift,
-equivalence, early run, counter and macro clock tests, self-test and
-write queue bench; then the RTL's own checks (node table, macro clocks,
-bank activity, grant latency, conflict split, lanes, reset-x, the proofs,
-the counter and slot-claim tests), `check-commands` and the self-test
+the derivative's layout and views with its checksums, its project checks,
+scan shift, equivalence, early run, counter and macro clock tests,
+self-test and write queue bench; then the RTL's own checks (node table,
+macro clocks, bank activity, grant latency, conflict split, lanes, reset-x,
+the proofs, the counter and slot-claim tests, and the port, `STATUS` and
+counter reply tests), `check-commands` and the self-test
 cases that need no layout of revision A (`make selftest-rtl`). Fix B1 is
 built because revisions C and D take their pins from it. Release 1.2's
 own checks of revisions A and B and the fixes A1 and B1 (their views,
