@@ -531,9 +531,10 @@ D, before the derivative was built. The plan was corrected for both.
        derivative's checks use the same define. Made.
      - The derivative's sign-off bench (``make l4-bench``) prints
        ``FIGURE lanes 4`` and 16,393 frame cycles; the whole sign-off run
-       passes its goals and RTL comparison (``runs/signoff_l4.rst``).
-       ``make releases-check`` finds revisions C and D, which leave the
-       define unset, equal to releases 2.0 and 3.0 byte for byte.
+       passes its goals and RTL comparison (``runs/signoff_l4.rst``, and
+       from the current sources ``runs/mended_sources.rst``). At commit
+       2864dd6 ``make releases-check`` found revisions C and D, which leave
+       the define unset, equal to releases 2.0 and 3.0 byte for byte.
    * - 30
      - The plan took revision D's 60 ps clock-path transition limit but
        only revision C's clock items. Revision C's tree measured 88.4 ps,

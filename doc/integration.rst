@@ -810,9 +810,11 @@ revisions. The power feed points for the top's M8 straps (21.6 um pitch
 per net, VDD from 5.4 um and VSS from 16.2 um above the core's lower edge)
 are listed in ``signoff/descan_resampler_l4.toml``.
 
-Figures of the derivative's layout (``make l4`` at commit aa15785, with its
-checks and the sign-off command's run, ``runs/signoff_l4.rst``). The clock
-figures include the 5% derate and are the same in both modes.
+Figures of the derivative's layout from the current sources (``make l4``
+of the sources of commit 1c595ee, with its checks and the sign-off
+command's run in ``make signoff-l4`` at commit 283d5eb,
+``runs/mended_sources.rst``). The clock figures include the 5% derate and
+are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -821,42 +823,42 @@ figures include the 5% derate and are the same in both modes.
      - Four-lane derivative
      - Run
    * - ``clk`` insertion, skew, SS
-     - 264.6 to 302.1 ps, 37.5 ps
+     - 264.1 to 297.8 ps, 33.7 ps
      - ``make l4-check-clocks`` on the hand-off SPEF
    * - ``clk`` insertion, skew, TT
-     - 209.6 to 238.8 ps, 29.3 ps
+     - 208.5 to 236.6 ps, 28.0 ps
      - same
    * - ``clk`` insertion, skew, FF
-     - 180.6 to 206.8 ps, 26.3 ps
+     - 178.8 to 204.5 ps, 25.7 ps
      - same
    * - ``pclk`` insertion, skew, SS
-     - 191.1 to 203.5 ps, 12.4 ps
+     - 186.0 to 194.5 ps, 8.5 ps
      - same
    * - ``pclk`` insertion, skew, TT
-     - 143.6 to 152.9 ps, 9.3 ps
+     - 140.4 to 148.3 ps, 8.0 ps
      - same
    * - ``pclk`` insertion, skew, FF
-     - 115.9 to 125.0 ps, 9.2 ps
+     - 113.8 to 122.5 ps, 8.7 ps
      - same
    * - Largest clock-path transition, SS
-     - 52.2 ps (an SRAM read gate's input), SRAM clock pins 27.8 to
-       28.3 ps, limit 60 ps
+     - 52.1 ps (a leaf buffer's input), SRAM clock pins 27.6 to 27.9 ps,
+       limit 60 ps
      - same
    * - Worst setup slack, SS
-     - +23.2 ps (*estimate*)
+     - +24.0 ps (*estimate*)
      - sign-off ``slack``
    * - Worst hold slack, FF
-     - +5.2 ps
+     - +6.7 ps
      - sign-off ``slack``
    * - Power on the workload, TT, 1.35 GHz
-     - 96.24 mW (*estimate*), goal 110 mW
+     - 94.76 mW (*estimate*), goal 110 mW
      - sign-off ``power``; SRAM power from its Liberty and 2.0 mW for
        each macro
    * - Static IR drop, worst rail
-     - 1.49%, 10.5 mV of 0.7 V (*estimate*)
+     - 1.35%, 9.5 mV of 0.7 V (*estimate*)
      - sign-off ``ir``; limit 3%
    * - Supply current, each rail
-     - about 137 mA (*estimate*)
+     - about 135 mA (*estimate*)
      - power / 0.7 V
 
 Resets

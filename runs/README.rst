@@ -6,7 +6,11 @@ own figure after detailed routing (setup at SS, hold at FF, both with 5%
 OCV and the SDC's uncertainty), unless the stage says otherwise. Overflow
 is global-route overflow. Area is standard-cell area without fill. The
 record of each run is the ``.rst`` file named in the first column, or the
-generated report (``.txt``) that it names.
+generated report (``.txt``) that it names. The generated reports and the
+power breakdowns are written again by each sign-off run, so they now hold
+those of the layouts from the mended sources (the last rows); an earlier
+row's figures were read from the report as it stood at the commit that
+the row names.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +273,7 @@ generated report (``.txt``) that it names.
        `lane_paths_l4 <lane_paths_l4.txt>`_, `spares_l4 <spares_l4.txt>`_,
        `power_l4 <power_l4.rst>`_
      - the derivative's sixth layout, its checks in ``make signoff-l4``
+       at commit 12f0cd1
      - timing record, hold buffers (3,029, 421 on scan inputs), lane
        paths, spare clusters, power by unit and kind
      - +23.2 ps (timing record)
@@ -278,6 +283,37 @@ generated report (``.txt``) that it names.
      - 0
      - 61,072
      - 10,025
+
+   * - `mended_sources <mended_sources.rst>`_, revision D
+     - sources of commit 1c595ee, ``make signoff`` at commit 32c05e2
+     - routed, GDS, whole sign-off (power 127.75 mW)
+     - +4.3 ps (sign-off +14.0 ps)
+     - 0
+     - +5.1 ps (sign-off +5.1 ps)
+     - n/a
+     - 0
+     - 80,164
+     - 12,846
+   * - `mended_sources <mended_sources.rst>`_, revision C
+     - sources of commit 1c595ee, ``make signoff-2.0`` at commit ba366a3
+     - routed, GDS, whole sign-off (power 119.11 mW)
+     - +9.9 ps (sign-off +18.3 ps)
+     - 0
+     - +7.0 ps (sign-off +6.9 ps)
+     - n/a
+     - 0
+     - 83,739
+     - 13,104
+   * - `mended_sources <mended_sources.rst>`_, four-lane derivative
+     - sources of commit 1c595ee, ``make signoff-l4`` at commit 283d5eb
+     - routed, GDS, whole sign-off (power 94.76 mW)
+     - +17.1 ps (sign-off +24.0 ps)
+     - 0
+     - +6.8 ps (sign-off +6.7 ps)
+     - n/a
+     - 0
+     - 61,774
+     - 10,047
 
 Layout pictures
 ---------------

@@ -188,6 +188,55 @@ levels, faults, record). The end of revision D's report:
      - 4,515
      - 4,081
 
+``make signoff-l4 SIGNOFF_ARGS=--record`` at commit 283d5eb gave SIGNOFF
+PASS for the four-lane derivative (28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record), with its goals met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative, sixth layout (commit 12f0cd1)
+     - Derivative, mended
+   * - Setup at SS, hold at FF
+     - +23.2, +5.2 ps
+     - +24.0, +6.7 ps
+   * - Power on the workload at TT (goal 110 mW)
+     - 96.24 mW
+     - 94.76 mW
+   * - Clock tree power
+     - 10.83 mW
+     - 10.74 mW
+   * - Cells, placed utilization
+     - 61,072, 60.3%
+     - 61,774, 60.3%
+   * - Starting utilization
+     - 56.02%
+     - 56.38%
+   * - ``clk`` insertion, skew
+     - 302.1, 37.5 ps
+     - 297.8, 33.7 ps
+   * - Clock-path transition (limit 60 ps)
+     - 52.2 ps
+     - 52.1 ps
+   * - SLVT share of functional cells
+     - 18.92%
+     - 9.04%
+   * - Static IR drop
+     - 1.49%
+     - 1.35%
+   * - Hold buffers
+     - 3,029
+     - 3,136
+   * - Frame cycles at four lanes
+     - 16,393
+     - 16,393
+
+The SLVT share halved without a measure of its own: the layout tool's
+repair chose fewer SLVT cells on this placement. The derivative's layout is
+held by ``make l4-layout-check`` (``runs/layouts_l4.sha256``), which the
+same CI run passed.
+
 All figures but the cell counts rest on the SRAM's typical view and are
 estimates, as before. Revision C's clock-path transition is read against
 revision D's limit, which its constraints do not set. Both layouts' netlists

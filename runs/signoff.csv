@@ -49,20 +49,20 @@ descan_resampler_b1,timed_endpoints,62706
 descan_resampler_b1,wire_length_um,754448
 descan_resampler_l4,bench_frame_cycles,16393
 descan_resampler_l4,bench_lanes,4
-descan_resampler_l4,cell_area_um2,10025.1
+descan_resampler_l4,cell_area_um2,10046.9
 descan_resampler_l4,core_area_um2,37846.2
 descan_resampler_l4,die_area_um2,39780.8
-descan_resampler_l4,excepted_endpoints,3364
+descan_resampler_l4,excepted_endpoints,3358
 descan_resampler_l4,exceptions,26
 descan_resampler_l4,frame_cycles_at_8_lanes,8196.5
-descan_resampler_l4,hold_slack_ns,0.005186
+descan_resampler_l4,hold_slack_ns,0.006673
 descan_resampler_l4,max_delays_ns,15.7407
 descan_resampler_l4,period_ns,0.7407
-descan_resampler_l4,power_mw,96.2373
-descan_resampler_l4,setup_slack_ns,0.023241
-descan_resampler_l4,synth_cells,48463
-descan_resampler_l4,timed_endpoints,54314
-descan_resampler_l4,wire_length_um,626012
+descan_resampler_l4,power_mw,94.7609
+descan_resampler_l4,setup_slack_ns,0.024047
+descan_resampler_l4,synth_cells,49157
+descan_resampler_l4,timed_endpoints,55460
+descan_resampler_l4,wire_length_um,614767
 descan_resampler_revb,bench_frame_cycles,11019
 descan_resampler_revb,bench_lanes,6
 descan_resampler_revb,cell_area_um2,12578

@@ -154,66 +154,59 @@ written before its run, is in [runs/l4.rst](runs/l4.rst), and its
 integration notes in [doc/integration.rst](doc/integration.rst), section
 Four-lane derivative.
 
-**Sign-off.** `make signoff-l4 SIGNOFF_ARGS=--record` in a clean clone of
-commit 12f0cd1 with an empty build folder built the derivative from
-synthesis, ran its project checks and the RTL's own checks, and gave
-SIGNOFF PASS on `signoff/descan_resampler_l4.toml` (28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record) with its
-goals met: 96.24 mW on the workload at TT at 1.35 GHz against 110 mW,
-`FIGURE lanes 4`, and 16,393 frame cycles (8,196.5 scaled to eight lanes
-against 11,700). Setup +23.2 ps at SS, hold +5.2 ps at FF. It took 45
-minutes, and its routed DEF equals that of the sixth layout in
-[runs/l4.rst](runs/l4.rst) byte for byte. The record is
-[runs/signoff_l4.rst](runs/signoff_l4.rst), and its 16 figures are in
-`runs/signoff.csv`. The mutant check passed only with the project's extra
-bench (see Open below).
+**Sign-off.** The derivative was laid out from the sources of commit
+1c595ee with the flow of its sixth layout ([runs/l4.rst](runs/l4.rst)), and
+`make signoff-l4 SIGNOFF_ARGS=--record` in the working checkout at commit
+283d5eb ran its project checks and the RTL's own checks and gave SIGNOFF
+PASS on `signoff/descan_resampler_l4.toml` (28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record) with its goals met: 94.76
+mW on the workload at TT at 1.35 GHz against 110 mW, `FIGURE lanes 4`, and
+16,393 frame cycles (8,196.5 scaled to eight lanes against 11,700). Setup
++24.0 ps at SS, hold +6.7 ps at FF. Its 16 figures are in
+`runs/signoff.csv`, and the record is
+[runs/mended_sources.rst](runs/mended_sources.rst). The mutant check
+passed only with the project's extra benches (see Open below).
 
-Its figures beside revision C's (release 2.0, from the release 3.0 run
-as in the table below). The derivative's come from the routed layout of
-commit aa15785 (built again byte for byte by that run): the sign-off
-report of that run, and its project checks (`make checks-l4`) on the same
-layout. Paths through the SRAMs, IR drop and power are estimates.
+Its figures beside revision C's, both from the sign-off runs of the
+mended sources above: the sign-off report of each run and the project
+checks that it made on the same layout. Paths through the SRAMs, IR drop
+and power are estimates.
 
-| Target | Limit | Revision C (release 2.0) | Four-lane derivative | Source |
+| Target | Limit | Revision C | Four-lane derivative | Source |
 | --- | --- | --- | --- | --- |
 | Lanes, clk | derivative: 4 lanes (goal `bench_lanes`) | 6 lanes, 1.35 GHz | 4 lanes, 1.35 GHz | sign-off bench |
-| Setup at SS, func / shift | setup slack >= 0 | +28.0 ps / +5698.6 ps | +23.2 ps / +5695.1 ps | sign-off |
-| Hold at FF, func / shift | hold slack >= 0 | +9.2 / +9.2 ps | +5.2 / +5.2 ps | sign-off |
-| s_axis data in, setup / hold | input 385 ps | +74.9 / +14.0 ps | +93.3 / +19.6 ps | port report |
-| s_axis_tready out, setup / hold | output 296 ps | +211.4 / +52.3 ps | +200.5 / +56.4 ps | port report |
-| m_axis data out, setup / hold | output 370 ps | +87.3 / +41.6 ps | +87.6 / +40.2 ps | port report |
-| m_axis_tready in, setup / hold | input 296 ps | +76.8 / +32.6 ps | +106.7 / +34.9 ps | port report |
-| APB in, setup / hold | input 2.25 ns | +1901.3 / +22.3 ps | +1917.1 / +7.8 ps | port report |
-| APB out, setup / hold | output 2.25 ns | +2277.6 / +63.1 ps | +2416.1 / +49.0 ps | port report |
-| clk insertion from the pin, every mode and corner | <= 380 ps | 310.6 ps | 302.1 ps | clock report |
-| clk skew, every mode and corner | <= 60 ps | 31.6 ps | 37.5 ps | clock report |
-| SRAM clock pins at SS: insertion, slew | within the tree's limits | 298.4 to 310.6 ps, up to 53.4 ps | 273.1 to 302.1 ps, up to 28.3 ps | clock report |
-| Clock-path transition, every tree pin, mode and corner | <= 60 ps (derivative's constraints) | 88.4 ps (no limit set) | 52.2 ps | clock report |
-| SLVT share of cells | <= 25% | 8.65%, 8.58% with spares | 18.92%, 18.55% with spares | design targets |
-| Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 1.32% | 1.49% | sign-off |
-| Power on the workload at TT, 1.35 GHz | C: <= 135 mW, derivative: <= 110 mW | 119.51 mW | 96.24 mW | sign-off power |
-| Power with the SRAM bus pins | | 120.51 mW (+1.00) | 96.91 mW (+0.68) | power breakdown |
-| Power: SRAM macros, 2.0 mW each included | | 59.76 mW | 55.01 mW | sign-off power |
-| Power: clock tree | | 16.27 mW | 10.83 mW | sign-off power |
-| Power: registers | | 22.49 mW | 16.47 mW | sign-off power |
-| Power: combinational logic | | 21.00 mW | 13.93 mW | sign-off power |
-| Power: leakage, in the rows above | | 2.49 mW | 2.53 mW | sign-off power |
-| Energy of the workload run | | 3100 nJ in 25942 ns | 3643 nJ in 37857 ns | sign-off power |
-| Energy per frame (power x steady frame time) | | 975 nJ (11,019 cycles) | 1,169 nJ (16,393 cycles) | from the rows above |
-| Cells, placed standard-cell utilization | C: <= 150,000, derivative: <= 120,000 | 83188, 61.3% | 61072, 60.3% | sign-off |
-| Die, area, starting utilization | 1.6:1, 56% | 266.112 x 166.320 um, 44,260 um2, 56.12% | 252.288 x 157.680 um, 39,781 um2, 56.02% | floorplan check |
-| Hold buffers | | 8,644 | 3,029 | hold buffer report |
+| Setup at SS, func / shift | setup slack >= 0 | +18.3 ps / +5676.4 ps | +24.0 ps / +5679.2 ps | sign-off |
+| Hold at FF, func / shift | hold slack >= 0 | +6.9 / +6.9 ps | +6.7 / +6.7 ps | sign-off |
+| s_axis data in, setup / hold | input 385 ps | +73.7 / +23.4 ps | +83.8 / +17.6 ps | port report |
+| s_axis_tready out, setup / hold | output 296 ps | +141.9 / +76.6 ps | +146.6 / +79.9 ps | port report |
+| m_axis data out, setup / hold | output 370 ps | +81.1 / +29.4 ps | +100.3 / +36.9 ps | port report |
+| m_axis_tready in, setup / hold | input 296 ps | +84.4 / +34.2 ps | +83.5 / +35.2 ps | port report |
+| APB in, setup / hold | input 2.25 ns | +1992.2 / +29.4 ps | +1957.7 / +9.1 ps | port report |
+| APB out, setup / hold | output 2.25 ns | +2381.2 / +75.6 ps | +2288.9 / +60.4 ps | port report |
+| clk insertion from the pin, every mode and corner | <= 380 ps | 312.2 ps | 297.8 ps | clock report |
+| clk skew, every mode and corner | <= 60 ps | 37.7 ps | 33.7 ps | clock report |
+| SRAM clock pins at SS: insertion, slew | within the tree's limits | 299.9 to 312.2 ps, up to 53.8 ps | 264.1 to 279.2 ps, up to 27.9 ps | clock report |
+| Clock-path transition, every tree pin, mode and corner | <= 60 ps (derivative's constraints) | 90.7 ps (no limit set) | 52.1 ps | clock report |
+| SLVT share of cells | <= 25% | 8.84%, 8.76% with spares | 9.04%, 8.95% with spares | design targets |
+| Static IR drop per rail, 2.0 mW per SRAM | <= 3% | 1.87% | 1.35% | sign-off |
+| Power on the workload at TT, 1.35 GHz | C: <= 135 mW, derivative: <= 110 mW | 119.11 mW | 94.76 mW | sign-off power |
+| Power with the SRAM bus pins | | 120.11 mW (+1.00) | 95.44 mW (+0.68) | power breakdown |
+| Power: SRAM macros, 2.0 mW each included | | 59.73 mW | 55.01 mW | sign-off power |
+| Power: clock tree | | 15.75 mW | 10.74 mW | sign-off power |
+| Power: registers | | 22.56 mW | 16.29 mW | sign-off power |
+| Power: combinational logic | | 21.06 mW | 12.72 mW | sign-off power |
+| Power: leakage, in the rows above | | 2.50 mW | 2.46 mW | sign-off power |
+| Energy of the workload run | | 3090 nJ in 25942 ns | 3587 nJ in 37857 ns | sign-off power |
+| Energy per frame (power x steady frame time) | | 972 nJ (11,019 cycles) | 1,151 nJ (16,393 cycles) | from the rows above |
+| Cells, placed standard-cell utilization | C: <= 150,000, derivative: <= 120,000 | 83739, 61.7% | 61774, 60.3% | sign-off |
+| Die, area, starting utilization | 1.6:1, 56% | 266.112 x 166.320 um, 44,260 um2, 56.36% (frozen outline) | 252.288 x 157.680 um, 39,781 um2, 56.38% | floorplan check |
+| Hold buffers | | 8,997 | 3,136 | hold buffer report |
 | Grant to output register, output ready | 10 cycles | 10 cycles | 10 cycles | grant latency check (4 lanes) |
 | Frame cycles | <= 11,700 at 8 lanes, scaled | 11,019 (8,264 scaled to 8) | 16,393 (8,196.5 scaled to 8) | sign-off bench |
 
 Power by unit, beside revision C's, is in
 [runs/power_l4.rst](runs/power_l4.rst) and
-[runs/power_rev_c.rst](runs/power_rev_c.rst). The derivative's SLVT
-share is higher than revision C's because the flow's repair at 1.35 GHz
-on the smaller outline chose SLVT on the lanes, the coefficient
-interpolator and the counters, whose worst paths are mostly SLVT in the
-timing record; its leakage is 0.19 mW, so LVT in their place would save
-at most 0.15 mW (runs/l4.rst, Power measures judged on the tree stage).
+[runs/power_rev_c.rst](runs/power_rev_c.rst).
 
 ## RTL freeze
 
@@ -405,14 +398,16 @@ Open, or passed with a known gap:
   any revision. `make check-commands` does not read options passed in a
   list expanded with `{*}`, and the picture scripts have no planted-fault
   test.
-- A clean-clone CI run of commit 7768d40 (later commits are documents)
-  passed 35 of 35 steps in 83 minutes on 8 threads, alone on the machine;
-  its build folder held 9.4 GB at the end. One of commit ec44b65 passed
-  35 of 35 in 89 minutes beside the derivative's clean-clone sign-off. That is within the 120 minutes set with the
+- A clean-clone CI run of commit 60753e9 (later commits are documents,
+  run records and the heading of the results table) passed 36 of 36 steps
+  in 91 minutes on 8 threads, beside the sign-off runs of revisions C and
+  D and the derivative; its build folder held 9.5 GB at the end. That is
+  within the 120 minutes set with the
   derivative in CI, and over the 30-minute aim. Revision D's steps take
-  about 52 minutes of it (its checks 26, with fix B1, which they need; its
-  self-test 7, which builds revision C for the release checksum case), the
-  derivative's about 26, and revision C's about 9. Release 1.2's own checks left CI
+  about 48 minutes of it (its checks 25, with fix B1, which they need; its
+  self-test 9, which builds revision C for the checksum case), the
+  derivative's about 21, revision C's about 8 and the two bench steps
+  about 10. Release 1.2's own checks left CI
   for their make targets, as the CI paragraph below says. The CI run of
   the release 3.0 submission (commit 431c48b) had failed with "No space
   left on device" from build folders of earlier runs; CI prints the free
