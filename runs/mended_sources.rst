@@ -232,8 +232,8 @@ antenna, rebuilt, levels, faults, record), with its goals met.
      - 16,393
      - 16,393
 
-The SLVT share halved without a measure of its own: the layout tool's
-repair chose fewer SLVT cells on this placement. The derivative's layout is
+The flow is the sixth layout's, so the lower SLVT share comes from the
+repair on this placement; it was not studied further. The derivative's layout is
 held by ``make l4-layout-check`` (``runs/layouts_l4.sha256``), which the
 same CI run passed.
 

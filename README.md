@@ -44,9 +44,9 @@ revisions' pictures are in [runs/README.rst](runs/README.rst).
 
 **Sign-off.** Revisions D and C were laid out from the sources of commit
 1c595ee and signed off in the working checkout: `make signoff
-SIGNOFF_ARGS=--record` at commit 32c05e2 built fix B1 (whose routed DEF
-the pin checks start from), ran revision D's project checks and the RTL's
-tests, and gave SIGNOFF PASS on `signoff/descan_resampler_revd.toml` (29
+SIGNOFF_ARGS=--record` at commit 32c05e2 took fix B1's routed DEF, built
+earlier in the same checkout, for the pin checks, ran revision D's project
+checks and the RTL's tests, and gave SIGNOFF PASS on `signoff/descan_resampler_revd.toml` (29
 checks passed), with 127.75 mW on the workload at TT at 1.5 GHz against the
 goal of 135 mW, setup +14.0 ps at SS and hold +5.1 ps at FF. `make
 signoff-2.0 SIGNOFF_ARGS=--record` at commit ba366a3 gave SIGNOFF PASS on
