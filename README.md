@@ -356,6 +356,9 @@ Open, or passed with a known gap:
   output buffer's reset gate (5) and the conflict counter's saturation (9)
   remain, each caught by a project check (reset-x, the discard proof, the
   slot claims and `make survivors`).
+- Release 1.2's layouts (revisions A and B, fixes A1 and B1) are built
+  from release 3.0's kept copies and keep the three faults that the
+  mended sources correct. They were not laid out again.
 - The floorplan check holds the starting utilization to 56% within 0.5
   points only where an outline is sized (revision A and the derivative).
   For revisions C and D, on fix B1's frozen outline, it reports the figure
