@@ -123,10 +123,10 @@ port. A frame whose SOF beat sees the enable bit set is accepted, and it
 always runs to its end, whatever the enable bit or ``presetn`` does later.
 Its map is interpolated from the node table as it stands when the SOF beat
 moves (see Where requests meet). A frame whose SOF beat sees the enable bit
-clear is discarded: its beats are taken and produce nothing. The input port
-holds up to two beats that wait for the row window, or for the frame being
-output (see Framing errors), so the beats of any frame, a discarded one
-too, can wait behind them.
+clear is discarded: its beats are taken at full rate and produce nothing.
+The input port holds up to two beats that wait for the row window, or for
+the frame being output (see Framing errors), so the beats of any frame, a
+discarded one too, can wait behind them.
 
 Coefficient map
 ^^^^^^^^^^^^^^^

@@ -398,7 +398,7 @@ the specification should state them.
 8. At a frame's last grant, its slots are released and its buffered words
    discarded at the end of that cycle. A write of the frame granted in
    the same cycle still completes.
-9. An SOF is accepted while fewer than two frames have been accepted and
+9. A frame opens while fewer than two frames are open, that is, opened and
    not fully read. A frame context is freed when its frame is both fully
    read and ended.
 10. At most one write is a priority write in a cycle: the oldest entry once

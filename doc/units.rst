@@ -171,7 +171,7 @@ discarded, while a write granted in that same cycle still completes.
 ``row_writer`` sees a release one cycle later, so a write to a released slot
 reaches the SRAM at least three cycles after the last read of the old row.
 
-An SOF is accepted while fewer than two frames have been accepted and not
+A frame opens while fewer than two frames are open, that is, opened and not
 fully read. A frame context is freed when its frame has been fully read and
 its input has ended. At an early end, ``frame_rows`` counts the rows whose
 words have all been accepted. The scheduler waits for those rows and reads
